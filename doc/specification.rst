@@ -1,0 +1,517 @@
+Benguela-SGA specification
+==========================
+
+Benguela-SGA measures sequence gaps and loss bursts for the two 25GbE capture
+ports of a fronthaul tester. It takes two valid/ready lanes of 64-bit
+descriptors at 100 MHz, tracks the received sequence numbers of 1,024 flows,
+declares every gap that is not filled in time a loss burst, and counts lost
+packets, bursts, and the lengths of bursts and of the good runs between them.
+The host reads and clears these counts over a 32-bit AHB-Lite slave and fits
+the Gilbert model to them.
+
+The block is one flat level, ``benguela_sga``, in sky130hd with fourteen SRAM
+macros. The ports and registers are specified in the interface document
+(*Benguela-SGA interface*). This document gives the behaviour, the
+micro-architecture, the clocks and resets, and the floorplan.
+
+Data flow
+---------
+
+A descriptor enters on one of the two lanes and is steered by its flow to one
+of ``NUM_BANKS`` banks (4, or 2 as a build option). The bank's coalescing queue
+folds it into a queued range of the same flow when it is adjacent, or gives it
+an entry of its own. Once per bank cycle the queue hands its oldest range to
+the bank's range engine. The engine merges the range into the flow's list of
+received ranges, advances the flow's head as gaps fill, and declares a gap a
+loss burst when the gap ages out, when the list overflows, or when a range
+lands beyond the window. Each burst becomes an event in the bank's burst FIFO.
+The statistics unit takes up to two events per statistics cycle into the
+flow's counters and into the two histograms, which the host reads.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Instances
+   * - Ingress
+     - ``sga_ingress``
+     - ``clk_core``
+     - 1
+   * - Coalescing queue
+     - ``sga_coalesce_queue``
+     - ``clk_core``
+     - ``NUM_BANKS``
+   * - Range engine
+     - ``sga_range_engine``
+     - ``clk_bank``
+     - ``NUM_BANKS``
+   * - Burst FIFO
+     - ``sga_burst_fifo``
+     - ``clk_bank`` write, ``clk_stat`` read
+     - ``NUM_BANKS``
+   * - Statistics
+     - ``sga_stats``
+     - ``clk_stat``
+     - 1
+   * - Histogram
+     - ``sga_histogram``
+     - ``clk_stat``
+     - 2
+   * - Host interface
+     - ``sga_ahb_slave``
+     - ``hclk``
+     - 1
+   * - Clocks and resets
+     - ``sga_clock_gen``, ``sga_reset_sync``
+     - ``clk_core``
+     - 1 each
+
+SRAMs, clock gates, clock muxes and synchronizers are used only through the
+wrappers ``sga_sram_256x32``, ``sga_sram_512x32``, ``sga_clock_gate``
+(``sky130_fd_sc_hd__sdlclkp_1``), ``sga_clock_mux`` (``sky130_fd_sc_hd__mux2_4``)
+and ``sga_sync`` (two flops, no reset).
+
+Descriptors
+-----------
+
+.. list-table:: Descriptor word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Use
+   * - 9:0
+     - flow
+     - flow number, 0 to 1023
+   * - 25:10
+     - seq
+     - sequence number, modulo 65,536
+   * - 26
+     - resync
+     - restart the flow at this sequence number, with nothing counted lost
+   * - 27
+     - error
+     - the sequence number cannot be trusted: ingress drops the descriptor
+       and counts it in ``ERROR_DROPS``
+   * - 31:28
+     - reserved
+     - ignored
+   * - 63:32
+     - timestamp
+     - the front end's capture time, not read by this block
+
+With four banks the bank is ``flow[1:0]`` and the flow's index inside the bank
+is ``flow[9:2]``. With two banks the bank is ``flow[0]`` and the index is
+``flow[9:1]``.
+
+A descriptor is accepted at a rising edge of ``clk_core`` where its lane's
+valid and ready are both high. Ready is a register output. It is low while the
+block is in reset and until the reset sweeps end, and it falls when any queue
+could run out of entries. Descriptors of one lane are processed in their order
+of acceptance. When both lanes are accepted in one cycle, lane 0 goes first.
+
+Range arithmetic
+----------------
+
+Sequence numbers are 16-bit and wrap. For a flow with head ``H`` (the oldest
+sequence number not yet received or declared), a sequence number ``q`` has the
+offset ``d = (q - H) mod 65536``.
+
+* ``q`` is *late* when ``d >= 65280``, that is when it lies 1 to 256 behind the
+  head.
+* Every other ``q`` lies ahead, at the unsigned distance ``d`` (0 to 65,279).
+
+So an outage of up to 65,279 sequence numbers is reported as one burst of its
+true length, and only a number that lies at most 256 behind the head is taken
+as reordered or duplicated.
+
+A range is a start sequence number ``s`` and a count ``n`` (1 to 255), covering
+``s`` to ``s + n - 1``. Its start offset is ``d`` and its end offset is
+``e = d + n``.
+
+Coalescing queue
+----------------
+
+Each bank has a queue of 16 entries. An entry holds the flow index, the start
+``s``, the end ``s + n`` (kept so that matching needs equality only), the
+count ``n``, the resync flag and its age order. A descriptor of sequence number
+``q`` is placed by these rules, lane 0 first and then lane 1 against the
+queue as lane 0 left it:
+
+1. It may fold only into the *newest* queued entry of its flow. Nothing
+   received after a resync can then join a range from before it.
+2. It folds into that entry by appending when ``q`` equals the entry's end, and
+   by prepending when ``q`` is one below the entry's start and the entry is not
+   a resync entry. It does not fold when the entry already counts 255.
+3. A resync descriptor never folds. It takes an entry of its own with the
+   resync flag set. Later descriptors of the flow may append to it.
+4. Otherwise the descriptor takes a free entry, which becomes the newest of its
+   flow.
+
+So two lanes in one cycle can fold into one entry, from both ends or one after
+the other, and lane 1 can fold into an entry that lane 0 created in the same
+cycle.
+
+At each ``clk_core`` edge that is also a ``clk_bank`` edge, when the drain
+register is empty or the engine takes its content at that edge, the oldest
+entry moves into the drain register with whatever folds into it in that same
+cycle. The drain register then holds for the whole bank cycle, and nothing
+folds into it. A descriptor of the same flow in a later cycle takes a new
+entry. The queue never runs out of entries, because ingress stops forwarding to
+a queue that could not take the descriptors in flight and drops ready.
+
+Range engine
+------------
+
+Flow state
+~~~~~~~~~~
+
+.. list-table:: Per-flow state, in the bank's three 256x32 macros
+   :header-rows: 1
+
+   * - Macro
+     - Bits
+     - Field
+   * - Head
+     - 15:0
+     - head ``H``
+   * - Head
+     - 16
+     - valid
+   * - Head
+     - 26:17
+     - good run ``R`` (sequence numbers, saturating at 1023)
+   * - Head
+     - 31:27
+     - age ``A`` (saturating at 31)
+   * - Range list A
+     - 7:0, 15:8
+     - range 0 offset and length
+   * - Range list A
+     - 23:16, 31:24
+     - range 1 offset and length
+   * - Range list B
+     - 7:0, 15:8
+     - range 2 offset and length
+   * - Range list B
+     - 23:16, 31:24
+     - range 3 offset and length
+
+The stored ranges hold received sequence numbers beyond the head. They are
+sorted by offset, disjoint and not adjacent, have a length of 1 to 254, an
+offset of at least 1 and an end offset of at most 255. A length of 0 marks an
+unused slot, and used slots come first. Range lists of a flow whose valid bit
+is clear are not read.
+
+The age counts the sequence numbers received beyond the oldest open gap. It
+restarts at zero whenever the oldest gap is filled or declared.
+
+Update
+~~~~~~
+
+An update takes one range ``(s, n, resync)`` for one flow and applies these
+steps in order. ``L`` is the age limit from ``CONFIG``.
+
+1. **Start.** When the flow is not valid, or the range has the resync flag,
+   the flow starts at the range: ``H = s + n``, valid, ``R = n``, ``A = 0``,
+   the list is emptied, and no event is sent. The update ends.
+2. **Late.** When ``s`` is late, the part of the range behind the head is
+   added to the bank's ``LATE_COUNT``: with ``b = (H - s) mod 65536`` (1 to
+   256), a range with ``n <= b`` is counted whole and the update ends,
+   and otherwise ``b`` is counted and the range becomes ``(H, n - b)``.
+   Reordered and duplicated numbers behind the head count alike, including
+   those of a replayed range that the head has passed.
+3. **Window jump.** When the range's end offset ``e`` is above 255:
+
+   * with a stored range, the oldest gap is declared (below) and the range is
+     *replayed*: the engine applies the same range again as its next update,
+     before any other range of that bank;
+   * with an empty list, a burst of length ``d`` is declared with the good run
+     ``R``, and the flow restarts at the range: ``H = s + n``, ``R = n``,
+     ``A = 0``. The update ends.
+
+4. **Merge.** The range is merged into the list with every stored range that
+   it overlaps or touches. Sequence numbers that were already stored are
+   duplicates and are counted nowhere, but ``A`` grows by the whole ``n``
+   (saturating).
+5. **Head advance.** When the merged range starts at offset 0, with end ``E``,
+   the head advances to ``H + E``, ``R`` grows by ``E`` (saturating), ``E`` is
+   taken off every remaining offset, and ``A = 0``.
+6. **Overflow.** When five ranges result, the oldest gap is declared. The
+   update ends.
+7. **Age-out.** When ``A > L`` and a range is stored, the oldest gap is
+   declared.
+
+Declaring the oldest gap sends one event with the burst length equal to range
+0's offset and the good run ``R``. The head then advances past range 0, ``R``
+becomes range 0's length, range 0 leaves the list and the others move down with
+their offsets reduced by its end, and ``A = 0``.
+
+An update therefore declares at most one burst. An age limit that is still
+passed after an overflow is acted on at the flow's next update. A window jump
+closes one gap per update, the oldest first, and replays its range until it
+fits, so gaps are never merged and no received run is lost. In the worked case
+of an age limit of 30, head 100, 100 to 329 lost and 330 to 354 stored, the
+range 355 declares a burst of 230 with the run before it, makes 330 to 354 the
+new run, and is then replayed and appended to it, giving a run of 26.
+
+The event holds the global flow number, the burst length (16 bits, 1 to
+65,279) and the good run before it (10 bits, saturating).
+
+Coalescing and declaration
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue delivers several descriptors of a flow as one range, in ascending
+order, so the engine sees fewer updates than descriptors. The head, the list
+and the counts are the same as for one update per descriptor as long as no gap
+is declared while one of the coalesced descriptors is still outside the list.
+Where a range ages a gap out, the age after it restarts at zero without the
+rest of the range, so the declaration of a later gap can come later than with
+one update per descriptor. Each burst length and good run is still the same
+when every reordered descriptor arrives before its gap is declared. The
+reference model applies one update per descriptor, and the testbench keeps to
+traffic for which both give the same counts.
+
+Pipeline
+~~~~~~~~
+
+The engine reads its three macros at bank edge ``e`` with the flow index of the
+range it takes, captures the read data at ``e+1``, merges during that bank
+cycle and writes the macros at ``e+2``. A read at ``e+1`` or ``e+2`` of the
+same flow returns the state from before that write, so the merge takes its
+input from its own two most recent results, newest first, whenever their flow
+matches.
+
+The engine takes a new range at a bank edge only when at least three burst
+FIFO entries are free (the ranges taken at the two edges before can still push
+an event each) and no replay is due. A replay is decided during the merge
+cycle, so the range taken in the meantime is cancelled without writing and is
+applied again after the replay. Updates of a bank therefore stay in their order
+of arrival, replays included.
+
+After ``rst_n`` the engine writes a cleared head word to each of its 256 flows
+(the valid bit clear), one per bank cycle, before it takes any range.
+
+Burst FIFO
+~~~~~~~~~~
+
+Four entries per bank, written on ``clk_bank`` and read on ``clk_stat``. The
+read and write pointers are ordinary registers on their own clocks. The
+crossing is synchronous and timed, so neither side synchronizes the other's
+pointer.
+
+Statistics
+----------
+
+Counter words
+~~~~~~~~~~~~~
+
+.. list-table:: Flow counter word, in two 512x32 macros
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 19:0
+     - lost sequence numbers, saturating at 1,048,575
+   * - 31:20
+     - bursts, saturating at 4,095
+
+Macro 0 holds the flows of banks 0 and 1 and macro 1 those of banks 2 and 3,
+at the address ``{flow[0], flow[9:2]}`` of macro ``flow[1]``. With two banks,
+macro ``flow[0]`` holds bank ``flow[0]`` at the address ``flow[9:1]``.
+
+Each macro has a counter pipeline. A slot reads the word at statistics edge
+``s`` through port 1, adds the event during the cycle, and writes the result
+through port 0 at ``s+1``. Each pipeline takes one slot per statistics cycle:
+a host access to one of its flows when one is waiting, else an event from one
+of its two banks, taken in turn when both have one. A host read returns the
+word; a host read and clear returns it and writes zero. A slot whose flow
+equals the previous slot's flow takes that slot's result in place of the read
+data, a clear forwarding zero. A read and clear therefore returns every event
+written before it and loses none after it.
+
+Histograms
+~~~~~~~~~~
+
+Two histograms, of burst length and of good run, with 32 bins of 32-bit
+saturating counters in flops. A value ``v`` falls in the bin:
+
+.. list-table:: Histogram bins
+   :header-rows: 1
+
+   * - ``v``
+     - Bin
+   * - 0 to 15
+     - ``v``
+   * - 16 to 223
+     - ``16 + 4 * (k - 4) + m``, where ``k`` is the position of the leading one
+       of ``v`` (4 to 7) and ``m`` the two bits below it
+   * - 224 and above
+     - 31
+
+So bins 16 to 19 hold 16-19, 20-23, 24-27 and 28-31, bins 20 to 23 cover
+32-63 in steps of 8, and so on up to bin 31, which also holds everything from
+224 on. Burst lengths are at least 1, so bin 0 of the burst histogram stays
+zero.
+
+Each event that a pipeline takes increments one bin of each histogram in the
+cycle after its slot. A histogram takes up to two increments a cycle, both
+into one bin when they match. A host read of a bin returns its value before
+that cycle's increments; a read and clear returns the same value and leaves
+only that cycle's increments in the bin.
+
+Global counters
+~~~~~~~~~~~~~~~
+
+``ERROR_DROPS`` counts descriptors dropped for the error flag, in the core
+domain. ``LATE_COUNT`` of each bank counts late sequence numbers, in the bank
+domain. Both are 32-bit, saturating, cleared only by ``rst_n``, and read by the
+statistics unit directly over the synchronous crossing.
+
+After ``rst_n`` the statistics unit writes zero to all 512 words of each macro,
+one word per cycle, and then sets the statistics available level.
+
+Host interface
+--------------
+
+The AHB-Lite slave runs on ``hclk``. It takes the address phase of each
+transfer with ``hsel``, ``htrans[1]`` and ``hready`` high, and answers in the
+data phase. A register access crosses to ``clk_stat`` as a four-phase request
+and acknowledge handshake:
+
+1. The slave loads the address, the command and (for a write) ``hwdata`` into
+   its request registers, which have no reset and change only here, and then
+   raises the request.
+2. The request passes a two-flop synchronizer into ``clk_stat``. The
+   statistics unit carries out the access, loads the read data holding
+   register (which has no reset) and raises the acknowledge.
+3. The acknowledge passes a two-flop synchronizer into ``hclk``. The slave
+   returns the held read data with ``hreadyout`` high and drops the request.
+4. The statistics unit drops the acknowledge when it sees the request low.
+
+The slave raises a request only while its synchronized acknowledge is low.
+Address, command, write data and read data are stable while the request is up.
+
+The statistics available level is cleared by ``rst_n``, set when the counter
+sweep ends, and synchronized into ``hclk``. While it is low the slave answers
+every transfer with ERROR without raising a request, and it abandons a pending
+request with ERROR when the level falls.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Sinks
+   * - ``clk_core``
+     - port, south edge middle
+     - 10 ns
+     - ingress, queues, clock and reset logic
+   * - ``clk_bank``
+     - divide by 2, on its bypass mux output
+     - 20 ns
+     - engines, bank macros, burst FIFO write side
+   * - ``clk_stat``
+     - divide by 4, on its bypass mux output
+     - 40 ns
+     - statistics, histograms, statistics macros, burst FIFO read side
+   * - ``hclk``
+     - port, north edge
+     - 25 ns, asynchronous
+     - AHB-Lite slave
+
+The divider is two toggle flops on ``clk_core``. The bank flop toggles at every
+core edge. The statistics flop toggles at the edges where the bank flop rises,
+so every statistics rising edge is also a bank rising edge and a core edge.
+The divider flops have their own reset synchronizer and drive nothing but the
+two bypass muxes. In each bypass mux the other input is ``clk_core`` through a
+delay cell (``sky130_fd_sc_hd__clkdlybuf4s25_1``) close to the divider flop's
+clock-to-output, and the core clock passes the same delay cell and a mux of
+the same cell with its select tied, so the three trees start alike in both
+modes.
+
+Core logic learns the bank phase from a toggle flop on the bank tree, sampled
+by a core register. The two are equal in the core cycle that ends at a bank
+edge. Every transfer among the three clocks is synchronous and timed at its
+default single-cycle relation. No exception cuts a path among them.
+
+Resets
+------
+
+``rst_n`` resets the core, bank and statistics domains. ``hresetn`` resets the
+fabric domain. Both assert asynchronously.
+
+``rst_n`` is released through a two-flop synchronizer in each domain, in the
+order core, bank, statistics, and the divider has its own. While ``rst_n`` is
+low the divided clocks stop low. After release the engines clear their head
+words (256 bank cycles, 5.12 us) and the statistics unit clears its counter
+words (512 statistics cycles, 20.48 us). Ready stays low, and the statistics
+available level stays low, until both sweeps end, about 20.6 us after
+``rst_n`` rises.
+
+``hresetn`` resets the slave's AHB-facing registers directly, without a
+synchronizer, because AHB-Lite releases it synchronously to ``hclk``. Its
+release is timed as a recovery check against its 11 ns input delay, so the
+slave takes a transfer in the first cycle after it. The synchronizers that
+bring the acknowledge and the available level into ``hclk`` have no reset, so
+the first access sees their true levels.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Its own side
+     - The other side
+   * - ``rst_n`` alone
+     - queues, engines, FIFOs and counters cleared; sweeps run; ready low until
+       they end
+     - the available level falls; the slave answers ERROR, and abandons a
+       pending request with ERROR, until the sweep ends
+   * - ``hresetn`` alone
+     - the slave returns to idle, its request falls
+     - counting goes on; an access that the statistics unit had already taken
+       completes, and the result of a read and clear taken so is lost
+
+Minimum lengths. ``rst_n`` must stay low for at least 40 ns (one ``clk_stat``
+period). Every register clears at assertion, so this only covers the
+synchronizers' first stages and the divider, which then hold their reset
+levels for a full statistics cycle. ``hresetn`` must stay low for at least
+10 ``hclk`` cycles (250 ns). A request that had been raised falls at
+assertion. Within 120 ns the statistics unit sees the fall through its
+synchronizer (up to 40 ns to its next edge and two 40 ns stages), drops the
+acknowledge at the following edge (160 ns), and the slave's synchronizer then
+shows the acknowledge low after at most three ``hclk`` edges (235 ns). The
+first request after ``hresetn`` therefore never meets a stale acknowledge.
+
+Modes
+-----
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - all four at their periods
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk_core`` and ``hclk`` at 40 ns, dividers bypassed, resets taken
+       from the pins
+
+In ``test_mode`` the three reset synchronizers pass ``rst_n`` straight
+through, and the bypass muxes give the bank and statistics trees the delayed
+``clk_core``. Scan flops are swapped in after the floorplan and stitched into
+eight chains by location after the first global placement: seven on the trees
+rooted at ``clk_core`` and one on ``hclk``. A chain changes clock tree only
+through a lockup latch, and none ends on a synchronizer's first stage.
