@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan of Benguela-SGA was reviewed before design work against the
+requirements alone, and a second time later by reading the plan and the
+requirements, with nothing run. Each row gives the failing case that was shown,
+its severity, the fix now in the specification, and the test or run that
+covers it. Test names are the testbench runs (``+test=NAME``) and the
+reference model's cases in ``tests/cases``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A binary two-bit divider raises the statistics clock where the bank
+       clock falls, so bank-to-statistics paths get 10 ns in silicon while
+       STA times them at 20 ns.
+     - serious
+     - The statistics flop toggles only at edges where the bank flop rises.
+     - assertion in ``sga_clock_gen`` in every run; skew report per clock
+       pair
+   * - 2
+     - Divider outputs read as data by core logic arrive 1 to 3 ns before the
+       core leaves, breaking the skew limit and needing hold delay at ff.
+     - serious
+     - The divider drives only the two bypass muxes and has its own reset
+       synchronizer. Core logic samples a toggle flop on the bank tree.
+     - floorplan check (divider flops have no data loads); skew report
+   * - 3
+     - A read and clear in the slot after an event of the same flow reads the
+       old word, so the event is lost; a clear before an event is undone.
+     - serious
+     - Every slot, event or host access, forwards from the previous slot's
+       result, and a clear forwards zero.
+     - ``clear_race``
+   * - 4
+     - ``rst_n`` during a host access left ``hreadyout`` low for the reset and
+       the sweep; after ``hresetn`` alone a stale acknowledge completed the
+       next access.
+     - serious
+     - Statistics available level synchronized into ``hclk``, ERROR while it
+       is low, request only while the synchronized acknowledge is low, no
+       reset on the read data register.
+     - ``resets``
+   * - 5
+     - With age limit 8, losses at 10 and 17 and arrivals after 20, the
+       reordered 17 was declared lost because the age did not restart; an age
+       counted in updates changed with coalescing.
+     - serious
+     - The age counts sequence numbers beyond the oldest gap and restarts when
+       that gap is filled or declared.
+     - ``directed`` (worked case), ``coalesce``
+   * - 6
+     - The engine's decision at edge e sees the burst FIFO after e-1, and
+       three ranges in flight can push, so five events can meet four entries.
+     - serious
+     - No new range while fewer than three entries are free.
+     - ``fifo_storm``
+   * - 7
+     - A turned 256x32 macro lays its met4 supply bars parallel to the met5
+       straps, leaving it unconnected.
+     - serious
+     - Every macro keeps its long edges horizontal, in three macro rows.
+     - floorplan check (orientations); sign-off grid checks
+   * - 8
+     - The 200 M/s mark holds only for a strict bank rotation. Random flows
+       make queue occupancy drift and cost about 2%.
+     - serious
+     - The sustained run uses a strict bank rotation and must reach 199 M/s.
+       A random-flow run reports its own figure.
+     - ``workload`` (``FIGURE throughput_mps``), ``random``
+   * - 9
+     - The first floorplan's east band held two engines and the statistics
+       unit at 62 to 76% local utilization.
+     - serious
+     - Floorplan redrawn; utilization is checked per region.
+     - floorplan check at placement; congestion map at global route
+   * - 10
+     - With flow 7 queued as [1000, 1002) and a resync at 998, the descriptor
+       999 folded into the older entry and 1000 was later declared lost.
+     - minor
+     - A descriptor folds only into the newest queued entry of its flow, and
+       never prepends to a resync entry.
+     - ``directed`` (resync fold case)
+   * - 11
+     - A window jump reports several gaps as one burst.
+     - minor
+     - First accepted as the rule. Reversed by the second review (row S3):
+       a jump now declares one gap per update and replays its range.
+     - ``directed`` (jump cases)
+   * - 12
+     - Edge-row macros left their outer pins a 15 um strip.
+     - minor
+     - Edge rows stand 40 um from the core edge and neighbours at least 50 um
+       apart.
+     - floorplan check
+   * - 13
+     - The plan misplaced some macro pins (port 1's address of the 256x32,
+       port 0's clock of the 512x32).
+     - minor
+     - The floorplan script reads pin sides from the LEF by query.
+     - floorplan check
+   * - 14
+     - In scan shift the bypassed divided trees arrived about 0.57 ns early
+       against the core tree.
+     - minor
+     - The bypass inputs and the core clock pass a delay cell matched to the
+       divider's clock-to-output.
+     - skew report in both modes; shift-mode hold at ff
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Counted from the ``clk_core`` pin, ready's 3.2 ns is gone once the tree
+       takes 4.0 ns.
+     - not a fault
+     - Port budgets count from the mean clock arrival at the port registers,
+       as the sign-off limits define them, so the chip's tree must be balanced
+       to the block's leaves. The block's insertion delay is published in the
+       integration notes for that purpose, and is kept as short as the
+       floorplan allows.
+     - sign-off port timing after the clock tree
+   * - S2
+     - Read as a signed difference, an outage of 40,000 packets put the next
+       packet behind the head, so it and 25,535 more were counted late and
+       no loss was reported.
+     - serious
+     - Late means at most 256 behind the head. Every other number is ahead at
+       an unsigned 16-bit distance.
+     - ``directed`` (long outage case); model test (d)
+   * - S3
+     - A window jump merged separate bursts and dropped received runs (bursts
+       of 1 and 289 reported as one of 290; a run of 26 reported as 1).
+     - serious
+     - A jump declares the oldest gap, advances past the stored range behind
+       it, and replays its range until it fits.
+     - ``directed`` (jump cases with 0 to 4 stored ranges); model tests (b),
+       (c)
+   * - S4
+     - ``hresetn`` after the statistics side captured a request reset the
+       address flops, so a read and clear could clear another flow.
+     - serious
+     - Address, command and write data registers have no reset and load only
+       when a request starts. ``hresetn`` must be at least 10 ``hclk`` cycles.
+     - ``resets`` (``hresetn`` in each step of the handshake)
+   * - S5
+     - The first transfer after ``hresetn`` was lost in the slave's reset
+       synchronizer.
+     - serious
+     - The AHB-facing flops use ``hresetn`` directly, its release timed as a
+       recovery check. The synchronizers from the statistics side have no
+       reset.
+     - ``resets`` (access in the first cycle after ``hresetn``)
