@@ -289,7 +289,10 @@ FIFO entries are free (the ranges taken at the two edges before can still push
 an event each) and no replay is due. A replay is decided during the merge
 cycle, so the range taken in the meantime is cancelled without writing and is
 applied again after the replay. Updates of a bank therefore stay in their order
-of arrival, replays included.
+of arrival, replays included. Each pass of a replayed range can push an event,
+so a replay also waits until a FIFO entry is free for every range in flight
+and itself. A jump over four stored ranges pushes five events, more than the
+FIFO holds, while the statistics side can be held by host accesses.
 
 After ``rst_n`` the engine writes a cleared head word to each of its 256 flows
 (the valid bit clear), one per bank cycle, before it takes any range.
@@ -488,6 +491,10 @@ synchronizer (up to 40 ns to its next edge and two 40 ns stages), drops the
 acknowledge at the following edge (160 ns), and the slave's synchronizer then
 shows the acknowledge low after at most three ``hclk`` edges (235 ns). The
 first request after ``hresetn`` therefore never meets a stale acknowledge.
+The counter sweep likewise lasts far longer than the synchronizers take to
+settle, so a request that the slave abandoned when ``rst_n`` asserted has
+fallen at the statistics side before the sweep ends, and is never carried
+out.
 
 Modes
 -----
@@ -515,3 +522,33 @@ through, and the bypass muxes give the bank and statistics trees the delayed
 eight chains by location after the first global placement: seven on the trees
 rooted at ``clk_core`` and one on ``hclk``. A chain changes clock tree only
 through a lockup latch, and none ends on a synchronizer's first stage.
+
+Protocol models
+---------------
+
+Two Murphi models, checked with Rumur by ``make model``, cover the ordering
+rules that the pipelines rely on.
+
+The handshake model has the slave, the statistics side, the three
+synchronizers as values that settle at any time, and both resets asserting and
+releasing at any point. It checks that an access is carried out at most once,
+only at an address that the slave raised, and that the slave returns the data
+of its own access. It found two cases that the timing must exclude: a request
+abandoned at ``rst_n`` that the statistics side still sees when the sweep ends
+(excluded by the sweep's length), and a stale acknowledge that completes the
+next access with the old data when ``hresetn`` is shorter than its minimum.
+The second is kept as a variant of the model that must fail, and the
+testbench applies ``hresetn`` at its minimum length in each step of the
+handshake.
+
+The engine model has one bank with two flows, the read, merge and write
+stages, forwarding from the two newest results, cancel and replay with a
+three-entry hold buffer, the take register and a four-entry burst FIFO popped
+at any time. The update is reduced to a stored-range count (0 to 4) and an
+order-sensitive hash, a jump declaring one gap per pass. It checks that every
+event leaves in the order of a whole-range reference, that the final flow
+states match it, that the FIFO and the hold buffer never overflow, and that
+the pipeline never sticks. It found that a replay must wait for FIFO credit.
+Variants without that credit, or forwarding only the newest result, must fail.
+The models leave out metastability, the queue, the statistics pipelines and
+the real range arithmetic, which the testbench covers.
