@@ -249,8 +249,10 @@ Declaring the oldest gap sends one event with the burst length equal to range
 becomes range 0's length, range 0 leaves the list and the others move down with
 their offsets reduced by its end, and ``A = 0``.
 
-An update therefore declares at most one burst. An age limit that is still
-passed after an overflow is acted on at the flow's next update. A window jump
+An update therefore declares at most one burst. Every declaration restarts the
+age, so an overflow and an age-out never fall due in one update. With an age
+limit of 31 the saturated age never passes it, and gaps are declared only by
+overflow and window jumps. A window jump
 closes one gap per update, the oldest first, and replays its range until it
 fits, so gaps are never merged and no received run is lost. In the worked case
 of an age limit of 30, head 100, 100 to 329 lost and 330 to 354 stored, the
@@ -266,7 +268,11 @@ Coalescing and declaration
 The queue delivers several descriptors of a flow as one range, in ascending
 order, so the engine sees fewer updates than descriptors. The head, the list
 and the counts are the same as for one update per descriptor as long as no gap
-is declared while one of the coalesced descriptors is still outside the list.
+is declared while one of the coalesced descriptors is still outside the list,
+and no coalesced descriptor duplicates a stored number that the same range
+brings to the head. (With head 24 and 25 stored, the descriptors 24 and a
+duplicate 25 fold into one range that advances the head, and the duplicate is
+counted nowhere, where one update per descriptor counts it late.)
 Where a range ages a gap out, the age after it restarts at zero without the
 rest of the range, so the declaration of a later gap can come later than with
 one update per descriptor. Each burst length and good run is still the same
