@@ -29,27 +29,18 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   reg        csb1_q;
   reg [8:0]  addr1_q;
 
-  // inputs registered at the rising edge
-  always @(posedge clk0) begin
-    csb0_q <= csb0;
-    web0_q <= web0;
-    wmask0_q <= wmask0;
-    addr0_q <= addr0;
-    din0_q <= din0;
-    dout0 <= #(HOLD_DELAY) 32'bx;
-  end
-
-  always @(posedge clk1) begin
-    csb1_q <= csb1;
-    addr1_q <= addr1;
-    dout1 <= #(HOLD_DELAY) 32'bx;
-  end
-
-  // port 0 at the falling edge
-  // writes land after the reads of the same edge, so a read of the address
-  // being written returns the old word
-  always @(negedge clk0) begin
-    if (!csb0_q && !web0_q) begin
+  // port 0: inputs registered at the rising edge, write or read at the falling
+  // edge. Writes land after the reads of the same edge, so a read of the word
+  // being written returns the old word.
+  always @(posedge clk0 or negedge clk0) begin
+    if (clk0) begin
+      csb0_q <= csb0;
+      web0_q <= web0;
+      wmask0_q <= wmask0;
+      addr0_q <= addr0;
+      din0_q <= din0;
+      dout0 <= #(HOLD_DELAY) 32'bx;
+    end else if (!csb0_q && !web0_q) begin
       if (wmask0_q[0])
         mem[addr0_q][7:0] <= din0_q[7:0];
       if (wmask0_q[1])
@@ -58,15 +49,20 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
         mem[addr0_q][23:16] <= din0_q[23:16];
       if (wmask0_q[3])
         mem[addr0_q][31:24] <= din0_q[31:24];
-    end
-    if (!csb0_q && web0_q)
+    end else if (!csb0_q) begin
       dout0 <= #(READ_DELAY) mem[addr0_q];
+    end
   end
 
-  // port 1 at the falling edge
-  always @(negedge clk1) begin
-    if (!csb1_q)
+  // port 1: read only
+  always @(posedge clk1 or negedge clk1) begin
+    if (clk1) begin
+      csb1_q <= csb1;
+      addr1_q <= addr1;
+      dout1 <= #(HOLD_DELAY) 32'bx;
+    end else if (!csb1_q) begin
       dout1 <= #(READ_DELAY) mem[addr1_q];
+    end
   end
 
 endmodule
