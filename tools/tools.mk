@@ -1,0 +1,54 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# synthesis
+# tools/synth.tcl takes its inputs from the environment that the Makefile exports
+SYNTH = $(GATESYN) tools/synth.tcl
+
+# place and route
+# $(call pnr_run,SCRIPT,LOG) runs one stage script and exits
+PNR = $(LAYPNR) -exit -no_splash -threads $(THREADS)
+pnr_run = $(PNR) -log $(2) $(1)
+
+# simulation
+SIM = $(POPPY) sim
+
+# equivalence
+# eqcheck refuses inputs in its working folder and paths through links, so the
+# job runs in the real folder with its inputs one level below.
+# scan_out is taken off both sides, since the flow rewires it after synthesis.
+EQ_REMOVED_PORT = scan_out
+EQ_CLOCKS = clk_core hclk
+EQ_CONSTANTS = scan_en
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+yaml_list = [$(subst $(space),$(comma) ,$(strip $(foreach item,$(1),'$(item)')))]
+yaml_zeros = {$(subst :,: ,$(subst $(space),$(comma) ,$(strip $(foreach item,$(1),$(item):0))))}
+
+define equivalence_check
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	cp $(CELL_LIB) $(MACRO_LIBS) $(EQ_DIR)/in/
+	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
+	$(GATESYN) ref --top $(DESIGN) --lib $(CELL_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+	  --remove-port $(EQ_REMOVED_PORT) \
+	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	  || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
+	sed -E -e 's/^( *)output (\[[0-9]+:[0-9]+\] )?$(EQ_REMOVED_PORT);/\1wire \2$(EQ_REMOVED_PORT);/' \
+	  -e 's/, *$(EQ_REMOVED_PORT)\)/)/' -e 's/([(, ])$(EQ_REMOVED_PORT), */\1/' \
+	  $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v
+	sed -e "s|@TOP@|$(DESIGN)|g" \
+	  -e "s|@LIBS@|$(call yaml_list,$(addprefix in/,$(notdir $(CELL_LIB) $(MACRO_LIBS))))|" \
+	  -e "s|@CLOCKS@|$(call yaml_list,$(EQ_CLOCKS))|" \
+	  -e "s|@CONSTANTS@|$(call yaml_zeros,$(EQ_CONSTANTS))|" \
+	  -e "s|@THREADS@|$(THREADS)|" \
+	  tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd "$$(realpath $(EQ_DIR))" && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -n 5 eqcheck.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status)"; exit 1; fi
+	@echo "equivalence: PASS"
+endef
