@@ -112,9 +112,12 @@ Descriptor handshake
 A lane transfers a descriptor at each rising edge of ``clk_core`` where valid
 and ready are both high. Valid may be raised at any time and need not wait for
 ready. The data is sampled only at a transfer. Ready is low from ``rst_n``
-until both reset sweeps have ended (about 20.6 us after ``rst_n`` rises), and
-falls whenever a bank queue could run out of entries. Ready can fall without a
-transfer.
+until both reset sweeps have ended (about 20.6 us after ``rst_n`` rises).
+Ingress keeps the two lanes' descriptors in a shared two-entry skid buffer of
+lane pairs, and forwards a pair only to queues with at least four free
+entries. Ready falls on both lanes when the pair at the head of the buffer is
+held back and the buffer could not take another pair. A held lane also holds
+the other, and ready can fall without a transfer.
 
 Registers
 ---------

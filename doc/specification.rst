@@ -108,8 +108,9 @@ is ``flow[9:2]``. With two banks the bank is ``flow[0]`` and the index is
 
 A descriptor is accepted at a rising edge of ``clk_core`` where its lane's
 valid and ready are both high. Ready is a register output. It is low while the
-block is in reset and until the reset sweeps end, and it falls when any queue
-could run out of entries. Descriptors of one lane are processed in their order
+block is in reset and until the reset sweeps end, and it falls when the
+ingress skid buffer could not take another pair of descriptors because a queue
+has fewer than four free entries. Descriptors of one lane are processed in their order
 of acceptance. When both lanes are accepted in one cycle, lane 0 goes first.
 
 Range arithmetic
