@@ -285,24 +285,38 @@ Pipeline
 ~~~~~~~~
 
 The engine reads its three macros at bank edge ``e`` with the flow index of the
-range it takes, captures the read data at ``e+1``, merges during that bank
-cycle and writes the macros at ``e+2``. A read at ``e+1`` or ``e+2`` of the
-same flow returns the state from before that write, so the merge takes its
-input from its own two most recent results, newest first, whenever their flow
-matches.
+range it issues, captures the read data at ``e+1``, merges during that bank
+cycle and writes the macros and pushes the event at ``e+2``. A read at ``e+1``
+or ``e+2`` of the same flow returns the state from before that write, so the
+merge takes its input from its own two most recent results, newest first,
+whenever their flow matches.
 
-The engine takes a new range at a bank edge only when at least three burst
-FIFO entries are free (the ranges taken at the two edges before can still push
-an event each) and no replay is due. A replay is decided during the merge
-cycle, so the range taken in the meantime is cancelled without writing and is
-applied again after the replay. Updates of a bank therefore stay in their order
-of arrival, replays included. Each pass of a replayed range can push an event,
-so a replay also waits until a FIFO entry is free for every range in flight
-and itself. A jump over four stored ranges pushes five events, more than the
-FIFO holds, while the statistics side can be held by host accesses.
+Ranges wait in a pending buffer of four entries from their take until their
+final merge. ``drain_take`` is a register, set at the bank edge before a take
+when the buffer will still have room. The oldest range that has not been
+issued goes first. A range is issued only when more burst FIFO entries are
+free than there are updates in the read and merge stages, so every update in
+flight can push its event (three free entries with the pipeline full). The
+free count already holds every push up to the edge before.
 
-After ``rst_n`` the engine writes a cleared head word to each of its 256 flows
-(the valid bit clear), one per bank cycle, before it takes any range.
+A replay is decided in the merge cycle. At ``e+2`` the first pass is written
+and its event pushed, the issue pointer returns to the replayed range, which
+is still the oldest in the buffer, and the two later issues (the one in the
+read stage and the one made at ``e+2``) are cancelled with no write, event or
+late count. The replayed range is read again at ``e+3`` and sees the first
+pass in the macro. The cancelled ranges follow in order, so updates of a bank
+stay in their order of arrival. Each pass of a replay is a new issue and waits
+for FIFO credit like any other, which matters because a jump over four stored
+ranges pushes five events, more than the FIFO holds, while the statistics side
+can be held by host accesses. A replay costs two idle bank cycles.
+
+The late count is added one bank cycle after its merge. The age limit is
+registered in the engine, so a ``CONFIG`` write reaches the merges one bank
+cycle after its statistics edge.
+
+After ``rst_n`` the engine writes a cleared head word (valid bit clear) to
+each of its flows, 256 bank cycles (with two banks, both head macros at once),
+before it takes any range.
 
 Burst FIFO
 ~~~~~~~~~~
