@@ -41,3 +41,9 @@ reason = "host request and acknowledge handshake between hclk and clk_stat throu
 [[timing.macro_pin]]
 name = ["*/addr0", "*/addr1", "*/wmask0"]
 reason = "the SRAM Liberty limits the slew on address and mask pins to 0.04 ns, which no cell meets; their setup and hold tables are flat, so the design's 1.0 ns limit from the SDC applies"
+
+# The divider flop is clocked ahead of the tree roots, so in a zero-delay
+# netlist the divided clocks would rise after the core registers had updated.
+# An equal delay on the three root muxes lets all three trees rise together.
+[sim]
+delay_ps = { "u_clock_gen.u_core_mux.u_mux2" = 100, "u_clock_gen.u_bank_mux.u_mux2" = 100, "u_clock_gen.u_stat_mux.u_mux2" = 100 }
