@@ -1,0 +1,300 @@
+source [file join [file dirname [info script]] settings.tcl]
+set results $::env(RESULTS_DIR)
+file mkdir $results
+
+# run-time copies of the macro LEFs
+# The kit's macro LEFs carry no antenna data, so each input pin gets a gate area, without which the
+# router's antenna repair cannot see the nets into the macros.
+set macro_lefs {}
+foreach lef $::env(MACRO_LEFS) {
+  set text [read [set file [open $lef]]][close $file]
+  regsub -all {DIRECTION INPUT ;} $text "DIRECTION INPUT ;\n      ANTENNAGATEAREA 0.06 ;" text
+  lappend macro_lefs [set copy $results/[file tail $lef]]
+  puts -nonewline [set file [open $copy w]] $text
+  close $file
+}
+
+# netlist
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_verilog $::env(STAGE_INPUT)
+link_design $::env(DESIGN)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# macros by master and hierarchy
+set cell_area 0.0
+set bank_macros [dict create]
+set stat_macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    continue
+  }
+  set name [$inst getName]
+  switch -glob [$master getName] {
+    *_32x256_* {
+      if {![regexp {(?:bank|engine)[^./]*?(\d+)} $name -> bank]} {
+        error "macro $name names no bank"
+      }
+      dict lappend bank_macros $bank $inst
+    }
+    *_32x512_* {
+      regexp {(\d+)} $name -> index
+      lappend stat_macros [list $index $inst]
+    }
+    default {
+      error "macro $name of [$master getName] has no place in the floorplan"
+    }
+  }
+}
+set stat_macros [lmap pair [lsort -integer -index 0 $stat_macros] {lindex $pair 1}]
+if {[dict size $bank_macros] != 4 || [llength $stat_macros] != 2} {
+  error "the floorplan is drawn for four banks of three macros and two statistics macros"
+}
+
+# The head macro of banks 1 and 3 goes to the middle row, the other two stay in the edge row.
+set edge_macros [dict create]
+set third_macros [dict create]
+dict for {bank insts} $bank_macros {
+  if {[llength $insts] != 3} {
+    error "bank $bank has [llength $insts] macros, not 3"
+  }
+  set insts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
+  set third [lindex $insts end]
+  foreach inst $insts {
+    if {[string match -nocase *head* [$inst getName]]} {
+      set third $inst
+    }
+  }
+  dict set third_macros $bank $third
+  dict set edge_macros $bank [lsearch -all -inline -not -exact $insts $third]
+}
+
+set bank_master [[lindex [dict get $bank_macros 0] 0] getMaster]
+set stat_master [[lindex $stat_macros 0] getMaster]
+set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
+set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
+set stat_width [expr {double([$stat_master getWidth]) / $dbu}]
+set stat_height [expr {double([$stat_master getHeight]) / $dbu}]
+
+# outline and macro sites
+# Edge rows stand 40 um inside the core, neighbours at least 50 um apart. The south row opens 100 um
+# between banks 0 and 1 for the clock, reset and test pins, the north row 150 um between banks 2 and 3
+# for the AHB-Lite pins, and the middle row starts behind a 250 um west zone.
+set edge 40.0
+set spacing 50.0
+set south_opening 100.0
+set north_opening 150.0
+set west_zone 250.0
+set band_minimum 150.0
+set halo $MACRO_BLOCKAGE_HALO
+set ratio [expr {1.0 / $CORE_ASPECT_RATIO}]
+
+foreach lib [[ord::get_db] getLibs] {
+  if {[set tech_site [$lib findSite $PLACE_SITE]] ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {double([$tech_site getWidth]) / $dbu}]
+set row_height [expr {double([$tech_site getHeight]) / $dbu}]
+set margin_x [expr {ceil($CORE_MARGIN / $site_width) * $site_width}]
+set margin_y [expr {ceil($CORE_MARGIN / $row_height) * $row_height}]
+
+# Only R0 and MX are used, so every macro keeps its long edges horizontal. A turned macro would lay its
+# met4 supply bars along the met5 straps.
+proc facing {master side} {
+  set sum 0.0
+  set count 0
+  foreach mterm [$master getMTerms] {
+    if {[string match dout1* [$mterm getName]]} {
+      set box [$mterm getBBox]
+      set sum [expr {$sum + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  set read_north [expr {$sum / $count > [$master getHeight] / 2.0}]
+  return [expr {($side eq "north") == $read_north ? "R0" : "MX"}]
+}
+
+# The top edge of every macro lies 0.8 um above a multiple of 6.9 um, where its pins meet the global
+# routing grid cleanly.
+proc top_grid {top direction} {
+  set steps [expr {($top - 0.8) / 6.9}]
+  set steps [expr {$direction eq "up" ? ceil($steps) : $direction eq "down" ? floor($steps) : round($steps)}]
+  return [expr {$steps * 6.9 + 0.8}]
+}
+
+proc site {inst x top direction side} {
+  global site_width dbu
+  set master [$inst getMaster]
+  set width [expr {double([$master getWidth]) / $dbu}]
+  set height [expr {double([$master getHeight]) / $dbu}]
+  set x [expr {round($x / $site_width) * $site_width}]
+  set y [expr {[top_grid $top $direction] - $height}]
+  return [list $inst $x $y [expr {$x + $width}] [expr {$y + $height}] [facing $master $side]]
+}
+
+# Macro sites, placeable regions and rows for a core of the given width. The regions are the west zone,
+# the two bands and the two openings. The strips between the macros and the core edge and the gaps
+# between neighbouring macros carry wires only, so they get no rows.
+proc layout {core_width} {
+  global margin_x margin_y ratio row_height site_width edge halo west_zone
+  global south_opening north_opening bank_width bank_height stat_width stat_height edge_macros third_macros stat_macros
+  set x0 $margin_x
+  set y0 $margin_y
+  set die_width [expr {$core_width + 2 * $margin_x}]
+  set core_height [expr {round(($die_width / $ratio - 2 * $margin_y) / $row_height) * $row_height}]
+  set x1 [expr {$x0 + $core_width}]
+  set y1 [expr {$y0 + $core_height}]
+
+  set sites {}
+  foreach {row banks opening top direction side} [list \
+      south {0 1} $south_opening [expr {$y0 + $edge + $bank_height}] up north \
+      north {2 3} $north_opening [expr {$y1 - $edge}] down south] {
+    set gap [expr {($core_width - 2 * $edge - 5 * $bank_width - $opening) / 3}]
+    set x [expr {$x0 + $edge}]
+    foreach inst [concat [dict get $edge_macros [lindex $banks 0]] [list [dict get $third_macros [lindex $banks 0]]]] {
+      lappend sites [site $inst $x $top $direction $side]
+      set x [expr {$x + $bank_width + $gap}]
+    }
+    set x [expr {$x - $gap + $opening}]
+    foreach inst [dict get $edge_macros [lindex $banks 1]] {
+      lappend sites [site $inst $x $top $direction $side]
+      set x [expr {$x + $bank_width + $gap}]
+    }
+  }
+
+  # Statistics macro 0 serves banks 0 and 1 and faces the south band, macro 1 the north band. The third
+  # macros of banks 1 and 3 face their own engines.
+  set gap [expr {($core_width - $edge - $west_zone - 2 * $stat_width - 2 * $bank_width) / 3}]
+  set top [top_grid [expr {($y0 + $y1 + $stat_height) / 2}] nearest]
+  set x [expr {$x0 + $west_zone}]
+  foreach inst $stat_macros side {south north} {
+    lappend sites [site $inst $x $top nearest $side]
+    set x [expr {$x + $stat_width + $gap}]
+  }
+  set top [expr {$top - ($stat_height - $bank_height) / 2}]
+  foreach bank {1 3} side {south north} {
+    lappend sites [site [dict get $third_macros $bank] $x $top nearest $side]
+    set x [expr {$x + $bank_width + $gap}]
+  }
+
+  set south [lrange $sites 0 4]
+  set north [lrange $sites 5 9]
+  set middle [lrange $sites 10 13]
+  set south_top [expr {[lindex $south 0 4] + $halo}]
+  set north_bottom [expr {[lindex $north 0 2] - $halo}]
+  set middle_bottom [expr {[tcl::mathfunc::min {*}[lmap site $middle {lindex $site 2}]] - $halo}]
+  set middle_top [expr {[tcl::mathfunc::max {*}[lmap site $middle {lindex $site 4}]] + $halo}]
+  set zone_east [expr {[lindex $middle 0 1] - $halo}]
+  set regions [dict create \
+    west_zone [list $x0 $south_top $zone_east $north_bottom] \
+    south_band [list $zone_east $south_top $x1 $middle_bottom] \
+    north_band [list $zone_east $middle_top $x1 $north_bottom] \
+    south_opening [list [expr {[lindex $south 2 3] + $halo}] $y0 [expr {[lindex $south 3 1] - $halo}] $south_top] \
+    north_opening [list [expr {[lindex $north 2 3] + $halo}] $north_bottom [expr {[lindex $north 3 1] - $halo}] $y1]]
+
+  set rows {}
+  for {set index 0} {$index < round($core_height / $row_height)} {incr index} {
+    set bottom [expr {$y0 + $index * $row_height}]
+    set spans {}
+    foreach {name box} $regions {
+      lassign $box left low right high
+      if {$bottom >= $low - 1e-6 && $bottom + $row_height <= $high + 1e-6} {
+        lappend spans [list $left $right]
+      }
+    }
+    set merged {}
+    foreach span [lsort -real -index 0 $spans] {
+      if {[llength $merged] && [lindex $merged end 1] >= [lindex $span 0] - 1e-6} {
+        lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+      } else {
+        lappend merged $span
+      }
+    }
+    foreach span $merged {
+      set first [expr {int(ceil(([lindex $span 0] - $x0) / $site_width - 1e-6))}]
+      set last [expr {int(floor(([lindex $span 1] - $x0) / $site_width + 1e-6))}]
+      if {$last > $first} {
+        lappend rows [list $index $first [expr {$last - $first}]]
+      }
+    }
+  }
+  return [dict create core [list $x0 $y0 $x1 $y1] sites $sites regions $regions rows $rows]
+}
+
+proc row_area {rows} {
+  global site_width row_height
+  set sites 0
+  foreach row $rows {
+    incr sites [lindex $row 2]
+  }
+  return [expr {$sites * $site_width * $row_height}]
+}
+
+# The core is the narrowest whose rows hold the cells at the target utilization.
+set width_minimum [expr {2 * $edge + 5 * $bank_width + 3 * $spacing + max($south_opening, $north_opening)}]
+set width_minimum [expr {max($width_minimum, $west_zone + 2 * $stat_width + 2 * $bank_width + 3 * $spacing + $edge)}]
+set height_minimum [expr {2 * ($edge + $bank_height + 2 * $halo + $band_minimum) + $stat_height}]
+set width_minimum [expr {max($width_minimum, ($height_minimum + 2 * $margin_y) * $ratio - 2 * $margin_x)}]
+set target_area [expr {$cell_area * 100.0 / $CORE_UTILIZATION}]
+set low [expr {int(ceil($width_minimum / $site_width))}]
+set high [expr {4 * $low}]
+if {[row_area [dict get [layout [expr {$low * $site_width}]] rows]] >= $target_area} {
+  set high $low
+}
+while {$high - $low > 1} {
+  set middle [expr {($low + $high) / 2}]
+  if {[row_area [dict get [layout [expr {$middle * $site_width}]] rows]] < $target_area} {
+    set low $middle
+  } else {
+    set high $middle
+  }
+}
+set plan [layout [expr {$high * $site_width}]]
+
+lassign [dict get $plan core] x0 y0 x1 y1
+set die_width [expr {$x1 + $margin_x}]
+set die_height [expr {$y1 + $margin_y}]
+initialize_floorplan -site $PLACE_SITE -die_area [list 0 0 $die_width $die_height] -core_area [list $x0 $y0 $x1 $y1]
+make_tracks
+
+foreach site [dict get $plan sites] {
+  lassign $site inst x y - - orient
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+set orients [dict create]
+foreach row [$block getRows] {
+  dict set orients [lindex [$row getOrigin] 1] [$row getOrient]
+  odb::dbRow_destroy $row
+}
+foreach row [dict get $plan rows] {
+  lassign $row index first count
+  set x [expr {round(($x0 + $first * $site_width) * $dbu)}]
+  set y [expr {round(($y0 + $index * $row_height) * $dbu)}]
+  odb::dbRow_create $block ROW_${index}_$first $tech_site $x $y [dict get $orients $y] HORIZONTAL $count [$tech_site getWidth]
+}
+
+set free [row_area [dict get $plan rows]]
+puts [format "outline: die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+puts [format "cells %.0f um2, rows %.0f um2, utilization %.1f%%" $cell_area $free [expr {100 * $cell_area / $free}]]
+dict for {name box} [dict get $plan regions] {
+  lassign $box left low right high
+  puts [format "region %-14s %8.2f %8.2f %8.2f %8.2f" $name $left $low $right $high]
+}
+
+# taps and pins
+tapcell -distance 14 -tapcell_master $TAP_CELL_NAME
+source [file join [file dirname [info script]] pins.tcl]
+
+write_db $results/$::env(DESIGN).odb
+write_def $results/$::env(DESIGN).def

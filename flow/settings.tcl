@@ -1,0 +1,35 @@
+# Each setting can be overridden from the environment under its own name.
+proc setting {name value} {
+  if {[info exists ::env($name)]} {
+    set value $::env($name)
+  }
+  set ::$name $value
+}
+
+# floorplan
+setting PLACE_SITE unithd
+setting CORE_UTILIZATION 56
+setting CORE_ASPECT_RATIO 0.625
+setting CORE_MARGIN 10
+setting MACRO_BLOCKAGE_HALO 10
+setting TAP_CELL_NAME sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# pins
+setting IO_PLACER_H met3
+setting IO_PLACER_V met2
+
+# routing layers
+setting MIN_ROUTING_LAYER met1
+setting MAX_ROUTING_LAYER met4
+setting MIN_CLK_ROUTING_LAYER met3
+setting ROUTING_LAYER_ADJUSTMENT 0.2
+
+# placement
+setting SET_RC_TCL [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms sky130hd setRC.tcl]
+setting DONT_USE_CELLS {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+setting PLACE_DENSITY 0.66
+setting GPL_TIMING_DRIVEN 1
+setting GPL_ROUTABILITY_DRIVEN 1
+setting GLOBAL_PLACEMENT_ARGS {}
+setting CELL_PAD_IN_SITES_GLOBAL_PLACEMENT 1
+setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0

@@ -1,0 +1,495 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+from collections import defaultdict
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), '..'))
+SIGNAL_LAYERS = ['met1', 'met2', 'met3', 'met4']
+ORIENTS = {'N', 'S', 'FN', 'FS'}
+EDGE = 40.0
+SPACING = 50.0
+START_TOLERANCE = 1.5
+REGION_LIMIT = 65.0
+
+
+class Miss(Exception):
+    pass
+
+
+def settings(path):
+    script = 'source {%s}\nforeach name [lsort [info globals]] {\n' \
+             '  if {[string is upper [string index $name 0]] && ![array exists ::$name]} {\n' \
+             '    puts "$name=[set ::$name]"\n  }\n}\n' % path
+    result = subprocess.run(['tclsh'], input=script, capture_output=True, text=True)
+    if result.returncode:
+        raise Miss('cannot read %s: %s' % (path, result.stderr.strip()))
+    return dict(line.split('=', 1) for line in result.stdout.splitlines() if '=' in line)
+
+
+def read_lef(path, masters):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Miss('cannot read %s: %s' % (path, error))
+    for block in re.finditer(r'^MACRO (\S+)(.*?)^END\s+\1\b', text, re.S | re.M):
+        name, body = block.groups()
+        size = re.search(r'SIZE\s+([\d.]+)\s+BY\s+([\d.]+)', body)
+        kind = re.search(r'CLASS\s+([^;]+);', body)
+        pins = {}
+        for pin in re.finditer(r'PIN (\S+)(.*?)END\s+\1\s', body, re.S):
+            pin_name, pin_body = pin.groups()
+            direction = re.search(r'DIRECTION (\w+)', pin_body)
+            shapes = []
+            layer = None
+            for item in re.finditer(r'LAYER (\S+)|RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)', pin_body):
+                if item.group(1):
+                    layer = item.group(1)
+                else:
+                    shapes.append((layer,) + tuple(float(v) for v in item.groups()[1:]))
+            pins[pin_name] = (direction.group(1) if direction else 'INOUT', shapes)
+        masters[name] = {
+            'width': float(size.group(1)), 'height': float(size.group(2)),
+            'class': ' '.join(kind.group(1).split()) if kind else '', 'pins': pins}
+
+
+def statements(lines):
+    buffer = []
+    for line in lines:
+        buffer.append(line)
+        if line.rstrip().endswith(';'):
+            yield ' '.join(buffer)
+            buffer = []
+
+
+def unescape(name):
+    return name.replace('\\', '')
+
+
+def read_def(path):
+    try:
+        lines = open(path).read().split('\n')
+    except OSError as error:
+        raise Miss('cannot read %s: %s' % (path, error))
+    design = {'components': {}, 'pins': {}, 'nets': {}, 'special': defaultdict(list), 'vias': {},
+              'rows': [], 'units': 1000.0, 'die': None}
+    section = None
+    body = []
+    for line in lines:
+        word = line.split()[:1]
+        if not word:
+            continue
+        word = word[0]
+        if section:
+            if word == 'END' and line.split()[1:2] == [section]:
+                design[section] = body
+                section = None
+                body = []
+            else:
+                body.append(line)
+            continue
+        if word in ('COMPONENTS', 'PINS', 'NETS', 'SPECIALNETS', 'VIAS'):
+            section = word
+        elif word == 'UNITS':
+            design['units'] = float(line.split()[3])
+        elif word == 'DIEAREA':
+            numbers = [float(v) for v in re.findall(r'-?\d+', line)]
+            design['die'] = numbers[:4]
+        elif word == 'ROW':
+            fields = line.split()
+            design['rows'].append((float(fields[3]), float(fields[4]), int(fields[7]), int(fields[9]), float(fields[11])))
+    if design['die'] is None or 'COMPONENTS' not in design:
+        raise Miss('%s has no die area or no components' % path)
+    unit = design['units']
+    design['die'] = [v / unit for v in design['die']]
+    for text in statements(design.pop('COMPONENTS')):
+        match = re.match(r'\s*-\s+(\S+)\s+(\S+)(.*)', text)
+        place = re.search(r'\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)', text)
+        name, master, _ = match.groups()
+        design['components'][unescape(name)] = {
+            'master': master,
+            'place': (float(place.group(2)) / unit, float(place.group(3)) / unit, place.group(4)) if place else None}
+    for text in statements(design.pop('PINS', [])):
+        match = re.match(r'\s*-\s+(\S+)', text)
+        layer = re.search(r'LAYER\s+(\S+)', text)
+        place = re.search(r'(PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)', text)
+        use = re.search(r'USE\s+(\w+)', text)
+        design['pins'][unescape(match.group(1))] = {
+            'layer': layer.group(1) if layer else None,
+            'place': (float(place.group(2)) / unit, float(place.group(3)) / unit) if place else None,
+            'use': use.group(1) if use else 'SIGNAL'}
+    for text in statements(design.pop('VIAS', [])):
+        match = re.match(r'\s*-\s+(\S+)', text)
+        layers = re.search(r'LAYERS\s+(\S+)\s+(\S+)\s+(\S+)', text)
+        if match and layers:
+            design['vias'][match.group(1)] = layers.groups()
+    for text in statements(design.pop('NETS', [])):
+        match = re.match(r'\s*-\s+(\S+)', text)
+        head = text.split('+')[0]
+        pins = [(unescape(c), p) for c, p in re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', head)]
+        routed = re.findall(r'(?:ROUTED|NEW)\s+(\w+)', text)
+        design['nets'][unescape(match.group(1))] = {'pins': pins, 'layers': set(routed)}
+    for text in statements(design.pop('SPECIALNETS', [])):
+        net = re.match(r'\s*-\s+(\S+)', text).group(1)
+        for x, y, via in re.findall(r'\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+([A-Za-z]\w*)', text):
+            design['special'][net].append((via, float(x) / unit, float(y) / unit))
+    return design
+
+
+def placed_box(component, master):
+    x, y, orient = component['place']
+    width, height = master['width'], master['height']
+    if orient in ('E', 'W', 'FE', 'FW'):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def transform(shape, master, component):
+    x, y, orient = component['place']
+    width, height = master['width'], master['height']
+    _, x0, y0, x1, y1 = shape
+    if orient in ('S', 'FN'):
+        x0, x1 = width - x1, width - x0
+    if orient in ('S', 'FS'):
+        y0, y1 = height - y1, height - y0
+    return (x + x0, y + y0, x + x1, y + y1)
+
+
+def overlap(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+class Check:
+    def __init__(self):
+        self.failed = 0
+
+    def report(self, name, misses, detail):
+        if misses:
+            self.failed += 1
+            print('FAIL %s: %s' % (name, detail))
+            for miss in misses[:10]:
+                print('     %s' % miss)
+            if len(misses) > 10:
+                print('     and %d more' % (len(misses) - 10))
+        else:
+            print('PASS %s: %s' % (name, detail))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('def_file', nargs='?', default=os.path.join(ROOT, 'build/benguela_sga/place/benguela_sga.def'))
+    parser.add_argument('--settings', default=os.path.join(ROOT, 'flow/settings.tcl'))
+    args = parser.parse_args()
+
+    config = settings(args.settings)
+    masters = {}
+    kit = os.path.join(os.environ.get('PDK_ROOT', '/opt/pdk'), 'sky130A/libs.ref')
+    cell_lef = os.environ.get('CELL_LEF', os.path.join(kit, 'sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef'))
+    macro_lefs = os.environ.get('MACRO_LEFS', ' '.join(
+        os.path.join(kit, 'sky130_sram_macros/lef/%s.lef' % name)
+        for name in ('sky130_sram_1kbyte_1rw1r_32x256_8', 'sky130_sram_2kbyte_1rw1r_32x512_8'))).split()
+    for path in [cell_lef] + macro_lefs:
+        read_lef(path, masters)
+    design = read_def(args.def_file)
+    check = Check()
+    halo = float(config['MACRO_BLOCKAGE_HALO'])
+
+    unknown = sorted({c['master'] for c in design['components'].values() if c['master'] not in masters})
+    if unknown:
+        raise Miss('masters without a LEF view: %s' % ', '.join(unknown))
+
+    # core from the rows
+    if not design['rows']:
+        raise Miss('the DEF has no rows')
+    levels = sorted({y for _, y, _, _, _ in design['rows']})
+    row_height = min(b - a for a, b in zip(levels, levels[1:])) / design['units']
+    rows = [(x / design['units'], y / design['units'], count * step / design['units'], row_height)
+            for x, y, count, _, step in design['rows']]
+    core = (min(r[0] for r in rows), min(r[1] for r in rows),
+            max(r[0] + r[2] for r in rows), max(r[1] + r[3] for r in rows))
+
+    macros = {n: c for n, c in design['components'].items() if masters[c['master']]['class'].startswith('BLOCK')}
+    cells = {n: c for n, c in design['components'].items() if not masters[c['master']]['class'].startswith('BLOCK')}
+    if len(macros) != 14:
+        raise Miss('expected 14 macros, found %d' % len(macros))
+    unplaced = [n for n, c in macros.items() if c['place'] is None]
+    if unplaced:
+        raise Miss('unplaced macros: %s' % ', '.join(unplaced))
+    boxes = {n: placed_box(c, masters[c['master']]) for n, c in macros.items()}
+
+    # macro rows
+    middle_y = (core[1] + core[3]) / 2
+    south = sorted((n for n in boxes if boxes[n][1] - core[1] < 100), key=lambda n: boxes[n][0])
+    north = sorted((n for n in boxes if core[3] - boxes[n][3] < 100), key=lambda n: boxes[n][0])
+    middle = sorted((n for n in boxes if n not in south and n not in north), key=lambda n: boxes[n][0])
+    south_top = max(boxes[n][3] for n in south)
+    north_bottom = min(boxes[n][1] for n in north)
+    middle_bottom = min(boxes[n][1] for n in middle)
+    middle_top = max(boxes[n][3] for n in middle)
+    misses = ['%s rows: %d south, %d middle, %d north' % ('macro', len(south), len(middle), len(north))] \
+        if (len(south), len(middle), len(north)) != (5, 4, 5) else []
+    check.report('macro rows', misses, 'five in the south row, four in the middle row, five in the north row')
+
+    # orientation and read port
+    misses = []
+    for name, component in macros.items():
+        master = masters[component['master']]
+        orient = component['place'][2]
+        if orient not in ORIENTS:
+            misses.append('%s is turned (%s)' % (name, orient))
+            continue
+        read = [transform(s, master, component) for p, (d, shapes) in master['pins'].items()
+                if p.startswith('dout1') for s in shapes]
+        centre = sum((b[1] + b[3]) / 2 for b in read) / len(read)
+        box = boxes[name]
+        facing = 'north' if centre > (box[1] + box[3]) / 2 else 'south'
+        if name in south and facing != 'north':
+            misses.append('%s in the south row reads to the %s' % (name, facing))
+        if name in north and facing != 'south':
+            misses.append('%s in the north row reads to the %s' % (name, facing))
+    check.report('macro orientation', misses, 'R0, MX, MY or R180 only, edge rows read toward the bands')
+
+    # distances
+    misses = []
+    for name, box in boxes.items():
+        margin = min(box[0] - core[0], box[1] - core[1], core[2] - box[2], core[3] - box[3])
+        if margin < EDGE - 1e-3:
+            misses.append('%s stands %.2f um from the core edge' % (name, margin))
+    names = sorted(boxes)
+    for i, a in enumerate(names):
+        for b in names[i + 1:]:
+            A, B = boxes[a], boxes[b]
+            gap = max(B[0] - A[2], A[0] - B[2], B[1] - A[3], A[1] - B[3])
+            if gap < SPACING - 1e-3:
+                misses.append('%s and %s stand %.2f um apart' % (a, b, gap))
+    check.report('macro distances', misses, 'at least %.0f um from the core edge and %.0f um apart' % (EDGE, SPACING))
+
+    # supply bars
+    misses = []
+    via4 = {v for v, layers in design['vias'].items() if layers[0] == 'met4' and layers[2] == 'met5'}
+    for name, component in macros.items():
+        master = masters[component['master']]
+        for pin, net in (('vccd1', 'VPWR'), ('vssd1', 'VGND')):
+            bars = [transform(s, master, component) for s in master['pins'][pin][1] if s[0] == 'met4']
+            for bar in bars:
+                count = sum(1 for via, x, y in design['special'].get(net, [])
+                            if via in via4 and bar[0] <= x <= bar[2] and bar[1] <= y <= bar[3])
+                if count < 2:
+                    misses.append('%s %s bar at x %.2f has %d met5 vias' % (name, pin, bar[0], count))
+    check.report('macro supply', misses, 'every met4 supply bar of every macro meets met5 straps')
+
+    # keep-outs
+    misses = []
+    placed = {n: c for n, c in cells.items() if c['place']}
+    keepouts = [(n, (b[0] - halo, b[1] - halo, b[2] + halo, b[3] + halo)) for n, b in boxes.items()]
+    for name, component in placed.items():
+        box = placed_box(component, masters[component['master']])
+        for macro, keepout in keepouts:
+            if overlap(box, keepout):
+                misses.append('%s lies within %.0f um of %s' % (name, halo, macro))
+    check.report('keep-outs', misses, '%d placed cells outside the %.0f um halos' % (len(placed), halo))
+
+    # pins
+    misses = []
+    die = design['die']
+    south_opening = widest_gap([boxes[n] for n in south])
+    north_opening = widest_gap([boxes[n] for n in north])
+    for name, pin in design['pins'].items():
+        if pin['use'] in ('POWER', 'GROUND'):
+            continue
+        if pin['place'] is None:
+            misses.append('%s is not placed' % name)
+            continue
+        x, y = pin['place']
+        side = min((abs(x - die[0]), 'west'), (abs(die[2] - x), 'east'), (abs(y - die[1]), 'south'),
+                   (abs(die[3] - y), 'north'))[1]
+        if re.match(r'desc[01]_', name):
+            want, low, high, along = 'west', south_top, north_bottom, y
+        elif name.startswith('h'):
+            want, low, high, along = 'north', north_opening[0], north_opening[1], x
+        elif name in ('clk_core', 'rst_n'):
+            centre = sum(south_opening) / 2
+            want, low, high, along = 'south', centre - 25, centre + 25, x
+        elif name == 'test_mode' or name.startswith('scan_'):
+            want, low, high, along = 'south', south_opening[0], south_opening[1], x
+        else:
+            misses.append('%s has no side' % name)
+            continue
+        if side != want or not low <= along <= high:
+            misses.append('%s at (%.2f, %.2f) is off its %s stretch %.2f-%.2f' % (name, x, y, want, low, high))
+        if pin['layer'] not in SIGNAL_LAYERS:
+            misses.append('%s is on %s' % (name, pin['layer']))
+    check.report('pin sides', misses, 'descriptors west, AHB-Lite north opening, clock, reset and test south opening')
+
+    # routing layers
+    misses = []
+    if (config.get('MIN_ROUTING_LAYER'), config.get('MAX_ROUTING_LAYER')) != (SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1]):
+        misses.append('settings route signals on %s-%s' % (config.get('MIN_ROUTING_LAYER'), config.get('MAX_ROUTING_LAYER')))
+    for name, net in design['nets'].items():
+        extra = net['layers'] - set(SIGNAL_LAYERS) - {'li1'}
+        if extra:
+            misses.append('%s is routed on %s' % (name, ', '.join(sorted(extra))))
+    check.report('routing layers', misses, 'signals on met1 to met4')
+
+    # utilization
+    share = sum(1 for c in cells.values() if c['place']) / max(1, len(cells))
+    row_area = sum(r[2] * r[3] for r in rows)
+    taps = {n for n, c in cells.items() if 'WELLTAP' in masters[c['master']]['class']}
+    if share < 0.5:
+        area = sum(masters[c['master']]['width'] * masters[c['master']]['height']
+                   for n, c in cells.items() if n not in taps)
+        target = float(config['CORE_UTILIZATION'])
+        utilization = 100 * area / row_area
+        # Below the target is right only where an edge row already fills the core at its least spacing.
+        bound = any(tight([boxes[n] for n in row], core) for row in (south, north))
+        misses = []
+        if utilization > target + START_TOLERANCE or (utilization < target - START_TOLERANCE and not bound):
+            misses.append('%.1f%% against %.0f%%' % (utilization, target))
+        check.report('starting utilization', misses, '%.1f%% of the rows (%.0f um2 of %.0f um2)%s' % (
+            utilization, area, row_area, ', the outline bound by the macro rows' if bound else ''))
+    else:
+        east = (boxes[middle[1]][2] + boxes[middle[2]][0]) / 2
+        zone_east = boxes[middle[0]][0]
+        regions = {
+            'west zone': (core[0], south_top, zone_east, north_bottom),
+            'south band': (zone_east, south_top, east, middle_bottom),
+            'south east end': (east, south_top, core[2], middle_bottom),
+            'north band': (zone_east, middle_top, east, north_bottom),
+            'north east end': (east, middle_top, core[2], north_bottom),
+            'south opening': (south_opening[0], core[1], south_opening[1], south_top),
+            'north opening': (north_opening[0], north_bottom, north_opening[1], core[3])}
+        free = defaultdict(float)
+        used = defaultdict(float)
+        for x, y, width, height in rows:
+            for region, box in regions.items():
+                left, right = max(x, box[0]), min(x + width, box[2])
+                if right > left and box[1] <= y + height / 2 <= box[3]:
+                    free[region] += (right - left) * height
+        total = 0.0
+        for name, component in placed.items():
+            master = masters[component['master']]
+            area = master['width'] * master['height']
+            total += area
+            box = placed_box(component, master)
+            cx, cy = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            for region, limits in regions.items():
+                if limits[0] <= cx < limits[2] and limits[1] <= cy < limits[3]:
+                    used[region] += area
+                    break
+        misses = []
+        for region in regions:
+            if not free[region]:
+                misses.append('%s has no rows' % region)
+                continue
+            utilization = 100 * used[region] / free[region]
+            print('     %-15s %6.1f%% of %9.0f um2' % (region, utilization, free[region]))
+            if utilization > REGION_LIMIT:
+                misses.append('%s at %.1f%%' % (region, utilization))
+        check.report('utilization', misses, '%.1f%% overall, no region above %.0f%%' % (100 * total / row_area, REGION_LIMIT))
+
+    # divider
+    check.report('divider loads', divider(design, masters, cells), 'the divider flops drive only the two bypass muxes')
+
+    print('%d checks failed' % check.failed if check.failed else 'all checks passed')
+    return 1 if check.failed else 0
+
+
+def tight(row, core):
+    row = sorted(row)
+    gaps = sorted(b[0] - a[2] for a, b in zip(row, row[1:]))[:-1]
+    return row[0][0] - core[0] < EDGE + 1 and core[2] - row[-1][2] < EDGE + 1 and all(g < SPACING + 1 for g in gaps)
+
+
+def widest_gap(row):
+    row = sorted(row)
+    gaps = [(b[0] - a[2], a[2], b[0]) for a, b in zip(row, row[1:])]
+    return max(gaps)[1:]
+
+
+def divider(design, masters, cells):
+    loads = defaultdict(list)
+    drivers = {}
+    for name, net in design['nets'].items():
+        for component, pin in net['pins']:
+            if component == 'PIN':
+                continue
+            master = masters[design['components'][component]['master']]
+            direction = master['pins'].get(pin, ('INOUT',))[0]
+            if direction == 'OUTPUT':
+                drivers[(component, pin)] = name
+            else:
+                loads[name].append((component, pin))
+    outputs = defaultdict(list)
+    for (component, pin), net in drivers.items():
+        outputs[component].append(net)
+
+    def sequential(component):
+        pins = masters[design['components'][component]['master']]['pins']
+        return any(p in pins for p in ('CLK', 'CLK_N', 'GATE', 'GATE_N')) or \
+            masters[design['components'][component]['master']]['class'].startswith('BLOCK')
+
+    def is_mux(component):
+        return 'mux2' in design['components'][component]['master']
+
+    def passing(component):
+        master = design['components'][component]['master']
+        return re.search(r'__(clk)?(buf|dly|inv)', master) is not None
+
+    def through_buffers(net):
+        nets = [net]
+        for current in nets:
+            for component, pin in loads[current]:
+                if passing(component):
+                    nets.extend(n for n in outputs[component] if n not in nets)
+        return nets
+
+    root = next((n for n, net in design['nets'].items() if ('PIN', 'clk_core') in net['pins']), None)
+    if root is None:
+        return ['no net on the clk_core pin']
+    root_flops = {c for n in through_buffers(root) for c, p in loads[n] if p in ('CLK', 'CLK_N') and c in cells}
+    clock_muxes = {c for c in cells if is_mux(c) and any(
+        p in ('CLK', 'CLK_N', 'clk0', 'clk1') for n in outputs[c] for m in through_buffers(n) for _, p in loads[m])}
+
+    def cone(flop):
+        sinks = []
+        seen = set()
+        stack = list(outputs[flop])
+        while stack:
+            net = stack.pop()
+            if any(c == 'PIN' for c, _ in design['nets'][net]['pins']):
+                sinks.append(('PIN', net))
+            for component, pin in loads[net]:
+                if component in clock_muxes or sequential(component):
+                    sinks.append((component, pin))
+                elif component not in seen:
+                    seen.add(component)
+                    stack.extend(outputs[component])
+        return sinks
+
+    dividers = [f for f in root_flops if any(c in clock_muxes for c, _ in cone(f))]
+    if not dividers:
+        return ['no flop on the clk_core pin reaches a clock mux, so the divider cannot be found']
+    misses = []
+    muxes = set()
+    for flop in sorted(dividers):
+        for component, pin in cone(flop):
+            if component in clock_muxes and pin in ('A0', 'A1'):
+                muxes.add(component)
+            elif component in dividers and pin == 'D':
+                continue
+            else:
+                misses.append('%s drives %s/%s' % (flop, component, pin))
+    if len(muxes) != 2:
+        misses.append('the divider reaches %d clock muxes: %s' % (len(muxes), ', '.join(sorted(muxes))))
+    print('     divider flops: %s' % ', '.join(sorted(dividers)))
+    return misses
+
+
+if __name__ == '__main__':
+    try:
+        sys.exit(main())
+    except Miss as error:
+        print('FAIL input: %s' % error)
+        sys.exit(2)
