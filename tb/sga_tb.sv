@@ -1,0 +1,2173 @@
+module sga_tb;
+
+  // ports
+  logic        clk_core = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        hclk = 1'b0;
+  logic        hresetn = 1'b1;
+  logic [1:0]  lane_valid = 2'b00;
+  logic [63:0] lane_data [2] = '{64'd0, 64'd0};
+  wire  [1:0]  lane_ready;
+  logic        hsel = 1'b0;
+  logic [13:0] haddr = 14'd0;
+  logic [1:0]  htrans = 2'b00;
+  logic        hwrite = 1'b0;
+  logic [2:0]  hsize = 3'd2;
+  logic [31:0] hwdata = 32'd0;
+  wire         hready;
+  wire  [31:0] hrdata;
+  wire         hreadyout;
+  wire         hresp;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = 8'd0;
+  wire  [7:0]  scan_out;
+
+  // settings
+  string test_name = "workload";
+  real   period_ns = 10.0;
+  int    hclk_ps = 25000;
+  int    hclk_phase_ps = 3300;
+  int    seed = 1;
+  real   watchdog_us = 4000.0;
+  int    num_banks = 4;
+
+  localparam int CONFIG_ADDRESS = 'h3000;
+  localparam int STATUS_ADDRESS = 'h3004;
+  localparam int ERROR_DROPS_ADDRESS = 'h3008;
+  localparam int LATE_COUNT_ADDRESS = 'h3010;
+  localparam int BURST_HIST_ADDRESS = 'h2000;
+  localparam int RUN_HIST_ADDRESS = 'h2080;
+  localparam int BURST_HIST_CLEAR_ADDRESS = 'h2100;
+  localparam int RUN_HIST_CLEAR_ADDRESS = 'h2180;
+  localparam int FLOW_CLEAR_ADDRESS = 'h1000;
+  localparam int SWEEP_NS = 20480;
+  localparam int AVAILABLE_LIMIT_NS = 21500;
+  localparam int RESYNC = 1;
+  localparam int ERROR_FLAG = 2;
+
+  // failures
+  int fail_count = 0;
+  int fail_kinds [string];
+
+  // random numbers, independent of the simulator's own generator
+  int unsigned random_state = 32'h2545f491;
+
+  // reference model
+  bit          flow_valid [1024];
+  bit   [15:0] flow_head [1024];
+  int          flow_run [1024];
+  int          flow_age [1024];
+  int          flow_ranges [1024];
+  int          range_offset [1024][5];
+  int          range_length [1024][5];
+  bit          flow_touched [1024];
+  longint      total_lost [1024];
+  longint      total_bursts [1024];
+  longint      cleared_lost [1024];
+  longint      cleared_bursts [1024];
+  longint      total_burst_hist [32];
+  longint      total_run_hist [32];
+  longint      cleared_burst_hist [32];
+  longint      cleared_run_hist [32];
+  longint      late_by_flow_bits [4];
+  longint      model_error_drops;
+  longint      model_events;
+  int          model_age_limit = 16;
+
+  // descriptor lanes
+  typedef struct {
+    int          gap;
+    logic [63:0] data;
+  } lane_item_t;
+
+  lane_item_t  lane_queue [2][$];
+  lane_item_t  lane_current [2];
+  bit          lane_busy [2];
+  int          lane_wait [2];
+  longint      lane_accepted [2];
+  longint      core_cycles = 0;
+  bit          ready_checks = 0;
+  real         core_release_ns = -1.0e9;
+  longint      core_release_cycle = 0;
+  real         ready_rise_ns = 0.0;
+  bit          ready_seen = 1;
+  bit          measure = 0;
+  longint      offered_cycles = 0;
+  longint      offered_accepted = 0;
+  real         offered_first_ns = -1.0;
+  real         offered_last_ns = 0.0;
+  longint      ready_low_cycles = 0;
+  longint      same_flow_pairs = 0;
+  bit          lanes_random = 0;
+
+  // AHB-Lite master, with a second slave on the bus
+  typedef struct {
+    bit        select;
+    bit [1:0]  trans;
+    bit        write;
+    bit [2:0]  size;
+    bit [13:0] address;
+    bit [31:0] wdata;
+    int        other_wait;
+    bit        cancel_on_error;
+  } transfer_t;
+
+  typedef struct {
+    bit        error;
+    bit [31:0] rdata;
+    bit        cancelled;
+    bit        aborted;
+  } response_t;
+
+  bit   other_phase = 0;
+  logic other_ready = 1'b1;
+
+  // one process runs every transfer list, which keeps the compiled callers small
+  transfer_t server_list [$];
+  response_t server_result [$];
+  bit        server_aligned = 0;
+  int        server_gap = 0;
+  bit        server_busy = 0;
+
+  // AHB-Lite response monitor
+  bit ahb_checks = 0;
+  bit monitor_phase = 0;
+  bit monitor_idle_phase = 0;
+  bit monitor_error_first = 0;
+  longint error_responses = 0;
+
+  // case files
+  typedef struct {
+    int        address;
+    bit [31:0] value;
+    bit        error;
+  } observed_t;
+
+  observed_t case_reads [$];
+  int        case_expects = 0;
+  int        model_notes = 0;
+
+  // in-order traffic in which every gap is declared in the same way with or without coalescing:
+  // a new gap opens only after more than the age limit of numbers followed the last one
+  int gen_next [1024];
+  int gen_since_gap [1024];
+  bit gen_started [1024];
+
+  // fillers: distinct flows that never lose a number, used to back up a queue
+  int filler_next = 0;
+
+  // tests
+  string directed_cases [$] = '{"directed_age_limits", "directed_age_out", "directed_error_drops", "directed_histogram",
+                                "directed_jump_ranges", "directed_jump_run", "directed_jump_two_gaps",
+                                "directed_late_duplicate", "directed_long_outage", "directed_overflow",
+                                "directed_read_clear", "directed_resync_fold", "directed_resync_mid",
+                                "directed_saturate_bursts", "directed_saturate_lost"};
+  string random_cases [$] = '{"random_1", "random_2", "random_3"};
+
+  // background traffic kept going by a thread while a test works the host side
+  bit background_on = 0;
+  int background_flows [$];
+
+  class bench;
+
+    static function real now_ns();
+      return $realtime / 1ns;
+    endfunction
+
+    // prints the first three failures of each kind, a kind being the message without its numbers
+    static function void fail(input string message);
+      string kind;
+      fail_count++;
+      kind = "";
+      for (int index = 0; index < message.len(); index++)
+        if (message.getc(index) == "0" && index + 1 < message.len() && message.getc(index + 1) == "x")
+          while (index + 1 < message.len() && message.substr(index + 1, index + 1) inside {"x", "0", "1", "2", "3", "4", "5", "6",
+                                                                                          "7", "8", "9", "a", "b", "c", "d", "e", "f"})
+            index++;
+        else if (message.getc(index) < "0" || message.getc(index) > "9")
+          kind = {kind, message.substr(index, index)};
+      if (!fail_kinds.exists(kind))
+        fail_kinds[kind] = 0;
+      fail_kinds[kind]++;
+      if (fail_kinds[kind] <= 3)
+        $display("BENCH FAIL %s (at %0.1f ns)", message, now_ns());
+    endfunction
+
+    static task finish_run();
+      if (ready_rise_ns > 0.0)
+        $display("FIGURE ready_after_reset_ns %0.0f", ready_rise_ns);
+      foreach (fail_kinds[kind])
+        if (fail_kinds[kind] > 3)
+          $display("BENCH FAIL %0d more like: %s", fail_kinds[kind] - 3, kind);
+      $display("FIGURE cycles %0d", core_cycles);
+      if (fail_count == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %0d checks failed in test %s", fail_count, test_name);
+      $finish;
+    endtask
+
+    static task fatal(input string message);
+      fail(message);
+      finish_run();
+    endtask
+
+    static function int unsigned random32();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 17;
+      random_state ^= random_state << 5;
+      return random_state;
+    endfunction
+
+    static function int random_below(input int limit);
+      return int'(random32() % limit);
+    endfunction
+
+    static function void model_reset();
+      for (int flow = 0; flow < 1024; flow++) begin
+        flow_valid[flow] = 0;
+        flow_ranges[flow] = 0;
+        flow_touched[flow] = 0;
+        total_lost[flow] = 0;
+        total_bursts[flow] = 0;
+        cleared_lost[flow] = 0;
+        cleared_bursts[flow] = 0;
+      end
+      for (int bin = 0; bin < 32; bin++) begin
+        total_burst_hist[bin] = 0;
+        total_run_hist[bin] = 0;
+        cleared_burst_hist[bin] = 0;
+        cleared_run_hist[bin] = 0;
+      end
+      for (int bank = 0; bank < 4; bank++)
+        late_by_flow_bits[bank] = 0;
+      model_error_drops = 0;
+      model_events = 0;
+      model_age_limit = 16;
+    endfunction
+
+    static function int histogram_bin(input int value);
+      int lead;
+      if (value < 16)
+        return value;
+      if (value >= 224)
+        return 31;
+      lead = 7;
+      while (((value >> lead) & 1) == 0)
+        lead--;
+      return 16 + 4 * (lead - 4) + ((value >> (lead - 2)) & 3);
+    endfunction
+
+    static function int saturate(input int value, input int limit);
+      return (value > limit) ? limit : value;
+    endfunction
+
+    static function void model_event(input int flow, input int length, input int run);
+      int burst_bin;
+      int run_bin;
+      total_lost[flow] += length;
+      total_bursts[flow] += 1;
+      burst_bin = histogram_bin(length);
+      run_bin = histogram_bin(run);
+      total_burst_hist[burst_bin] += 1;
+      total_run_hist[run_bin] += 1;
+      model_events++;
+    endfunction
+
+    static function void declare_oldest(input int flow);
+      int first_end;
+      first_end = range_offset[flow][0] + range_length[flow][0];
+      model_event(flow, range_offset[flow][0], flow_run[flow]);
+      flow_head[flow] += 16'(first_end);
+      flow_run[flow] = range_length[flow][0];
+      for (int slot = 0; slot < flow_ranges[flow] - 1; slot++) begin
+        range_offset[flow][slot] = range_offset[flow][slot + 1] - first_end;
+        range_length[flow][slot] = range_length[flow][slot + 1];
+      end
+      flow_ranges[flow]--;
+      flow_age[flow] = 0;
+    endfunction
+
+    static function void model_update(input int flow, input int start, input int count, input bit resync);
+      bit [15:0] start_seq;
+      int offset;
+      int behind;
+      int low;
+      int high;
+      int kept;
+      int head_end;
+      bit placed;
+      int merged_offset [5];
+      int merged_length [5];
+
+      start_seq = 16'(start);
+      forever begin
+        // start
+        if (!flow_valid[flow] || resync) begin
+          flow_valid[flow] = 1;
+          flow_head[flow] = start_seq + 16'(count);
+          flow_run[flow] = saturate(count, 1023);
+          flow_age[flow] = 0;
+          flow_ranges[flow] = 0;
+          return;
+        end
+
+        // late
+        offset = int'(16'(start_seq - flow_head[flow]));
+        if (offset >= 65280) begin
+          behind = int'(16'(flow_head[flow] - start_seq));
+          if (count <= behind) begin
+            late_by_flow_bits[flow & 3] += count;
+            return;
+          end
+          late_by_flow_bits[flow & 3] += behind;
+          start_seq = flow_head[flow];
+          count -= behind;
+          offset = 0;
+        end
+
+        // window jump, replayed until the range fits
+        if (offset + count > 255) begin
+          if (flow_ranges[flow] > 0) begin
+            declare_oldest(flow);
+            continue;
+          end
+          model_event(flow, offset, flow_run[flow]);
+          flow_head[flow] = start_seq + 16'(count);
+          flow_run[flow] = saturate(count, 1023);
+          flow_age[flow] = 0;
+          return;
+        end
+
+        // merge
+        low = offset;
+        high = offset + count;
+        kept = 0;
+        placed = 0;
+        for (int slot = 0; slot < flow_ranges[flow]; slot++) begin
+          if (range_offset[flow][slot] + range_length[flow][slot] < low) begin
+            merged_offset[kept] = range_offset[flow][slot];
+            merged_length[kept] = range_length[flow][slot];
+            kept++;
+          end else if (range_offset[flow][slot] > high) begin
+            if (!placed) begin
+              merged_offset[kept] = low;
+              merged_length[kept] = high - low;
+              kept++;
+              placed = 1;
+            end
+            merged_offset[kept] = range_offset[flow][slot];
+            merged_length[kept] = range_length[flow][slot];
+            kept++;
+          end else begin
+            if (range_offset[flow][slot] < low)
+              low = range_offset[flow][slot];
+            if (range_offset[flow][slot] + range_length[flow][slot] > high)
+              high = range_offset[flow][slot] + range_length[flow][slot];
+          end
+        end
+        if (!placed) begin
+          merged_offset[kept] = low;
+          merged_length[kept] = high - low;
+          kept++;
+        end
+        for (int slot = 0; slot < kept; slot++) begin
+          range_offset[flow][slot] = merged_offset[slot];
+          range_length[flow][slot] = merged_length[slot];
+        end
+        flow_ranges[flow] = kept;
+        flow_age[flow] = saturate(flow_age[flow] + count, 31);
+
+        // head advance
+        if (range_offset[flow][0] == 0) begin
+          head_end = range_length[flow][0];
+          flow_head[flow] += 16'(head_end);
+          flow_run[flow] = saturate(flow_run[flow] + head_end, 1023);
+          for (int slot = 0; slot < flow_ranges[flow] - 1; slot++) begin
+            range_offset[flow][slot] = range_offset[flow][slot + 1] - head_end;
+            range_length[flow][slot] = range_length[flow][slot + 1];
+          end
+          flow_ranges[flow]--;
+          flow_age[flow] = 0;
+        end
+
+        // overflow, then age-out
+        if (flow_ranges[flow] == 5)
+          declare_oldest(flow);
+        else if (flow_age[flow] > model_age_limit && flow_ranges[flow] > 0)
+          declare_oldest(flow);
+        return;
+      end
+    endfunction
+
+    static function void model_descriptor(input logic [63:0] data);
+      int flow;
+      flow = int'(data[9:0]);
+      if (data[27]) begin
+        model_error_drops++;
+        return;
+      end
+      flow_touched[flow] = 1;
+      model_update(flow, int'(data[25:10]), 1, data[26]);
+    endfunction
+
+    static function longint saturate_long(input longint value, input longint limit);
+      return (value > limit) ? limit : value;
+    endfunction
+
+    static function bit [31:0] flow_word(input int flow);
+      bit [31:0] word;
+      word[19:0] = 20'(saturate_long(total_lost[flow] - cleared_lost[flow], 1048575));
+      word[31:20] = 12'(saturate_long(total_bursts[flow] - cleared_bursts[flow], 4095));
+      return word;
+    endfunction
+
+    static function longint late_count(input int bank);
+      if (num_banks == 2)
+        return late_by_flow_bits[bank] + late_by_flow_bits[bank + 2];
+      return late_by_flow_bits[bank];
+    endfunction
+
+    static function bit [31:0] model_value(input int address);
+      int index;
+      index = (address >> 2) & 31;
+      if (address < 'h2000)
+        return flow_word((address >> 2) & 1023);
+      if (address < 'h2200) begin
+        if (address & 'h80)
+          return 32'(saturate_long(total_run_hist[index] - cleared_run_hist[index], 32'hffffffff));
+        return 32'(saturate_long(total_burst_hist[index] - cleared_burst_hist[index], 32'hffffffff));
+      end
+      if (address == CONFIG_ADDRESS)
+        return 32'(model_age_limit);
+      if (address == STATUS_ADDRESS)
+        return 32'(num_banks << 4) | 32'd1;
+      if (address == ERROR_DROPS_ADDRESS)
+        return 32'(saturate_long(model_error_drops, 32'hffffffff));
+      if (address >= LATE_COUNT_ADDRESS && address < LATE_COUNT_ADDRESS + 4 * num_banks)
+        return 32'(saturate_long(late_count((address - LATE_COUNT_ADDRESS) >> 2), 32'hffffffff));
+      return 32'd0;
+    endfunction
+
+    // account for what a read and clear returned
+    static function void note_clear(input int address, input bit [31:0] returned);
+      int index;
+      index = (address >> 2) & 31;
+      if (address >= FLOW_CLEAR_ADDRESS && address < 'h2000) begin
+        cleared_lost[(address >> 2) & 1023] += returned[19:0];
+        cleared_bursts[(address >> 2) & 1023] += returned[31:20];
+      end else if (address >= BURST_HIST_CLEAR_ADDRESS && address < RUN_HIST_CLEAR_ADDRESS) begin
+        cleared_burst_hist[index] += returned;
+      end else if (address >= RUN_HIST_CLEAR_ADDRESS && address < 'h2200) begin
+        cleared_run_hist[index] += returned;
+      end
+    endfunction
+
+    static function bit is_clear_address(input int address);
+      return (address >= FLOW_CLEAR_ADDRESS && address < 'h2000) || (address >= BURST_HIST_CLEAR_ADDRESS && address < 'h2200);
+    endfunction
+
+    static function bit expect_error(input int address, input int size, input bit write);
+      bit mapped;
+      if (size != 2 || (address & 3) != 0)
+        return 1;
+      mapped = address < 'h2200 || address == CONFIG_ADDRESS || address == STATUS_ADDRESS || address == ERROR_DROPS_ADDRESS
+               || (address >= LATE_COUNT_ADDRESS && address < LATE_COUNT_ADDRESS + 4 * num_banks);
+      if (!mapped)
+        return 1;
+      return write && address != CONFIG_ADDRESS;
+    endfunction
+
+    static function logic [63:0] make_descriptor(input int flow, input int seq, input int flags);
+      logic [63:0] data;
+      data[9:0] = 10'(flow);
+      data[25:10] = 16'(seq);
+      data[31:26] = 6'(flags);
+      data[63:32] = random32();
+      return data;
+    endfunction
+
+    static function void send(input int lane, input int gap, input int flow, input int seq, input int flags = 0);
+      lane_item_t item;
+      item.gap = gap;
+      item.data = make_descriptor(flow, seq, flags | (random_below(16) << 2));
+      lane_queue[lane].push_back(item);
+    endfunction
+
+    static function void send_data(input int lane, input int gap, input logic [63:0] data);
+      lane_item_t item;
+      item.gap = gap;
+      item.data = data;
+      lane_queue[lane].push_back(item);
+    endfunction
+
+    static function bit lanes_idle();
+      return lane_queue[0].size() == 0 && lane_queue[1].size() == 0 && !lane_busy[0] && !lane_busy[1];
+    endfunction
+
+    static task wait_lanes(input real limit_us = 400.0);
+      real start_ns;
+      start_ns = now_ns();
+      while (!lanes_idle()) begin
+        @(posedge clk_core);
+        if (now_ns() - start_ns > limit_us * 1000.0)
+          fatal($sformatf("descriptors still pending after %0.1f us (ready %b)", limit_us, lane_ready));
+      end
+    endtask
+
+    static task drain(input real settle_us = 10.0);
+      wait_lanes();
+      #(settle_us * 1us);
+    endtask
+
+    static function transfer_t read_transfer(input int address, input int size = 2);
+      transfer_t transfer;
+      transfer.select = 1;
+      transfer.trans = 2'b10;
+      transfer.write = 0;
+      transfer.size = 3'(size);
+      transfer.address = 14'(address);
+      transfer.wdata = 0;
+      transfer.other_wait = 0;
+      transfer.cancel_on_error = 0;
+      return transfer;
+    endfunction
+
+    static function transfer_t write_transfer(input int address, input bit [31:0] data, input int size = 2);
+      transfer_t transfer;
+      transfer = read_transfer(address, size);
+      transfer.write = 1;
+      transfer.wdata = data;
+      return transfer;
+    endfunction
+
+    static function transfer_t other_transfer(input int wait_states);
+      transfer_t transfer;
+      transfer = read_transfer(random_below(4096) * 4);
+      transfer.select = 0;
+      transfer.other_wait = wait_states;
+      return transfer;
+    endfunction
+
+    // inputs change 1 ns after the edge, since a task resumes before the design's flops sample
+    static function void drive_address(input transfer_t transfer);
+      hsel = transfer.select;
+      haddr = transfer.address;
+      htrans = transfer.trans;
+      hwrite = transfer.write;
+      hsize = transfer.size;
+    endfunction
+
+    static function void drive_idle();
+      hsel = 1'b0;
+      htrans = 2'b00;
+      haddr = 14'(random32());
+      hwrite = 1'(random32());
+      hsize = 3'(random32());
+    endfunction
+
+    // starts after the next hclk edge unless aligned; with a gap the bus idles between transfers
+    static task ahb_run(input transfer_t list [$], output response_t result [$], input bit aligned = 0, input int gap = 0);
+      wait (!server_busy);
+      server_list = list;
+      server_aligned = aligned;
+      server_gap = gap;
+      server_busy = 1;
+      wait (!server_busy);
+      result = server_result;
+    endtask
+
+    // shared flags are set through calls: a store to a module variable made twice in one
+    // method, around a loop that waits, can be dropped by the simulator's optimizer
+    static function void set_other(input bit phase, input bit ready);
+      other_phase = phase;
+      other_ready = ready;
+    endfunction
+
+    static function void set_measure(input bit value);
+      measure = value;
+    endfunction
+
+    static function void set_lanes_random(input bit value);
+      lanes_random = value;
+    endfunction
+
+    static function void set_age_limit(input int value);
+      model_age_limit = value;
+    endfunction
+
+    static task ahb_engine(input transfer_t list [$], output response_t result [$], input bit aligned, input int gap);
+      int address_index;
+      int data_index;
+      int wait_left;
+      int idle_left;
+      int stall;
+      bit presented;
+      response_t empty;
+      bit sampled_ready;
+      bit sampled_resp;
+      bit [31:0] sampled_data;
+      bit sampled_reset;
+
+      empty = '{default: 0};
+      result = {};
+      foreach (list[index])
+        result.push_back(empty);
+      if (list.size() == 0)
+        return;
+      if (!aligned) begin
+        @(posedge hclk);
+        #(1ns);
+      end
+      drive_address(list[0]);
+      presented = 1;
+      address_index = 0;
+      data_index = -1;
+      wait_left = 0;
+      idle_left = gap;
+      stall = 0;
+      forever begin
+        @(posedge hclk);
+        sampled_ready = hready;
+        sampled_resp = hresp;
+        sampled_data = hrdata;
+        sampled_reset = !hresetn;
+        #(1ns);
+        if (sampled_reset || !hresetn) begin
+          for (int index = (data_index < 0) ? address_index : data_index; index < list.size(); index++)
+            result[index].aborted = 1;
+          set_other(0, 1'b1);
+          drive_idle();
+          return;
+        end
+        if (sampled_ready) begin
+          if (data_index >= 0) begin
+            result[data_index].error = list[data_index].select ? sampled_resp : 1'b0;
+            result[data_index].rdata = list[data_index].select ? sampled_data : 32'd0;
+          end
+          data_index = presented ? address_index : -1;
+          if (presented)
+            address_index++;
+          presented = 0;
+          if (data_index >= 0) begin
+            set_other(!list[data_index].select, list[data_index].other_wait == 0);
+            wait_left = list[data_index].other_wait;
+            hwdata = list[data_index].write ? list[data_index].wdata : random32();
+          end else begin
+            set_other(0, 1'b1);
+          end
+          stall = 0;
+          if (data_index < 0 && address_index >= list.size()) begin
+            drive_idle();
+            return;
+          end
+
+          // the next address goes out at once, or after the given idle cycles
+          if (address_index < list.size() && (gap == 0 || (data_index < 0 && idle_left == 0))) begin
+            drive_address(list[address_index]);
+            presented = 1;
+            idle_left = gap;
+          end else begin
+            drive_idle();
+            if (data_index < 0 && idle_left > 0)
+              idle_left--;
+          end
+        end else begin
+          stall++;
+          if (stall > 400) begin
+            fail($sformatf("hready low for 400 hclk cycles at transfer %0d of %0d", data_index, list.size()));
+            for (int index = (data_index < 0) ? address_index : data_index; index < list.size(); index++)
+              result[index].aborted = 1;
+            drive_idle();
+            return;
+          end
+          if (other_phase) begin
+            wait_left--;
+            if (wait_left <= 0)
+              set_other(1, 1'b1);
+          end else if (sampled_resp && presented && list[address_index].cancel_on_error && !result[address_index].cancelled) begin
+            result[address_index].cancelled = 1;
+            list[address_index].trans = 2'b00;
+            drive_address(list[address_index]);
+          end
+        end
+      end
+    endtask
+
+    static task ahb_read(input int address, output bit [31:0] data, output bit error, input int size = 2);
+      transfer_t list [$];
+      response_t result [$];
+      list.push_back(read_transfer(address, size));
+      ahb_run(list, result);
+      data = result[0].rdata;
+      error = result[0].error || result[0].aborted;
+    endtask
+
+    static task ahb_write(input int address, input bit [31:0] data, output bit error, input int size = 2);
+      transfer_t list [$];
+      response_t result [$];
+      list.push_back(write_transfer(address, data, size));
+      ahb_run(list, result);
+      error = result[0].error || result[0].aborted;
+    endtask
+
+    // checks a read against the reference, and books a read and clear
+    static task check_read(input int address, input string tag);
+      bit [31:0] data;
+      bit [31:0] expected;
+      bit error;
+      expected = model_value(address);
+      ahb_read(address, data, error);
+      if (error)
+        fail($sformatf("%s: read of 0x%04x answered ERROR, expected 0x%08x", tag, address, expected));
+      else if (data !== expected)
+        fail($sformatf("%s: read of 0x%04x returned 0x%08x, expected 0x%08x", tag, address, data, expected));
+      if (!error && is_clear_address(address))
+        note_clear(address, data);
+    endtask
+
+    static task check_reads(input int addresses [$], input string tag);
+      transfer_t list [$];
+      response_t result [$];
+      bit [31:0] expected [$];
+      foreach (addresses[index]) begin
+        list.push_back(read_transfer(addresses[index]));
+        expected.push_back(model_value(addresses[index]));
+      end
+      ahb_run(list, result, 0, 1);
+      foreach (addresses[index]) begin
+        if (result[index].error || result[index].aborted)
+          fail($sformatf("%s: read of 0x%04x answered ERROR, expected 0x%08x", tag, addresses[index], expected[index]));
+        else if (result[index].rdata !== expected[index])
+          fail($sformatf("%s: read of 0x%04x returned 0x%08x, expected 0x%08x", tag, addresses[index], result[index].rdata, expected[index]));
+        if (!result[index].error && is_clear_address(addresses[index]))
+          note_clear(addresses[index], result[index].rdata);
+      end
+    endtask
+
+    static task write_config(input int age_limit);
+      bit error;
+      ahb_write(CONFIG_ADDRESS, 32'(age_limit), error);
+      if (error)
+        fail($sformatf("CONFIG write of %0d answered ERROR", age_limit));
+      else
+        model_age_limit = age_limit & 31;
+    endtask
+
+    static task check_flows(input string tag, input int extra [$] = {});
+      int addresses [$];
+      for (int flow = 0; flow < 1024; flow++)
+        if (flow_touched[flow] || total_bursts[flow] != 0)
+          addresses.push_back(flow * 4);
+      foreach (extra[index])
+        addresses.push_back(extra[index] * 4);
+      check_reads(addresses, tag);
+    endtask
+
+    static task check_histograms(input string tag);
+      int addresses [$];
+      for (int bin = 0; bin < 32; bin++) begin
+        addresses.push_back(BURST_HIST_ADDRESS + 4 * bin);
+        addresses.push_back(RUN_HIST_ADDRESS + 4 * bin);
+      end
+      check_reads(addresses, tag);
+    endtask
+
+    static task check_globals(input string tag);
+      int addresses [$];
+      addresses.push_back(CONFIG_ADDRESS);
+      addresses.push_back(STATUS_ADDRESS);
+      addresses.push_back(ERROR_DROPS_ADDRESS);
+      for (int bank = 0; bank < num_banks; bank++)
+        addresses.push_back(LATE_COUNT_ADDRESS + 4 * bank);
+      check_reads(addresses, tag);
+    endtask
+
+    static task check_everything(input string tag);
+      check_flows(tag, '{random_below(1024), random_below(1024)});
+      check_histograms(tag);
+      check_globals(tag);
+    endtask
+
+    // resets
+    static task core_reset_assert();
+      rst_n = 1'b0;
+      model_reset();
+      ready_checks = 1;
+      ready_seen = 0;
+    endtask
+
+    static task core_reset_release();
+      rst_n = 1'b1;
+      core_release_ns = now_ns();
+      core_release_cycle = core_cycles;
+    endtask
+
+    static task fabric_reset_assert();
+      hresetn = 1'b0;
+      hsel = 1'b0;
+      htrans = 2'b00;
+      set_other(0, 1'b1);
+    endtask
+
+    // AHB-Lite releases its reset after an hclk edge
+    static task fabric_reset_release();
+      @(posedge hclk);
+      #(1ns);
+      hresetn = 1'b1;
+      ahb_checks = 1;
+    endtask
+
+    // polls until the statistics are available; every earlier access must be answered ERROR
+    static task wait_available(input bit try_write = 1);
+      bit [31:0] data;
+      bit error;
+      int attempts;
+      bit wrong_status;
+      wrong_status = 0;
+      if (try_write) begin
+        ahb_write(CONFIG_ADDRESS, 32'd3, error);
+        if (!error)
+          fail("CONFIG write during the sweep answered OKAY");
+      end
+      attempts = 0;
+      forever begin
+        ahb_read(STATUS_ADDRESS, data, error);
+        if (!error && data[0] === 1'b1)
+          break;
+        if (!error && !wrong_status) begin
+          fail($sformatf("STATUS read answered OKAY with 0x%08x %0.1f ns after rst_n rose", data, now_ns() - core_release_ns));
+          wrong_status = 1;
+        end
+        attempts++;
+        if (now_ns() - core_release_ns > AVAILABLE_LIMIT_NS)
+          fatal($sformatf("statistics not available %0.1f ns after rst_n rose", now_ns() - core_release_ns));
+        if (attempts % 3 == 0 && now_ns() - core_release_ns < SWEEP_NS - 1000.0)
+          check_error_read(random_below(1024) * 4 + FLOW_CLEAR_ADDRESS, "sweep");
+        repeat (2) @(posedge hclk);
+      end
+      if (now_ns() - core_release_ns < SWEEP_NS)
+        fail($sformatf("STATUS answered OKAY %0.1f ns after rst_n rose, before the sweep can end", now_ns() - core_release_ns));
+      if (data[0] !== 1'b1 || (data[7:4] != 4 && data[7:4] != 2))
+        fatal($sformatf("STATUS reads 0x%08x", data));
+      num_banks = data[7:4];
+      if (data !== model_value(STATUS_ADDRESS))
+        fail($sformatf("STATUS reads 0x%08x, expected 0x%08x", data, model_value(STATUS_ADDRESS)));
+      check_read(CONFIG_ADDRESS, "after sweep");
+    endtask
+
+    static task check_error_read(input int address, input string tag, input int size = 2);
+      bit [31:0] data;
+      bit error;
+      ahb_read(address, data, error, size);
+      if (!error)
+        fail($sformatf("%s: read of 0x%04x size %0d answered OKAY, expected ERROR", tag, address, size));
+    endtask
+
+    static task check_error_write(input int address, input bit [31:0] value, input string tag, input int size = 2);
+      bit error;
+      ahb_write(address, value, error, size);
+      if (!error)
+        fail($sformatf("%s: write of 0x%04x size %0d answered OKAY, expected ERROR", tag, address, size));
+    endtask
+
+    static task wait_ready();
+      while (lane_ready != 2'b11) begin
+        @(posedge clk_core);
+        if (now_ns() - core_release_ns > AVAILABLE_LIMIT_NS)
+          fatal($sformatf("ready low %0.1f ns after rst_n rose", now_ns() - core_release_ns));
+      end
+    endtask
+
+    // both resets, then the sweep
+    static task reset_block(input real core_ns = 60.0, input int fabric_cycles = 12);
+      if (now_ns() < 0.5) begin
+        #(0.5ns);
+      end else begin
+        @(posedge hclk);
+        #(2.1ns);
+      end
+      fabric_reset_assert();
+      core_reset_assert();
+      #(core_ns * 1ns);
+      core_reset_release();
+      repeat (fabric_cycles) @(posedge hclk);
+      fabric_reset_release();
+      wait_available();
+      wait_ready();
+    endtask
+
+    static task run_case(input string name);
+      int fd;
+      string path;
+      string line;
+      string word;
+      int line_number;
+      int lane;
+      int gap;
+      int flow;
+      int seq;
+      int unsigned flags;
+      int unsigned address;
+      int unsigned value;
+      bit [31:0] data;
+      bit [31:0] reference;
+      bit error;
+      int fields;
+      observed_t observed;
+
+      path = {"tests/cases/", name, ".case"};
+      case_reads = {};
+      fd = $fopen(path, "r");
+      if (fd == 0) begin
+        fail($sformatf("case %s: %s cannot be opened", name, path));
+        return;
+      end
+      reset_block();
+      line_number = 0;
+      while ($fgets(line, fd) > 0) begin
+        line_number++;
+        for (int index = 0; index < line.len(); index++)
+          if (line.getc(index) == 8'h23) begin
+            line = line.substr(0, index - 1);
+            break;
+          end
+        word = "";
+        if ($sscanf(line, "%s", word) != 1 || word == "")
+          continue;
+        if (word == "desc") begin
+          fields = $sscanf(line, "%s %d %d %d %d %h", word, lane, gap, flow, seq, flags);
+          if (fields != 6 || lane > 1)
+            fatal($sformatf("case %s line %0d: cannot read '%s'", name, line_number, line));
+          send_data(lane, gap, make_descriptor(flow, seq, flags));
+        end else if (word == "config") begin
+          fields = $sscanf(line, "%s %d", word, value);
+          if (fields != 2)
+            fatal($sformatf("case %s line %0d: cannot read '%s'", name, line_number, line));
+          // earlier traffic is finished first, so that the limit applies after it
+          wait_lanes();
+          #(2us);
+          write_config(value);
+        end else if (word == "drain") begin
+          drain();
+        end else if (word == "expect") begin
+          fields = $sscanf(line, "%s %h %h", word, address, value);
+          if (fields != 3)
+            fatal($sformatf("case %s line %0d: cannot read '%s'", name, line_number, line));
+          wait_lanes();
+          reference = model_value(address);
+          ahb_read(address, data, error);
+          case_expects++;
+          if (error)
+            fail($sformatf("case %s line %0d: read of 0x%04x answered ERROR, expected 0x%08x", name, line_number, address, value));
+          else if (data !== value)
+            fail($sformatf("case %s line %0d: read of 0x%04x returned 0x%08x, expected 0x%08x", name, line_number, address, data, value));
+          if (reference !== value) begin
+            model_notes++;
+            if (model_notes <= 10)
+              $display("NOTE case %s line %0d: the bench's own reference gives 0x%08x at 0x%04x", name, line_number, reference, address);
+          end
+          if (!error && is_clear_address(address))
+            note_clear(address, data);
+          observed.address = address;
+          observed.value = data;
+          observed.error = error;
+          case_reads.push_back(observed);
+        end else begin
+          fatal($sformatf("case %s line %0d: unknown item '%s'", name, line_number, word));
+        end
+      end
+      $fclose(fd);
+      wait_lanes();
+      $display("case %s: %0d lines, %0d reads", name, line_number, case_reads.size());
+    endtask
+
+    static function void generator_reset();
+      for (int flow = 0; flow < 1024; flow++)
+        gen_started[flow] = 0;
+    endfunction
+
+    static function logic [63:0] generate_descriptor(input int flow, input int loss_percent, input int age_limit,
+                                                         input int max_gap = 12, input int jump_percent = 5);
+      int seq;
+      int gap;
+      if (!gen_started[flow]) begin
+        gen_started[flow] = 1;
+        gen_next[flow] = random_below(65536);
+        gen_since_gap[flow] = 1 << 20;
+      end
+      if (gen_since_gap[flow] > age_limit && random_below(100) < loss_percent) begin
+        if (random_below(100) < jump_percent)
+          gap = 256 + random_below(60000);
+        else
+          gap = 1 + random_below(max_gap);
+        gen_next[flow] = (gen_next[flow] + gap) & 16'hffff;
+        gen_since_gap[flow] = 0;
+      end
+      seq = gen_next[flow];
+      gen_next[flow] = (gen_next[flow] + 1) & 16'hffff;
+      gen_since_gap[flow]++;
+      return make_descriptor(flow, seq, random_below(16) << 2);
+    endfunction
+
+    // numbers still needed so that the last gap of a flow is declared
+    static function int closing_count(input int flow, input int age_limit);
+      if (!gen_started[flow] || gen_since_gap[flow] > age_limit)
+        return 0;
+      return age_limit + 1 - gen_since_gap[flow];
+    endfunction
+
+    static function logic [63:0] generate_resync(input int flow);
+      gen_started[flow] = 1;
+      gen_next[flow] = random_below(65536);
+      gen_since_gap[flow] = 1 << 20;
+      gen_next[flow] = (gen_next[flow] + 1) & 16'hffff;
+      return make_descriptor(flow, gen_next[flow] - 1, RESYNC | (random_below(16) << 2));
+    endfunction
+
+    // closes every open gap of the given flows on their lanes
+    static task close_flows(input int flows [$], input int age_limit);
+      foreach (flows[index])
+        repeat (closing_count(flows[index], age_limit))
+          send_data(lane_of(flows[index]), 0, generate_descriptor(flows[index], 0, age_limit));
+    endtask
+
+    // random safe traffic over a set of flows, each flow on one lane
+    static task random_traffic(input int flows [$], input int count, input int age_limit, input int loss_percent,
+                                  input int max_idle, input int error_percent = 0, input int resync_percent = 0);
+      int flow;
+      int lane;
+      for (int index = 0; index < count; index++) begin
+        flow = flows[random_below(flows.size())];
+        lane = lane_of(flow);
+        if (random_below(1000) < error_percent * 10)
+          send_data(lane, random_below(max_idle + 1), make_descriptor(random_below(1024), random_below(65536), ERROR_FLAG | (random_below(16) << 2)));
+        else if (random_below(1000) < resync_percent * 10 && closing_count(flow, age_limit) == 0)
+          send_data(lane, random_below(max_idle + 1), generate_resync(flow));
+        else
+          send_data(lane, random_below(max_idle + 1), generate_descriptor(flow, loss_percent, age_limit));
+      end
+    endtask
+
+    static function int lane_of(input int flow);
+      return ((flow * 37) >> 3) & 1;
+    endfunction
+
+    static function int flow_in_bank(input int bank, input int index);
+      if (num_banks == 2)
+        return ((index << 1) | (bank & 1)) & 1023;
+      return ((index << 2) | bank) & 1023;
+    endfunction
+
+    static task send_fillers(input int lane, input int bank, input int count);
+      int flow;
+      for (int index = 0; index < count; index++) begin
+        flow = flow_in_bank(bank, 200 + (filler_next % 40));
+        filler_next++;
+        send_data(lane, 0, generate_descriptor(flow, 0, 0));
+      end
+    endtask
+
+    static task test_workload();
+      set_measure(1);
+      run_case("workload");
+      set_measure(0);
+      report_throughput("throughput_mps", 1);
+      $display("FIGURE workload_start_ns %0.0f", offered_first_ns);
+      $display("FIGURE workload_end_ns %0.0f", offered_last_ns);
+    endtask
+
+    static task report_throughput(input string figure, input bit goal);
+      real rate;
+      real mark;
+      if (offered_cycles == 0) begin
+        fail($sformatf("%s: no cycle had both lanes valid", figure));
+        return;
+      end
+      rate = real'(offered_accepted) / real'(offered_cycles) * 1000.0 / period_ns;
+      $display("FIGURE %s %0.2f", figure, rate);
+      $display("%s over %0d cycles with both lanes valid, %0d descriptors accepted", figure, offered_cycles, offered_accepted);
+      mark = (num_banks == 4) ? 199.0 : 99.5;
+      if (goal && rate < mark)
+        fail($sformatf("%s %0.2f below %0.1f", figure, rate, mark));
+    endtask
+
+    static task test_random();
+      set_measure(1);
+      foreach (random_cases[index])
+        run_case(random_cases[index]);
+      set_measure(0);
+      if (random_cases.size() == 0)
+        fail("no random case is listed");
+      report_throughput("throughput_random_mps", 0);
+    endtask
+
+    static task test_directed();
+      foreach (directed_cases[index])
+        run_case(directed_cases[index]);
+      if (directed_cases.size() == 0)
+        fail("no directed case is listed");
+      directed_scenarios();
+    endtask
+
+    static task check_hand(input int flow, input int lost, input int bursts, input string tag);
+      if (total_lost[flow] != lost || total_bursts[flow] != bursts)
+        fail($sformatf("%s: reference gives flow %0d lost %0d bursts %0d, the rules give %0d and %0d",
+                       tag, flow, total_lost[flow], total_bursts[flow], lost, bursts));
+    endtask
+
+    static task check_hand_histogram(input int burst_bin, input int burst_value, input int run_bin, input int run_value, input string tag);
+      if (total_burst_hist[burst_bin] != burst_value || total_run_hist[run_bin] != run_value)
+        fail($sformatf("%s: reference gives burst bin %0d = %0d, run bin %0d = %0d; the rules give %0d and %0d",
+                       tag, burst_bin, total_burst_hist[burst_bin], run_bin, total_run_hist[run_bin], burst_value, run_value));
+    endtask
+
+    // worked cases of the specification and the design review, from one reset
+    static task directed_scenarios();
+      int flow;
+      int base;
+      reset_block();
+      generator_reset();
+
+      // age limit 8: 10 lost, 17 arrives after 20; once with each number alone, once coalesced
+      write_config(8);
+      for (int variant = 0; variant < 2; variant++) begin
+        flow = 20 + variant;
+        for (int seq = 0; seq <= 20; seq++)
+          if (seq != 10 && seq != 17)
+            send(variant, variant ? 0 : 4, flow, 1000 + seq);
+        send(variant, variant ? 0 : 4, flow, 1017);
+      end
+      drain(3.0);
+      check_hand(20, 1, 1, "age-out worked case");
+      check_hand(21, 1, 1, "age-out worked case, coalesced");
+      check_flows("age-out worked case");
+      check_globals("age-out worked case");
+
+      // age limit 30: head 100, 100 to 329 lost, 330 to 354 stored, then 355
+      write_config(30);
+      flow = 30;
+      send(0, 0, flow, 99);
+      for (int seq = 330; seq <= 355; seq++)
+        send(0, 0, flow, seq);
+      send(0, 0, flow, 357);
+      for (int seq = 358; seq <= 387; seq++)
+        send(0, 0, flow, seq);
+      drain(3.0);
+      check_hand(30, 231, 2, "window jump worked case");
+      check_hand_histogram(31, 1, 18, 1, "window jump worked case");
+
+      check_flows("window jump worked case");
+      check_histograms("window jump worked case");
+
+      // gaps at offsets 5 and 100, then a range ending at 300, one gap declared per pass
+      write_config(31);
+      flow = 40;
+      base = 5000;
+      send(1, 0, flow, base - 1);
+      for (int seq = 5; seq < 10; seq++)
+        send(1, 0, flow, base + seq);
+      for (int seq = 100; seq < 105; seq++)
+        send(1, 0, flow, base + seq);
+      for (int seq = 297; seq < 300; seq++)
+        send(1, 0, flow, base + seq);
+      drain(3.0);
+      check_hand(40, 95, 2, "window jump over two gaps");
+      check_flows("window jump over two gaps");
+
+      // late window edges and a partly late range, around the sequence wrap
+      write_config(4);
+      flow = 50;
+      send(0, 0, flow, 65530);
+      for (int seq = 65531; seq < 65536 + 20; seq++)
+        send(0, 0, flow, seq & 16'hffff);
+      send(0, 2, flow, (65536 + 20 - 256) & 16'hffff);
+      send(0, 2, flow, 65536 + 18 - 65536);
+      send(0, 0, flow, 65536 + 19 - 65536);
+      send(0, 0, flow, 20);
+      send(0, 0, flow, 21);
+      send(0, 2, flow, (65536 + 22 - 257) & 16'hffff);
+      drain(3.0);
+      check_hand(50, 65279, 1, "late window edges");
+      if (late_by_flow_bits[flow & 3] != 3)
+        fail($sformatf("late window edges: reference gives %0d late, the rules give 3", late_by_flow_bits[flow & 3]));
+      check_flows("late window edges");
+      check_globals("late window edges");
+
+      // resync discards open gaps; error descriptors are dropped
+      flow = 60;
+      send(1, 0, flow, 100);
+      send(1, 0, flow, 103);
+      send(1, 0, flow, 104);
+      send(1, 0, flow, 7000, RESYNC);
+      send(1, 0, flow, 12345, ERROR_FLAG);
+      send(1, 0, flow, 7001);
+      send(1, 0, flow, 7002, ERROR_FLAG | RESYNC);
+      for (int seq = 7004; seq < 7012; seq++)
+        send(1, 0, flow, seq);
+      drain(3.0);
+      check_hand(60, 2, 1, "resync and error");
+      check_flows("resync and error");
+      check_globals("resync and error");
+
+      // list overflow declares the oldest gap; the saturated lost count holds
+      flow = 70;
+      send(0, 0, flow, 0);
+      for (int range = 1; range <= 6; range++)
+        send(0, 1, flow, range * 4);
+      flow = 71;
+      send(1, 0, flow, 0);
+      for (int jump = 1; jump <= 18; jump++)
+        send(1, 0, flow, (jump * 65000) & 16'hffff);
+      drain(3.0);
+      check_hand(70, 6, 2, "overflow");
+      check_flows("overflow and saturation");
+      check_histograms("directed scenarios");
+      check_globals("directed scenarios");
+    endtask
+
+    static task test_coalesce();
+      observed_t first [$];
+      int fa;
+      int fb;
+      int fc;
+      int fe;
+      int backlog;
+      int skip;
+      int seq;
+
+      run_case("coalesce_a");
+      first = case_reads;
+      run_case("coalesce_b");
+      if (first.size() != case_reads.size() || first.size() == 0)
+        fail($sformatf("coalesce_a gives %0d reads and coalesce_b %0d", first.size(), case_reads.size()));
+      else
+        foreach (first[index])
+          if (first[index] != case_reads[index])
+            fail($sformatf("coalesce_a reads 0x%08x at 0x%04x, coalesce_b 0x%08x at 0x%04x", first[index].value,
+                           first[index].address, case_reads[index].value, case_reads[index].address));
+
+      // two lanes on one flow in the same cycles, each queue backed up first
+      reset_block();
+      generator_reset();
+      write_config(31);
+      fa = flow_in_bank(1, 11);
+      fb = flow_in_bank(2, 12);
+      fc = flow_in_bank(3, 13);
+      backlog = 10;
+
+      // lane 0 appends and lane 1 prepends to one queued entry
+      send(0, 0, fa, 1000);
+      send_fillers(0, 1, backlog);
+      send_fillers(1, 1, backlog + 1);
+      send(0, 0, fa, 1010);
+      send(0, 0, fa, 1011);
+      send_fillers(1, 0, 2);
+      send(0, 0, fa, 1012);
+      send(1, 0, fa, 1009);
+      for (int range = 2; range <= 5; range++) begin
+        send(0, 0, fa, 1000 + range * 10);
+        send_fillers(1, 0, 1);
+      end
+      wait_lanes();
+
+      // lane 1 folds into entries that lane 0 opened in the same cycle
+      send(0, 0, fb, 2000);
+      send_fillers(0, 2, backlog);
+      send_fillers(1, 2, backlog + 1);
+      send(0, 0, fb, 2005);
+      send(1, 0, fb, 2006);
+      send(0, 0, fb, 2008);
+      send(1, 0, fb, 2007);
+      for (int range = 2; range <= 5; range++) begin
+        send(0, 0, fb, 2000 + range * 10);
+        send_fillers(1, 0, 1);
+      end
+      wait_lanes();
+
+      // lane 0 prepends and lane 1 appends
+      send(0, 0, fc, 3000);
+      send_fillers(0, 3, backlog);
+      send_fillers(1, 3, backlog + 1);
+      send(0, 0, fc, 3010);
+      send(0, 0, fc, 3011);
+      send_fillers(1, 0, 2);
+      send(0, 0, fc, 3009);
+      send(1, 0, fc, 3012);
+      for (int range = 2; range <= 5; range++) begin
+        send(0, 0, fc, 3000 + range * 10);
+        send_fillers(1, 0, 1);
+      end
+      wait_lanes();
+
+      // a resync behind a queued range: 999 must not fold into [1000, 1002)
+      send(0, 0, 7, 990);
+      send_fillers(0, 3, backlog);
+      send_fillers(1, 3, backlog + 1);
+      send(0, 0, 7, 1000);
+      send(0, 0, 7, 1001);
+      send_fillers(1, 0, 1);
+      send_fillers(0, 0, 2);
+      send(1, 0, 7, 998, RESYNC);
+      send(1, 0, 7, 999);
+      for (int seq = 1000; seq < 1004; seq++)
+        send(0, 0, 7, seq);
+      for (int range = 1; range <= 5; range++)
+        send(0, 0, 7, 1000 + range * 10);
+      drain(3.0);
+      check_hand(fa, 8, 1, "both ends in one cycle");
+      check_hand(fb, 4, 1, "lane 1 into lane 0's entry");
+      check_hand(fc, 8, 1, "both ends, lanes swapped");
+      check_hand(7, 6, 1, "resync behind a queued range");
+      check_everything("two lanes, one flow");
+      if (same_flow_pairs == 0)
+        fail("no cycle accepted one flow on both lanes");
+
+      // one flow on both lanes in every cycle, losing whole cycles, age limit 0
+      write_config(0);
+      fe = flow_in_bank(0, 14);
+      seq = 40000;
+      for (int cycle = 0; cycle < 400; cycle++) begin
+        skip = (random_below(8) == 0) && cycle > 0 && cycle < 399;
+        if (skip) begin
+          send_fillers(0, 1 + random_below(3), 1);
+          send_fillers(1, 1 + random_below(3), 1);
+        end else begin
+          send(0, 0, fe, seq);
+          send(1, 0, fe, seq + 1);
+        end
+        seq += 2;
+      end
+      drain(3.0);
+      check_everything("one flow on both lanes");
+      $display("FIGURE same_flow_pairs %0d", same_flow_pairs);
+    endtask
+
+    static task test_clear_race();
+      int main_flow;
+      int side_flow;
+      int seq_main;
+      int seq_side;
+      int offset;
+      int addresses [$];
+      transfer_t list [$];
+      response_t result [$];
+
+      reset_block();
+      generator_reset();
+      write_config(0);
+      main_flow = flow_in_bank(0, 33);
+      side_flow = flow_in_bank(1, 34);
+      seq_main = 100;
+      seq_side = 500;
+      for (int trial = 0; trial < 240; trial++) begin
+        offset = (trial % 60) - 8;
+        list = {};
+        list.push_back(read_transfer(FLOW_CLEAR_ADDRESS + 4 * main_flow));
+        if (trial % 3 == 0)
+          list.push_back(read_transfer(BURST_HIST_CLEAR_ADDRESS + 4 * 1));
+        if (trial % 3 == 1)
+          list.push_back(read_transfer(RUN_HIST_CLEAR_ADDRESS + 4 * 2));
+        if (trial % 4 == 2)
+          list.push_back(read_transfer(4 * side_flow));
+        fork
+          begin
+            repeat (offset < 0 ? -offset : 0) @(posedge clk_core);
+            // two received, one lost: one burst of 1 after a run of 2
+            for (int step = 0; step < 6; step++) begin
+              send(0, 0, main_flow, seq_main);
+              send(0, 0, main_flow, seq_main + 1);
+              send(1, 0, side_flow, seq_side);
+              send(1, 0, side_flow, seq_side + 1);
+              seq_main += 3;
+              seq_side += 3;
+            end
+          end
+          begin
+            repeat (offset > 0 ? offset : 0) @(posedge clk_core);
+            ahb_run(list, result, 0, 1);
+          end
+        join
+        foreach (list[index]) begin
+          if (result[index].error)
+            fail($sformatf("clear race: read of 0x%04x answered ERROR", list[index].address));
+          else if (is_clear_address(list[index].address))
+            note_clear(list[index].address, result[index].rdata);
+        end
+        if (trial % 8 == 7)
+          wait_lanes();
+      end
+      drain(5.0);
+      $display("clear race: %0d events, %0d lost returned by clears of flow %0d", model_events, cleared_lost[main_flow], main_flow);
+      addresses = '{4 * main_flow, 4 * side_flow, BURST_HIST_ADDRESS + 4, RUN_HIST_ADDRESS + 8};
+      check_reads(addresses, "clear race totals");
+      check_everything("clear race");
+    endtask
+
+    // host reads on the counter pipelines while the given flows storm
+    static task hammer_reads(input int flows [$]);
+      transfer_t list [$];
+      response_t result [$];
+      bit [31:0] last [1024];
+      int flow;
+      real start_ns;
+
+      for (int index = 0; index < 1024; index++)
+        last[index] = 0;
+      start_ns = now_ns();
+      while (!lanes_idle()) begin
+        if (now_ns() - start_ns > 400000.0)
+          fatal($sformatf("storm descriptors still pending after 400 us (ready %b)", lane_ready));
+
+        list = {};
+        for (int index = 0; index < 12; index++)
+          list.push_back(read_transfer(4 * flows[random_below(flows.size())]));
+        ahb_run(list, result, 0, 1);
+        foreach (list[index]) begin
+          flow = list[index].address >> 2;
+          if (result[index].error)
+            fail($sformatf("storm: read of flow %0d answered ERROR", flow));
+          else if (result[index].rdata[19:0] < last[flow][19:0] || result[index].rdata[31:20] < last[flow][31:20])
+            fail($sformatf("storm: flow %0d read 0x%08x after 0x%08x", flow, result[index].rdata, last[flow]));
+          else
+            last[flow] = result[index].rdata;
+        end
+      end
+    endtask
+
+    static task test_fifo_storm();
+      int flows [$];
+      int next [1024];
+      int flow;
+      int base;
+      int per_bank;
+
+      reset_block();
+      generator_reset();
+
+      // every other number lost with age limit 0, so one event per descriptor; one, two and
+      // eight flows per bank, so that updates of a flow follow each other at every distance
+      write_config(0);
+      for (int pattern = 0; pattern < 3; pattern++) begin
+        per_bank = (pattern == 0) ? 1 : (pattern == 1) ? 2 : 8;
+        flows = {};
+        for (int bank = 0; bank < 4; bank++)
+          for (int index = 0; index < per_bank; index++)
+            flows.push_back(flow_in_bank(bank, 64 + 8 * pattern + index));
+        foreach (flows[index])
+          next[flows[index]] = random_below(65536);
+        for (int round = 0; round < 640 / flows.size(); round++)
+          foreach (flows[index]) begin
+            flow = flows[index];
+            send(lane_of(flow), 0, flow, next[flow]);
+            next[flow] = (next[flow] + 2) & 16'hffff;
+          end
+        hammer_reads(flows);
+        wait_lanes();
+      end
+      drain(5.0);
+      check_everything("loss storm");
+
+      // jumps over four stored ranges push five events each, and overflows one each
+      write_config(31);
+      flows = {};
+      for (int bank = 0; bank < 4; bank++)
+        for (int index = 0; index < 6; index++)
+          flows.push_back(flow_in_bank(bank, 96 + index));
+      foreach (flows[index]) begin
+        flow = flows[index];
+        next[flow] = random_below(65536);
+        send(lane_of(flow), 0, flow, next[flow]);
+      end
+      for (int round = 0; round < 8; round++)
+        foreach (flows[index]) begin
+          flow = flows[index];
+          base = next[flow] + 1;
+          for (int range = 1; range <= 4; range++)
+            send(lane_of(flow), 0, flow, (base + 3 * range) & 16'hffff);
+          if (index % 3 == 2) begin
+            send(lane_of(flow), 0, flow, (base + 15) & 16'hffff);
+            send(lane_of(flow), 0, flow, (base + 18) & 16'hffff);
+            next[flow] = base + 18;
+          end else begin
+            next[flow] = base + 1000 + random_below(20000);
+            send(lane_of(flow), 0, flow, next[flow] & 16'hffff);
+          end
+        end
+      hammer_reads(flows);
+      drain(5.0);
+      check_everything("jump storm");
+      $display("FIGURE storm_events %0d", model_events);
+    endtask
+
+    static task test_ahb();
+      transfer_t list [$];
+      response_t result [$];
+      bit [31:0] data;
+      bit error;
+      int flows [$];
+      int addresses [$];
+      int flow;
+      int length;
+      int seq;
+      int address;
+      int size;
+      bit write;
+      bit [31:0] value;
+      bit [31:0] expected;
+      int bin_values [$] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 20, 24, 28, 32, 40, 48, 56,
+                             64, 80, 96, 112, 128, 160, 192, 224, 250};
+
+      reset_block();
+      generator_reset();
+      write_config(0);
+
+      // flows whose index bits are each set alone or cleared alone, with distinct counts
+      flows = '{0, 1023};
+      for (int bit_index = 0; bit_index < 10; bit_index++) begin
+        flows.push_back(1 << bit_index);
+        flows.push_back(1023 ^ (1 << bit_index));
+      end
+      foreach (flows[index]) begin
+        flow = flows[index];
+        seq = random_below(65536);
+        send(lane_of(flow), 0, flow, seq);
+        for (int burst = 0; burst <= index % 3; burst++) begin
+          length = 1 + (index * 7 + burst * 13) % 40;
+          seq += length + 1;
+          send(lane_of(flow), 0, flow, seq & 16'hffff);
+        end
+      end
+      // bursts and runs over every histogram bin, each bin a different number of times
+      flow = 300;
+      seq = 0;
+      send(0, 0, flow, seq);
+      foreach (bin_values[index])
+        for (int repeat_count = 0; repeat_count <= index % 3; repeat_count++) begin
+          seq += bin_values[index] + 1;
+          for (int run = 0; run < bin_values[index]; run++)
+            send(0, 0, flow, (seq + run) & 16'hffff);
+          seq += bin_values[index] - 1;
+        end
+      send(1, 0, 301, 77, ERROR_FLAG);
+      send(1, 0, 301, 100);
+      send(1, 0, 301, 90);
+      drain(3.0);
+      check_everything("register map");
+      addresses = {};
+      foreach (flows[index]) begin
+        addresses.push_back(4 * (flows[index] ^ 1));
+        addresses.push_back(4 * (flows[index] ^ 512));
+      end
+      check_reads(addresses, "register map neighbours");
+
+      // CONFIG
+      write_config(5);
+      check_read(CONFIG_ADDRESS, "CONFIG");
+      ahb_write(CONFIG_ADDRESS, 32'hffffffe7, error);
+      set_age_limit(7);
+      check_read(CONFIG_ADDRESS, "CONFIG upper bits");
+
+      // ERROR responses, each without effect
+      for (int size = 0; size < 8; size++)
+        if (size != 2) begin
+          check_error_read(4 * flows[2], "size", size);
+          check_error_read(FLOW_CLEAR_ADDRESS + 4 * flows[2], "size", size);
+          check_error_write(CONFIG_ADDRESS, 32'd9, "size", size);
+        end
+      for (int low = 1; low < 4; low++) begin
+        check_error_read(FLOW_CLEAR_ADDRESS + 4 * flows[3] + low, "unaligned");
+        check_error_read(BURST_HIST_CLEAR_ADDRESS + 4 + low, "unaligned");
+        check_error_write(CONFIG_ADDRESS + low, 32'd9, "unaligned");
+      end
+      addresses = '{'h2200, 'h2204, 'h2ffc, 'h300c, 'h3020, 'h3024, 'h3100, 'h3ffc};
+      if (num_banks == 2)
+        addresses = '{'h2200, 'h2ffc, 'h300c, 'h3018, 'h301c, 'h3020, 'h3100, 'h3ffc};
+      foreach (addresses[index])
+        check_error_read(addresses[index], "unmapped");
+      addresses = '{0, 4 * flows[4], FLOW_CLEAR_ADDRESS + 4 * flows[4], BURST_HIST_ADDRESS + 4, RUN_HIST_ADDRESS + 8,
+                    BURST_HIST_CLEAR_ADDRESS + 4, RUN_HIST_CLEAR_ADDRESS + 8, STATUS_ADDRESS, ERROR_DROPS_ADDRESS,
+                    LATE_COUNT_ADDRESS, 'h2200, 'h3ffc};
+      foreach (addresses[index])
+        check_error_write(addresses[index], 32'hffffffff, "read-only");
+      check_everything("after ERROR responses");
+
+      // random accesses over the whole map, sizes and directions
+      for (int index = 0; index < 160; index++) begin
+        address = (random_below(2) == 0) ? random_below(4096) * 4 : 'h2000 + random_below(1024) * 4;
+        if (random_below(8) == 0)
+          address += 1 + random_below(3);
+        size = (random_below(4) == 0) ? random_below(8) : 2;
+        write = random_below(4) == 0;
+        if (write && random_below(2) == 0)
+          address = CONFIG_ADDRESS;
+        value = random32();
+        expected = model_value(address);
+        if (write)
+          ahb_write(address, value, error, size);
+        else
+          ahb_read(address, data, error, size);
+        if (error != expect_error(address, size, write))
+          fail($sformatf("random access: %s of 0x%04x size %0d answered %s", write ? "write" : "read", address, size,
+                         error ? "ERROR" : "OKAY"));
+        else if (!error && write)
+          set_age_limit(value & 31);
+        else if (!error && data !== expected)
+          fail($sformatf("random access: read of 0x%04x returned 0x%08x, expected 0x%08x", address, data, expected));
+        if (!error && !write && is_clear_address(address))
+          note_clear(address, data);
+      end
+      write_config(7);
+      check_everything("after random accesses");
+
+      // back to back, with an ERROR in the middle, continued and then cancelled
+      list = {};
+      list.push_back(read_transfer(4 * flows[5]));
+      list.push_back(read_transfer('h2300));
+      list.push_back(write_transfer(CONFIG_ADDRESS, 32'd12));
+      list.push_back(read_transfer(CONFIG_ADDRESS));
+      list.push_back(read_transfer(CONFIG_ADDRESS, 1));
+      list.push_back(write_transfer(CONFIG_ADDRESS, 32'd21));
+      list[5].cancel_on_error = 1;
+      list.push_back(read_transfer(CONFIG_ADDRESS));
+      list.push_back(read_transfer(FLOW_CLEAR_ADDRESS + 4 * flows[5]));
+      list.push_back(read_transfer(4 * flows[5]));
+      ahb_run(list, result);
+      if (result[0].error || result[0].rdata !== model_value(4 * flows[5]))
+        fail($sformatf("back to back: flow read returned 0x%08x", result[0].rdata));
+      if (!result[1].error)
+        fail("back to back: unmapped read answered OKAY");
+      if (result[2].error || result[3].error || result[3].rdata !== 32'd12)
+        fail($sformatf("back to back: CONFIG reads 0x%08x after a write of 12", result[3].rdata));
+      if (!result[4].error)
+        fail("back to back: halfword read answered OKAY");
+      if (!result[5].cancelled || result[6].error || result[6].rdata !== 32'd12)
+        fail($sformatf("back to back: cancelled write, CONFIG reads 0x%08x", result[6].rdata));
+      if (result[7].error || result[7].rdata !== model_value(4 * flows[5]))
+        fail($sformatf("back to back: read and clear returned 0x%08x", result[7].rdata));
+      if (result[8].error || result[8].rdata !== 32'd0)
+        fail($sformatf("back to back: flow reads 0x%08x after its clear", result[8].rdata));
+      if (!result[7].error)
+        note_clear(FLOW_CLEAR_ADDRESS + 4 * flows[5], result[7].rdata);
+      set_age_limit(12);
+
+      // transfers while another slave holds hready low
+      list = {};
+      list.push_back(other_transfer(3));
+      list.push_back(read_transfer(4 * flows[6]));
+      list.push_back(other_transfer(5));
+      list.push_back(write_transfer(CONFIG_ADDRESS, 32'd19));
+      list.push_back(other_transfer(0));
+      list.push_back(read_transfer(FLOW_CLEAR_ADDRESS + 4 * flows[7]));
+      list.push_back(other_transfer(2));
+      list.push_back(read_transfer(CONFIG_ADDRESS));
+      list.push_back(read_transfer(4 * flows[7]));
+      ahb_run(list, result);
+      if (result[1].error || result[1].rdata !== model_value(4 * flows[6]))
+        fail($sformatf("other slave: flow read returned 0x%08x", result[1].rdata));
+      if (result[5].error || result[5].rdata !== model_value(4 * flows[7]))
+        fail($sformatf("other slave: read and clear returned 0x%08x", result[5].rdata));
+      if (!result[5].error)
+        note_clear(FLOW_CLEAR_ADDRESS + 4 * flows[7], result[5].rdata);
+      if (result[3].error || result[7].rdata !== 32'd19)
+        fail($sformatf("other slave: CONFIG reads 0x%08x after a write of 19", result[7].rdata));
+      if (result[8].error || result[8].rdata !== 32'd0)
+        fail($sformatf("other slave: flow reads 0x%08x after its clear", result[8].rdata));
+      set_age_limit(19);
+
+      // IDLE and BUSY with hsel high, and transfers for nobody
+      list = {};
+      for (int index = 0; index < 6; index++) begin
+        list.push_back(write_transfer(CONFIG_ADDRESS, 32'd2));
+        list[index].trans = (index % 2) ? 2'b01 : 2'b00;
+      end
+      list.push_back(read_transfer(FLOW_CLEAR_ADDRESS + 4 * flows[8]));
+      list[6].trans = 2'b01;
+      list.push_back(read_transfer(CONFIG_ADDRESS));
+      ahb_run(list, result);
+      if (result[7].error || result[7].rdata !== 32'd19)
+        fail($sformatf("IDLE and BUSY: CONFIG reads 0x%08x", result[7].rdata));
+      list = {};
+      list.push_back(write_transfer(CONFIG_ADDRESS, 32'd3));
+      list[0].select = 0;
+      list.push_back(read_transfer(CONFIG_ADDRESS));
+      ahb_run(list, result);
+      if (result[1].error || result[1].rdata !== 32'd19)
+        fail($sformatf("unselected write: CONFIG reads 0x%08x", result[1].rdata));
+
+      // histogram read and clear, then everything again
+      addresses = {};
+      for (int bin = 0; bin < 32; bin += 3) begin
+        addresses.push_back(BURST_HIST_CLEAR_ADDRESS + 4 * bin);
+        addresses.push_back(RUN_HIST_CLEAR_ADDRESS + 4 * bin);
+      end
+      check_reads(addresses, "histogram clear");
+      check_everything("register map after clears");
+      $display("FIGURE error_responses %0d", error_responses);
+    endtask
+
+    static task background_traffic(input int age_limit);
+      while (background_on) begin
+        if (lane_queue[0].size() + lane_queue[1].size() < 8)
+          random_traffic(background_flows, 8, age_limit, 10, 2);
+        @(posedge clk_core);
+      end
+    endtask
+
+    static task start_background(input int age_limit);
+      background_on = 1;
+      fork
+        background_traffic(age_limit);
+      join_none
+    endtask
+
+    static task stop_background(input int age_limit);
+      background_on = 0;
+      @(posedge clk_core);
+      close_flows(background_flows, age_limit);
+      wait_lanes();
+    endtask
+
+    // starts a host access, asserts hresetn for ten cycles at the given data-phase cycle, and reads again at once
+    static task fabric_reset_during(input int address, input int step, input real within_ns, output bit [31:0] later, output bit after_error, input int probe);
+      transfer_t list [$];
+      response_t result [$];
+      @(posedge hclk);
+      #(1ns);
+      drive_address(read_transfer(address));
+      @(posedge hclk);
+      if (!hready)
+        fail("address phase not taken");
+      #(1ns);
+      drive_idle();
+      repeat (step) @(posedge hclk);
+      #(within_ns * 1ns);
+      fabric_reset_assert();
+      repeat (10) @(posedge hclk);
+      fabric_reset_release();
+      list.push_back(read_transfer(probe));
+      ahb_run(list, result, 1);
+      later = result[0].rdata;
+      after_error = result[0].error || result[0].aborted;
+    endtask
+
+    // starts a host read, asserts rst_n alone at the given data-phase cycle, and returns what the read ended with
+    static task core_reset_during(input int address, input int step, input int phase, input real length_ns, output bit [31:0] data, output bit error);
+      transfer_t list [$];
+      response_t result [$];
+      list.push_back(read_transfer(address));
+      fork
+        ahb_run(list, result);
+        begin
+          @(posedge hclk);
+          @(posedge hclk);
+          repeat (step) @(posedge hclk);
+          if (phase >= 0) begin
+            while ((core_cycles - core_release_cycle) % 4 != phase)
+              @(posedge clk_core);
+            #(3.1ns);
+          end else begin
+            #(7.3ns);
+          end
+          core_reset_assert();
+          #(length_ns * 1ns);
+          core_reset_release();
+        end
+      join
+      data = result[0].rdata;
+      error = result[0].error || result[0].aborted;
+    endtask
+
+    static task test_resets();
+      int flow;
+      int clear_flow;
+      bit [31:0] earlier;
+      bit [31:0] later;
+      bit [31:0] data;
+      bit error;
+      int phase;
+
+      reset_block();
+      generator_reset();
+      write_config(3);
+      background_flows = {};
+      for (int index = 0; index < 24; index++)
+        background_flows.push_back(flow_in_bank(index % 4, 400 + index));
+      flow = flow_in_bank(2, 450);
+      clear_flow = flow_in_bank(3, 451);
+      send(0, 0, flow, 10);
+      send(0, 0, flow, 14);
+      send(0, 0, flow, 15);
+      send(0, 0, flow, 16);
+      send(0, 0, flow, 17);
+      send(1, 0, clear_flow, 10);
+      for (int index = 0; index < 12; index++)
+        for (int seq = 20 + 10 * index; seq < 25 + 10 * index; seq++)
+          send(1, 0, clear_flow, seq);
+      drain(3.0);
+      check_flows("before hresetn");
+
+      // hresetn alone at each step of a read and of a read and clear, with counting going on
+      start_background(3);
+      for (int step = 0; step < 14; step++) begin
+        earlier = model_value(4 * flow);
+        fabric_reset_during(4 * flow, step, 3.1 + step * 1.3, later, error, (step % 2) ? 4 * flow : CONFIG_ADDRESS);
+        if (error)
+          fail($sformatf("hresetn at read step %0d: first access after it answered ERROR", step));
+        else if (later !== ((step % 2) ? earlier : 32'd3))
+          fail($sformatf("hresetn at read step %0d: first access returned 0x%08x", step, later));
+        earlier = model_value(4 * clear_flow);
+        fabric_reset_during(FLOW_CLEAR_ADDRESS + 4 * clear_flow, step, 20.7 - step * 1.1, later, error, 4 * clear_flow);
+        if (error)
+          fail($sformatf("hresetn at clear step %0d: first access after it answered ERROR", step));
+        else if (later !== earlier && later !== 32'd0)
+          fail($sformatf("hresetn at clear step %0d: flow reads 0x%08x, expected 0x%08x or 0", step, later, earlier));
+        else if (later == 32'd0)
+          note_clear(FLOW_CLEAR_ADDRESS + 4 * clear_flow, earlier);
+        if (later == 0 && earlier != 0)
+          $display("hresetn at clear step %0d: the abandoned clear was carried out", step);
+        for (int seq = 300 + 10 * step; seq < 305 + 10 * step; seq++)
+          send(1, 0, clear_flow, seq);
+      end
+      stop_background(3);
+      drain(3.0);
+      check_everything("after hresetn alone");
+
+      // rst_n alone in mid-traffic with a host access pending
+      random_traffic(background_flows, 600, 3, 10, 0);
+      repeat (100) @(posedge clk_core);
+      core_reset_during(4 * flow, 1, -1, 200.0, data, error);
+      if (!error)
+        fail($sformatf("read pending at rst_n ended OKAY with 0x%08x", data));
+      wait_available();
+      wait_ready();
+      generator_reset();
+      drain(3.0);
+      check_everything("after rst_n alone");
+
+      // minimum resets in each core cycle of a statistics period, at several steps of a host read
+      for (phase = 0; phase < 4; phase++) begin
+        random_traffic(background_flows, 200, 16, 10, 1);
+        drain(1.0);
+        earlier = model_value(4 * background_flows[phase]);
+        core_reset_during(4 * background_flows[phase], 1 + 3 * phase, phase, 40.0, data, error);
+        if (!error && data !== earlier)
+          fail($sformatf("minimum rst_n, phase %0d: read completed with 0x%08x, expected 0x%08x", phase, data, earlier));
+        $display("minimum rst_n, phase %0d, read step %0d: %s", phase, 1 + 3 * phase, error ? "ERROR" : "OKAY");
+        wait_available();
+        wait_ready();
+        generator_reset();
+        check_flows("after minimum rst_n", '{background_flows[phase]});
+      end
+
+      // both resets together at their minimum lengths, in two phases
+      for (phase = 0; phase < 2; phase++) begin
+        random_traffic(background_flows, 200, 16, 10, 1);
+        while ((core_cycles - core_release_cycle) % 4 != 2 * phase + 1)
+          @(posedge clk_core);
+        #(3.3ns);
+        fabric_reset_assert();
+        core_reset_assert();
+        #(40ns);
+        core_reset_release();
+        repeat (9) @(posedge hclk);
+        fabric_reset_release();
+        wait_available(phase == 0);
+        wait_ready();
+        generator_reset();
+        drain(2.0);
+        check_everything("after both resets");
+      end
+    endtask
+
+    static task test_random_start();
+      // both resets at their minimum lengths before the first clock edge, with random inputs while they are low
+      #(0.5ns);
+      $display("outputs before any reset: ready %b, hreadyout %b, hresp %b, hrdata 0x%08x, scan_out 0x%02x",
+               lane_ready, hreadyout, hresp, hrdata, scan_out);
+      #(0.5ns);
+      fabric_reset_assert();
+      core_reset_assert();
+      set_lanes_random(1);
+      #(40ns);
+      core_reset_release();
+      set_lanes_random(0);
+      repeat (8) begin
+        @(posedge hclk);
+        #(1ns);
+        hsel = 1'(random32());
+        haddr = 14'(random32());
+        htrans = 2'(random32());
+        hwrite = 1'(random32());
+        hsize = 3'(random32());
+        hwdata = random32();
+      end
+      drive_idle();
+      fabric_reset_release();
+      wait_available();
+
+      wait_ready();
+      generator_reset();
+      begin
+        int addresses [$];
+        for (int index = 0; index < 48; index++)
+          addresses.push_back(4 * random_below(1024));
+        check_reads(addresses, "after the first reset");
+      end
+      check_histograms("after the first reset");
+      check_globals("after the first reset");
+
+      background_flows = {};
+      for (int index = 0; index < 32; index++)
+        background_flows.push_back(random_below(1024));
+      random_traffic(background_flows, 800, 2, 15, 1, 3, 2);
+      drain(2.0);
+      check_everything("random start traffic");
+
+      // rst_n alone at its minimum, then hresetn alone
+      random_traffic(background_flows, 300, 16, 10, 1);
+      repeat (50 + random_below(4)) @(posedge clk_core);
+      #(4.1ns);
+      core_reset_assert();
+      #(40ns);
+      core_reset_release();
+      wait_available();
+      wait_ready();
+      generator_reset();
+      drain(2.0);
+      check_everything("after minimum rst_n");
+      write_config(6);
+      random_traffic(background_flows, 300, 6, 10, 1);
+      #(1.9us);
+      @(posedge hclk);
+      #(9.4ns);
+      fabric_reset_assert();
+      repeat (10) @(posedge hclk);
+      fabric_reset_release();
+      close_flows(background_flows, 6);
+      drain(2.0);
+      check_everything("after minimum hresetn");
+    endtask
+
+    static task test_throughput_2lane();
+      int flows [$];
+      int bank;
+      int flow;
+
+      reset_block();
+      generator_reset();
+      write_config(1);
+      for (int index = 0; index < 64; index++)
+        flows.push_back(flow_in_bank(index % 4, 500 + index));
+      for (int block = 0; block < 24; block++) begin
+        if (block % 3 == 2) begin
+          // one bank only, over many flows, so that its queue fills
+          bank = random_below(4);
+          for (int index = 0; index < 80; index++) begin
+            flow = flow_in_bank(bank, 64 + random_below(96));
+            send_data(lane_of(flow), 0, generate_descriptor(flow, 10, 1));
+          end
+
+        end else begin
+          random_traffic(flows, 120, 1, 12, (block % 3) * 3, 2, 1);
+        end
+        wait_lanes();
+      end
+      close_flows(flows, 1);
+      drain(3.0);
+      check_everything("two lanes");
+      $display("FIGURE ready_low_cycles %0d", ready_low_cycles);
+      $display("descriptors accepted: lane 0 %0d, lane 1 %0d", lane_accepted[0], lane_accepted[1]);
+    endtask
+
+  endclass
+
+  benguela_sga dut (
+    .clk_core    (clk_core),
+    .rst_n       (rst_n),
+    .desc0_valid (lane_valid[0]),
+    .desc0_data  (lane_data[0]),
+    .desc0_ready (lane_ready[0]),
+    .desc1_valid (lane_valid[1]),
+    .desc1_data  (lane_data[1]),
+    .desc1_ready (lane_ready[1]),
+    .hclk        (hclk),
+    .hresetn     (hresetn),
+    .hsel        (hsel),
+    .haddr       (haddr),
+    .htrans      (htrans),
+    .hwrite      (hwrite),
+    .hsize       (hsize),
+    .hwdata      (hwdata),
+    .hready      (hready),
+    .hrdata      (hrdata),
+    .hreadyout   (hreadyout),
+    .hresp       (hresp),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  always @(posedge clk_core) begin
+    bit [1:0] accepted;
+    core_cycles++;
+
+    // ready must stay low in reset and through the sweeps
+    if (ready_checks) begin
+      if (!rst_n && lane_ready != 2'b00)
+        bench::fail("ready high while rst_n is low");
+      else if (lane_ready != 2'b00 && bench::now_ns() - core_release_ns < SWEEP_NS)
+        bench::fail($sformatf("ready high %0.1f ns after rst_n rose, before the sweep can end", bench::now_ns() - core_release_ns));
+      if (rst_n && !ready_seen && lane_ready == 2'b11) begin
+        ready_seen = 1;
+        ready_rise_ns = bench::now_ns() - core_release_ns;
+      end
+      if (rst_n && ready_seen && lane_ready != 2'b11)
+        ready_low_cycles++;
+    end
+
+    // transfers, lane 0 first
+    accepted = 2'b00;
+    for (int lane = 0; lane < 2; lane++)
+      if (lane_valid[lane] && lane_ready[lane]) begin
+        accepted[lane] = 1'b1;
+        bench::model_descriptor(lane_data[lane]);
+        lane_accepted[lane]++;
+        lane_busy[lane] = 0;
+      end
+    if (accepted == 2'b11 && lane_data[0][9:0] == lane_data[1][9:0])
+      same_flow_pairs++;
+    if (measure && lane_valid == 2'b11) begin
+      offered_cycles++;
+      offered_accepted += accepted[0] + accepted[1];
+      if (offered_first_ns < 0.0)
+        offered_first_ns = bench::now_ns();
+      offered_last_ns = bench::now_ns();
+    end
+
+    // offers
+    for (int lane = 0; lane < 2 && lanes_random; lane++) begin
+      lane_valid[lane] <= 1'(bench::random32());
+      lane_data[lane] <= {bench::random32(), bench::random32()};
+    end
+    for (int lane = 0; lane < 2 && !lanes_random; lane++) begin
+      if (!lane_busy[lane] && lane_queue[lane].size() != 0) begin
+        lane_current[lane] = lane_queue[lane].pop_front();
+        lane_busy[lane] = 1;
+        lane_wait[lane] = lane_current[lane].gap;
+      end
+      if (lane_busy[lane] && lane_valid[lane] && !accepted[lane]) begin
+        // hold until ready
+      end else if (lane_busy[lane] && lane_wait[lane] == 0) begin
+        lane_valid[lane] <= 1'b1;
+        lane_data[lane] <= lane_current[lane].data;
+      end else begin
+        if (lane_busy[lane])
+          lane_wait[lane]--;
+        lane_valid[lane] <= 1'b0;
+        lane_data[lane] <= {bench::random32(), bench::random32()};
+      end
+    end
+  end
+  assign hready = other_phase ? other_ready : hreadyout;
+
+  initial forever begin
+    wait (server_busy);
+    bench::ahb_engine(server_list, server_result, server_aligned, server_gap);
+
+    server_busy = 0;
+  end
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      monitor_phase = 0;
+      monitor_idle_phase = 0;
+      monitor_error_first = 0;
+    end else begin
+      if (ahb_checks) begin
+        if (monitor_error_first) begin
+          if (!(hresp && hreadyout))
+            bench::fail($sformatf("second cycle of ERROR shows hresp %b hreadyout %b", hresp, hreadyout));
+          monitor_error_first = 0;
+          error_responses++;
+        end else if (monitor_phase) begin
+          if (hresp && !hreadyout)
+            monitor_error_first = 1;
+          else if (hresp && hreadyout)
+            bench::fail("ERROR response without its first cycle");
+          if (monitor_idle_phase && !(hreadyout && !hresp))
+            bench::fail($sformatf("IDLE or BUSY transfer answered hreadyout %b hresp %b", hreadyout, hresp));
+        end else if (!hreadyout || hresp) begin
+          bench::fail($sformatf("slave outside a data phase shows hreadyout %b hresp %b", hreadyout, hresp));
+        end
+      end
+      if (hready) begin
+        monitor_phase = hsel;
+        monitor_idle_phase = hsel && !htrans[1];
+      end
+    end
+  end
+
+  // main
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("seed=%d", seed));
+    case (test_name)
+      "clear_race": hclk_ps = 25100;
+      "resets": begin
+        hclk_ps = 24930;
+        hclk_phase_ps = 7700;
+      end
+      "random_start": hclk_ps = 25060;
+      "fifo_storm": hclk_phase_ps = 17300;
+      default: ;
+    endcase
+    void'($value$plusargs("hclk_ps=%d", hclk_ps));
+    void'($value$plusargs("hclk_phase_ps=%d", hclk_phase_ps));
+    random_state = random_state ^ (32'(seed) * 32'h9e3779b9);
+    if (random_state == 0)
+      random_state = 1;
+    for (int lane = 0; lane < 2; lane++) begin
+      lane_busy[lane] = 0;
+      lane_wait[lane] = 0;
+      lane_accepted[lane] = 0;
+    end
+    bench::model_reset();
+    bench::generator_reset();
+
+    fork
+      forever #(period_ns * 0.5ns) clk_core = ~clk_core;
+      begin
+        #(hclk_phase_ps * 1ps);
+        forever #(hclk_ps * 0.5ps) hclk = ~hclk;
+      end
+      begin
+        #(watchdog_us * 1us);
+        bench::fatal($sformatf("watchdog: test %s still running", test_name));
+      end
+    join_none
+
+    $display("test %s, clk_core %0.3f ns, hclk %0.3f ns from %0.3f ns, seed %0d", test_name, period_ns,
+             hclk_ps / 1000.0, hclk_phase_ps / 1000.0, seed);
+    case (test_name)
+      "workload": bench::test_workload();
+      "random": bench::test_random();
+      "directed": bench::test_directed();
+      "coalesce": bench::test_coalesce();
+      "clear_race": bench::test_clear_race();
+      "fifo_storm": bench::test_fifo_storm();
+      "ahb": bench::test_ahb();
+      "resets": bench::test_resets();
+      "random_start": bench::test_random_start();
+      "throughput_2lane": bench::test_throughput_2lane();
+      default: bench::fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (case_expects != 0)
+      $display("%0d expects checked, %0d differ from the bench's own reference", case_expects, model_notes);
+    bench::finish_run();
+  end
+
+endmodule
