@@ -1,14 +1,9 @@
--- one bank's range engine, bank edge by bank edge: read at e, merge, write at
--- e+2, forwarding from the two newest results, replay with cancel, burst FIFO credit
-
 const
   FLOWS: 2;
-  RANGES: 5;
+  RANGES: 7;
   STORED_MAX: 4;
-  EVENTS_MAX: 25;
+  SLOTS: 4;
   FIFO_DEPTH: 4;
-  HOLD_DEPTH: 3;
-  CREDIT_RULE: true;
 
 type
   flow_t: 0..FLOWS-1;
@@ -16,7 +11,8 @@ type
   stored_t: 0..STORED_MAX;
   hash_t: 0..7;
   count_t: 0..RANGES;
-  event_count_t: 0..EVENTS_MAX;
+  slot_count_t: 0..SLOTS;
+  fifo_count_t: 0..FIFO_DEPTH;
 
   flow_state_t: record
     stored: stored_t;
@@ -24,22 +20,8 @@ type
   end;
 
   range_t: record
-    valid: boolean;
     flow: flow_t;
     kind: kind_t;
-  end;
-
-  stage_t: record
-    valid: boolean;
-    flow: flow_t;
-    kind: kind_t;
-    read: flow_state_t;
-  end;
-
-  result_t: record
-    valid: boolean;
-    flow: flow_t;
-    state: flow_state_t;
   end;
 
   event_t: record
@@ -48,24 +30,46 @@ type
   end;
 
 var
+  -- drain register and take
   sent: count_t;
+  drain_valid: boolean;
   drain: range_t;
-  take: boolean;
-  read_stage: stage_t;
-  merge_stage: stage_t;
-  newest: result_t;
-  older: result_t;
-  hold: array [0..HOLD_DEPTH-1] of range_t;
-  memory: array [flow_t] of flow_state_t;
-  reference: array [flow_t] of flow_state_t;
-  fifo: array [0..FIFO_DEPTH-1] of event_t;
-  fifo_count: 0..FIFO_DEPTH;
-  expected: array [0..EVENTS_MAX-1] of event_t;
-  expected_count: event_count_t;
+  drain_take: boolean;
 
--- the update, one step; returns whether the range is consumed
-procedure apply_step(var state: flow_state_t; kind: kind_t; var consumed: boolean;
-                     var has_event: boolean; var event: event_t; flow: flow_t);
+  -- pending buffer, oldest first, counted from the head pointer
+  pending: array [0..SLOTS-1] of range_t;
+  occupancy: slot_count_t;
+  issued: slot_count_t;
+
+  -- read and merge stages
+  stage1_valid: boolean;
+  stage1_range: range_t;
+  stage1_read: flow_state_t;
+  stage2_valid: boolean;
+  stage2_range: range_t;
+  read_state: flow_state_t;
+  forward_newest: boolean;
+  forward_older: boolean;
+  result1_valid: boolean;
+  result1_flow: flow_t;
+  result1: flow_state_t;
+  result2: flow_state_t;
+  memory: array [flow_t] of flow_state_t;
+
+  -- burst FIFO
+  fifo: array [0..FIFO_DEPTH-1] of event_t;
+  fifo_count: fifo_count_t;
+  fifo_free: fifo_count_t;
+  stat_edge: boolean;
+
+  -- reference
+  reference: array [flow_t] of flow_state_t;
+  expected: array [0..RANGES-1] of event_t;
+  expected_count: count_t;
+
+-- a jump over a stored range declares one gap per pass and is replayed
+procedure apply_step(var state: flow_state_t; kind: kind_t; flow: flow_t;
+                     var consumed: boolean; var has_event: boolean; var event: event_t);
 begin
   has_event := false;
   consumed := true;
@@ -88,8 +92,7 @@ begin
   endif;
 end;
 
--- the reference applies a range whole, replays included, when the engine takes it
-procedure apply_reference(flow: flow_t; kind: kind_t);
+procedure apply_reference(range: range_t);
 var
   consumed: boolean;
   has_event: boolean;
@@ -97,197 +100,204 @@ var
 begin
   consumed := false;
   while !consumed do
-    apply_step(reference[flow], kind, consumed, has_event, event, flow);
+    apply_step(reference[range.flow], range.kind, range.flow, consumed, has_event, event);
     if has_event then
-      assert expected_count < EVENTS_MAX "expected list too small";
+      assert expected_count < RANGES "expected list too small";
       expected[expected_count] := event;
       expected_count := expected_count + 1;
     endif;
   endwhile;
 end;
 
-function in_flight(): 0..2;
-var
-  count: 0..2;
+function finished(): boolean;
 begin
-  count := 0;
-  if read_stage.valid then
-    count := count + 1;
-  endif;
-  if merge_stage.valid then
-    count := count + 1;
-  endif;
-  return count;
+  return sent = RANGES & !drain_valid & occupancy = 0 & fifo_count = 0;
 end;
 
-function hold_used(): 0..HOLD_DEPTH;
-var
-  count: 0..HOLD_DEPTH;
-begin
-  count := 0;
-  for slot: 0..HOLD_DEPTH-1 do
-    if hold[slot].valid then
-      count := count + 1;
-    endif;
-  endfor;
-  return count;
-end;
-
-ruleset flow: flow_t; kind: kind_t do
-  rule "a range reaches the drain register"
-    !drain.valid & sent < RANGES
+-- a statistics edge falls on every other bank edge, and the drain register
+-- loads only at a bank edge where it is empty or taken
+ruleset pop: boolean; load: boolean; flow: flow_t; kind: kind_t do
+  rule "bank edge"
+    !finished()
+    & (pop -> stat_edge & fifo_count > 0)
+    & (load -> sent < RANGES & (!drain_valid | drain_take))
+    & (!load -> flow = 0 & kind = APPEND)
   ==>
+  var
+    take: boolean;
+    waiting: boolean;
+    in_flight: 0..2;
+    credit: boolean;
+    issue: boolean;
+    issue_range: range_t;
+    input: flow_state_t;
+    result: flow_state_t;
+    consumed: boolean;
+    push: boolean;
+    event: event_t;
+    replay: boolean;
+    advance: boolean;
+    merged: boolean;
+    written_flow: flow_t;
+    next_newest: boolean;
+    next_older: boolean;
   begin
-    drain.valid := true;
-    drain.flow := flow;
-    drain.kind := kind;
-    sent := sent + 1;
-  end;
-endruleset;
-
-rule "statistics unit pops an event"
-  fifo_count > 0
-==>
-begin
-  assert expected_count > 0 "event that the reference never declared";
-  assert fifo[0].flow = expected[0].flow & fifo[0].hash = expected[0].hash "event out of order or wrong";
-  for slot: 0..FIFO_DEPTH-2 do
-    fifo[slot] := fifo[slot + 1];
-  endfor;
-  fifo_count := fifo_count - 1;
-  for slot: 0..EVENTS_MAX-2 do
-    expected[slot] := expected[slot + 1];
-  endfor;
-  expected_count := expected_count - 1;
-end;
-
-rule "bank edge"
-  read_stage.valid | merge_stage.valid | drain.valid | hold_used() > 0 | newest.valid | older.valid
-==>
-var
-  input: flow_state_t;
-  result: flow_state_t;
-  consumed: boolean;
-  has_event: boolean;
-  event: event_t;
-  replay: range_t;
-  taken: range_t;
-  issue: range_t;
-  next_read: stage_t;
-  next_merge: stage_t;
-  written: result_t;
-begin
-  replay.valid := false;
-  written.valid := false;
-
-  -- merge with forwarding, newest first
-  if merge_stage.valid then
-    input := merge_stage.read;
-    if older.valid & older.flow = merge_stage.flow then
-      input := older.state;
+    -- take and issue
+    take := drain_take & drain_valid;
+    waiting := issued != occupancy;
+    undefine issue_range;
+    if waiting then
+      issue_range := pending[issued];
+    elsif take then
+      issue_range := drain;
     endif;
-    if newest.valid & newest.flow = merge_stage.flow then
-      input := newest.state;
+    in_flight := (stage1_valid ? 1 : 0) + (stage2_valid ? 1 : 0);
+    credit := fifo_free > in_flight;
+    issue := (waiting | take) & credit;
+
+    -- merge, newest result first
+    push := false;
+    replay := false;
+    merged := stage2_valid;
+    if merged then
+      written_flow := stage2_range.flow;
+      if forward_newest then
+        input := result1;
+      elsif forward_older then
+        input := result2;
+      else
+        input := read_state;
+      endif;
+      result := input;
+      apply_step(result, stage2_range.kind, stage2_range.flow, consumed, push, event);
+      replay := !consumed;
     endif;
-    result := input;
-    apply_step(result, merge_stage.kind, consumed, has_event, event, merge_stage.flow);
-    if has_event then
+    advance := merged & !replay;
+
+    -- burst FIFO
+    -- the free count takes the read pointer from before this edge, so a pop
+    -- here shows one bank cycle later
+    if push then
       assert fifo_count < FIFO_DEPTH "burst FIFO overflow";
+    endif;
+    fifo_free := FIFO_DEPTH - fifo_count - (push ? 1 : 0);
+    if pop then
+      assert expected_count > 0 "event that the reference never declared";
+      assert fifo[0].flow = expected[0].flow & fifo[0].hash = expected[0].hash "event out of order or wrong";
+      for slot: 0..FIFO_DEPTH-2 do
+        fifo[slot] := fifo[slot + 1];
+      endfor;
+      undefine fifo[FIFO_DEPTH-1];
+      fifo_count := fifo_count - 1;
+      for slot: 0..RANGES-2 do
+        expected[slot] := expected[slot + 1];
+      endfor;
+      undefine expected[RANGES-1];
+      expected_count := expected_count - 1;
+    endif;
+    if push then
       fifo[fifo_count] := event;
       fifo_count := fifo_count + 1;
     endif;
-    written.valid := true;
-    written.flow := merge_stage.flow;
-    written.state := result;
-    if !consumed then
-      replay.valid := true;
-      replay.flow := merge_stage.flow;
-      replay.kind := merge_stage.kind;
+
+    -- pending buffer
+    drain_take := occupancy + (take ? 1 : 0) <= SLOTS - 1;
+    if take then
+      assert occupancy < SLOTS "pending buffer overflow";
+      pending[occupancy] := drain;
+      occupancy := occupancy + 1;
+      apply_reference(drain);
     endif;
-  endif;
-
-  -- take decided at the previous edge
-  taken.valid := false;
-  if take & drain.valid then
-    taken := drain;
-    drain.valid := false;
-    apply_reference(taken.flow, taken.kind);
-  endif;
-
-  -- read stage advances, or is cancelled behind a replay
-  next_merge.valid := false;
-  if replay.valid then
-    if read_stage.valid then
-      assert hold[HOLD_DEPTH-1].valid = false "hold buffer overflow";
-      for slot := HOLD_DEPTH-1 to 1 by -1 do
-        hold[slot] := hold[slot - 1];
-      endfor;
-      hold[0].valid := true;
-      hold[0].flow := read_stage.flow;
-      hold[0].kind := read_stage.kind;
-    endif;
-  else
-    next_merge := read_stage;
-  endif;
-
-  -- a replay waits for credit like any other range, since each pass can push an event
-  if replay.valid & CREDIT_RULE & FIFO_DEPTH - fifo_count < 1 then
-    assert hold[HOLD_DEPTH-1].valid = false "hold buffer overflow";
-    for slot := HOLD_DEPTH-1 to 1 by -1 do
-      hold[slot] := hold[slot - 1];
-    endfor;
-    hold[0] := replay;
-    replay.valid := false;
-  endif;
-
-  -- issue: replay, then the hold buffer, then the range just taken
-  issue.valid := false;
-  if replay.valid then
-    issue := replay;
-  elsif hold[0].valid & (!CREDIT_RULE | FIFO_DEPTH - fifo_count >= 1 + (next_merge.valid ? 1 : 0)) then
-    issue := hold[0];
-    for slot: 0..HOLD_DEPTH-2 do
-      hold[slot] := hold[slot + 1];
-    endfor;
-    hold[HOLD_DEPTH-1].valid := false;
-  endif;
-  if taken.valid then
-    if !issue.valid & hold[0].valid = false & (!CREDIT_RULE | FIFO_DEPTH - fifo_count >= 1 + (next_merge.valid ? 1 : 0)) then
-      issue := taken;
+    if replay then
+      issued := 0;
     else
-      assert hold[HOLD_DEPTH-1].valid = false "hold buffer overflow";
-      for slot: 0..HOLD_DEPTH-1 do
-        if !taken.valid then
-        elsif !hold[slot].valid then
-          hold[slot] := taken;
-          taken.valid := false;
-        endif;
-      endfor;
+      issued := issued + (issue ? 1 : 0);
     endif;
-  endif;
+    if advance then
+      assert issued > 0 "retired range was never issued";
+      for slot: 0..SLOTS-2 do
+        pending[slot] := pending[slot + 1];
+      endfor;
+      undefine pending[SLOTS-1];
+      occupancy := occupancy - 1;
+      issued := issued - 1;
+    endif;
 
-  -- the macro read at this edge misses this edge's write
-  next_read.valid := issue.valid;
-  if issue.valid then
-    next_read.flow := issue.flow;
-    next_read.kind := issue.kind;
-    next_read.read := memory[issue.flow];
-  endif;
-  if written.valid then
-    memory[written.flow] := written.state;
-  endif;
+    -- capture
+    -- the read data misses the writes at the read edge and the one after, so
+    -- the two newest results are compared by flow
+    if stage1_valid & !replay then
+      next_newest := stage2_valid & stage2_range.flow = stage1_range.flow;
+      next_older := result1_valid & result1_flow = stage1_range.flow;
+      if !next_newest & next_older then
+        result2 := result1;
+      else
+        undefine result2;
+      endif;
+      stage2_range := stage1_range;
+      read_state := stage1_read;
+      forward_newest := next_newest;
+      forward_older := next_older;
+      if next_newest then
+        undefine forward_older;
+      endif;
+      if next_newest | next_older then
+        undefine read_state;
+      endif;
+    else
+      undefine result2;
+      undefine stage2_range;
+      undefine read_state;
+      undefine forward_newest;
+      undefine forward_older;
+    endif;
+    stage2_valid := stage1_valid & !replay;
 
-  older := newest;
-  newest := written;
-  merge_stage := next_merge;
-  read_stage := next_read;
+    -- read
+    stage1_valid := issue & !replay;
+    if stage1_valid then
+      stage1_range := issue_range;
+      stage1_read := memory[issue_range.flow];
+    else
+      undefine stage1_range;
+      undefine stage1_read;
+    endif;
 
-  -- next edge's take: the hold buffer is empty and the FIFO has room for every range in flight and one more
-  take := hold_used() = 0 & (!CREDIT_RULE | FIFO_DEPTH - fifo_count >= in_flight() + 1);
-end;
+    -- write, missed by the read at this edge
+    result1_valid := merged;
+    if merged then
+      result1_flow := written_flow;
+      result1 := result;
+      memory[written_flow] := result;
+    else
+      undefine result1_flow;
+      undefine result1;
+    endif;
+
+    -- drop a result that no later merge can use, to keep the state space small
+    if !stage1_valid & !(stage2_valid & forward_newest) then
+      result1_valid := false;
+      undefine result1_flow;
+      undefine result1;
+    endif;
+
+    -- drain register
+    if load then
+      drain_valid := true;
+      drain.flow := flow;
+      drain.kind := kind;
+      sent := sent + 1;
+    elsif take then
+      drain_valid := false;
+      undefine drain;
+    endif;
+
+    stat_edge := !stat_edge;
+  end;
+endruleset;
 
 rule "all ranges done"
-  sent = RANGES & !drain.valid & !read_stage.valid & !merge_stage.valid & hold_used() = 0 & fifo_count = 0
+  finished()
 ==>
 begin
   for flow: flow_t do
@@ -296,26 +306,29 @@ begin
   assert expected_count = 0 "declared event never sent";
 end;
 
-startstate
-begin
-  sent := 0;
-  drain.valid := false;
-  drain.flow := 0;
-  drain.kind := APPEND;
-  take := true;
-  read_stage.valid := false;
-  merge_stage.valid := false;
-  newest.valid := false;
-  older.valid := false;
-  for slot: 0..HOLD_DEPTH-1 do
-    hold[slot].valid := false;
-  endfor;
-  for flow: flow_t do
-    memory[flow].stored := 0;
-    memory[flow].hash := 0;
-    reference[flow].stored := 0;
-    reference[flow].hash := 0;
-  endfor;
-  fifo_count := 0;
-  expected_count := 0;
-end;
+liveness "every range finishes"
+  finished();
+
+ruleset phase: boolean do
+  startstate
+  begin
+    sent := 0;
+    drain_valid := false;
+    drain_take := true;
+    occupancy := 0;
+    issued := 0;
+    stage1_valid := false;
+    stage2_valid := false;
+    result1_valid := false;
+    for flow: flow_t do
+      memory[flow].stored := 0;
+      memory[flow].hash := 0;
+      reference[flow].stored := 0;
+      reference[flow].hash := 0;
+    endfor;
+    fifo_count := 0;
+    fifo_free := FIFO_DEPTH;
+    stat_edge := phase;
+    expected_count := 0;
+  end;
+endruleset;
