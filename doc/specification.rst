@@ -562,14 +562,22 @@ The second is kept as a variant of the model that must fail, and the
 testbench applies ``hresetn`` at its minimum length in each step of the
 handshake.
 
-The engine model has one bank with two flows, the read, merge and write
-stages, forwarding from the two newest results, cancel and replay with a
-three-entry hold buffer, the take register and a four-entry burst FIFO popped
-at any time. The update is reduced to a stored-range count (0 to 4) and an
-order-sensitive hash, a jump declaring one gap per pass. It checks that every
-event leaves in the order of a whole-range reference, that the final flow
-states match it, that the FIFO and the hold buffer never overflow, and that
-the pipeline never sticks. It found that a replay must wait for FIFO credit.
-Variants without that credit, or forwarding only the newest result, must fail.
+The engine model follows one bank edge by edge as the RTL is built: the
+drain register and ``drain_take``, the pending buffer with its head, issue and
+tail pointers, the read, capture and merge stages, forwarding from the two
+newest results, replay by returning the issue pointer with both later issues
+cancelled, and the burst FIFO with its registered free count. The statistics
+side may pop at any statistics edge, and the pop reaches the free count one
+bank cycle later. The update is reduced to a stored-range count (0 to 4) and an
+order-sensitive hash, and a jump declares one gap per pass. Two flows and seven
+ranges are checked. The model checks that every event leaves in the order of a
+reference that applies each whole range when it is taken, that the final flow
+states match it, that neither the FIFO nor the pending buffer overflows, and
+that the end of the run can be reached from every state. It found no fault in
+the engine. Two variants must fail. With the issue credit one entry short, five
+jumps with no pop overflow the FIFO. Forwarding only the newest result gives a
+wrong event when two ranges of a flow are issued two bank cycles apart. Runs
+of more than seven ranges are left out, so a jump over four stored ranges is
+followed by two other ranges at most.
 The models leave out metastability, the queue, the statistics pipelines and
 the real range arithmetic, which the testbench covers.
