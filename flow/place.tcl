@@ -30,6 +30,9 @@ if {$GPL_ROUTABILITY_DRIVEN} {
 }
 global_placement {*}$options {*}$GLOBAL_PLACEMENT_ARGS
 
+# scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
 # electrical repair
 estimate_parasitics -placement
 buffer_ports

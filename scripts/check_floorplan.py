@@ -13,6 +13,7 @@ EDGE = 40.0
 SPACING = 50.0
 START_TOLERANCE = 1.5
 REGION_LIMIT = 65.0
+CHAINS = 8
 
 
 class Miss(Exception):
@@ -389,8 +390,13 @@ def main():
                 misses.append('%s at %.1f%%' % (region, utilization))
         check.report('utilization', misses, '%.1f%% overall, no region above %.0f%%' % (100 * total / row_area, REGION_LIMIT))
 
-    # divider
-    check.report('divider loads', divider(design, masters, cells), 'the divider flops drive only the two bypass muxes')
+    # divider and chains
+    netlist = Netlist(design, masters)
+    check.report('divider loads', divider(netlist, cells), 'the divider flops drive only the two bypass muxes')
+    if share < 0.5:
+        print('SKIP scan chains: they are stitched after global placement')
+    else:
+        check.report('scan chains', chains(netlist, cells), '%d chains from scan_in to scan_out, one clock tree each or a lockup latch between' % CHAINS)
 
     print('%d checks failed' % check.failed if check.failed else 'all checks passed')
     return 1 if check.failed else 0
@@ -408,49 +414,91 @@ def widest_gap(row):
     return max(gaps)[1:]
 
 
-def divider(design, masters, cells):
-    loads = defaultdict(list)
-    drivers = {}
-    for name, net in design['nets'].items():
-        for component, pin in net['pins']:
-            if component == 'PIN':
-                continue
-            master = masters[design['components'][component]['master']]
-            direction = master['pins'].get(pin, ('INOUT',))[0]
-            if direction == 'OUTPUT':
-                drivers[(component, pin)] = name
-            else:
-                loads[name].append((component, pin))
-    outputs = defaultdict(list)
-    for (component, pin), net in drivers.items():
-        outputs[component].append(net)
+class Netlist:
+    def __init__(self, design, masters):
+        self.design = design
+        self.masters = masters
+        self.loads = defaultdict(list)
+        self.source = {}
+        self.outputs = defaultdict(list)
+        self.net_of = {}
+        for name, net in design['nets'].items():
+            for component, pin in net['pins']:
+                if component == 'PIN':
+                    continue
+                self.net_of[(component, pin)] = name
+                direction = self.master(component)['pins'].get(pin, ('INOUT',))[0]
+                if direction == 'OUTPUT':
+                    self.source[name] = (component, pin)
+                    self.outputs[component].append(name)
+                else:
+                    self.loads[name].append((component, pin))
+        self.roots = {}
 
-    def sequential(component):
-        pins = masters[design['components'][component]['master']]['pins']
+    def master(self, component):
+        return self.masters[self.design['components'][component]['master']]
+
+    def name(self, component):
+        return self.design['components'][component]['master']
+
+    def sequential(self, component):
+        pins = self.master(component)['pins']
         return any(p in pins for p in ('CLK', 'CLK_N', 'GATE', 'GATE_N')) or \
-            masters[design['components'][component]['master']]['class'].startswith('BLOCK')
+            self.master(component)['class'].startswith('BLOCK')
 
-    def is_mux(component):
-        return 'mux2' in design['components'][component]['master']
+    def passing(self, component):
+        return re.search(r'__(clk)?(buf|dly|inv)', self.name(component)) is not None
 
-    def passing(component):
-        master = design['components'][component]['master']
-        return re.search(r'__(clk)?(buf|dly|inv)', master) is not None
+    def ports(self, net):
+        return [p for c, p in self.design['nets'][net]['pins'] if c == 'PIN']
 
-    def through_buffers(net):
+    def through_buffers(self, net):
         nets = [net]
         for current in nets:
-            for component, pin in loads[current]:
-                if passing(component):
-                    nets.extend(n for n in outputs[component] if n not in nets)
+            for component, pin in self.loads[current]:
+                if self.passing(component):
+                    nets.extend(n for n in self.outputs[component] if n not in nets)
         return nets
+
+    def clock_root(self, net):
+        path = []
+        root = None
+        while net is not None:
+            if net in self.roots:
+                root = self.roots[net]
+                break
+            path.append(net)
+            if self.ports(net):
+                root = self.ports(net)[0]
+                break
+            if net not in self.source:
+                break
+            component = self.source[net][0]
+            if 'mux2' in self.name(component):
+                root = component
+                break
+            net = self.net_of.get((component, 'CLK' if 'dlclkp' in self.name(component) else 'A'))
+        for item in path:
+            self.roots[item] = root
+        return root
+
+    def clock_of(self, component):
+        pin = 'CLK' if 'CLK' in self.master(component)['pins'] else 'CLK_N'
+        return self.clock_root(self.net_of.get((component, pin)))
+
+
+def divider(netlist, cells):
+    loads, outputs, design = netlist.loads, netlist.outputs, netlist.design
+
+    def is_mux(component):
+        return 'mux2' in netlist.name(component)
 
     root = next((n for n, net in design['nets'].items() if ('PIN', 'clk_core') in net['pins']), None)
     if root is None:
         return ['no net on the clk_core pin']
-    root_flops = {c for n in through_buffers(root) for c, p in loads[n] if p in ('CLK', 'CLK_N') and c in cells}
+    root_flops = {c for n in netlist.through_buffers(root) for c, p in loads[n] if p in ('CLK', 'CLK_N') and c in cells}
     clock_muxes = {c for c in cells if is_mux(c) and any(
-        p in ('CLK', 'CLK_N', 'clk0', 'clk1') for n in outputs[c] for m in through_buffers(n) for _, p in loads[m])}
+        p in ('CLK', 'CLK_N', 'clk0', 'clk1') for n in outputs[c] for m in netlist.through_buffers(n) for _, p in loads[m])}
 
     def cone(flop):
         sinks = []
@@ -458,10 +506,10 @@ def divider(design, masters, cells):
         stack = list(outputs[flop])
         while stack:
             net = stack.pop()
-            if any(c == 'PIN' for c, _ in design['nets'][net]['pins']):
+            if netlist.ports(net):
                 sinks.append(('PIN', net))
             for component, pin in loads[net]:
-                if component in clock_muxes or sequential(component):
+                if component in clock_muxes or netlist.sequential(component):
                     sinks.append((component, pin))
                 elif component not in seen:
                     seen.add(component)
@@ -484,6 +532,68 @@ def divider(design, masters, cells):
     if len(muxes) != 2:
         misses.append('the divider reaches %d clock muxes: %s' % (len(muxes), ', '.join(sorted(muxes))))
     print('     divider flops: %s' % ', '.join(sorted(dividers)))
+    return misses
+
+
+def chains(netlist, cells):
+    misses = []
+    scan = {c for c in cells if 'SCD' in netlist.master(c)['pins']}
+    seen = set()
+    for index in range(CHAINS):
+        start = next((n for n, net in netlist.design['nets'].items()
+                      if ('PIN', 'scan_in[%d]' % index) in net['pins']), None)
+        if start is None:
+            misses.append('scan_in[%d] drives nothing' % index)
+            continue
+        order = []
+        net = start
+        while True:
+            reach = netlist.through_buffers(net)
+            if any('scan_out[%d]' % index in netlist.ports(n) for n in reach):
+                break
+            nexts = [c for n in reach for c, p in netlist.loads[n] if p == 'SCD']
+            latches = [c for n in reach for c, p in netlist.loads[n]
+                       if 'dlxtn' in netlist.name(c) and p == 'D']
+            if latches and not nexts:
+                net = netlist.net_of.get((latches[0], 'Q'))
+                order.append(latches[0])
+                continue
+            if len(nexts) != 1 or nexts[0] in seen:
+                misses.append('chain %d breaks after %d flops (%d scan loads)' % (index, len(order), len(nexts)))
+                order = None
+                break
+            seen.add(nexts[0])
+            order.append(nexts[0])
+            net = netlist.net_of.get((nexts[0], 'Q'))
+            if net is None:
+                misses.append('chain %d stops at %s, whose Q drives nothing' % (index, nexts[0]))
+                order = None
+                break
+        if not order:
+            if order is not None:
+                misses.append('chain %d is empty' % index)
+            continue
+        trees = []
+        for component in order:
+            if 'dlxtn' in netlist.name(component):
+                trees.append('latch')
+            elif not trees or trees[-1] != netlist.clock_of(component):
+                if trees and trees[-1] != 'latch':
+                    misses.append('chain %d changes from %s to %s at %s without a lockup latch' % (
+                        index, trees[-1], netlist.clock_of(component), component))
+                trees.append(netlist.clock_of(component))
+        roots = sorted({t for t in trees if t != 'latch'})
+        if (index == CHAINS - 1) != (roots == ['hclk']):
+            misses.append('chain %d runs on %s' % (index, ', '.join(map(str, roots))))
+        last = order[-1]
+        source = netlist.source.get(netlist.net_of.get((last, 'D')))
+        if source is None or 'conb' in netlist.name(source[0]) or \
+                (netlist.sequential(source[0]) and netlist.clock_of(source[0]) != netlist.clock_of(last)):
+            misses.append('chain %d ends on %s, the first stage of a synchronizer' % (index, last))
+        print('     chain %d: %5d flops on %s' % (index, len(order), ', '.join(map(str, roots))))
+    missing = scan - seen
+    if missing:
+        misses.append('%d scan flops are in no chain, such as %s' % (len(missing), sorted(missing)[0]))
     return misses
 
 
