@@ -4,4 +4,4 @@ foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
 read_def $::env(STAGE_INPUT)
-save_image -width 900 $::env(IMAGE_FILE)
+save_image -width 640 $::env(IMAGE_FILE)
