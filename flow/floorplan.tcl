@@ -3,8 +3,8 @@ set results $::env(RESULTS_DIR)
 file mkdir $results
 
 # run-time copies of the macro LEFs
-# The kit's macro LEFs carry no antenna data, so each input pin gets a gate area, without which the
-# router's antenna repair cannot see the nets into the macros.
+# the kit's macro LEFs carry no antenna data, so each input pin gets a gate area, without which the
+# router's antenna repair cannot see the nets into the macros
 set macro_lefs {}
 foreach lef $::env(MACRO_LEFS) {
   set text [read [set file [open $lef]]][close $file]
@@ -58,7 +58,7 @@ if {[dict size $bank_macros] != 4 || [llength $stat_macros] != 2} {
   error "the floorplan is drawn for four banks of three macros and two statistics macros"
 }
 
-# The head macro of banks 1 and 3 goes to the middle row, the other two stay in the edge row.
+# third macro of each bank
 set edge_macros [dict create]
 set third_macros [dict create]
 dict for {bank insts} $bank_macros {
@@ -84,9 +84,6 @@ set stat_width [expr {double([$stat_master getWidth]) / $dbu}]
 set stat_height [expr {double([$stat_master getHeight]) / $dbu}]
 
 # outline and macro sites
-# Edge rows stand 40 um inside the core, neighbours at least 50 um apart. The south row opens 100 um
-# between banks 0 and 1 for the clock, reset and test pins, the north row 150 um between banks 2 and 3
-# for the AHB-Lite pins, and the middle row starts behind a 250 um west zone.
 set edge 40.0
 set spacing 50.0
 set south_opening 100.0
@@ -106,8 +103,7 @@ set row_height [expr {double([$tech_site getHeight]) / $dbu}]
 set margin_x [expr {ceil($CORE_MARGIN / $site_width) * $site_width}]
 set margin_y [expr {ceil($CORE_MARGIN / $row_height) * $row_height}]
 
-# Only R0 and MX are used, so every macro keeps its long edges horizontal. A turned macro would lay its
-# met4 supply bars along the met5 straps.
+# only R0 and MX are used, since a turned macro would lay its met4 supply bars along the met5 straps
 proc facing {master side} {
   set sum 0.0
   set count 0
@@ -122,8 +118,8 @@ proc facing {master side} {
   return [expr {($side eq "north") == $read_north ? "R0" : "MX"}]
 }
 
-# The top edge of every macro lies 0.8 um above a multiple of 6.9 um, where its pins meet the global
-# routing grid cleanly.
+# the top edge of every macro lies 0.8 um above a multiple of 6.9 um, where its pins meet the global
+# routing grid cleanly
 proc top_grid {top direction} {
   set steps [expr {($top - 0.8) / 6.9}]
   set steps [expr {$direction eq "up" ? ceil($steps) : $direction eq "down" ? floor($steps) : round($steps)}]
@@ -140,9 +136,9 @@ proc site {inst x top direction side} {
   return [list $inst $x $y [expr {$x + $width}] [expr {$y + $height}] [facing $master $side]]
 }
 
-# Macro sites, placeable regions and rows for a core of the given width. The regions are the west zone,
-# the two bands and the two openings. The strips between the macros and the core edge and the gaps
-# between neighbouring macros carry wires only, so they get no rows.
+# macro sites, regions and rows for a core width
+# the strips between the macros and the core edge and the gaps between neighbours carry wires only,
+# so they get no rows
 proc layout {core_width} {
   global margin_x margin_y ratio row_height site_width edge halo west_zone
   global south_opening north_opening bank_width bank_height stat_width stat_height edge_macros third_macros stat_macros
@@ -170,8 +166,7 @@ proc layout {core_width} {
     }
   }
 
-  # Statistics macro 0 serves banks 0 and 1 and faces the south band, macro 1 the north band. The third
-  # macros of banks 1 and 3 face their own engines.
+  # middle row
   set gap [expr {($core_width - $edge - $west_zone - 2 * $stat_width - 2 * $bank_width) / 3}]
   set top [top_grid [expr {($y0 + $y1 + $stat_height) / 2}] nearest]
   set x [expr {$x0 + $west_zone}]
@@ -238,7 +233,7 @@ proc row_area {rows} {
   return [expr {$sites * $site_width * $row_height}]
 }
 
-# The core is the narrowest whose rows hold the cells at the target utilization.
+# narrowest core at the target utilization
 set width_minimum [expr {2 * $edge + 5 * $bank_width + 3 * $spacing + max($south_opening, $north_opening)}]
 set width_minimum [expr {max($width_minimum, $west_zone + 2 * $stat_width + 2 * $bank_width + 3 * $spacing + $edge)}]
 set height_minimum [expr {2 * ($edge + $bank_height + 2 * $halo + $band_minimum) + $stat_height}]

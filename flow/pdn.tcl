@@ -15,8 +15,7 @@ add_pdn_stripe -grid core -layer met5 -width 3.2 -pitch 68.0 -offset 34.0
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
-# macros
-# The met5 straps run across each macro and meet its vertical met4 supply bars at both ends.
+# macros, joined where the met5 straps cross their met4 bars
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -orient {R0 MX MY R180} -halo {2 2 2 2} -grid_over_boundary
 add_pdn_connect -grid macros -layers {met4 met5}
 

@@ -56,7 +56,7 @@ set middle [expr {([lindex $south_opening 0] + [lindex $south_opening 1]) / 2}]
 place_pin -pin_name clk_core -layer $IO_PLACER_V -location [list $middle 0] -force_to_die_boundary
 place_pin -pin_name rst_n -layer $IO_PLACER_V -location [list [expr {$middle + 4.6}] 0] -force_to_die_boundary
 
-# Pins keep 10 um from the macros' shadows on the edges.
+# interfaces
 set_io_pin_constraint -pin_names $descriptor -region [format "left:%.2f-%.2f" [expr {$west_low + 10}] [expr {$west_high - 10}]]
 set_io_pin_constraint -pin_names $host -region [format "top:%.2f-%.2f" [expr {[lindex $north_opening 0] + 10}] [expr {[lindex $north_opening 1] - 10}]]
 set_io_pin_constraint -pin_names $test -region [format "bottom:%.2f-%.2f" [expr {[lindex $south_opening 0] + 10}] [expr {[lindex $south_opening 1] - 10}]]

@@ -39,7 +39,7 @@ buffer_ports
 repair_design
 
 # legal placement
-# A tie cell that abuts some cells breaks the poly rule npc.2, so it keeps a site free on each side.
+# a tie cell that abuts some cells breaks the poly rule npc.2, so it keeps a site free on each side
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -global -left $CELL_PAD_IN_SITES_DETAIL_PLACEMENT -right $CELL_PAD_IN_SITES_DETAIL_PLACEMENT
 detailed_placement

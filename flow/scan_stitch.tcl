@@ -15,7 +15,7 @@ proc driver {net} {
   return ""
 }
 
-# The root of a flop's clock is the mux or port behind its buffers, inverters and clock gates.
+# clock root behind buffers and clock gates
 set roots [dict create]
 proc clock_root {net} {
   global roots
@@ -60,8 +60,8 @@ foreach inst [$block getInsts] {
   dict lappend trees [clock_root [$clock getNet]] [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Chain 7 takes the hclk tree. The seven others share the three trees rooted at clk_core in
-# proportion to their flops, one tree to a chain, so no chain needs a lockup latch.
+# chain 7 takes the hclk tree and the seven others share the three trees rooted at clk_core, one tree
+# to a chain, so no chain needs a lockup latch
 if {![dict exists $trees hclk]} {
   error "no scan flop on hclk"
 }
@@ -89,7 +89,7 @@ while {$given < 7} {
   incr given
 }
 
-# A tree's flops are cut into chains by x, and each chain runs in a serpentine of 20 um stripes.
+# chains by x, each a serpentine of 20 um stripes
 set stripe [expr {20 * $dbu}]
 set chains {}
 foreach tree $core_trees {
@@ -103,8 +103,8 @@ foreach tree $core_trees {
 }
 lappend chains [dict get $trees hclk]
 
-# Never end a chain on the first stage of a synchronizer, whose data input comes from a
-# constant, a port or another clock tree.
+# a chain must not end on the first stage of a synchronizer, whose data comes from a constant, a port
+# or another clock tree
 proc first_stage {inst} {
   set source [driver [[$inst findITerm D] getNet]]
   if {$source eq "" || [string match *conb* [[[$source getInst] getMaster] getName]]} {
@@ -176,7 +176,7 @@ foreach chain $chains {
     set net [output_net $inst]
   }
 
-  # The scan output was tied low in the netlist, so its tie gives way to the last flop.
+  # scan output, tied low in the netlist
   set out [port_net "scan_out\[$index\]"]
   while 1 {
     set source [driver $out]

@@ -10,8 +10,8 @@ if {$scan_en eq "NULL"} {
   $scan_en_port connect $scan_en
 }
 
-# The flops clocked straight from the clk_core pin (the divider and its reset synchronizer) stay plain.
-# They stand ahead of the clock tree, and a chain through them would give the divider data loads.
+# the flops clocked straight from the clk_core pin (the divider and its reset synchronizer) stay plain,
+# because a chain through them would give the divider data loads ahead of the clock tree
 set root_clock [[$block findBTerm clk_core] getNet]
 
 set swapped 0

@@ -1,4 +1,4 @@
-# Each setting can be overridden from the environment under its own name.
+# each setting can be overridden from the environment under its own name
 proc setting {name value} {
   if {[info exists ::env($name)]} {
     set value $::env($name)

@@ -343,7 +343,7 @@ def main():
                    for n, c in cells.items() if n not in taps)
         target = float(config['CORE_UTILIZATION'])
         utilization = 100 * area / row_area
-        # Below the target is right only where an edge row already fills the core at its least spacing.
+        # below the target only while an edge row fills the core at its least spacing
         bound = any(tight([boxes[n] for n in row], core) for row in (south, north))
         misses = []
         if utilization > target + START_TOLERANCE or (utilization < target - START_TOLERANCE and not bound):
