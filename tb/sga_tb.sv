@@ -123,6 +123,19 @@ module sga_tb;
   bit   other_phase = 0;
   logic other_ready = 1'b1;
 
+  // next values of the design's inputs, applied by one module process
+  logic        next_rst_n = 1'b1;
+  logic        next_hresetn = 1'b1;
+  logic        next_hsel = 1'b0;
+  logic [13:0] next_haddr = 14'd0;
+  logic [1:0]  next_htrans = 2'b00;
+  logic        next_hwrite = 1'b0;
+  logic [2:0]  next_hsize = 3'd2;
+  logic [31:0] next_hwdata = 32'd0;
+  bit          next_other_phase = 0;
+  logic        next_other_ready = 1'b1;
+  event        inputs_changed;
+
   // one process runs every transfer list, which keeps the compiled callers small
   transfer_t server_list [$];
   response_t server_result [$];
@@ -552,19 +565,36 @@ module sga_tb;
 
     // inputs change 1 ns after the edge, since a task resumes before the design's flops sample
     static function void drive_address(input transfer_t transfer);
-      hsel = transfer.select;
-      haddr = transfer.address;
-      htrans = transfer.trans;
-      hwrite = transfer.write;
-      hsize = transfer.size;
+      next_hsel = transfer.select;
+      next_haddr = transfer.address;
+      next_htrans = transfer.trans;
+      next_hwrite = transfer.write;
+      next_hsize = transfer.size;
+      -> inputs_changed;
     endfunction
 
     static function void drive_idle();
-      hsel = 1'b0;
-      htrans = 2'b00;
-      haddr = 14'(random32());
-      hwrite = 1'(random32());
-      hsize = 3'(random32());
+      next_hsel = 1'b0;
+      next_htrans = 2'b00;
+      next_haddr = 14'(random32());
+      next_hwrite = 1'(random32());
+      next_hsize = 3'(random32());
+      -> inputs_changed;
+    endfunction
+
+    static function void drive_random_bus();
+      next_hsel = 1'(random32());
+      next_haddr = 14'(random32());
+      next_htrans = 2'(random32());
+      next_hwrite = 1'(random32());
+      next_hsize = 3'(random32());
+      next_hwdata = random32();
+      -> inputs_changed;
+    endfunction
+
+    static function void drive_wdata(input bit [31:0] value);
+      next_hwdata = value;
+      -> inputs_changed;
     endfunction
 
     // starts after the next hclk edge unless aligned; with a gap the bus idles between transfers
@@ -581,8 +611,9 @@ module sga_tb;
     // shared flags are set through calls: a store to a module variable made twice in one
     // method, around a loop that waits, can be dropped by the simulator's optimizer
     static function void set_other(input bit phase, input bit ready);
-      other_phase = phase;
-      other_ready = ready;
+      next_other_phase = phase;
+      next_other_ready = ready;
+      -> inputs_changed;
     endfunction
 
     static function void set_measure(input bit value);
@@ -653,7 +684,7 @@ module sga_tb;
           if (data_index >= 0) begin
             set_other(!list[data_index].select, list[data_index].other_wait == 0);
             wait_left = list[data_index].other_wait;
-            hwdata = list[data_index].write ? list[data_index].wdata : random32();
+            drive_wdata(list[data_index].write ? list[data_index].wdata : random32());
           end else begin
             set_other(0, 1'b1);
           end
@@ -792,22 +823,24 @@ module sga_tb;
 
     // resets
     static task core_reset_assert();
-      rst_n = 1'b0;
+      next_rst_n = 1'b0;
+      -> inputs_changed;
       model_reset();
       ready_checks = 1;
       ready_seen = 0;
     endtask
 
     static task core_reset_release();
-      rst_n = 1'b1;
+      next_rst_n = 1'b1;
+      -> inputs_changed;
       core_release_ns = now_ns();
       core_release_cycle = core_cycles;
     endtask
 
     static task fabric_reset_assert();
-      hresetn = 1'b0;
-      hsel = 1'b0;
-      htrans = 2'b00;
+      next_hresetn = 1'b0;
+      next_hsel = 1'b0;
+      next_htrans = 2'b00;
       set_other(0, 1'b1);
     endtask
 
@@ -815,7 +848,8 @@ module sga_tb;
     static task fabric_reset_release();
       @(posedge hclk);
       #(1ns);
-      hresetn = 1'b1;
+      next_hresetn = 1'b1;
+      -> inputs_changed;
       ahb_checks = 1;
     endtask
 
@@ -1896,12 +1930,7 @@ module sga_tb;
       repeat (8) begin
         @(posedge hclk);
         #(1ns);
-        hsel = 1'(random32());
-        haddr = 14'(random32());
-        htrans = 2'(random32());
-        hwrite = 1'(random32());
-        hsize = 3'(random32());
-        hwdata = random32();
+        drive_random_bus();
       end
       drive_idle();
       fabric_reset_release();
@@ -2009,6 +2038,21 @@ module sga_tb;
     .scan_in     (scan_in),
     .scan_out    (scan_out)
   );
+
+  // the design's inputs are written only here: after a write made in a class method alone the
+  // simulator does not evaluate again the design logic that reads the input
+  always @(inputs_changed) begin
+    rst_n = next_rst_n;
+    hresetn = next_hresetn;
+    hsel = next_hsel;
+    haddr = next_haddr;
+    htrans = next_htrans;
+    hwrite = next_hwrite;
+    hsize = next_hsize;
+    hwdata = next_hwdata;
+    other_phase = next_other_phase;
+    other_ready = next_other_ready;
+  end
 
   always @(posedge clk_core) begin
     bit [1:0] accepted;
