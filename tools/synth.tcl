@@ -32,6 +32,10 @@ set_keep_registers
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# synthesis aims 1.5 ns inside the core period, which placement, scan flops
+# and the clock tree spend on the one-cycle queue match
+set_clock_uncertainty -setup [expr {0.3 + $::env(SYNTH_CORE_MARGIN)}] [get_clocks clk_core]
+
 # the clock roots are balanced cell for cell, and the core root's mux has a
 # tied select, so none of them may be merged or removed
 set_dont_touch [get_cells {u_clock_gen.u_core_delay u_clock_gen.u_bank_delay u_clock_gen.u_stat_delay u_clock_gen.u_core_mux.u_mux2 u_clock_gen.u_bank_mux.u_mux2 u_clock_gen.u_stat_mux.u_mux2}]

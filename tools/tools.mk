@@ -52,3 +52,7 @@ define equivalence_check
 	  if [ $$status -ne 0 ]; then echo "equivalence: FAIL (exit $$status)"; exit 1; fi
 	@echo "equivalence: PASS"
 endef
+
+# placement with a virtual clock tree, an option of the place-and-route tool
+GLOBAL_PLACEMENT_ARGS = -virtual_cts
+export GLOBAL_PLACEMENT_ARGS
