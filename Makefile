@@ -49,11 +49,13 @@ FORCE:
 
 # synthesis
 SYNTH_DIR = $(BUILD)/synth
+SYNTH_CORE_MARGIN ?= 1.5
+export SYNTH_CORE_MARGIN
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 export NETLIST
 
 $(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FILE) $(MACRO_LIBS) tools/synth.tcl FORCE
-	$(call write_stamp,$(RTL_FILES) $(SDC_FILE) $(MACRO_LIBS) $(CELL_LIB) tools/synth.tcl,$(SYNTH) $(THREADS) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
+	$(call write_stamp,$(RTL_FILES) $(SDC_FILE) $(MACRO_LIBS) $(CELL_LIB) tools/synth.tcl,$(SYNTH) $(THREADS) $(SYNTH_CORE_MARGIN) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
@@ -64,11 +66,11 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 # each stage runs flow/STAGE.tcl on the database of the stage before and
 # leaves STAGE/$(DESIGN).odb and STAGE/$(DESIGN).def; the floorplan starts
 # from the netlist
-STAGES = floorplan pdn scan place
+STAGES = floorplan pdn scan_swap place
 floorplan_INPUT = $(NETLIST)
 pdn_INPUT = $(BUILD)/floorplan/$(DESIGN).odb
-scan_INPUT = $(BUILD)/pdn/$(DESIGN).odb
-place_INPUT = $(BUILD)/scan/$(DESIGN).odb
+scan_swap_INPUT = $(BUILD)/pdn/$(DESIGN).odb
+place_INPUT = $(BUILD)/scan_swap/$(DESIGN).odb
 
 define layout_stage
 $(BUILD)/$(1)/inputs.sha256: $$($(1)_INPUT) $$(wildcard flow/$(1).tcl) FORCE
