@@ -608,8 +608,9 @@ module sga_tb;
       result = server_result;
     endtask
 
-    // shared flags are set through calls: a store to a module variable made twice in one
-    // method, around a loop that waits, can be dropped by the simulator's optimizer
+    // shared flags are set through calls, because the simulator's optimizer can drop a store
+    // to a module variable that one method makes twice around a loop that waits
+
     static function void set_other(input bit phase, input bit ready);
       next_other_phase = phase;
       next_other_ready = ready;
@@ -2039,8 +2040,8 @@ module sga_tb;
     .scan_out    (scan_out)
   );
 
-  // the design's inputs are written only here: after a write made in a class method alone the
-  // simulator does not evaluate again the design logic that reads the input
+  // the design's inputs are written only here, because the simulator does not evaluate the
+  // design logic again after an input is written from a class method alone
   always @(inputs_changed) begin
     rst_n = next_rst_n;
     hresetn = next_hresetn;
