@@ -1,0 +1,60 @@
+Runs
+====
+
+One row per run that decided something. Slack is the worst setup slack at
+ss_100C_1v60 on ``clk_core`` unless the row says otherwise, hold is at
+ff_n40C_1v95, area is the standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - first synthesis
+     - ``0dc782c``
+     - synthesis
+     - -2.96
+     - -3,113
+     - 
+     - 
+     - 
+     - 0.519
+     - r01_first_synthesis
+   * - first placement
+     - ``3bdfdf7``
+     - placement
+     - -1.49
+     - -448
+     - 
+     - 285 (trial route)
+     - 
+     - 0.69
+     - r02_placement_margin
+   * - margin 1.5 ns
+     - ``c7573bc``
+     - placement
+     - -0.94
+     - -90
+     - 
+     - 
+     - 
+     - 0.68
+     - r02_placement_margin
+   * - margin 3.0 ns
+     - ``c7573bc``
+     - placement
+     - -1.35
+     - -273
+     - 
+     - 
+     - 
+     - 0.69
+     - r02_placement_margin
