@@ -94,16 +94,19 @@ module benguela_sga #(
     .rst_out_n (rst_core_n)
   );
 
+  // The bank and statistics synchronizers clear from the pin, not from the
+  // synchronizer before them, because their clocks stop during reset and a
+  // chained one would stay released when the net before it started low.
   sga_reset_sync u_reset_bank (
     .clk       (clk_bank),
-    .arst_n    (rst_core_n),
+    .arst_n    (rst_n),
     .test_mode (test_mode),
     .rst_out_n (rst_bank_n)
   );
 
   sga_reset_sync u_reset_stat (
     .clk       (clk_stat),
-    .arst_n    (rst_bank_n),
+    .arst_n    (rst_n),
     .test_mode (test_mode),
     .rst_out_n (rst_stat_n)
   );

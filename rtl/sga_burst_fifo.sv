@@ -49,8 +49,10 @@ module sga_burst_fifo (
     end
   end
 
+  // A random start in simulation can raise clk_bank at time zero, before
+  // rst_n has been asserted, so the check waits until after that instant.
   no_push_when_full: assert property (
-    @(posedge clk_bank) disable iff (!rst_bank_n)
+    @(posedge clk_bank) disable iff (!rst_bank_n || $time == 0)
     push_valid |-> (write_pointer - read_pointer) != 3'd4
   );
 

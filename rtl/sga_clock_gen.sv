@@ -101,7 +101,7 @@ module sga_clock_gen (
 
   // divided clock alignment
   stat_rise_is_bank_rise: assert property (
-    @(posedge clk_core) disable iff (test_mode)
+    @(posedge clk_core) disable iff (test_mode || !rst_divider_n)
     $rose(clk_stat) |-> $rose(clk_bank)
   );
 

@@ -35,10 +35,11 @@ module sga_histogram (
   assign inc_bin[0] = bin_of(inc_value[0]);
   assign inc_bin[1] = bin_of(inc_value[1]);
 
-  // bins clocked only in cycles that change them
+  // Bins are clocked only in cycles that change them, and throughout reset,
+  // so that a reset that starts low still clears them in simulation.
   sga_clock_gate u_bin_gate (
     .clk(clk_stat),
-    .enable(|inc_valid || host_clear),
+    .enable(|inc_valid || host_clear || !rst_stat_n),
     .test_enable(scan_en),
     .gated_clk(bin_clock)
   );
