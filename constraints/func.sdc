@@ -85,8 +85,8 @@ set_output_delay {*}$hclk_outside -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$hclk_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # reset
-# rst_n is asynchronous and here reaches only the core and divider reset
-# synchronizers. it is bounded to 10 ns, a quarter of its shortest pulse, in
+# rst_n is asynchronous and reaches only the four reset synchronizers, which
+# clear from it directly. it is bounded to 10 ns, a quarter of its shortest pulse, in
 # place of an input delay, and has no hold check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -380,8 +380,9 @@ So bins 16 to 19 hold 16-19, 20-23, 24-27 and 28-31, bins 20 to 23 cover
 224 on. Burst lengths are at least 1, so bin 0 of the burst histogram stays
 zero.
 
-Each event that a pipeline takes increments one bin of each histogram in the
-cycle after its slot. A histogram takes up to two increments a cycle, both
+The bins are clocked through one clock gate, which is open in cycles that
+change a bin and while ``rst_stat_n`` is asserted. Each event that a pipeline
+takes increments one bin of each histogram in the cycle after its slot. A histogram takes up to two increments a cycle, both
 into one bin when they match. A host read of a bin returns its value before
 that cycle's increments; a read and clear returns the same value and leaves
 only that cycle's increments in the bin.
@@ -472,7 +473,12 @@ Resets
 fabric domain. Both assert asynchronously.
 
 ``rst_n`` is released through a two-flop synchronizer in each domain, in the
-order core, bank, statistics, and the divider has its own. While ``rst_n`` is
+order core, bank, statistics, and the divider has its own. Every synchronizer
+is cleared by ``rst_n`` itself. The divided clocks start only when the
+divider's synchronizer releases, so the bank and statistics synchronizers
+release two of their own edges later, and the order follows from the clocks.
+Every bank and statistics register therefore sees two edges of its clock while
+its reset is held. While ``rst_n`` is
 low the divided clocks stop low. After release the engines clear their head
 words (256 bank cycles, 5.12 us) and the statistics unit clears its counter
 words (512 statistics cycles, 20.48 us). Ready stays low, and the statistics
