@@ -43,6 +43,8 @@ module sga_tb;
   localparam int FLOW_CLEAR_ADDRESS = 'h1000;
   localparam int SWEEP_NS = 20480;
   localparam int AVAILABLE_LIMIT_NS = 21500;
+  localparam int BYPASS_SWEEP_NS = 5120;
+  localparam int BYPASS_AVAILABLE_LIMIT_NS = 6000;
   localparam int RESYNC = 1;
   localparam int ERROR_FLAG = 2;
 
@@ -76,10 +78,14 @@ module sga_tb;
   int          model_age_limit = 16;
 
   // descriptor lanes
+  // descriptors of one group must be folded into one range by the queue
   typedef struct {
     int          gap;
     logic [63:0] data;
+    int          group_size;
   } lane_item_t;
+
+  logic [63:0] group_members [$];
 
   lane_item_t  lane_queue [2][$];
   lane_item_t  lane_current [2];
@@ -118,6 +124,7 @@ module sga_tb;
     bit [31:0] rdata;
     bit        cancelled;
     bit        aborted;
+    int        stalls;
   } response_t;
 
   bit   other_phase = 0;
@@ -134,7 +141,12 @@ module sga_tb;
   logic [31:0] next_hwdata = 32'd0;
   bit          next_other_phase = 0;
   logic        next_other_ready = 1'b1;
+  logic        next_test_mode = 1'b0;
   event        inputs_changed;
+
+  // sweep lengths, shorter with the dividers bypassed
+  int sweep_ns = SWEEP_NS;
+  int available_limit_ns = AVAILABLE_LIMIT_NS;
 
   // one process runs every transfer list, which keeps the compiled callers small
   transfer_t server_list [$];
@@ -169,6 +181,10 @@ module sga_tb;
 
   // fillers: distinct flows that never lose a number, used to back up a queue
   int filler_next = 0;
+
+  // queue test plans
+  int plan [1024][$];
+  int plan_head [1024];
 
   // tests
   string directed_cases [$] = '{"directed_age_limits", "directed_age_out", "directed_error_drops", "directed_histogram",
@@ -257,6 +273,7 @@ module sga_tb;
         late_by_flow_bits[bank] = 0;
       model_error_drops = 0;
       model_events = 0;
+      group_members = {};
       model_age_limit = 16;
     endfunction
 
@@ -425,6 +442,28 @@ module sga_tb;
       model_update(flow, int'(data[25:10]), 1, data[26]);
     endfunction
 
+    // the members of a group go to the reference as one range once the last is accepted
+    static function void model_group_member(input logic [63:0] data, input int group_size);
+      int flow;
+      int low;
+      int offset;
+      group_members.push_back(data);
+      if (group_members.size() < group_size)
+        return;
+      flow = int'(group_members[0][9:0]);
+      low = 0;
+      foreach (group_members[index]) begin
+        offset = int'(16'(group_members[index][25:10] - group_members[0][25:10]));
+        if (offset >= 32768)
+          offset -= 65536;
+        if (offset < low)
+          low = offset;
+      end
+      flow_touched[flow] = 1;
+      model_update(flow, int'(16'(int'(group_members[0][25:10]) + low)), group_size, 0);
+      group_members = {};
+    endfunction
+
     static function longint saturate_long(input longint value, input longint limit);
       return (value > limit) ? limit : value;
     endfunction
@@ -505,13 +544,15 @@ module sga_tb;
       lane_item_t item;
       item.gap = gap;
       item.data = make_descriptor(flow, seq, flags | (random_below(16) << 2));
+      item.group_size = 0;
       lane_queue[lane].push_back(item);
     endfunction
 
-    static function void send_data(input int lane, input int gap, input logic [63:0] data);
+    static function void send_data(input int lane, input int gap, input logic [63:0] data, input int group_size = 0);
       lane_item_t item;
       item.gap = gap;
       item.data = data;
+      item.group_size = group_size;
       lane_queue[lane].push_back(item);
     endfunction
 
@@ -625,6 +666,13 @@ module sga_tb;
       lanes_random = value;
     endfunction
 
+    static function void set_test_mode(input bit value);
+      next_test_mode = value;
+      -> inputs_changed;
+      sweep_ns = value ? BYPASS_SWEEP_NS : SWEEP_NS;
+      available_limit_ns = value ? BYPASS_AVAILABLE_LIMIT_NS : AVAILABLE_LIMIT_NS;
+    endfunction
+
     static function void set_age_limit(input int value);
       model_age_limit = value;
     endfunction
@@ -677,6 +725,7 @@ module sga_tb;
           if (data_index >= 0) begin
             result[data_index].error = list[data_index].select ? sampled_resp : 1'b0;
             result[data_index].rdata = list[data_index].select ? sampled_data : 32'd0;
+            result[data_index].stalls = stall;
           end
           data_index = presented ? address_index : -1;
           if (presented)
@@ -876,13 +925,13 @@ module sga_tb;
           wrong_status = 1;
         end
         attempts++;
-        if (now_ns() - core_release_ns > AVAILABLE_LIMIT_NS)
+        if (now_ns() - core_release_ns > available_limit_ns)
           fatal($sformatf("statistics not available %0.1f ns after rst_n rose", now_ns() - core_release_ns));
-        if (attempts % 3 == 0 && now_ns() - core_release_ns < SWEEP_NS - 1000.0)
+        if (attempts % 3 == 0 && now_ns() - core_release_ns < sweep_ns - 1000.0)
           check_error_read(random_below(1024) * 4 + FLOW_CLEAR_ADDRESS, "sweep");
         repeat (2) @(posedge hclk);
       end
-      if (now_ns() - core_release_ns < SWEEP_NS)
+      if (now_ns() - core_release_ns < sweep_ns)
         fail($sformatf("STATUS answered OKAY %0.1f ns after rst_n rose, before the sweep can end", now_ns() - core_release_ns));
       if (data[0] !== 1'b1 || (data[7:4] != 4 && data[7:4] != 2))
         fatal($sformatf("STATUS reads 0x%08x", data));
@@ -910,7 +959,7 @@ module sga_tb;
     static task wait_ready();
       while (lane_ready != 2'b11) begin
         @(posedge clk_core);
-        if (now_ns() - core_release_ns > AVAILABLE_LIMIT_NS)
+        if (now_ns() - core_release_ns > available_limit_ns)
           fatal($sformatf("ready low %0.1f ns after rst_n rose", now_ns() - core_release_ns));
       end
     endtask
@@ -1377,6 +1426,517 @@ module sga_tb;
       drain(3.0);
       check_everything("one flow on both lanes");
       $display("FIGURE same_flow_pairs %0d", same_flow_pairs);
+
+      queue_tests();
+    endtask
+
+    static function logic [63:0] plain(input int flow, input int seq);
+      return make_descriptor(flow, seq, random_below(16) << 2);
+    endfunction
+
+    static function logic [63:0] filler(input int bank);
+      int flow;
+      flow = flow_in_bank(bank, 200 + (filler_next % 40));
+      filler_next++;
+      return generate_descriptor(flow, 0, 0);
+    endfunction
+
+    // descriptors in order of acceptance, lane 0 taking the even ones. Both lanes offer in
+    // every cycle and share ready, which keeps each pair in one cycle.
+    static task send_stream(input logic [63:0] stream [$], input int group_sizes [$] = {});
+      wait_lanes();
+      if (stream.size() % 2 != 0)
+        stream.push_back(make_descriptor(random_below(1024), random_below(65536), ERROR_FLAG));
+      while (group_sizes.size() < stream.size())
+        group_sizes.push_back(0);
+      for (int index = 0; index < stream.size(); index += 2) begin
+        send_data(0, 0, stream[index], group_sizes[index]);
+        send_data(1, 0, stream[index + 1], group_sizes[index + 1]);
+      end
+      wait_lanes();
+    endtask
+
+    static task send_stream_timed(input logic [63:0] stream [$], input string tag);
+      longint first_cycle;
+      longint first_low;
+      longint cycles;
+      longint low;
+      int pairs;
+
+      wait_lanes();
+      first_cycle = core_cycles;
+      first_low = ready_low_cycles;
+      pairs = (stream.size() + 1) / 2;
+      send_stream(stream);
+      cycles = core_cycles - first_cycle;
+      low = ready_low_cycles - first_low;
+      $display("%s: %0d pairs in %0d cycles, ready low in %0d", tag, pairs, cycles, low);
+      if (low != 0 || cycles > pairs + 4)
+        fail($sformatf("%s: %0d pairs took %0d cycles with ready low in %0d", tag, pairs, cycles, low));
+    endtask
+
+    // a jump far ahead declares whatever a flow still holds open
+    static function void close_by_jump(input int flows [$], inout logic [63:0] stream [$]);
+      int seq;
+      foreach (flows[index])
+        if (flow_valid[flows[index]]) begin
+          seq = int'(flow_head[flows[index]]) + 300 + random_below(20000);
+          stream.push_back(plain(flows[index], seq));
+          stream.push_back(plain(flows[index], seq + 1));
+        end
+    endfunction
+
+    // one flow, then two, on both lanes in every cycle into one bank
+    static task queue_throughput(input int bank);
+      logic [63:0] stream [$];
+      int flow;
+      int other;
+      int head;
+
+      flow = flow_in_bank(bank, 20);
+      other = flow_in_bank(bank, 21);
+      head = random_below(65536);
+      stream = '{make_descriptor(flow, head - 1, RESYNC), make_descriptor(other, head, RESYNC)};
+      send_stream(stream);
+      drain(0.5);
+
+      // ascending, until the good run saturates
+      stream = {};
+      for (int index = 0; index < 1200; index++)
+        stream.push_back(plain(flow, head + index));
+      send_stream_timed(stream, $sformatf("bank %0d, appends on both lanes", bank));
+      head += 1200;
+
+      // descending blocks inside the window
+      stream = {};
+      for (int block = 0; block < 3; block++) begin
+        for (int offset = 253; offset >= 0; offset--)
+          stream.push_back(plain(flow, head + offset));
+        head += 254;
+      end
+      send_stream_timed(stream, $sformatf("bank %0d, prepends on both lanes", bank));
+
+      // two flows one apart
+      stream = '{make_descriptor(flow, head - 1, RESYNC), make_descriptor(other, head, RESYNC)};
+      for (int index = 0; index < 400; index++) begin
+        stream.push_back(plain(flow, head + index));
+        stream.push_back(plain(other, head + index + 1));
+      end
+      send_stream_timed(stream, $sformatf("bank %0d, two flows one apart", bank));
+
+      // one loss each, then closed
+      stream = '{plain(flow, head + 401), plain(other, head + 403), plain(flow, head + 402), plain(other, head + 404)};
+      close_by_jump('{flow, other}, stream);
+      send_stream(stream);
+    endtask
+
+    // entry limit of 255. Jumps over four stored ranges hold the drain while one flow runs
+    // on both lanes behind them.
+    static task queue_count_limit(input int bank);
+      logic [63:0] stream [$];
+      int jumpers [$];
+      int flow;
+      int head;
+      int base;
+
+      flow = flow_in_bank(bank, 24);
+      for (int index = 0; index < 10; index++)
+        jumpers.push_back(flow_in_bank(bank, 25 + index));
+      base = random_below(65536);
+      foreach (jumpers[index]) begin
+        stream.push_back(make_descriptor(jumpers[index], base + 10 * index - 1, RESYNC));
+        for (int range = 0; range < 4; range++)
+          stream.push_back(plain(jumpers[index], base + 10 * index + 1 + 2 * range));
+      end
+      head = random_below(65536);
+      stream.push_back(make_descriptor(flow, head - 1, RESYNC));
+      send_stream(stream);
+      drain(1.0);
+
+      stream = {};
+      foreach (jumpers[index])
+        stream.push_back(plain(jumpers[index], base + 10 * index + 2000 + random_below(9000)));
+      for (int index = 0; index < 600; index++)
+        stream.push_back(plain(flow, head + index));
+      for (int index = 601; index < 621; index++)
+        stream.push_back(plain(flow, head + index));
+      send_stream(stream);
+      stream = {};
+      close_by_jump('{flow}, stream);
+      send_stream(stream);
+    endtask
+
+    // resync entries
+    static task queue_resync(input int bank);
+      logic [63:0] stream [$];
+      int flows [$];
+      int heads [$];
+
+      for (int index = 0; index < 6; index++) begin
+        flows.push_back(flow_in_bank(bank, 50 + index));
+        heads.push_back(random_below(65536));
+        stream.push_back(make_descriptor(flows[index], heads[index] - 1, RESYNC));
+      end
+      send_stream(stream);
+      drain(0.5);
+
+      // backlog, keeping the entries below queued
+      stream = {};
+      for (int index = 0; index < 24; index++)
+        stream.push_back(filler(bank));
+
+      // open gap, then a resync at the queued end on lane 1 with lane 0 on another flow
+      stream.push_back(filler(bank));
+      stream.push_back(plain(flows[0], heads[0] + 1));
+      stream.push_back(filler(bank));
+      stream.push_back(make_descriptor(flows[0], heads[0] + 2, RESYNC));
+
+      // the same with lane 0 appending to the entry in the same cycle
+      stream.push_back(filler(bank));
+      stream.push_back(plain(flows[1], heads[1] + 1));
+      stream.push_back(plain(flows[1], heads[1] + 2));
+      stream.push_back(make_descriptor(flows[1], heads[1] + 3, RESYNC));
+
+      // a resync on lane 0 at the queued end
+      stream.push_back(plain(flows[2], heads[2] + 1));
+      stream.push_back(filler(bank));
+      stream.push_back(make_descriptor(flows[2], heads[2] + 2, RESYNC));
+      stream.push_back(filler(bank));
+
+      // the number below a resync, in the same cycle and in the next, is late
+      stream.push_back(make_descriptor(flows[3], heads[3] + 50, RESYNC));
+      stream.push_back(plain(flows[3], heads[3] + 49));
+      stream.push_back(make_descriptor(flows[4], heads[4] + 50, RESYNC));
+      stream.push_back(filler(bank));
+      stream.push_back(filler(bank));
+      stream.push_back(plain(flows[4], heads[4] + 49));
+
+      // appends to a resync entry, then a number below it
+      stream.push_back(make_descriptor(flows[5], heads[5] + 50, RESYNC));
+      stream.push_back(plain(flows[5], heads[5] + 51));
+      stream.push_back(plain(flows[5], heads[5] + 52));
+      stream.push_back(plain(flows[5], heads[5] + 49));
+      for (int index = 0; index < 6; index++)
+        stream.push_back(filler(bank));
+      send_stream(stream);
+      stream = {};
+      close_by_jump(flows, stream);
+      send_stream(stream);
+    endtask
+
+    // one window of a flow with up to four single holes, sent last. With fewer than four
+    // holes some neighbours are swapped or reversed, which can open one more range for a
+    // while but never a fifth.
+    static function void plan_window(input int flow);
+      int length;
+      int holes;
+      bit hole [256];
+      int order [$];
+      int hole_list [$];
+      int span;
+      int swap;
+
+      length = 130 + random_below(125);
+      holes = 1 + random_below(4);
+      for (int offset = 0; offset < 256; offset++)
+        hole[offset] = 0;
+      hole[0] = 1;
+      for (int index = 1; index < holes; index++)
+        hole[2 + random_below(length - 2)] = 1;
+      for (int offset = 0; offset < length; offset++)
+        if (hole[offset])
+          hole_list.push_back(offset);
+        else
+          order.push_back(offset);
+
+      if (holes < 4)
+        for (int index = 0; index + 8 < order.size(); index++)
+          if (random_below(8) == 0) begin
+            swap = order[index];
+            order[index] = order[index + 1];
+            order[index + 1] = swap;
+            index++;
+          end else if (random_below(20) == 0) begin
+            span = 3 + random_below(6);
+            for (int step = 0; step < span / 2; step++) begin
+              swap = order[index + step];
+              order[index + step] = order[index + span - 1 - step];
+              order[index + span - 1 - step] = swap;
+            end
+            index += span - 1;
+          end
+
+      hole_list.shuffle();
+      foreach (order[index])
+        plan[flow].push_back(plan_head[flow] + order[index]);
+      foreach (hole_list[index])
+        plan[flow].push_back(plan_head[flow] + hole_list[index]);
+      plan_head[flow] += length;
+    endfunction
+
+    // reordered windows at age limit 31, declared only by the closing jumps. Flows start one
+    // apart, so that their numbers meet at the queued ends.
+    static task queue_windows(input int bank, input int flow_count, input bit alternate);
+      logic [63:0] stream [$];
+      int flows [$];
+      int base;
+      int flow;
+      int left;
+      int pick;
+
+      base = random_below(65536);
+      left = 0;
+      for (int index = 0; index < flow_count; index++) begin
+        flow = flow_in_bank(bank, 60 + index);
+        flows.push_back(flow);
+        plan[flow] = {};
+        plan_head[flow] = base + index;
+        stream.push_back(make_descriptor(flow, base + index - 1, RESYNC));
+        for (int window = 0; window < 2; window++)
+          plan_window(flow);
+        left += plan[flow].size();
+      end
+      while (left > 0) begin
+        pick = alternate ? stream.size() % flow_count : random_below(flow_count);
+        while (plan[flows[pick]].size() == 0)
+          pick = (pick + 1) % flow_count;
+        stream.push_back(plain(flows[pick], plan[flows[pick]].pop_front()));
+        left--;
+      end
+      send_stream(stream);
+      stream = {};
+      close_by_jump(flows, stream);
+      send_stream(stream);
+    endtask
+
+    // in order at age limit 0, where the number after a gap declares it however the queue folds
+    static task queue_losses(input int bank, input int flow_count, input int count);
+      logic [63:0] stream [$];
+      int flows [$];
+      int next [$];
+      int base;
+      int pick;
+      int chance;
+
+      base = random_below(65536);
+      for (int index = 0; index < flow_count; index++) begin
+        flows.push_back(flow_in_bank(bank, 80 + index));
+        next.push_back(base + index);
+        stream.push_back(make_descriptor(flows[index], base + index - 1, RESYNC));
+      end
+      for (int index = 0; index < count; index++) begin
+        pick = random_below(flow_count);
+        chance = random_below(100);
+        if (chance < 3) begin
+          stream.push_back(make_descriptor(flows[pick], next[pick], RESYNC));
+        end else if (chance < 5) begin
+          stream.push_back(make_descriptor(flows[pick], random_below(65536), ERROR_FLAG | RESYNC * random_below(2)));
+          continue;
+        end else begin
+          if (chance < 20)
+            next[pick] += 1 + random_below(3);
+          else if (chance < 30)
+            next[pick] += 1 << random_below(16);
+          stream.push_back(plain(flows[pick], next[pick]));
+        end
+        next[pick]++;
+      end
+      send_stream(stream);
+    endtask
+
+    // folds that show in the counts. Each flow holds four ranges around a gap that its group
+    // fills up to one side. The whole group merges, while a part applied alone opens a fifth
+    // range and declares the missing head, which then arrives late. The backlog keeps every
+    // entry queued until its group is complete.
+    static task queue_folds(input int bank, input int rounds, input int copies);
+      logic [63:0] stream [$];
+      int sizes [$];
+      int flows [$];
+      int heads [$];
+      int order [$];
+      int flow;
+      int head;
+      int gap_offset;
+      int seq;
+      int entry_lane;
+      int other;
+      int path;
+      int slot;
+      int backlog;
+
+      gap_offset = 10;
+      for (int round = 0; round < rounds; round++) begin
+
+        // ranges [1, 3), [5, 10), from past the gap to 17, and [19, 21) behind the missing head
+        stream = {};
+        flows = {};
+        heads = {};
+        for (int copy = 0; copy < copies; copy++) begin
+          for (path = 0; path < 12; path++) begin
+            flow = flow_in_bank(bank, 100 + 14 * copy + path);
+            head = random_below(65536);
+            flows.push_back(flow);
+            heads.push_back(head);
+            stream.push_back(make_descriptor(flow, head - 1, RESYNC));
+            if (path < 10) begin
+              for (int offset = 1; offset < 3; offset++)
+                stream.push_back(plain(flow, head + offset));
+              for (int offset = 5; offset < gap_offset; offset++)
+                stream.push_back(plain(flow, head + offset));
+              for (int offset = (path == 0 || path == 6 || path == 8) ? gap_offset + 3 : gap_offset + 4; offset < 17; offset++)
+                stream.push_back(plain(flow, head + offset));
+              for (int offset = 19; offset < 21; offset++)
+                stream.push_back(plain(flow, head + offset));
+            end
+          end
+
+          // another flow beside each of the last two, whose number will touch their queued entry
+          for (int index = 0; index < 2; index++) begin
+            flow = flow_in_bank(bank, 112 + 14 * copy + index);
+            flows.push_back(flow);
+            heads.push_back(heads[14 * copy + 10 + index] + (index == 0 ? 1 : -1));
+            stream.push_back(make_descriptor(flow, heads[14 * copy + 12 + index] - 1, RESYNC));
+          end
+        end
+        send_stream(stream);
+        drain(1.0);
+
+        stream = {};
+        sizes = {};
+        backlog = 8 + 2 * random_below(8);
+        for (int index = 0; index < backlog; index++) begin
+          stream.push_back(filler(bank));
+          sizes.push_back(0);
+        end
+        order = {};
+        for (int index = 0; index < 12 * copies; index++)
+          order.push_back(index);
+        order.shuffle();
+        foreach (order[index]) begin
+          path = order[index] % 12;
+          slot = 14 * (order[index] / 12) + path;
+          flow = flows[slot];
+          head = heads[slot];
+          entry_lane = random_below(2);
+
+          // even paths fill the gap's upper part, odd paths its lower part
+          seq = head + ((path % 2 == 0) ? gap_offset + 1 : gap_offset);
+          case (path)
+            0: queue_pair(stream, sizes, plain(flow, seq), 2, plain(flow, seq + 1), 2);
+            1: queue_pair(stream, sizes, plain(flow, seq + 1), 2, plain(flow, seq), 2);
+            2: begin
+              queue_entry(stream, sizes, bank, plain(flow, seq), 3, entry_lane);
+              queue_pair(stream, sizes, plain(flow, seq + 1), 3, plain(flow, seq + 2), 3);
+            end
+            3: begin
+              queue_entry(stream, sizes, bank, plain(flow, seq + 2), 3, entry_lane);
+              queue_pair(stream, sizes, plain(flow, seq + 1), 3, plain(flow, seq), 3);
+            end
+            4: begin
+              queue_entry(stream, sizes, bank, plain(flow, seq + 1), 3, entry_lane);
+              queue_pair(stream, sizes, plain(flow, seq), 3, plain(flow, seq + 2), 3);
+            end
+            5: begin
+              queue_entry(stream, sizes, bank, plain(flow, seq + 1), 3, entry_lane);
+              queue_pair(stream, sizes, plain(flow, seq + 2), 3, plain(flow, seq), 3);
+            end
+            6: begin
+              queue_entry(stream, sizes, bank, plain(flow, seq), 2, entry_lane);
+              queue_pair(stream, sizes, filler(bank), 0, plain(flow, seq + 1), 2);
+            end
+            7: begin
+              queue_entry(stream, sizes, bank, plain(flow, seq + 1), 2, entry_lane);
+              queue_pair(stream, sizes, filler(bank), 0, plain(flow, seq), 2);
+            end
+            8: begin
+              queue_entry(stream, sizes, bank, plain(flow, seq), 2, entry_lane);
+              queue_pair(stream, sizes, plain(flow, seq + 1), 2, filler(bank), 0);
+            end
+            9: begin
+              queue_entry(stream, sizes, bank, plain(flow, seq + 1), 2, entry_lane);
+              queue_pair(stream, sizes, plain(flow, seq), 2, filler(bank), 0);
+            end
+
+            // another flow's number next to a queued entry stays with its own flow
+            default: begin
+              other = flows[slot + 2];
+              queue_entry(stream, sizes, bank, plain(flow, head + 4), 0, entry_lane);
+              seq = (path == 10) ? head + 5 : head + 3;
+              if (random_below(2) == 0)
+                queue_pair(stream, sizes, plain(other, seq), 0, filler(bank), 0);
+              else
+                queue_pair(stream, sizes, filler(bank), 0, plain(other, seq), 0);
+            end
+          endcase
+          backlog = 2 * random_below(3);
+          for (int index = 0; index < backlog; index++) begin
+            stream.push_back(filler(bank));
+            sizes.push_back(0);
+          end
+        end
+        send_stream(stream, sizes);
+        drain(0.5);
+        stream = {};
+        foreach (flows[index])
+          if (index % 14 < 10)
+            stream.push_back(plain(flows[index], heads[index]));
+        send_stream(stream);
+        stream = {};
+        close_by_jump(flows, stream);
+        send_stream(stream);
+      end
+    endtask
+
+    // a pair on the two lanes in one cycle
+    static function void queue_pair(inout logic [63:0] stream [$], inout int sizes [$], input logic [63:0] first,
+                                    input int first_size, input logic [63:0] second, input int second_size);
+      if (stream.size() % 2 != 0) begin
+        stream.push_back(make_descriptor(random_below(1024), random_below(65536), ERROR_FLAG));
+        sizes.push_back(0);
+      end
+      stream.push_back(first);
+      sizes.push_back(first_size);
+      stream.push_back(second);
+      sizes.push_back(second_size);
+    endfunction
+
+    // an entry of its own on the given lane, in a cycle before its group's pair
+    static function void queue_entry(inout logic [63:0] stream [$], inout int sizes [$], input int bank,
+                                     input logic [63:0] data, input int size, input int lane);
+      if (lane == 0)
+        queue_pair(stream, sizes, data, size, filler(bank), 0);
+      else
+        queue_pair(stream, sizes, filler(bank), 0, data, size);
+    endfunction
+
+    static task queue_tests();
+      for (int bank = 0; bank < num_banks; bank++) begin
+        write_config(31);
+        queue_throughput(bank);
+        queue_count_limit(bank);
+        queue_resync(bank);
+        queue_folds(bank, 8, 7);
+        queue_windows(bank, 1, 0);
+        queue_windows(bank, 2, 1);
+        queue_windows(bank, 4, 0);
+        drain(2.0);
+        write_config(0);
+        queue_losses(bank, 2, 600);
+        queue_losses(bank, 6, 600);
+        drain(2.0);
+        check_bank(bank, $sformatf("queue tests, bank %0d", bank));
+      end
+    endtask
+
+    // the flows of one bank, the histograms and the global registers
+    static task check_bank(input int bank, input string tag);
+      int addresses [$];
+      for (int flow = 0; flow < 1024; flow++)
+        if ((flow_touched[flow] || total_bursts[flow] != 0) && flow % num_banks == bank)
+          addresses.push_back(flow * 4);
+      check_reads(addresses, tag);
+      check_histograms(tag);
+      check_globals(tag);
     endtask
 
     static task test_clear_race();
@@ -1471,6 +2031,65 @@ module sga_tb;
       end
     endtask
 
+    // updates of a flow one to three bank cycles apart, with offsets and lengths of 128 and
+    // more in every slot
+    static task engine_forwarding();
+      logic [63:0] stream [$];
+      int flows [$];
+      int heads [$];
+      int layouts [5][8] = '{'{1, 130, 133, 2, 137, 2, 141, 2},
+                             '{1, 1, 3, 130, 135, 2, 139, 2},
+                             '{1, 1, 3, 1, 5, 130, 137, 2},
+                             '{1, 1, 3, 1, 5, 1, 7, 130},
+                             '{130, 2, 134, 2, 138, 2, 142, 2}};
+      int flow;
+      int head;
+      int layout;
+      int backlog;
+
+      write_config(31);
+      for (int bank = 0; bank < num_banks; bank++) begin
+        stream = {};
+        flows = {};
+        heads = {};
+        for (int index = 0; index < 15; index++) begin
+          flow = flow_in_bank(bank, 150 + index);
+          head = random_below(65536);
+          layout = index % 5;
+          flows.push_back(flow);
+          heads.push_back(head);
+          stream.push_back(make_descriptor(flow, head - 1, RESYNC));
+          for (int range = 0; range < 4; range++)
+            for (int offset = layouts[layout][2 * range]; offset < layouts[layout][2 * range] + layouts[layout][2 * range + 1]; offset++)
+              stream.push_back(plain(flow, head + offset));
+        end
+        send_stream(stream);
+        drain(1.0);
+
+        // two duplicates per flow, zero to two fillers apart
+        stream = {};
+        backlog = 12 + 2 * random_below(4);
+        for (int index = 0; index < backlog; index++)
+          stream.push_back(filler(bank));
+        foreach (flows[index]) begin
+          layout = index % 5;
+          stream.push_back(plain(flows[index], heads[index] + layouts[layout][0]));
+          for (int step = 0; step < index / 5; step++)
+            stream.push_back(filler(bank));
+          stream.push_back(plain(flows[index], heads[index] + layouts[layout][0] + 1));
+          stream.push_back(filler(bank));
+        end
+        for (int index = 0; index < 8; index++)
+          stream.push_back(filler(bank));
+        send_stream(stream);
+        stream = {};
+        close_by_jump(flows, stream);
+        send_stream(stream);
+      end
+      drain(2.0);
+      check_everything("forwarding");
+    endtask
+
     static task test_fifo_storm();
       int flows [$];
       int next [1024];
@@ -1534,6 +2153,8 @@ module sga_tb;
       drain(5.0);
       check_everything("jump storm");
       $display("FIGURE storm_events %0d", model_events);
+
+      engine_forwarding();
     endtask
 
     static task test_ahb();
@@ -1739,6 +2360,31 @@ module sga_tb;
       end
       check_reads(addresses, "histogram clear");
       check_everything("register map after clears");
+
+      // dividers bypassed (test_mode high, scan_en low). The bank and statistics trees run at
+      // the clk_core rate, so both sweeps end after about 5.1 us.
+      @(posedge hclk);
+      #(2.1ns);
+      core_reset_assert();
+      set_test_mode(1);
+      #(60ns);
+      core_reset_release();
+      wait_available();
+      wait_ready();
+      $display("FIGURE bypass_ready_ns %0.0f", ready_rise_ns);
+      addresses = {};
+      foreach (flows[index])
+        addresses.push_back(4 * flows[index]);
+      check_reads(addresses, "bypassed dividers");
+      check_histograms("bypassed dividers");
+      check_globals("bypassed dividers");
+      core_reset_assert();
+      set_test_mode(0);
+      #(60ns);
+      core_reset_release();
+      wait_available();
+      wait_ready();
+      check_globals("after bypassed dividers");
       $display("FIGURE error_responses %0d", error_responses);
     endtask
 
@@ -1894,6 +2540,44 @@ module sga_tb;
         wait_ready();
         generator_reset();
         check_flows("after minimum rst_n", '{background_flows[phase]});
+      end
+
+      // the available level falls with rst_n, so from the fourth hclk edge on every access gets
+      // a two-cycle ERROR without wait states
+      for (phase = 0; phase < 4; phase++) begin
+        random_traffic(background_flows, 200, 16, 10, 1);
+        repeat (40 + random_below(40)) @(posedge clk_core);
+        while ((core_cycles - core_release_cycle) % 4 != phase)
+          @(posedge clk_core);
+        #(2.3ns + phase * 1.9ns);
+        fork
+          begin
+            core_reset_assert();
+            #(40ns);
+            core_reset_release();
+          end
+          begin
+            transfer_t list [$];
+            response_t result [$];
+            #(0.1ns);
+            repeat (3) @(posedge hclk);
+            #(1ns);
+            list.push_back(read_transfer(4 * background_flows[phase]));
+            list.push_back(read_transfer(BURST_HIST_CLEAR_ADDRESS + 4 * phase));
+            list.push_back(write_transfer(CONFIG_ADDRESS, 32'd9));
+            list.push_back(read_transfer(STATUS_ADDRESS));
+            ahb_run(list, result, 1);
+            foreach (result[index])
+              if (!result[index].error || result[index].stalls != 1)
+                fail($sformatf("access %0d after minimum rst_n, phase %0d: %s after %0d cycles", index, phase,
+                               result[index].error ? "ERROR" : "OKAY", result[index].stalls));
+          end
+        join
+        wait_available();
+        wait_ready();
+        generator_reset();
+        drain(2.0);
+        check_everything("after minimum rst_n in traffic");
       end
 
       // both resets together at their minimum lengths, in two phases
@@ -2053,6 +2737,7 @@ module sga_tb;
     hwdata = next_hwdata;
     other_phase = next_other_phase;
     other_ready = next_other_ready;
+    test_mode = next_test_mode;
   end
 
   always @(posedge clk_core) begin
@@ -2063,7 +2748,7 @@ module sga_tb;
     if (ready_checks) begin
       if (!rst_n && lane_ready != 2'b00)
         bench::fail("ready high while rst_n is low");
-      else if (lane_ready != 2'b00 && bench::now_ns() - core_release_ns < SWEEP_NS)
+      else if (lane_ready != 2'b00 && bench::now_ns() - core_release_ns < sweep_ns)
         bench::fail($sformatf("ready high %0.1f ns after rst_n rose, before the sweep can end", bench::now_ns() - core_release_ns));
       if (rst_n && !ready_seen && lane_ready == 2'b11) begin
         ready_seen = 1;
@@ -2078,7 +2763,10 @@ module sga_tb;
     for (int lane = 0; lane < 2; lane++)
       if (lane_valid[lane] && lane_ready[lane]) begin
         accepted[lane] = 1'b1;
-        bench::model_descriptor(lane_data[lane]);
+        if (!lanes_random && lane_current[lane].group_size > 0)
+          bench::model_group_member(lane_data[lane], lane_current[lane].group_size);
+        else
+          bench::model_descriptor(lane_data[lane]);
         lane_accepted[lane]++;
         lane_busy[lane] = 0;
       end
