@@ -38,6 +38,10 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
+# setup repair with ideal clocks, so that the tree starts from met paths
+estimate_parasitics -placement
+repair_timing -setup -max_utilization 80
+
 # legal placement
 # a tie cell that abuts some cells breaks the poly rule npc.2, so it keeps a site free on each side
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
