@@ -39,3 +39,34 @@ tree and about 30 levels of the queue's match and fold into its free count.
 About 1.2 ns of it is the shared fan-out. The margin stays at 1.5 ns, and the
 RTL gives each bank its own push registers and takes the free count off the
 match path.
+
+Setup repair at placement
+-------------------------
+
+The placement stage then gained a setup repair with ideal clocks after the
+electrical repair (commit ``5ffa8d6``, synthesis margin 1.5 ns, RTL of
+``ae87f1f``). The same netlist placed with it met every clock at ss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - WNS before (ns)
+     - WNS after (ns)
+   * - ``clk_core``
+     - -0.94
+     - +1.04
+   * - ``clk_bank``
+     - +3.44
+     - +2.64
+   * - ``clk_stat``
+     - +2.52
+     - +2.19
+   * - ``hclk``
+     - +7.29
+     - +7.87
+
+Total negative slack went from -90 ns to 0. Utilization at placement is 54.3%
+with no region above 65%, and the floorplan check passes. The ``hresetn``
+removal check misses by 0.26 ns with ideal clocks, which hold repair after the
+clock tree must cover.

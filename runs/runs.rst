@@ -58,3 +58,13 @@ ff_n40C_1v95, area is the standard-cell area.
      - 
      - 0.69
      - r02_placement_margin
+   * - setup repair at placement
+     - ``5ffa8d6``
+     - placement
+     - +1.04
+     - 0
+     - 
+     - 
+     - 
+     - 0.68
+     - r02_placement_margin
