@@ -106,7 +106,7 @@ early: $(BUILD)/place/$(DESIGN).def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff/$(DESIGN).early
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(DESIGN).bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/$(DESIGN).bench
 
 check: $(BUILD)/place/$(DESIGN).def
 	$(PYTHON) scripts/check_floorplan.py $<
