@@ -1566,6 +1566,66 @@ module sga_tb;
       send_stream(stream);
     endtask
 
+    // a large count at every place in the queue. Jumps over four stored ranges in this bank
+    // and in the one that shares its counter pipeline hold the drain, with fillers queued
+    // behind them, while one flow runs on both lanes. The flow's entry is opened on lane 0 or
+    // on lane 1, after zero to eight fillers on the same lane.
+    static task queue_counts(input int bank);
+      logic [63:0] stream [$];
+      int jumpers [$];
+      int flow;
+      int next;
+      int jumper_count;
+      int held;
+      int base;
+      bit lane1_opens;
+
+      flow = flow_in_bank(bank, 240);
+      for (int round = 0; round < 18; round++) begin
+        stream = {};
+        jumpers = {};
+        jumper_count = 4;
+        lane1_opens = round % 2;
+        held = round / 2;
+        base = random_below(65536);
+        for (int index = 0; index < 2 * jumper_count; index++) begin
+          jumpers.push_back(flow_in_bank((index % 2 == 0 || num_banks == 2) ? bank : bank ^ 1, 36 + index));
+          stream.push_back(make_descriptor(jumpers[index], base + 10 * index - 1, RESYNC));
+          for (int range = 0; range < 4; range++)
+            stream.push_back(plain(jumpers[index], base + 10 * index + 1 + 2 * range));
+        end
+        next = random_below(65536);
+        stream.push_back(make_descriptor(flow, next - 1, RESYNC));
+        send_stream(stream);
+        drain(1.0);
+
+        stream = {};
+        foreach (jumpers[index])
+          stream.push_back(plain(jumpers[index], base + 10 * index + 2000 + random_below(9000)));
+        for (int index = 0; index < held; index++) begin
+          if (lane1_opens) begin
+            stream.push_back(make_descriptor(random_below(1024), random_below(65536), ERROR_FLAG));
+            stream.push_back(filler(bank));
+          end else begin
+            stream.push_back(filler(bank));
+            stream.push_back(make_descriptor(random_below(1024), random_below(65536), ERROR_FLAG));
+          end
+        end
+        if (lane1_opens)
+          stream.push_back(make_descriptor(random_below(1024), random_below(65536), ERROR_FLAG));
+        for (int index = 0; index < 60 + 96 * jumper_count; index++) begin
+          stream.push_back(plain(flow, next));
+          next++;
+        end
+        stream.push_back(plain(flow, next + 1));
+        send_stream(stream);
+        stream = {};
+        close_by_jump('{flow}, stream);
+        close_by_jump(jumpers, stream);
+        send_stream(stream);
+      end
+    endtask
+
     // resync entries
     static task queue_resync(input int bank);
       logic [63:0] stream [$];
@@ -1914,6 +1974,7 @@ module sga_tb;
         write_config(31);
         queue_throughput(bank);
         queue_count_limit(bank);
+        queue_counts(bank);
         queue_resync(bank);
         queue_folds(bank, 8, 7);
         queue_windows(bank, 1, 0);
