@@ -12,6 +12,12 @@ SYNTH = $(GATESYN) tools/synth.tcl
 PNR = $(LAYPNR) -exit -no_splash -threads $(THREADS)
 pnr_run = $(PNR) -log $(2) $(1)
 
+# clock tree
+# the tree builder spends skew on timing unless -max_skew bounds it; the local
+# trees under the taps of flow/cts.tcl keep within 0.1 ns
+CTS_ARGS ?= -max_skew 0.1
+export CTS_ARGS
+
 # simulation
 SIM = $(POPPY) sim
 
