@@ -66,15 +66,26 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 # each stage runs flow/STAGE.tcl on the database of the stage before and
 # leaves STAGE/$(DESIGN).odb and STAGE/$(DESIGN).def; the floorplan starts
 # from the netlist
-STAGES = floorplan pdn scan_swap place
+STAGES = floorplan pdn scan_swap place cts route final
 floorplan_INPUT = $(NETLIST)
 pdn_INPUT = $(BUILD)/floorplan/$(DESIGN).odb
 scan_swap_INPUT = $(BUILD)/pdn/$(DESIGN).odb
 place_INPUT = $(BUILD)/scan_swap/$(DESIGN).odb
+cts_INPUT = $(BUILD)/place/$(DESIGN).odb
+route_INPUT = $(BUILD)/cts/$(DESIGN).odb
+final_INPUT = $(BUILD)/route/$(DESIGN).odb
+cts_FILES = flow/timing.tcl
+route_FILES = flow/timing.tcl
+final_FILES = flow/timing.tcl
+cts_SETTINGS = $(CTS_ARGS)
+
+# the final stage extracts each corner with the kit's rules
+RC_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RC_RULES_DIR
 
 define layout_stage
 $(BUILD)/$(1)/inputs.sha256: $$($(1)_INPUT) $$(wildcard flow/$(1).tcl) FORCE
-	$$(call write_stamp,$$($(1)_INPUT) flow/$(1).tcl $$(wildcard flow/*.py) $$(wildcard flow/common*.tcl) $(SDC_FILE) $(SHIFT_SDC_FILE),$$(PNR))
+	$$(call write_stamp,$$($(1)_INPUT) flow/$(1).tcl $$($(1)_FILES) $$(filter-out flow/gds.py,$$(wildcard flow/*.py)) $$(wildcard flow/common*.tcl) $(SDC_FILE) $(SHIFT_SDC_FILE),$$(strip $$(PNR) $$($(1)_SETTINGS)))
 
 $(BUILD)/$(1)/$(DESIGN).def: $(BUILD)/$(1)/inputs.sha256
 	STAGE_INPUT=$$($(1)_INPUT) RESULTS_DIR=$(BUILD)/$(1) $$(call pnr_run,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log) > /dev/null \
@@ -89,10 +100,81 @@ endef
 
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
+# GDS
+# the cells and the SRAMs come from the kit, and the SRAM LEF copies of the
+# floorplan stage, with their antenna gate areas, are the ones the layout was made with
+KLAYOUT ?= klayout
+FLOW_HOME ?= /opt/orfs/flow
+LAYOUT_TECH = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+MACRO_LEF_COPIES = $(foreach sram,$(SRAMS),$(BUILD)/floorplan/$(sram).lef)
+LAYOUT_GDS = $(CELL_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+GDS = $(BUILD)/final/$(DESIGN).gds
+
+$(GDS): $(BUILD)/final/$(DESIGN).def flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd def=$< -rd tech=$(LAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF_COPIES)" -rd gds="$(LAYOUT_GDS)" -rd out=$@ \
+	  > $(BUILD)/final/gds.log 2>&1 || { tail -n 20 $(BUILD)/final/gds.log; exit 1; }
+	tail -n 1 $(BUILD)/final/gds.log
+
+# hand-off views
+# each corner's timing view is written in a session of its own, from the
+# functional SDC without its driving cells, which would count the slow
+# library's port buffer into every arc
+VIEW_DIR = $(BUILD)/views
+VIEW_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_SDC = $(VIEW_DIR)/func_views.sdc
+VIEWS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) $(VIEW_DIR)/$(DESIGN).lef
+
+$(VIEW_SDC): $(SDC_FILE)
+	@mkdir -p $(@D)
+	sed '/^ *set_driving_cell /d' $< > $@
+
+define timing_view
+$(VIEW_DIR)/$(DESIGN)_$(1).lib: $(BUILD)/final/$(DESIGN).def $(VIEW_SDC) flow/views.tcl
+	STAGE_INPUT=$(BUILD)/final/$(DESIGN).odb RESULTS_DIR=$(VIEW_DIR) VIEW_CORNER=$(1) \
+	  VIEW_CELL_LIB=$(CELL_DIR)/lib/sky130_fd_sc_hd__$(1).lib VIEW_SPEF=$(BUILD)/final/$(DESIGN).$(1).spef \
+	  VIEW_SDC=$(VIEW_SDC) $(2) $$(call pnr_run,flow/views.tcl,$(VIEW_DIR)/$(1).log) > /dev/null \
+	  || { tail -n 20 $(VIEW_DIR)/$(1).log; exit 1; }
+endef
+
+$(eval $(call timing_view,ss_100C_1v60))
+$(eval $(call timing_view,tt_025C_1v80,VIEW_LEF=$(VIEW_DIR)/$(DESIGN).lef))
+$(eval $(call timing_view,ff_n40C_1v95))
+$(VIEW_DIR)/$(DESIGN).lef: $(VIEW_DIR)/$(DESIGN)_tt_025C_1v80.lib
+
+# clock report
+# insertion, skew and crossing skew of the final layout, for each mode at the
+# slow and fast corners; a report is kept only when it passes
+CLOCK_DIR = $(BUILD)/clocks
+CLOCK_CORNERS = ss_100C_1v60 ff_n40C_1v95
+CLOCK_REPORTS = $(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(mode).$(corner).rpt))
+
+define clock_report
+$(CLOCK_DIR)/$(1).$(2).rpt: $(BUILD)/final/$(DESIGN).def scripts/clock_report.tcl constraints/$(1).sdc
+	@mkdir -p $$(@D)
+	CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SDC=constraints/$(1).sdc \
+	  CLOCK_LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__$(2).lib $(MACRO_LIBS)" \
+	  CLOCK_ODB=$(BUILD)/final/$(DESIGN).odb CLOCK_SPEF=$(BUILD)/final/$(DESIGN).$(2).spef \
+	  CLOCK_REPORT=$$@.new $$(call pnr_run,scripts/clock_report.tcl,$(CLOCK_DIR)/$(1).$(2).log) > /dev/null \
+	  || { cat $$@.new 2>/dev/null || tail -n 20 $(CLOCK_DIR)/$(1).$(2).log; exit 1; }
+	mv $$@.new $$@
+endef
+
+$(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_report,$(mode),$(corner)))))
+
 # targets
-.PHONY: synth eqcheck early bench check model ci clean
+.PHONY: synth eqcheck early bench check model ci clean gds views clock-report handoff
 
 synth: $(NETLIST)
+
+gds: $(GDS)
+
+views: $(VIEWS)
+
+clock-report: $(CLOCK_REPORTS)
+	cat $^ > $(CLOCK_DIR)/skew.rpt
+
+handoff: $(GDS) $(VIEWS) clock-report
 
 # equivalence of the last netlist with the RTL; later stages set EQ_NETLIST
 EQ_DIR = $(BUILD)/equivalence

@@ -1,0 +1,489 @@
+source [file join [file dirname [info script]] settings.tcl]
+set results $::env(RESULTS_DIR)
+
+source [file join [file dirname [info script]] timing.tcl]
+
+# the SDC is read as after the tree, because the timer keeps the first port delays it is given and
+# ignores a later reference pin; each budget then counts from the register nearest the mean arrival on
+# the placed nets, which stays within the tap spread of the mean once the taps are balanced
+set ::clock_tree_built 1
+load_design $::env(STAGE_INPUT)
+source $SET_RC_TCL
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_LAYER_ADJUSTMENT
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock roots
+# the delay cells, muxes and divider flops keep their cells, so that the three trees start alike
+set root_cells [get_cells -filter "ref_name =~ sky130_fd_sc_hd__clkdlybuf4s25_1 || ref_name =~ sky130_fd_sc_hd__mux2_4" u_clock_gen.*]
+set root_cells [concat $root_cells [get_cells -filter "is_sequential" u_clock_gen.*_q*]]
+set_dont_touch $root_cells
+set roots {}
+foreach tree {core bank stat} {
+  set mux [get_cells -filter "ref_name == sky130_fd_sc_hd__mux2_4" u_clock_gen.u_${tree}_mux.*]
+  dict set roots $tree [$block findInst [get_full_name $mux]]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_clock_gate {inst} {
+  return [expr {[$inst findITerm GCLK] ne "NULL"}]
+}
+
+proc center {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] - ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
+}
+
+# clock gates
+# each gate clocks a whole histogram, the deepest local tree, so it takes the strongest size of its cell
+setting CTS_GATE_CELL sky130_fd_sc_hd__sdlclkp_4
+foreach inst [$block getInsts] {
+  if {[is_clock_gate $inst] && [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    $inst swapMaster [$db findMaster $CTS_GATE_CELL]
+  }
+}
+
+proc add_cell {name master location input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [output_iterm $inst] connect $net
+  return $inst
+}
+
+# taps by region
+# a region with few pins joins the nearest large one within reach, or else stays a tap of its own;
+# clock gates are taps of their own
+setting CTS_TAP_WIDTH 400
+setting CTS_TAP_HEIGHT 350
+setting CTS_TAP_MINIMUM 20
+setting CTS_TAP_REACH 300
+
+set taps [dict create]
+dict for {tree mux} $roots {
+  set root_net [[output_iterm $mux] getNet]
+  set regions [dict create]
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    $iterm disconnect
+    if {[is_clock_gate [$iterm getInst]]} {
+      dict lappend taps $tree [list [lrange [$iterm getAvgXY] 1 2] [list $iterm]]
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    dict lappend regions [list [expr {int($x / $dbu / $CTS_TAP_WIDTH)}] [expr {int($y / $dbu / $CTS_TAP_HEIGHT)}]] $iterm
+  }
+
+  set large [dict filter $regions script {key pins} {expr {[llength $pins] >= $CTS_TAP_MINIMUM}}]
+  dict for {key pins} $regions {
+    if {[dict exists $large $key]} {
+      continue
+    }
+    lassign [center $pins] x y
+    set nearest {}
+    dict for {other others} $large {
+      lassign [center $others] ox oy
+      lappend nearest [list [expr {(abs($ox - $x) + abs($oy - $y)) / $dbu}] $other]
+    }
+    lassign [lindex [lsort -real -index 0 $nearest] 0] distance other
+    if {$other ne "" && $distance <= $CTS_TAP_REACH} {
+      dict lappend large $other {*}$pins
+    } else {
+      dict set large $key $pins
+    }
+  }
+  dict for {key pins} $large {
+    dict lappend taps $tree [list [center $pins] $pins]
+  }
+}
+
+# trunks
+# The trunks repeat with inverters, because an inverter stage takes about half the time of a buffer at
+# the slow corner. The clock gates hang on the root, since their local trees are the deepest.
+setting CTS_TRUNK_FANOUT 3
+setting CTS_TRUNK_SEGMENT 1000
+setting CTS_ROOT_INVERTER sky130_fd_sc_hd__clkinv_16
+setting CTS_TRUNK_INVERTER sky130_fd_sc_hd__clkinv_16
+setting CTS_TAP_BUFFER sky130_fd_sc_hd__clkbuf_16
+setting CTS_TAP_INVERTER sky130_fd_sc_hd__clkinv_16
+
+proc split_taps {taps} {
+  set xs [lmap tap $taps {lindex $tap 0 0}]
+  set ys [lmap tap $taps {lindex $tap 0 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index [list 0 $axis] $taps]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+}
+
+proc middle {taps} {
+  set x 0.0
+  set y 0.0
+  foreach tap $taps {
+    set x [expr {$x + [lindex $tap 0 0]}]
+    set y [expr {$y + [lindex $tap 0 1]}]
+  }
+  return [list [expr {round($x / [llength $taps])}] [expr {round($y / [llength $taps])}]]
+}
+
+# macro outlines with their halos, where no repeater can stand
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [expr {round($MACRO_BLOCKAGE_HALO * $dbu)}]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+proc on_macro {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Repeaters go along whichever L-shaped way puts fewer of them over macros, where the legalizer would
+# push them aside. A wanted end parity changes their count by one, so that a tap takes an inverter.
+proc run_wire {net parity from to first name {end_parity ""}} {
+  global CTS_TRUNK_SEGMENT CTS_TRUNK_INVERTER dbu
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set dx [expr {abs($x1 - $x0)}]
+  set dy [expr {abs($y1 - $y0)}]
+  set sx [expr {$x1 >= $x0 ? 1 : -1}]
+  set sy [expr {$y1 >= $y0 ? 1 : -1}]
+  set length [expr {double($dx + $dy) / $dbu}]
+  set count [expr {$length > $first ? int(ceil(($length - $first) / $CTS_TRUNK_SEGMENT)) : 0}]
+  if {$end_parity ne "" && ($parity + $count) % 2 != $end_parity} {
+    incr count [expr {$count > 0 && ($length - $first) / ($count - 1 + 1e-9) < 1.3 * $CTS_TRUNK_SEGMENT ? -1 : 1}]
+  }
+  set best {}
+  foreach x_first {1 0} {
+    set points {}
+    set blocked 0
+    for {set index 1} {$index <= $count} {incr index} {
+      set step [expr {($first + ($length - $first) * ($index - 1) / $count) * $dbu}]
+      if {$x_first} {
+        set x [expr {round($x0 + $sx * min($step, $dx))}]
+        set y [expr {round($y0 + $sy * max(0, $step - $dx))}]
+      } else {
+        set x [expr {round($x0 + $sx * max(0, $step - $dy))}]
+        set y [expr {round($y0 + $sy * min($step, $dy))}]
+      }
+      lappend points [list $x $y]
+      incr blocked [on_macro $x $y]
+    }
+    if {$best eq "" || $blocked < [lindex $best 0]} {
+      set best [list $blocked $points]
+    }
+  }
+  set index 0
+  foreach point [lindex $best 1] {
+    set repeater [add_cell ${name}_r[incr index] $CTS_TRUNK_INVERTER $point $net]
+    set net [[output_iterm $repeater] getNet]
+    set parity [expr {!$parity}]
+  }
+  return [list $net $parity]
+}
+
+# tap input pins and the nets of their local trees
+set tap_nets [dict create]
+
+proc add_tap {net parity tap name} {
+  global CTS_TAP_BUFFER CTS_TAP_INVERTER tap_nets
+  lassign $tap point pins
+  set inst [[lindex $pins 0] getInst]
+  if {[is_clock_gate $inst]} {
+    if {$parity} {
+      set net [[output_iterm [add_cell $name $CTS_TAP_INVERTER $point $net]] getNet]
+    }
+    [lindex $pins 0] connect $net
+    dict set tap_nets [$inst getName]/[[[lindex $pins 0] getMTerm] getName] [[output_iterm $inst] getNet]
+    return
+  }
+  set driver [add_cell $name [expr {$parity ? $CTS_TAP_INVERTER : $CTS_TAP_BUFFER}] $point $net]
+  set tap_net [[output_iterm $driver] getNet]
+  foreach iterm $pins {
+    $iterm connect $tap_net
+  }
+  dict set tap_nets $name/A $tap_net
+}
+
+proc distance {from to} {
+  expr {double(abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])) / $::dbu}
+}
+
+# groups split in four, and one near the node gives its taps or halves to the node
+proc branches_of {point taps} {
+  global CTS_TRUNK_FANOUT CTS_TRUNK_SEGMENT
+  if {[llength $taps] <= $CTS_TRUNK_FANOUT} {
+    return [lmap tap $taps {list tap $tap}]
+  }
+  set branches {}
+  foreach half [split_taps $taps] {
+    foreach group [expr {[llength $half] > $CTS_TRUNK_FANOUT ? [split_taps $half] : [list $half]}] {
+      if {[distance $point [middle $group]] < $CTS_TRUNK_SEGMENT / 4.0} {
+        lappend branches {*}[branches_of $point $group]
+      } else {
+        lappend branches [list group $group]
+      }
+    }
+  }
+  return $branches
+}
+
+proc build_trunk {net parity point taps direct name} {
+  global CTS_TRUNK_SEGMENT CTS_TRUNK_INVERTER
+  set branches [concat [lmap tap $direct {list tap $tap}] [branches_of $point $taps]]
+  set first [expr {double($CTS_TRUNK_SEGMENT) / [llength $branches]}]
+  set index 0
+  foreach branch $branches {
+    lassign $branch kind item
+    if {$kind eq "tap"} {
+      set gate [is_clock_gate [[lindex $item 1 0] getInst]]
+      lassign [run_wire $net $parity $point [lindex $item 0] $first ${name}_$index [expr {$gate ? "" : 1}]] end_net end_parity
+      add_tap $end_net $end_parity $item [string map {ctrunk ctap} $name]_$index
+    } else {
+      set to [middle $item]
+      lassign [run_wire $net $parity $point $to $first ${name}_$index] end_net end_parity
+      set node [add_cell ${name}_$index $CTS_TRUNK_INVERTER $to $end_net]
+      build_trunk [[output_iterm $node] getNet] [expr {!$end_parity}] $to $item {} ${name}_$index
+    }
+    incr index
+  }
+}
+
+dict for {tree mux} $roots {
+  set root_iterm [output_iterm $mux]
+  set point [lrange [$root_iterm getAvgXY] 1 2]
+  set root [add_cell ctrunk_$tree $CTS_ROOT_INVERTER $point [$root_iterm getNet]]
+  set gates {}
+  set regions {}
+  foreach tap [dict get $taps $tree] {
+    if {[is_clock_gate [[lindex $tap 1 0] getInst]]} {
+      lappend gates $tap
+    } else {
+      lappend regions $tap
+    }
+  }
+  build_trunk [[output_iterm $root] getNet] 1 $point $regions $gates ctrunk_$tree
+}
+global_connect
+detailed_placement
+
+set trunk_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ct(ap|runk)_} [$inst getName]]} {
+    lappend trunk_cells [$inst getName]
+  }
+}
+puts "clock trunks: [dict size $tap_nets] taps, [llength $trunk_cells] trunk and tap cells"
+
+# local trees
+setting CTS_ARGS {}
+set tree_nets [lmap net [concat [dict values $tap_nets] [[$block findBTerm hclk] getNet]] {$net getName}]
+clock_tree_synthesis -clk_nets $tree_nets {*}$CTS_ARGS
+
+# balance
+# Each tap is measured by the mean arrival at its registers and macros, at the slow corner in func, and
+# early taps get clock buffers in front until all meet the latest one. Delay at the taps leaves the
+# local trees' own skew as built.
+setting CTS_PAD_CELLS {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+setting CTS_BALANCE_TOLERANCE 0.04
+
+proc sinks_below {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    if {[[$inst getMaster] isBlock] || [get_property [get_pins $name] is_register_clock]} {
+      lappend sinks $name
+    } elseif {[set output [output_iterm $inst]] ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend sinks {*}[sinks_below [$output getNet]]
+    }
+  }
+  return $sinks
+}
+
+proc arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set tap_sinks [dict map {pin net} $tap_nets {sinks_below $net}]
+
+proc cells_below {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_register_clock]} {
+      continue
+    }
+    set output [output_iterm $inst]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend cells [$inst getName] {*}[cells_below [$output getNet]]
+    }
+  }
+  return $cells
+}
+
+proc remove_pad {pad} {
+  set inst [[ord::get_db_block] findInst [get_full_name $pad]]
+  set input [[$inst findITerm A] getNet]
+  set output [[output_iterm $inst] getNet]
+  foreach iterm [$output getITerms] {
+    if {$iterm ne [output_iterm $inst]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc tap_arrivals {} {
+  global tap_sinks
+  estimate_parasitics -placement
+  return [dict map {pin sinks} $tap_sinks {arrival $sinks}]
+}
+
+proc add_pad {pin master} {
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
+  set name [string map {. _ / _} [$inst getName]]_pad
+  return [insert_buffer -buffer_cell $master -load_pins [get_pins $pin] -location $location -buffer_name $name -net_name ${name}_clk]
+}
+
+# padded taps aim short of the latest one by an allowance for the wiring between pads, which the
+# placement estimate misses and routing adds
+setting CTS_PAD_ALLOWANCE 0.1
+set_scene func_slow
+set arrivals [tap_arrivals]
+set target [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $CTS_PAD_ALLOWANCE}]
+puts [format "clock taps: %d, arrivals %.3f to %.3f ns" [dict size $arrivals] [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+
+# Whole pads come in rounds, first delay cells and then buffers, each tap's pad delay learnt from its
+# last round and first guessed high. Few long pads keep the wiring between them, which the estimate
+# misses, small.
+setting CTS_PAD_STEPS {sky130_fd_sc_hd__clkdlybuf4s50_1 1.2 sky130_fd_sc_hd__clkbuf_4 0.5}
+foreach {master guess} $CTS_PAD_STEPS {
+  set pad_delays [dict map {pin time} $arrivals {set guess}]
+  for {set round 0} {$round < 4} {incr round} {
+    set added [dict create]
+    dict for {pin time} $arrivals {
+      set count [expr {int(($target - $time) / [dict get $pad_delays $pin])}]
+      for {set index 0} {$index < $count} {incr index} {
+        add_pad $pin $master
+      }
+      if {$count} {
+        dict set added $pin $count
+      }
+    }
+    if {![dict size $added]} {
+      break
+    }
+    set before $arrivals
+    set arrivals [tap_arrivals]
+    dict for {pin count} $added {
+      dict set pad_delays $pin [expr {max($guess / 2, ([dict get $arrivals $pin] - [dict get $before $pin]) / $count)}]
+    }
+    puts [format "clock taps, %s round %d: %d taps padded, arrivals %.3f to %.3f ns" $master $round [dict size $added] [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+  }
+}
+
+detailed_placement
+set arrivals [tap_arrivals]
+dict for {pin time} $arrivals {
+  set gap [expr {$target - $time}]
+  if {$gap < $CTS_BALANCE_TOLERANCE} {
+    continue
+  }
+  set pad [add_pad $pin [lindex $CTS_PAD_CELLS 0]]
+  estimate_parasitics -placement
+  set best [list $gap ""]
+  foreach master $CTS_PAD_CELLS {
+    replace_cell $pad $master
+    set miss [expr {abs($target - [arrival [dict get $tap_sinks $pin]])}]
+    if {$miss < [lindex $best 0]} {
+      set best [list $miss $master]
+    }
+  }
+  if {[lindex $best 1] eq ""} {
+    remove_pad $pad
+  } else {
+    replace_cell $pad [lindex $best 1]
+  }
+}
+detailed_placement
+set arrivals [tap_arrivals]
+puts [format "clock taps balanced: arrivals %.3f to %.3f ns" [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+
+# tree kept through repair
+set clock_cells {}
+foreach net [concat [dict values $tap_nets] [lmap mux [dict values $roots] {[output_iterm $mux] getNet}] [[$block findBTerm hclk] getNet]] {
+  lappend clock_cells {*}[cells_below $net]
+}
+set_dont_touch [get_cells [lsort -unique $clock_cells]]
+
+# propagated clocks
+foreach mode [dict keys $sdc_files] {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+estimate_parasitics -placement
+write_reports $results/reports/tree
+
+# timing repair at both corners and in both modes
+setting SETUP_SLACK_MARGIN 0.0
+setting HOLD_SLACK_MARGIN 0.1
+repair_design
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
+
+# legal placement
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+write_reports $results/reports/cts
+
+write_db $results/$::env(DESIGN).odb
+write_def $results/$::env(DESIGN).def
