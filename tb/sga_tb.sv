@@ -2696,7 +2696,7 @@ module sga_tb;
       background_flows = {};
       for (int index = 0; index < 32; index++)
         background_flows.push_back(random_below(1024));
-      random_traffic(background_flows, 800, 2, 15, 1, 3, 2);
+      random_traffic(background_flows, 800, model_age_limit, 15, 1, 3, 2);
       drain(2.0);
       check_everything("random start traffic");
 
