@@ -214,11 +214,12 @@ proc run_wire {net parity from to first name {end_parity ""}} {
   return [list $net $parity]
 }
 
-# tap input pins and the nets of their local trees
+# tap input pins, the nets of their local trees and their trees
 set tap_nets [dict create]
+set tap_trees [dict create]
 
 proc add_tap {net parity tap name} {
-  global CTS_TAP_BUFFER CTS_TAP_INVERTER tap_nets
+  global CTS_TAP_BUFFER CTS_TAP_INVERTER tap_nets tap_trees
   lassign $tap point pins
   set inst [[lindex $pins 0] getInst]
   if {[is_clock_gate $inst]} {
@@ -227,6 +228,7 @@ proc add_tap {net parity tap name} {
     }
     [lindex $pins 0] connect $net
     dict set tap_nets [$inst getName]/[[[lindex $pins 0] getMTerm] getName] [[output_iterm $inst] getNet]
+    dict set tap_trees [$inst getName]/[[[lindex $pins 0] getMTerm] getName] [lindex [split $name _] 1]
     return
   }
   set driver [add_cell $name [expr {$parity ? $CTS_TAP_INVERTER : $CTS_TAP_BUFFER}] $point $net]
@@ -235,6 +237,7 @@ proc add_tap {net parity tap name} {
     $iterm connect $tap_net
   }
   dict set tap_nets $name/A $tap_net
+  dict set tap_trees $name/A [lindex [split $name _] 1]
 }
 
 proc distance {from to} {
@@ -391,8 +394,39 @@ proc add_pad {pin master} {
 
 # padded taps aim short of the latest one by an allowance for the wiring between pads, which the
 # placement estimate misses and routing adds
-setting CTS_PAD_ALLOWANCE 0.1
+setting CTS_PAD_ALLOWANCE 0.2
 set_scene func_slow
+set arrivals [tap_arrivals]
+
+# root flops
+# The divider flops and their reset synchronizer get a buffer of their own, so that at most one register
+# hangs on the clock pin. The buffer goes in front of the divider flop of the divided tree that ends
+# earlier, where the balance adds delay anyway, and the other divider flop stays on the pin. The
+# buffer drives that tree's bypass delay cell too, so that shift mode sees the same delay.
+setting CTS_ROOT_FLOP_BUFFER sky130_fd_sc_hd__clkbuf_8
+set latest [dict create]
+dict for {pin time} $arrivals {
+  set tree [dict get $tap_trees $pin]
+  if {![dict exists $latest $tree] || $time > [dict get $latest $tree]} {
+    dict set latest $tree $time
+  }
+}
+set kept [expr {[dict get $latest bank] > [dict get $latest stat] ? "bank" : "stat"}]
+set root_flops {}
+foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
+  set name [[$iterm getInst] getName]
+  if {[get_property [get_pins $name/[[$iterm getMTerm] getName]] is_register_clock] && ![string match u_clock_gen.${kept}_q* $name]} {
+    lappend root_flops $name/[[$iterm getMTerm] getName]
+  }
+}
+set buffered [expr {$kept eq "bank" ? "stat" : "bank"}]
+lappend root_flops u_clock_gen.u_${buffered}_delay/A
+set location [lmap value [[$block findInst [file dirname [lindex $root_flops 0]]] getLocation] {expr {double($value) / $dbu}}]
+unset_dont_touch [get_cells -of_objects [get_pins $root_flops]]
+insert_buffer -buffer_cell $CTS_ROOT_FLOP_BUFFER -load_pins [get_pins $root_flops] -location $location \
+  -buffer_name croot_flops -net_name croot_flops_clk
+set_dont_touch $root_cells
+
 set arrivals [tap_arrivals]
 set target [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $CTS_PAD_ALLOWANCE}]
 puts [format "clock taps: %d, arrivals %.3f to %.3f ns" [dict size $arrivals] [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
