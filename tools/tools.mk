@@ -21,13 +21,19 @@ export CTS_ARGS
 # simulation
 SIM = $(POPPY) sim
 
+# constraint warnings
+# flow-check fails on these lines of the stage logs: an SDC warning of
+# synthesis, and a query or exception of the timer that matches nothing
+FLOW_CONSTRAINT_WARNINGS = 'Warning:\s\[SDC-[0-9]+\]' '\[(WARNING|ERROR)\sSTA-[0-9]+\].*(not\sfound|does\snothing|matches\snothing)'
+
 # equivalence
 # eqcheck refuses inputs in its working folder and paths through links, so the
 # job runs in the real folder with its inputs one level below.
-# scan_out is taken off both sides, since the flow rewires it after synthesis.
+# scan_out is taken off both sides, since the flow rewires it after synthesis,
+# and the netlist's copy is edited as one text because its header breaks lines.
 EQ_REMOVED_PORT = scan_out
 EQ_CLOCKS = clk_core hclk
-EQ_CONSTANTS = scan_en
+EQ_CONSTANTS = scan_en test_mode
 
 empty :=
 space := $(empty) $(empty)
@@ -44,8 +50,8 @@ define equivalence_check
 	  --remove-port $(EQ_REMOVED_PORT) \
 	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
-	sed -E -e 's/^( *)output (\[[0-9]+:[0-9]+\] )?$(EQ_REMOVED_PORT);/\1wire \2$(EQ_REMOVED_PORT);/' \
-	  -e 's/, *$(EQ_REMOVED_PORT)\)/)/' -e 's/([(, ])$(EQ_REMOVED_PORT), */\1/' \
+	sed -E -z -e 's/\n( *)output (\[[0-9]+:[0-9]+\] )?$(EQ_REMOVED_PORT);/\n\1wire \2$(EQ_REMOVED_PORT);/' \
+	  -e 's/,\s*$(EQ_REMOVED_PORT)\s*\)/)/' -e 's/([(,]\s*)$(EQ_REMOVED_PORT)\s*,\s*/\1/' \
 	  $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v
 	sed -e "s|@TOP@|$(DESIGN)|g" \
 	  -e "s|@LIBS@|$(call yaml_list,$(addprefix in/,$(notdir $(CELL_LIB) $(MACRO_LIBS))))|" \
