@@ -3,6 +3,7 @@ BUILD = build/$(DESIGN)
 THREADS ?= 4
 PYTHON ?= python3
 SIGNOFF ?= signoff
+SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
 include tools/tools.mk
@@ -164,7 +165,7 @@ endef
 $(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_report,$(mode),$(corner)))))
 
 # targets
-.PHONY: synth eqcheck early bench check model ci clean gds views clock-report handoff
+.PHONY: synth eqcheck early bench check flow-check model ci signoff clean gds views clock-report handoff
 
 synth: $(NETLIST)
 
@@ -177,19 +178,33 @@ clock-report: $(CLOCK_REPORTS)
 
 handoff: $(GDS) $(VIEWS) clock-report
 
-# equivalence of the last netlist with the RTL; later stages set EQ_NETLIST
+# sign-off runs and checks
+# signoff writes beside the build folder, so that a trial build keeps its own runs
+SIGNOFF_DIR = $(patsubst %/,%,$(dir $(BUILD)))/signoff
+
+# equivalence of the routed netlist with the RTL
+FINAL_NETLIST = $(BUILD)/final/$(DESIGN).v
 EQ_DIR = $(BUILD)/equivalence
-EQ_NETLIST ?= $(NETLIST)
+EQ_NETLIST ?= $(FINAL_NETLIST)
 EQ_STAGES = $(SYNTH_DIR)/stages
+
+$(FINAL_NETLIST): $(BUILD)/final/$(DESIGN).def
 
 eqcheck: $(EQ_NETLIST)
 	$(equivalence_check)
 
+# the flow's own checks on the final database, its reports and the stage logs
+FLOW_LOGS = $(SYNTH_DIR)/synth.log $(foreach stage,$(STAGES),$(BUILD)/$(stage)/$(stage).log)
+
+flow-check: $(BUILD)/final/$(DESIGN).def
+	$(PYTHON) scripts/check_flow.py --build $(BUILD) --design $(DESIGN) --config $(SIGNOFF_CONFIG) \
+	  $(addprefix --log ,$(FLOW_LOGS)) $(addprefix --warning ,$(FLOW_CONSTRAINT_WARNINGS))
+
 early: $(BUILD)/place/$(DESIGN).def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff/$(DESIGN).early
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_DIR)/$(DESIGN).early
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/$(DESIGN).bench
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/$(DESIGN).bench
 
 check: $(BUILD)/place/$(DESIGN).def
 	$(PYTHON) scripts/check_floorplan.py $<
@@ -199,10 +214,26 @@ model:
 
 ci:
 	$(MAKE) bench
-	$(MAKE) place
+	$(MAKE) final
+	$(MAKE) flow-check
+	$(MAKE) eqcheck
 	$(MAKE) early
 	$(MAKE) check
-	$(MAKE) eqcheck
+	$(MAKE) scan-sim
+	$(MAKE) four-state
+
+# full sign-off
+# Every stage is rebuilt where its inputs changed, then the sign-off command
+# and the project's own checks run. Their failures are all shown before the
+# target fails, so the command's verdict is kept in a file of its own while
+# the checks run.
+signoff: handoff
+	@test "$(BUILD)" = build/$(DESIGN) || { echo "$(SIGNOFF_CONFIG) judges build/$(DESIGN), not $(BUILD)"; exit 1; }
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(SIGNOFF_DIR)/$(DESIGN).failed
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/$(DESIGN) || touch $(SIGNOFF_DIR)/$(DESIGN).failed
+	$(MAKE) -k flow-check scan-sim four-state
+	@test ! -e $(SIGNOFF_DIR)/$(DESIGN).failed || { echo "signoff: the sign-off command failed"; exit 1; }
 
 clean:
-	rm -rf $(BUILD) build/signoff/$(DESIGN).early build/signoff/$(DESIGN).bench
+	rm -rf $(BUILD) $(SIGNOFF_DIR)/$(DESIGN).early $(SIGNOFF_DIR)/$(DESIGN).bench

@@ -24,6 +24,38 @@ puts $summary "antenna violations: $antennas"
 puts $summary "wiring faults: $faults"
 close $summary
 
+# supply pins off the grid
+set supply [open $results/reports/supply.rpt w]
+set checked 0
+set missing 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    incr checked
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] ne $type} {
+      incr missing
+      puts $supply "[$inst getName] [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "none" : [$net getName]}]"
+    }
+  }
+}
+puts $supply "supply pins: $checked checked, $missing off the grid"
+close $supply
+
+# constraint gaps by mode
+foreach mode [dict keys $sdc_files] {
+  set_mode $mode
+  set report $results/reports/final.$mode.constraints.rpt
+  set file [open $report w]
+  puts $file "mode $mode"
+  close $file
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks >> $report
+}
+set_mode func
+
 # the database and DEF are written ahead of extraction, which drops the router's patches
 write_db $results/$::env(DESIGN).odb
 write_def $results/$::env(DESIGN).def

@@ -14,6 +14,8 @@ SPACING = 50.0
 START_TOLERANCE = 1.5
 REGION_LIMIT = 65.0
 CHAINS = 8
+# an enable that repair left unbuffered shows thousands of loads on one net
+SCAN_ENABLE_FANOUT = 64
 
 
 class Miss(Exception):
@@ -394,9 +396,11 @@ def main():
     netlist = Netlist(design, masters)
     check.report('divider loads', divider(netlist, cells), 'the divider flops drive only the two bypass muxes')
     if share < 0.5:
-        print('SKIP scan chains: they are stitched after global placement')
+        print('SKIP scan chains and enable: they are stitched and buffered after global placement')
     else:
         check.report('scan chains', chains(netlist, cells), '%d chains from scan_in to scan_out, one clock tree each or a lockup latch between' % CHAINS)
+        check.report('scan enable', scan_enable(netlist, cells),
+                     'scan_en reaches every scan flop through a buffer tree, at most %d loads a net, never inverted' % SCAN_ENABLE_FANOUT)
 
     print('%d checks failed' % check.failed if check.failed else 'all checks passed')
     return 1 if check.failed else 0
@@ -594,6 +598,40 @@ def chains(netlist, cells):
     missing = scan - seen
     if missing:
         misses.append('%d scan flops are in no chain, such as %s' % (len(missing), sorted(missing)[0]))
+    return misses
+
+
+def scan_enable(netlist, cells):
+    start = next((n for n, net in netlist.design['nets'].items() if ('PIN', 'scan_en') in net['pins']), None)
+    if start is None:
+        return ['scan_en drives nothing']
+    misses = []
+    inverted = {start: False}
+    nets = [start]
+    for net in nets:
+        loads = netlist.loads[net]
+        if len(loads) > SCAN_ENABLE_FANOUT:
+            misses.append('%s drives %d loads' % (net, len(loads)))
+        for component, _ in loads:
+            if netlist.passing(component):
+                flip = re.search(r'__(clk)?inv', netlist.name(component)) is not None
+                for output in netlist.outputs[component]:
+                    if output not in inverted:
+                        inverted[output] = inverted[net] != flip
+                        nets.append(output)
+    direct = sorted(c for c, _ in netlist.loads[start] if not netlist.passing(c))
+    if direct:
+        misses.append('the scan_en port drives %d cells itself, such as %s' % (len(direct), direct[0]))
+    enables = {c: inverted[n] for n in nets for c, p in netlist.loads[n] if p == 'SCE'}
+    scan = {c for c in cells if 'SCD' in netlist.master(c)['pins']}
+    missing = sorted(scan - set(enables))
+    if missing:
+        misses.append('%d scan flops are off the scan_en tree, such as %s' % (len(missing), missing[0]))
+    flipped = sorted(c for c, odd in enables.items() if odd)
+    if flipped:
+        misses.append('%d scan flops see scan_en inverted, such as %s' % (len(flipped), flipped[0]))
+    widest = max(len(netlist.loads[n]) for n in nets)
+    print('     scan_en tree: %d nets, %d enable pins, at most %d loads a net' % (len(nets), len(enables), widest))
     return misses
 
 
