@@ -32,14 +32,22 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk_core]
 set hclk_outside [at_mean_arrival hclk]
 
-# core side, with both resets taken from the pins
-set core_inputs [get_ports {rst_n desc0_valid desc0_data* desc1_valid desc1_data* test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+# core side
+set core_inputs [get_ports {desc0_valid desc0_data* desc1_valid desc1_data* test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_outside -max 16.0 $core_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_inputs
 
 set core_outputs [get_ports {desc0_ready desc1_ready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core_outside -max 16.0 $core_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
+
+# reset
+# test_mode passes rst_n around the reset synchronizers to every core, bank and
+# statistics register, and also to the divider flops at the clock root. rst_n
+# stays asynchronous as in func, is held inactive while the chains shift, and
+# is bounded to one shift period in place of an input delay, with no hold check.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # fabric side, chain 7
 set hclk_inputs [get_ports {hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready scan_in[7]}]

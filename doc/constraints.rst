@@ -86,6 +86,12 @@ Mode settings
      - 1
      - selects functional or scan data at the scan flops
 
+Sign-off holds both inputs by case analysis in both modes. The layout flow
+leaves ``scan_en`` free in shift mode (``flow/timing.tcl``), so that repair sees
+the enable's buffer tree and the paths into the enable pins. With the case
+analysis in place the tree is a constant to the timer, and its slew would go
+unchecked.
+
 Port budgets
 ------------
 
@@ -163,6 +169,13 @@ Exceptions
      - func
      - ``rst_n`` is asynchronous and reaches only the core and divider reset
        synchronizers. The bound is a quarter of its shortest pulse of 40 ns.
+   * - ``set_max_delay 40 -ignore_clock_latency -from rst_n``, no hold
+     - shift
+     - ``test_mode`` passes ``rst_n`` around the reset synchronizers to every
+       register, the divider flops at the clock root among them. ``rst_n`` is
+       held inactive while the chains shift and stays asynchronous, so it is
+       bounded to one shift period rather than given an input delay, which
+       would make the root flops port registers of ``clk_core``.
    * - ``set_max_delay 25 -ignore_clock_latency`` from ``hclk`` to
        ``clk_stat`` and back, no hold
      - func

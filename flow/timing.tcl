@@ -11,6 +11,11 @@ proc load_design {odb} {
     define_scene ${mode}_slow -mode $mode -liberty [concat $::env(CELL_LIB) $::env(MACRO_LIBS)]
     define_scene ${mode}_fast -mode $mode -liberty [concat $::env(FAST_CELL_LIB) $::env(MACRO_LIBS)]
   }
+
+  # The flow leaves scan_en free in shift mode, so that repair sees its buffer tree and the shift
+  # paths into the enable pins. Sign-off holds it by case analysis in both modes.
+  set_mode shift
+  unset_case_analysis [get_ports scan_en]
   set_mode func
 }
 
