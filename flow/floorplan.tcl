@@ -136,9 +136,40 @@ proc site {inst x top direction side} {
   return [list $inst $x $y [expr {$x + $width}] [expr {$y + $height}] [facing $master $side]]
 }
 
+# rows of a set of regions, spans of one row height merged
+proc region_rows {regions y0 x0 core_height} {
+  global row_height site_width
+  set rows {}
+  for {set index 0} {$index < round($core_height / $row_height)} {incr index} {
+    set bottom [expr {$y0 + $index * $row_height}]
+    set spans {}
+    foreach {name box} $regions {
+      lassign $box left low right high
+      if {$bottom >= $low - 1e-6 && $bottom + $row_height <= $high + 1e-6} {
+        lappend spans [list $left $right]
+      }
+    }
+    set merged {}
+    foreach span [lsort -real -index 0 $spans] {
+      if {[llength $merged] && [lindex $merged end 1] >= [lindex $span 0] - 1e-6} {
+        lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+      } else {
+        lappend merged $span
+      }
+    }
+    foreach span $merged {
+      set first [expr {int(ceil(([lindex $span 0] - $x0) / $site_width - 1e-6))}]
+      set last [expr {int(floor(([lindex $span 1] - $x0) / $site_width + 1e-6))}]
+      if {$last > $first} {
+        lappend rows [list $index $first [expr {$last - $first}]]
+      }
+    }
+  }
+  return $rows
+}
+
 # macro sites, regions and rows for a core width
-# the strips between the macros and the core edge and the gaps between neighbours carry wires only,
-# so they get no rows
+# the gaps between neighbouring macros carry wires only, so they get no rows
 proc layout {core_width} {
   global margin_x margin_y ratio row_height site_width edge halo west_zone
   global south_opening north_opening bank_width bank_height stat_width stat_height edge_macros third_macros stat_macros
@@ -195,33 +226,18 @@ proc layout {core_width} {
     south_opening [list [expr {[lindex $south 2 3] + $halo}] $y0 [expr {[lindex $south 3 1] - $halo}] $south_top] \
     north_opening [list [expr {[lindex $north 2 3] + $halo}] $north_bottom [expr {[lindex $north 3 1] - $halo}] $y1]]
 
-  set rows {}
-  for {set index 0} {$index < round($core_height / $row_height)} {incr index} {
-    set bottom [expr {$y0 + $index * $row_height}]
-    set spans {}
-    foreach {name box} $regions {
-      lassign $box left low right high
-      if {$bottom >= $low - 1e-6 && $bottom + $row_height <= $high + 1e-6} {
-        lappend spans [list $left $right]
-      }
-    }
-    set merged {}
-    foreach span [lsort -real -index 0 $spans] {
-      if {[llength $merged] && [lindex $merged end 1] >= [lindex $span 0] - 1e-6} {
-        lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
-      } else {
-        lappend merged $span
-      }
-    }
-    foreach span $merged {
-      set first [expr {int(ceil(([lindex $span 0] - $x0) / $site_width - 1e-6))}]
-      set last [expr {int(floor(([lindex $span 1] - $x0) / $site_width + 1e-6))}]
-      if {$last > $first} {
-        lappend rows [list $index $first [expr {$last - $first}]]
-      }
-    }
-  }
-  return [dict create core [list $x0 $y0 $x1 $y1] sites $sites regions $regions rows $rows]
+  # pin strips
+  # Between each edge row and the core edge lies a strip of rows that holds only the tie cells and
+  # buffers of the macro pins on that side. Without them, the last wire to each such pin runs the
+  # length of the macro on met4 and breaks the antenna rule.
+  set strips [dict create \
+    south_strip [list $x0 $y0 $x1 [expr {[lindex $south 0 2] - $halo}]] \
+    north_strip [list $x0 [expr {[lindex $north 0 4] + $halo}] $x1 $y1]]
+
+  set rows [region_rows $regions $y0 $x0 $core_height]
+  set strip_rows [region_rows $strips $y0 $x0 $core_height]
+  set all_rows [region_rows [dict merge $regions $strips] $y0 $x0 $core_height]
+  return [dict create core [list $x0 $y0 $x1 $y1] sites $sites regions $regions rows $rows strips $strips strip_rows $strip_rows all_rows $all_rows]
 }
 
 proc row_area {rows} {
@@ -271,7 +287,7 @@ foreach row [$block getRows] {
   dict set orients [lindex [$row getOrigin] 1] [$row getOrient]
   odb::dbRow_destroy $row
 }
-foreach row [dict get $plan rows] {
+foreach row [dict get $plan all_rows] {
   lassign $row index first count
   set x [expr {round(($x0 + $first * $site_width) * $dbu)}]
   set y [expr {round(($y0 + $index * $row_height) * $dbu)}]
@@ -282,7 +298,8 @@ set free [row_area [dict get $plan rows]]
 puts [format "outline: die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um" \
   $die_width $die_height [expr {$die_width / $die_height}] [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 puts [format "cells %.0f um2, rows %.0f um2, utilization %.1f%%" $cell_area $free [expr {100 * $cell_area / $free}]]
-dict for {name box} [dict get $plan regions] {
+puts [format "pin strips: rows %.0f um2" [row_area [dict get $plan strip_rows]]]
+dict for {name box} [dict merge [dict get $plan regions] [dict get $plan strips]] {
   lassign $box left low right high
   puts [format "region %-14s %8.2f %8.2f %8.2f %8.2f" $name $left $low $right $high]
 }
