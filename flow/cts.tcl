@@ -506,7 +506,9 @@ write_reports $results/reports/tree
 # timing repair at both corners and in both modes
 setting SETUP_SLACK_MARGIN 0.0
 setting HOLD_SLACK_MARGIN 0.1
-repair_design
+setting SLEW_MARGIN 15
+setting CAP_MARGIN 15
+repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 

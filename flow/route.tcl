@@ -26,10 +26,12 @@ write_reports $results/reports/global_route
 setting ANTENNA_DIODE sky130_fd_sc_hd__diode_2
 setting ANTENNA_RATIO_MARGIN 30
 setting SETUP_SLACK_MARGIN 0.0
-setting HOLD_SLACK_MARGIN 0.1
+setting HOLD_SLACK_MARGIN 0.15
+setting SLEW_MARGIN 15
+setting CAP_MARGIN 15
 repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_RATIO_MARGIN
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 detailed_placement
