@@ -32,6 +32,11 @@ module sga_tb;
   real   watchdog_us = 4000.0;
   int    num_banks = 4;
 
+  // Synchronous inputs change this long after their clock edge, within the input delay range
+  // of every port. In a netlist the core registers clock 0.1 ns after the clk_core pin, so an
+  // input written at the edge would be taken one cycle early.
+  localparam real INPUT_DELAY_NS = 1.0;
+
   localparam int CONFIG_ADDRESS = 'h3000;
   localparam int STATUS_ADDRESS = 'h3004;
   localparam int ERROR_DROPS_ADDRESS = 'h3008;
@@ -143,6 +148,8 @@ module sga_tb;
   logic        next_other_ready = 1'b1;
   logic        next_test_mode = 1'b0;
   event        inputs_changed;
+  logic [1:0]  next_lane_valid = 2'b00;
+  logic [63:0] next_lane_data [2] = '{64'd0, 64'd0};
 
   // sweep lengths, shorter with the dividers bypassed
   int sweep_ns = SWEEP_NS;
@@ -604,7 +611,7 @@ module sga_tb;
       return transfer;
     endfunction
 
-    // inputs change 1 ns after the edge, since a task resumes before the design's flops sample
+    // callers first wait for the input delay after an hclk edge
     static function void drive_address(input transfer_t transfer);
       next_hsel = transfer.select;
       next_haddr = transfer.address;
@@ -698,7 +705,7 @@ module sga_tb;
         return;
       if (!aligned) begin
         @(posedge hclk);
-        #(1ns);
+        #(INPUT_DELAY_NS * 1ns);
       end
       drive_address(list[0]);
       presented = 1;
@@ -713,7 +720,7 @@ module sga_tb;
         sampled_resp = hresp;
         sampled_data = hrdata;
         sampled_reset = !hresetn;
-        #(1ns);
+        #(INPUT_DELAY_NS * 1ns);
         if (sampled_reset || !hresetn) begin
           for (int index = (data_index < 0) ? address_index : data_index; index < list.size(); index++)
             result[index].aborted = 1;
@@ -897,7 +904,7 @@ module sga_tb;
     // AHB-Lite releases its reset after an hclk edge
     static task fabric_reset_release();
       @(posedge hclk);
-      #(1ns);
+      #(INPUT_DELAY_NS * 1ns);
       next_hresetn = 1'b1;
       -> inputs_changed;
       ahb_checks = 1;
@@ -2476,12 +2483,12 @@ module sga_tb;
       transfer_t list [$];
       response_t result [$];
       @(posedge hclk);
-      #(1ns);
+      #(INPUT_DELAY_NS * 1ns);
       drive_address(read_transfer(address));
       @(posedge hclk);
       if (!hready)
         fail("address phase not taken");
-      #(1ns);
+      #(INPUT_DELAY_NS * 1ns);
       drive_idle();
       repeat (step) @(posedge hclk);
       #(within_ns * 1ns);
@@ -2622,7 +2629,7 @@ module sga_tb;
             response_t result [$];
             #(0.1ns);
             repeat (3) @(posedge hclk);
-            #(1ns);
+            #(INPUT_DELAY_NS * 1ns);
             list.push_back(read_transfer(4 * background_flows[phase]));
             list.push_back(read_transfer(BURST_HIST_CLEAR_ADDRESS + 4 * phase));
             list.push_back(write_transfer(CONFIG_ADDRESS, 32'd9));
@@ -2675,7 +2682,7 @@ module sga_tb;
       set_lanes_random(0);
       repeat (8) begin
         @(posedge hclk);
-        #(1ns);
+        #(INPUT_DELAY_NS * 1ns);
         drive_random_bus();
       end
       drive_idle();
@@ -2843,8 +2850,8 @@ module sga_tb;
 
     // offers
     for (int lane = 0; lane < 2 && lanes_random; lane++) begin
-      lane_valid[lane] <= 1'(bench::random32());
-      lane_data[lane] <= {bench::random32(), bench::random32()};
+      next_lane_valid[lane] = 1'(bench::random32());
+      next_lane_data[lane] = {bench::random32(), bench::random32()};
     end
     for (int lane = 0; lane < 2 && !lanes_random; lane++) begin
       if (!lane_busy[lane] && lane_queue[lane].size() != 0) begin
@@ -2855,16 +2862,24 @@ module sga_tb;
       if (lane_busy[lane] && lane_valid[lane] && !accepted[lane]) begin
         // hold until ready
       end else if (lane_busy[lane] && lane_wait[lane] == 0) begin
-        lane_valid[lane] <= 1'b1;
-        lane_data[lane] <= lane_current[lane].data;
+        next_lane_valid[lane] = 1'b1;
+        next_lane_data[lane] = lane_current[lane].data;
       end else begin
         if (lane_busy[lane])
           lane_wait[lane]--;
-        lane_valid[lane] <= 1'b0;
-        lane_data[lane] <= {bench::random32(), bench::random32()};
+        next_lane_valid[lane] = 1'b0;
+        next_lane_data[lane] = {bench::random32(), bench::random32()};
       end
     end
   end
+
+  // lanes after the input delay
+  always @(posedge clk_core) begin
+    #(INPUT_DELAY_NS * 1ns);
+    lane_valid = next_lane_valid;
+    lane_data = next_lane_data;
+  end
+
   assign hready = other_phase ? other_ready : hreadyout;
 
   initial forever begin
