@@ -77,16 +77,23 @@ cts_INPUT = $(BUILD)/place/$(DESIGN).odb
 route_INPUT = $(BUILD)/cts/$(DESIGN).odb
 final_INPUT = $(BUILD)/route/$(DESIGN).odb
 cts_FILES = flow/timing.tcl
-route_FILES = flow/timing.tcl
+route_FILES = flow/timing.tcl scripts/antenna_scan.tcl
 final_FILES = flow/timing.tcl
 cts_SETTINGS = $(CTS_ARGS)
+
+# antenna scan
+# the route stage runs OpenROAD on its layout to find the antenna faults by
+# the rules of the flow scripts' sky130hd platform LEFs, which sign-off reads
+OPENROAD ?= openroad
+SCAN_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(MACRO_LEF_COPIES)
+export OPENROAD SCAN_LEFS
 
 # the final stage extracts each corner with the kit's rules
 RC_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 export RC_RULES_DIR
 
 define layout_stage
-$(BUILD)/$(1)/inputs.sha256: $$($(1)_INPUT) $$(wildcard flow/$(1).tcl) FORCE
+$(BUILD)/$(1)/inputs.sha256: $$($(1)_INPUT) $$(wildcard flow/$(1).tcl) $$($(1)_FILES) FORCE
 	$$(call write_stamp,$$($(1)_INPUT) flow/$(1).tcl $$($(1)_FILES) $$(filter-out flow/gds.py,$$(wildcard flow/*.py)) $$(wildcard flow/common*.tcl) $(SDC_FILE) $(SHIFT_SDC_FILE),$$(strip $$(PNR) $$($(1)_SETTINGS)))
 
 $(BUILD)/$(1)/$(DESIGN).def: $(BUILD)/$(1)/inputs.sha256
@@ -227,11 +234,12 @@ ci:
 # and the project's own checks run. Their failures are all shown before the
 # target fails, so the command's verdict is kept in a file of its own while
 # the checks run.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff: handoff
 	@test "$(BUILD)" = build/$(DESIGN) || { echo "$(SIGNOFF_CONFIG) judges build/$(DESIGN), not $(BUILD)"; exit 1; }
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_DIR)/$(DESIGN).failed
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/$(DESIGN) || touch $(SIGNOFF_DIR)/$(DESIGN).failed
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(DESIGN) || touch $(SIGNOFF_DIR)/$(DESIGN).failed
 	$(MAKE) -k flow-check scan-sim four-state
 	@test ! -e $(SIGNOFF_DIR)/$(DESIGN).failed || { echo "signoff: the sign-off command failed"; exit 1; }
 

@@ -128,11 +128,22 @@ spacing.
 Regions
 -------
 
-Rows are made only where cells may go. The strips between the macros and the
-core edge, the gaps between neighbouring macros and the 10 um keep-outs carry
-wires only and have no rows, so no cell, tap or repair buffer can land in
-them. This also keeps the placer out of the channel mouths, where the routes
-between the bands and the macro pins meet.
+Rows are made only where cells may go. The gaps between neighbouring macros
+and the 10 um keep-outs carry wires only and have no rows, so no cell, tap or
+repair buffer can land in them. This also keeps the placer out of the channel
+mouths, where the routes between the bands and the macro pins meet.
+
+The strips between the edge macro rows and the core edge (30 um of rows each,
+181,434 um2 together) hold pin cells only. The write ports of the edge macros
+face the core edge, so the last wire to each of their inputs runs around the
+macro, mostly on met4. Where that wire ends on an SRAM input, its met4 side
+area alone breaks the antenna rule, by up to four times at a tie-driven pin,
+and no number of diodes on the net offsets it. The placement stage therefore
+blocks the strips while it places the logic, and then moves each tie cell of
+such a pin into the strip beside it and gives every other such pin a
+``sky130_fd_sc_hd__buf_8``, whose input gate is twelve times the SRAM pin's.
+The long wire then ends on that gate. The strips are left out of the
+utilization figures.
 
 .. list-table:: Placeable regions of the first outline
    :header-rows: 1
