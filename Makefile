@@ -125,6 +125,10 @@ $(GDS): $(BUILD)/final/$(DESIGN).def flow/gds.py
 	  > $(BUILD)/final/gds.log 2>&1 || { tail -n 20 $(BUILD)/final/gds.log; exit 1; }
 	tail -n 1 $(BUILD)/final/gds.log
 
+# picture of the routed layout, metal 1 to 5, for the documents
+picture: $(GDS) scripts/layout_picture.py
+	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd gds=$(GDS) -rd out=doc/layout.png
+
 # hand-off views
 # each corner's timing view is written in a session of its own, from the
 # functional SDC without its driving cells, which would count the slow
@@ -172,7 +176,7 @@ endef
 $(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_report,$(mode),$(corner)))))
 
 # targets
-.PHONY: synth eqcheck early bench check flow-check model ci signoff clean gds views clock-report handoff
+.PHONY: synth eqcheck early bench check flow-check model ci signoff clean gds views clock-report handoff picture
 
 synth: $(NETLIST)
 

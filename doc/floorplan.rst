@@ -2,7 +2,7 @@ Benguela-SGA floorplan
 ======================
 
 .. image:: layout.png
-   :alt: placed layout of benguela_sga
+   :alt: routed layout of benguela_sga, metal 1 to 5
 
 The fourteen SRAM macros stand in three rows across a 1.6:1 core, and the
 logic fills the bands between the rows, a zone along the west edge and two

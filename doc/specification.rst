@@ -550,6 +550,48 @@ eight chains by location after the first global placement: seven on the trees
 rooted at ``clk_core`` and one on ``hclk``. A chain changes clock tree only
 through a lockup latch, and none ends on a synchronizer's first stage.
 
+Size
+----
+
+Utilization is the standard-cell area over the placeable rows, which are the
+core less the macros, their keep-outs and the routing-only strips and gaps.
+The outline is a 1.6:1 rectangle, and the first netlist sets it.
+
+.. list-table:: Outline at the 56% target and as built
+   :header-rows: 1
+
+   * - Quantity
+     - At 56%
+     - As built
+   * - Standard cells at synthesis, before scan
+     - 526,939 um2
+     - 526,939 um2
+   * - Rows
+     - 940,963 um2
+     - 1,258,597 um2
+   * - Macros, keep-outs, strips and gaps
+     - 3,541,844 um2
+     - 3,541,844 um2
+   * - Core
+     - 2678.2 x 1673.8 um (4.48 mm2)
+     - 2779.32 x 1727.20 um (4.80 mm2)
+   * - Die, 10 um margin
+     - 2698.2 x 1693.8 um (4.57 mm2)
+     - 2799.56 x 1748.96 um (4.90 mm2)
+   * - Starting utilization
+     - 56%
+     - 41.9%
+
+The 56% column divides the cell area by 0.56 to give the rows, adds the
+non-row area of the built core, and takes the 1.6:1 rectangle of that area.
+That core is 2678.2 um wide, narrower than the 2778.9 um that an edge row of
+five 256x32 macros with its gaps and openings needs, so the macros and not the
+cells set the outline, and the starting utilization is 41.9%. The pin strips
+along the core edge (181,434 um2 of rows for the edge macros' tie cells and pin
+buffers) are not counted. Scan, the clock trees, the pin buffers and timing
+repair raise the cell area to 741,589 um2 at the final stage, 58.9% of the
+counted rows.
+
 Protocol models
 ---------------
 
