@@ -42,10 +42,13 @@ Trees
      - ``hclk``
      - 62 flops
 
-The divider flops and the two stages of their reset synchronizer are clocked
-straight from the ``clk_core`` pin, ahead of the trees, about 0.08 ns after
-it at the slow corner. They exchange data only among themselves, so they are
-not counted as sinks of the core tree.
+The divider flop of the bank tree is clocked straight from the ``clk_core``
+pin, ahead of the trees. The statistics divider flop and the two stages of the
+divider's reset synchronizer share one ``clkbuf_8`` (``croot_flops``), which
+also drives the statistics bypass delay cell, so that at most one register
+hangs on the pin and both modes see the buffer's delay on that tree. The tree
+whose taps end earlier gets the buffer. These flops exchange data only among
+themselves, so they are not counted as sinks of the core tree.
 
 Root delays
 ~~~~~~~~~~~
@@ -82,8 +85,9 @@ The divider flop's clock-to-output (0.71 ns at ss) is longer than the delay
 cell (0.52 ns), so in func the divided trees start 0.2 ns after the core tree.
 In shift the bypass delay cells give them a start 0.03 ns before it. The
 balance described below is struck in func at the slow corner, so in shift the
-divided trees land up to 0.23 ns early. That is within the skew limit, and
-shift runs at 40 ns.
+divided trees land 0.2 to 0.3 ns early on the mean. That is within the skew
+limit, and shift runs at 40 ns. The table gives the delays without the root
+buffer, which adds the same delay to the statistics tree in both modes.
 
 Construction
 ------------
@@ -127,10 +131,10 @@ cells, then ``clkbuf_4`` cells, each tap's pad delay learnt from its previous
 round, and last a single pad whose size comes nearest. Delay at the taps
 leaves the skew of each local tree as built, and one target for all three
 trees makes the divided trees land on the root's edges. Padded taps aim
-0.1 ns short of the latest tap, because the wiring between pads, which the
+0.2 ns short of the latest tap, because the wiring between pads, which the
 placement estimate misses, added up to 0.3 ns after routing on a run without
-that allowance. The pads take 130 cells, and the tap arrivals then span 3.49
-to 3.95 ns on the placement estimate.
+that allowance. On the final layout the tap arrivals span 2.40 to 3.95 ns
+before balancing and 3.66 to 3.95 ns after it, on the placement estimate.
 
 The tree cells are kept out of timing repair. Port budgets count from the
 register nearest the mean arrival of their clock, which the SDC finds once
@@ -154,33 +158,33 @@ midway between early and late arrival, SRAM clock pins included.
      - func ff max
      - skew
    * - core
-     - 3.68 / 3.80 / 3.89
-     - 0.21
-     - 3.89
-     - 0.21
-     - 1.46
-     - 0.09
+     - 3.52 / 3.69 / 3.79
+     - 0.27
+     - 3.79
+     - 0.27
+     - 1.42
+     - 0.13
    * - bank
-     - 3.65 / 3.81 / 3.90
-     - 0.25
-     - 3.66
-     - 0.25
-     - 1.45
-     - 0.12
+     - 3.48 / 3.63 / 3.81
+     - 0.33
+     - 3.59
+     - 0.33
+     - 1.41
+     - 0.15
    * - stat
-     - 3.45 / 3.71 / 3.88
-     - 0.43
-     - 3.65
-     - 0.43
-     - 1.40
-     - 0.17
+     - 3.57 / 3.75 / 3.82
+     - 0.25
+     - 3.55
+     - 0.25
+     - 1.38
+     - 0.10
    * - hclk
-     - 0.81 / 0.82 / 0.84
+     - 0.69 / 0.71 / 0.72
      - 0.03
-     - 0.84
+     - 0.72
      - 0.03
-     - 0.32
-     - 0.01
+     - 0.29
+     - 0.02
 
 .. list-table:: Worst launch-to-capture clock skew on paths between trees (ns)
    :header-rows: 1
@@ -193,45 +197,45 @@ midway between early and late arrival, SRAM clock pins included.
      - func ff
    * - core
      - bank
-     - 1,882
-     - 0.20
-     - -0.43
-     - -0.11
+     - 1,879
+     - -0.24
+     - -0.46
+     - -0.13
    * - core
      - stat
      - 32
-     - 0.07
-     - -0.23
-     - -0.02
+     - -0.13
+     - -0.40
+     - -0.08
    * - bank
      - core
-     - 1,605
-     - -0.19
-     - 0.30
-     - -0.07
+     - 1,713
+     - -0.15
+     - 0.36
+     - 0.09
    * - bank
      - stat
-     - 7,674
-     - -0.43
-     - -0.43
-     - -0.22
+     - 6,178
+     - 0.16
+     - -0.14
+     - -0.06
    * - stat
      - core
      - 2
-     - -0.02
-     - 0.21
-     - 0.00
+     - 0.08
+     - 0.35
+     - 0.09
    * - stat
      - bank
-     - 47
-     - -0.13
-     - -0.13
-     - 0.05
+     - 48
+     - -0.17
+     - 0.15
+     - -0.06
 
-The largest skew in the stat tree and on bank-to-stat paths is at the
-statistics SRAM clock pins, whose two lone taps arrive 0.43 ns before the
-latest statistics flops. The SDC sets no clock-path slew limit, so the report
-reads no clock slew.
+The largest crossing skew is in shift, from core to bank, where the divided
+trees land early by the difference between the divider flop and the bypass
+delay cell. The SDC sets no clock-path slew limit, so the report reads no
+clock slew. The figures are from the layout of commit ``083bd41``.
 
 The limits are the specification's: 4.0 ns of insertion and 0.6 ns of skew,
 within each clock and on every path among the three.

@@ -81,7 +81,34 @@ every register runs on ``clk_core`` and every reset comes from its pin.
 Power
 -----
 
-The block has one supply pair, ``vccd1`` and ``vssd1``, on met4 straps with met5
-straps above, which the chip grid feeds from above. The fourteen macros take
-their supply from the met5 straps that cross them. Signals use met1 to met4
-only.
+The block's supply pins are ``VPWR`` and ``VGND``, 25 horizontal met5 straps
+each (3.2 um wide, 68 um apart), over vertical met4 straps and the met1 rails.
+The fourteen SRAM macros take ``vccd1`` and ``vssd1`` from the met5 straps
+that cross their met4 bars. met5 is the kit's top metal, so the chip cannot
+reach the straps from above: its ring meets them at their west and east ends,
+and the IR check of sign-off feeds each strap at those two points only
+(``power.sources``, written from the final DEF by
+``scripts/power_sources.py``). Signals use met1 to met4 only.
+
+Hand-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Made by
+   * - ``build/benguela_sga/final/benguela_sga.gds``, ``.def``, ``.v``
+     - ``make gds``, ``make final``
+   * - ``build/benguela_sga/views/benguela_sga.lef`` and one Liberty view a
+       corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95)
+     - ``make views``, each corner in a session of its own from the
+       functional SDC without its driving cells
+   * - ``build/benguela_sga/clocks/skew.rpt``: insertion delay and skew of
+       each tree, and launch-to-capture skew on the crossings among the three
+       synchronous clocks, in both modes at ss and ff
+     - ``make clock-report``
+
+The design is one flat level with no hardened partition inside it, so flat
+timing across a hierarchy does not apply to the block itself. The chip's own
+flat timing reads the block's netlist and SPEF, or its Liberty views.
