@@ -94,7 +94,7 @@ export RC_RULES_DIR
 
 define layout_stage
 $(BUILD)/$(1)/inputs.sha256: $$($(1)_INPUT) $$(wildcard flow/$(1).tcl) $$($(1)_FILES) FORCE
-	$$(call write_stamp,$$($(1)_INPUT) flow/$(1).tcl $$($(1)_FILES) $$(filter-out flow/gds.py,$$(wildcard flow/*.py)) $$(wildcard flow/common*.tcl) $(SDC_FILE) $(SHIFT_SDC_FILE),$$(strip $$(PNR) $$($(1)_SETTINGS)))
+	$$(call write_stamp,$$($(1)_INPUT) flow/$(1).tcl flow/settings.tcl $$($(1)_FILES) $$(filter-out flow/gds.py,$$(wildcard flow/*.py)) $$(wildcard flow/common*.tcl) $(SDC_FILE) $(SHIFT_SDC_FILE),$$(strip $$(PNR) $$($(1)_SETTINGS)))
 
 $(BUILD)/$(1)/$(DESIGN).def: $(BUILD)/$(1)/inputs.sha256
 	STAGE_INPUT=$$($(1)_INPUT) RESULTS_DIR=$(BUILD)/$(1) $$(call pnr_run,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log) > /dev/null \

@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] timing.tcl]
 set ::clock_tree_built 1
 load_design $::env(STAGE_INPUT)
 source $SET_RC_TCL
+set_placement_padding -masters $PADDED_MASTERS -left 1 -right 1
 set_dont_use $DONT_USE_CELLS
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_LAYER_ADJUSTMENT
@@ -513,7 +514,6 @@ repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 
 # legal placement
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

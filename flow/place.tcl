@@ -115,9 +115,8 @@ estimate_parasitics -placement
 repair_timing -setup -max_utilization 80
 
 # legal placement
-# a tie cell that abuts some cells breaks the poly rule npc.2, so it keeps a site free on each side
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -global -left $CELL_PAD_IN_SITES_DETAIL_PLACEMENT -right $CELL_PAD_IN_SITES_DETAIL_PLACEMENT
+set_placement_padding -masters $PADDED_MASTERS -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -33,3 +33,7 @@ setting GPL_ROUTABILITY_DRIVEN 1
 setting GLOBAL_PLACEMENT_ARGS {}
 setting CELL_PAD_IN_SITES_GLOBAL_PLACEMENT 1
 setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0
+
+# cells that break the poly rule npc.2 beside some neighbours, and so keep a site free on each side
+# at every legalization: the tie cell, and and2_0 beside buf_1 (twice on routed layouts)
+setting PADDED_MASTERS {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
