@@ -3,7 +3,9 @@ Runs
 
 One row per run that decided something. Slack is the worst setup slack at
 ss_100C_1v60 on ``clk_core`` unless the row says otherwise, hold is at
-ff_n40C_1v95, area is the standard-cell area.
+ff_n40C_1v95, and a sign-off row gives sign-off's worst over both modes and
+all corners. Overflow is the global route's, in tracks over the capacity that
+the 20% layer adjustment leaves. Area is the standard-cell area.
 
 .. list-table::
    :header-rows: 1
@@ -68,3 +70,23 @@ ff_n40C_1v95, area is the standard-cell area.
      - 
      - 0.68
      - r02_placement_margin
+   * - clock trees and routing, first sign-off
+     - ``093f031``
+     - sign-off, all checks
+     - +0.536
+     - 0
+     - -0.004 (shift)
+     - 1,575 tracks
+     - 1 (npc.2)
+     - 0.688
+     - r03_first_signoff
+   * - make signoff, clean checkout
+     - ``083bd41``
+     - sign-off, all checks
+     - +0.335
+     - 0
+     - +0.101
+     - 2,949 tracks
+     - 1 (npc.2)
+     - 0.717
+     - r03_first_signoff
