@@ -133,8 +133,8 @@ leaves the skew of each local tree as built, and one target for all three
 trees makes the divided trees land on the root's edges. Padded taps aim
 0.2 ns short of the latest tap, because the wiring between pads, which the
 placement estimate misses, added up to 0.3 ns after routing on a run without
-that allowance. On the final layout the tap arrivals span 2.40 to 3.95 ns
-before balancing and 3.66 to 3.95 ns after it, on the placement estimate.
+that allowance. On the final layout the tap arrivals span 2.44 to 3.96 ns
+before balancing and 3.68 to 3.96 ns after it, on the placement estimate.
 
 The tree cells are kept out of timing repair. Port budgets count from the
 register nearest the mean arrival of their clock, which the SDC finds once
@@ -158,32 +158,32 @@ midway between early and late arrival, SRAM clock pins included.
      - func ff max
      - skew
    * - core
-     - 3.52 / 3.69 / 3.79
-     - 0.27
-     - 3.79
-     - 0.27
-     - 1.42
+     - 3.57 / 3.70 / 3.80
+     - 0.23
+     - 3.80
+     - 0.23
+     - 1.44
      - 0.13
    * - bank
-     - 3.48 / 3.63 / 3.81
-     - 0.33
-     - 3.59
-     - 0.33
-     - 1.41
-     - 0.15
+     - 3.47 / 3.63 / 3.78
+     - 0.31
+     - 3.56
+     - 0.31
+     - 1.40
+     - 0.14
    * - stat
-     - 3.57 / 3.75 / 3.82
-     - 0.25
-     - 3.55
-     - 0.25
-     - 1.38
-     - 0.10
+     - 3.59 / 3.76 / 3.93
+     - 0.35
+     - 3.64
+     - 0.35
+     - 1.44
+     - 0.15
    * - hclk
-     - 0.69 / 0.71 / 0.72
+     - 0.69 / 0.70 / 0.71
      - 0.03
-     - 0.72
+     - 0.71
      - 0.03
-     - 0.29
+     - 0.28
      - 0.02
 
 .. list-table:: Worst launch-to-capture clock skew on paths between trees (ns)
@@ -198,44 +198,44 @@ midway between early and late arrival, SRAM clock pins included.
    * - core
      - bank
      - 1,879
-     - -0.24
-     - -0.46
+     - -0.22
+     - -0.43
      - -0.13
    * - core
      - stat
      - 32
-     - -0.13
-     - -0.40
-     - -0.08
+     - 0.09
+     - -0.26
+     - 0.03
    * - bank
      - core
      - 1,713
-     - -0.15
-     - 0.36
-     - 0.09
+     - 0.18
+     - 0.40
+     - 0.11
    * - bank
      - stat
      - 6,178
-     - 0.16
-     - -0.14
-     - -0.06
+     - 0.34
+     - 0.27
+     - 0.14
    * - stat
      - core
      - 2
-     - 0.08
-     - 0.35
+     - 0.09
+     - 0.38
      - 0.09
    * - stat
      - bank
      - 48
-     - -0.17
-     - 0.15
-     - -0.06
+     - -0.12
+     - 0.14
+     - -0.07
 
 The largest crossing skew is in shift, from core to bank, where the divided
 trees land early by the difference between the divider flop and the bypass
 delay cell. The SDC sets no clock-path slew limit, so the report reads no
-clock slew. The figures are from the layout of commit ``083bd41``.
+clock slew. The figures are from the layout of commit ``5cb57cd``.
 
 The limits are the specification's: 4.0 ns of insertion and 0.6 ns of skew,
 within each clock and on every path among the three.
