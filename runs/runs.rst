@@ -90,3 +90,13 @@ the 20% layer adjustment leaves. Area is the standard-cell area.
      - 1 (npc.2)
      - 0.717
      - r03_first_signoff
+   * - make signoff, clean checkout
+     - ``5cb57cd``
+     - sign-off, all checks, SIGNOFF PASS
+     - +0.292
+     - 0
+     - +0.064
+     - 2,377 tracks
+     - 0
+     - 0.706
+     - r04_signoff

@@ -5,57 +5,99 @@ tester. It takes two 64-bit descriptor lanes at 100 MHz, tracks the received
 sequence numbers of 1,024 flows in four banks, declares each unfilled gap a
 loss burst, and counts lost packets, bursts and burst and good-run lengths for
 a host that reads and clears them over AHB-Lite. It is one flat level in
-sky130hd with fourteen SRAM macros and about 56,000 cells.
+sky130hd with fourteen SRAM macros and about 57,000 cells at synthesis.
 
 ![layout](doc/layout.png)
 
-The picture is the placed layout of commit `3bdfdf7`.
+The picture is the routed layout of commit `5cb57cd`, metal 1 to 5, drawn from
+its GDS by `scripts/layout_picture.py` (`make picture`).
 
 ## Targets and results
 
-Figures are from commit `a81076b`, each from the run it names. The design is
-**not signed off**: the clock trees, routing, GDS and the full sign-off run
-are still to come, so no timing below includes a clock tree.
+The block is **signed off** at commit `5cb57cd`: `make signoff` in a clean
+checkout rebuilt every stage and ended with `SIGNOFF PASS benguela_sga: 29
+passed` (run record runs/r04_signoff.rst), and the flow checks, the scan shift
+simulation and the four-state simulation passed after it. The two project
+targets below that were missed are not sign-off checks and stay open.
 
-| Target | Limit | Measured | Run |
+Figures are from that run (runs/r04_signoff.rst, runs/signoff.csv) unless the
+row names another source, which was run on the same commit. Timing is
+sign-off's, over both modes (func, shift) and the three corners (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), with the SRAMs'
+typical-only views derated 10% either way, so paths through them are
+estimates.
+
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained throughput, strict bank rotation | at least 199 M/s | 200.0 M/s | `signoff --only bench`, run `test=workload` |
-| Throughput, random flows | reported | 200.0 M/s | same, run `test=random` |
-| Testbench, 12 runs | all pass | 12 of 12 | same |
-| Mutants, all and control | 85% and 70% | 30 of 30, 18 of 20 | `signoff --only mutants` |
-| Setup at ss after placement, ideal clocks | 0 ns | `clk_core` +1.04, `clk_bank` +2.64, `clk_stat` +2.19, `hclk` +7.87 ns | runs/r02_placement_margin |
-| Hold at ss and ff | 0 ns | not timed with a clock tree; `hresetn` removal -0.26 ns with ideal clocks | runs/r02_placement_margin |
-| Insertion delay, core, bank and statistics clocks | at most 4.0 ns | no tree built yet | |
-| Skew within and between the synchronous clocks | at most 0.6 ns | no tree built yet | |
-| Outline | 1.6:1 | 2799.56 x 1748.96 um (1.601:1) | doc/floorplan.rst |
-| Starting utilization | 56% | 41.2%, missed | doc/floorplan.rst |
-| Utilization at placement, per region | at most 65% | 54.3% overall, none above 65% | `make check` |
-| Static IR drop per rail | at most 3% | 0.54% estimate at placement | doc/floorplan.rst |
-| Signal layers | met1 to met4 | set in the flow | `make check` |
+| Sustained throughput, strict bank rotation | at least 199 M/s | 200.0 M/s | sign-off `bench`, run `test=workload` |
+| Testbench, 12 runs; gate-level, 24 runs | all pass | 12 of 12; 24 of 24 on the synthesized and routed netlists | `bench`, `gatesim` |
+| Coverage, lines and branches | 90% | 99.2% and 98.4% | `coverage` |
+| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `mutants` |
+| Setup, worst | 0 ns | +0.292 ns | `slack` |
+| Hold, worst | 0 ns | +0.064 ns | `slack` |
+| Insertion delay from the `clk_core` pin, core, bank and statistics trees | at most 4.0 ns | 3.93 ns (stat, func, ss) | `make clock-report` |
+| Skew within each clock and on every path among the three | at most 0.6 ns | 0.35 ns within (stat); 0.43 ns between (core to bank, shift, ss) | `make clock-report` |
+| Port skew, clock slew and latency | the limits file | pass | `clocks` |
+| Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.54% (VPWR), 0.49% (VGND) | `ir` |
+| Power, func workload at tt | reported | 152.6 mW (estimate: SRAM power from Liberty and the macro budget) | `power` |
+| DRC, LVS, antenna, router | clean | 0 DRC faults, LVS clean (SRAMs as black boxes), no antenna fault, no router violation | `drc`, `lvs`, `antenna`, `routing` |
+| Equivalence, routed netlist with the RTL | proved | proved (scan held off) | `equiv`, `rtl`, `make eqcheck` |
+| Signal layers | met1 to met4 | met1 to met4 | `routing`, `make check` |
+| Global route | no overflow | 2,377 tracks over the 20%-adjusted capacity, none short of physical tracks; missed | route log, `signoff/pending` |
+| Outline | 1.6:1 | 2799.56 x 1748.96 um (1.601:1) | doc/specification.rst, Size |
+| Starting utilization | 56% | 41.9%, missed | doc/specification.rst, Size |
+| Utilization at placement, per region | at most 65% | 48.2% overall, none above 57% | `make check` |
 
 ## Closed and open
 
-Closed: the specification, interface and review table; the reference model
-and its generated test cases; the protocol models; the full RTL with four
-banks (55,836 cells at synthesis); the self-checking testbench; constraints
-for both modes; synthesis and equivalence of the synthesized netlist; the
-floorplan, power grid, scan swap and stitching of eight chains, and placement
-with its floorplan check and `signoff run --early`.
+Closed: the specification, interface and review table; the reference model,
+its generated test cases and the protocol models; the RTL with four banks
+(57,012 cells at synthesis), frozen; the self-checking testbench with
+gate-level runs; constraints for both modes; synthesis and equivalence; the
+floorplan with its pin strips, the power grid, eight scan chains stitched by
+location with a buffered `scan_en`; placement; the project's clock trees;
+routing on met1 to met4 with antenna repair by sign-off's rules; the final
+database, GDS, LEF and Liberty views per corner; the clock and skew report;
+the scan shift simulation of the routed netlist, the four-state reset
+simulation and the flow's own checks; CI through detailed routing;
+`make signoff` from a clean checkout.
 
 Open, each with its figure in `signoff/pending`:
 
-- Starting utilization is 41.2% against 56%. The three macro rows fix the
-  core at 2779 um wide, and the logic came out at 0.52 mm2 of cells, not the
-  0.9 mm2 that the plan assumed.
-- A probe outside the run list (`+test=random_start +seed=108`) fails on a
-  fault of the bench's own traffic, not of the design.
+- Starting utilization is 41.9% against 56%. The three macro rows fix the
+  core at 2779 um wide, and the logic came out at 0.53 mm2 of cells, not the
+  0.9 mm2 that the plan assumed. At 56% and 1.6:1 the core would be 2678.2 x
+  1673.8 um, too narrow for the rows (doc/specification.rst, Size).
+- Global routing ends with 2,377 tracks over the capacity that the 20% layer
+  adjustment leaves, with no edge short of physical tracks, and detailed
+  routing is clean. The overflow lies where a head macro's pins face a
+  statistics macro's across a band, and in the middle row's 54 um channels.
+  Lower placement densities made it worse. A wider channel would need a new
+  floorplan.
+
+Listed weaknesses:
+
 - Two control mutants survive (a queue count bit and the queue count's
-  reset), within the bars, and have no test yet.
-- Clock trees, routing, GDS, hand-off views, the clock and skew report, the
-  scan shift simulation of the netlist, the four-state reset simulation and
-  the full sign-off run in both modes. Coverage is not yet part of CI.
-- Flat timing across a hierarchy does not apply: the design is one flat
-  level.
+  reset, survivors 107 and 109). Both corrupt only the count of an empty
+  queue entry, which is written again before anything reads it. Runs of the
+  bench on RTL copies with each mutation passed, so no test catches them, and
+  a proof of their invisibility did not finish.
+- The SRAM macros have typical-only timing views, so every path through them,
+  and their power, is an estimate.
+- The router's own antenna check disagrees with sign-off's, so the route
+  stage runs OpenROAD's check as a stand-in (tools/README.rst).
+
+
+## RTL freeze
+
+The RTL is frozen at commit `7e76762`, the last change to `rtl/`. From there
+the testbench reaches 99.2% of the RTL's lines and 98.4% of its branches
+against a limit of 90%, and CI holds it there (`make bench` runs the sign-off
+coverage check with the testbench and the mutants). Every RTL change after the
+freeze names its reason in its commit: a report, a review finding or a failing
+test.
+
+The design is one flat level with no hardened partition, so flat timing across
+a hierarchy does not apply, and the sign-off check `levels` reads N/A.
 
 ## Use
 
@@ -63,19 +105,29 @@ The test command, which CI runs:
 
     bash .ci/run
 
-It runs the reference model's tests, `signoff run signoff/benguela_sga.toml
---only lock,design,bench,mutants`, the flow through placement, `signoff run --early`
-on the placed layout, the floorplan check and the equivalence of the
-synthesized netlist with the RTL. `make model` runs the protocol models
-(outside CI).
+It runs the reference model's tests; `make bench` (sign-off's lock, design,
+bench, coverage and mutants checks); the flow at full size through detailed
+routing and the final database (`make final`); the flow's own checks on the
+routed layout (`make flow-check`: unconstrained endpoints, constraints that
+match nothing, macros, supply pins, unrouted nets, router and antenna
+violations, and negative slack that `signoff/pending` does not list); the
+equivalence of the routed netlist with the RTL (`make eqcheck`);
+`signoff run --early` on the placed layout (`make early`); the floorplan and
+scan check (`make check`); the scan shift simulation of the routed netlist
+(`make scan-sim`) and the four-state reset simulation (`make four-state`).
+
+`make signoff` rebuilds every stage from a clean checkout to the GDS, the
+hand-off views and the clock report, runs `signoff run signoff/benguela_sga.toml`
+with every check in both modes at all three corners, and then the flow checks
+and both simulations. `make model` runs the protocol models (outside CI).
 
 The sign-off command `signoff` is a tool that the project needs and does not
-contain. The tools of each flow step, their versions and options are in
-[tools/](tools/README.rst).
+contain; only its verdict SIGNOFF PASS signs the block off. The tools of each
+flow step, their versions and options are in [tools/](tools/README.rst).
 
 ## Documents
 
 - [Specification](doc/specification.rst) and [interface](doc/interface.rst)
 - [Design review](doc/design_review.rst)
-- [Constraints](doc/constraints.rst), [floorplan](doc/floorplan.rst) and [integration notes](doc/integration.rst)
+- [Constraints](doc/constraints.rst), [floorplan](doc/floorplan.rst), [clocking](doc/clocking.rst) and [integration notes](doc/integration.rst)
 - [Runs](runs/runs.rst)
