@@ -119,7 +119,9 @@ sites and rows, so the core starts at (10.12, 10.88).
    * - Starting utilization
      - 41.2%
 
-The macros, not the cell area, bound this outline. The rows of the narrowest
+The frozen RTL's netlist has 526,939 um2 of cells, 41.9% of the same rows
+(*Benguela-SGA specification*, Size). The macros, not the cell area, bound
+this outline. The rows of the narrowest
 core would reach 56% only with 705,000 um2 of cells, so the core grows beyond
 this size only if synthesis gives more than that. The floorplan check accepts
 a starting utilization below 56% only while an edge row is at its least
