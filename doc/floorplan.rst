@@ -123,9 +123,8 @@ The frozen RTL's netlist has 526,939 um2 of cells, 41.9% of the same rows
 (*Benguela-SGA specification*, Size). The macros, not the cell area, bound
 this outline. The rows of the narrowest
 core would reach 56% only with 705,000 um2 of cells, so the core grows beyond
-this size only if synthesis gives more than that. The floorplan check accepts
-a starting utilization below 56% only while an edge row is at its least
-spacing.
+this size only if synthesis gives more than that. The specification's outline
+goal of 4.58 mm2 therefore needs another floorplan.
 
 Regions
 -------
@@ -418,10 +417,14 @@ placed DEF.
 
    * - Check
      - Passes when
+   * - outline
+     - the die is 1.6:1 within 1% and within the outline goal of the
+       specification's limits
    * - macro rows
      - five macros in each edge row and four in the middle row
    * - macro orientation
-     - R0, MX, MY or R180 only, and the edge rows read toward the bands
+     - R0, MX, MY or R180 only, and the edge rows read to the side that
+       ``EDGE_ROW_READ`` in the flow settings names (the bands unless set)
    * - macro distances
      - every macro 40 um or more from the core edge and 50 um or more from
        its neighbours
@@ -436,8 +439,8 @@ placed DEF.
      - the settings route signals on met1 to met4, and no signal wire is on
        another layer
    * - utilization
-     - before placement, 56% within 1.5 points, or less while the macro rows
-       bound the outline; after placement, no region above 65%
+     - before placement, cells at synthesis over all rows (pin strips
+       included) 56% to 57.5%; after placement, no region above 65%
    * - divider loads
      - the divider flops drive only their own next state and the data inputs
        of the two bypass muxes
@@ -446,6 +449,16 @@ placed DEF.
        chain 7 on ``hclk`` and the others on trees rooted at ``clk_core``, with
        a lockup latch wherever the tree changes, none ending on a synchronizer,
        and every scan flop in exactly one chain
+
+A miss of the outline or the starting utilization that ``signoff/pending``
+lists under ``floorplan_outline`` or ``floorplan_utilization`` is printed as
+OPEN and does not fail the check. Before those rows were listed, the check
+failed on the power grid DEF of commit ``5cb57cd``::
+
+   FAIL outline: die 2799.56 x 1748.96 um (4896318 um2), 1.601:1 against 1.6:1 within 1%
+        die 4896318 um2 above 4580000 um2
+   FAIL starting utilization: 36.8% of the rows (526939 um2 of 1433049 um2)
+        36.8% against 56% to 57.5%
 
 The check failed as it should on a copy of the placed DEF with one macro
 turned to R270, and on a copy with one scan link cut::

@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import subprocess
 import sys
+import tomllib
 from collections import defaultdict
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), '..'))
@@ -13,6 +15,8 @@ EDGE = 40.0
 SPACING = 50.0
 START_TOLERANCE = 1.5
 REGION_LIMIT = 65.0
+ASPECT = 1.6
+ASPECT_TOLERANCE = 0.01
 CHAINS = 8
 # an enable that repair left unbuffered shows thousands of loads on one net
 SCAN_ENABLE_FANOUT = 64
@@ -165,11 +169,18 @@ def overlap(a, b):
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, pending):
         self.failed = 0
+        self.open = 0
+        self.pending = pending
 
-    def report(self, name, misses, detail):
-        if misses:
+    def report(self, name, misses, detail, key=None):
+        if misses and key in self.pending:
+            self.open += 1
+            print('OPEN %s: %s, listed in signoff/pending as %s' % (name, detail, key))
+            for miss in misses[:10]:
+                print('     %s' % miss)
+        elif misses:
             self.failed += 1
             print('FAIL %s: %s' % (name, detail))
             for miss in misses[:10]:
@@ -184,6 +195,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('def_file', nargs='?', default=os.path.join(ROOT, 'build/benguela_sga/place/benguela_sga.def'))
     parser.add_argument('--settings', default=os.path.join(ROOT, 'flow/settings.tcl'))
+    parser.add_argument('--pending', default=os.path.join(ROOT, 'signoff/pending'))
+    parser.add_argument('--limits', default=os.path.join(ROOT, 'signoff/benguela_sga.limits.toml'))
     args = parser.parse_args()
 
     config = settings(args.settings)
@@ -196,7 +209,17 @@ def main():
     for path in [cell_lef] + macro_lefs:
         read_lef(path, masters)
     design = read_def(args.def_file)
-    check = Check()
+    try:
+        pending = {line.split()[0] for line in open(args.pending) if line.strip() and not line.startswith('#')}
+    except OSError as error:
+        raise Miss('cannot read %s: %s' % (args.pending, error))
+    check = Check(pending)
+    try:
+        with open(args.limits, 'rb') as file:
+            goals = tomllib.load(file).get('goal', [])
+        die_limit = float(next(goal['max'] for goal in goals if goal.get('figure') == 'die_area_um2'))
+    except (OSError, tomllib.TOMLDecodeError, StopIteration, KeyError) as error:
+        raise Miss('cannot read the die area goal from %s: %r' % (args.limits, error))
     halo = float(config['MACRO_BLOCKAGE_HALO'])
 
     unknown = sorted({c['master'] for c in design['components'].values() if c['master'] not in masters})
@@ -210,8 +233,27 @@ def main():
     row_height = min(b - a for a, b in zip(levels, levels[1:])) / design['units']
     rows = [(x / design['units'], y / design['units'], count * step / design['units'], row_height)
             for x, y, count, _, step in design['rows']]
-    core = (min(r[0] for r in rows), min(r[1] for r in rows),
-            max(r[0] + r[2] for r in rows), max(r[1] + r[3] for r in rows))
+    # the core is the die less its margin in whole sites and rows, since the edge channels have no rows
+    site_width = min(step for _, _, _, _, step in design['rows']) / design['units']
+    margin = float(config['CORE_MARGIN'])
+    margin_x = math.ceil(margin / site_width - 1e-9) * site_width
+    margin_y = math.ceil(margin / row_height - 1e-9) * row_height
+    die = design['die']
+    core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
+    outside = [r for r in rows if r[0] < core[0] - 1e-3 or r[1] < core[1] - 1e-3 or
+               r[0] + r[2] > core[2] + 1e-3 or r[1] + r[3] > core[3] + 1e-3]
+    if outside:
+        raise Miss('%d rows lie outside the core %s' % (len(outside), core))
+
+    # outline
+    width, height = die[2] - die[0], die[3] - die[1]
+    misses = []
+    if abs(width / height / ASPECT - 1) > ASPECT_TOLERANCE:
+        misses.append('die %.2f x %.2f um is %.3f:1' % (width, height, width / height))
+    if width * height > die_limit:
+        misses.append('die %.0f um2 above %.0f um2' % (width * height, die_limit))
+    check.report('outline', misses, 'die %.2f x %.2f um (%.0f um2), %.3f:1 against %.1f:1 within %.0f%%' % (
+        width, height, width * height, width / height, ASPECT, 100 * ASPECT_TOLERANCE), 'floorplan_outline')
 
     macros = {n: c for n, c in design['components'].items() if masters[c['master']]['class'].startswith('BLOCK')}
     cells = {n: c for n, c in design['components'].items() if not masters[c['master']]['class'].startswith('BLOCK')}
@@ -248,11 +290,13 @@ def main():
         centre = sum((b[1] + b[3]) / 2 for b in read) / len(read)
         box = boxes[name]
         facing = 'north' if centre > (box[1] + box[3]) / 2 else 'south'
-        if name in south and facing != 'north':
+        toward_edge = config.get('EDGE_ROW_READ', 'band') == 'edge'
+        if name in south and (facing == 'south') != toward_edge:
             misses.append('%s in the south row reads to the %s' % (name, facing))
-        if name in north and facing != 'south':
+        if name in north and (facing == 'north') != toward_edge:
             misses.append('%s in the north row reads to the %s' % (name, facing))
-    check.report('macro orientation', misses, 'R0, MX, MY or R180 only, edge rows read toward the bands')
+    check.report('macro orientation', misses, 'R0, MX, MY or R180 only, edge rows read toward the %s' % (
+        'core edge' if config.get('EDGE_ROW_READ', 'band') == 'edge' else 'bands'))
 
     # distances
     misses = []
@@ -296,9 +340,11 @@ def main():
 
     # pins
     misses = []
-    die = design['die']
-    south_opening = widest_gap([boxes[n] for n in south])
-    north_opening = widest_gap([boxes[n] for n in north])
+    middle_x = (core[0] + core[2]) / 2
+    south_gaps = gaps([boxes[n] for n in south])
+    north_gaps = gaps([boxes[n] for n in north])
+    # the south entry is the gap nearest the middle, the east one of two equally near
+    south_entry = min(south_gaps, key=lambda g: (round(abs((g[0] + g[1]) / 2 - middle_x)), g[0] < middle_x))
     for name, pin in design['pins'].items():
         if pin['use'] in ('POWER', 'GROUND'):
             continue
@@ -311,12 +357,13 @@ def main():
         if re.match(r'desc[01]_', name):
             want, low, high, along = 'west', south_top, north_bottom, y
         elif name.startswith('h'):
-            want, low, high, along = 'north', north_opening[0], north_opening[1], x
+            entry = next((g for g in north_gaps if g[0] <= x <= g[1]), (0, -1))
+            want, low, high, along = 'north', entry[0], entry[1], x
         elif name in ('clk_core', 'rst_n'):
-            centre = sum(south_opening) / 2
+            centre = sum(south_entry) / 2
             want, low, high, along = 'south', centre - 25, centre + 25, x
         elif name == 'test_mode' or name.startswith('scan_'):
-            want, low, high, along = 'south', south_opening[0], south_opening[1], x
+            want, low, high, along = 'south', south_entry[0], south_entry[1], x
         else:
             misses.append('%s has no side' % name)
             continue
@@ -324,7 +371,7 @@ def main():
             misses.append('%s at (%.2f, %.2f) is off its %s stretch %.2f-%.2f' % (name, x, y, want, low, high))
         if pin['layer'] not in SIGNAL_LAYERS:
             misses.append('%s is on %s' % (name, pin['layer']))
-    check.report('pin sides', misses, 'descriptors west, AHB-Lite north opening, clock, reset and test south opening')
+    check.report('pin sides', misses, 'descriptors west between the edge rows, AHB-Lite over north-row gaps, clock, reset and test in the south entry')
 
     # routing layers
     misses = []
@@ -345,13 +392,11 @@ def main():
                    for n, c in cells.items() if n not in taps)
         target = float(config['CORE_UTILIZATION'])
         utilization = 100 * area / row_area
-        # below the target only while an edge row fills the core at its least spacing
-        bound = any(tight([boxes[n] for n in row], core) for row in (south, north))
         misses = []
-        if utilization > target + START_TOLERANCE or (utilization < target - START_TOLERANCE and not bound):
-            misses.append('%.1f%% against %.0f%%' % (utilization, target))
-        check.report('starting utilization', misses, '%.1f%% of the rows (%.0f um2 of %.0f um2)%s' % (
-            utilization, area, row_area, ', the outline bound by the macro rows' if bound else ''))
+        if not target <= utilization <= target + START_TOLERANCE:
+            misses.append('%.1f%% against %.0f%% to %.1f%%' % (utilization, target, target + START_TOLERANCE))
+        check.report('starting utilization', misses, '%.1f%% of the rows (%.0f um2 of %.0f um2)' % (
+            utilization, area, row_area), 'floorplan_utilization')
     else:
         east = (boxes[middle[1]][2] + boxes[middle[2]][0]) / 2
         zone_east = boxes[middle[0]][0]
@@ -360,9 +405,7 @@ def main():
             'south band': (zone_east, south_top, east, middle_bottom),
             'south east end': (east, south_top, core[2], middle_bottom),
             'north band': (zone_east, middle_top, east, north_bottom),
-            'north east end': (east, middle_top, core[2], north_bottom),
-            'south opening': (south_opening[0], core[1], south_opening[1], south_top),
-            'north opening': (north_opening[0], north_bottom, north_opening[1], core[3])}
+            'north east end': (east, middle_top, core[2], north_bottom)}
         free = defaultdict(float)
         used = defaultdict(float)
         for x, y, width, height in rows:
@@ -403,19 +446,14 @@ def main():
                      'scan_en reaches every scan flop through a buffer tree, at most %d loads a net, never inverted' % SCAN_ENABLE_FANOUT)
 
     print('%d checks failed' % check.failed if check.failed else 'all checks passed')
+    if check.open:
+        print('%d checks open, listed in signoff/pending' % check.open)
     return 1 if check.failed else 0
 
 
-def tight(row, core):
+def gaps(row):
     row = sorted(row)
-    gaps = sorted(b[0] - a[2] for a, b in zip(row, row[1:]))[:-1]
-    return row[0][0] - core[0] < EDGE + 1 and core[2] - row[-1][2] < EDGE + 1 and all(g < SPACING + 1 for g in gaps)
-
-
-def widest_gap(row):
-    row = sorted(row)
-    gaps = [(b[0] - a[2], a[2], b[0]) for a, b in zip(row, row[1:])]
-    return max(gaps)[1:]
+    return [(a[2], b[0]) for a, b in zip(row, row[1:])]
 
 
 class Netlist:

@@ -94,3 +94,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_throughput_mps"
 min = 199.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 4580000

@@ -14,11 +14,15 @@ its GDS by `scripts/layout_picture.py` (`make picture`).
 
 ## Targets and results
 
-The block is **signed off** at commit `5cb57cd`: `make signoff` in a clean
-checkout rebuilt every stage and ended with `SIGNOFF PASS benguela_sga: 29
-passed` (run record runs/r04_signoff.rst), and the flow checks, the scan shift
-simulation and the four-state simulation passed after it. The two project
-targets below that were missed are not sign-off checks and stay open.
+The block is **not signed off** (SIGNOFF OPEN). The specification's limits
+now hold the outline as a goal, a die of at most 4,580,000 um2, and the
+layout of commit `5cb57cd` has a die of 4,896,318 um2. That layout passed
+every other check: `make signoff` in a clean checkout rebuilt every stage and
+ended with `SIGNOFF PASS benguela_sga: 29 passed` before the goal was added
+(run record runs/r04_signoff.rst), and the flow checks, the scan shift
+simulation and the four-state simulation passed after it. The outline goal
+and the two project targets below that were missed stay open in
+`signoff/pending`, and a floorplan at the outline is in work.
 
 Figures are from that run (runs/r04_signoff.rst, runs/signoff.csv) unless the
 row names another source, which was run on the same commit. Timing is
@@ -43,8 +47,8 @@ estimates.
 | Equivalence, routed netlist with the RTL | proved | proved (scan held off) | `equiv`, `rtl`, `make eqcheck` |
 | Signal layers | met1 to met4 | met1 to met4 | `routing`, `make check` |
 | Global route | no overflow | 2,377 tracks over the 20%-adjusted capacity, none short of physical tracks; missed | route log, `signoff/pending` |
-| Outline | 1.6:1 | 2799.56 x 1748.96 um (1.601:1) | doc/specification.rst, Size |
-| Starting utilization | 56% | 41.9%, missed | doc/specification.rst, Size |
+| Outline | 1.6:1, die at most 4,580,000 um2 | 2799.56 x 1748.96 um (1.601:1), 4,896,318 um2, missed | doc/specification.rst, Size; `goals` |
+| Starting utilization | 56% | 36.8% of all rows (41.9% without the pin strips), missed | `make check` |
 | Utilization at placement, per region | at most 65% | 48.2% overall, none above 57% | `make check` |
 
 ## Closed and open
@@ -63,10 +67,13 @@ simulation and the flow's own checks; CI through detailed routing;
 
 Open, each with its figure in `signoff/pending`:
 
-- Starting utilization is 41.9% against 56%. The three macro rows fix the
-  core at 2779 um wide, and the logic came out at 0.53 mm2 of cells, not the
-  0.9 mm2 that the plan assumed. At 56% and 1.6:1 the core would be 2678.2 x
-  1673.8 um, too narrow for the rows (doc/specification.rst, Size).
+- The die is 4,896,318 um2 against the outline goal of 4,580,000 um2, and
+  the starting utilization 36.8% against 56% (41.9% if the pin strips are
+  left out, as the floorplan check did before). The three macro rows with
+  their openings fix the core at 2779 um wide, and the logic came out at
+  0.53 mm2 of cells, not the 0.9 mm2 that the plan assumed. At 56% and 1.6:1
+  the core is 2678.2 x 1673.8 um and the die 4.58 mm2 at most
+  (doc/specification.rst, Size), which needs a new floorplan.
 - Global routing ends with 2,377 tracks over the capacity that the 20% layer
   adjustment leaves, with no edge short of physical tracks, and detailed
   routing is clean. The overflow lies where a head macro's pins face a
