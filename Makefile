@@ -67,17 +67,20 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha256
 # layout stages
 # each stage runs flow/STAGE.tcl on the database of the stage before and
 # leaves STAGE/$(DESIGN).odb and STAGE/$(DESIGN).def; the floorplan starts
-# from the netlist
-STAGES = floorplan pdn scan_swap place cts route final
+# from the netlist, and the ECO stage repairs what is left on the routed
+# layout with extracted parasitics
+STAGES = floorplan pdn scan_swap place cts route eco final
 floorplan_INPUT = $(NETLIST)
 pdn_INPUT = $(BUILD)/floorplan/$(DESIGN).odb
 scan_swap_INPUT = $(BUILD)/pdn/$(DESIGN).odb
 place_INPUT = $(BUILD)/scan_swap/$(DESIGN).odb
 cts_INPUT = $(BUILD)/place/$(DESIGN).odb
 route_INPUT = $(BUILD)/cts/$(DESIGN).odb
-final_INPUT = $(BUILD)/route/$(DESIGN).odb
+eco_INPUT = $(BUILD)/route/$(DESIGN).odb
+final_INPUT = $(BUILD)/eco/$(DESIGN).odb
 cts_FILES = flow/timing.tcl
 route_FILES = flow/timing.tcl scripts/antenna_scan.tcl
+eco_FILES = flow/timing.tcl scripts/antenna_scan.tcl
 final_FILES = flow/timing.tcl
 cts_SETTINGS = $(CTS_ARGS)
 

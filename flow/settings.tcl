@@ -23,6 +23,7 @@ setting MIN_ROUTING_LAYER met1
 setting MAX_ROUTING_LAYER met4
 setting MIN_CLK_ROUTING_LAYER met3
 setting ROUTING_LAYER_ADJUSTMENT 0.2
+setting ANTENNA_DIODE sky130_fd_sc_hd__diode_2
 
 # placement
 setting SET_RC_TCL [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms sky130hd setRC.tcl]

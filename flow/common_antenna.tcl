@@ -1,0 +1,62 @@
+# The router's own check counts a diode's area as gate area, and passed nets that OpenROAD's rules,
+# which sign-off applies, find over. OpenROAD scans the routed layout, and each pin that it lists gets
+# diodes beside it, which raise the ratio that the rule allows. Other cells stay locked while the
+# diodes are legalized, and the router then wires the changed nets.
+setting ANTENNA_DIODES_PER_PIN 2
+set diode_master [[ord::get_db] findMaster $ANTENNA_DIODE]
+set block [ord::get_db_block]
+for {set round 0} {$round < 2} {incr round} {
+  write_def $results/scan.def
+  set scan $results/reports/antenna_scan_$round.txt
+  exec env SCAN_DEF=$results/scan.def SCAN_REPORT=$scan $::env(OPENROAD) -exit -no_splash -threads 4 \
+    [file join [file dirname [info script]] .. scripts antenna_scan.tcl] > $results/antenna_scan_$round.log 2>@1
+  file delete $results/scan.def
+  set pins {}
+  foreach line [split [string trim [read [set file [open $scan]]][close $file]] \n] {
+    if {[llength $line] == 2} {
+      lappend pins [lindex $line 1]
+    }
+  }
+  puts "antenna scan, round $round: [llength $pins] pins"
+  if {![llength $pins]} {
+    break
+  }
+
+  global_route -start_incremental
+  set diodes {}
+  foreach pin $pins {
+    set plain [string map {\\ ""} $pin]
+    set slash [string last / $plain]
+    set inst [$block findInst [string range $plain 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string range $plain 0 [expr {$slash - 1}]]]]
+    }
+    if {$inst eq "NULL"} {
+      error "antenna scan lists $pin, which the layout does not have"
+    }
+    set iterm [$inst findITerm [string range $plain [expr {$slash + 1}] end]]
+    set box [$iterm getBBox]
+    for {set index 0} {$index < $ANTENNA_DIODES_PER_PIN} {incr index} {
+      set diode [odb::dbInst_create $block $diode_master ${antenna_prefix}antenna_${round}_[llength $diodes]]
+      $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect [$iterm getNet]
+      lappend diodes $diode
+    }
+  }
+  global_connect
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [string match ${antenna_prefix}antenna_${round}_* [$inst getName]] == 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $results/reports/drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+  puts "antenna diodes, round $round: [llength $diodes] on [llength $pins] pins"
+}
