@@ -169,7 +169,7 @@ def overlap(a, b):
 
 
 class Check:
-    def __init__(self, pending):
+    def __init__(self, pending=frozenset()):
         self.failed = 0
         self.open = 0
         self.pending = pending
