@@ -175,6 +175,101 @@ endef
 
 $(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_report,$(mode),$(corner)))))
 
+# typical-corner clock report, for the integration notes
+$(eval $(call clock_report,func,tt_025C_1v80))
+HANDOFF_CLOCK_REPORTS = $(CLOCK_DIR)/func.ss_100C_1v60.rpt $(CLOCK_DIR)/func.tt_025C_1v80.rpt \
+  $(CLOCK_DIR)/func.ff_n40C_1v95.rpt $(CLOCK_DIR)/shift.ss_100C_1v60.rpt $(CLOCK_DIR)/shift.ff_n40C_1v95.rpt
+
+# the final stage writes the parasitics of each corner
+$(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN).$(corner).spef): $(BUILD)/final/$(DESIGN).def ;
+
+# standalone constraints
+# Each mode's SDC is written again from a session timed at one corner, with the port budgets
+# resolved to numbers from that corner's clock arrivals, so that it needs no sign-off helper.
+HANDOFF_DIR = $(BUILD)/handoff
+# the commit whose layout the build folder holds, named in the generated includes
+HANDOFF_COMMIT ?= $(shell git describe --always --dirty)
+HANDOFF_SDCS = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN).$(mode).$(corner).sdc))
+
+define handoff_sdc
+$(HANDOFF_DIR)/$(DESIGN).$(1).$(2).sdc: $(BUILD)/final/$(DESIGN).def constraints/$(1).sdc flow/handoff_sdc.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs
+	STAGE_INPUT=$(BUILD)/final/$(DESIGN).odb HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE_SDC=constraints/$(1).sdc \
+	  HANDOFF_CELL_LIB=$(CELL_DIR)/lib/sky130_fd_sc_hd__$(2).lib HANDOFF_SPEF=$(BUILD)/final/$(DESIGN).$(2).spef \
+	  HANDOFF_SDC=$$@.new $$(call pnr_run,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/logs/$(1).$(2).sdc.log) > /dev/null \
+	  || { tail -n 20 $(HANDOFF_DIR)/logs/$(1).$(2).sdc.log; exit 1; }
+	mv $$@.new $$@
+endef
+
+$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+# netlists for the chip's timing and LVS, without fill cells
+HANDOFF_NETLIST = $(HANDOFF_DIR)/$(DESIGN).v
+HANDOFF_SUPPLY_NETLIST = $(HANDOFF_DIR)/$(DESIGN).supply.v
+
+$(HANDOFF_NETLIST): $(BUILD)/final/$(DESIGN).def flow/handoff_netlist.tcl
+	@mkdir -p $(HANDOFF_DIR)/logs
+	STAGE_INPUT=$(BUILD)/final/$(DESIGN).odb HANDOFF_NETLIST=$@ HANDOFF_SUPPLY_NETLIST=$(HANDOFF_SUPPLY_NETLIST) \
+	  $(call pnr_run,flow/handoff_netlist.tcl,$(HANDOFF_DIR)/logs/netlist.log) > /dev/null \
+	  || { tail -n 20 $(HANDOFF_DIR)/logs/netlist.log; exit 1; }
+	test -s $(HANDOFF_SUPPLY_NETLIST)
+
+$(HANDOFF_SUPPLY_NETLIST): $(HANDOFF_NETLIST)
+
+# Liberty check
+# Each corner's view is timed as one cell in a wrapper and compared, port by port, with the routed
+# netlist and that corner's SPEF, both under the standalone func SDC. The sign-off SDC is timed on
+# the layout as well, to show what resolving the budgets changed. The tolerance is half the hold
+# uncertainty (0.05 ns) that every check of the block keeps, so a view error within it leaves the
+# chip at least half of that margin. VIEW_CHECK_LIB_<corner> names another view for a trial.
+VIEW_CHECK_DIR = $(BUILD)/view_check
+VIEW_CHECK_TOLERANCE = 0.025
+$(foreach corner,$(VIEW_CORNERS),$(eval VIEW_CHECK_LIB_$(corner) ?= $(VIEW_DIR)/$(DESIGN)_$(corner).lib))
+
+VIEW_CHECK_PAIRS = $(foreach corner,$(VIEW_CORNERS),$(corner):$(VIEW_CHECK_LIB_$(corner)))
+
+.PHONY: view-check handoff-doc
+
+view-check: $(VIEWS) $(HANDOFF_NETLIST) $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN).func.$(corner).sdc)
+	rm -rf $(VIEW_CHECK_DIR)
+	for pair in $(VIEW_CHECK_PAIRS); do \
+	  corner=$${pair%%:*}; \
+	  mkdir -p $(VIEW_CHECK_DIR)/$$corner; \
+	  for side in signed flat view; do \
+	    sdc=$(HANDOFF_DIR)/$(DESIGN).func.$$corner.sdc; \
+	    if [ $$side = signed ]; then sdc=$(SDC_FILE); fi; \
+	    CHECK_SIDE=$$side CHECK_SDC=$$sdc CHECK_VIEW=$${pair#*:} CHECK_OUT=$(VIEW_CHECK_DIR)/$$corner/$$side.txt \
+	      CHECK_CELL_LIB=$(CELL_DIR)/lib/sky130_fd_sc_hd__$$corner.lib CHECK_SPEF=$(BUILD)/final/$(DESIGN).$$corner.spef \
+	      CHECK_ODB=$(BUILD)/final/$(DESIGN).odb CHECK_NETLIST=$(HANDOFF_NETLIST) \
+	      $(call pnr_run,scripts/view_check.tcl,$(VIEW_CHECK_DIR)/$$corner/$$side.log) > /dev/null \
+	      || { tail -n 5 $(VIEW_CHECK_DIR)/$$corner/$$side.log; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) scripts/view_check.py $(VIEW_CHECK_DIR) $(addprefix --corner ,$(VIEW_CORNERS)) \
+	  --tolerance $(VIEW_CHECK_TOLERANCE) --report $(VIEW_CHECK_DIR)/report.txt --rst $(VIEW_CHECK_DIR)/view_check.rst \
+	  --source "the layout of commit $(HANDOFF_COMMIT)"
+
+# hand-off folder
+# every file is copied from where its stage wrote it, so that the folder holds one consistent set
+HANDOFF_COPIES = $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).def $(GDS) $(VIEWS) \
+  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN).$(corner).spef)
+HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_COPIES))) $(HANDOFF_NETLIST) $(HANDOFF_SUPPLY_NETLIST) \
+  $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(DESIGN).clocks.rpt
+
+$(foreach file,$(HANDOFF_COPIES),$(eval $(HANDOFF_DIR)/$(notdir $(file)): $(file) ; @mkdir -p $$(@D) && cp $$< $$@))
+
+$(HANDOFF_DIR)/$(DESIGN).clocks.rpt: $(HANDOFF_CLOCK_REPORTS)
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+# generated includes of the integration notes, from the hand-off files of this build
+handoff-doc: $(VIEW_DIR)/$(DESIGN).lef $(HANDOFF_CLOCK_REPORTS) $(HANDOFF_SDCS) view-check
+	$(PYTHON) scripts/lef_pins.py $(VIEW_DIR)/$(DESIGN).lef --design $(DESIGN) --out doc/handoff/pins.rst \
+	  --source "the abstract LEF of commit $(HANDOFF_COMMIT)"
+	$(PYTHON) scripts/clock_figures.py $(addprefix --report ,$(HANDOFF_CLOCK_REPORTS)) $(addprefix --sdc ,$(HANDOFF_SDCS)) \
+	  --out doc/handoff/clocks.rst --source "the clock reports and standalone SDC of commit $(HANDOFF_COMMIT)"
+	cp $(VIEW_CHECK_DIR)/view_check.rst doc/handoff/view_check.rst
+
 # targets
 .PHONY: synth eqcheck early bench check flow-check model ci signoff clean gds views clock-report handoff picture
 
@@ -187,7 +282,9 @@ views: $(VIEWS)
 clock-report: $(CLOCK_REPORTS)
 	cat $^ > $(CLOCK_DIR)/skew.rpt
 
-handoff: $(GDS) $(VIEWS) clock-report
+handoff: $(HANDOFF_FILES) clock-report view-check
+	cd $(HANDOFF_DIR) && sha256sum $(notdir $(HANDOFF_FILES)) > SHA256SUMS
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR)"
 
 # sign-off runs and checks
 # signoff writes beside the build folder, so that a trial build keeps its own runs
