@@ -1,9 +1,17 @@
 Benguela-SGA integration notes
 ==============================
 
-These notes are for the chip team that places ``benguela_sga``. The ports and
-registers are in *Benguela-SGA interface*, the behaviour in *Benguela-SGA
-specification*.
+``benguela_sga`` is one flat hard block in sky130hd with its own clock trees,
+power grid and SRAM macros. It is placed in the chip as a macro from its
+abstract LEF, timed from its Liberty views or from its netlist and SPEF, and
+merged into the chip's GDS. The ports and registers are in *Benguela-SGA
+interface*, the behaviour in *Benguela-SGA specification*.
+
+Figures in these notes come from the build of commit ``43762b4``, whose final
+DEF is the same, byte for byte, as that of the signed-off layout of commit
+``5cb57cd`` (run record r04). The tables that a script writes are included
+from ``doc/handoff/``, and ``make handoff-doc`` writes them again from the
+current build.
 
 Clocks
 ------
@@ -11,14 +19,121 @@ Clocks
 ``clk_core`` (100 MHz) comes from the chip clock unit and enters at the middle
 of the south edge. The block divides it by 2 and by 4 for its bank and
 statistics clocks, and all three trees are built inside the block from the
-``clk_core`` pin. The chip tree must be balanced to the block's register
-leaves, because the descriptor port budgets count from the mean clock arrival
-at the port registers (see Ports). The measured insertion delay is in the
-clock report of the hand-off.
+``clk_core`` pin, so the chip delivers one clock there. ``hclk`` (40 MHz) is
+asynchronous to ``clk_core`` and enters on the north edge. Every crossing
+between it and the statistics clock is a request and acknowledge handshake
+through two-flop synchronizers inside the block, so the chip sees no path
+between the two clocks at the ports.
 
-``hclk`` (40 MHz) is asynchronous to ``clk_core`` and enters on the north
-edge. Every crossing between it and the statistics clock is a request and
-acknowledge handshake through two-flop synchronizers inside the block.
+The arrivals below count from the block's clock pin, midway between early and
+late arrival, with the SRAM clock pins included. The shift rows have the bank
+and statistics trees on ``clk_core`` through the bypass delay cells.
+
+.. include:: handoff/clocks.rst
+
+The port budgets count from the mean clock arrival at the block's registers
+(second table), not from the clock pin. The chip must therefore do the
+following:
+
+- Balance the launching registers of the descriptor front end, and the
+  registers that capture ``desc*_ready``, to the block's mean ``clk_core``
+  arrival (3.70 ns at ss_100C_1v60, 1.38 ns at ff_n40C_1v95), as seen from the
+  common point of the chip tree. Every ns of difference is taken from the
+  6.5 ns descriptor budget or from the hold margin.
+- Balance the AHB-Lite fabric's registers to the mean ``hclk`` arrival (0.70 ns
+  at ss_100C_1v60) in the same way.
+- Drive ``clk_core`` and ``hclk`` with a 50% duty cycle and a transition no
+  slower than a ``sky130_fd_sc_hd__buf_4`` gives at the pin (0.13 ns on
+  ``clk_core`` and 0.11 ns on ``hclk`` at ss_100C_1v60), which is how the
+  block was timed.
+
+The Liberty views carry the clock insertion as clock tree path arcs. The
+latest is the tree's latest sink (3.78 ns at ss_100C_1v60), but the earliest
+is near zero, because the bank divider flop is clocked at the pin. A chip
+tree builder that balances to those arcs would take the divider flop as the
+block's earliest sink, so the chip balances to the mean arrival above.
+
+Ports
+-----
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+   * - ``desc*_valid``, ``desc*_data``
+     - ``clk_core``
+     - 6.5 ns input delay, at least 0.8 ns
+   * - ``desc*_ready``
+     - ``clk_core``
+     - 6.5 ns output delay
+   * - AHB-Lite inputs and outputs, ``hresetn`` included
+     - ``hclk``
+     - 11 ns input and output delay
+   * - ``scan_*``, ``test_mode``
+     - ``clk_core``, or ``hclk`` for chain 7
+     - 40% of the period
+
+Inputs are timed with a ``sky130_fd_sc_hd__buf_4`` driver and outputs with a
+10 fF load. Descriptor inputs, ready and every AHB-Lite output are registered
+at the pins. The descriptor bits and address bits that the block does not
+read have no timing path.
+
+Pins
+----
+
+Every signal pin lies on the outline on met2 or met3. Positions count along
+the edge from the south-west corner, in x on the north and south edges and in
+y on the west and east edges, and give the centre of the pin shape. The table
+is generated from the abstract LEF by ``scripts/lef_pins.py``.
+
+.. include:: handoff/pins.rst
+
+Physical
+--------
+
+The block is a rectangle with the outline above. Its core starts 10.12 um
+inside the west and east edges and 10.88 um inside the south and north edges,
+and this margin holds no cells.
+
+The abstract LEF obstructs every layer from the wells to met5 over the whole
+outline, so the chip routes nothing across the block. met5 is the kit's top
+layer, so the chip also has no layer above it. The chip must keep its own
+cells and macros 10 um away from the outline on every side. That is the halo
+that the block keeps around its own SRAMs, and it leaves each pin a free
+approach on met2 and met3.
+
+The supply pins are the block's met5 straps, ``VPWR`` and ``VGND`` in
+alternation. The met4 straps and the met1 rails below them are inside the
+block and are not pins. The straps end at the core edge, not at the outline,
+and the chip's ring must meet them at their west and east ends. The ring's
+met5 stubs must therefore reach 10.12 um into the outline, over the
+abstract's met5 obstruction, onto each strap end. They are special wiring
+that the router does not check against that obstruction, so the chip's DRC on
+the merged GDS is the check. One strap of each net reaches only one edge
+(``VPWR`` near the south edge reaches the west, ``VGND`` near the north edge
+reaches the east). It can be joined at that end, and the block's IR check
+does not count on it.
+
+.. list-table:: Supply estimate, func workload at tt_025C_1v80
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Power (sign-off ``power``, run record r04)
+     - 152.6 mW
+   * - Current per rail at 1.80 V
+     - 85 mA
+   * - Feed points per rail (both ends of 25 full straps)
+     - 50, about 1.7 mA each
+   * - Static IR drop inside the block, fed at the strap ends
+     - 0.54% (``VPWR``), 0.49% (``VGND``)
+   * - Drop left for the chip up to the strap ends, of the 3% limit
+     - 2.46% (``VPWR``), 2.51% (``VGND``)
+
+The power rests on the SRAMs' typical-only views and on the macro budget of
+4 mW for each 256x32 and 3 mW for each 512x32, so it is an estimate.
 
 Resets
 ------
@@ -38,76 +153,223 @@ Resets
      - asynchronous
      - synchronous to ``hclk``, as AHB-Lite requires, timed against an
        11 ns input delay
-     - 10 ``hclk`` cycles
+     - 10 ``hclk`` cycles (250 ns)
 
-After ``rst_n`` the block clears its memories for about 20.6 us, with ready
-low and every AHB-Lite access answered with ERROR until it is done.
-
-Ports
------
-
-.. list-table:: Port budgets
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - Budget outside the block
-   * - ``desc*_valid``, ``desc*_data``
-     - ``clk_core``
-     - 6.5 ns input delay, at least 0.8 ns
-   * - ``desc*_ready``
-     - ``clk_core``
-     - 6.5 ns output delay
-   * - AHB-Lite inputs and outputs
-     - ``hclk``
-     - 11 ns input and output delay
-   * - ``scan_*``, ``test_mode``
-     - ``clk_core``
-     - 40% of the period
-
-Inputs are timed with a ``sky130_fd_sc_hd__buf_4`` driver and outputs with a
-10 fF load. Descriptor inputs, ready and every AHB-Lite output are registered
-at the pins.
+Either reset may be applied alone, at any time. After ``rst_n`` rises the
+block clears its memories for about 20.6 us, with ``desc*_ready`` low and
+every AHB-Lite access answered with ERROR until the sweep ends. After
+``hresetn`` rises the slave takes a transfer in the first ``hclk`` cycle. A
+``hresetn`` shorter than its minimum can complete the next access with stale
+data, so the chip's reset logic must hold it for the full 10 cycles.
 
 Test
 ----
 
+``test_mode`` and ``scan_en`` must both be held low in functional use.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``rst_n``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - as above
+     - ``clk_core`` 10 ns, ``hclk`` 25 ns
+   * - shift
+     - 1
+     - 1
+     - held high
+     - ``clk_core`` and ``hclk`` at 40 ns
+
 ``test_mode`` high bypasses the dividers and the reset synchronizers, so that
-every register runs on ``clk_core`` and every reset comes from its pin.
-``scan_en`` selects shift. Eight chains run from ``scan_in[i]`` to
-``scan_out[i]``: chains 0 to 6 on the trees rooted at ``clk_core``, chain 7 on
-``hclk``. Both inputs must be held low in functional mode.
+every register runs on ``clk_core`` or ``hclk`` and every core reset comes
+from the ``rst_n`` pin. Eight chains run from ``scan_in[i]`` to
+``scan_out[i]``, and every one of the 9,188 scan flops is on exactly one of
+them.
 
-Power
------
+.. list-table:: Scan chains
+   :header-rows: 1
 
-The block's supply pins are ``VPWR`` and ``VGND``, 25 horizontal met5 straps
-each (3.2 um wide, 68 um apart), over vertical met4 straps and the met1 rails.
-The fourteen SRAM macros take ``vccd1`` and ``vssd1`` from the met5 straps
-that cross their met4 bars. met5 is the kit's top metal, so the chip cannot
-reach the straps from above: its ring meets them at their west and east ends,
-and the IR check of sign-off feeds each strap at those two points only
-(``power.sources``, written from the final DEF by
-``scripts/power_sources.py``). Signals use met1 to met4 only.
+   * - Chain
+     - Tree
+     - Shift clock
+     - Flops
+   * - 0, 1
+     - bank
+     - ``clk_core``
+     - 1,447, 1,448
+   * - 2, 3
+     - statistics
+     - ``clk_core``
+     - 1,128 each
+   * - 4, 5, 6
+     - core
+     - ``clk_core``
+     - 1,325 each
+   * - 7
+     - ``hclk``
+     - ``hclk``
+     - 62
 
-Hand-off
---------
+Capture (``test_mode`` high, ``scan_en`` low) is not a timed mode of the
+block. Its paths are the functional ones with every tree on ``clk_core``, so
+they meet a 40 ns capture clock, but their hold was checked only with the
+divided trees in func, not through the bypass delay cells. The chip's ATPG
+must capture at 40 ns or slower, and its own timing of capture is the only
+hold check there.
+
+Timing exceptions
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Mode
+     - Reason
+     - At the chip
+   * - ``set_case_analysis`` on ``test_mode`` and ``scan_en``
+     - both
+     - 0 in func, 1 in shift
+     - repeat, on the chip's own drivers of the two pins
+   * - ``set_max_delay 10 -ignore_clock_latency -from rst_n``, no hold
+     - func
+     - ``rst_n`` is asynchronous and reaches only the reset synchronizers.
+       The bound is a quarter of its shortest pulse
+     - repeat on the chip's reset path. The views model it as a setup check
+       to ``clk_core``, which the chip replaces by its own bound
+   * - ``set_max_delay 40 -ignore_clock_latency -from rst_n``, no hold
+     - shift
+     - ``rst_n`` reaches every register through the bypass, is held high
+       while the chains shift and is bounded to one shift period
+     - repeat in the chip's shift mode
+   * - ``set_max_delay 25 -ignore_clock_latency`` between ``hclk`` and
+       ``clk_stat``, both ways, no hold
+     - func
+     - the handshake crossing, whose words stay stable while the request is
+       up (*Benguela-SGA timing constraints*, Exceptions)
+     - repeat with the instance prefix when timing the block flat. The views
+       hold no such path
+   * - the same between ``hclk`` and ``clk_core``
+     - shift
+     - the same crossing, with the statistics side on ``clk_core``
+     - as above
+
+When the chip times the block flat from its netlist and SPEF, it must also
+define ``clk_bank`` and ``clk_stat`` as in the standalone SDC, on the outputs
+of ``u_clock_gen.u_bank_mux.u_mux2`` and ``u_clock_gen.u_stat_mux.u_mux2``
+under the block's instance, and keep the 10% derate on the SRAM cells, which
+have typical views only. No exception cuts a path among ``clk_core``,
+``clk_bank`` and ``clk_stat``.
+
+Liberty views
+-------------
+
+Each corner's view is written in a session of its own from the functional
+SDC without its driving cells. The views' checks at the inputs include the
+block's on-chip variation derates, but their clock-to-output arcs do not, so
+the chip must apply its own cell-delay derates (5% early and late, as the
+block) to the block instance as to its own cells.
+
+``make view-check`` times each view as one cell in a wrapper against the
+routed netlist with that corner's SPEF, under the same standalone func SDC.
+It compares the slack of every port that has a path, setup and hold, and
+fails when a port differs by more than 0.025 ns, when the two sides time
+different ports, or when a file cannot be read. The tolerance is half the
+0.05 ns hold uncertainty that every check of the block keeps, so a view
+within it leaves the chip at least half of that margin. The sign-off column
+times the layout under the sign-off SDC with its reference pins. The
+standalone SDC gives the same input slacks and up to 0.19 ns less at the
+outputs, because its numbers take no credit for the clock path that the
+launching register shares with the reference register.
+
+.. include:: handoff/view_check.rst
+
+The check was seen to fail with the ff_n40C_1v95 view checked as
+ss_100C_1v60 (``make view-check
+VIEW_CHECK_LIB_ss_100C_1v60=build/benguela_sga/views/benguela_sga_ff_n40C_1v95.lib``).
+Ten of the ten ss rows were outside the tolerance, from -1.17 ns at the
+descriptor inputs to +4.71 ns at the AHB-Lite inputs, and the target stopped
+with ``view check: FAIL``. A view file that does not exist stops it at the
+read.
+
+Not checked in the block
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - In the block
+     - The chip must
+   * - Inside of the SRAM macros
+     - black boxes in DRC and LVS
+     - run DRC and LVS on the merged GDS with the SRAM layouts, under the
+       kit's rules for them
+   * - SRAM timing and power
+     - typical-only views, derated 10% either way, so figures through them
+       are estimates
+     - keep the derate, or use characterized views where it has them
+   * - Metal density
+     - not checked
+     - fill and check density over the whole chip
+   * - Capture mode
+     - not timed
+     - capture at 40 ns or slower, and time it in its own flow
+   * - Standalone shift SDC
+     - read once alone, port slacks within 0.07 ns of sign-off's at
+       ss_100C_1v60, not compared with a view
+     - time shift from the netlist and SPEF
+
+Hand-off files
+--------------
+
+``make handoff`` rebuilds whatever is out of date and gathers the files into
+``build/benguela_sga/handoff/``, with ``SHA256SUMS`` beside them. It also runs
+the clock report and ``make view-check``, and fails when either fails.
 
 .. list-table::
    :header-rows: 1
 
    * - File
+     - Contents
      - Made by
-   * - ``build/benguela_sga/final/benguela_sga.gds``, ``.def``, ``.v``
-     - ``make gds``, ``make final``
-   * - ``build/benguela_sga/views/benguela_sga.lef`` and one Liberty view a
-       corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95)
-     - ``make views``, each corner in a session of its own from the
-       functional SDC without its driving cells
-   * - ``build/benguela_sga/clocks/skew.rpt``: insertion delay and skew of
-       each tree, and launch-to-capture skew on the crossings among the three
-       synchronous clocks, in both modes at ss and ff
-     - ``make clock-report``
+   * - ``benguela_sga.def``, ``benguela_sga.odb``
+     - routed database of the final stage. The ``.odb`` is read only by the
+       flow's own place-and-route tool (``tools/README.rst``), and other
+       tools read the DEF
+     - ``make final``
+   * - ``benguela_sga.gds``
+     - layout with the cell and SRAM layouts merged
+     - ``make gds``
+   * - ``benguela_sga.lef``
+     - abstract with signal pins, met5 supply pins and obstructions on every
+       layer
+     - ``make views``
+   * - ``benguela_sga_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``,
+       ``_ff_n40C_1v95.lib``
+     - Liberty view at each corner
+     - ``make views``
+   * - ``benguela_sga.v``, ``benguela_sga.supply.v``
+     - routed netlist, and the same with ``VPWR`` and ``VGND`` on every cell
+       for the chip's LVS, both without fill cells
+     - ``flow/handoff_netlist.tcl`` through ``make handoff``
+   * - ``benguela_sga.CORNER.spef``
+     - parasitics at each corner, extracted with the kit's rules
+     - ``make final``
+   * - ``benguela_sga.MODE.CORNER.sdc``
+     - standalone SDC of func and shift at each corner, port budgets as
+       numbers, with their reference in the opening comment
+     - ``flow/handoff_sdc.tcl`` through ``make handoff``
+   * - ``benguela_sga.clocks.rpt``
+     - clock report, insertion, skew and crossing skew, func at three corners
+       and shift at ss and ff
+     - ``make clock-report`` and the typical report
 
 The design is one flat level with no hardened partition inside it, so flat
 timing across a hierarchy does not apply to the block itself. The chip's own
