@@ -247,5 +247,35 @@ signoff: handoff
 	$(MAKE) -k flow-check scan-sim four-state
 	@test ! -e $(SIGNOFF_DIR)/$(DESIGN).failed || { echo "signoff: the sign-off command failed"; exit 1; }
 
+# mutant proofs
+# Each surviving control mutant of the coalescing queue is compared with the
+# original queue from reset, and a visible mutation must fail the same
+# comparison. The queue's concurrent assertion is taken out of the copies
+# because the formal front end does not read it, and the comparison proves
+# the same push rule itself. An undecided proof or a time-out fails.
+SBY ?= sby
+MUTANT_DIR = $(BUILD)/mutant_proofs
+MUTANT_NAMES = 107 109 visible
+MUTANT_PATCHES = $(foreach name,$(MUTANT_NAMES),tests/cases/queue_mutant_$(name).patch)
+MUTANT_STRIP = /^  push_finds_free_entries: assert property (/,/^  );/d
+
+.PHONY: mutant-proofs
+mutant-proofs: rtl/sga_coalesce_queue.sv formal/queue_mutant_miter.sv formal/queue_mutants.sby $(MUTANT_PATCHES)
+	rm -rf $(MUTANT_DIR)
+	mkdir -p $(MUTANT_DIR)
+	cp formal/queue_mutant_miter.sv formal/queue_mutants.sby $(MUTANT_DIR)
+	sed '$(MUTANT_STRIP)' rtl/sga_coalesce_queue.sv > $(MUTANT_DIR)/sga_coalesce_queue_original.sv
+	for name in $(MUTANT_NAMES); do \
+	  patch -s -o - rtl/sga_coalesce_queue.sv tests/cases/queue_mutant_$$name.patch > $(MUTANT_DIR)/patched_$$name.sv || exit 1; \
+	  sed '$(MUTANT_STRIP)' $(MUTANT_DIR)/patched_$$name.sv > $(MUTANT_DIR)/sga_coalesce_queue_$$name.sv; \
+	done
+	cd $(MUTANT_DIR) && for task in ring m107 m109; do \
+	  $(SBY) -f queue_mutants.sby $$task > $$task.log 2>&1 || { tail -n 8 $$task.log; exit 1; }; \
+	  grep -h 'summary: Elapsed clock time' queue_mutants_$$task/logfile.txt; \
+	done
+	cd $(MUTANT_DIR) && { $(SBY) -f queue_mutants.sby visible > visible.log 2>&1; test $$? -eq 2; } \
+	  || { tail -n 8 $(MUTANT_DIR)/visible.log; echo "mutant-proofs: the visible mutation was not caught"; exit 1; }
+	grep -h 'failed assertion' $(MUTANT_DIR)/queue_mutants_visible/logfile.txt
+
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_DIR)/$(DESIGN).early $(SIGNOFF_DIR)/$(DESIGN).bench

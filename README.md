@@ -79,8 +79,19 @@ Listed weaknesses:
 - Two control mutants survive (a queue count bit and the queue count's
   reset, survivors 107 and 109). Both corrupt only the count of an empty
   queue entry, which is written again before anything reads it. Runs of the
-  bench on RTL copies with each mutation passed, so no test catches them, and
-  a proof of their invisibility did not finish.
+  bench on RTL copies with each mutation passed, so no test catches them.
+  `make mutant-proofs` compares the original queue with each mutated copy
+  from reset, under the core reset sequence and the ingress push rule, and
+  the copies are made from the patches in tests/cases. A visible mutation (bit 0 of
+  a new entry's start stuck at 0) fails that comparison at the queue's ports
+  at step 5 in 3 s (smtbmc with Yices, BMC to depth 12). The proofs are not
+  finished. The comparison states that the copies agree on all state but the
+  counts of invalid entries, and that every valid entry stands once in the
+  age ring. k-induction at depth 1 (smtbmc, Yices) ran 15 minutes on the
+  comparison and 10 minutes on the ring alone without an answer, and PDR
+  (ABC) reached frame 8 on the ring and frame 5 on the comparison of
+  survivor 107 without converging. The target fails while they stay
+  undecided.
 - The SRAM macros have typical-only timing views, so every path through them,
   and their power, is an estimate.
 - The router's own antenna check disagrees with sign-off's, so the route
