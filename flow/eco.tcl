@@ -50,6 +50,12 @@ proc violations {} {
 setting ECO_HOLD_MARGIN 0.0
 setting ECO_SETUP_MARGIN 0.0
 set before [violations]
+set worst_before [dict create]
+foreach scene [get_scenes *] {
+  foreach side {max min} {
+    dict set worst_before [get_name $scene] $side [sta::worst_slack_scene $scene $side]
+  }
+}
 if {$before == 0 && $ECO_HOLD_MARGIN == 0.0 && $ECO_SETUP_MARGIN == 0.0} {
   puts "eco: no setup, hold, slew or capacitance violation, nothing to change"
   write_db $results/$::env(DESIGN).odb
@@ -64,9 +70,13 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# Setup is mended by sizing and pin swaps alone, and slew and load only where a limit is broken,
+# because a new buffer on a full routed layout lands wherever a site is free, often far from its net.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $ECO_SETUP_MARGIN
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  repair_design
+}
+repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
 
 set changed {}
@@ -118,7 +128,25 @@ source [file join [file dirname [info script]] common_antenna.tcl]
 
 extract $results
 write_reports $results/reports/after
-puts "eco: [violations] violating checks after, $before before"
+set after [violations]
+puts "eco: $after violating checks after, $before before"
 
+# A round that leaves the worst setup or hold slack lower than before is not kept, since the layout
+# from routing then serves better.
+set kept 1
+foreach scene [get_scenes *] {
+  foreach side {max min} {
+    set slack [sta::worst_slack_scene $scene $side]
+    if {$slack < 0 && $slack < [dict get $worst_before [get_name $scene] $side] - 1e-12} {
+      set kept 0
+    }
+  }
+}
+if {!$kept} {
+  puts "eco: the worst slack fell, so the routed layout is passed on unchanged"
+  file copy -force $::env(STAGE_INPUT) $results/$::env(DESIGN).odb
+  file copy -force [file rootname $::env(STAGE_INPUT)].def $results/$::env(DESIGN).def
+  exit
+}
 write_db $results/$::env(DESIGN).odb
 write_def $results/$::env(DESIGN).def
