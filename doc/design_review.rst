@@ -170,3 +170,100 @@ Second review
        recovery check. The synchronizers from the statistics side have no
        reset.
      - ``resets`` (access in the first cycle after ``hresetn``)
+
+Floorplan review at the outline
+-------------------------------
+
+The floorplan plan for the 4.58 mm2 outline (*Benguela-SGA floorplan*) was
+reviewed before layout against the requirements and the plan alone, with the
+kit's SRAM and cell LEF and Liberty files for pin positions, track pitches and
+delays. The review worked the pin and track counts through each gap and
+channel, the rows against the cells, the clock tree's reach and the grid over
+every macro. The trials named in the last column are recorded in the run
+record of the outline trials (``runs/r05_outline_trials.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The pin strips (three rows each, 43,850 um2) counted as rows but hold
+       only pin buffers and the clock generator, so the logic rows were 58.9%
+       full at synthesis and about 77% at placement, and the 78% region limit
+       stood only 1 to 2.5 points above their mean.
+     - serious
+     - The strips shrink to the rows the pin cells need (one or two), and the
+       rows are solved again to 56% over all rows. The region limit is kept
+       and measured on the placed layout.
+     - trials A, B and E, ``make check`` (72.0% overall, regions 67.2% to
+       77.3% in trial A; 79.2% in one region of trial E)
+   * - F2
+     - A placement density of 0.66 with one site of padding lies below the
+       padded utilization of these rows (about 77%), which the placer refuses.
+     - serious
+     - Density 0.90 with one site of padding. Padding 0 at density 0.85 was
+       tried and overflowed more.
+     - trials A and B
+   * - F3
+     - With the read ports of the middle row toward their own band, 164 macro
+       inputs (write data, masks, addresses) faced the other band, each wire
+       crossing a middle gap and running up to 300 um along the macro.
+     - serious
+     - The middle row is turned R0, MX, R0, MX, so its write ports face their
+       own band, and the two or three inputs left on each read side get a pin
+       buffer in the other band.
+     - trials A to D
+   * - F4
+     - The plan's words gave ``clk1`` of the edge macros a data buffer in the
+       strip.
+     - minor
+     - Clock pins are never buffered by the pin-cell step (the script skips
+       clock nets and ``clk*`` pins), and the plan now says so.
+     - placement log (``pin cells``)
+   * - F5
+     - No insertion budget was stated, and the estimate of 2.9 to 4.5 ns
+       straddles the 4.0 ns limit, with 420 um unbuffered spans where the
+       trunk leaves the generator through the south entry.
+     - minor
+     - The south entry gets rows from the strip to the band, which the placer
+       keeps free for the clock trunks (trial D). Without them the trees
+       reached 4.46 ns at the tree stage (trial A), with them 3.94 ns (trial
+       B). The routed trial D still missed the limit (4.067 ns), which keeps
+       the outline open.
+     - trials A, B, D, F and G; ``make clock-report``
+   * - F6
+     - The IR figures were stated at 1.8 V and on the first outline's rows.
+     - minor
+     - Restated at 1.60 V on the new rows.
+     - sign-off ``ir``
+   * - F7
+     - A pin strip could miss the met5 straps, leaving its rails without a
+       via4 path.
+     - minor
+     - The strips span the core, so the met4 straps at 55.2 um cross them and
+       run on through the gaps into the bands' grid. The final stage's supply
+       check and sign-off cover every cell's supply pins.
+     - final stage ``supply.rpt``, sign-off ``pdn``
+   * - F8
+     - The plan described the 32x512's pins as those of the 32x256 (35 pins on
+       the read side, 40 inputs on the write side, ``clk0`` on the west edge,
+       10 and 6 pins on the short edges).
+     - minor
+     - Both masters are described separately.
+     - none needed (document)
+   * - F9
+     - The south entry lies 265.9 um east of the middle, not 276 um, which the
+       plan did not state as a departure from mid-south.
+     - minor
+     - Figure corrected and the reason stated.
+     - ``make check`` (pin sides)
+   * - F10
+     - The check's message named the bands where the plan said the core edge.
+     - minor
+     - The message follows the ``EDGE_ROW_READ`` setting.
+     - ``make check``

@@ -126,6 +126,58 @@ core would reach 56% only with 705,000 um2 of cells, so the core grows beyond
 this size only if synthesis gives more than that. The specification's outline
 goal of 4.58 mm2 therefore needs another floorplan.
 
+Floorplans at the outline
+-------------------------
+
+The specification's outline goal is a die of at most 4,580,000 um2, the
+1.6:1 die whose rows hold the frozen netlist at 56% (*Benguela-SGA
+specification*, Size). Floorplans for it were drawn, reviewed before layout
+(*Design review*, floorplan review at the outline) and tried in build folders
+of their own. None met every target, so the layout above, which passes every
+other check, stays the block's floorplan, and the outline goal and the
+starting utilization stay open in ``signoff/pending``. The trials and their
+figures are in the run record of the outline trials
+(``runs/r05_outline_trials.rst``).
+
+All of them keep three macro rows, the only arrangement that keeps every
+macro's long edges horizontal in this height.
+
+.. list-table:: Sizes of the outline floorplans
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Die
+     - 2707.10 x 1691.84 um (4,579,980 um2, 1.600:1)
+   * - Core
+     - 2686.86 x 1670.08 um
+   * - Edge rows
+     - five macros, 40 um from the core edge, four gaps of 52.0 um, no
+       opening
+   * - Middle row
+     - west zone 130 um, three gaps of 63.7 um, 40 um east end
+   * - Bands between the keep-outs
+     - about 160 um each, against about 200 um in the floorplan above
+   * - Rows
+     - 936,800 to 937,600 um2 (56.2% to 56.3%), pin strips included
+   * - Pins
+     - AHB-Lite through the two north gaps nearest the middle, clock, reset
+       and test through the south gap nearest the middle
+
+The rows are solved to 56% by taking rows off the band edges that face macro
+pins, so the logic stands at about 72% of the rows after placement, where the
+floorplan above stands at 48%. The wiring is the same (6.07 m at global route
+in trial A, 5.88 m above), and the bands are 20% lower, so the east-west
+tracks in the bands run short. Global routing ended 8,000 to 15,000 tracks over
+the capacity left by the 20% layer adjustment, mostly on met3 in the middle of
+both bands, where the queues stand. Two floorplans still routed with no router
+violation. The best of them (trial D: read ports toward the bands, middle-row
+write ports toward their own band, rows in the south entry kept for the clock
+trunks) ended 0.015 ns short of setup after the ECO stage, and its statistics
+tree reached 4.067 ns from the ``clk_core`` pin against the 4.0 ns limit.
+Where the macros leave so little height, the trunks cross gaps and channels
+with no rows, and the trees came out 0.07 to 0.5 ns later than above.
+
 Regions
 -------
 

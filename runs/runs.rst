@@ -100,3 +100,91 @@ the 20% layer adjustment leaves. Area is the standard-cell area.
      - 0
      - 0.706
      - r04_signoff
+   * - outline trial A
+     - trial on ``30dcba0``
+     - detailed route, final
+     - -0.869 (extracted)
+     - -96.4
+     - +0.147
+     - 13,599 tracks
+     - 0
+     - 0.675 (placed)
+     - r05_outline_trials
+   * - outline trial B
+     - trial on ``30dcba0``
+     - global route (stopped)
+     - +0.902 (tree stage)
+     - 0
+     - +0.100
+     - 15,029 tracks
+     - 
+     - 0.661 (placed)
+     - r05_outline_trials
+   * - outline trial C
+     - trial on ``30dcba0``
+     - global route after repair (stopped)
+     - +0.848 (tree stage)
+     - 0
+     - +0.104
+     - 8,010 tracks
+     - 
+     - 
+     - r05_outline_trials
+   * - outline trial D
+     - trial on ``30dcba0``, ``runs/r05_trial_d.patch``
+     - final, ECO
+     - -0.015
+     - -0.020
+     - +0.116
+     - 11,504 tracks
+     - 0
+     - 
+     - r05_outline_trials
+   * - outline trial E
+     - trial on ``30dcba0``
+     - global route
+     - +0.297 (tree stage)
+     - 0
+     - +0.102
+     - 10,146 tracks
+     - 
+     - 0.674 (placed)
+     - r05_outline_trials
+   * - outline trial F
+     - trial on ``30dcba0``
+     - clock tree (stopped)
+     - +0.796 (tree stage)
+     - 0
+     - +0.103
+     - 
+     - 
+     - 
+     - r05_outline_trials
+   * - outline trial G
+     - trial on ``30dcba0``
+     - clock tree (stopped)
+     - +0.655 (tree stage)
+     - 0
+     - +0.103
+     - 
+     - 
+     - 
+     - r05_outline_trials
+
+CI run time
+-----------
+
+CI runs the test command of the README on every landing, against an aim of
+30 minutes. The times below are for landings that changed the flow: a run of
+``.ci/run`` on a clean clone with an empty ``HOME``, or the time that the
+landing's own CI reported.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Landing
+     - Flow change
+     - CI run time
+   * - ``6b630d9`` (run record r04)
+     - antenna scan in the route stage, pin strips, repair margins, padding
+     - 753 s (clean clone), 783 s (landing)
