@@ -235,7 +235,8 @@ midway between early and late arrival, SRAM clock pins included.
 The largest crossing skew is in shift, from core to bank, where the divided
 trees land early by the difference between the divider flop and the bypass
 delay cell. The SDC sets no clock-path slew limit, so the report reads no
-clock slew. The figures are from the layout of commit ``5cb57cd``.
+clock slew. The figures are from the layout of commit ``5cb57cd``, which release 1.0
+(commit ``30dcba0``, run record r06) repeats byte for byte.
 
 The limits are the specification's: 4.0 ns of insertion and 0.6 ns of skew,
 within each clock and on every path among the three.

@@ -456,6 +456,30 @@ unbuilt clock nets (up to 3,976 pins each), which cross a tenth of the
 congested edges. The placer put most of the statistics unit in the west
 zone beside statistics macro 0, and the queues in the middle of both bands.
 
+Routing and ECO
+---------------
+
+``flow/route.tcl`` routes globally on met1 to met4 with a 20% layer
+adjustment, repairs antennas, slew, load, setup and hold (0.15 ns margin at
+the fast corner) on the global routes, routes in detail, and then runs
+OpenROAD's antenna check on the routed layout, giving each listed pin two
+diodes and routing again, for at most two rounds.
+
+``flow/eco.tcl`` is the post-route ECO stage. It extracts the routed layout
+at the slow and fast corners with the kit's rules, as the final stage does,
+and times both modes. With no setup, hold, slew or capacitance violation it
+writes the layout on unchanged. Otherwise it repairs slew and load where a
+limit is broken, setup by sizing and pin swaps, and hold with delay cells,
+legalizes only the new and resized cells, routes their nets again, repeats
+the antenna rounds and extracts again. A round that lowers the worst setup or
+hold slack is not kept, because on full rows a new buffer can land far from
+its net. ``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` force a round. With a
+hold margin of 0.2 ns on the layout of ``5cb57cd`` it added 1,325 hold
+buffers, routed 2,593 nets again with no router violation and took under two
+minutes. On the closing layout of ``30dcba0`` it found nothing to change::
+
+   eco: no setup, hold, slew or capacitance violation, nothing to change
+
 Floorplan check
 ---------------
 

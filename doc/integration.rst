@@ -7,11 +7,11 @@ abstract LEF, timed from its Liberty views or from its netlist and SPEF, and
 merged into the chip's GDS. The ports and registers are in *Benguela-SGA
 interface*, the behaviour in *Benguela-SGA specification*.
 
-Figures in these notes come from the build of commit ``43762b4``, whose final
-DEF is the same, byte for byte, as that of the signed-off layout of commit
-``5cb57cd`` (run record r04). The tables that a script writes are included
-from ``doc/handoff/``, and ``make handoff-doc`` writes them again from the
-current build.
+Figures in these notes come from the clean-checkout ``make signoff`` of
+commit ``30dcba0`` (run record r06, release 1.0), whose final DEF is the same,
+byte for byte, as that of the layout of commit ``5cb57cd`` (run record r04).
+The tables that a script writes are included from ``doc/handoff/``, and
+``make handoff-doc`` writes them again from the current build.
 
 Clocks
 ------

@@ -584,13 +584,21 @@ The outline is a 1.6:1 rectangle, and the first netlist sets it.
 
 The 56% column divides the cell area by 0.56 to give the rows, adds the
 non-row area of the built core, and takes the 1.6:1 rectangle of that area.
-That core is 2678.2 um wide, narrower than the 2778.9 um that an edge row of
-five 256x32 macros with its gaps and openings needs, so the macros and not the
-cells set the outline, and the starting utilization is 41.9%. The pin strips
-along the core edge (181,434 um2 of rows for the edge macros' tie cells and pin
-buffers) are not counted. Scan, the clock trees, the pin buffers and timing
-repair raise the cell area to 741,589 um2 at the final stage, 58.9% of the
-counted rows.
+The die of that column, rounded up to 0.01 mm2, is the outline goal of the
+limits: a die of at most 4,580,000 um2. The built core is wider, because an
+edge row of five 256x32 macros with its gaps and openings needs 2778.9 um, so
+the built starting utilization is 41.9%, or 36.8% when the pin strips along
+the core edge (181,434 um2 of rows for the edge macros' tie cells and pin
+buffers) are counted, as the floorplan check now does. Scan, the clock trees,
+the pin buffers and timing repair raise the cell area to 741,589 um2 at the
+final stage.
+
+Floorplans at the goal (a die of 2707.10 x 1691.84 um, rows solved to 56.2%)
+were tried and missed (*Benguela-SGA floorplan*, floorplans at the outline).
+There the placed logic fills about 72% of the rows, in bands 160 um high, and
+the best routed trial ended 0.015 ns short of setup, with its statistics tree
+at 4.067 ns against the 4.0 ns insertion limit. The outline goal and the
+starting utilization are open.
 
 Protocol models
 ---------------

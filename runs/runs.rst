@@ -170,6 +170,16 @@ the 20% layer adjustment leaves. Area is the standard-cell area.
      - 
      - 
      - r05_outline_trials
+   * - make signoff, clean checkout, release 1.0
+     - ``30dcba0``
+     - sign-off, all checks, SIGNOFF OPEN (outline goal)
+     - +0.292
+     - 0
+     - +0.064
+     - 2,377 tracks
+     - 0
+     - 0.706
+     - r06_release
 
 CI run time
 -----------
@@ -188,3 +198,7 @@ landing's own CI reported.
    * - ``6b630d9`` (run record r04)
      - antenna scan in the route stage, pin strips, repair margins, padding
      - 753 s (clean clone), 783 s (landing)
+   * - ``b80450b`` (run records r05, r06)
+     - ECO stage between routing and the final database, hand-off folder and
+       Liberty check (outside CI), floorplan check of the outline
+     - 845 s (clean clone)
