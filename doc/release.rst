@@ -38,9 +38,12 @@ Verdicts
    * - Run
      - Verdict
    * - ``make signoff``, clean checkout of ``30dcba0``
-     - RESULT_SIGNOFF
+     - SIGNOFF OPEN: 28 passed, open: goals (the outline), then the flow
+       checks, the scan shift and four-state simulations passed
    * - ``signoff run signoff/benguela_sga.toml --release``
-     - RESULT_RELEASE
+     - SIGNOFF FAIL: 29 passed, failed: goals (die 4,896,318 um2 against at
+       most 4,580,000 um2); the figures were within the record's 2% of
+       ``runs/signoff.csv``
 
 Open items
 ----------

@@ -51,4 +51,23 @@ holds the thread count, so the make call after sign-off rebuilt every stage at
 integration notes were written by that ``make handoff-doc`` from the first
 build.
 
-RELEASE_RUN
+Release run
+-----------
+
+``signoff run signoff/benguela_sga.toml --release -j 10`` on the same build,
+with its own output folder, took 23 minutes. The release bars allow nothing
+open, so the pending outline goal failed it, and only that:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1358 s
+   FAIL  goals        1 of 2 items passed, 0 s
+           fail die_area_um2: 4.8963e+06 (at most 4.58e+06)
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF FAIL benguela_sga (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults
+
+The record check found every figure within 2% of ``runs/signoff.csv``. The
+row that kept the release open is ``benguela_sga:goals:die_area_um2`` of
+``signoff/pending`` (run record r05 gives the floorplans tried at the goal).
+The DRC and LVS notes say what neither checked: the inside of the SRAMs, which
+are the kit's black boxes, and metal density.

@@ -121,7 +121,7 @@ Release 1.0 is the layout of commit `30dcba0`, with the figures of its
 clean-checkout `make signoff` (runs/r06_release.rst) and the hand-off files
 that `make handoff` rebuilds from it (doc/release.rst lists them). It is **not
 signed off**. `signoff run signoff/benguela_sga.toml --release` on that build
-ended RELEASE_VERDICT. What stays open, each with its figure: the outline goal
+ended `SIGNOFF FAIL benguela_sga (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults`: the release bars allow nothing open, and the outline goal kept it from passing (runs/r06_release.rst). What stays open, each with its figure: the outline goal
 (die 4,896,318 um2 against 4,580,000 um2) and the starting utilization (36.8%
 against 56%), limited by the macro rows (runs/r05_outline_trials.rst); the
 global route overflow of 2,377 tracks with detailed routing clean; the two
