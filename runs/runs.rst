@@ -201,4 +201,4 @@ landing's own CI reported.
    * - ``b80450b`` (run records r05, r06)
      - ECO stage between routing and the final database, hand-off folder and
        Liberty check (outside CI), floorplan check of the outline
-     - 845 s (clean clone)
+     - 845 s (clean clone); 775 s at ``9634819``, the release documents on top
