@@ -132,6 +132,20 @@ $(GDS): $(BUILD)/final/$(DESIGN).def flow/gds.py
 picture: $(GDS) scripts/layout_picture.py
 	$(KLAYOUT) -zz -r scripts/layout_picture.py -rd gds=$(GDS) -rd out=doc/layout.png
 
+# placement and congestion pictures of the tree stage, for the run records; the
+# global router runs again in a session of its own, and the drawing needs a
+# Python with the klayout module
+IMAGE_DIR ?= $(BUILD)/pictures
+IMAGE_NAME ?= $(DESIGN)
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+stage-pictures: $(BUILD)/cts/$(DESIGN).def scripts/stage_pictures.tcl scripts/stage_pictures.py
+	@mkdir -p $(IMAGE_DIR)
+	STAGE_INPUT=$(BUILD)/cts/$(DESIGN).odb IMAGE_DIR=$(IMAGE_DIR) IMAGE_NAME=$(IMAGE_NAME) \
+	  $(call pnr_run,scripts/stage_pictures.tcl,$(IMAGE_DIR)/$(IMAGE_NAME).log) > /dev/null \
+	  || { tail -n 20 $(IMAGE_DIR)/$(IMAGE_NAME).log; exit 1; }
+	STAGE_INPUT=$(BUILD)/cts/$(DESIGN).odb IMAGE_DIR=$(IMAGE_DIR) IMAGE_NAME=$(IMAGE_NAME) $(PICTURE_PYTHON) scripts/stage_pictures.py
+
 # hand-off views
 # each corner's timing view is written in a session of its own, from the
 # functional SDC without its driving cells, which would count the slow
@@ -274,7 +288,7 @@ handoff-doc: $(VIEW_DIR)/$(DESIGN).lef $(HANDOFF_CLOCK_REPORTS) $(HANDOFF_SDCS) 
 	cp $(VIEW_CHECK_DIR)/view_check.rst doc/handoff/view_check.rst
 
 # targets
-.PHONY: synth eqcheck early bench check flow-check model ci signoff clean gds views clock-report handoff picture
+.PHONY: synth eqcheck early bench check flow-check model ci signoff clean gds views clock-report handoff picture stage-pictures
 
 synth: $(NETLIST)
 
@@ -318,6 +332,7 @@ bench:
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/$(DESIGN).bench
 
 check: $(BUILD)/place/$(DESIGN).def
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/pdn/$(DESIGN).def
 	$(PYTHON) scripts/check_floorplan.py $<
 
 model:

@@ -18,9 +18,18 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# bypass delay cells
+# In shift the divided trees start at their bypass delay cell in place of the divider flop, so that
+# cell takes the delay nearest the divider's clock-to-output at the slow corner (0.87 against 0.83 ns,
+# where the synthesized cell gives 0.52). Both modes then start the divided trees alike.
+setting CTS_BYPASS_DELAY_CELL sky130_fd_sc_hd__clkdlybuf4s50_1
+foreach tree {bank stat} {
+  replace_cell [get_cells u_clock_gen.u_${tree}_delay] $CTS_BYPASS_DELAY_CELL
+}
+
 # clock roots
 # the delay cells, muxes and divider flops keep their cells, so that the three trees start alike
-set root_cells [get_cells -filter "ref_name =~ sky130_fd_sc_hd__clkdlybuf4s25_1 || ref_name =~ sky130_fd_sc_hd__mux2_4" u_clock_gen.*]
+set root_cells [get_cells -filter "ref_name =~ sky130_fd_sc_hd__clkdlybuf4s* || ref_name =~ sky130_fd_sc_hd__mux2_4" u_clock_gen.*]
 set root_cells [concat $root_cells [get_cells -filter "is_sequential" u_clock_gen.*_q*]]
 set_dont_touch $root_cells
 set roots {}
@@ -54,11 +63,14 @@ proc center {iterms} {
 }
 
 # clock gates
-# each gate clocks a whole histogram, the deepest local tree, so it takes the strongest size of its cell
+# Each gate clocks a whole histogram, the deepest local tree, so it takes the strongest size of its cell
+# and stands at the centre of its registers, where the tree under it is shortest.
 setting CTS_GATE_CELL sky130_fd_sc_hd__sdlclkp_4
 foreach inst [$block getInsts] {
   if {[is_clock_gate $inst] && [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
     $inst swapMaster [$db findMaster $CTS_GATE_CELL]
+    set sinks [lsearch -all -inline -not -exact [[[output_iterm $inst] getNet] getITerms] [output_iterm $inst]]
+    $inst setLocation {*}[center $sinks]
   }
 }
 
@@ -172,7 +184,9 @@ proc on_macro {x y} {
 }
 
 # Repeaters go along whichever L-shaped way puts fewer of them over macros, where the legalizer would
-# push them aside. A wanted end parity changes their count by one, so that a tap takes an inverter.
+# push them aside. A wanted end parity drops one repeater where the others stay within 1.3 segments, so
+# that a tap takes an inverter. A repeater is never added for parity, since an inverter stage with its
+# wire takes longer than a buffer at the tap.
 proc run_wire {net parity from to first name {end_parity ""}} {
   global CTS_TRUNK_SEGMENT CTS_TRUNK_INVERTER dbu
   lassign $from x0 y0
@@ -183,8 +197,9 @@ proc run_wire {net parity from to first name {end_parity ""}} {
   set sy [expr {$y1 >= $y0 ? 1 : -1}]
   set length [expr {double($dx + $dy) / $dbu}]
   set count [expr {$length > $first ? int(ceil(($length - $first) / $CTS_TRUNK_SEGMENT)) : 0}]
-  if {$end_parity ne "" && ($parity + $count) % 2 != $end_parity} {
-    incr count [expr {$count > 0 && ($length - $first) / ($count - 1 + 1e-9) < 1.3 * $CTS_TRUNK_SEGMENT ? -1 : 1}]
+  set spacing [expr {$count > 1 ? ($length - $first) / ($count - 1) : $length}]
+  if {$end_parity ne "" && ($parity + $count) % 2 != $end_parity && $count > 0 && $spacing < 1.3 * $CTS_TRUNK_SEGMENT} {
+    incr count -1
   }
   set best {}
   foreach x_first {1 0} {
@@ -320,7 +335,9 @@ clock_tree_synthesis -clk_nets $tree_nets {*}$CTS_ARGS
 # Each tap is measured by the mean arrival at its registers and macros, at the slow corner in func, and
 # early taps get clock buffers in front until all meet the latest one. Delay at the taps leaves the
 # local trees' own skew as built.
-setting CTS_PAD_CELLS {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# The last pad drives the tap cell's input, so it is no weaker than a clkbuf_4: a clkbuf_1 there gave a
+# clkinv_16 tap a 0.77 ns edge at the slow corner and its 33 registers 171 ps at typical.
+setting CTS_PAD_CELLS {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 setting CTS_BALANCE_TOLERANCE 0.04
 
 proc sinks_below {net} {
@@ -397,35 +414,44 @@ proc add_pad {pin master} {
 # placement estimate misses and routing adds
 setting CTS_PAD_ALLOWANCE 0.2
 set_scene func_slow
+set latest_tap [dict create]
 set arrivals [tap_arrivals]
-
-# root flops
-# The divider flops and their reset synchronizer get a buffer of their own, so that at most one register
-# hangs on the clock pin. The buffer goes in front of the divider flop of the divided tree that ends
-# earlier, where the balance adds delay anyway, and the other divider flop stays on the pin. The
-# buffer drives that tree's bypass delay cell too, so that shift mode sees the same delay.
-setting CTS_ROOT_FLOP_BUFFER sky130_fd_sc_hd__clkbuf_8
-set latest [dict create]
 dict for {pin time} $arrivals {
   set tree [dict get $tap_trees $pin]
-  if {![dict exists $latest $tree] || $time > [dict get $latest $tree]} {
-    dict set latest $tree $time
+  if {![dict exists $latest_tap $tree] || $time > [lindex [dict get $latest_tap $tree] 0]} {
+    dict set latest_tap $tree [list $time $pin]
   }
 }
-set kept [expr {[dict get $latest bank] > [dict get $latest stat] ? "bank" : "stat"}]
+dict for {tree item} $latest_tap {
+  puts [format "latest %s tap: %.3f ns at %s" $tree {*}$item]
+}
+
+# root flops
+# At most one register may hang on the clock pin with no tree between, so the divider flop of one
+# divided tree stays on the pin, and a buffer takes the other divider flop, the two stages of the
+# divider's reset synchronizer and that tree's bypass delay cell, so that shift mode sees the same
+# delay. The buffered tree is the one whose latest tap ends earlier, where the balance adds delay
+# anyway; CTS_BUFFERED_TREE names it instead.
+setting CTS_ROOT_FLOP_BUFFER sky130_fd_sc_hd__clkbuf_8
+setting CTS_BUFFERED_TREE ""
+set buffered $CTS_BUFFERED_TREE
+if {$buffered eq ""} {
+  set buffered [expr {[lindex [dict get $latest_tap bank] 0] > [lindex [dict get $latest_tap stat] 0] ? "stat" : "bank"}]
+}
 set root_flops {}
 foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
   set name [[$iterm getInst] getName]
-  if {[get_property [get_pins $name/[[$iterm getMTerm] getName]] is_register_clock] && ![string match u_clock_gen.${kept}_q* $name]} {
+  if {[get_property [get_pins $name/[[$iterm getMTerm] getName]] is_register_clock] && ![string match u_clock_gen.*_q* $name]} {
     lappend root_flops $name/[[$iterm getMTerm] getName]
   }
 }
-set buffered [expr {$kept eq "bank" ? "stat" : "bank"}]
+lappend root_flops [get_full_name [get_pins u_clock_gen.${buffered}_q*/CLK]]
 lappend root_flops u_clock_gen.u_${buffered}_delay/A
 set location [lmap value [[$block findInst [file dirname [lindex $root_flops 0]]] getLocation] {expr {double($value) / $dbu}}]
 unset_dont_touch [get_cells -of_objects [get_pins $root_flops]]
 insert_buffer -buffer_cell $CTS_ROOT_FLOP_BUFFER -load_pins [get_pins $root_flops] -location $location \
   -buffer_name croot_flops -net_name croot_flops_clk
+puts "root buffer: in front of the $buffered divider flop"
 set_dont_touch $root_cells
 
 set arrivals [tap_arrivals]

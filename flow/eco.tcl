@@ -47,106 +47,134 @@ proc violations {} {
   }
   return [expr {$count + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
-setting ECO_HOLD_MARGIN 0.0
-setting ECO_SETUP_MARGIN 0.0
-set before [violations]
-set worst_before [dict create]
-foreach scene [get_scenes *] {
-  foreach side {max min} {
-    dict set worst_before [get_name $scene] $side [sta::worst_slack_scene $scene $side]
+
+proc below_margin {} {
+  set short 0
+  foreach scene [get_scenes *] {
+    if {[sta::worst_slack_scene $scene max] < 1e-9 * $::ECO_SETUP_MARGIN || [sta::worst_slack_scene $scene min] < 1e-9 * $::ECO_HOLD_MARGIN} {
+      set short 1
+    }
   }
+  return [expr {$short || [slew_short] || [sta::max_capacitance_violation_count] > 0}]
 }
-if {$before == 0 && $ECO_HOLD_MARGIN == 0.0 && $ECO_SETUP_MARGIN == 0.0} {
+
+# Slews within ECO_SLEW_MARGIN percent of their limit are repaired too, since sign-off's extraction
+# read a 1.5 mm SRAM data input 5% slower than the flow's.
+proc slew_short {} {
+  return [expr {[sta::max_slew_check_slack] < $::ECO_SLEW_MARGIN / 100.0 * [sta::max_slew_check_limit]}]
+}
+
+# one round of repair on the extracted layout
+# Cells that exist now stay locked while the new and resized ones are legalized, so that only those
+# move, and the nets on their pins are routed again.
+proc eco_round {pass} {
+  global results block MIN_ROUTING_LAYER MAX_ROUTING_LAYER ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  # Setup is mended by sizing and pin swaps alone, and slew and load only where a limit is broken,
+  # because a new buffer on a full routed layout lands wherever a site is free, often far from its net.
+  global_route -start_incremental
+  if {[slew_short] || [sta::max_capacitance_violation_count] > 0} {
+    repair_design -slew_margin $ECO_SLEW_MARGIN
+  }
+  repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_buffering -skip_gate_cloning
+  repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
+
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [lindex [dict get $masters $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [lindex [dict get $masters $name] 1] eq [$inst getLocation] && $inst ni $changed} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set removed 0
+  foreach name [dict keys $masters] {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  puts "eco round $pass: [llength $changed] cells added or resized, $removed removed, [dict size $nets] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $results/reports/drc_$pass.rpt -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+
+  set ::antenna_prefix eco${pass}_
+  uplevel #0 [list source [file join $::flow_dir common_antenna.tcl]]
+  extract $results
+}
+
+# rounds
+# Rounds repeat while a worst slack is short of its margin or a slew is near its limit, up to
+# ECO_ROUNDS. A round can leave new misses where a rerouted wire detours, so the rounds go on after one
+# that made things worse, and the layout passed on is the best one seen: the fewest violating checks,
+# then the highest worst setup slack. The setup margin keeps the closing paths clear of the few
+# picoseconds by which sign-off's extraction and the flow's can differ.
+setting ECO_HOLD_MARGIN 0.0
+setting ECO_SETUP_MARGIN 0.05
+setting ECO_SLEW_MARGIN 10
+setting ECO_ROUNDS 4
+set flow_dir [file dirname [info script]]
+
+proc worst_setup {} {
+  set worst 1.0
+  foreach scene [get_scenes *] {
+    set worst [expr {min($worst, [sta::worst_slack_scene $scene max])}]
+  }
+  return $worst
+}
+
+set best [list [violations] [worst_setup] $::env(STAGE_INPUT)]
+set before [lindex $best 0]
+if {![below_margin]} {
   puts "eco: no setup, hold, slew or capacitance violation, nothing to change"
   write_db $results/$::env(DESIGN).odb
   write_def $results/$::env(DESIGN).def
   exit
 }
+for {set pass 1} {$pass <= $ECO_ROUNDS && [below_margin]} {incr pass} {
+  eco_round $pass
+  write_reports $results/reports/round_$pass
+  set odb $results/round_$pass.odb
+  write_db $odb
+  write_def [file rootname $odb].def
+  set count [violations]
+  set setup [worst_setup]
+  puts [format "eco round %d: %d violating checks, worst setup %.3f ns; %d before the stage" $pass $count [expr {1e9 * $setup}] $before]
+  if {$count < [lindex $best 0] || ($count == [lindex $best 0] && $setup > [lindex $best 1])} {
+    set best [list $count $setup $odb]
+  }
+}
 
-# repair on the extracted layout
-# Cells that exist now stay locked while the new and resized ones are legalized, so that only those
-# move, and the nets on their pins are routed again.
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-# Setup is mended by sizing and pin swaps alone, and slew and load only where a limit is broken,
-# because a new buffer on a full routed layout lands wherever a site is free, often far from its net.
-global_route -start_incremental
-if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
-  repair_design
-}
-repair_timing -setup -setup_margin $ECO_SETUP_MARGIN -skip_buffering -skip_gate_cloning
-repair_timing -hold -hold_margin $ECO_HOLD_MARGIN
-
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [lindex [dict get $masters $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set nets {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [lindex [dict get $masters $name] 1] eq [$inst getLocation] && $inst ni $changed} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set removed 0
-foreach name [dict keys $masters] {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-puts "eco: [llength $changed] cells added or resized, $removed removed, [dict size $nets] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $results/reports/drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
-set antenna_prefix eco_
-source [file join [file dirname [info script]] common_antenna.tcl]
-
-extract $results
-write_reports $results/reports/after
-set after [violations]
-puts "eco: $after violating checks after, $before before"
-
-# A round that leaves the worst setup or hold slack lower than before is not kept, since the layout
-# from routing then serves better.
-set kept 1
-foreach scene [get_scenes *] {
-  foreach side {max min} {
-    set slack [sta::worst_slack_scene $scene $side]
-    if {$slack < 0 && $slack < [dict get $worst_before [get_name $scene] $side] - 1e-12} {
-      set kept 0
-    }
-  }
-}
-if {!$kept} {
-  puts "eco: the worst slack fell, so the routed layout is passed on unchanged"
-  file copy -force $::env(STAGE_INPUT) $results/$::env(DESIGN).odb
-  file copy -force [file rootname $::env(STAGE_INPUT)].def $results/$::env(DESIGN).def
-  exit
-}
-write_db $results/$::env(DESIGN).odb
-write_def $results/$::env(DESIGN).def
+puts "eco: passing on [file tail [lindex $best 2]]"
+file copy -force [lindex $best 2] $results/$::env(DESIGN).odb
+file copy -force [file rootname [lindex $best 2]].def $results/$::env(DESIGN).def

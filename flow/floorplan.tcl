@@ -86,10 +86,6 @@ set stat_height [expr {double([$stat_master getHeight]) / $dbu}]
 # outline and macro sites
 set edge 40.0
 set spacing 50.0
-set south_opening 100.0
-set north_opening 150.0
-set west_zone 250.0
-set band_minimum 150.0
 set halo $MACRO_BLOCKAGE_HALO
 set ratio [expr {1.0 / $CORE_ASPECT_RATIO}]
 
@@ -168,78 +164,6 @@ proc region_rows {regions y0 x0 core_height} {
   return $rows
 }
 
-# macro sites, regions and rows for a core width
-# the gaps between neighbouring macros carry wires only, so they get no rows
-proc layout {core_width} {
-  global margin_x margin_y ratio row_height site_width edge halo west_zone
-  global south_opening north_opening bank_width bank_height stat_width stat_height edge_macros third_macros stat_macros
-  set x0 $margin_x
-  set y0 $margin_y
-  set die_width [expr {$core_width + 2 * $margin_x}]
-  set core_height [expr {round(($die_width / $ratio - 2 * $margin_y) / $row_height) * $row_height}]
-  set x1 [expr {$x0 + $core_width}]
-  set y1 [expr {$y0 + $core_height}]
-
-  set sites {}
-  foreach {row banks opening top direction side} [list \
-      south {0 1} $south_opening [expr {$y0 + $edge + $bank_height}] up north \
-      north {2 3} $north_opening [expr {$y1 - $edge}] down south] {
-    set gap [expr {($core_width - 2 * $edge - 5 * $bank_width - $opening) / 3}]
-    set x [expr {$x0 + $edge}]
-    foreach inst [concat [dict get $edge_macros [lindex $banks 0]] [list [dict get $third_macros [lindex $banks 0]]]] {
-      lappend sites [site $inst $x $top $direction $side]
-      set x [expr {$x + $bank_width + $gap}]
-    }
-    set x [expr {$x - $gap + $opening}]
-    foreach inst [dict get $edge_macros [lindex $banks 1]] {
-      lappend sites [site $inst $x $top $direction $side]
-      set x [expr {$x + $bank_width + $gap}]
-    }
-  }
-
-  # middle row
-  set gap [expr {($core_width - $edge - $west_zone - 2 * $stat_width - 2 * $bank_width) / 3}]
-  set top [top_grid [expr {($y0 + $y1 + $stat_height) / 2}] nearest]
-  set x [expr {$x0 + $west_zone}]
-  foreach inst $stat_macros side {south north} {
-    lappend sites [site $inst $x $top nearest $side]
-    set x [expr {$x + $stat_width + $gap}]
-  }
-  set top [expr {$top - ($stat_height - $bank_height) / 2}]
-  foreach bank {1 3} side {south north} {
-    lappend sites [site [dict get $third_macros $bank] $x $top nearest $side]
-    set x [expr {$x + $bank_width + $gap}]
-  }
-
-  set south [lrange $sites 0 4]
-  set north [lrange $sites 5 9]
-  set middle [lrange $sites 10 13]
-  set south_top [expr {[lindex $south 0 4] + $halo}]
-  set north_bottom [expr {[lindex $north 0 2] - $halo}]
-  set middle_bottom [expr {[tcl::mathfunc::min {*}[lmap site $middle {lindex $site 2}]] - $halo}]
-  set middle_top [expr {[tcl::mathfunc::max {*}[lmap site $middle {lindex $site 4}]] + $halo}]
-  set zone_east [expr {[lindex $middle 0 1] - $halo}]
-  set regions [dict create \
-    west_zone [list $x0 $south_top $zone_east $north_bottom] \
-    south_band [list $zone_east $south_top $x1 $middle_bottom] \
-    north_band [list $zone_east $middle_top $x1 $north_bottom] \
-    south_opening [list [expr {[lindex $south 2 3] + $halo}] $y0 [expr {[lindex $south 3 1] - $halo}] $south_top] \
-    north_opening [list [expr {[lindex $north 2 3] + $halo}] $north_bottom [expr {[lindex $north 3 1] - $halo}] $y1]]
-
-  # pin strips
-  # Between each edge row and the core edge lies a strip of rows that holds only the tie cells and
-  # buffers of the macro pins on that side. Without them, the last wire to each such pin runs the
-  # length of the macro on met4 and breaks the antenna rule.
-  set strips [dict create \
-    south_strip [list $x0 $y0 $x1 [expr {[lindex $south 0 2] - $halo}]] \
-    north_strip [list $x0 [expr {[lindex $north 0 4] + $halo}] $x1 $y1]]
-
-  set rows [region_rows $regions $y0 $x0 $core_height]
-  set strip_rows [region_rows $strips $y0 $x0 $core_height]
-  set all_rows [region_rows [dict merge $regions $strips] $y0 $x0 $core_height]
-  return [dict create core [list $x0 $y0 $x1 $y1] sites $sites regions $regions rows $rows strips $strips strip_rows $strip_rows all_rows $all_rows]
-}
-
 proc row_area {rows} {
   global site_width row_height
   set sites 0
@@ -249,26 +173,127 @@ proc row_area {rows} {
   return [expr {$sites * $site_width * $row_height}]
 }
 
-# narrowest core at the target utilization
-set width_minimum [expr {2 * $edge + 5 * $bank_width + 3 * $spacing + max($south_opening, $north_opening)}]
-set width_minimum [expr {max($width_minimum, $west_zone + 2 * $stat_width + 2 * $bank_width + 3 * $spacing + $edge)}]
-set height_minimum [expr {2 * ($edge + $bank_height + 2 * $halo + $band_minimum) + $stat_height}]
-set width_minimum [expr {max($width_minimum, ($height_minimum + 2 * $margin_y) * $ratio - 2 * $margin_x)}]
-set target_area [expr {$cell_area * 100.0 / $CORE_UTILIZATION}]
-set low [expr {int(ceil($width_minimum / $site_width))}]
-set high [expr {4 * $low}]
-if {[row_area [dict get [layout [expr {$low * $site_width}]] rows]] >= $target_area} {
-  set high $low
+# outline
+# the largest 1.6:1 die within the outline goal, on the site and row grid
+proc core_height_of {core_width} {
+  global margin_x margin_y ratio row_height
+  set die_width [expr {$core_width + 2 * $margin_x}]
+  return [expr {round(($die_width / $ratio - 2 * $margin_y) / $row_height) * $row_height}]
 }
-while {$high - $low > 1} {
-  set middle [expr {($low + $high) / 2}]
-  if {[row_area [dict get [layout [expr {$middle * $site_width}]] rows]] < $target_area} {
-    set low $middle
-  } else {
-    set high $middle
+proc die_area_of {core_width} {
+  global margin_x margin_y
+  return [expr {($core_width + 2 * $margin_x) * ([core_height_of $core_width] + 2 * $margin_y)}]
+}
+set sites_across [expr {int(sqrt($DIE_AREA_LIMIT * $ratio) / $site_width)}]
+while {[die_area_of [expr {$sites_across * $site_width}]] > $DIE_AREA_LIMIT} {
+  incr sites_across -1
+}
+set core_width [expr {$sites_across * $site_width}]
+set core_height [core_height_of $core_width]
+set x0 $margin_x
+set y0 $margin_y
+set x1 [expr {$x0 + $core_width}]
+set y1 [expr {$y0 + $core_height}]
+
+# macro rows
+# The edge rows spread their free width equally over four gaps, which carry the wires of the pins
+# that face the core edge and of the ports. EDGE_ROW_READ turns their read ports toward the bands
+# or toward the core edge.
+set edge_gap [expr {($core_width - 2 * $edge - 5 * $bank_width) / 4}]
+if {$edge_gap < $spacing} {
+  error [format "the edge rows leave gaps of %.2f um in a core %.2f um wide" $edge_gap $core_width]
+}
+set sites {}
+set toward_edge [expr {$EDGE_ROW_READ eq "edge"}]
+foreach {banks top direction side} [list \
+    {0 1} [expr {$y0 + $edge + $bank_height}] up [expr {$toward_edge ? "south" : "north"}] \
+    {2 3} [expr {$y1 - $edge}] down [expr {$toward_edge ? "north" : "south"}]] {
+  set x [expr {$x0 + $edge}]
+  foreach inst [concat [dict get $edge_macros [lindex $banks 0]] [list [dict get $third_macros [lindex $banks 0]]] [dict get $edge_macros [lindex $banks 1]]] {
+    lappend sites [site $inst $x $top $direction $side]
+    set x [expr {$x + $bank_width + $edge_gap}]
   }
 }
-set plan [layout [expr {$high * $site_width}]]
+
+# middle row
+# statistics macros west, the third macros of banks 1 and 3 east, each write port toward its own band
+# and the read port, with its data outputs and only two or three inputs, toward the other band
+set middle_gap [expr {($core_width - $edge - $WEST_ZONE - 2 * $stat_width - 2 * $bank_width) / 3}]
+if {$middle_gap < $spacing} {
+  error [format "the middle row leaves gaps of %.2f um" $middle_gap]
+}
+set top [top_grid [expr {($y0 + $y1 + $stat_height) / 2}] nearest]
+set x [expr {$x0 + $WEST_ZONE}]
+foreach inst $stat_macros side {north south} {
+  lappend sites [site $inst $x $top nearest $side]
+  set x [expr {$x + $stat_width + $middle_gap}]
+}
+set top [expr {$top - ($stat_height - $bank_height) / 2}]
+foreach bank {1 3} side {north south} {
+  lappend sites [site [dict get $third_macros $bank] $x $top nearest $side]
+  set x [expr {$x + $bank_width + $middle_gap}]
+}
+
+set south [lrange $sites 0 4]
+set north [lrange $sites 5 9]
+set middle [lrange $sites 10 13]
+set south_top [expr {[lindex $south 0 4] + $halo}]
+set north_bottom [expr {[lindex $north 0 2] - $halo}]
+set middle_bottom [expr {[tcl::mathfunc::min {*}[lmap site $middle {lindex $site 2}]] - $halo}]
+set middle_top [expr {[tcl::mathfunc::max {*}[lmap site $middle {lindex $site 4}]] + $halo}]
+set zone_east [expr {[lindex $middle 0 1] - $halo}]
+
+# pin strips
+# A strip of rows along the outer side of each edge row holds the buffers of the macro inputs that
+# face the core edge and, in the south, the clock generator beside the clk_core pin. Without the
+# buffers, the last wire to such a pin runs along the macro on met4 and breaks the antenna rule.
+set strip_top [expr {$y0 + floor(([lindex $south 0 2] - $halo - $y0) / $row_height + 1e-6) * $row_height}]
+set strip_bottom [expr {$y0 + ceil(([lindex $north 0 4] + $halo - $y0) / $row_height - 1e-6) * $row_height}]
+set strips [dict create \
+  south_strip [list $x0 [expr {$strip_top - $STRIP_ROWS * $row_height}] $x1 $strip_top] \
+  north_strip [list $x0 $strip_bottom $x1 [expr {$strip_bottom + $STRIP_ROWS * $row_height}]]]
+
+# south entry
+# The gap that the clock, reset and test pins enter through has rows from the strip up to the band, so
+# that the clock trunks leave the generator through buffers and not through one long wire.
+set middle_x [expr {($x0 + $x1) / 2}]
+set entry {}
+foreach left [lrange $south 0 end-1] right [lrange $south 1 end] {
+  set gap [list [lindex $left 3] [lindex $right 1]]
+  set key [expr {2 * round(abs(([lindex $gap 0] + [lindex $gap 1]) / 2 - $middle_x)) + ([lindex $gap 0] < $middle_x)}]
+  if {$entry eq "" || $key < [lindex $entry 0]} {
+    set entry [list $key $gap]
+  }
+}
+lassign [lindex $entry 1] entry_left entry_right
+set strips [dict merge $strips [dict create south_entry \
+  [list [expr {$entry_left + $halo}] [expr {$strip_top - $STRIP_ROWS * $row_height}] [expr {$entry_right - $halo}] $south_top]]]
+
+# pin channels
+# Rows are taken off the band edges that face macro pins, one at a time around the four edges, until
+# the rows hold the cells at the target utilization. The channels they leave carry the wires from the
+# macro pins into the bands, where the queues would otherwise pack against the keep-outs.
+proc plan_regions {channel_rows} {
+  global x0 x1 zone_east south_top north_bottom middle_bottom middle_top row_height
+  set cut {0 0 0 0}
+  for {set index 0} {$index < $channel_rows} {incr index} {
+    lset cut [expr {$index % 4}] [expr {[lindex $cut [expr {$index % 4}]] + 1}]
+  }
+  lassign [lmap rows $cut {expr {$rows * $row_height}}] south_low south_high north_low north_high
+  return [dict create \
+    west_zone [list $x0 $south_top $zone_east $north_bottom] \
+    south_band [list $zone_east [expr {$south_top + $south_low}] $x1 [expr {$middle_bottom - $south_high}]] \
+    north_band [list $zone_east [expr {$middle_top + $north_low}] $x1 [expr {$north_bottom - $north_high}]]]
+}
+set target_area [expr {$cell_area * 100.0 / $CORE_UTILIZATION}]
+set channel_rows 0
+while {[row_area [region_rows [dict merge [plan_regions $channel_rows] $strips] $y0 $x0 $core_height]] > $target_area} {
+  incr channel_rows
+}
+set regions [plan_regions $channel_rows]
+set plan [dict create core [list $x0 $y0 $x1 $y1] sites $sites regions $regions strips $strips \
+  rows [region_rows $regions $y0 $x0 $core_height] strip_rows [region_rows $strips $y0 $x0 $core_height] \
+  all_rows [region_rows [dict merge $regions $strips] $y0 $x0 $core_height]]
 
 lassign [dict get $plan core] x0 y0 x1 y1
 set die_width [expr {$x1 + $margin_x}]
@@ -294,11 +319,12 @@ foreach row [dict get $plan all_rows] {
   odb::dbRow_create $block ROW_${index}_$first $tech_site $x $y [dict get $orients $y] HORIZONTAL $count [$tech_site getWidth]
 }
 
-set free [row_area [dict get $plan rows]]
+set free [row_area [dict get $plan all_rows]]
 puts [format "outline: die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um" \
   $die_width $die_height [expr {$die_width / $die_height}] [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 puts [format "cells %.0f um2, rows %.0f um2, utilization %.1f%%" $cell_area $free [expr {100 * $cell_area / $free}]]
-puts [format "pin strips: rows %.0f um2" [row_area [dict get $plan strip_rows]]]
+puts [format "pin strips: rows %.0f um2, pin channels: %d rows, edge row gaps %.2f um, middle row gaps %.2f um" \
+  [row_area [dict get $plan strip_rows]] $channel_rows $edge_gap $middle_gap]
 dict for {name box} [dict merge [dict get $plan regions] [dict get $plan strips]] {
   lassign $box left low right high
   puts [format "region %-14s %8.2f %8.2f %8.2f %8.2f" $name $left $low $right $high]

@@ -17,11 +17,11 @@ foreach tie {sky130_fd_sc_hd__conb_1/HI sky130_fd_sc_hd__conb_1/LO} {
 }
 
 # pin strips
-# The rows between the edge macro rows and the core edge are kept for the pin cells below, so they
-# are blocked while the logic is placed.
+# The rows between the edge macro rows and the core edge, and those of the south entry, are kept for
+# the pin cells and the clock generator below and for the clock trunks, so they are blocked while the
+# logic is placed.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set edge_macros {}
 set macro_low 1e12
 set macro_high -1e12
 foreach inst [$block getInsts] {
@@ -31,17 +31,17 @@ foreach inst [$block getInsts] {
     set macro_high [expr {max($macro_high, [$box yMax])}]
   }
 }
+set south_top -1e12
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == $macro_low} {
+    set south_top [expr {max($south_top, [[$inst getBBox] yMax])}]
+  }
+}
 set strip_blockages {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $macro_low || [$box yMin] >= $macro_high} {
+  if {[$box yMax] <= $macro_low || [$box yMin] >= $macro_high || [$box yMax] <= $south_top} {
     lappend strip_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] && ([$box yMin] == $macro_low || [$box yMax] == $macro_high)} {
-    lappend edge_macros $inst
   }
 }
 
@@ -63,18 +63,65 @@ global_placement {*}$options {*}$GLOBAL_PLACEMENT_ARGS
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # pin cells
-# Each input of an edge macro on its core-edge side gets its tie cell or a buffer with a large input
-# gate in the strip beside the pin, so that the long wire around the macro ends on that gate.
+# Each macro input on the side away from the macro's own logic, the core-edge side of an edge-row macro
+# and the read side of a middle-row macro, gets its tie cell or a buffer with a large input gate beside
+# the pin, so that the long wire around the macro ends on that gate.
 setting PIN_BUFFER sky130_fd_sc_hd__buf_8
 foreach blockage $strip_blockages {
   odb::dbBlockage_destroy $blockage
 }
+# clock generator
+# The divider, its reset synchronizer, the bypass muxes and the delay cells move into the south strip at
+# the clk_core pin, with the gates that feed the divider flops, so that the three trees start beside it.
+set clock_pin [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set clock_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+set strip_y 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $macro_low} {
+    set strip_y [expr {max($strip_y, [$box yMin])}]
+  }
+}
+set generator [get_cells -filter "ref_name =~ sky130_fd_sc_hd__clkdlybuf4s25_1 || ref_name =~ sky130_fd_sc_hd__mux2_4" u_clock_gen.*]
+set generator [concat $generator [get_cells {u_clock_gen.*_q* u_clock_gen.u_reset_divider.*}]]
+set names [lmap cell $generator {get_full_name $cell}]
+foreach flop [get_cells -filter "is_sequential" $generator] {
+  foreach driver [get_cells -quiet -of_objects [get_nets -of_objects [get_pins [get_full_name $flop]/D]]] {
+    if {![get_property $driver is_sequential] && [get_full_name $driver] ni $names} {
+      lappend generator $driver
+      lappend names [get_full_name $driver]
+    }
+  }
+}
+set offset 0
+foreach cell $generator {
+  set inst [$block findInst [get_full_name $cell]]
+  $inst setLocation [expr {$clock_x + $offset}] $strip_y
+  set offset [expr {$offset > 0 ? -$offset : 6 * $dbu - $offset}]
+}
+puts "clock generator: [llength $generator] cells at the clk_core pin"
+
 set pin_buffers {}
 set pin_ties 0
-foreach inst $edge_macros {
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
   set box [$inst getBBox]
   set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-  set south [expr {[$box yMin] == $macro_low}]
+  set read_sum 0.0
+  set read_count 0
+  foreach iterm [$inst getITerms] {
+    if {[string match dout1* [[$iterm getMTerm] getName]]} {
+      set pin [$iterm getBBox]
+      set read_sum [expr {$read_sum + ([$pin yMin] + [$pin yMax]) / 2.0}]
+      incr read_count
+    }
+  }
+  set south [expr {$read_sum / $read_count < $middle}]
+  if {[$box yMin] == $macro_low || [$box yMax] == $macro_high} {
+    set south [expr {[$box yMin] == $macro_low}]
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK" || [string match clk* [[$iterm getMTerm] getName]]} {
@@ -86,7 +133,7 @@ foreach inst $edge_macros {
       continue
     }
     set x [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}]
-    set y [expr {double($south ? [$box yMin] - 20 * $dbu : [$box yMax] + 20 * $dbu) / $dbu}]
+    set y [expr {double($south ? [$box yMin] - 13 * $dbu : [$box yMax] + 13 * $dbu) / $dbu}]
     set driver ""
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} {

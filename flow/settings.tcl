@@ -11,6 +11,10 @@ setting PLACE_SITE unithd
 setting CORE_UTILIZATION 56
 setting CORE_ASPECT_RATIO 0.625
 setting CORE_MARGIN 10
+setting DIE_AREA_LIMIT 4580000
+setting WEST_ZONE 130
+setting STRIP_ROWS 2
+setting EDGE_ROW_READ band
 setting MACRO_BLOCKAGE_HALO 10
 setting TAP_CELL_NAME sky130_fd_sc_hd__tapvpwrvgnd_1
 
@@ -28,7 +32,7 @@ setting ANTENNA_DIODE sky130_fd_sc_hd__diode_2
 # placement
 setting SET_RC_TCL [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms sky130hd setRC.tcl]
 setting DONT_USE_CELLS {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
-setting PLACE_DENSITY 0.66
+setting PLACE_DENSITY 0.90
 setting GPL_TIMING_DRIVEN 1
 setting GPL_ROUTABILITY_DRIVEN 1
 setting GLOBAL_PLACEMENT_ARGS {}

@@ -14,7 +14,9 @@ ORIENTS = {'N', 'S', 'FN', 'FS'}
 EDGE = 40.0
 SPACING = 50.0
 START_TOLERANCE = 1.5
-REGION_LIMIT = 65.0
+# the densest placed region of a layout that routed with no violation was 77.3%; the densest of a
+# layout that was never routed was 79.2%
+REGION_LIMIT = 78.0
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
 CHAINS = 8
