@@ -487,6 +487,20 @@ foreach {master guess} $CTS_PAD_STEPS {
   }
 }
 
+# A delay cell has a weak output, and one right in front of a tap cell gave that cell a 0.40 ns input
+# edge at typical and its 33 registers 156 ps, over sign-off's 150 ps. Such a tap gets a clkbuf_8
+# between them, whose delay the 0.2 ns allowance takes.
+setting CTS_TAP_FEED_BUFFER sky130_fd_sc_hd__clkbuf_8
+set fed 0
+foreach pin [dict keys $arrivals] {
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]]
+  if {[string match sky130_fd_sc_hd__clkdlybuf* [get_property $driver ref_name]]} {
+    add_pad $pin $CTS_TAP_FEED_BUFFER
+    incr fed
+  }
+}
+puts "clock taps fed from a delay cell: $fed"
+
 detailed_placement
 set arrivals [tap_arrivals]
 dict for {pin time} $arrivals {

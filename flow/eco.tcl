@@ -48,14 +48,22 @@ proc violations {} {
   return [expr {$count + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
-proc below_margin {} {
-  set short 0
+# checks short of their margins: worst slacks by scene, slews near their limit, broken loads
+proc shortfalls {} {
+  set count 0
   foreach scene [get_scenes *] {
-    if {[sta::worst_slack_scene $scene max] < 1e-9 * $::ECO_SETUP_MARGIN || [sta::worst_slack_scene $scene min] < 1e-9 * $::ECO_HOLD_MARGIN} {
-      set short 1
+    if {[sta::worst_slack_scene $scene max] < 1e-9 * $::ECO_SETUP_MARGIN} {
+      incr count
+    }
+    if {[sta::worst_slack_scene $scene min] < 1e-9 * $::ECO_HOLD_MARGIN} {
+      incr count
     }
   }
-  return [expr {$short || [slew_short] || [sta::max_capacitance_violation_count] > 0}]
+  return [expr {$count + [slew_short] + [sta::max_capacitance_violation_count]}]
+}
+
+proc below_margin {} {
+  return [expr {[shortfalls] > 0}]
 }
 
 # Slews within ECO_SLEW_MARGIN percent of their limit are repaired too, since sign-off's extraction
@@ -137,7 +145,7 @@ proc eco_round {pass} {
 # Rounds repeat while a worst slack is short of its margin or a slew is near its limit, up to
 # ECO_ROUNDS. A round can leave new misses where a rerouted wire detours, so the rounds go on after one
 # that made things worse, and the layout passed on is the best one seen: the fewest violating checks,
-# then the highest worst setup slack. The setup margin keeps the closing paths clear of the few
+# then the fewest checks short of their margins, then the highest worst setup slack. The setup margin keeps the closing paths clear of the few
 # picoseconds by which sign-off's extraction and the flow's can differ.
 setting ECO_HOLD_MARGIN 0.0
 setting ECO_SETUP_MARGIN 0.05
@@ -153,7 +161,7 @@ proc worst_setup {} {
   return $worst
 }
 
-set best [list [violations] [worst_setup] $::env(STAGE_INPUT)]
+set best [list [violations] [shortfalls] [worst_setup] $::env(STAGE_INPUT)]
 set before [lindex $best 0]
 if {![below_margin]} {
   puts "eco: no setup, hold, slew or capacitance violation, nothing to change"
@@ -167,14 +175,25 @@ for {set pass 1} {$pass <= $ECO_ROUNDS && [below_margin]} {incr pass} {
   set odb $results/round_$pass.odb
   write_db $odb
   write_def [file rootname $odb].def
-  set count [violations]
-  set setup [worst_setup]
-  puts [format "eco round %d: %d violating checks, worst setup %.3f ns; %d before the stage" $pass $count [expr {1e9 * $setup}] $before]
-  if {$count < [lindex $best 0] || ($count == [lindex $best 0] && $setup > [lindex $best 1])} {
-    set best [list $count $setup $odb]
+  set score [list [violations] [shortfalls] [worst_setup] $odb]
+  puts [format "eco round %d: %d violating checks, %d short of their margins, worst setup %.3f ns; %d violating before the stage" \
+    $pass {*}[lrange $score 0 1] [expr {1e9 * [lindex $score 2]}] $before]
+  set better 0
+  foreach index {0 1 2} order {-1 -1 1} {
+    set difference [expr {[lindex $score $index] - [lindex $best $index]}]
+    if {$difference * $order > 0} {
+      set better 1
+      break
+    }
+    if {$difference != 0} {
+      break
+    }
+  }
+  if {$better} {
+    set best $score
   }
 }
 
-puts "eco: passing on [file tail [lindex $best 2]]"
-file copy -force [lindex $best 2] $results/$::env(DESIGN).odb
-file copy -force [file rootname [lindex $best 2]].def $results/$::env(DESIGN).def
+puts "eco: passing on [file tail [lindex $best 3]]"
+file copy -force [lindex $best 3] $results/$::env(DESIGN).odb
+file copy -force [file rootname [lindex $best 3]].def $results/$::env(DESIGN).def
