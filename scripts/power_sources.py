@@ -45,12 +45,16 @@ def straps(def_path):
 
 
 def table(found, scale, inset_um):
+    # a strap end short of the core edge is out of the ring's reach and is not fed
+    west = min(x0 for straps in found.values() for x0, _, _ in straps)
+    east = max(x1 for straps in found.values() for _, x1, _ in straps)
     lines = [BEGIN]
     for name in ("VPWR", "VGND"):
         points = []
         for x0, x1, y in sorted(found[name], key=lambda strap: strap[2]):
-            for x in (x0 / scale + inset_um, x1 / scale - inset_um):
-                points.append(f'["met5", {x:.2f}, {y / scale:.2f}]')
+            for end, x in ((x0, x0 / scale + inset_um), (x1, x1 / scale - inset_um)):
+                if end in (west, east):
+                    points.append(f'["met5", {x:.2f}, {y / scale:.2f}]')
         lines.append(f"sources.{name} = [")
         lines.extend(f"  {point}," for point in points)
         lines.append("]")
@@ -70,7 +74,8 @@ def main():
     config[first:last + 1] = table(found, scale, 1.0)
     with open(sys.argv[2], "w") as handle:
         handle.write("\n".join(config))
-    print(f"power_sources: {len(found['VPWR'])} VPWR and {len(found['VGND'])} VGND straps, fed at both ends")
+    fed = sum(line.count('"met5"') for line in table(found, scale, 1.0))
+    print(f"power_sources: {len(found['VPWR'])} VPWR and {len(found['VGND'])} VGND straps, {fed} ends fed at the core edges")
 
 
 if __name__ == "__main__":
