@@ -2,11 +2,12 @@ Benguela-SGA clocking
 =====================
 
 The block has three synchronous clock trees and one asynchronous tree. All
-three synchronous trees start at the ``clk_core`` pin in the middle of the
-south edge, pass one root cell pair in ``u_clock_gen`` and must land on the
-same edge, since every path among ``clk_core``, ``clk_bank`` and ``clk_stat``
-is timed at its single-cycle relation. ``hclk`` enters at the north edge and
-clocks the AHB-Lite slave alone.
+three synchronous trees start at the ``clk_core`` pin, which enters through
+the gap of the south macro row nearest the middle (x = 1619 um). They pass
+one root cell pair in ``u_clock_gen`` and must land on the same edge,
+since every path among ``clk_core``, ``clk_bank`` and ``clk_stat`` is timed at
+its single-cycle relation. ``hclk`` enters at the north edge and clocks the
+AHB-Lite slave alone.
 
 Trees
 -----
@@ -26,12 +27,15 @@ Trees
      - ``clk_core``
      - 3,975 flops
    * - bank
-     - divider flop ``bank_q``, ``u_bank_mux.u_mux2``; ``u_bank_delay`` in shift
+     - divider flop ``bank_q`` (``dfrtp_1``), ``u_bank_mux.u_mux2``;
+       ``u_bank_delay`` (``clkdlybuf4s50_1``) in shift
      - ``clk_bank``, generated on the mux output
      - ``clk_core``
      - 2,895 flops, 24 clock pins of the bank SRAMs
    * - stat
-     - divider flop ``stat_q``, ``u_stat_mux.u_mux2``; ``u_stat_delay`` in shift
+     - root buffer ``croot_flops`` (``clkbuf_8``), divider flop ``stat_q``
+       (``dfrtp_1``), ``u_stat_mux.u_mux2``; ``u_stat_delay``
+       (``clkdlybuf4s50_1``) behind the same buffer in shift
      - ``clk_stat``, generated on the mux output
      - ``clk_core``
      - 208 flops, 4 clock pins of the statistics SRAMs, 2 histogram clock gates
@@ -42,99 +46,189 @@ Trees
      - ``hclk``
      - 62 flops
 
-The divider flop of the bank tree is clocked straight from the ``clk_core``
-pin, ahead of the trees. The statistics divider flop and the two stages of the
-divider's reset synchronizer share one ``clkbuf_8`` (``croot_flops``), which
-also drives the statistics bypass delay cell, so that at most one register
-hangs on the pin and both modes see the buffer's delay on that tree. The tree
-whose taps end earlier gets the buffer. These flops exchange data only among
-themselves, so they are not counted as sinks of the core tree.
+Sign-off allows at most one register on the ``clk_core`` pin with no tree
+between, so one divider flop alone is clocked straight from the pin, ahead of
+the trees. One ``clkbuf_8`` (``croot_flops``) drives the other divider flop,
+the two stages of the divider's reset synchronizer and the bypass delay cell
+of the same tree, so that shift sees the buffer's delay on that tree as func
+does. These flops exchange data only among themselves, so they are not counted
+as sinks of the core tree. This is the arrangement of release 1.0.
+
+The buffer goes in front of the divided tree whose latest tap ends earlier
+before the buffer is inserted, on the placement estimate at the tree stage,
+so that the buffer adds nothing to the latest tap. ``CTS_BUFFERED_TREE`` can
+name the tree instead. On the layout of this release the latest bank tap ended
+at 3.940 ns and the latest statistics tap at 3.708 ns, so the buffer stands in
+front of the statistics divider flop, where it takes about 0.26 ns at the slow
+corner. The bank divider flop is the register on the pin. In outline trial D,
+built by the same rule, the buffered statistics tree ended latest after
+routing (4.067 ns). On this layout it ends at 3.842 ns, with the bank tree at
+3.840 ns.
 
 Root delays
 ~~~~~~~~~~~
 
 The root cells set where each tree starts. The times below are from the pin
-to the mux output, midway between early and late arrival, with extracted
-parasitics.
+to the mux output on the rising edge, midway between early and late arrival,
+with extracted parasitics. Each includes 0.095 ns at ss and 0.038 ns at ff
+between the pin and the root cells, mostly the driving cell that the SDC sets
+on the pin. The statistics tree also includes the root buffer, 0.258 ns at ss
+and 0.091 ns at ff.
 
-.. list-table::
+.. list-table:: Root delays on the layout of this release (ns)
    :header-rows: 1
 
    * - Tree
-     - func, ss (ns)
-     - shift, ss (ns)
-     - func, ff (ns)
-     - shift, ff (ns)
+     - func, ss
+     - shift, ss
+     - func, ff
+     - shift, ff
    * - core (delay cell and mux)
-     - 1.05
-     - 1.05
-     - 0.36
-     - 0.36
-   * - bank (divider flop and mux)
-     - 1.24
-     - 1.01
-     - 0.41
-     - 0.35
-   * - stat (divider flop and mux)
-     - 1.25
-     - 1.03
-     - 0.42
-     - 0.35
+     - 1.109
+     - 1.109
+     - 0.382
+     - 0.382
+   * - bank (divider flop or delay cell, and mux)
+     - 1.366
+     - 1.357
+     - 0.448
+     - 0.505
+   * - stat (root buffer, divider flop or delay cell, and mux)
+     - 1.645
+     - 1.641
+     - 0.549
+     - 0.607
 
-The divider flop's clock-to-output (0.71 ns at ss) is longer than the delay
-cell (0.52 ns), so in func the divided trees start 0.2 ns after the core tree.
-In shift the bypass delay cells give them a start 0.03 ns before it. The
-balance described below is struck in func at the slow corner, so in shift the
-divided trees land 0.2 to 0.3 ns early on the mean. That is within the skew
-limit, and shift runs at 40 ns. The table gives the delays without the root
-buffer, which adds the same delay to the statistics tree in both modes.
+At the slow corner the divider flop's clock-to-output is 0.78 ns on the bank
+tree and 0.79 ns on the statistics tree. In shift the divided trees start at
+their bypass delay cells instead. The tree stage replaces these cells, which
+synthesis leaves as ``clkdlybuf4s25_1`` (0.50 and 0.52 ns in place), by
+``clkdlybuf4s50_1`` (0.83 and 0.84 ns), the delay cell nearest the divider.
+At the slow corner shift then starts the bank tree 0.009 ns and the statistics
+tree 0.004 ns before func. At the fast corner, where the delay cell is the
+slower, shift starts both about 0.06 ns after func. Outline trial D,
+built with the clock scripts of release 1.0, started the divided trees
+0.35 ns earlier in shift than in func, and its crossing skew from core to bank
+reached 0.592 ns in shift at the slow corner.
+
+The divider flops keep their synthesized size. Swapped in on this layout, a
+``dfrtp_2`` has about the same clock-to-output (0.77 and 0.79 ns on a layout with the same root cells), and a
+``dfrtp_4`` a longer one (0.86 and 0.87 ns). The ``dfrtp_2`` gives the mux a
+sharper edge, which moves the bank and statistics roots 0.02 and 0.05 ns
+earlier.
+
+The core delay cell keeps ``clkdlybuf4s25_1``, so at the slow corner the core
+tree starts 0.26 ns before the bank tree and 0.54 ns before the statistics
+tree, and its taps take that difference as padding. The balance described
+below is struck in func at the slow corner, and shift starts every tree within
+0.01 ns of func there.
 
 Construction
 ------------
 
-A tree built by the tool's tree builder from each mux output reached 5 ns of
+A tree built by the tree builder from each mux output reached 5 ns of
 insertion at the slow corner, with branches that crossed the die twice and
 chains of balancing cells near the root. The trees are therefore built in
 three parts by ``flow/cts.tcl``.
 
 Taps. The register and macro clock pins of each tree are grouped by regions of
-400 by 350 um, which follow the macro rows and the bands between them. A
-region with fewer than 20 pins joins the nearest large region within 300 um,
-or else stays a tap of its own, as the lone SRAM clock pins do. Each histogram
-clock gate is a tap of its own, and is sized up to ``sdlclkp_4`` because it
-drives the deepest local tree. The three trees have 48 taps in all.
+400 by 350 um. Each band between the macro rows lies within one row of regions
+(the south band within y = 350 to 700 um, the north band within y = 1,050 to
+1,400 um). A region with fewer than 20 pins joins the nearest large region
+within 300 um, or else stays a tap of its own, as the lone SRAM clock pins do.
+Each histogram clock gate is a tap of its own. It is sized up to
+``sdlclkp_4`` and moved to the centre of its 1,024 registers before the taps
+are formed, because it drives the deepest local tree, which is shortest from
+there. The three trees have 46 taps in all (13 core, 23 bank and 10
+statistics).
 
 Trunks. Each trunk starts at a ``clkinv_16`` beside its root mux. The taps are
 split in four, twice in two along the longer side, with a ``clkinv_16`` at
 the middle of each group, until a node reaches three taps or fewer. The clock
-gates hang on the root inverter, so that their 1 ns local trees start early.
-Every trunk wire is repeated by a ``clkinv_16`` each 1,000 um, nearer where a
-driver has several branches. An inverter stage takes about 0.25 ns at the
-slow corner against about 0.45 ns for a buffer over the same wire. Each tap is
-driven by a ``clkinv_16`` or a ``clkbuf_16``, whichever gives its local tree
-a true clock.
+gates hang on the root inverter, so that their local trees, four levels and
+about 0.71 ns deep below the gate at the slow corner, start early. Every trunk
+wire is repeated by a ``clkinv_16`` each 1,000 um, nearer where a driver has
+several branches. An inverter stage takes about 0.25 ns at the slow corner
+against about 0.45 ns for a buffer over the same wire.
+
+Each tap is driven by a ``clkinv_16`` or a ``clkbuf_16``, whichever gives its
+local tree a true clock. Where a tap would need the buffer, one repeater is
+dropped from the way to it so that it takes an inverter, provided that the
+repeaters left stay within 1.3 segments of each other. The spacing after the
+drop is (length - first) / (count - 1), where first is the distance to the
+first repeater and count the number of repeaters before the drop, or the whole
+length where the way has a single repeater. Where the spacing would be wider,
+or the way has no repeater, the tap takes the buffer. A repeater is never
+added for parity, because an inverter stage with its wire takes longer than a
+buffer at the tap. Two parity inverters 52 um apart had added about 0.3 ns to
+the latest bank tap. On the layout of this release 17 of the 44 taps other
+than the clock gates take the buffer.
+
+The trunks are routed with the default wiring rule. On the extracted layout
+of this release the wire's own delay on trunk segments of 700 to 1,600 um is
+0.01 to 0.04 ns, while the inverter that drives the segment takes 0.22 to
+0.38 ns at the slow corner, more on the longer segments. The stage delay is
+therefore that of the driver loaded by the wire's capacitance, and a wider
+rule would add capacitance.
 
 Local trees. The tree builder builds the tree under each tap net, with a skew
-bound of 0.1 ns. They are zero to six levels deep.
+bound of 0.1 ns and up to 50 sinks under each leaf buffer (the tree builder's
+options in the make include). The local trees are zero to four
+levels deep. The cluster size was judged at the tree stage by the latest tap
+before balancing, on the placement estimate. With the builder's default
+clusters that tap had a four-level local tree with a ``clkinv_2`` in it.
+
+.. list-table:: Leaf clusters and the latest tap before balancing
+   :header-rows: 1
+
+   * - Sinks under a leaf buffer
+     - Latest tap (ns)
+   * - builder's default
+     - 4.194
+   * - 30, buffers ``clkbuf`` and ``clkinv`` of sizes 16 and 8 only
+     - 4.002
+   * - 40
+     - 3.963
+   * - 50
+     - 3.941
+   * - 64
+     - 3.942
+
+At 64 sinks the builder also reserves more skew for what legalizing and
+routing may add (147 ps against 121 ps at 50).
+
+A tap with fewer sinks than a cluster gets no local tree, and its tap cell
+drives the registers directly. Such a tap needs a strong edge at its input:
+on an earlier layout the balance had put a ``clkbuf_1`` in front of the
+``clkinv_16`` of a tap with 33 registers, whose input edge was then 0.77 ns at
+the slow corner, and the registers saw 0.257 ns at the slow corner and 171 ps
+at the typical corner, against the 150 ps that sign-off allows on clock pins
+at typical. A sink slew limit given to the tree builder changed nothing there,
+because the builder's estimate on that net (0.146 ns) was already under its
+aim. The pads that the balance puts last in front of a tap cell are therefore
+no weaker than a ``clkbuf_4`` (see Balance).
 
 Balance
 -------
 
-Before balancing, the mean arrival at the taps spans 2.27 to 3.95 ns at the
-slow corner in func. The spread comes from the distance of each tap from the
-root (up to 2,400 um), from the depth of its local tree (the histogram gates
-carry 1,024 flops), and from the 0.2 ns later start of the divided trees.
+Before balancing, the mean arrivals at the taps are spread over 1.4 ns at the
+slow corner in func. The spread comes from the distance of each tap from its
+root mux (up to 3,134 um along x and y), from the depth of its local tree
+(the histogram gates carry 1,024 flops), and from the later start of the
+divided trees.
 
 Each tap is measured by the mean arrival at its registers and macros, and the
 early taps get delay in front of the tap cell: first ``clkdlybuf4s50_1``
 cells, then ``clkbuf_4`` cells, each tap's pad delay learnt from its previous
-round, and last a single pad whose size comes nearest. Delay at the taps
+round, and last a single ``clkbuf_4``, ``clkbuf_8`` or ``clkbuf_16``, whichever
+comes nearest. Delay at the taps
 leaves the skew of each local tree as built, and one target for all three
 trees makes the divided trees land on the root's edges. Padded taps aim
 0.2 ns short of the latest tap, because the wiring between pads, which the
 placement estimate misses, added up to 0.3 ns after routing on a run without
-that allowance. On the final layout the tap arrivals span 2.44 to 3.96 ns
-before balancing and 3.68 to 3.96 ns after it, on the placement estimate.
+that allowance. On the layout of this release the tap arrivals span 2.505 to
+3.938 ns before balancing and 3.555 to 3.940 ns after it, on the placement
+estimate.
 
 The tree cells are kept out of timing repair. Port budgets count from the
 register nearest the mean arrival of their clock, which the SDC finds once
@@ -143,48 +237,54 @@ register nearest the mean arrival of their clock, which the SDC finds once
 Results
 -------
 
-Final layout, parasitics extracted with the kit's maximum and minimum rules,
-figures of ``make clock-report``. Insertion counts from the ``clk_core`` pin,
-midway between early and late arrival, SRAM clock pins included.
+Layout of this release, parasitics extracted with the kit's maximum and
+minimum rules, figures of ``make clock-report``. Insertion counts from the
+``clk_core`` pin, midway between early and late arrival, SRAM clock pins
+included. The skew within a tree is the same in both modes, since the modes
+differ only at the root.
 
 .. list-table:: Insertion delay and skew (ns)
    :header-rows: 1
 
    * - Tree
      - func ss min / mean / max
-     - skew
      - shift ss max
-     - skew
+     - skew ss
      - func ff max
-     - skew
+     - shift ff max
+     - skew ff
    * - core
-     - 3.57 / 3.70 / 3.80
-     - 0.23
-     - 3.80
-     - 0.23
-     - 1.44
-     - 0.13
+     - 3.513 / 3.630 / 3.773
+     - 3.773
+     - 0.260
+     - 1.390
+     - 1.390
+     - 0.077
    * - bank
-     - 3.47 / 3.63 / 3.78
-     - 0.31
-     - 3.56
-     - 0.31
-     - 1.40
-     - 0.14
+     - 3.364 / 3.694 / 3.873
+     - 3.864
+     - 0.509
+     - 1.435
+     - 1.491
+     - 0.216
    * - stat
-     - 3.59 / 3.76 / 3.93
-     - 0.35
-     - 3.64
-     - 0.35
-     - 1.44
-     - 0.15
+     - 3.467 / 3.723 / 3.844
+     - 3.841
+     - 0.377
+     - 1.389
+     - 1.447
+     - 0.128
    * - hclk
-     - 0.69 / 0.70 / 0.71
-     - 0.03
-     - 0.71
-     - 0.03
-     - 0.28
-     - 0.02
+     - 0.809 / 0.813 / 0.814
+     - 0.814
+     - 0.004
+     - 0.307
+     - 0.307
+     - 0.002
+
+Each crossing figure below is the capture register's insertion less the
+launch register's, the largest in magnitude over the worst setup and hold
+paths of every endpoint.
 
 .. list-table:: Worst launch-to-capture clock skew on paths between trees (ns)
    :header-rows: 1
@@ -195,48 +295,62 @@ midway between early and late arrival, SRAM clock pins included.
      - func ss
      - shift ss
      - func ff
+     - shift ff
    * - core
      - bank
      - 1,879
-     - -0.22
-     - -0.43
-     - -0.13
+     - 0.309
+     - -0.318
+     - -0.131
+     - 0.138
    * - core
      - stat
      - 32
-     - 0.09
-     - -0.26
-     - 0.03
+     - -0.148
+     - -0.152
+     - -0.082
+     - -0.024
    * - bank
      - core
      - 1,713
-     - 0.18
-     - 0.40
-     - 0.11
+     - -0.350
+     - -0.341
+     - -0.119
+     - -0.175
    * - bank
      - stat
      - 6,178
-     - 0.34
-     - 0.27
-     - 0.14
+     - -0.402
+     - -0.396
+     - -0.172
+     - -0.170
    * - stat
      - core
      - 2
-     - 0.09
-     - 0.38
-     - 0.09
+     - 0.056
+     - 0.060
+     - 0.070
+     - 0.012
    * - stat
      - bank
      - 48
-     - -0.12
-     - 0.14
-     - -0.07
-
-The largest crossing skew is in shift, from core to bank, where the divided
-trees land early by the difference between the divider flop and the bypass
-delay cell. The SDC sets no clock-path slew limit, so the report reads no
-clock slew. The figures are from the layout of commit ``5cb57cd``, which release 1.0
-(commit ``30dcba0``, run record r06) repeats byte for byte.
+     - 0.397
+     - 0.392
+     - 0.168
+     - 0.166
 
 The limits are the specification's: 4.0 ns of insertion and 0.6 ns of skew,
-within each clock and on every path among the three.
+within each clock and on every path among the three. Every tree meets the
+4.0 ns limit in both modes at both corners. The trees aim at 3.8 ns of
+insertion at the slow corner, 0.2 ns inside the limit. The core tree meets
+that aim at 3.773 ns. The bank tree misses it at 3.873 ns in func (3.864 ns
+in shift), and the statistics tree at 3.844 ns (3.841 ns in shift). The
+largest skew within a tree is 0.509 ns, on the bank tree at the slow corner.
+The largest crossing skew is 0.402 ns, from bank to statistics in func at the
+slow corner.
+
+The SDC sets no clock-path slew limit, so the clock report does not check
+clock slew. Sign-off allows 150 ps on register clock pins at the typical
+corner. Read in func with the typical parasitics of this layout, the worst
+register clock pin is at 146 ps, on a leaf buffer (``buf_12``) with 25
+registers.

@@ -267,3 +267,77 @@ record of the outline trials (``runs/r05_outline_trials.rst``).
      - minor
      - The message follows the ``EDGE_ROW_READ`` setting.
      - ``make check``
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was reviewed against the requirements, its run records and the
+outline goal, and the findings below were answered on the outline floorplan
+of trial D (run records r05 and r07).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - The divided trees spend about 1.2 ns at ss in the divider flop and the
+       root mux before the tree starts, and at the outline the statistics tree
+       reached 4.067 ns against the 4.0 ns limit.
+     - serious
+     - The root buffer goes on the tree whose latest tap ends earlier before
+       it goes in, the bypass delay cells match the divider at ss, no
+       repeater is added for trunk parity, the histogram gates stand at the
+       centre of their registers, and local trees take up to 50 sinks a leaf.
+       The divider flop keeps its size: a ``dfrtp_2`` starts the divided
+       roots 0.02 to 0.05 ns earlier, a ``dfrtp_4`` later. The trunk wires take 0.01 to 0.04 ns a segment against about
+       0.3 ns for the stage, so no wider wiring rule was given.
+     - trials H1 to H7, ``make clock-report`` (3.873 ns at most)
+   * - R2
+     - The worst setup paths of trial D at ss were short by 0.015 ns after the
+       ECO stage.
+     - serious
+     - The 20 worst endpoints were read: all are queue match-and-merge paths,
+       18 from the ingress push registers, lengthened by a broadcast buffer
+       tree through all four queues, by derating on clock paths that part near
+       the root, and by detours round the overflow. Lower insertion and an ECO
+       stage that repeats rounds to a 0.05 ns margin closed them.
+     - trials H2 to H7, ``slack`` (+0.208 ns in the flow)
+   * - R3
+     - The global router's wire estimate fills the band tracks at the outline,
+       so moving the same placement does not remove the overflow.
+     - serious
+     - The routed wire was classed by unit (queues 27%, descriptor
+       distribution 16%, engine to macros 12%). Bounds for the queues could
+       not be given, because the place-and-route tool keeps a region's area
+       for its group alone. The 65,000 um2 of buffers and sizes that
+       timing-driven placement adds were kept, since without them the place
+       stage missed setup at 3,140 endpoints. The overflow stays listed.
+     - run record r07, ``signoff/pending``
+   * - R4
+     - The 65% region limit at placement cannot hold at 56% starting
+       utilization.
+     - minor
+     - The limit is 78%, between the densest region that routed clean (77.3%)
+       and the lowest that was not routed (79.2%).
+     - ``make check`` failed on a 79.8% placement (trial H3)
+   * - R5
+     - The floorplan document gave no count for three macro rows, though
+       macros stacked in a column keep their orientation too.
+     - minor
+     - The count is given: a row holds at most five 256x32 macros, a column
+       at most three, so at least three rows are needed, the only split is
+       five, five and the statistics row, and an east column saves no row.
+       The arrangement is the reviewed one, so no further review was needed.
+     - *Benguela-SGA floorplan*, Macro rows
+   * - R6
+     - The record of the outline trials had no placement or congestion
+       pictures.
+     - minor
+     - ``make stage-pictures`` draws both from a tree-stage database, and the
+       records of the outline trials and of their closure carry them.
+     - run records r05 and r07

@@ -11,7 +11,7 @@ folder of its own from the frozen netlist at 4 threads and was judged at
 placement and global route, and those without a stopping fault were routed.
 Trials A, C and D are different floorplans, and B, E, F and G each change one
 thing in one of them. None met every target, so the floorplan of ``5cb57cd``
-stays the block's (*Benguela-SGA floorplan*, floorplans at the outline).
+stayed the block's for release 1.0. Trial D's floorplan was closed later (run record r07).
 
 The scripts of trial D are kept as ``runs/r05_trial_d.patch``, the difference
 from commit ``30dcba0`` written by ``git diff`` (``git apply`` on that commit
@@ -137,6 +137,53 @@ stage now repairs setup by sizing and pin swaps only and keeps no round that
 lowers the worst slack. On trial D it resized 16 cells and took the worst
 setup slack from -0.231 to -0.014 ns (final stage -0.015 ns, TNS -0.020 ns).
 A setup margin of 0.1 ns in the same stage ended at -0.105 ns.
+
+Pictures
+--------
+
+The placement and congestion pictures below were drawn later by
+``make stage-pictures`` (``scripts/stage_pictures.tcl`` and
+``scripts/stage_pictures.py``) from each trial's tree-stage database, with
+global routing run again at the route stage's settings. The router gave again
+the overflow of the table for trials B to E (15,029, 8,010, 11,504 and
+10,146 tracks), and 11,654 and 11,416 tracks for F and G. Trial A's
+tree-stage database was overwritten by trial B's, so its pictures are drawn
+from its route-stage database with the wires removed: that layout holds the
+route stage's repairs (74,557 cells against 67,669 in trial B), and its
+global routing overflows 16,548 tracks, which is not comparable with the
+table. Cells without a name from the RTL take the unit of their neighbours.
+The pictures of release 1.0 (2,648 tracks) are given for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Placement
+     - Congestion
+   * - A (route stage)
+     - .. image:: pictures/r05_trial_a_route_stage_place.png
+     - .. image:: pictures/r05_trial_a_route_stage_congestion.png
+   * - B
+     - .. image:: pictures/r05_trial_b_place.png
+     - .. image:: pictures/r05_trial_b_congestion.png
+   * - C
+     - .. image:: pictures/r05_trial_c_place.png
+     - .. image:: pictures/r05_trial_c_congestion.png
+   * - D
+     - .. image:: pictures/r05_trial_d_place.png
+     - .. image:: pictures/r05_trial_d_congestion.png
+   * - E
+     - .. image:: pictures/r05_trial_e_place.png
+     - .. image:: pictures/r05_trial_e_congestion.png
+   * - F
+     - .. image:: pictures/r05_trial_f_place.png
+     - .. image:: pictures/r05_trial_f_congestion.png
+   * - G
+     - .. image:: pictures/r05_trial_g_place.png
+     - .. image:: pictures/r05_trial_g_congestion.png
+   * - Release 1.0
+     - .. image:: pictures/r05_release_1_0_place.png
+     - .. image:: pictures/r05_release_1_0_congestion.png
 
 What was not run
 ----------------
