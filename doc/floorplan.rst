@@ -4,15 +4,16 @@ Benguela-SGA floorplan
 .. image:: layout.png
    :alt: routed layout of benguela_sga, metal 1 to 5
 
-The fourteen SRAM macros stand in three rows across a 1.6:1 core, and the
-logic fills the bands between the rows, a zone along the west edge and two
-openings in the edge rows. Descriptors enter on the west edge behind ingress,
-the queues and engines of banks 0 and 1 share the south band with their
-macros, those of banks 2 and 3 the north band, and the statistics macros in
-the middle row reach both bands. The clock, reset and test pins enter through
-an opening in the south row, the AHB-Lite pins through an opening in the north
-row. Every macro keeps its long edges horizontal, so that the met5 straps of
-the power grid cross its vertical met4 supply bars.
+The fourteen SRAM macros stand in three rows across the core of a 1.6:1 die on
+the specification's outline, and the logic fills the two bands between the
+rows and a zone along the west edge. Descriptors enter on the west edge behind
+ingress. The engines of banks 0 and 1 lie in the south band beside their
+macros, those of banks 2 and 3 in the north band, and the statistics macros in
+the middle row reach both bands. The edge rows have no openings. The clock,
+reset and test pins enter through the south gap nearest the middle of the
+core, and the AHB-Lite pins through the two north gaps nearest the middle.
+Every macro keeps its long edges horizontal, so that the met5 straps of the
+power grid cross its vertical met4 supply bars.
 
 The floorplan is built by ``flow/floorplan.tcl`` from the synthesized netlist.
 It finds the macros by master and by the bank or pipeline index in their
@@ -30,27 +31,85 @@ Macro rows
      - Macros, west to east
      - Orientation
      - Read port faces
+     - Write port faces
    * - South
-     - bank 0 list A, list B, head; opening; bank 1 list A, list B
-     - R0
+     - bank 0 list A, list B, head, bank 1 list A, list B
+     - R0 (N)
      - south band
+     - core edge
    * - Middle
      - statistics 0, statistics 1, bank 1 head, bank 3 head
-     - MX, R0, MX, R0
+     - R0, MX, R0, MX (N, FS, N, FS)
+     - north, south, north, south band
      - south, north, south, north band
    * - North
-     - bank 2 list A, list B, head; opening; bank 3 list A, list B
-     - MX
+     - bank 2 list A, list B, head, bank 3 list A, list B
+     - MX (FS)
      - north band
+     - core edge
 
 The side of each macro's read port is read from the positions of its
-``dout1`` pins in the LEF, and the orientation is chosen so that this side
-faces the band that holds the macro's own logic. The write port then faces
-the core edge or, in the middle row, the other band. Statistics macro 0 counts
-banks 0 and 1, whose burst FIFOs lie in the south band, and macro 1 counts
-banks 2 and 3. The head macros of banks 1 and 3 sit in the middle row above
-and below their banks' other macros, so that each of these engines lies
-between its three macros.
+``dout1`` pins in the LEF, and only R0 and MX are used. In the edge rows the
+read port faces the band (``EDGE_ROW_READ`` is ``band``) and the write port
+faces the core edge. With the read ports toward the core edge instead, the
+read data entered the bands through the edge-row gaps and ran along them, and
+global routing overflowed more (run record r05, trial A against trial D).
+
+In the middle row each write port faces its own band, the one that holds the
+logic writing the macro, and the read port, with its data outputs and only two
+or three inputs, faces the other band. Turned the other way, the write data,
+masks and addresses of every middle-row macro would cross a middle gap and run
+along the macro (*Design review*, floorplan review at the outline).
+Statistics macro 0 counts banks 0 and 1, whose burst FIFOs lie in the south
+band, and macro 1 counts banks 2 and 3. The head macros of banks 1 and 3 sit
+in the middle row above and below their banks' other macros, so that each of
+these engines lies between its three macros.
+
+.. list-table:: Macro positions in the layout of this release (um)
+   :header-rows: 1
+
+   * - Row
+     - Lower and upper edge
+     - West edges
+   * - South
+     - 51.80, 449.30
+     - 50.14, 581.90, 1113.66, 1645.42, 2177.18
+   * - Middle, statistics macros
+     - 639.96, 1056.50
+     - 140.30, 886.88
+   * - Middle, heads of banks 1 and 3
+     - 652.10, 1049.60
+     - 1633.92, 2177.18
+   * - North
+     - 1238.60, 1636.10
+     - 50.14, 581.90, 1113.66, 1645.42, 2177.18
+
+Three rows are the only arrangement that fits the core. With its long edges
+horizontal, a row across the core holds at most five 256x32 macros (479.78 by
+397.5 um):
+
+.. math::
+
+   2 \cdot 40 + 5 \cdot 479.78 + 4 \cdot 50 = 2678.9\ \mathrm{um} \le 2686.86\ \mathrm{um}
+
+Six would need 3208.7 um. Beside one 512x32 (683.1 by 416.54 um) a row holds
+at most three 256x32, which need 2352.4 um where four need 2882.2 um. Beside
+both 512x32 it holds at most two, which need 2555.8 um, or 2645.8 um with the
+130 um west zone, where three need 3085.5 um. A column holds at most three
+macros, because four 256x32 stacked need 2 x 40 + 4 x 397.5 + 3 x 50 =
+1820 um against the core's 1670.08 um. At least three rows are therefore
+needed. With the statistics macros in two rows, those rows would take at most
+three bank macros each, eleven in all with a full third row. Both statistics
+macros therefore share a row with two bank macros, and the other two rows
+hold five each.
+
+A column of three macros at the east end saves no row (a west one would stand
+behind the 132 descriptor pins). It would leave rows only 2117 um long for the
+other eleven macros, which then still need three rows of at most four, and it
+would cut 530 um off both bands. The statistics row stands in the middle,
+because as an edge row it would leave the middle row to five bank macros,
+which would span the whole core with 52 um gaps and leave no west zone for
+ingress.
 
 .. list-table:: Spacing
    :header-rows: 1
@@ -60,18 +119,18 @@ between its three macros.
      - Reason
    * - Edge rows from the core edge
      - at least 40 um
-     - room for the write-port pins on the outer edge
+     - room for the write-port pins on the outer edge and the pin strip
    * - Neighbouring macros
      - at least 50 um
      - pin access on the east and west edges and a vertical channel
-   * - South opening
-     - 100 um, between banks 0 and 1
-     - clock, reset and test pins, clock generator
-   * - North opening
-     - 150 um, between banks 2 and 3
-     - 90 AHB-Lite pins and the slave
+   * - Edge-row gaps
+     - four equal gaps of 51.99 um, no opening
+     - the row's free width, shared by the gaps
+   * - Middle-row gaps
+     - three equal gaps of 63.70 um, 40 um at the east end
+     - the row's free width after the west zone, shared by the gaps
    * - West zone
-     - 250 um, west of the middle row
+     - 130 um, west of the middle row
      - ingress behind the 132 descriptor pins
    * - Keep-out around each macro
      - 10 um
@@ -80,69 +139,26 @@ between its three macros.
      - 0.8 um above a multiple of 6.9 um
      - pins clear of the global routing grid lines
 
-Macro ``x`` positions are on the 0.46 um site grid, and each top edge is
-rounded to the 6.9 um grid away from the core edge in the edge rows and to the
-nearest line in the middle row. Space left over in a row goes equally into its
-gaps, so the south row, which has the narrower opening, has gaps of 66.7 um.
+The middle row leaves 171.1 um over its minimum gaps and its 40 um east end,
+and the west zone takes 130 um of it. Macro ``x`` positions are on the 0.46 um
+site grid, and each top edge is rounded to the 6.9 um grid away from the core
+edge in the edge rows and to the nearest line in the middle row. Space left
+over in a row goes equally into its gaps.
 
 Outline
 -------
 
-The outline is the narrowest 1.6:1 rectangle whose rows hold the netlist's
-standard cells at 56% utilization, counted over the rows alone. The edge rows
-set a lower bound on the width, since they hold five 256x32 macros
-(479.78 by 397.5 um) each:
+The die is the largest 1.6:1 rectangle within the specification's outline
+goal of 4,580,000 um2 (*Benguela-SGA specification*, Size) whose core lies on
+the site and row grid. The script starts from the width of a 1.6:1 die of
+exactly the goal's area, takes the core width in whole sites and the height of
+the 1.6:1 die in whole rows, and removes one site at a time until the die fits
+the goal. The die keeps a margin of 10 um on every side, rounded up to whole
+sites and rows, so the core starts at (10.12, 10.88). The edge rows need
+2678.9 um of the core's width and the middle row 2645.8 um, so the outline,
+not the macros, sets the width.
 
-.. math::
-
-   W_{min} = 2 \cdot 40 + 5 \cdot 479.78 + 3 \cdot 50 + 150 = 2778.9\ \mathrm{um}
-
-The middle row needs less (250 + 2 x 683.1 + 2 x 479.78 + 3 x 50 + 40 =
-2765.8 um). The die keeps a margin of 10 um on every side, rounded up to whole
-sites and rows, so the core starts at (10.12, 10.88).
-
-.. list-table:: Outline from the first netlist
-   :header-rows: 1
-
-   * - Quantity
-     - Value
-   * - Standard cells (55,836 instances, before scan)
-     - 518,652 um2
-   * - Die
-     - 2799.56 x 1748.96 um (4.90 mm2, 1.601:1)
-   * - Core
-     - 2779.32 x 1727.20 um
-   * - Macros
-     - 2,857,615 um2
-   * - Rows (placeable area)
-     - 1,258,597 um2
-   * - Starting utilization
-     - 41.2%
-
-The frozen RTL's netlist has 526,939 um2 of cells, 41.9% of the same rows
-(*Benguela-SGA specification*, Size). The macros, not the cell area, bound
-this outline. The rows of the narrowest
-core would reach 56% only with 705,000 um2 of cells, so the core grows beyond
-this size only if synthesis gives more than that. The specification's outline
-goal of 4.58 mm2 therefore needs another floorplan.
-
-Floorplans at the outline
--------------------------
-
-The specification's outline goal is a die of at most 4,580,000 um2, the
-1.6:1 die whose rows hold the frozen netlist at 56% (*Benguela-SGA
-specification*, Size). Floorplans for it were drawn, reviewed before layout
-(*Design review*, floorplan review at the outline) and tried in build folders
-of their own. None met every target, so the layout above, which passes every
-other check, stays the block's floorplan, and the outline goal and the
-starting utilization stay open in ``signoff/pending``. The trials and their
-figures are in the run record of the outline trials
-(``runs/r05_outline_trials.rst``).
-
-All of them keep three macro rows, the only arrangement that keeps every
-macro's long edges horizontal in this height.
-
-.. list-table:: Sizes of the outline floorplans
+.. list-table:: Outline of the layout of this release
    :header-rows: 1
 
    * - Quantity
@@ -150,81 +166,105 @@ macro's long edges horizontal in this height.
    * - Die
      - 2707.10 x 1691.84 um (4,579,980 um2, 1.600:1)
    * - Core
-     - 2686.86 x 1670.08 um
-   * - Edge rows
-     - five macros, 40 um from the core edge, four gaps of 52.0 um, no
-       opening
-   * - Middle row
-     - west zone 130 um, three gaps of 63.7 um, 40 um east end
-   * - Bands between the keep-outs
-     - about 160 um each, against about 200 um in the floorplan above
-   * - Rows
-     - 936,800 to 937,600 um2 (56.2% to 56.3%), pin strips included
-   * - Pins
-     - AHB-Lite through the two north gaps nearest the middle, clock, reset
-       and test through the south gap nearest the middle
+     - 2686.86 x 1670.08 um (5,841 sites, 614 rows)
+   * - Standard cells at synthesis
+     - 526,939 um2
+   * - Rows, pin strips and south entry included
+     - 937,428 um2
+   * - Rows taken off for pin channels
+     - 5
+   * - Starting utilization
+     - 56.2%
 
-The rows are solved to 56% by taking rows off the band edges that face macro
-pins, so the logic stands at about 72% of the rows after placement, where the
-floorplan above stands at 48%. The wiring is the same (6.07 m at global route
-in trial A, 5.88 m above), and the bands are 20% lower, so the east-west
-tracks in the bands run short. Global routing ended 8,000 to 15,000 tracks over
-the capacity left by the 20% layer adjustment, mostly on met3 in the middle of
-both bands, where the queues stand. Two floorplans still routed with no router
-violation. The best of them (trial D: read ports toward the bands, middle-row
-write ports toward their own band, rows in the south entry kept for the clock
-trunks) ended 0.015 ns short of setup after the ECO stage, and its statistics
-tree reached 4.067 ns from the ``clk_core`` pin against the 4.0 ns limit.
-Where the macros leave so little height, the trunks cross gaps and channels
-with no rows, and the trees came out 0.07 to 0.5 ns later than above.
+The rows are solved to the 56% target (``CORE_UTILIZATION``) after the macros
+are placed. Rows are taken off the band edges that face macro pins, one row at
+a time in turn around the four band edges, until the rows hold the cells at
+56% or more. Five rows came off here, two at the foot of the south band and
+one at each other band edge. They leave routing-only pin channels, through
+which the wires from the macro pins enter the bands and where the queues
+would otherwise pack against the keep-outs. At 56% the placed logic fills
+about 72% of the rows.
+
+Release 1.0 used a 4.90 mm2 floorplan with an opening in each edge row (die
+2799.56 x 1748.96 um, 36.8% starting utilization). The trials that led from
+it to this floorplan are in the run records of the outline trials (r05) and
+of the outline closure (r07).
 
 Regions
 -------
 
-Rows are made only where cells may go. The gaps between neighbouring macros
-and the 10 um keep-outs carry wires only and have no rows, so no cell, tap or
-repair buffer can land in them. This also keeps the placer out of the channel
-mouths, where the routes between the bands and the macro pins meet.
+Rows are made only where cells may go. The gaps between neighbouring macros,
+the 10 um keep-outs, the pin channels and the edge channels between the pin
+strips and the core edge carry wires only and have no rows, so no cell, tap
+or repair buffer can land in them. This also keeps the placer out of the
+channel mouths, where the routes between the bands and the macro pins meet.
 
-The strips between the edge macro rows and the core edge (30 um of rows each,
-181,434 um2 together) hold pin cells only. The write ports of the edge macros
-face the core edge, so the last wire to each of their inputs runs around the
-macro, mostly on met4. Where that wire ends on an SRAM input, its met4 side
-area alone breaks the antenna rule, by up to four times at a tie-driven pin,
-and no number of diodes on the net offsets it. The placement stage therefore
-blocks the strips while it places the logic, and then moves each tie cell of
-such a pin into the strip beside it and gives every other such pin a
-``sky130_fd_sc_hd__buf_8``, whose input gate is twelve times the SRAM pin's.
-The long wire then ends on that gate. The strips are left out of the
-utilization figures.
-
-.. list-table:: Placeable regions of the first outline
+.. list-table:: Placeable regions of the layout of this release
    :header-rows: 1
 
    * - Region
      - Extent (um)
      - Rows (um2)
    * - West zone
-     - x 10.1 to 249.9, y 459.3 to 1283.8
-     - 200,720
+     - x 10.12 to 130.30, y 459.30 to 1228.60
+     - 92,128
    * - South band
-     - x 249.9 to 2789.4, y 459.3 to 657.6
-     - 496,038
+     - x 130.30 to 2696.98, y 464.74 to 627.24
+     - 411,901
    * - North band
-     - x 249.9 to 2789.4, y 1094.1 to 1283.8
-     - 469,275
-   * - South opening
-     - x 1632.9 to 1713.2, y 10.9 to 459.3
-     - 35,051
-   * - North opening
-     - x 1599.8 to 1729.7, y 1283.8 to 1738.1
-     - 57,513
+     - x 130.30 to 2696.98, y 1069.22 to 1225.88
+     - 390,957
+   * - South strip
+     - x 10.12 to 2696.98, y 35.36 to 40.80
+     - 14,617
+   * - North strip
+     - x 10.12 to 2696.98, y 1648.32 to 1653.76
+     - 14,617
+   * - South entry
+     - x 1603.44 to 1635.42, y 40.80 to 459.30
+     - 13,209
+
+The bands are about 160 um high between their pin channels. The strips and
+the south entry count in the starting utilization, but in none of the regions
+that the check measures after placement.
+
+The pin strips, two rows each (``STRIP_ROWS``), run along the outer side of
+each edge row, just outside its keep-out, and hold pin cells only. The write
+ports of the edge macros face the core edge, so the last wire to each of their
+inputs runs around the macro, mostly on met4. Where that wire ends on an SRAM
+input, its met4 side area alone breaks the antenna rule, by up to four times
+at a tie-driven pin, and no number of diodes on the net offsets it. The
+placement stage therefore blocks the strips while it places the logic, and
+then moves each tie cell of such a pin into the strip beside it and gives
+every other such pin a ``sky130_fd_sc_hd__buf_8``, whose input gate is twelve
+times the SRAM pin's. The long wire then ends on that gate. The two or three
+inputs on the read side of each middle-row macro get the same cells in the
+other band. Clock pins are never buffered. In the layout of this release the
+step placed 490 buffers and moved 50 tie cells.
+
+The south strip also holds the clock generator at the ``clk_core`` pin, so
+that the three trees start beside it. It contains the divider, its reset
+synchronizer, the bypass muxes, the delay cells and the gates that feed the
+divider flops, 13 cells in the layout of this release.
+
+The south entry is a column of rows in the south gap nearest the middle of the
+core, from the strip up to the band. It is kept for the clock generator and
+the clock trunks, which rise through it into the band through buffers rather
+than as one long wire, and it is blocked while the logic is placed. Without
+rows there the trees came out late, and with the rows open to the placer they
+became the tightest spot of the global route (run record r05, trials A and C).
 
 The floorplan check splits each band at the middle of the gap between
 statistics macro 1 and the head macro of bank 1, so that the east end, where
 the engines of banks 1 and 3 lie between their macros, is measured on its own.
-No region may exceed 65% at placement, since denser logic does not route on
-met1 to met4 here.
+No region may exceed 78% at placement. The 65% limit of release 1.0 cannot
+hold at a starting utilization of 56%, where the placed logic fills about 72%
+of the rows. The limit comes from the outline trials. Trial A routed with no
+router violation with its densest region at 77.3%, and the layout of this
+release, at 76.7%, routed clean. Trial E's 79.2% was never routed, and the
+trial that removed the synthesis buffers before placement (run record r07)
+reached 79.8% in the west zone. The limit of 78% lies between the densest
+region that routed clean and the lowest that did not route or was not tried.
 
 Pins
 ----
@@ -238,26 +278,42 @@ Pins
      - Layer
    * - ``desc0_*``, ``desc1_*``
      - west
-     - between the edge rows, 10 um clear of their keep-outs
+     - between the keep-outs of the edge rows
      - met3
-   * - ``h*`` (AHB-Lite, ``hclk``, ``hresetn``)
+   * - ``hwdata``, ``haddr``, ``htrans``, ``hsize``, ``hwrite``, ``hsel``
      - north
-     - the north opening, 10 um clear of the macros
+     - the west one of the two gaps nearest the middle, 5 um clear of the
+       macros
+     - met2
+   * - ``hrdata``, ``hready``, ``hreadyout``, ``hresp``, ``hclk``,
+       ``hresetn``
+     - north
+     - the east one of the two gaps nearest the middle, 5 um clear of the
+       macros
      - met2
    * - ``clk_core``, ``rst_n``
      - south
-     - the middle of the south opening, 4.6 um apart
+     - the middle of the south entry, 4.6 um apart
      - met2
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
-     - the south opening, 10 um clear of the macros
+     - the south entry, 5 um clear of the macros
      - met2
 
-``flow/pins.tcl`` finds the openings as the widest gap in each edge row and the
-west stretch from the macro rows, so it needs no coordinates. The floorplan
-stage places the pins once, and placement places them again after a first
-global placement, within the same stretches, against the cells that read them.
-A port that matches no interface stops the script.
+The two gaps nearest the middle of each edge row are equally near, 265.9 um
+from it. The clock, reset and test pins take the east one of the south row,
+because from the west one the bank and statistics trunks came out longer (run
+record r05, trial G). A gap less 5 um on each side holds 91 met2 pins at one
+track apart, which the 90 AHB-Lite pins would all but fill. They are
+therefore split over both north gaps, the 53 of the write side in the west one
+and the other 37 in the east one. Their
+wires then run straight through the gaps into the north band.
+
+``flow/pins.tcl`` finds the gaps and the west stretch from the macro rows as
+placed, so it needs no coordinates. The floorplan stage places the pins once,
+and placement places them again after a first global placement, within the
+same stretches, against the cells that read them. A port that matches no
+interface stops the script.
 
 Power grid
 ----------
@@ -294,33 +350,43 @@ two met4 bars of each supply at the east and west ends of every macro. A
 at least ten via4 arrays. Signals keep met1 to met4, and the met4 straps take
 about 8% of the met4 tracks.
 
-The grid is sized for static IR drop within 3% on each rail (54 mV at
-1.8 V). The macros draw 54 mW as estimates (4 mW for each of twelve 256x32,
-3 mW for each of two 512x32), and the logic drew 45 mW at an input activity
-of 0.2 in the first placement, about 55 mA in all. Over 1.26 mm2 of rows the
-logic current is 0.02 uA/um2, so a met1 rail (0.26 ohm/um) fed from both ends
-55.2 um apart drops 5 uV, and a met4 strap (0.029 ohm/um) fed by met5 straps
-68 um apart drops 18 uV. A macro's 2.2 mA spreads over its via arrays at
-0.2 mA each. The grid therefore meets the limit with a wide margin, and its
-pitches are set by routing room and current density rather than by drop.
-Static analysis of the first placement, fed at the met5 pins, gave:
+There are 25 ``VPWR`` and 25 ``VGND`` straps on met5, and the chip's supply
+meets them at their west and east ends. All but one span the core from edge
+to edge. The 68 um pitch leaves no ``VPWR`` strap between the core edge and
+the south macro row, and the grid has one more there, at y 28.9 um below the
+south strip, which ends at x 2660.5 um, 36 um short of the east edge, so it is
+fed at its west end alone. The final stage finds all 517,630 supply pins of the layout of
+this release on the grid.
 
-.. list-table:: Static IR drop of the first placement (estimate)
+The grid is sized for static IR drop within 3% on each rail, 54 mV at the
+1.80 V of the typical corner at which sign-off reads the drop. The
+specification's macro estimates come to 54 mW (4 mW for each of twelve
+256x32, 3 mW for each of two 512x32). Sign-off's power check gives 151.5 mW
+for the func workload at tt_025C_1v80, 80.0 mW of it in the macros and
+71.6 mW in the logic, about 84 mA on each rail. A 256x32 macro's 2.2 mA
+spreads over at least ten via4 arrays. The chip's ring feeds each met5 strap
+at its ends on the core edge, 49 points on ``VPWR`` and 50 on ``VGND``, and
+sign-off's IR check on the layout of this release, fed at those points, gave:
+
+.. list-table:: Static IR drop of the layout of this release (estimate)
    :header-rows: 1
 
    * - Net
      - Worst drop
      - Place
    * - ``VPWR``
-     - 9.8 mV (0.54%)
-     - clock generator, bottom rows of the south opening
+     - 12.7 mV (0.71%)
+     - a clock leaf buffer in the south band, (1244.3, 497.8) um
    * - ``VGND``
-     - 9.4 mV (0.52%)
-     - clock generator, bottom rows of the south opening
+     - 11.0 mV (0.61%)
+     - a clock trunk inverter at the top of the south band, (1216.7, 625.6) um
 
-These figures rest on the estimated macro power and on a uniform activity.
-The workload's activity replaces them at sign-off, and the chip's own grid
-above the met5 pins takes its share of the drop on top.
+The worst drops lie in the middle of the south band, farthest from the strap
+ends on both core edges. The grid meets the limit with a wide margin, so its
+pitches are set by routing room and current density rather than by drop.
+
+These figures rest on the SRAMs' typical-only power views, and the chip's
+own grid up to the strap ends takes its share of the drop on top.
 
 Scan
 ----
@@ -345,7 +411,7 @@ synchronizer (a flop whose data comes from a constant, a port or another
 tree). The last flop of each chain replaces the tie that drove its
 ``scan_out`` in the netlist.
 
-.. list-table:: Chains of the first netlist
+.. list-table:: Chains of the layout of this release
    :header-rows: 1
 
    * - Chains
@@ -367,118 +433,184 @@ tree). The last flop of each chain replaces the tie that drove its
 Placement
 ---------
 
-``flow/place.tcl`` repairs tie fan-out, places once to set the pins, then runs
-timing-driven and routability-driven global placement against the functional
-constraints at the slow corner, stitches the chains, buffers the ports,
-repairs slew, capacitance and fan-out, and legalizes. Tie cells keep one free
-site on each side, because a tie abutting some cells breaks the poly rule
-npc.2. Its flow settings are in ``flow/settings.tcl``.
+``flow/place.tcl`` repairs tie fan-out and blocks the pin strips and the south
+entry. It places once to set the pins, then runs timing-driven and
+routability-driven global placement against the functional constraints at the
+slow corner, stitches the chains and frees the strips. It then moves the
+clock generator to the ``clk_core`` pin, places the pin cells, buffers the
+ports, repairs slew, capacitance and fan-out, repairs setup with ideal clocks,
+and legalizes. Tie cells and ``and2_0`` keep one free site on each side at
+every legalization, because beside some cells (``and2_0`` beside ``buf_1``)
+they break the poly rule npc.2. The settings are in ``flow/settings.tcl``.
 
 Each cell is padded by one site during global placement at a target density of
-0.66. Without the padding the queues' compare logic packed so densely that a
-trial global route on met1 to met4 overflowed by 1,666 tracks. Trials on the
-first netlist, before the chains were stitched, gave:
+0.90 (``PLACE_DENSITY``). The padded cells take 81% of the free rows when
+global placement starts, and the timing-driven repair within it raises this to
+93%, so the 0.66 of release 1.0 lies far below what the placer accepts.
+Without the padding, at 0.85, global routing stopped with edges short of
+tracks (run record r05, trial B).
 
-.. list-table:: Placement settings tried (clock nets not yet built)
+.. list-table:: Regions at placement, layout of this release
    :header-rows: 1
 
-   * - Padding (sites)
-     - Density
-     - Overflow (tracks)
-     - Die above capacity
-     - Worst setup slack (ns)
-   * - 0
-     - 0.60
-     - 1,666
-     - 9.1%
-     - -2.001
-   * - 1
-     - 0.55
-     - 2,859
-     - 3.6%
-     - -2.104
-   * - 1
-     - 0.60
-     - 265
-     - 1.5%
-     - -1.539
-   * - 1
-     - 0.63
-     - 264
-     - 2.5%
-     - -1.409
-   * - 1
-     - 0.66
-     - 193
-     - 1.7%
-     - -1.418
-   * - 1
-     - 0.68
-     - 681
-     - 1.9%
-     - -1.091
-   * - 1
-     - 0.70
-     - 1,319
-     - 4.2%
-     - -0.647
-   * - 2
-     - 0.60
-     - 353
-     - 1.3%
-     - -1.309
+   * - Region
+     - Rows (um2)
+     - Filled
+   * - West zone
+     - 95,256
+     - 75.7%
+   * - South band
+     - 234,566
+     - 71.5%
+   * - South east end
+     - 175,989
+     - 73.8%
+   * - North band
+     - 222,639
+     - 75.6%
+   * - North east end
+     - 166,795
+     - 76.7%
+   * - All rows, strips and south entry included
+     - 937,428
+     - 72.1%
 
-.. list-table:: First placement, slow corner, ideal clocks
+The check measures its regions between the macro edges, so their rows differ
+slightly from the placeable regions above.
+
+.. list-table:: Placement of the layout of this release, slow corner, ideal clocks
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Utilization of the rows (cells, taps, scan twins, buffers)
-     - 54.8%
-   * - West zone, south band, south east end
-     - 60.4%, 55.3%, 53.4%
-   * - North band, north east end
-     - 52.1%, 56.6%
-   * - South opening, north opening
-     - 45.9%, 49.6%
    * - Worst setup slack ``clk_core``, ``clk_bank``, ``clk_stat``, ``hclk``
-     - -1.491, 3.578, 2.635, 6.879 ns
+     - 0.916, 2.892, 3.183, 7.991 ns
    * - Total negative setup slack
-     - -447.9 ns
+     - 0
    * - Worst removal slack (``hresetn``)
-     - -0.313 ns
-   * - Trial global route
-     - 285 tracks over capacity on 277 edges, 3.5% of the die above 100%
+     - 0.285 ns
 
-The ``clk_core`` misses are in the queues' one-cycle match and merge, which
-already missed by 3.1 ns in synthesis. The trial route still carries the four
-unbuilt clock nets (up to 3,976 pins each), which cross a tenth of the
-congested edges. The placer put most of the statistics unit in the west
-zone beside statistics macro 0, and the queues in the middle of both bands.
+Logic in the bands
+~~~~~~~~~~~~~~~~~~
+
+The placer keeps most units together in one stretch of a band. West to east,
+the north band of the layout of this release holds queue 2, engine 2, the
+burst FIFOs of banks 2 and 3 with the AHB-Lite slave between its two pin gaps,
+the statistics unit with its burst histogram, engine 3 and the run histogram.
+The south band holds queue 0, engine 0, queue 3, the burst FIFOs of banks 0
+and 1, queue 1 and engine 1. The west zone holds ingress at the descriptor
+pins and parts of queues 0 and 2. Queue 3 stands in the south band, away from
+its engine in the north band, and the descriptor broadcast from ingress runs
+about 2 mm along the south band to reach queues 3 and 1.
+
+Trial D (run record r05), on the same floorplan, routed 4.35 m of wire, as
+much as release 1.0's 4.34 m, and the layout of this release routed 4.32 m.
+The smaller outline therefore costs no wire, but the same wire must pass
+through bands about 160 um high. The largest classes of trial D's wire are
+listed below.
+
+.. list-table:: Routed wire by class, trial D
+   :header-rows: 1
+
+   * - Class
+     - Share
+   * - Within the queues
+     - 27%
+   * - Descriptor distribution from ingress
+     - 16%
+   * - Engines to their macros
+     - 12%
+   * - Within the engines
+     - 9.5%
 
 Routing and ECO
 ---------------
 
 ``flow/route.tcl`` routes globally on met1 to met4 with a 20% layer
-adjustment, repairs antennas, slew, load, setup and hold (0.15 ns margin at
-the fast corner) on the global routes, routes in detail, and then runs
-OpenROAD's antenna check on the routed layout, giving each listed pin two
-diodes and routing again, for at most two rounds.
+adjustment, repairs antennas, slew, load, setup and hold (0.15 ns margin) on
+the global routes, routes in detail, and then runs OpenROAD's antenna check on
+the routed layout, giving each listed pin two diodes and routing again, for at
+most two rounds.
 
-``flow/eco.tcl`` is the post-route ECO stage. It extracts the routed layout
-at the slow and fast corners with the kit's rules, as the final stage does,
-and times both modes. With no setup, hold, slew or capacitance violation it
-writes the layout on unchanged. Otherwise it repairs slew and load where a
-limit is broken, setup by sizing and pin swaps, and hold with delay cells,
-legalizes only the new and resized cells, routes their nets again, repeats
-the antenna rounds and extracts again. A round that lowers the worst setup or
-hold slack is not kept, because on full rows a new buffer can land far from
-its net. ``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` force a round. With a
-hold margin of 0.2 ns on the layout of ``5cb57cd`` it added 1,325 hold
-buffers, routed 2,593 nets again with no router violation and took under two
-minutes. On the closing layout of ``30dcba0`` it found nothing to change::
+.. list-table:: Routing of the layout of this release
+   :header-rows: 1
 
-   eco: no setup, hold, slew or capacitance violation, nothing to change
+   * - Figure
+     - Value
+   * - Global route, tracks over the adjusted capacity
+     - 10,688 on 7,790 gcell edges, none short of free tracks
+   * - Overflow by layer (met1, met2, met3, met4)
+     - 2,683, 507, 7,038, 460 tracks
+   * - Tightest gcell
+     - 137% near (910.8, 634.8) um, 11.7% of the die above 100%
+   * - After the route stage's repair
+     - 10,812 tracks on 8,098 gcell edges
+   * - Detailed route
+     - 0 violations, 0 antenna violations
+   * - Routed wire
+     - 4,319,139 um
+
+The overflow lies on the horizontal layers in the bands, where the queues
+stand. The bands are about 160 um high, and the queues' own wiring and the
+descriptor distribution, the two largest classes of wire, run along them. The
+tightest gcells lie in queue 3's stretch of the south band. The overflow
+counts only against the capacity that the 20% adjustment leaves, every edge
+still has free tracks, and detailed routing ends with no violation.
+
+``flow/eco.tcl`` is the post-route ECO stage. It extracts the routed layout at
+the slow and fast corners with the kit's rules, as the final stage does, and
+times both modes. With every worst slack at its margin and no slew or
+capacitance to mend it writes the layout on unchanged. Otherwise it runs
+rounds, at most four (``ECO_ROUNDS``), while a worst slack is short of its
+margin or a slew is within 10% of its limit. Each round repairs setup by
+sizing and pin swaps alone to a margin of 0.05 ns (``ECO_SETUP_MARGIN``), hold
+to 0 with buffers (``ECO_HOLD_MARGIN``), slews within 10% of their limit
+(``ECO_SLEW_MARGIN``) and broken capacitance limits. It legalizes the new and
+resized cells with all others locked, routes only the nets on cells that
+changed or moved, repeats the antenna rounds and extracts again. A round can
+leave new misses where a rerouted wire detours, so the rounds go on after one
+that made things worse, and the stage passes on the best round seen: the
+fewest violating checks, then the highest worst setup slack.
+
+Setup is mended without buffers, because on full rows a new buffer lands
+wherever a site is free, often far from its net (run record r05, trial A). The
+setup margin keeps the closing paths clear of the few picoseconds by which
+sign-off's extraction and the flow's can differ, and the slew margin covers a
+1.5 mm SRAM data input that sign-off's extraction read 5% slower than the
+flow's.
+
+.. list-table:: ECO stage on the layout of this release, extracted (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - Round 1, passed on
+   * - Worst setup slack, func at the slow corner
+     - 0.219
+     - 0.209
+   * - Violating checks (negative slacks, slews, loads)
+     - 0
+     - 0
+   * - Checks short of their margins
+     - 1 (four slews within 10% of the limit)
+     - 0
+   * - Worst hold slack, func and shift at the fast corner
+     - 0.140, 0.120
+     - 0.155, 0.142
+   * - Cells added or resized
+     -
+     - 10, four of them slew buffers
+   * - Nets routed again
+     -
+     - 17
+
+The routed layout met every slack, and one round mended the four slews near
+their limit. On a layout of the same floorplan with another clock tree (run
+record r07, trial H6) the stage began at -0.194 ns, its second round lowered
+the worst setup slack after the first had left three slews over the limit,
+and the fourth round, at +0.051 ns, was passed on. Every round routed with no
+router violation and no antenna fault, and the final stage measures +0.208 ns
+on its own extraction.
 
 Floorplan check
 ---------------
@@ -486,7 +618,10 @@ Floorplan check
 ``scripts/check_floorplan.py`` reads a DEF of the power grid stage or later,
 the flow settings and the LEF views, prints each check and exits non-zero on
 any miss or on an input that it cannot read. ``make check`` runs it on the
-placed DEF.
+power grid DEF, where it measures the outline, the macros, their supply and
+the starting utilization, and on the placed DEF, where it also measures the
+regions, the pins and the scan chains. Both pass every check on the layout of
+this release.
 
 .. list-table:: Checks
    :header-rows: 1
@@ -515,8 +650,8 @@ placed DEF.
      - the settings route signals on met1 to met4, and no signal wire is on
        another layer
    * - utilization
-     - before placement, cells at synthesis over all rows (pin strips
-       included) 56% to 57.5%; after placement, no region above 65%
+     - before placement, the cells at synthesis fill 56% to 57.5% of all rows
+       (pin strips included), and after placement no region is above 78%
    * - divider loads
      - the divider flops drive only their own next state and the data inputs
        of the two bypass muxes
@@ -525,11 +660,15 @@ placed DEF.
        chain 7 on ``hclk`` and the others on trees rooted at ``clk_core``, with
        a lockup latch wherever the tree changes, none ending on a synchronizer,
        and every scan flop in exactly one chain
+   * - scan enable
+     - after placement, ``scan_en`` reaches every scan flop through a buffer
+       tree, never inverted, with at most 64 loads a net
 
 A miss of the outline or the starting utilization that ``signoff/pending``
 lists under ``floorplan_outline`` or ``floorplan_utilization`` is printed as
 OPEN and does not fail the check. Before those rows were listed, the check
-failed on the power grid DEF of commit ``5cb57cd``::
+failed on the power grid DEF of commit ``5cb57cd``, the floorplan of release
+1.0::
 
    FAIL outline: die 2799.56 x 1748.96 um (4896318 um2), 1.601:1 against 1.6:1 within 1%
         die 4896318 um2 above 4580000 um2
@@ -543,3 +682,10 @@ turned to R270, and on a copy with one scan link cut::
         g_bank[0].u_engine.g_macro[0].u_head.u_sram is turned (E)
    FAIL scan chains: 8 chains from scan_in to scan_out, one clock tree each or a lockup latch between
         chain 0 breaks after 540 flops (0 scan loads)
+
+It failed on the placement of the trial that removed the synthesis buffers
+before placement (run record r07)::
+
+   FAIL utilization: 73.2% overall, no region above 78%
+        west zone at 79.8%
+        south east end at 78.2%

@@ -554,7 +554,7 @@ Size
 ----
 
 Utilization is the standard-cell area over the placeable rows, which are the
-core less the macros, their keep-outs and the routing-only strips and gaps.
+core less the macros, their keep-outs and the routing-only channels and gaps.
 The outline is a 1.6:1 rectangle, and the first netlist sets it.
 
 .. list-table:: Outline at the 56% target and as built
@@ -568,37 +568,29 @@ The outline is a 1.6:1 rectangle, and the first netlist sets it.
      - 526,939 um2
    * - Rows
      - 940,963 um2
-     - 1,258,597 um2
-   * - Macros, keep-outs, strips and gaps
-     - 3,541,844 um2
-     - 3,541,844 um2
+     - 937,428 um2
    * - Core
      - 2678.2 x 1673.8 um (4.48 mm2)
-     - 2779.32 x 1727.20 um (4.80 mm2)
+     - 2686.86 x 1670.08 um (4.49 mm2)
    * - Die, 10 um margin
      - 2698.2 x 1693.8 um (4.57 mm2)
-     - 2799.56 x 1748.96 um (4.90 mm2)
+     - 2707.10 x 1691.84 um (4,579,980 um2, 1.600:1)
    * - Starting utilization
      - 56%
-     - 41.9%
+     - 56.2%
 
 The 56% column divides the cell area by 0.56 to give the rows, adds the
-non-row area of the built core, and takes the 1.6:1 rectangle of that area.
-The die of that column, rounded up to 0.01 mm2, is the outline goal of the
-limits: a die of at most 4,580,000 um2. The built core is wider, because an
-edge row of five 256x32 macros with its gaps and openings needs 2778.9 um, so
-the built starting utilization is 41.9%, or 36.8% when the pin strips along
-the core edge (181,434 um2 of rows for the edge macros' tie cells and pin
-buffers) are counted, as the floorplan check now does. Scan, the clock trees,
-the pin buffers and timing repair raise the cell area to 741,589 um2 at the
-final stage.
+non-row area of the first built core (3,541,844 um2), and takes the 1.6:1
+rectangle of that area. Its die, rounded up to 0.01 mm2, is the outline goal
+of the limits: a die of at most 4,580,000 um2. The built die is the largest
+1.6:1 die within the goal on the site and row grid, and its rows are brought to
+56% by leaving routing-only channels along the band edges that face macro pins
+(*Benguela-SGA floorplan*, Outline). Scan, the clock trees, the pin buffers and
+timing repair raise the cell area to 698,321 um2 on the final layout
+(sign-off's figure), and the placed logic fills about 72% of the rows.
 
-Floorplans at the goal (a die of 2707.10 x 1691.84 um, rows solved to 56.2%)
-were tried and missed (*Benguela-SGA floorplan*, floorplans at the outline).
-There the placed logic fills about 72% of the rows, in bands 160 um high, and
-the best routed trial ended 0.015 ns short of setup, with its statistics tree
-at 4.067 ns against the 4.0 ns insertion limit. The outline goal and the
-starting utilization are open.
+Release 1.0 had a 4.90 mm2 die (2799.56 x 1748.96 um) at 36.8% starting
+utilization, because its macro rows kept openings for the pins.
 
 Protocol models
 ---------------
