@@ -8,16 +8,15 @@ merged into the chip's GDS. The ports and registers are in *Benguela-SGA
 interface*, the behaviour in *Benguela-SGA specification*.
 
 Figures in these notes come from the clean-checkout ``make signoff`` of
-commit ``30dcba0`` (run record r06, release 1.0), whose final DEF is the same,
-byte for byte, as that of the layout of commit ``5cb57cd`` (run record r04).
+commit ``316f5ae`` (run record r08, release 1.1).
 The tables that a script writes are included from ``doc/handoff/``, and
 ``make handoff-doc`` writes them again from the current build.
 
 Clocks
 ------
 
-``clk_core`` (100 MHz) comes from the chip clock unit and enters at the middle
-of the south edge. The block divides it by 2 and by 4 for its bank and
+``clk_core`` (100 MHz) comes from the chip clock unit and enters on the south
+edge, in the gap of the south macro row nearest the middle (x = 1619 um). The block divides it by 2 and by 4 for its bank and
 statistics clocks, and all three trees are built inside the block from the
 ``clk_core`` pin, so the chip delivers one clock there. ``hclk`` (40 MHz) is
 asynchronous to ``clk_core`` and enters on the north edge. Every crossing
@@ -37,10 +36,10 @@ following:
 
 - Balance the launching registers of the descriptor front end, and the
   registers that capture ``desc*_ready``, to the block's mean ``clk_core``
-  arrival (3.70 ns at ss_100C_1v60, 1.38 ns at ff_n40C_1v95), as seen from the
+  arrival (3.63 ns at ss_100C_1v60, 1.35 ns at ff_n40C_1v95), as seen from the
   common point of the chip tree. Every ns of difference is taken from the
   6.5 ns descriptor budget or from the hold margin.
-- Balance the AHB-Lite fabric's registers to the mean ``hclk`` arrival (0.70 ns
+- Balance the AHB-Lite fabric's registers to the mean ``hclk`` arrival (0.81 ns
   at ss_100C_1v60) in the same way.
 - Drive ``clk_core`` and ``hclk`` with a 50% duty cycle and a transition no
   slower than a ``sky130_fd_sc_hd__buf_4`` gives at the pin (0.13 ns on
@@ -48,7 +47,7 @@ following:
   block was timed.
 
 The Liberty views carry the clock insertion as clock tree path arcs. The
-latest is the tree's latest sink (3.78 ns at ss_100C_1v60), but the earliest
+latest is the tree's latest sink (3.87 ns at ss_100C_1v60), but the earliest
 is near zero, because the bank divider flop is clocked at the pin. A chip
 tree builder that balances to those arcs would take the divider flop as the
 block's earliest sink, so the chip balances to the mean arrival above.
@@ -111,26 +110,25 @@ and the chip's ring must meet them at their west and east ends. The ring's
 met5 stubs must therefore reach 10.12 um into the outline, over the
 abstract's met5 obstruction, onto each strap end. They are special wiring
 that the router does not check against that obstruction, so the chip's DRC on
-the merged GDS is the check. One strap of each net reaches only one edge
-(``VPWR`` near the south edge reaches the west, ``VGND`` near the north edge
-reaches the east). It can be joined at that end, and the block's IR check
-does not count on it.
+the merged GDS is the check. The lowest ``VPWR`` strap, near the south edge,
+reaches only the west edge and ends 36 um short of the east one. It can be
+joined at the west end, and the block's IR check feeds it there alone.
 
 .. list-table:: Supply estimate, func workload at tt_025C_1v80
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Power (sign-off ``power``, run record r04)
-     - 152.6 mW
+   * - Power (sign-off ``power``, run record r08)
+     - 151.5 mW
    * - Current per rail at 1.80 V
-     - 85 mA
-   * - Feed points per rail (both ends of 25 full straps)
-     - 50, about 1.7 mA each
+     - 84 mA
+   * - Feed points (strap ends on the core edge)
+     - 49 on ``VPWR``, 50 on ``VGND``, about 1.7 mA each
    * - Static IR drop inside the block, fed at the strap ends
-     - 0.54% (``VPWR``), 0.49% (``VGND``)
+     - 0.71% (``VPWR``), 0.61% (``VGND``)
    * - Drop left for the chip up to the strap ends, of the 3% limit
-     - 2.46% (``VPWR``), 2.51% (``VGND``)
+     - 2.29% (``VPWR``), 2.39% (``VGND``)
 
 The power rests on the SRAMs' typical-only views and on the macro budget of
 4 mW for each 256x32 and 3 mW for each 512x32, so it is an estimate.

@@ -1,14 +1,104 @@
-Benguela-SGA release 1.0
-========================
+Benguela-SGA release notes
+==========================
 
-Release 1.0 is the layout of commit ``30dcba0``, built by ``make signoff``
-from a clean checkout (run record ``runs/r06_release.rst``). Its figures are
-those of that run. The block is not signed off: the die misses the outline
-goal of the specification's limits, and the release run of the sign-off
-command fails on the items that stay open.
+Release 1.1
+-----------
+
+Release 1.1 is the layout of commit ``316f5ae``, built by ``make signoff``
+from a clean checkout (run record r08). Its figures are those of that run.
+The block is signed off on the specification's outline: the sign-off command
+ended with SIGNOFF PASS, and the flow checks, the scan shift and four-state
+simulations and the Liberty check passed.
+
+Changes from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Floorplan
+     - three macro rows with an opening in each edge row, 2799.56 x 1748.96 um
+     - three macro rows with 52 um gaps and no openings, 2707.10 x 1691.84 um
+       (*Benguela-SGA floorplan*)
+   * - Die, starting utilization
+     - 4,896,318 um2, 36.8%
+     - 4,579,980 um2, 56.2%
+   * - Region limit at placement
+     - 65%
+     - 78%, derived from the trials that routed
+   * - Clock trees
+     - root buffer by the placement estimate, synthesized bypass delay cells
+     - root buffer on the tree that ends earlier, bypass delay cells matched
+       to the divider at ss, no parity repeaters, strong pads at the taps,
+       leaf clusters of 50 (*Benguela-SGA clocking*)
+   * - ECO stage
+     - one round
+     - up to four rounds to a 0.05 ns setup margin and 10% slew margin,
+       passing on the best
+   * - IR feed points
+     - both ends of every strap
+     - strap ends on the core edge only
+   * - Setup, hold (sign-off)
+     - +0.292 ns, +0.064 ns
+     - +0.294 ns, +0.146 ns
+   * - Insertion, worst tree at ss
+     - 3.93 ns
+     - 3.873 ns
+   * - Static IR drop, VPWR and VGND
+     - 0.54%, 0.49%
+     - 0.71%, 0.61%
+   * - Global route overflow
+     - 2,377 tracks
+     - 10,688 tracks
+   * - Power (estimate)
+     - 152.6 mW
+     - 151.5 mW
+
+The RTL, the testbench, the constraints and the pin list are unchanged; the
+pins moved with the outline (*Benguela-SGA integration notes*, Pins).
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff``, clean checkout of ``316f5ae``
+     - SIGNOFF PASS: 29 passed, then the flow checks, the scan shift and
+       four-state simulations passed
+   * - ``signoff run signoff/benguela_sga.toml --release``
+     - SIGNOFF PASS: 30 passed, the record within 2% of
+       ``runs/signoff.csv``
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Global route overflow (``global_route_overflow``)
+     - 10,688 tracks over the 20%-adjusted capacity, none short of free
+       tracks; detailed routing clean
+     - At 56% starting utilization the placed logic fills 72% of the rows in
+       bands about 160 um high, where the queues' wiring runs (run record r07).
+   * - Surviving control mutants 107 and 109
+     - 18 of 20 control mutants caught (limit 14)
+     - Both corrupt only the count of an empty queue entry; their proofs of
+       invisibility did not finish (``make mutant-proofs`` fails).
+   * - SRAM views
+     - typical only
+     - Paths through the SRAMs and their power are estimates, derated 10%.
 
 Contents
---------
+~~~~~~~~
 
 The repository holds the RTL and its testbench, the reference model and the
 protocol models, the constraints of both modes, the synthesis, floorplan,
@@ -29,8 +119,16 @@ Hand-off files):
 
 None of these files is committed.
 
-Verdicts
---------
+Release 1.0
+-----------
+
+Release 1.0 is the layout of commit ``30dcba0``, built by ``make signoff``
+from a clean checkout (run record r06), on the 4.90 mm2 floorplan. It was
+not signed off: the die missed the outline goal of the specification's
+limits, and the release run of the sign-off command failed on it.
+
+Verdicts of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +143,8 @@ Verdicts
        most 4,580,000 um2); the figures were within the record's 2% of
        ``runs/signoff.csv``
 
-Open items
-----------
+Open items of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

@@ -180,6 +180,86 @@ the 20% layer adjustment leaves. Area is the standard-cell area.
      - 0
      - 0.706
      - r06_release
+   * - outline trial H1
+     - trial D's scripts on ``2d4ee8f``
+     - final, ECO
+     - +0.016
+     - 0
+     - +0.142
+     - 10,579 tracks (last pass)
+     - 0
+     - 
+     - r07_outline_closure
+   * - outline trial H2
+     - trial D's scripts on ``2d4ee8f``
+     - final, ECO, sign-off (FAIL: clocks, electrical)
+     - +0.076
+     - 0
+     - +0.156
+     - 10,928 tracks
+     - 0
+     - 
+     - r07_outline_closure
+   * - outline trial H3
+     - trial D's scripts on ``2d4ee8f``
+     - clock tree (stopped)
+     - +0.540 (tree stage)
+     - 0
+     - 
+     - 
+     - 
+     - 
+     - r07_outline_closure
+   * - outline trial H4
+     - trial D's scripts on ``2d4ee8f``
+     - placement (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r07_outline_closure
+   * - outline trial H5
+     - trial D's scripts on ``2d4ee8f``
+     - final, ECO, sign-off (FAIL: clock slew)
+     - +0.051
+     - 0
+     - 
+     - 10,527 tracks
+     - 0
+     - 
+     - r07_outline_closure
+   * - outline trial H6
+     - trial D's scripts on ``2d4ee8f``
+     - final, ECO, sign-off (FAIL: clock slew)
+     - +0.050
+     - 0
+     - +0.124
+     - 10,762 tracks
+     - 0
+     - 
+     - r07_outline_closure
+   * - outline trial H7
+     - ``316f5ae``
+     - final, ECO
+     - +0.208
+     - 0
+     - +0.155
+     - 10,688 tracks
+     - 0
+     - 
+     - r07_outline_closure
+   * - make signoff, clean checkout, release 1.1
+     - ``316f5ae``
+     - sign-off, all checks, SIGNOFF PASS
+     - +0.294
+     - 0
+     - +0.146
+     - 10,688 tracks
+     - 0
+     - 0.698
+     - r08_release_1_1
 
 CI run time
 -----------

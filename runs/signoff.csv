@@ -10,16 +10,16 @@ benguela_sga,bench_throughput_mps,200
 benguela_sga,bench_throughput_random_mps,200
 benguela_sga,bench_workload_end_ns,41725
 benguela_sga,bench_workload_start_ns,21255
-benguela_sga,cell_area_um2,705787
-benguela_sga,core_area_um2,4.80044e+06
-benguela_sga,die_area_um2,4.89632e+06
-benguela_sga,excepted_endpoints,21444
+benguela_sga,cell_area_um2,698321
+benguela_sga,core_area_um2,4.34841e+06
+benguela_sga,die_area_um2,4.57998e+06
+benguela_sga,excepted_endpoints,21446
 benguela_sga,exceptions,16
-benguela_sga,hold_slack_ns,0.06381
+benguela_sga,hold_slack_ns,0.146162
 benguela_sga,max_delays_ns,75
 benguela_sga,period_ns,10
-benguela_sga,power_mw,152.602
-benguela_sga,setup_slack_ns,0.29183
+benguela_sga,power_mw,151.542
+benguela_sga,setup_slack_ns,0.293567
 benguela_sga,synth_cells,57012
-benguela_sga,timed_endpoints,51014
-benguela_sga,wire_length_um,4.34213e+06
+benguela_sga,timed_endpoints,51015
+benguela_sga,wire_length_um,4.31914e+06
