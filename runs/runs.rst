@@ -282,3 +282,8 @@ landing's own CI reported.
      - ECO stage between routing and the final database, hand-off folder and
        Liberty check (outside CI), floorplan check of the outline
      - 845 s (clean clone); 775 s at ``9634819``, the release documents on top
+   * - ``c6cae3a`` (run records r07, r08)
+     - the outline floorplan, clock trees and ECO rounds of release 1.1, and
+       the floorplan check on the power-grid stage's DEF
+     - 832 s (clean clone, 9 of 9 steps passed; the flow to the final
+       database 448 s)

@@ -141,8 +141,8 @@ The test command, which CI runs:
 
 It runs the reference model's tests; `make bench` (sign-off's lock, design,
 bench, coverage and mutants checks); the flow at full size through detailed
-routing, the ECO stage and the final database (`make final`), in 14 minutes
-on 4 threads at commit `b80450b` (runs/runs.rst, CI run time); the flow's own checks on the
+routing, the ECO stage and the final database (`make final`), in 7.5 minutes
+on 4 threads at commit `c6cae3a` (runs/runs.rst, CI run time); the flow's own checks on the
 routed layout (`make flow-check`: unconstrained endpoints, constraints that
 match nothing, macros, supply pins, unrouted nets, router and antenna
 violations, and negative slack that `signoff/pending` does not list); the
