@@ -205,8 +205,8 @@ the slow corner, and the registers saw 0.257 ns at the slow corner and 171 ps
 at the typical corner, against the 150 ps that sign-off allows on clock pins
 at typical. A sink slew limit given to the tree builder changed nothing there,
 because the builder's estimate on that net (0.146 ns) was already under its
-aim. The pads that the balance puts last in front of a tap cell are therefore
-no weaker than a ``clkbuf_4`` (see Balance).
+aim. The cell right in front of a tap cell is therefore never a delay cell or
+a buffer weaker than a ``clkbuf_4`` (see Balance).
 
 Balance
 -------
@@ -221,8 +221,11 @@ Each tap is measured by the mean arrival at its registers and macros, and the
 early taps get delay in front of the tap cell: first ``clkdlybuf4s50_1``
 cells, then ``clkbuf_4`` cells, each tap's pad delay learnt from its previous
 round, and last a single ``clkbuf_4``, ``clkbuf_8`` or ``clkbuf_16``, whichever
-comes nearest. Delay at the taps
-leaves the skew of each local tree as built, and one target for all three
+comes nearest. A tap that a delay cell would still feed directly gets a
+``clkbuf_8`` between them before that last pad, because the delay cell's weak
+output gave one tap cell a 0.40 ns input edge at typical and its registers
+156 ps. One tap of this release needed it. Delay at the taps leaves the skew
+of each local tree as built, and one target for all three
 trees makes the divided trees land on the root's edges. Padded taps aim
 0.2 ns short of the latest tap, because the wiring between pads, which the
 placement estimate misses, added up to 0.3 ns after routing on a run without
