@@ -113,6 +113,13 @@ ingress skid buffer could not take another pair of descriptors because a queue
 has fewer than four free entries. Descriptors of one lane are processed in their order
 of acceptance. When both lanes are accepted in one cycle, lane 0 goes first.
 
+Ingress keeps one copy of the push words (index, sequence number and resync
+flag of both lanes) for each bank, next to that bank's queue. A copy loads
+only in a cycle that forwards a descriptor to its bank, so the queues see no
+change of their push words in idle cycles or in cycles that serve other
+banks. The two push valid flags of each bank load in every cycle, so a lane
+that does not go to the bank carries valid low there.
+
 Range arithmetic
 ----------------
 
@@ -318,6 +325,49 @@ After ``rst_n`` the engine writes a cleared head word (valid bit clear) to
 each of its flows, 256 bank cycles (with two banks, both head macros at once),
 before it takes any range.
 
+Macro accesses
+~~~~~~~~~~~~~~
+
+Each macro port is clocked only in the bank or statistics cycles in which it
+is accessed (see Clock gating), so every access below costs one clock edge at
+that port and an idle port costs none.
+
+.. list-table:: Accesses of the bank macros, per update
+   :header-rows: 1
+
+   * - Macro
+     - Read (port 1)
+     - Write (port 0)
+   * - Head
+     - at each issue
+     - at each update, and at each sweep cycle after ``rst_n``
+   * - Range list A
+     - at each issue
+     - unless the flow is valid, is not resynchronized, held no range, and
+       the range starts at the head, lies wholly behind it or jumps the
+       window
+   * - Range list B
+     - at each issue
+     - unless the flow is valid, is not resynchronized and held at most one
+       range
+
+Ranges are packed from slot 0, so word A of a valid flow with no stored range
+stays zero when the range starts at the head (it advances the head), lies
+wholly behind the head or jumps the window. Other updates of such a flow
+write word A even where it stays zero (an immediate age-out), so that the
+enable settles early. Word B changes only when the flow held two or more
+ranges, since one update adds at most one range. A flow that starts (valid
+bit clear, or a resync) writes both words, because its list words are left
+from an earlier life of the flow or from power-up and are not cleared by the
+sweep. A replayed update
+reads again at its second issue, as the pipeline above requires.
+
+A counter macro is read at each slot (an event or a host access to a flow of
+its pipeline) and written at each event, each clear and each sweep cycle. A
+host read without a clear writes nothing.
+
+None of this changes what is seen at the ports.
+
 Burst FIFO
 ~~~~~~~~~~
 
@@ -460,6 +510,53 @@ delay cell (``sky130_fd_sc_hd__clkdlybuf4s25_1``) close to the divider flop's
 clock-to-output, and the core clock passes the same delay cell and a mux of
 the same cell with its select tied, so the three trees start alike in both
 modes.
+
+Clock gating
+~~~~~~~~~~~~
+
+Registers and macro ports that hold in most cycles are clocked through
+``sga_clock_gate`` cells. Each gate's enable is a register output or a few
+gates from registers, so it settles early in the cycle, and each gate's test
+enable is ``scan_en``, so that scan shift opens every gate. A gate over
+registers with an asynchronous reset is also open while that reset is
+asserted.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Count
+     - Clocks
+     - Open in a cycle with
+   * - ``g_bank[N].u_queue.u_queue_gate``
+     - ``clk_core``
+     - one per bank
+     - the 16 entries, the age order and the free count of the queue
+     - a push to the bank, or any entry queued (a drain needs one)
+   * - ``u_stats.u_burst_histogram.u_bin_gate``, ``u_stats.u_run_histogram.u_bin_gate``
+     - ``clk_stat``
+     - 2
+     - the 32 bins
+     - an increment or a host clear of a bin
+   * - ``u_write_gate`` of each SRAM wrapper
+     - the macro's
+     - 14
+     - port 0 (``clk0``)
+     - a write
+   * - ``u_read_gate`` of each SRAM wrapper
+     - the macro's
+     - 14
+     - port 1 (``clk1``)
+     - a read
+
+A gated register group gives the same values as one clocked in every cycle
+wherever they are read. In a closed cycle a queue has no push and no drain,
+so no entry changes, and a free entry's words are not read. A macro whose
+read port is not clocked holds its read data. The engines' pipeline
+registers, the burst FIFO words, the drain registers, the statistics slot
+registers and the ingress push words keep their enables without a gate (see
+the clocking document for the reason).
 
 Core logic learns the bank phase from a toggle flop on the bank tree, sampled
 by a core register. The two are equal in the core cycle that ends at a bank

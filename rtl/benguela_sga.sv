@@ -41,9 +41,9 @@ module benguela_sga #(
   logic sweep_done;
   logic [NUM_BANKS-1:0][4:0] queue_free;
   logic [NUM_BANKS-1:0][1:0] push_valid;
-  logic [1:0][INDEX_BITS-1:0] push_index;
-  logic [1:0][15:0] push_seq;
-  logic [1:0] push_resync;
+  logic [NUM_BANKS-1:0][1:0][INDEX_BITS-1:0] push_index;
+  logic [NUM_BANKS-1:0][1:0][15:0] push_seq;
+  logic [NUM_BANKS-1:0][1:0] push_resync;
   logic [31:0] error_drops;
 
   logic [NUM_BANKS-1:0] drain_valid;
@@ -142,10 +142,11 @@ module benguela_sga #(
     ) u_queue (
       .clk_core_tree  (clk_core_tree),
       .rst_core_n     (rst_core_n),
+      .scan_en        (scan_en),
       .push_valid     (push_valid[bank]),
-      .push_index     (push_index),
-      .push_seq       (push_seq),
-      .push_resync    (push_resync),
+      .push_index     (push_index[bank]),
+      .push_seq       (push_seq[bank]),
+      .push_resync    (push_resync[bank]),
       .free_count     (queue_free[bank]),
       .bank_edge_next (bank_edge_next),
       .drain_valid    (drain_valid[bank]),
@@ -162,6 +163,7 @@ module benguela_sga #(
     ) u_engine (
       .clk_bank     (clk_bank),
       .rst_bank_n   (rst_bank_n),
+      .scan_en      (scan_en),
       .drain_valid  (drain_valid[bank]),
       .drain_index  (drain_index[bank]),
       .drain_seq    (drain_seq[bank]),

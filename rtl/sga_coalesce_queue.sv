@@ -3,6 +3,7 @@ module sga_coalesce_queue #(
 ) (
   input  logic                       clk_core_tree,
   input  logic                       rst_core_n,
+  input  logic                       scan_en,
   input  logic [1:0]                 push_valid,
   input  logic [1:0][INDEX_BITS-1:0] push_index,
   input  logic [1:0][15:0]           push_seq,
@@ -140,6 +141,20 @@ module sga_coalesce_queue #(
     drain_move = drain_load & ~queue_empty;
   end
 
+  // clock gate
+  // The entries change only with a push or a drain, and a drain needs an
+  // entry. The enable is taken from core registers alone, so that its path
+  // stays within the core tree. The gate stays open in reset, so that a reset
+  // that starts low still clears the entries in simulation.
+  logic queue_clk;
+
+  sga_clock_gate u_queue_gate (
+    .clk         (clk_core_tree),
+    .enable      ((|push_valid) | ~queue_empty | ~rst_core_n),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
   // entry next state
   // A free entry takes its lane's words whether or not the lane creates, so
   // that the late create terms only reach the valid and newest bits.
@@ -206,7 +221,7 @@ module sga_coalesce_queue #(
   end
 
   // entries
-  always_ff @(posedge clk_core_tree or negedge rst_core_n) begin
+  always_ff @(posedge queue_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       entry_valid <= '0;
       entry_newest <= '0;
@@ -233,7 +248,7 @@ module sga_coalesce_queue #(
     second_tail = create0 ? age_tail + 4'd1 : age_tail;
   end
 
-  always_ff @(posedge clk_core_tree or negedge rst_core_n) begin
+  always_ff @(posedge queue_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       age_order <= '0;
       age_head <= '0;
@@ -263,7 +278,7 @@ module sga_coalesce_queue #(
     free_after_drain = drain_move ? free_count + 5'd1 : free_count;
   end
 
-  always_ff @(posedge clk_core_tree or negedge rst_core_n) begin
+  always_ff @(posedge queue_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       free_count <= 5'd16;
     end else if (create0 & create1) begin

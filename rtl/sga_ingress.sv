@@ -14,9 +14,9 @@ module sga_ingress #(
   input  logic                          sweep_done,
   input  logic [NUM_BANKS-1:0][4:0]     queue_free,
   output logic [NUM_BANKS-1:0][1:0]     push_valid,
-  output logic [1:0][INDEX_BITS-1:0]    push_index,
-  output logic [1:0][15:0]              push_seq,
-  output logic [1:0]                    push_resync,
+  output logic [NUM_BANKS-1:0][1:0][INDEX_BITS-1:0] push_index,
+  output logic [NUM_BANKS-1:0][1:0][15:0] push_seq,
+  output logic [NUM_BANKS-1:0][1:0]     push_resync,
   output logic [31:0]                   error_drops
 );
 
@@ -171,25 +171,48 @@ module sga_ingress #(
     end
   end
 
-  // push registers, slot 0 from lane 0
+  // push valid, slot 0 from lane 0
   always_ff @(posedge clk_core_tree or negedge rst_core_n) begin
     if (!rst_core_n) begin
       push_valid <= '0;
-      push_index <= '0;
-      push_seq <= '0;
-      push_resync <= '0;
     end else begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         for (int lane = 0; lane < 2; lane++) begin
           push_valid[bank][lane] <= forward & head[lane].push & (head[lane].flow[BANK_BITS-1:0] == BANK_BITS'(bank));
         end
       end
-      for (int lane = 0; lane < 2; lane++) begin
-        push_index[lane] <= head[lane].flow[9:BANK_BITS];
-        push_seq[lane] <= head[lane].seq;
-        push_resync[lane] <= head[lane].resync;
+    end
+  end
+
+  // push words
+  // Each queue has its own copy, loaded only when a descriptor goes to that
+  // bank, so the words of idle cycles and of other banks never reach its
+  // compares.
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_push
+    logic                       push_load;
+    logic [1:0][INDEX_BITS-1:0] index;
+    logic [1:0][15:0]           seq;
+    logic [1:0]                 resync;
+
+    assign push_load = forward & ((head[0].push & (head[0].flow[BANK_BITS-1:0] == BANK_BITS'(bank))) | (head[1].push & (head[1].flow[BANK_BITS-1:0] == BANK_BITS'(bank))));
+
+    always_ff @(posedge clk_core_tree or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        index <= '0;
+        seq <= '0;
+        resync <= '0;
+      end else if (push_load) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          index[lane] <= head[lane].flow[9:BANK_BITS];
+          seq[lane] <= head[lane].seq;
+          resync[lane] <= head[lane].resync;
+        end
       end
     end
+
+    assign push_index[bank] = index;
+    assign push_seq[bank] = seq;
+    assign push_resync[bank] = resync;
   end
 
 endmodule

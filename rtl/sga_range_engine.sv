@@ -6,6 +6,7 @@ module sga_range_engine #(
 ) (
   input  logic                  clk_bank,
   input  logic                  rst_bank_n,
+  input  logic                  scan_en,
   input  logic                  drain_valid,
   input  logic [INDEX_BITS-1:0] drain_index,
   input  logic [15:0]           drain_seq,
@@ -100,7 +101,10 @@ module sga_range_engine #(
 
   logic [MACROS-1:0]       read_enable;
   logic [MACROS-1:0]       head_write_enable;
-  logic [MACROS-1:0]       list_write_enable;
+  logic [MACROS-1:0]       list_a_write_enable;
+  logic [MACROS-1:0]       list_b_write_enable;
+  logic                    list_a_kept;
+  logic                    list_b_kept;
   logic [MACROS-1:0][31:0] head_read;
   logic [MACROS-1:0][31:0] list_a_read;
   logic [MACROS-1:0][31:0] list_b_read;
@@ -224,10 +228,12 @@ module sga_range_engine #(
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     assign read_enable[m] = issue && macro_of(issue_range.index) == m;
     assign head_write_enable[m] = !sweep_done || (stage2_valid && macro_of(stage2_range.index) == m);
-    assign list_write_enable[m] = stage2_valid && macro_of(stage2_range.index) == m;
+    assign list_a_write_enable[m] = stage2_valid && macro_of(stage2_range.index) == m && (starting || !list_a_kept);
+    assign list_b_write_enable[m] = stage2_valid && macro_of(stage2_range.index) == m && (starting || !list_b_kept);
 
     sga_sram_256x32 u_head (
       .clk     (clk_bank),
+      .scan_en (scan_en),
       .rd_en   (read_enable[m]),
       .rd_addr (issue_range.index[7:0]),
       .rd_data (head_read[m]),
@@ -239,10 +245,11 @@ module sga_range_engine #(
 
     sga_sram_256x32 u_list_a (
       .clk     (clk_bank),
+      .scan_en (scan_en),
       .rd_en   (read_enable[m]),
       .rd_addr (issue_range.index[7:0]),
       .rd_data (list_a_read[m]),
-      .wr_en   (list_write_enable[m]),
+      .wr_en   (list_a_write_enable[m]),
       .wr_addr (stage2_range.index[7:0]),
       .wr_mask (4'hf),
       .wr_data (next_state.list[1:0])
@@ -250,10 +257,11 @@ module sga_range_engine #(
 
     sga_sram_256x32 u_list_b (
       .clk     (clk_bank),
+      .scan_en (scan_en),
       .rd_en   (read_enable[m]),
       .rd_addr (issue_range.index[7:0]),
       .rd_data (list_b_read[m]),
-      .wr_en   (list_write_enable[m]),
+      .wr_en   (list_b_write_enable[m]),
       .wr_addr (stage2_range.index[7:0]),
       .wr_mask (4'hf),
       .wr_data (next_state.list[3:2])
@@ -453,6 +461,14 @@ module sga_range_engine #(
   end
 
   assign replay = stage2_valid && !starting && jump_stored;
+
+  // list words that are zero before and after an update are not written
+  // again. Lists are packed from slot 0, so with no stored range word A stays
+  // zero when the range starts at the head or is not merged, and word B fills
+  // only from two stored ranges on. A starting flow always writes both,
+  // because its words are left from before.
+  assign list_a_kept = !listed && (advance || late_whole || jump);
+  assign list_b_kept = !used[1];
 
   // burst event
   assign event_valid = stage2_valid && !starting && declare;

@@ -250,6 +250,7 @@ module sga_stats #(
 
     sga_sram_512x32 u_counters (
       .clk(clk_stat),
+      .scan_en(scan_en),
       .rd_en(select_valid[pipe]),
       .rd_addr(select_address[pipe]),
       .rd_data(read_data[pipe]),
