@@ -136,17 +136,22 @@ Taps. The register and macro clock pins of each tree are grouped by regions of
 (the south band within y = 350 to 700 um, the north band within y = 1,050 to
 1,400 um). A region with fewer than 20 pins joins the nearest large region
 within 300 um, or else stays a tap of its own, as the lone SRAM clock pins do.
-Each histogram clock gate is a tap of its own. It is sized up to
-``sdlclkp_4`` and moved to the centre of its 1,024 registers before the taps
-are formed, because it drives the deepest local tree, which is shortest from
-there. The three trees have 46 taps in all (13 core, 23 bank and 10
-statistics).
+Every clock gate drives its registers or macro pin as a leaf of the tree.
+A gate whose registers spread over several regions is copied, one copy for
+each region of its registers, with the same enable and test enable, and each
+gate or copy is sized up to ``sdlclkp_4`` and moved to the centre of its own
+registers, where the tree under it is shortest. One gate placed at the
+centre of an engine's 560 registers had a local tree six levels and 1.6 ns
+deep. Gates and copies with 300 registers or more (parts of a queue's
+entries and of a histogram's bins) hang on the root inverter, because their
+local trees are the deepest. The others, among them the SRAM port gates that
+each drive one clock pin, are taps of the trunk like any region.
 
 Trunks. Each trunk starts at a ``clkinv_16`` beside its root mux. The taps are
 split in four, twice in two along the longer side, with a ``clkinv_16`` at
-the middle of each group, until a node reaches three taps or fewer. The clock
-gates hang on the root inverter, so that their local trees, four levels and
-about 0.71 ns deep below the gate at the slow corner, start early. Every trunk
+the middle of each group, until a node reaches six taps or fewer. The large
+clock gates hang on the root inverter, so that their local trees start early.
+Every trunk
 wire is repeated by a ``clkinv_16`` each 1,000 um, nearer where a driver has
 several branches. An inverter stage takes about 0.25 ns at the slow corner
 against about 0.45 ns for a buffer over the same wire.

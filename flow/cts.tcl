@@ -62,55 +62,20 @@ proc center {iterms} {
   return [list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]]
 }
 
-# clock gates
-# Each gate clocks a whole histogram, the deepest local tree, so it takes the strongest size of its cell
-# and stands at the centre of its registers, where the tree under it is shortest.
-setting CTS_GATE_CELL sky130_fd_sc_hd__sdlclkp_4
-foreach inst [$block getInsts] {
-  if {[is_clock_gate $inst] && [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
-    $inst swapMaster [$db findMaster $CTS_GATE_CELL]
-    set sinks [lsearch -all -inline -not -exact [[[output_iterm $inst] getNet] getITerms] [output_iterm $inst]]
-    $inst setLocation {*}[center $sinks]
-  }
-}
-
-proc add_cell {name master location input_net} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation {*}$location
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_clk]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input_net
-  [output_iterm $inst] connect $net
-  return $inst
-}
-
-# taps by region
-# a region with few pins joins the nearest large one within reach, or else stays a tap of its own;
-# clock gates are taps of their own
+# regions
+# a region with few pins joins the nearest large one within reach, or else stays one of its own
 setting CTS_TAP_WIDTH 400
 setting CTS_TAP_HEIGHT 350
 setting CTS_TAP_MINIMUM 20
 setting CTS_TAP_REACH 300
 
-set taps [dict create]
-dict for {tree mux} $roots {
-  set root_net [[output_iterm $mux] getNet]
+proc regions_of {iterms} {
+  global CTS_TAP_WIDTH CTS_TAP_HEIGHT CTS_TAP_MINIMUM CTS_TAP_REACH dbu
   set regions [dict create]
-  foreach iterm [$root_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    $iterm disconnect
-    if {[is_clock_gate [$iterm getInst]]} {
-      dict lappend taps $tree [list [lrange [$iterm getAvgXY] 1 2] [list $iterm]]
-      continue
-    }
+  foreach iterm $iterms {
     lassign [$iterm getAvgXY] - x y
     dict lappend regions [list [expr {int($x / $dbu / $CTS_TAP_WIDTH)}] [expr {int($y / $dbu / $CTS_TAP_HEIGHT)}]] $iterm
   }
-
   set large [dict filter $regions script {key pins} {expr {[llength $pins] >= $CTS_TAP_MINIMUM}}]
   dict for {key pins} $regions {
     if {[dict exists $large $key]} {
@@ -129,15 +94,94 @@ dict for {tree mux} $roots {
       dict set large $key $pins
     }
   }
-  dict for {key pins} $large {
+  return $large
+}
+
+# clock gates
+# Every gate drives its registers as a leaf of the tree, in the strongest size of its cell. A gate whose
+# registers spread over several regions is cloned, one copy for each region with the same enable and
+# test enable, because one gate at their centre had a local tree six levels and 1.6 ns deep below it
+# (an engine's 560 registers). Each gate or copy then stands at the centre of its registers. One with
+# a deep local tree, over 300 registers or more, hangs on the root inverter, so that its tree starts
+# early; the others are taps of the trunk like a region.
+setting CTS_GATE_CELL sky130_fd_sc_hd__sdlclkp_4
+setting CTS_ROOT_GATE_SINKS 300
+set gate_count 0
+set copy_count 0
+set root_gates {}
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst] || ![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  $inst swapMaster [$db findMaster $CTS_GATE_CELL]
+  incr gate_count
+  set output [output_iterm $inst]
+  set sinks [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
+  set index 0
+  dict for {key pins} [regions_of $sinks] {
+    set gate $inst
+    if {$index} {
+      set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$index]
+      foreach pin {CLK GATE SCE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$gate getName]_clk]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copy_count
+    }
+    $gate setLocation {*}[center $pins]
+    $gate setPlacementStatus PLACED
+    if {[llength $pins] >= $CTS_ROOT_GATE_SINKS} {
+      lappend root_gates [$gate getName]
+    }
+    incr index
+  }
+}
+puts "clock gates: $gate_count, with $copy_count copies, [llength $root_gates] on the root"
+
+proc add_cell {name master location input_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_clk]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [output_iterm $inst] connect $net
+  return $inst
+}
+
+# taps by region
+# clock gates are taps of their own
+set taps [dict create]
+dict for {tree mux} $roots {
+  set root_net [[output_iterm $mux] getNet]
+  set pins {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    $iterm disconnect
+    if {[is_clock_gate [$iterm getInst]]} {
+      dict lappend taps $tree [list [lrange [$iterm getAvgXY] 1 2] [list $iterm]]
+    } else {
+      lappend pins $iterm
+    }
+  }
+  dict for {key pins} [regions_of $pins] {
     dict lappend taps $tree [list [center $pins] $pins]
   }
 }
 
 # trunks
 # The trunks repeat with inverters, because an inverter stage takes about half the time of a buffer at
-# the slow corner. The clock gates hang on the root, since their local trees are the deepest.
-setting CTS_TRUNK_FANOUT 3
+# the slow corner.
+setting CTS_TRUNK_FANOUT 6
 setting CTS_TRUNK_SEGMENT 1000
 setting CTS_ROOT_INVERTER sky130_fd_sc_hd__clkinv_16
 setting CTS_TRUNK_INVERTER sky130_fd_sc_hd__clkinv_16
@@ -288,7 +332,7 @@ proc build_trunk {net parity point taps direct name} {
     lassign $branch kind item
     if {$kind eq "tap"} {
       set gate [is_clock_gate [[lindex $item 1 0] getInst]]
-      lassign [run_wire $net $parity $point [lindex $item 0] $first ${name}_$index [expr {$gate ? "" : 1}]] end_net end_parity
+      lassign [run_wire $net $parity $point [lindex $item 0] $first ${name}_$index [expr {$gate ? 0 : 1}]] end_net end_parity
       add_tap $end_net $end_parity $item [string map {ctrunk ctap} $name]_$index
     } else {
       set to [middle $item]
@@ -307,7 +351,7 @@ dict for {tree mux} $roots {
   set gates {}
   set regions {}
   foreach tap [dict get $taps $tree] {
-    if {[is_clock_gate [[lindex $tap 1 0] getInst]]} {
+    if {[[[lindex $tap 1 0] getInst] getName] in $root_gates} {
       lappend gates $tap
     } else {
       lappend regions $tap
@@ -406,7 +450,7 @@ proc add_pad {pin master} {
   set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set location [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
-  set name [string map {. _ / _} [$inst getName]]_pad
+  set name [string map {. _ / _ [ _ ] _} [$inst getName]]_pad
   return [insert_buffer -buffer_cell $master -load_pins [get_pins $pin] -location $location -buffer_name $name -net_name ${name}_clk]
 }
 
@@ -456,6 +500,10 @@ set_dont_touch $root_cells
 
 set arrivals [tap_arrivals]
 set target [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $CTS_PAD_ALLOWANCE}]
+# the latest taps, for the log
+foreach {pin time} [lrange [lsort -real -decreasing -stride 2 -index 1 $arrivals] 0 15] {
+  puts [format "late tap: %.3f ns at %s, %d sinks" $time $pin [llength [dict get $tap_sinks $pin]]]
+}
 puts [format "clock taps: %d, arrivals %.3f to %.3f ns" [dict size $arrivals] [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
 
 # Whole pads come in rounds, first delay cells and then buffers, each tap's pad delay learnt from its
