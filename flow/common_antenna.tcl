@@ -1,11 +1,16 @@
 # The router's own check counts a diode's area as gate area, and passed nets that OpenROAD's rules,
 # which sign-off applies, find over. OpenROAD scans the routed layout, and each pin that it lists gets
-# diodes beside it, which raise the ratio that the rule allows. Other cells stay locked while the
-# diodes are legalized, and the router then wires the changed nets.
+# diodes beside it, which raise the ratio that the rule allows. A pin still listed after its diodes
+# gets a buffer beside it instead, which leaves the pin a short wire of its own: two diodes left a
+# statistics macro's address pin at a ratio of 6,109 against the 4,521 allowed. Other cells stay
+# locked while the new cells are legalized, and the router then wires the changed nets.
 setting ANTENNA_DIODES_PER_PIN 2
+setting ANTENNA_BUFFER sky130_fd_sc_hd__buf_4
 set diode_master [[ord::get_db] findMaster $ANTENNA_DIODE]
 set block [ord::get_db_block]
-for {set round 0} {$round < 2} {incr round} {
+set dbu [$block getDbUnitsPerMicron]
+set diode_pins {}
+for {set round 0} {$round < 3} {incr round} {
   write_def $results/scan.def
   set scan $results/reports/antenna_scan_$round.txt
   exec env SCAN_DEF=$results/scan.def SCAN_REPORT=$scan $::env(OPENROAD) -exit -no_splash -threads 4 \
@@ -22,8 +27,12 @@ for {set round 0} {$round < 2} {incr round} {
     break
   }
 
+  if {$round == 2} {
+    error "antenna scan: [llength $pins] pins still break the rule after diodes and buffers"
+  }
   global_route -start_incremental
   set diodes {}
+  set buffers 0
   foreach pin $pins {
     set plain [string map {\\ ""} $pin]
     set slash [string last / $plain]
@@ -36,6 +45,19 @@ for {set round 0} {$round < 2} {incr round} {
     }
     set iterm [$inst findITerm [string range $plain [expr {$slash + 1}] end]]
     set box [$iterm getBBox]
+    if {$plain in $diode_pins} {
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      set name ${antenna_prefix}antenna_${round}_buffer$buffers
+      insert_buffer -buffer_cell $ANTENNA_BUFFER -load_pins [get_pins [string map {[ \\[ ] \\]} $plain]] \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+        -buffer_name $name -net_name ${name}_net
+      incr buffers
+      continue
+    }
+    lappend diode_pins $plain
     for {set index 0} {$index < $ANTENNA_DIODES_PER_PIN} {incr index} {
       set diode [odb::dbInst_create $block $diode_master ${antenna_prefix}antenna_${round}_[llength $diodes]]
       $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -58,5 +80,5 @@ for {set round 0} {$round < 2} {incr round} {
   }
   global_route -end_incremental
   detailed_route -output_drc $results/reports/drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
-  puts "antenna diodes, round $round: [llength $diodes] on [llength $pins] pins"
+  puts "antenna diodes, round $round: [llength $diodes] on [llength $pins] pins, $buffers buffers"
 }

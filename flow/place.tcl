@@ -45,6 +45,31 @@ foreach row [$block getRows] {
   }
 }
 
+# west zone fill
+# The statistics unit stands beside its macros at the west end of the middle row, so it spreads into
+# the west zone behind the descriptor pins and took that zone to 79.6% at placement, over the 78% that
+# routes. A density cap over the zone keeps room for ingress there without fencing the zone off.
+setting WEST_ZONE_DENSITY 0.75
+set south_top_row -1e12
+set north_bottom_row 1e12
+set zone_east 1e12
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] == $macro_low} {
+    set south_top_row [expr {max($south_top_row, [$box yMax])}]
+  } elseif {[$box yMax] == $macro_high} {
+    set north_bottom_row [expr {min($north_bottom_row, [$box yMin])}]
+  } else {
+    set zone_east [expr {min($zone_east, [$box xMin])}]
+  }
+}
+set core [$block getCoreArea]
+set west_cap [create_blockage -region [list [expr {double([$core xMin]) / $dbu}] [expr {double($south_top_row) / $dbu}] \
+  [expr {double($zone_east) / $dbu}] [expr {double($north_bottom_row) / $dbu}]] -max_density [expr {100 * $WEST_ZONE_DENSITY}]]
+
 # pins against a first placement
 global_placement -skip_io -density $PLACE_DENSITY
 source [file join [file dirname [info script]] pins.tcl]
@@ -58,6 +83,7 @@ if {$GPL_ROUTABILITY_DRIVEN} {
   lappend options -routability_driven
 }
 global_placement {*}$options {*}$GLOBAL_PLACEMENT_ARGS
+odb::dbBlockage_destroy $west_cap
 
 # scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]

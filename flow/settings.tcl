@@ -32,7 +32,7 @@ setting ANTENNA_DIODE sky130_fd_sc_hd__diode_2
 # placement
 setting SET_RC_TCL [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms sky130hd setRC.tcl]
 setting DONT_USE_CELLS {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
-setting PLACE_DENSITY 0.90
+setting PLACE_DENSITY 0.72
 setting GPL_TIMING_DRIVEN 1
 setting GPL_ROUTABILITY_DRIVEN 1
 setting GLOBAL_PLACEMENT_ARGS {}
