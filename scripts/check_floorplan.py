@@ -527,7 +527,9 @@ class Netlist:
         return root
 
     def clock_of(self, component):
-        pin = 'CLK' if 'CLK' in self.master(component)['pins'] else 'CLK_N'
+        # an SRAM's read data leaves on its read port's clock
+        pins = self.master(component)['pins']
+        pin = next((p for p in ('CLK', 'CLK_N', 'clk1') if p in pins), None)
         return self.clock_root(self.net_of.get((component, pin)))
 
 

@@ -54,6 +54,7 @@ proc sinks_below {net} {
     set inst [$iterm getInst]
     set pin [$inst getName]/[[$iterm getMTerm] getName]
     if {[$inst findITerm GCLK] ne "NULL"} {
+      lappend ::gates [$inst getName]
       lappend sinks {*}[sinks_below [[$inst findITerm GCLK] getNet]]
     } elseif {[[$inst getMaster] isBlock] || [get_property [get_pins $pin] is_register_clock]} {
       lappend sinks $pin
@@ -79,6 +80,7 @@ proc spread {values} {
 # The three synchronous trees are found at their root muxes, hclk at its port. In func they carry
 # clk_core, clk_bank and clk_stat, in shift all three carry clk_core.
 set trees [dict create]
+set gate_trees [dict create]
 foreach {tree clock} {core clk_core bank clk_bank stat clk_stat} {
   set mux [get_cells -quiet -filter "ref_name == sky130_fd_sc_hd__mux2_4" u_clock_gen.u_${tree}_mux.*]
   if {[llength $mux] != 1} {
@@ -86,7 +88,9 @@ foreach {tree clock} {core clk_core bank clk_bank stat clk_stat} {
     continue
   }
   set inst [$block findInst [get_full_name $mux]]
+  set gates {}
   dict set trees $tree [sinks_below [[output_iterm $inst] getNet]]
+  dict set gate_trees $tree $gates
 }
 dict set trees hclk [sinks_below [[$block findBTerm hclk] getNet]]
 
@@ -187,6 +191,79 @@ foreach launch {core bank stat} {
 }
 if {!$crossings} {
   fail "no timed path between the trees"
+}
+say ""
+
+# clock gate enables
+# A gate's enable is captured at the gate's clock pin, which the gate's own stage and the tree below it
+# put ahead of the gate's registers. Each path into an enable counts like a crossing, with the latency of
+# the gate's clock pin less that of its launch register. A miss that signoff/pending lists under
+# clock_gate_enable_skew is reported as open.
+set pending {}
+if {[catch {
+  foreach line [split [read [set file [open signoff/pending]]] \n] {
+    if {[string trim $line] ne "" && ![string match #* $line]} {
+      lappend pending [lindex [split [string trim $line]] 0]
+    }
+  }
+  close $file
+} message]} {
+  fail "signoff/pending unreadable: $message"
+}
+say "launch-to-gate clock skew on the paths into clock gate enables, ns"
+say [format "%-6s %-6s %-8s %6s %8s   %s" launch gate check paths worst "register -> gate"]
+set gate_paths 0
+foreach launch {core bank stat} {
+  foreach capture {core bank stat} {
+    if {![dict exists $latencies $launch] || ![dict exists $gate_trees $capture] || ![llength [dict get $gate_trees $capture]]} {
+      continue
+    }
+    set launch_cells [dict create]
+    dict for {pin time} [dict get $latencies $launch] {
+      dict set launch_cells [get_full_name [get_cells -of_objects [get_pins $pin]]] $time
+    }
+    set enables [lmap gate [dict get $gate_trees $capture] {get_full_name [get_pins $gate/GATE]}]
+    foreach check {max min} {
+      if {[catch {
+        set ends [find_timing_paths -from [get_pins [dict keys [dict get $latencies $launch]]] \
+          -to [get_pins $enables] -path_delay $check \
+          -group_path_count 1000000 -endpoint_path_count 100 -unique_paths_to_endpoint]
+        set worst {}
+        set gate_count 0
+        foreach end $ends {
+          set from [get_full_name [get_cells -of_objects [get_property $end startpoint]]]
+          set gate [get_full_name [get_cells -of_objects [get_property $end endpoint]]]
+          if {![dict exists $launch_cells $from]} {
+            continue
+          }
+          set skew [expr {[latency $gate/CLK] - [dict get $launch_cells $from]}]
+          if {$worst eq "" || abs($skew) > abs([lindex $worst 0])} {
+            set worst [list $skew $from $gate]
+          }
+          incr gate_count
+        }
+        if {$worst ne ""} {
+          incr gate_paths
+          lassign $worst skew from gate
+          say [format "%-6s %-6s %-8s %6d %8.3f   %s -> %s" $launch $capture [expr {$check eq "max" ? "setup" : "hold"}] \
+            $gate_count $skew $from $gate]
+          if {abs($skew) > $skew_limit} {
+            if {"clock_gate_enable_skew" in $pending} {
+              say [format "OPEN %s to %s gate enables: skew %.3f ns over %.3f, listed in signoff/pending as clock_gate_enable_skew" \
+                $launch $capture $skew $skew_limit]
+            } else {
+              fail [format "%s to %s gate enables: skew %.3f ns over %.3f" $launch $capture $skew $skew_limit]
+            }
+          }
+        }
+      } message]} {
+        fail "$launch to $capture gate enables: paths unreadable: $message"
+      }
+    }
+  }
+}
+if {[llength [concat {*}[dict values $gate_trees]]] && !$gate_paths} {
+  fail "no timed path into a clock gate enable"
 }
 say ""
 
