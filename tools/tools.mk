@@ -15,7 +15,7 @@ pnr_run = $(PNR) -log $(2) $(1)
 # clock tree
 # the tree builder spends skew on timing unless -max_skew bounds it; the local
 # trees under the taps of flow/cts.tcl keep within 0.1 ns
-CTS_ARGS ?= -max_skew 0.1 -sink_clustering_size 50
+CTS_ARGS ?= -max_skew 0.1 -sink_clustering_size 40
 export CTS_ARGS
 
 # simulation
