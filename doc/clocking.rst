@@ -134,16 +134,19 @@ three parts by ``flow/cts.tcl``.
 Taps. The register and macro clock pins of each tree are grouped by regions of
 400 by 350 um. Each band between the macro rows lies within one row of regions
 (the south band within y = 350 to 700 um, the north band within y = 1,050 to
-1,400 um). A region with fewer than 20 pins joins the nearest large region
+1,400 um). A region with fewer than 40 pins joins the nearest large region
 within 300 um, or else stays a tap of its own, as the lone SRAM clock pins do.
 Every clock gate drives its registers or macro pin as a leaf of the tree.
 A gate whose registers spread over several regions is copied, one copy for
-each region of its registers, with the same enable and test enable, and each
+each region of its registers, with the same enable and test enable. The
+histogram gates, over 1,024 bins packed in one block, are not copied: copies
+put one of them three repeaters from the root and took the statistics tree
+to 4.049 ns, against 3.937 ns with one gate at the centre of the bins. Each
 gate or copy is sized up to ``sdlclkp_4`` and moved to the centre of its own
 registers, where the tree under it is shortest. One gate placed at the
 centre of an engine's 560 registers had a local tree six levels and 1.6 ns
 deep. Gates and copies with 300 registers or more (parts of a queue's
-entries and of a histogram's bins) hang on the root inverter, because their
+entries, and the histogram gates) hang on the root inverter, because their
 local trees are the deepest. The others, among them the SRAM port gates that
 each drive one clock pin, are taps of the trunk like any region.
 
@@ -177,11 +180,18 @@ therefore that of the driver loaded by the wire's capacitance, and a wider
 rule would add capacitance.
 
 Local trees. The tree builder builds the tree under each tap net, with a skew
-bound of 0.1 ns and up to 50 sinks under each leaf buffer (the tree builder's
+bound of 0.1 ns and up to 40 sinks under each leaf buffer (the tree builder's
 options in the make include). The local trees are zero to four
 levels deep. The cluster size was judged at the tree stage by the latest tap
 before balancing, on the placement estimate. With the builder's default
 clusters that tap had a four-level local tree with a ``clkinv_2`` in it.
+Release 1.1 used 50 sinks. On the first layout with clock gates that left
+leaf buffers of about 30 registers under one queue gate, fed by a
+``clkinv_16`` that drove 14 of them, at 161 ps on the registers at typical,
+and a tap of 25 spread registers with no local tree at 182 ps, against
+sign-off's 150 ps. With 40 sinks to a leaf and regions below 40 pins joined
+to their neighbours, the placement estimate of the worst clock pin at typical
+fell from 0.145 to 0.115 ns and the latest tap moved from 4.002 to 3.985 ns.
 
 .. list-table:: Leaf clusters and the latest tap before balancing
    :header-rows: 1
@@ -212,6 +222,34 @@ at typical. A sink slew limit given to the tree builder changed nothing there,
 because the builder's estimate on that net (0.146 ns) was already under its
 aim. The cell right in front of a tap cell is therefore never a delay cell or
 a buffer weaker than a ``clkbuf_4`` (see Balance).
+
+Clock gates
+-----------
+
+The queues, the histograms and every SRAM port are clocked through
+``sdlclkp`` gates (see the specification, Clock gating). A gate costs its
+tap about 0.3 ns against a ``clkinv_16`` tap cell at the slow corner
+(0.32 ns into one SRAM pin, 0.42 to 0.46 ns into a local tree), so gates were
+put only where the latest tap stays near release 1.1's.
+
+A gate on each engine's pipeline (pending ranges, read and merge stages,
+results and late count, about 560 registers) was built and taken out again.
+Its copies sat in the bank trunk behind four to six inverter stages, and
+with the gate and its local tree the latest bank tap reached 4.64 ns at the
+tree stage with three taps to a trunk node and 4.25 ns with six, against
+3.93 ns without the gate. The engine registers run at 50 MHz, so the gate
+would have saved about 4 mW. The burst FIFO words (enable from the merge
+path), the drain registers (their enable is high in every second core cycle
+while the queue is empty), the statistics slot registers (134 registers at
+25 MHz) and the ingress push copies keep enables without a gate for the same
+reason or because they are too few to pay for a tap.
+
+A gate's enable is captured at its clock pin, which stands ahead of its
+registers by the gate's own stage and the local tree under it. For the
+gates on the root this lead is about 1 ns, so the paths into their enables
+have a launch-to-gate skew beyond 0.6 ns (see Results). These are clock
+gating checks with a full cycle of setup slack and hold margin in the early
+gate clock. They stay listed in ``signoff/pending``.
 
 Balance
 -------

@@ -66,7 +66,7 @@ proc center {iterms} {
 # a region with few pins joins the nearest large one within reach, or else stays one of its own
 setting CTS_TAP_WIDTH 400
 setting CTS_TAP_HEIGHT 350
-setting CTS_TAP_MINIMUM 20
+setting CTS_TAP_MINIMUM 40
 setting CTS_TAP_REACH 300
 
 proc regions_of {iterms} {
@@ -101,11 +101,15 @@ proc regions_of {iterms} {
 # Every gate drives its registers as a leaf of the tree, in the strongest size of its cell. A gate whose
 # registers spread over several regions is cloned, one copy for each region with the same enable and
 # test enable, because one gate at their centre had a local tree six levels and 1.6 ns deep below it
-# (an engine's 560 registers). Each gate or copy then stands at the centre of its registers. One with
+# (an engine's 560 registers). A gate over 1,000 registers or more (a histogram's bins, packed in one
+# block) is not copied: copies of the histogram gates put one of them three repeaters from the root and
+# took the statistics tree to 4.049 ns, against 3.937 ns for one gate at the centre of the bins. Each
+# gate or copy then stands at the centre of its registers. One with
 # a deep local tree, over 300 registers or more, hangs on the root inverter, so that its tree starts
 # early; the others are taps of the trunk like a region.
 setting CTS_GATE_CELL sky130_fd_sc_hd__sdlclkp_4
 setting CTS_ROOT_GATE_SINKS 300
+setting CTS_GATE_COPY_LIMIT 1000
 set gate_count 0
 set copy_count 0
 set root_gates {}
@@ -118,7 +122,8 @@ foreach inst [$block getInsts] {
   set output [output_iterm $inst]
   set sinks [lsearch -all -inline -not -exact [[$output getNet] getITerms] $output]
   set index 0
-  dict for {key pins} [regions_of $sinks] {
+  set groups [expr {[llength $sinks] < $CTS_GATE_COPY_LIMIT ? [regions_of $sinks] : [dict create all $sinks]}]
+  dict for {key pins} $groups {
     set gate $inst
     if {$index} {
       set gate [odb::dbInst_create $block [$inst getMaster] [$inst getName]_$index]
@@ -450,7 +455,7 @@ proc add_pad {pin master} {
   set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set location [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
-  set name [string map {. _ / _ [ _ ] _} [$inst getName]]_pad
+  set name [string map {\\ "" . _ / _ [ _ ] _} [$inst getName]]_pad
   return [insert_buffer -buffer_cell $master -load_pins [get_pins $pin] -location $location -buffer_name $name -net_name ${name}_clk]
 }
 

@@ -18,7 +18,7 @@ set_placement_padding -masters $PADDED_MASTERS -left 1 -right 1
 
 # global route
 # an overflow stops the stage here
-global_route -congestion_report_file $results/reports/congestion.rpt -verbose
+global_route -congestion_iterations $GRT_CONGESTION_ITERATIONS -congestion_report_file $results/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 write_reports $results/reports/global_route
 

@@ -27,12 +27,15 @@ setting MIN_ROUTING_LAYER met1
 setting MAX_ROUTING_LAYER met4
 setting MIN_CLK_ROUTING_LAYER met3
 setting ROUTING_LAYER_ADJUSTMENT 0.2
+# The global router's default of 50 rounds, ended early once two gain little, left 10,800 tracks over
+# capacity on the release 1.2 layout, and 500 rounds left 5,969 in half a minute.
+setting GRT_CONGESTION_ITERATIONS 500
 setting ANTENNA_DIODE sky130_fd_sc_hd__diode_2
 
 # placement
 setting SET_RC_TCL [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms sky130hd setRC.tcl]
 setting DONT_USE_CELLS {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
-setting PLACE_DENSITY 0.72
+setting PLACE_DENSITY 0.80
 setting GPL_TIMING_DRIVEN 1
 setting GPL_ROUTABILITY_DRIVEN 1
 setting GLOBAL_PLACEMENT_ARGS {}

@@ -66,7 +66,7 @@ close $layout
 # an overflow ends global_route with an error, after its report and the
 # usage of every gcell are written, so the error is only passed on
 set status [catch {
-  tee -file $prefix.global_route.log [list global_route -congestion_report_file $prefix.congestion.rpt -verbose]
+  tee -file $prefix.global_route.log [list global_route -congestion_iterations $GRT_CONGESTION_ITERATIONS -congestion_report_file $prefix.congestion.rpt -verbose]
 } message]
 if {$status} {
   puts "global route: $message"
