@@ -17,7 +17,7 @@ REPAIR = re.compile(r"^(rebuffer|split|wire|hold|max_cap|max_length|input|output
 PIN_BUFFER = re.compile(r"^buf\d+$")
 SYNTHESIS = re.compile(r"^_\d+_$")
 REBUILT = re.compile(r"^remap\d+$")
-PHYSICAL = re.compile(r"^(FILLER_|TAP_|ANTENNA_|antenna_|antload)")
+PHYSICAL = re.compile(r"^(FILLER_|TAP_|ANTENNA_|antenna_|eco\d+_antenna_\d+_\d+$|antload)")
 SCAN_PINS = {"SCD", "SCE"}
 RESET_PINS = {"RESET_B", "SET_B"}
 
