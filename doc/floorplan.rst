@@ -444,64 +444,59 @@ every legalization, because beside some cells (``and2_0`` beside ``buf_1``)
 they break the poly rule npc.2. The settings are in ``flow/settings.tcl``.
 
 Each cell is padded by one site during global placement at a target density of
-0.90 (``PLACE_DENSITY``). The padded cells take 81% of the free rows when
-global placement starts, and the timing-driven repair within it raises this to
-93%, so the 0.66 of release 1.0 lies far below what the placer accepts.
-Without the padding, at 0.85, global routing stopped with edges short of
-tracks (run record r05, trial B).
+0.80 (``PLACE_DENSITY``). Release 1.1 placed at 0.90. Without the padding, at
+0.85, global routing stopped with edges short of tracks (run record r05,
+trial B). In release 1.2 the statistics unit stands beside its macros at the
+west end of the middle row and spreads into the west zone, which it took to
+79.6% at placement, over the 78% limit. A density cap of 75% over the west
+zone (``WEST_ZONE_DENSITY``, a blockage with a maximum density that is
+removed after global placement) keeps room for ingress there without taking
+the zone's rows from the other units. The density target was chosen by the
+global route overflow at the tree stage among the targets that pass the
+region check (run record r10).
 
-.. list-table:: Regions at placement, layout of this release
+.. list-table:: Regions at placement, layout of release 1.2 (``make check``)
    :header-rows: 1
 
    * - Region
      - Rows (um2)
      - Filled
    * - West zone
-     - 95,256
-     - 75.7%
+     - 95,284
+     - 60.3%
    * - South band
-     - 234,566
-     - 71.5%
+     - 238,541
+     - 74.5%
    * - South east end
-     - 175,989
-     - 73.8%
+     - 178,968
+     - 77.5%
    * - North band
      - 222,639
-     - 75.6%
+     - 75.3%
    * - North east end
      - 166,795
-     - 76.7%
+     - 76.2%
    * - All rows, strips and south entry included
      - 937,428
-     - 72.1%
+     - 71.8%
 
-The check measures its regions between the macro edges, so their rows differ
-slightly from the placeable regions above.
+The check measures its regions between the macro edges.
 
-.. list-table:: Placement of the layout of this release, slow corner, ideal clocks
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - Worst setup slack ``clk_core``, ``clk_bank``, ``clk_stat``, ``hclk``
-     - 0.916, 2.892, 3.183, 7.991 ns
-   * - Total negative setup slack
-     - 0
-   * - Worst removal slack (``hresetn``)
-     - 0.285 ns
+At placement, with ideal clocks at the slow corner, the worst setup slack is
++1.389 ns (``clk_core``, a push copy to its queue) and no endpoint fails.
 
 Logic in the bands
 ~~~~~~~~~~~~~~~~~~
 
-The placer keeps most units together in one stretch of a band. West to east,
-the north band of the layout of this release holds queue 2, engine 2, the
-burst FIFOs of banks 2 and 3 with the AHB-Lite slave between its two pin gaps,
-the statistics unit with its burst histogram, engine 3 and the run histogram.
-The south band holds queue 0, engine 0, queue 3, the burst FIFOs of banks 0
-and 1, queue 1 and engine 1. The west zone holds ingress at the descriptor
-pins and parts of queues 0 and 2. Queue 3 stands in the south band, away from
-its engine in the north band, and the descriptor broadcast from ingress runs
-about 2 mm along the south band to reach queues 3 and 1.
+The placer keeps most units together in one stretch of a band. In release 1.2
+the statistics unit and its histograms stand in the west zone and the west
+ends of both bands, beside their macros, with the AHB-Lite slave under its
+pins. Each queue stands beside its engine: queues 0 and 1 in the south band,
+queues 2 and 3 in the north band, queue 3 next to engine 3. The ingress lane
+registers stay at the descriptor pins, and each bank's copy of the push words
+stands beside its queue, so the words of one bank reach only that bank. In
+release 1.1 the statistics unit stood in the east half of the north band and
+queue 3 in the south band, away from its engine.
 
 Trial D (run record r05), on the same floorplan, routed 4.35 m of wire, as
 much as release 1.0's 4.34 m, and the layout of this release routed 4.32 m.

@@ -17,6 +17,69 @@ set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTI
 set_placement_padding -masters $PADDED_MASTERS -left 1 -right 1
 set block [ord::get_db_block]
 
+# port buffers
+# Timing repair can take away the buffer that placement put at an input pin, and the port then drives
+# its wire into the logic itself: haddr[7] and haddr[9] ran about 800 um from their pins on the
+# release 1.2 layout, and the block's Liberty view read their arcs up to 0.044 ns away from the routed
+# netlist. Each such input gets a buffer beside its pin, which takes every load of the port, diodes
+# included, and the nets are routed again. Clock and test inputs keep their trees.
+setting ECO_PORT_BUFFER sky130_fd_sc_hd__buf_4
+setting ECO_PORT_REACH 60
+set dbu [$block getDbUnitsPerMicron]
+set port_nets {}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] 1
+}
+global_route -start_incremental
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {^(scan_|test_mode)} [$bterm getName]]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set loads {}
+  set reach 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] - ix iy
+    set reach [expr {max($reach, abs($ix - $x) + abs($iy - $y))}]
+    lappend loads [get_pins [string map {[ \\[ ] \\]} [string map {\\ ""} [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
+  }
+  if {$reach <= $ECO_PORT_REACH * $dbu} {
+    continue
+  }
+  set name port_buffer_[llength $port_nets]
+  set buffer [insert_buffer -buffer_cell $ECO_PORT_BUFFER -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net]
+  lappend port_nets $net [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+  puts [format "port buffer: %s, loads %.0f um from the pin" [$bterm getName] [expr {double($reach) / $dbu}]]
+}
+if {[llength $port_nets]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach net $port_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+if {[llength $port_nets]} {
+  detailed_route -output_drc $results/reports/drc_ports.rpt -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+}
+puts "port buffers: [expr {[llength $port_nets] / 2}]"
+
 # extracted parasitics, as the final stage takes them
 set text [read [set file [open $::env(TECH_LEF)]]][close $file]
 foreach {- layer ohms} [regexp -all -inline {LAYER (\w+)\s+TYPE CUT ;.*?RESISTANCE ([\d.]+) ;.*?END \1} $text] {
