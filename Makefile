@@ -375,10 +375,10 @@ MUTANT_PATCHES = $(foreach name,$(MUTANT_NAMES),tests/cases/queue_mutant_$(name)
 MUTANT_STRIP = /^  push_finds_free_entries: assert property (/,/^  );/d
 
 .PHONY: mutant-proofs
-mutant-proofs: rtl/sga_coalesce_queue.sv formal/queue_mutant_miter.sv formal/queue_mutants.sby $(MUTANT_PATCHES)
+mutant-proofs: rtl/sga_coalesce_queue.sv formal/queue_mutant_miter.sv formal/queue_mutants.sby formal/sga_clock_gate_formal.sv $(MUTANT_PATCHES)
 	rm -rf $(MUTANT_DIR)
 	mkdir -p $(MUTANT_DIR)
-	cp formal/queue_mutant_miter.sv formal/queue_mutants.sby $(MUTANT_DIR)
+	cp formal/queue_mutant_miter.sv formal/queue_mutants.sby formal/sga_clock_gate_formal.sv $(MUTANT_DIR)
 	sed '$(MUTANT_STRIP)' rtl/sga_coalesce_queue.sv > $(MUTANT_DIR)/sga_coalesce_queue_original.sv
 	for name in $(MUTANT_NAMES); do \
 	  patch -s -o - rtl/sga_coalesce_queue.sv tests/cases/queue_mutant_$$name.patch > $(MUTANT_DIR)/patched_$$name.sv || exit 1; \

@@ -32,6 +32,7 @@ module queue_mutant_miter #(
     .INDEX_BITS (8)
   ) u_original (
     .clk_core_tree  (clk_core_tree),
+    .scan_en        (1'b0),
     .rst_core_n     (rst_core_n),
     .push_valid     (push_valid),
     .push_index     (push_index),
@@ -51,6 +52,7 @@ module queue_mutant_miter #(
     .INDEX_BITS (8)
   ) u_mutant (
     .clk_core_tree  (clk_core_tree),
+    .scan_en        (1'b0),
     .rst_core_n     (rst_core_n),
     .push_valid     (push_valid),
     .push_index     (push_index),

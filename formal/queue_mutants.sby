@@ -17,9 +17,9 @@ compare: abc pdr
 visible: smtbmc yices
 
 [script]
-ring: read_slang sga_coalesce_queue.sv sga_coalesce_queue_mutant.sv queue_mutant_miter.sv --top queue_mutant_miter -G RING_PROOF=1
-compare: read_slang sga_coalesce_queue.sv sga_coalesce_queue_mutant.sv queue_mutant_miter.sv --top queue_mutant_miter
-visible: read_slang sga_coalesce_queue.sv sga_coalesce_queue_mutant.sv queue_mutant_miter.sv --top queue_mutant_miter -G STATE_CHECKS=0
+ring: read_slang sga_clock_gate_formal.sv sga_coalesce_queue.sv sga_coalesce_queue_mutant.sv queue_mutant_miter.sv --top queue_mutant_miter -G RING_PROOF=1
+compare: read_slang sga_clock_gate_formal.sv sga_coalesce_queue.sv sga_coalesce_queue_mutant.sv queue_mutant_miter.sv --top queue_mutant_miter
+visible: read_slang sga_clock_gate_formal.sv sga_coalesce_queue.sv sga_coalesce_queue_mutant.sv queue_mutant_miter.sv --top queue_mutant_miter -G STATE_CHECKS=0
 setundef -undriven -anyseq
 prep -flatten -top queue_mutant_miter
 ring: cutpoint u_original.create0 u_original.create1
@@ -31,3 +31,4 @@ m107: sga_coalesce_queue_mutant.sv sga_coalesce_queue_107.sv
 m109: sga_coalesce_queue_mutant.sv sga_coalesce_queue_109.sv
 visible: sga_coalesce_queue_mutant.sv sga_coalesce_queue_visible.sv
 queue_mutant_miter.sv
+sga_clock_gate_formal.sv
