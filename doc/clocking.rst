@@ -25,20 +25,21 @@ Trees
        select tied)
      - ``clk_core``
      - ``clk_core``
-     - 3,975 flops
+     - 4,125 flops, 3,572 of them behind the four queue gates and their copies
    * - bank
      - divider flop ``bank_q`` (``dfrtp_1``), ``u_bank_mux.u_mux2``;
        ``u_bank_delay`` (``clkdlybuf4s50_1``) in shift
      - ``clk_bank``, generated on the mux output
      - ``clk_core``
-     - 2,895 flops, 24 clock pins of the bank SRAMs
+     - 2,895 flops, 24 clock pins of the bank SRAMs, each behind its port gate
    * - stat
      - root buffer ``croot_flops`` (``clkbuf_8``), divider flop ``stat_q``
        (``dfrtp_1``), ``u_stat_mux.u_mux2``; ``u_stat_delay``
        (``clkdlybuf4s50_1``) behind the same buffer in shift
      - ``clk_stat``, generated on the mux output
      - ``clk_core``
-     - 208 flops, 4 clock pins of the statistics SRAMs, 2 histogram clock gates
+     - 208 flops, 4 clock pins of the statistics SRAMs behind their port
+       gates, 2 histogram clock gates
        with 1,024 flops each
    * - hclk
      - none
@@ -57,13 +58,13 @@ as sinks of the core tree. This is the arrangement of release 1.0.
 The buffer goes in front of the divided tree whose latest tap ends earlier
 before the buffer is inserted, on the placement estimate at the tree stage,
 so that the buffer adds nothing to the latest tap. ``CTS_BUFFERED_TREE`` can
-name the tree instead. On the layout of this release the latest bank tap ended
-at 3.940 ns and the latest statistics tap at 3.708 ns, so the buffer stands in
+name the tree instead. On the layout of release 1.2 the latest bank tap ended
+at 4.029 ns and the latest statistics tap at 3.729 ns, so the buffer stands in
 front of the statistics divider flop, where it takes about 0.26 ns at the slow
 corner. The bank divider flop is the register on the pin. In outline trial D,
 built by the same rule, the buffered statistics tree ended latest after
-routing (4.067 ns). On this layout it ends at 3.842 ns, with the bank tree at
-3.840 ns.
+routing (4.067 ns). On this layout it ends at 3.933 ns, with the bank tree at
+3.903 ns.
 
 Root delays
 ~~~~~~~~~~~
@@ -75,7 +76,7 @@ between the pin and the root cells, mostly the driving cell that the SDC sets
 on the pin. The statistics tree also includes the root buffer, 0.258 ns at ss
 and 0.091 ns at ff.
 
-.. list-table:: Root delays on the layout of this release (ns)
+.. list-table:: Root delays on the layout of release 1.2 (ns)
    :header-rows: 1
 
    * - Tree
@@ -84,29 +85,30 @@ and 0.091 ns at ff.
      - func, ff
      - shift, ff
    * - core (delay cell and mux)
-     - 1.109
-     - 1.109
-     - 0.382
-     - 0.382
+     - 1.092
+     - 1.092
+     - 0.377
+     - 0.377
    * - bank (divider flop or delay cell, and mux)
-     - 1.366
-     - 1.357
-     - 0.448
-     - 0.505
+     - 1.349
+     - 1.362
+     - 0.442
+     - 0.506
    * - stat (root buffer, divider flop or delay cell, and mux)
-     - 1.645
-     - 1.641
-     - 0.549
-     - 0.607
+     - 1.655
+     - 1.612
+     - 0.551
+     - 0.596
 
 At the slow corner the divider flop's clock-to-output is 0.78 ns on the bank
 tree and 0.79 ns on the statistics tree. In shift the divided trees start at
 their bypass delay cells instead. The tree stage replaces these cells, which
 synthesis leaves as ``clkdlybuf4s25_1`` (0.50 and 0.52 ns in place), by
 ``clkdlybuf4s50_1`` (0.83 and 0.84 ns), the delay cell nearest the divider.
-At the slow corner shift then starts the bank tree 0.009 ns and the statistics
-tree 0.004 ns before func. At the fast corner, where the delay cell is the
-slower, shift starts both about 0.06 ns after func. Outline trial D,
+On the layout of release 1.2, at the slow corner, shift starts the bank tree
+0.013 ns after func and the statistics tree 0.043 ns before it. At the fast
+corner, where the delay cell is the slower, shift starts both about 0.05 to
+0.06 ns after func. Outline trial D,
 built with the clock scripts of release 1.0, started the divided trees
 0.35 ns earlier in shift than in func, and its crossing skew from core to bank
 reached 0.592 ns in shift at the slow corner.
@@ -118,10 +120,10 @@ sharper edge, which moves the bank and statistics roots 0.02 and 0.05 ns
 earlier.
 
 The core delay cell keeps ``clkdlybuf4s25_1``, so at the slow corner the core
-tree starts 0.26 ns before the bank tree and 0.54 ns before the statistics
+tree starts 0.26 ns before the bank tree and 0.56 ns before the statistics
 tree, and its taps take that difference as padding. The balance described
 below is struck in func at the slow corner, and shift starts every tree within
-0.01 ns of func there.
+0.05 ns of func there.
 
 Construction
 ------------
@@ -169,8 +171,8 @@ length where the way has a single repeater. Where the spacing would be wider,
 or the way has no repeater, the tap takes the buffer. A repeater is never
 added for parity, because an inverter stage with its wire takes longer than a
 buffer at the tap. Two parity inverters 52 um apart had added about 0.3 ns to
-the latest bank tap. On the layout of this release 17 of the 44 taps other
-than the clock gates take the buffer.
+the latest bank tap. The layout of release 1.2 has 67 taps, the clock gates
+and their copies among them.
 
 The trunks are routed with the default wiring rule. On the extracted layout
 of this release the wire's own delay on trunk segments of 700 to 1,600 um is
@@ -267,13 +269,13 @@ round, and last a single ``clkbuf_4``, ``clkbuf_8`` or ``clkbuf_16``, whichever
 comes nearest. A tap that a delay cell would still feed directly gets a
 ``clkbuf_8`` between them before that last pad, because the delay cell's weak
 output gave one tap cell a 0.40 ns input edge at typical and its registers
-156 ps. One tap of this release needed it. Delay at the taps leaves the skew
+156 ps. No tap of release 1.2 needed it. Delay at the taps leaves the skew
 of each local tree as built, and one target for all three
 trees makes the divided trees land on the root's edges. Padded taps aim
 0.2 ns short of the latest tap, because the wiring between pads, which the
 placement estimate misses, added up to 0.3 ns after routing on a run without
-that allowance. On the layout of this release the tap arrivals span 2.505 to
-3.938 ns before balancing and 3.555 to 3.940 ns after it, on the placement
+that allowance. On the layout of release 1.2 the tap arrivals end at 4.029 ns
+before balancing and span 3.615 to 3.985 ns after it, on the placement
 estimate.
 
 The tree cells are kept out of timing repair. Port budgets count from the
@@ -283,7 +285,7 @@ register nearest the mean arrival of their clock, which the SDC finds once
 Results
 -------
 
-Layout of this release, parasitics extracted with the kit's maximum and
+Layout of release 1.2, parasitics extracted with the kit's maximum and
 minimum rules, figures of ``make clock-report``. Insertion counts from the
 ``clk_core`` pin, midway between early and late arrival, SRAM clock pins
 included. The skew within a tree is the same in both modes, since the modes
@@ -300,33 +302,33 @@ differ only at the root.
      - shift ff max
      - skew ff
    * - core
-     - 3.513 / 3.630 / 3.773
-     - 3.773
-     - 0.260
-     - 1.390
-     - 1.390
-     - 0.077
+     - 3.545 / 3.661 / 3.777
+     - 3.777
+     - 0.231
+     - 1.408
+     - 1.408
+     - 0.097
    * - bank
-     - 3.364 / 3.694 / 3.873
-     - 3.864
-     - 0.509
-     - 1.435
-     - 1.491
-     - 0.216
+     - 3.531 / 3.681 / 3.903
+     - 3.915
+     - 0.372
+     - 1.433
+     - 1.497
+     - 0.184
    * - stat
-     - 3.467 / 3.723 / 3.844
-     - 3.841
-     - 0.377
-     - 1.389
-     - 1.447
-     - 0.128
+     - 3.645 / 3.849 / 3.933
+     - 3.889
+     - 0.287
+     - 1.416
+     - 1.461
+     - 0.144
    * - hclk
-     - 0.809 / 0.813 / 0.814
-     - 0.814
-     - 0.004
-     - 0.307
-     - 0.307
-     - 0.002
+     - 0.838 / 0.842 / 0.853
+     - 0.853
+     - 0.015
+     - 0.336
+     - 0.336
+     - 0.007
 
 Each crossing figure below is the capture register's insertion less the
 launch register's, the largest in magnitude over the worst setup and hold
@@ -344,59 +346,107 @@ paths of every endpoint.
      - shift ff
    * - core
      - bank
-     - 1,879
-     - 0.309
-     - -0.318
-     - -0.131
-     - 0.138
+     - 1,880
+     - 0.270
+     - 0.282
+     - -0.112
+     - 0.137
    * - core
      - stat
      - 32
-     - -0.148
-     - -0.152
-     - -0.082
-     - -0.024
+     - 0.242
+     - 0.199
+     - 0.043
+     - 0.088
    * - bank
      - core
-     - 1,713
-     - -0.350
-     - -0.341
-     - -0.119
-     - -0.175
+     - 1,881
+     - -0.282
+     - -0.295
+     - 0.106
+     - -0.162
    * - bank
      - stat
-     - 6,178
-     - -0.402
-     - -0.396
-     - -0.172
-     - -0.170
+     - 6,458
+     - 0.394
+     - 0.337
+     - 0.117
+     - 0.098
    * - stat
      - core
      - 2
-     - 0.056
-     - 0.060
-     - 0.070
-     - 0.012
+     - -0.090
+     - -0.046
+     - -0.003
+     - -0.047
    * - stat
      - bank
      - 48
-     - 0.397
-     - 0.392
-     - 0.168
-     - 0.166
+     - -0.354
+     - 0.302
+     - -0.126
+     - 0.139
+
+The paths into the clock gate enables are measured the same way, with the
+gate's clock pin as the capture point. The gates on the root stand ahead of
+their registers by the gate stage and the local tree under it.
+
+.. list-table:: Worst launch-to-gate clock skew on paths into gate enables (ns)
+   :header-rows: 1
+
+   * - Launch
+     - Gates
+     - Paths
+     - func ss
+     - shift ss
+     - func ff
+     - shift ff
+   * - core
+     - queue gates (core)
+     - 44
+     - -1.099
+     - -1.099
+     - -0.431
+     - -0.431
+   * - core
+     - SRAM read gates (bank)
+     - 12
+     - -0.394
+     - -0.381
+     - -0.203
+     - -0.139
+   * - bank
+     - SRAM gates (bank)
+     - 930
+     - -0.576
+     - -0.576
+     - -0.252
+     - -0.252
+   * - bank
+     - statistics SRAM read gates (stat)
+     - 17
+     - -0.263
+     - -0.320
+     - -0.136
+     - -0.156
+   * - stat
+     - histogram gates (stat)
+     - 57
+     - -1.277
+     - -1.277
+     - -0.479
+     - -0.479
 
 The limits are the specification's: 4.0 ns of insertion and 0.6 ns of skew,
 within each clock and on every path among the three. Every tree meets the
-4.0 ns limit in both modes at both corners. The trees aim at 3.8 ns of
-insertion at the slow corner, 0.2 ns inside the limit. The core tree meets
-that aim at 3.773 ns. The bank tree misses it at 3.873 ns in func (3.864 ns
-in shift), and the statistics tree at 3.844 ns (3.841 ns in shift). The
-largest skew within a tree is 0.509 ns, on the bank tree at the slow corner.
-The largest crossing skew is 0.402 ns, from bank to statistics in func at the
-slow corner.
+4.0 ns limit in both modes at both corners, the latest at 3.933 ns (the
+statistics tree in func at ss), against 3.873 ns in release 1.1: each gate
+adds its own stage to the taps it drives. The largest skew within a tree is
+0.372 ns, on the bank tree at the slow corner, and the largest crossing skew
+is 0.394 ns, from bank to statistics in func at the slow corner. The paths
+into the enables of the queue and histogram gates exceed 0.6 ns at ss (see
+Clock gates), and are listed as open.
 
 The SDC sets no clock-path slew limit, so the clock report does not check
 clock slew. Sign-off allows 150 ps on register clock pins at the typical
-corner. Read in func with the typical parasitics of this layout, the worst
-register clock pin is at 146 ps, on a leaf buffer (``buf_12``) with 25
-registers.
+corner, and reads 118.9 ps at worst on this layout.

@@ -341,3 +341,74 @@ of trial D (run records r05 and r07).
      - ``make stage-pictures`` draws both from a tree-stage database, and the
        records of the outline trials and of their closure carry them.
      - run records r05 and r07
+
+Review of the release 1.2 plan
+------------------------------
+
+The power changes of release 1.2 (clock gates on the queues, the histograms
+and every SRAM port, per-bank copies of the ingress push words, and list
+writes skipped where the word stays zero) changed the specification and the
+clocking plan. They were reviewed before the release layout by one reviewer
+with the requirements and the changed specification, clocking and interface
+documents alone, working cases through them. The macro rows did not change,
+so the floorplan had no new review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - A gate's enable is captured at the gate's clock pin, which the gate
+       and the tree under it put ahead of its registers. A queue gate opened
+       by the drain move takes its enable from two bank registers, about
+       1.0 ns after the gate's clock, and the histogram gates' enables come
+       from slot registers about 0.96 ns after theirs. The skew report left
+       these paths out.
+     - serious
+     - The queue gate now opens on core registers alone (a push to the bank,
+       or any entry queued), so no enable path of a queue gate leaves the
+       core tree. The clock report measures every path into a gate enable per
+       clock pair. Gates hung on the root keep a lead of their gate stage and
+       local tree over their own enable registers (-1.277 ns for a histogram gate and
+       -1.099 ns for a queue gate at ss, -0.576 ns at worst for an SRAM port
+       gate). A
+       leaf gate over at most about 20 registers would need no local tree, but it
+       would multiply the taps and the trunk depth, which took the latest tap
+       to 4.6 ns in trials. The lead stays listed in ``signoff/pending``.
+     - ``make clock-report`` (gate enable section), ``signoff/pending``
+   * - P2
+     - The write gate of range list A took its enable from most of the merge
+       (offset, reach, age against the limit), later than a gate enable may
+       come.
+     - minor
+     - Word A is skipped only for a valid flow that is not resynchronized,
+       held no range, and whose range starts at the head, lies wholly behind
+       it or jumps the window. An immediate age-out writes the zero word.
+     - testbench (12 runs, gate-level 24), sign-off ``slack``
+   * - P3
+     - The table of macro accesses skipped both list words for a resync of a
+       valid flow with no stored range, while the text had a resync write
+       both.
+     - minor
+     - The table follows the text and the RTL: a resync writes both words.
+     - *Benguela-SGA specification*, Macro accesses
+   * - P4
+     - The per-bank push copies did not say how the push valid flags load, and
+       valid held in a copy would push the same descriptor again in idle
+       cycles.
+     - minor
+     - The valid flags load in every cycle, so a lane that does not go to the
+       bank carries valid low there.
+     - *Benguela-SGA specification*, Descriptors; testbench
+   * - P5
+     - The clocking figures (sinks, taps, insertion, skew) came from release
+       1.1, and the gate count was given for four banks only.
+     - minor
+     - The figures are restated from the release 1.2 layout, and the gate
+       count is one queue gate per bank.
+     - *Benguela-SGA clocking*, Trees and Results; run record r10

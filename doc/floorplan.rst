@@ -158,7 +158,7 @@ sites and rows, so the core starts at (10.12, 10.88). The edge rows need
 2678.9 um of the core's width and the middle row 2645.8 um, so the outline,
 not the macros, sets the width.
 
-.. list-table:: Outline of the layout of this release
+.. list-table:: Outline of the layout of release 1.2
    :header-rows: 1
 
    * - Quantity
@@ -168,19 +168,20 @@ not the macros, sets the width.
    * - Core
      - 2686.86 x 1670.08 um (5,841 sites, 614 rows)
    * - Standard cells at synthesis
-     - 526,939 um2
+     - 529,864 um2 (526,939 um2 in release 1.1)
    * - Rows, pin strips and south entry included
-     - 937,428 um2
+     - 944,410 um2 (937,428 um2)
    * - Rows taken off for pin channels
-     - 5
+     - 4 (5)
    * - Starting utilization
-     - 56.2%
+     - 56.1% (56.2%)
 
 The rows are solved to the 56% target (``CORE_UTILIZATION``) after the macros
 are placed. Rows are taken off the band edges that face macro pins, one row at
 a time in turn around the four band edges, until the rows hold the cells at
-56% or more. Five rows came off here, two at the foot of the south band and
-one at each other band edge. They leave routing-only pin channels, through
+56% or more. Four rows came off in release 1.2, one at each band edge, and
+five in release 1.1, two at the foot of the south band and one at each other
+band edge. They leave routing-only pin channels, through
 which the wires from the macro pins enter the bands and where the queues
 would otherwise pack against the keep-outs. At 56% the placed logic fills
 about 72% of the rows.
@@ -477,7 +478,7 @@ region check (run record r10).
      - 166,795
      - 76.2%
    * - All rows, strips and south entry included
-     - 937,428
+     - 944,410
      - 71.8%
 
 The check measures its regions between the macro edges.

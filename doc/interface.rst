@@ -3,7 +3,10 @@ Benguela-SGA interface
 
 This document gives what is seen at the ports and registers of
 ``benguela_sga``. The behaviour behind them is in *Benguela-SGA
-specification*.
+specification*. The clock gates and the macro accesses of release 1.2
+(*Benguela-SGA specification*, Clock gating and Macro accesses) change
+nothing that is seen here: every port, register, response and timing below is
+that of release 1.1.
 
 Ports
 -----

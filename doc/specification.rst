@@ -662,10 +662,10 @@ The outline is a 1.6:1 rectangle, and the first netlist sets it.
      - As built
    * - Standard cells at synthesis, before scan
      - 526,939 um2
-     - 526,939 um2
+     - 529,864 um2 (release 1.2)
    * - Rows
      - 940,963 um2
-     - 937,428 um2
+     - 944,410 um2 (the check's count)
    * - Core
      - 2678.2 x 1673.8 um (4.48 mm2)
      - 2686.86 x 1670.08 um (4.49 mm2)
@@ -674,7 +674,7 @@ The outline is a 1.6:1 rectangle, and the first netlist sets it.
      - 2707.10 x 1691.84 um (4,579,980 um2, 1.600:1)
    * - Starting utilization
      - 56%
-     - 56.2%
+     - 56.1%
 
 The 56% column divides the cell area by 0.56 to give the rows, adds the
 non-row area of the first built core (3,541,844 um2), and takes the 1.6:1
@@ -683,8 +683,9 @@ of the limits: a die of at most 4,580,000 um2. The built die is the largest
 1.6:1 die within the goal on the site and row grid, and its rows are brought to
 56% by leaving routing-only channels along the band edges that face macro pins
 (*Benguela-SGA floorplan*, Outline). Scan, the clock trees, the pin buffers and
-timing repair raise the cell area to 698,321 um2 on the final layout
-(sign-off's figure), and the placed logic fills about 72% of the rows.
+timing repair raise the cell area to 694,207 um2 on the final layout of
+release 1.2 (sign-off's figure), and the placed logic fills about 72% of the
+rows.
 
 Release 1.0 had a 4.90 mm2 die (2799.56 x 1748.96 um) at 36.8% starting
 utilization, because its macro rows kept openings for the pins.
