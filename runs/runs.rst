@@ -260,6 +260,56 @@ the 20% layer adjustment leaves. Area is the standard-cell area.
      - 0
      - 0.698
      - r08_release_1_1
+   * - release 1.2 trial, engine pipeline gated
+     - RTL of ``deede03``
+     - tree stage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r10_power_recovery (G1: latest tap 4.64 ns)
+   * - release 1.2 trial, 0.90 density
+     - RTL of ``deede03``, engine gate removed
+     - final, ECO
+     - +0.282
+     - 0
+     - 
+     - 7,584 tracks
+     - 0
+     - 
+     - r10_power_recovery
+   * - release 1.2 trial, 0.80 density, west cap
+     - ``2bffeab`` flow, 50 routing rounds
+     - final, ECO, sign-off (FAIL: clock slew at tt)
+     - +0.352
+     - 0
+     - +0.137
+     - 6,582 tracks
+     - 0
+     - 0.689
+     - r10_power_recovery
+   * - make signoff, clean checkout
+     - ``5f54a68``
+     - hand-off (FAIL: Liberty check, 0.044 ns)
+     - 
+     - 
+     - 
+     - 5,969 tracks
+     - 0
+     - 
+     - r11_release_1_2
+   * - make signoff, clean checkout, release 1.2
+     - ``f9cd95f``
+     - sign-off, all checks, SIGNOFF PASS
+     - +0.474
+     - 0
+     - +0.125
+     - 5,969 tracks
+     - 0
+     - 0.694
+     - r11_release_1_2
 
 CI run time
 -----------

@@ -14,7 +14,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 
 CLOCK_TREE = re.compile(r"^(ctrunk_|ctap_|clkbuf_|croot_)|_pad\d*$")
 REPAIR = re.compile(r"^(rebuffer|split|wire|hold|max_cap|max_length|input|output|load_slew|antbuf)\d+$")
-PIN_BUFFER = re.compile(r"^buf\d+$")
+PIN_BUFFER = re.compile(r"^(buf|port_buffer_)\d+$")
 SYNTHESIS = re.compile(r"^_\d+_$")
 REBUILT = re.compile(r"^remap\d+$")
 PHYSICAL = re.compile(r"^(FILLER_|TAP_|ANTENNA_|antenna_|eco\d+_antenna_\d+_\d+$|antload)")
