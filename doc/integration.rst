@@ -8,7 +8,7 @@ merged into the chip's GDS. The ports and registers are in *Benguela-SGA
 interface*, the behaviour in *Benguela-SGA specification*.
 
 Figures in these notes come from the clean-checkout ``make signoff`` of
-commit ``316f5ae`` (run record r08, release 1.1).
+commit ``f9cd95f`` (run record r11, release 1.2).
 The tables that a script writes are included from ``doc/handoff/``, and
 ``make handoff-doc`` writes them again from the current build.
 
@@ -119,16 +119,16 @@ joined at the west end, and the block's IR check feeds it there alone.
 
    * - Quantity
      - Value
-   * - Power (sign-off ``power``, run record r08)
-     - 151.5 mW
+   * - Power (sign-off ``power``, run record r11)
+     - 93.1 mW
    * - Current per rail at 1.80 V
-     - 84 mA
+     - 52 mA
    * - Feed points (strap ends on the core edge)
-     - 49 on ``VPWR``, 50 on ``VGND``, about 1.7 mA each
+     - 49 on ``VPWR``, 50 on ``VGND``, about 1.1 mA each
    * - Static IR drop inside the block, fed at the strap ends
-     - 0.71% (``VPWR``), 0.61% (``VGND``)
+     - 0.36% (``VPWR``), 0.32% (``VGND``)
    * - Drop left for the chip up to the strap ends, of the 3% limit
-     - 2.29% (``VPWR``), 2.39% (``VGND``)
+     - 2.64% (``VPWR``), 2.68% (``VGND``)
 
 The power rests on the SRAMs' typical-only views and on the macro budget of
 4 mW for each 256x32 and 3 mW for each 512x32, so it is an estimate.
@@ -164,6 +164,10 @@ Test
 ----
 
 ``test_mode`` and ``scan_en`` must both be held low in functional use.
+``scan_en`` is also the test enable of every clock gate in the block (the
+queue and histogram gates and the SRAM port gates), so scan shift clocks every
+register and every SRAM port, and the SRAMs see whatever their enables carry
+while the chains shift.
 
 .. list-table:: Modes
    :header-rows: 1

@@ -1,6 +1,119 @@
 Benguela-SGA release notes
 ==========================
 
+Release 1.2
+-----------
+
+Release 1.2 is the layout of commit ``f9cd95f``, built by ``make signoff``
+from a clean checkout (run record r11). Its figures are those of that run.
+The block is signed off on the same outline as release 1.1, with the same
+ports, clocks, modes and function: the sign-off command ended with SIGNOFF
+PASS, and the flow checks, the scan shift and four-state simulations and the
+Liberty check passed. The testbench and its inputs are those of release 1.1,
+so the power figures of both releases come from the same workload.
+
+Changes from release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each SRAM port is clocked through a clock gate only in cycles with an
+  access, and range list words that stay zero are not written again
+  (*Benguela-SGA specification*, Macro accesses).
+- The queue entries stand behind a clock gate per queue, opened by a push to
+  the bank or a queued entry (*Benguela-SGA specification*, Clock gating).
+- Ingress keeps one copy of the push words per bank, loaded only when the
+  bank receives.
+- The clock tree copies large gates per region, hangs the larger gates on
+  the root, builds leaf clusters of 40 and joins regions under 40 pins
+  (*Benguela-SGA clocking*).
+- Placement runs at a 0.80 density target with a 75% cap over the west zone,
+  global routing at up to 500 congestion rounds, and the ECO stage buffers
+  inputs whose loads stand far from their pins (*Benguela-SGA floorplan*,
+  run record r10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Power, func workload at tt (estimate)
+     - 151.5 mW
+     - 93.1 mW
+   * - Internal, switching, leakage
+     - 61.2, 36.2, 0.15 mW
+     - 21.8, 17.2, 0.15 mW
+   * - Clock network, sequential, combinational
+     - 15.1, 26.5, 30.0 mW
+     - 11.3, 13.6, 9.7 mW
+   * - Macros: fixed estimate, Liberty clock-pin power
+     - 54.0, 26.0 mW
+     - 54.0, 4.5 mW
+   * - Cell area (sign-off)
+     - 698,321 um2
+     - 694,207 um2
+   * - Routed wire
+     - 4.319 m
+     - 4.169 m
+   * - Global route overflow
+     - 10,688 tracks
+     - 5,969 tracks
+   * - Setup, hold (sign-off)
+     - +0.294 ns, +0.146 ns
+     - +0.474 ns, +0.125 ns
+   * - Insertion, worst tree at ss
+     - 3.873 ns (bank)
+     - 3.933 ns (statistics)
+   * - Skew within a tree, across trees (ss)
+     - 0.509 ns, 0.402 ns
+     - 0.372 ns, 0.394 ns
+   * - Clock-pin slew at typical, worst
+     - 144.8 ps
+     - 118.2 ps
+   * - Static IR drop, VPWR and VGND
+     - 0.71%, 0.61%
+     - 0.36%, 0.32%
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff``, clean checkout of ``f9cd95f``
+     - SIGNOFF PASS: 29 passed, then the flow checks, the scan shift and
+       four-state simulations passed
+   * - ``signoff run signoff/benguela_sga.toml --release``
+     - SIGNOFF PASS: 30 passed, the record within 2% of
+       ``runs/signoff.csv``
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Global route overflow (``global_route_overflow``)
+     - 5,969 tracks over the 20%-adjusted capacity, none short of free
+       tracks; detailed routing clean
+     - The queues' wiring in bands about 160 um high at the outline's 56%
+       starting utilization (run records r07 and r10).
+   * - Skew into the clock gate enables (``clock_gate_enable_skew``)
+     - -1.277 ns (histogram gates), -1.099 ns (queue gates) at ss
+     - The clock pin of a gate on the root stands ahead of its registers by
+       the gate and its local tree (design review P1).
+   * - Surviving mutants 27, 91, 107 and 109
+     - 29 of 30 and 17 of 20 control mutants caught (limits 26 and 14)
+     - Each changes only an empty entry's words, a push copy's loading or a
+       limit no test reaches; the testbench is locked for this release.
+   * - SRAM views
+     - typical only
+     - Paths through the SRAMs and their power are estimates, derated 10%.
+
 Release 1.1
 -----------
 

@@ -9,18 +9,21 @@ sky130hd with fourteen SRAM macros and about 57,000 cells at synthesis.
 
 ![layout](doc/layout.png)
 
-The picture is the routed layout of commit `316f5ae` (release 1.1), metal 1
+The picture is the routed layout of commit `f9cd95f` (release 1.2), metal 1
 to 5, drawn from its GDS by `scripts/layout_picture.py` (`make picture`).
 
 ## Targets and results
 
 The block is **signed off** on the specification's outline. `make signoff` in
-a clean checkout of commit `316f5ae` (release 1.1, run record
-runs/r08_release_1_1.rst) rebuilt every stage and ended with `SIGNOFF PASS
+a clean checkout of commit `f9cd95f` (release 1.2, run record
+runs/r11_release_1_2.rst) rebuilt every stage and ended with `SIGNOFF PASS
 benguela_sga: 29 passed`, and the flow checks, the scan shift simulation and
-the four-state simulation passed after it. `signoff run signoff/benguela_sga.toml --release` on the same build ended `SIGNOFF PASS benguela_sga: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the record within 2% of runs/signoff.csv.
+the four-state simulation passed after it. `signoff run
+signoff/benguela_sga.toml --release` on the same build ended `SIGNOFF PASS
+benguela_sga: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
+with the record within 2% of runs/signoff.csv.
 
-Figures are from that run (runs/r08_release_1_1.rst, runs/signoff.csv) unless
+Figures are from that run (runs/r11_release_1_2.rst, runs/signoff.csv) unless
 the row names another source, which was run on the same layout. Timing is
 sign-off's, over both modes (func, shift) and the three corners
 (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), with the SRAMs' typical-only
@@ -31,104 +34,116 @@ views derated 10% either way, so paths through them are estimates.
 | Sustained throughput, strict bank rotation | at least 199 M/s | 200.0 M/s | sign-off `bench`, run `test=workload` |
 | Testbench, 12 runs; gate-level, 24 runs | all pass | 12 of 12; 24 of 24 on the synthesized and routed netlists | `bench`, `gatesim` |
 | Coverage, lines and branches | 90% | 99.2% and 98.4% | `coverage` |
-| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `mutants` |
-| Setup, worst | 0 ns | +0.294 ns | `slack` |
-| Hold, worst | 0 ns | +0.146 ns | `slack` |
-| Insertion delay from the `clk_core` pin, core, bank and statistics trees | at most 4.0 ns | 3.873 ns (bank, func, ss) | `make clock-report` |
-| Skew within each clock and on every path among the three | at most 0.6 ns | 0.509 ns within (bank, ss); 0.402 ns between (bank to stat, func, ss) | `make clock-report` |
-| Port skew, clock slew and latency | the limits file | pass; clock-pin slew 144.8 ps at tt (at most 150) | `clocks` |
-| Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.71% (VPWR), 0.61% (VGND) | `ir` |
-| Power, func workload at tt | reported | 151.5 mW (estimate: SRAM power from Liberty and the macro budget) | `power` |
+| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | `mutants` |
+| Power, func workload at tt | at most 136.4 mW (release 1.1 less 10%) | 93.1 mW (estimate: SRAM power from Liberty and the macro budget); release 1.1 151.5 mW | `power` |
+| Cell area of the final layout | below 698,321 um2 (release 1.1) | 694,207 um2 | `size` |
+| Setup, worst | 0 ns | +0.474 ns | `slack` |
+| Hold, worst | 0 ns | +0.125 ns | `slack` |
+| Insertion delay from the `clk_core` pin, core, bank and statistics trees | at most 4.0 ns | 3.933 ns (statistics, func, ss) | `make clock-report` |
+| Skew within each clock and on every path among the three | at most 0.6 ns | 0.372 ns within (bank, ss); 0.394 ns between (bank to stat, func, ss) | `make clock-report` |
+| Skew on the paths into the clock gate enables | at most 0.6 ns | -1.277 ns (histogram gates), -1.099 ns (queue gates), -0.576 ns (SRAM port gates), ss; missed | `make clock-report`, `signoff/pending` |
+| Port skew, clock slew and latency | the limits file | pass; clock-pin slew 118.2 ps at tt (at most 150) | `clocks` |
+| Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.36% (VPWR), 0.32% (VGND) | `ir` |
 | DRC, LVS, antenna, router | clean | 0 DRC faults, LVS clean (SRAMs as black boxes), no antenna fault, no router violation | `drc`, `lvs`, `antenna`, `routing` |
 | Equivalence, routed netlist with the RTL | proved | proved (scan held off) | `equiv`, `rtl`, `make eqcheck` |
+| Liberty views against the routed netlist | within 0.025 ns | within 0.005 ns | `make view-check` |
 | Signal layers | met1 to met4 | met1 to met4 | `routing`, `make check` |
 | Outline | 1.6:1, die at most 4,580,000 um2 | 2707.10 x 1691.84 um (1.600:1), 4,579,980 um2 | `goals`, `make check` |
-| Starting utilization | 56% | 56.2% of all rows | `make check` |
-| Utilization at placement, per region | at most 78% | 72.1% overall, none above 76.7% | `make check` |
-| Global route | no overflow | 10,688 tracks over the 20%-adjusted capacity, none short of free tracks; missed | route log, `signoff/pending` |
+| Starting utilization | 56% | 56.1% of all rows | `make check` |
+| Utilization at placement, per region | at most 78% | 71.8% overall, none above 77.5% | `make check` |
+| Global route | no overflow | 5,969 tracks over the 20%-adjusted capacity (release 1.1: 10,688), none short of free tracks; missed | route log, `signoff/pending` |
 
 ## Closed and open
 
 Closed: the specification, interface and review tables; the reference
 model, its generated test cases and the protocol models; the RTL with four
-banks (57,012 cells at synthesis), frozen; the self-checking testbench with
-gate-level runs; constraints for both modes; synthesis and equivalence; the
+banks (57,433 cells at synthesis), with the clock gates and access enables
+of release 1.2; the self-checking testbench with gate-level runs, locked for
+release 1.2; constraints for both modes; synthesis and equivalence; the
 floorplan on the specification's outline with its pin strips and channels,
 the power grid, eight scan chains stitched by location with a buffered
-`scan_en`; placement; the project's clock trees; routing on met1 to met4 with
-antenna repair by sign-off's rules; the post-route ECO stage; the final
-database, GDS, LEF and Liberty views per corner; the clock and skew report;
-the scan shift simulation of the routed netlist, the four-state reset
-simulation and the flow's own checks; the hand-off folder (`make handoff`:
-database, GDS, LEF, Liberty, netlists, SPEF, standalone SDC and the clock
-report) with the Liberty check against the routed netlist
-(`make view-check`); the integration notes; CI through detailed routing;
-`make signoff` from a clean checkout; releases 1.0 and 1.1.
+`scan_en`; placement; the project's clock trees with their clock gates;
+routing on met1 to met4 with antenna repair by sign-off's rules; the
+post-route ECO stage with its port buffers; the final database, GDS, LEF and
+Liberty views per corner; the clock and skew report; the scan shift
+simulation of the routed netlist, the four-state reset simulation and the
+flow's own checks; the hand-off folder (`make handoff`: database, GDS, LEF,
+Liberty, netlists, SPEF, standalone SDC and the clock report) with the
+Liberty check against the routed netlist (`make view-check`); the integration
+notes; CI through detailed routing; `make signoff` from a clean checkout;
+releases 1.0, 1.1 and 1.2.
 
 Open, with its figure in `signoff/pending`:
 
-- Global routing ends with 10,688 tracks over the capacity that the 20%
-  layer adjustment leaves, all gcell edges with free tracks, and detailed
-  routing is clean. At 56% starting utilization the placed logic fills 72%
-  of the rows in bands about 160 um high, and the overflow lies on met3 in
-  the bands where the coalescing queues stand. The routed wire (4.32 m) is
-  no more than on the 4.90 mm2 floorplan of release 1.0, and bounds that
-  would have kept the queues nearer ingress took their area from the rest of
-  the bands (runs/r07_outline_closure.rst).
+- Global routing ends with 5,969 tracks over the capacity that the 20%
+  layer adjustment leaves (release 1.1: 10,688), all gcell edges with free
+  tracks, and detailed routing is clean. The overflow lies on met3 in the
+  bands where the coalescing queues stand, and it moved between 4,153 and
+  13,353 tracks with the placement density target alone
+  (runs/r10_power_recovery.rst).
+- The paths into the enables of the clock gates hung on the root (the queue
+  and histogram gates) reach a launch-to-gate skew of -1.277 ns at ss: the
+  gate's clock pin stands ahead of its registers by the gate and its local
+  tree. They are clock gating checks with setup slack in every mode and
+  corner, and the early gate clock is on the safe side for hold. Gates small
+  enough to need no local tree multiplied the taps and took the latest tap
+  to 4.6 ns (doc/clocking.rst, Clock gates; design review P1).
 
 Listed weaknesses:
 
-- Two control mutants survive (a queue count bit and the queue count's
-  reset, survivors 107 and 109). Both corrupt only the count of an empty
-  queue entry, which is written again before anything reads it. Runs of the
-  bench on RTL copies with each mutation passed, so no test catches them.
-  `make mutant-proofs` compares the original queue with each mutated copy
-  from reset, under the core reset sequence and the ingress push rule, and
-  the copies are made from the patches in tests/cases. A visible mutation (bit 0 of
-  a new entry's start stuck at 0) fails that comparison at the queue's ports
-  at step 5 in 3 s (smtbmc with Yices, BMC to depth 12). The proofs are not
-  finished. The comparison states that the copies agree on all state but the
-  counts of invalid entries, and that every valid entry stands once in the
-  age ring. k-induction at depth 1 (smtbmc, Yices) ran 15 minutes on the
-  comparison and 10 minutes on the ring alone without an answer, and PDR
-  (ABC) reached frame 8 on the ring and frame 5 on the comparison of
-  survivor 107 without converging. The target fails while they stay
-  undecided.
+- Three control mutants and one other survive (survivors 107, 109, 91 and
+  27 of sign-off's draw). Two change only the words of an empty queue entry
+  (a count bit, survivor 107, and entry 9's lane 1 load condition, survivor
+  109), one only loads the push copy of a bank that receives nothing (a power
+  change that no port shows, survivor 91), and one moves a queue entry's
+  growth limit from 255 to 223, which no test reaches (survivor 27). The
+  testbench is locked for release 1.2, so no test was added.
+  `make mutant-proofs` compares the original queue from reset with copies
+  that carry survivor 107 and release 1.1's survivor 109 (the entry count
+  without its reset), with a one-clock model of the clock gate; a visible
+  mutation fails that comparison at step 5. Those two proofs did not finish
+  in release 1.1 and were not run again.
 - The SRAM macros have typical-only timing views, so every path through them,
-  and their power, is an estimate.
+  and their power, is an estimate. Of the 93.1 mW, 54.0 mW is sign-off's fixed
+  estimate of 4.0 mW per 256x32 and 3.0 mW per 512x32 macro, which no design
+  change moves.
 - The router's own antenna check disagrees with sign-off's, so the route
   stage runs OpenROAD's check as a stand-in (tools/README.rst).
-- The clock trees aim at 3.8 ns of insertion; the bank tree (3.873 ns) and
-  the statistics tree (3.844 ns) miss that aim, within the 4.0 ns limit, and
-  the worst clock-pin slew at typical is 5 ps inside sign-off's limit.
-- Queue 3 stands in the south band away from its engine, and the descriptor
-  broadcast reaches queues 1 and 3 over about 2 mm (runs/r07_outline_closure.rst).
+- The insertion margin of release 1.1 (3.873 ns) was not kept: the
+  statistics tree ends at 3.933 ns, because each clock gate adds its stage to
+  the taps it drives. Hold ends at +0.125 ns against +0.146 ns.
+- The engines' pipeline registers, the burst FIFO words and the statistics
+  slot registers are not gated (doc/clocking.rst, Clock gates).
 
 ## Releases
 
-Release 1.1 is the layout of commit `316f5ae`, with the figures of its
-clean-checkout `make signoff` (runs/r08_release_1_1.rst) and the hand-off
-files that `make handoff` rebuilds from it (doc/release.rst lists them). It
-moves the block onto the specification's outline: the die falls from
-4,896,318 to 4,579,980 um2 and the starting utilization rises from 36.8% to
-56.2%, with three macro rows without openings, clock trees rebuilt for the
-outline (insertion at most 3.873 ns) and an ECO stage that repeats its rounds
-to a 0.05 ns margin (runs/r05_outline_trials.rst, runs/r07_outline_closure.rst).
-The release run of the sign-off command on that build passed as well. What stays open: the global route overflow of 10,688
-tracks with detailed routing clean, the two surviving control mutants, whose
-proofs did not finish, and the SRAMs' typical-only views.
+Release 1.2 is the layout of commit `f9cd95f`, with the figures of its
+clean-checkout `make signoff` (runs/r11_release_1_2.rst) and the hand-off
+files that `make handoff` rebuilds from it (doc/release.rst lists them). On
+the same outline it takes the power of the locked func workload from 151.5
+to 93.1 mW: each SRAM port is clocked only in cycles with an access, the
+queue entries stand behind clock gates, each bank has its own copy of the
+ingress push words, and list words that stay zero are not written again
+(runs/r09_power_baseline.rst, runs/r10_power_recovery.rst). The cell area
+falls from 698,321 to 694,207 um2, the global route overflow from 10,688 to
+5,969 tracks and setup ends at +0.474 ns. What stays open: the overflow with
+detailed routing clean, the skew into the gate enables, the surviving
+mutants and the SRAMs' typical-only views.
 
-Release 1.0 is the layout of commit `30dcba0` on the 4.90 mm2 floorplan
-(runs/r06_release.rst). It was not signed off: the outline goal failed it.
+Release 1.1 is the layout of commit `316f5ae` (runs/r08_release_1_1.rst), on
+the specification's outline at 151.5 mW. Release 1.0 is the layout of commit
+`30dcba0` on the 4.90 mm2 floorplan (runs/r06_release.rst). It was not
+signed off: the outline goal failed it.
 
 ## RTL freeze
 
-The RTL is frozen at commit `7e76762`, the last change to `rtl/`. From there
-the testbench reaches 99.2% of the RTL's lines and 98.4% of its branches
-against a limit of 90%, and CI holds it there (`make bench` runs the sign-off
-coverage check with the testbench and the mutants). Every RTL change after the
-freeze names its reason in its commit: a report, a review finding or a failing
-test.
+The RTL was frozen at commit `7e76762`. Release 1.2 changed it once, at
+commit `deede03`, for the power work that run records r09 and r10 give the
+reasons of: clock gates on the SRAM ports and the queue entries, per-bank
+push copies and skipped list writes. The testbench, locked for this release,
+reaches 99.2% of the RTL's lines and 98.4% of its branches against a limit
+of 90%, and CI holds it there (`make bench` runs the sign-off coverage check
+with the testbench and the mutants).
 
 The design is one flat level with no hardened partition, so flat timing across
 a hierarchy does not apply, and the sign-off check `levels` reads N/A.
@@ -154,8 +169,8 @@ scan check (`make check`); the scan shift simulation of the routed netlist
 `make signoff` rebuilds every stage from a clean checkout to the GDS and the
 hand-off folder (`make handoff`, with the Liberty check), runs
 `signoff run signoff/benguela_sga.toml` with every check in both modes at all
-three corners, and then the flow checks and both simulations (28.5 minutes at
-release 1.1 with `signoff run -j 10`). `make model` runs the protocol models and `make mutant-proofs`
+three corners, and then the flow checks and both simulations (33.7 minutes at
+release 1.2 with `signoff run -j 10`). `make model` runs the protocol models and `make mutant-proofs`
 the comparison of the two surviving mutants (both outside CI).
 
 The sign-off command `signoff` is a tool that the project needs and does not
