@@ -31,6 +31,11 @@ FLOW_CONSTRAINT_WARNINGS = 'Warning:\s\[SDC-[0-9]+\]' '\[(WARNING|ERROR)\sSTA-[0
 # job runs in the real folder with its inputs one level below.
 # scan_out is taken off both sides, since the flow rewires it after synthesis,
 # and the netlist's copy is edited as one text because its header breaks lines.
+# The clock tree's copies of a clock gate are joined back to the gate, once
+# each is seen to take the gate's clock, enable and test enable through
+# buffers alone: with the seven copies of the queue gates in, eqcheck found no
+# relation between the registers in 1,800 s, and without them it proved the
+# netlist in 15 s.
 EQ_REMOVED_PORT = scan_out
 EQ_CLOCKS = clk_core hclk
 EQ_CONSTANTS = scan_en test_mode
@@ -53,6 +58,8 @@ define equivalence_check
 	sed -E -z -e 's/\n( *)output (\[[0-9]+:[0-9]+\] )?$(EQ_REMOVED_PORT);/\n\1wire \2$(EQ_REMOVED_PORT);/' \
 	  -e 's/,\s*$(EQ_REMOVED_PORT)\s*\)/)/' -e 's/([(,]\s*)$(EQ_REMOVED_PORT)\s*,\s*/\1/' \
 	  $(EQ_NETLIST) > $(EQ_DIR)/in/netlist.v
+	$(PYTHON) scripts/merge_gate_copies.py $(EQ_DIR)/in/netlist.v $(EQ_DIR)/in/merged.v
+	mv $(EQ_DIR)/in/merged.v $(EQ_DIR)/in/netlist.v
 	sed -e "s|@TOP@|$(DESIGN)|g" \
 	  -e "s|@LIBS@|$(call yaml_list,$(addprefix in/,$(notdir $(CELL_LIB) $(MACRO_LIBS))))|" \
 	  -e "s|@CLOCKS@|$(call yaml_list,$(EQ_CLOCKS))|" \
