@@ -100,6 +100,20 @@ nothing open, and every check passed, the recorded figures included:
    PASS  record       26 of 26 items passed, 0 s
    SIGNOFF PASS benguela_sga: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
+Equivalence
+-----------
+
+``make signoff`` does not run ``make eqcheck``. The CI run of the release
+documents (commit ``0333059``) found that eqcheck gave no answer on the
+routed netlist of ``f9cd95f`` in its 1,800 s budget (``INCONCLUSIVE``, no
+relation between the registers found), while sign-off's own ``equiv`` and
+``rtl`` checks had passed on it and eqcheck proved the synthesized netlist in
+13 s. The difference is the seven copies of the queue gates that the clock
+tree makes. Commit ``7c20558`` joins the copies back to their gates in the
+copy of the netlist that eqcheck reads, after checking that each takes the
+gate's clock, enable and test enable through buffers alone, and eqcheck then
+proved the same routed netlist in 15 s. The layout is unchanged.
+
 What was not run
 ----------------
 

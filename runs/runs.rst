@@ -337,3 +337,10 @@ landing's own CI reported.
        the floorplan check on the power-grid stage's DEF
      - 832 s (clean clone, 9 of 9 steps passed; the flow to the final
        database 448 s)
+   * - ``7c20558`` (run records r10, r11)
+     - the clock gates, placement density, global routing rounds and port
+       buffers of release 1.2, and the equivalence job with the gate copies
+       joined
+     - 967 s (clean clone, 9 of 9 steps passed; the flow to the final
+       database 535 s). The clean clone of ``0333059`` before it failed
+       the equivalence step after 926 s (no answer), in 2,053 s in all

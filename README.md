@@ -45,7 +45,7 @@ views derated 10% either way, so paths through them are estimates.
 | Port skew, clock slew and latency | the limits file | pass; clock-pin slew 118.2 ps at tt (at most 150) | `clocks` |
 | Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.36% (VPWR), 0.32% (VGND) | `ir` |
 | DRC, LVS, antenna, router | clean | 0 DRC faults, LVS clean (SRAMs as black boxes), no antenna fault, no router violation | `drc`, `lvs`, `antenna`, `routing` |
-| Equivalence, routed netlist with the RTL | proved | proved (scan held off) | `equiv`, `rtl`, `make eqcheck` |
+| Equivalence, routed netlist with the RTL | proved | proved (scan held off; for `make eqcheck` the clock tree's gate copies are joined to their gates first) | `equiv`, `rtl`, `make eqcheck` |
 | Liberty views against the routed netlist | within 0.025 ns | within 0.005 ns | `make view-check` |
 | Signal layers | met1 to met4 | met1 to met4 | `routing`, `make check` |
 | Outline | 1.6:1, die at most 4,580,000 um2 | 2707.10 x 1691.84 um (1.600:1), 4,579,980 um2 | `goals`, `make check` |
@@ -156,8 +156,9 @@ The test command, which CI runs:
 
 It runs the reference model's tests; `make bench` (sign-off's lock, design,
 bench, coverage and mutants checks); the flow at full size through detailed
-routing, the ECO stage and the final database (`make final`), in 7.5 minutes
-on 4 threads at commit `c6cae3a` (runs/runs.rst, CI run time); the flow's own checks on the
+routing, the ECO stage and the final database (`make final`), in 9 minutes
+on 4 threads at commit `7c20558`, where the whole run took 16 minutes
+(runs/runs.rst, CI run time); the flow's own checks on the
 routed layout (`make flow-check`: unconstrained endpoints, constraints that
 match nothing, macros, supply pins, unrouted nets, router and antenna
 violations, and negative slack that `signoff/pending` does not list); the
