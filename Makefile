@@ -78,6 +78,7 @@ cts_INPUT = $(BUILD)/place/$(DESIGN).odb
 route_INPUT = $(BUILD)/cts/$(DESIGN).odb
 eco_INPUT = $(BUILD)/route/$(DESIGN).odb
 final_INPUT = $(BUILD)/eco/$(DESIGN).odb
+place_FILES = flow/spares.tcl
 cts_FILES = flow/timing.tcl
 route_FILES = flow/timing.tcl scripts/antenna_scan.tcl
 eco_FILES = flow/timing.tcl scripts/antenna_scan.tcl

@@ -8,6 +8,10 @@ load_design $::env(STAGE_INPUT)
 set block [ord::get_db_block]
 
 # fill
+# The keep-outs beside the spare cells end here, since the fill must take every free site.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 setting FILL_CELLS {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 filler_placement $FILL_CELLS
 global_connect

@@ -88,6 +88,9 @@ odb::dbBlockage_destroy $west_cap
 # scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# spare cells for metal-only fixes
+source [file join [file dirname [info script]] spares.tcl]
+
 # pin cells
 # Each macro input on the side away from the macro's own logic, the core-edge side of an edge-row macro
 # and the read side of a middle-row macro, gets its tie cell or a buffer with a large input gate beside

@@ -45,3 +45,15 @@ setting CELL_PAD_IN_SITES_DETAIL_PLACEMENT 0
 # cells that break the poly rule npc.2 beside some neighbours, and so keep a site free on each side
 # at every legalization: the tie cell, and and2_0 beside buf_1 (twice on routed layouts)
 setting PADDED_MASTERS {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
+# spare cells for metal-only fixes
+# every standard cell of the logic has a complete group within SPARE_REACH um, centre to centre
+setting SPARE_PREFIX spare_
+setting SPARE_REACH 100
+setting SPARE_TIE sky130_fd_sc_hd__conb_1
+setting SPARE_MIX {
+  sky130_fd_sc_hd__inv_2 2 sky130_fd_sc_hd__inv_4 1 sky130_fd_sc_hd__buf_2 1 sky130_fd_sc_hd__buf_4 1
+  sky130_fd_sc_hd__nand2_1 2 sky130_fd_sc_hd__nand3_1 1 sky130_fd_sc_hd__nor2_1 2 sky130_fd_sc_hd__nor3_1 1
+  sky130_fd_sc_hd__a21oi_1 1 sky130_fd_sc_hd__o21ai_1 1 sky130_fd_sc_hd__a22oi_1 1 sky130_fd_sc_hd__o22ai_1 1
+  sky130_fd_sc_hd__xor2_1 1 sky130_fd_sc_hd__xnor2_1 1 sky130_fd_sc_hd__mux2_1 1 sky130_fd_sc_hd__dfrtp_1 2
+}

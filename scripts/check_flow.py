@@ -72,8 +72,13 @@ def constraint_gaps(reports, modes, design):
         net = design['nets'].get(pin.get('net'), {'pins': []})
         if pin.get('direction') == 'INPUT' and all(c == 'PIN' for c, _ in net['pins']):
             unloaded.add(name)
+    # a clock pin tied to a constant, as on a spare flop, has no clock by design
+    tie_nets = {name for name, net in design['nets'].items()
+                if any(c != 'PIN' and 'conb' in design['components'][c]['master'] and p in ('HI', 'LO') for c, p in net['pins'])}
+    tied_pins = {'%s/%s' % pin for name in tie_nets for pin in design['nets'][name]['pins']}
     misses = []
     skipped = 0
+    tied = 0
     for mode in modes:
         path = reports % mode
         lines = read(path).splitlines()
@@ -93,11 +98,18 @@ def constraint_gaps(reports, modes, design):
             if finding.startswith('unconstrained endpoint'):
                 kept = [item for item in items if item not in unloaded]
                 skipped += len(items) - len(kept)
+            if finding.startswith('unclocked register'):
+                kept = [item for item in items if item not in tied_pins]
+                tied += len(items) - len(kept)
+                if not kept:
+                    continue
             if not items:
                 misses.append('%s: %s' % (mode, text))
             misses.extend('%s: %s %s' % (mode, re.sub(r's$', '', finding), item) for item in kept)
     if skipped:
         print('     %d unconstrained input ports that drive nothing are no endpoints' % skipped)
+    if tied:
+        print('     %d register clock pins tied to a constant have no clock by design' % tied)
     return misses
 
 
