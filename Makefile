@@ -272,13 +272,24 @@ view-check: $(VIEWS) $(HANDOFF_NETLIST) $(foreach corner,$(VIEW_CORNERS),$(HANDO
 HANDOFF_COPIES = $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).def $(GDS) $(VIEWS) \
   $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN).$(corner).spef)
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_COPIES))) $(HANDOFF_NETLIST) $(HANDOFF_SUPPLY_NETLIST) \
-  $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(DESIGN).clocks.rpt
+  $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(DESIGN).clocks.rpt $(HANDOFF_SPARES)
 
 $(foreach file,$(HANDOFF_COPIES),$(eval $(HANDOFF_DIR)/$(notdir $(file)): $(file) ; @mkdir -p $$(@D) && cp $$< $$@))
 
 $(HANDOFF_DIR)/$(DESIGN).clocks.rpt: $(HANDOFF_CLOCK_REPORTS)
 	@mkdir -p $(@D)
 	cat $^ > $@
+
+# spare cells of the final layout for metal-only fixes, with their counts by region; the script fails
+# where a logic cell has no complete group within reach or a spare is missing, resized or tied anew
+HANDOFF_SPARES = $(HANDOFF_DIR)/$(DESIGN).spares.csv $(HANDOFF_DIR)/$(DESIGN).spares.txt
+
+$(HANDOFF_DIR)/$(DESIGN).spares.csv: $(BUILD)/final/$(DESIGN).def scripts/spare_table.py flow/settings.tcl
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_table.py $< --table $@.new --summary $(HANDOFF_DIR)/$(DESIGN).spares.txt
+	mv $@.new $@
+
+$(HANDOFF_DIR)/$(DESIGN).spares.txt: $(HANDOFF_DIR)/$(DESIGN).spares.csv
 
 # generated includes of the integration notes, from the hand-off files of this build
 handoff-doc: $(VIEW_DIR)/$(DESIGN).lef $(HANDOFF_CLOCK_REPORTS) $(HANDOFF_SDCS) view-check
