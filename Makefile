@@ -272,7 +272,7 @@ view-check: $(VIEWS) $(HANDOFF_NETLIST) $(foreach corner,$(VIEW_CORNERS),$(HANDO
 HANDOFF_COPIES = $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).def $(GDS) $(VIEWS) \
   $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN).$(corner).spef)
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_COPIES))) $(HANDOFF_NETLIST) $(HANDOFF_SUPPLY_NETLIST) \
-  $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(DESIGN).clocks.rpt $(HANDOFF_SPARES)
+  $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(DESIGN).clocks.rpt $(HANDOFF_SPARES) $(HANDOFF_DIR)/$(DESIGN).spare_clocks.rpt
 
 $(foreach file,$(HANDOFF_COPIES),$(eval $(HANDOFF_DIR)/$(notdir $(file)): $(file) ; @mkdir -p $$(@D) && cp $$< $$@))
 
@@ -290,6 +290,29 @@ $(HANDOFF_DIR)/$(DESIGN).spares.csv: $(BUILD)/final/$(DESIGN).def scripts/spare_
 	mv $@.new $@
 
 $(HANDOFF_DIR)/$(DESIGN).spares.txt: $(HANDOFF_DIR)/$(DESIGN).spares.csv
+
+# clock and reset of a spare register: the nearest ungated leaf net of each clock whose registers lie
+# within reach of the spare, with that leaf's arrivals against the tree's and the insertion limit,
+# and the nearest reset pin of each domain; func at the slow and fast corners
+SPARE_CLOCK_CORNERS = ss_100C_1v60 ff_n40C_1v95
+SPARE_CLOCK_REPORTS = $(foreach corner,$(SPARE_CLOCK_CORNERS),$(CLOCK_DIR)/spares.func.$(corner).rpt)
+
+define spare_clock_report
+$(CLOCK_DIR)/spares.func.$(1).rpt: $(BUILD)/final/$(DESIGN).def scripts/spare_clocks.tcl $(SDC_FILE)
+	@mkdir -p $$(@D)
+	SPARE_MODE=func SPARE_CORNER=$(1) SPARE_SDC=$(SDC_FILE) \
+	  SPARE_LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__$(1).lib $(MACRO_LIBS)" \
+	  SPARE_ODB=$(BUILD)/final/$(DESIGN).odb SPARE_SPEF=$(BUILD)/final/$(DESIGN).$(1).spef \
+	  SPARE_REPORT=$$@.new $$(call pnr_run,scripts/spare_clocks.tcl,$(CLOCK_DIR)/spares.func.$(1).log) > /dev/null \
+	  || { cat $$@.new 2>/dev/null || tail -n 20 $(CLOCK_DIR)/spares.func.$(1).log; exit 1; }
+	mv $$@.new $$@
+endef
+
+$(foreach corner,$(SPARE_CLOCK_CORNERS),$(eval $(call spare_clock_report,$(corner))))
+
+$(HANDOFF_DIR)/$(DESIGN).spare_clocks.rpt: $(SPARE_CLOCK_REPORTS)
+	@mkdir -p $(@D)
+	cat $^ > $@
 
 # generated includes of the integration notes, from the hand-off files of this build
 handoff-doc: $(VIEW_DIR)/$(DESIGN).lef $(HANDOFF_CLOCK_REPORTS) $(HANDOFF_SDCS) view-check

@@ -22,6 +22,85 @@ global_route -congestion_iterations $GRT_CONGESTION_ITERATIONS -congestion_repor
 estimate_parasitics -global_routing
 write_reports $results/reports/global_route
 
+# room beside the spares
+# A metal fix needs free tracks where its spares stand. The highest usage of any layer in the gcells
+# under each spare group is reported, against the capacity that the layer adjustment leaves.
+set block [ord::get_db_block]
+set spare_boxes [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp "^${SPARE_PREFIX}(g\\d+)_" [$inst getName] - group]} {
+    set box [$inst getBBox]
+    if {[dict exists $spare_boxes $group]} {
+      lassign [dict get $spare_boxes $group] x0 y0 x1 y1
+      dict set spare_boxes $group [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+      dict set spare_boxes $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+if {![dict size $spare_boxes]} {
+  puts stderr "spare room: no spare group in the layout"
+  exit 1
+}
+set tech [ord::get_db_tech]
+set levels [list [[$tech findLayer $MIN_ROUTING_LAYER] getRoutingLevel] [[$tech findLayer $MAX_ROUTING_LAYER] getRoutingLevel]]
+
+proc gcell_span {edges low high} {
+  set first 0
+  set last 0
+  for {set index 0} {$index < [llength $edges]} {incr index} {
+    if {[lindex $edges $index] <= $low} {
+      set first $index
+    }
+    if {[lindex $edges $index] < $high} {
+      set last $index
+    }
+  }
+  return [list $first $last]
+}
+set grid [$block getGCellGrid]
+set xs [$grid getGridX]
+set ys [$grid getGridY]
+set spare_gcells [dict create]
+dict for {group box} $spare_boxes {
+  lassign $box x0 y0 x1 y1
+  lassign [gcell_span $xs $x0 $x1] column_first column_last
+  lassign [gcell_span $ys $y0 $y1] row_first row_last
+  dict set spare_gcells $group [list $column_first $column_last $row_first $row_last]
+}
+set room [open $results/reports/spare_room.rpt w]
+puts $room [format "%-6s %8s %6s %s" group usage layer gcell]
+set highest {0 "" "" ""}
+set full 0
+dict for {group span} $spare_gcells {
+  lassign $span column_first column_last row_first row_last
+  set worst {0 "" ""}
+  for {set level [lindex $levels 0]} {$level <= [lindex $levels 1]} {incr level} {
+    set layer [$tech findRoutingLayer $level]
+    for {set column $column_first} {$column <= $column_last} {incr column} {
+      for {set row $row_first} {$row <= $row_last} {incr row} {
+        set capacity [$grid getCapacity $layer $column $row]
+        if {$capacity > 0} {
+          set usage [expr {100.0 * [$grid getUsage $layer $column $row] / $capacity}]
+          if {$usage > [lindex $worst 0]} {
+            set worst [list $usage [$layer getName] "$column,$row"]
+          }
+        }
+      }
+    }
+  }
+  puts $room [format "%-6s %7.1f%% %6s %s" $group {*}$worst]
+  if {[lindex $worst 0] >= 100} {
+    incr full
+  }
+  if {[lindex $worst 0] > [lindex $highest 0]} {
+    set highest [list {*}$worst $group]
+  }
+}
+close $room
+puts [format "spare room: %d groups, %d of them in a gcell at 100%% or more, highest gcell usage %.1f%% on %s at gcell %s, group %s" [dict size $spare_boxes] $full {*}$highest]
+
 # antennas and timing on the global routes
 setting ANTENNA_RATIO_MARGIN 30
 setting SETUP_SLACK_MARGIN 0.0

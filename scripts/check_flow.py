@@ -248,6 +248,24 @@ def slack(path, modes, pending, used):
     return misses
 
 
+def spare_room(log, pending):
+    found = re.findall(r'^spare room: (\d+) groups, (\d+) of them in a gcell at 100% or more, '
+                       r'highest gcell usage ([\d.]+)%', read(log), re.M)
+    if len(found) != 1:
+        raise Miss('%s has no spare room line' % os.path.relpath(log, ROOT))
+    groups, full, highest = int(found[0][0]), int(found[0][1]), float(found[0][2])
+    if not groups:
+        return ['no spare group in the layout']
+    if highest < 100:
+        return []
+    if 'spare_room' in pending:
+        print('     %d of %d spare groups in a gcell at 100%% or more (highest %.1f%%), pending as spare_room'
+              % (full, groups, highest))
+        return []
+    return ['%d of %d spare groups stand in a gcell that global routing fills to 100%% or more (highest %.1f%%)'
+            % (full, groups, highest)]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--build', default=os.path.join(ROOT, 'build/benguela_sga'))
@@ -302,6 +320,9 @@ def main():
         lambda: antennas(os.path.join(reports, 'antenna.rpt'), os.path.join(reports, 'checks.txt')))
     run(check, 'slack', 'setup and hold not negative in %s at both corners, or pending' % ', '.join(modes),
         lambda: slack(os.path.join(reports, 'final.summary'), modes, pending, used))
+
+    run(check, 'spare room', 'every spare group in gcells that global routing leaves below 100%, or pending',
+        lambda: spare_room(os.path.join(args.build, 'route/route.log'), pending))
 
     stale = sorted(row for row in pending if row.startswith('flow_slack_') and row not in used)
     check.report('pending rows', ['%s covers no miss and must be removed' % row for row in stale],
