@@ -369,6 +369,7 @@ bench:
 check: $(BUILD)/place/$(DESIGN).def
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/pdn/$(DESIGN).def
 	$(PYTHON) scripts/check_floorplan.py $<
+	$(PYTHON) scripts/spare_table.py $<
 
 model:
 	scripts/run_models.sh

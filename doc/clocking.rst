@@ -182,9 +182,15 @@ therefore that of the driver loaded by the wire's capacitance, and a wider
 rule would add capacitance.
 
 Local trees. The tree builder builds the tree under each tap net, with a skew
-bound of 0.1 ns and up to 40 sinks under each leaf buffer (the tree builder's
-options in the make include). The local trees are zero to four
-levels deep. The cluster size was judged at the tree stage by the latest tap
+bound of 0.1 ns, up to 40 sinks under each leaf buffer, and only the strong
+clock cells (``clkinv`` and ``clkbuf`` of sizes 16 and 8, ``inv_16``,
+``inv_12`` and ``buf_16``), as the tree builder's options in the make include
+give. The local trees are zero to four levels deep. With the builder's full
+cell list and the spare cells of release 1.3 placed, a bank tap of 500
+registers got an ``inv_6`` of fanout one below its root and a level of
+seventeen leaves, ended 0.14 ns later than in release 1.2, and took the
+routed trees to 4.069 ns. With the strong cells alone the same placement
+ended at 3.936 ns. The cluster size was judged at the tree stage by the latest tap
 before balancing, on the placement estimate. With the builder's default
 clusters that tap had a four-level local tree with a ``clkinv_2`` in it.
 Release 1.1 used 50 sinks. On the first layout with clock gates that left
@@ -248,10 +254,24 @@ reason or because they are too few to pay for a tap.
 
 A gate's enable is captured at its clock pin, which stands ahead of its
 registers by the gate's own stage and the local tree under it. For the
-gates on the root this lead is about 1 ns, so the paths into their enables
+gates on the root this lead is about 1.1 ns, so the paths into their enables
 have a launch-to-gate skew beyond 0.6 ns (see Results). These are clock
 gating checks with a full cycle of setup slack and hold margin in the early
 gate clock. They stay listed in ``signoff/pending``.
+
+Two ways of shortening the lead were tried. Gates small enough to need no
+local tree, as taps of the trunk, multiplied the taps and took the latest tap
+to 4.6 ns (release 1.2). Copies of each gate at the leaves of its registers'
+taps, each driving up to 12 registers, kept the taps as they were (run record
+r12). An ``sdlclkp_4``, the strongest gate of the kit, still takes 0.46 to
+0.48 ns at ss to drive 12 registers, so the copies lead their registers by
+most of the 0.6 ns before the spread of the tree counts. With taps of their
+own, set 0.2 ns early, for the registers that launch the enables, the worst
+launch-to-gate skew on the placement estimate came to -0.638 ns, from a queue
+register behind its own gate, and the statistics tree ended about 0.15 ns
+later than with the gates at the root, which leaves the 4.0 ns insertion
+limit no margin. The 559 copies also took about 11,000 um2 in the bands that
+global routing already overflows. The trees keep the gates at the root.
 
 Balance
 -------

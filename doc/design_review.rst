@@ -412,3 +412,101 @@ so the floorplan had no new review.
      - The figures are restated from the release 1.2 layout, and the gate
        count is one queue gate per bank.
      - *Benguela-SGA clocking*, Trees and Results; run record r10
+
+Review of the release 1.3 plan
+------------------------------
+
+Release 1.3 adds spare cells for metal-only fixes and set out to bring the
+skew into the clock gate enables within 0.6 ns and the global route to no
+overflow. The changed plan (gate copies at the leaves of their registers'
+taps with early taps for the enables' launch registers, the spare cells and
+how a fix takes a spare flop's clock and reset, and the routing room) was
+reviewed by one reviewer with the requirements and that plan alone, working
+cases through them with the kit's Liberty tables and cell LEF. The review
+came after the gate copies had been tried at the tree stage (run record r12)
+and before the release layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - Q1
+     - With gate copies at the leaves the statistics tree ends at 3.915 ns
+       on the tree-stage estimate, and release 1.2's routing added 0.10 to
+       0.16 ns to that estimate, which gives 4.02 to 4.08 ns against 4.0 ns.
+     - serious
+     - The gate copies were not taken into the release. Its trees keep the
+       gates at the root and end at 3.936 ns (statistics, ss).
+     - ``make clock-report``; run record r12
+   * - Q2
+     - A queue register behind one copy of the queue gate launches the
+       queue's not-empty term into another copy, which leads it by the gate
+       stage and the tree's spread (-0.638 ns). The SRAM port gates stand
+       7 ps from the limit before routing.
+     - serious
+     - Not fixed. Launching every enable from registers outside the gate
+       needs RTL changes to the queue and leaves the gate stage (0.46 ns at
+       ss) to the spread of the tree. The release keeps the gates at the
+       root, and the gate-enable skew stays in ``signoff/pending`` with its
+       figures, the SRAM port gates included.
+     - ``make clock-report`` (gate enable section), ``signoff/pending``
+   * - Q3
+     - Clock slew was sized at typical (130 ps) and not at ss, and a leaf of
+       40 registers reaches 143 to 153 ps at ss.
+     - minor
+     - The SDC sets no clock-path slew limit, so the requirement to build
+       the tree against such a limit at ss does not apply. Sign-off's
+       ``clocks`` check holds clock pins to the limits file at typical, and
+       the release keeps its own mark of 130 ps there.
+     - sign-off ``clocks``; ``make clock-report`` (clock slew section)
+   * - Q4
+     - The gate copies' internal power adds 1.2 to 2.4 mW at typical against
+       1.9 mW of headroom.
+     - minor
+     - Not taken into the release with the copies (Q1).
+     - sign-off ``power``
+   * - Q5
+     - A spare flop's clock: in a gated region the nearest ungated leaf can
+       lie 175 um away, a leaf of 40 registers may have no room for one more
+       load (one pin and 100 um of wire take a 30-register ``clkinv_8`` leaf
+       from 114 to 132 ps at typical), and a spare ``dfrtp`` taken into the
+       logic is not scanned.
+     - minor
+     - The spare clock report gives each spare flop's nearest ungated leaf,
+       its arrivals and its distance, and the integration notes say that a
+       fix reruns the clock and slew checks and may take a leaf of the gate
+       whose logic it mends. The spare flop stays a plain ``dfrtp``, because
+       a scan flop left out of the chains fails the floorplan check. No trial
+       fix was routed in this release.
+     - ``make handoff`` (``benguela_sga.spare_clocks.rpt``);
+       *Benguela-SGA integration notes*, Metal-only fixes
+   * - Q6
+     - A fix's wires cross the gcells around its group, and the bands'
+       met3 is overfull there, while the room was measured in the group's own
+       gcells alone.
+     - minor
+     - Not fixed: the overflow is open. The route stage reports the usage
+       under every group, and detailed routing ended clean with the met1 and
+       met3 tracks at most 89% full in the overflowing gcells (run record
+       r13).
+     - flow check ``spare room``; ``signoff/pending`` (``spare_room``)
+   * - Q7
+     - The 100 um rule had no stated measure, so the 2% figure could not be
+       checked, and about 105 groups of the smallest mix would be needed with
+       a Manhattan measure to every cell.
+     - minor
+     - The measure is a straight line from a cell's centre to the centre of
+       a complete group, stated in *Benguela-SGA floorplan*, Spare cells, with
+       81 groups (1.9% of the cell area). ``make check`` in CI runs the spare
+       table's check on the placed layout and reports the farthest cell.
+     - ``make check`` (``scripts/spare_table.py``), ``make handoff``
+
+The reviewer also asked what the divided trees start from in shift. The
+bypass inputs pass delay cells matched to the divider flop (*Benguela-SGA
+clocking*, Root delays), and the clock report measures the crossing skew in shift
+at ss and ff.

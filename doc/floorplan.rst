@@ -519,6 +519,167 @@ listed below.
    * - Within the engines
      - 9.5%
 
+Spare cells
+-----------
+
+The layout holds 81 groups of spare cells, so that a fault found after
+tape-out can be mended by changing metal only (see *Benguela-SGA integration
+notes*, Metal-only fixes). Every group holds the same mix, and every standard
+cell of the logic has a complete group within 100 um, measured in a straight
+line from the cell's centre to the centre of the group's bounding box. Fill,
+tap, spare and clock tree cells are not counted. ``flow/spares.tcl`` places
+the groups in the place stage, after global placement and the scan stitching
+and before the pin cells and repair, and no later stage moves, resizes or
+ties them anew.
+
+.. list-table:: Cells of one group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+     - Use in a fix
+   * - ``inv_2``, ``inv_4``
+     - 2, 1
+     - 7.51, 6.26
+     - the complement of a term, an enable or a ready, or a select that
+       drives a whole register field
+   * - ``buf_2``, ``buf_4``
+     - 1, 1
+     - 5.00, 7.51
+     - a repeater on a net brought to a group up to 100 um away, or hold
+       delay on a new short path
+   * - ``nand2_1``, ``nand3_1``
+     - 2, 1
+     - 7.51, 5.00
+     - a qualified handshake (a valid and a ready), or a three-term decode
+       such as the slave's transfer (``hsel``, ``htrans[1]``, ``hready``)
+   * - ``nor2_1``, ``nor3_1``
+     - 2, 1
+     - 7.51, 5.00
+     - an OR term of a decode, or the reduction of the equality bits of a
+       short compare such as a flow index match
+   * - ``a21oi_1``, ``o21ai_1``
+     - 1, 1
+     - 5.00, 5.00
+     - the next state of a bit with set, hold and clear, or a carry term of
+       a counter
+   * - ``a22oi_1``, ``o22ai_1``
+     - 1, 1
+     - 7.51, 6.26
+     - a two-way select in the inverted form that synthesis uses throughout
+       the netlist
+   * - ``xor2_1``, ``xnor2_1``
+     - 1, 1
+     - 8.76, 8.76
+     - the toggle of a count bit (queue age pointers, FIFO pointers, a
+       histogram bin) or one bit of an equality compare
+   * - ``mux2_1``
+     - 1
+     - 11.26
+     - a mux select, or the hold of a register field bit
+   * - ``dfrtp_1``
+     - 2
+     - 50.05
+     - a state, count or handshake bit with asynchronous reset, the flop
+       that the units use before scan insertion; with ``RESET_B`` high it
+       stands in for a flop without reset
+   * - ``conb_1``
+     - 1
+     - 3.75
+     - the group's tie (``LO`` on every spare input, ``HI`` free for a fix)
+   * - Group
+     - 21
+     - 157.65
+     -
+
+The spare flop is the plain ``dfrtp_1`` and not the scan flop that the units
+carry after scan insertion. Spares stay out of the chains, and the floorplan
+check fails on a scan flop that is in no chain. A flop that a fix takes into
+the logic is therefore not scanned. The kit's spare cell
+(``sky130_fd_sc_hd__macro_sparecell``) is not used. Its gates are wired to its
+own tie inside the cell, and its only signal pin is the tie output, so a fix
+would have to edit wiring inside a library cell. It also has no flop, XOR,
+mux or AOI gate.
+
+The script finds the rows and macros by query and joins the rows into areas
+(the two bands, the west zone, the pin strips and the south entry). Each area
+is covered by evenly spaced groups on a line along its long side, about one
+group every 115 um in a band and every 185 um in a pin strip, with a group of
+its own for any row stretch left out of reach. Each group then moves, within
+40 um, to the spot with the fewest signal pins within 25 um that still keeps
+every cell within reach. A group takes three rows about 20 um wide (two in a
+pin strip), is placed ``FIXED``, and keeps four free sites at both ends of
+each of its rows through placement blockages until the final stage fills
+them.
+
+Every input of a group is tied to the ``LO`` of its tie cell
+(``spare_gNNN_tie_lo``), and the outputs are open. The gates, the tie cells
+and the tie nets are dont_touch, so repair, buffer removal and tie merging
+leave them alone. The flops cannot be dont_touch, because the tree builder
+stops on a register that is. With their clock pin on the tie they hang on no
+clock net and have no timing path, so neither the tree nor repair reaches
+them, and ``scripts/check_flow.py`` accepts an unclocked clock pin only where
+a tie cell drives it. Instances are named ``spare_gNNN_CELL_N`` and
+``spare_gNNN_tie``.
+
+.. list-table:: Spare groups by region (release 1.3, ``build/benguela_sga/handoff/benguela_sga.spares.txt``)
+   :header-rows: 1
+
+   * - Region
+     - Groups
+     - Area (um2)
+   * - West zone
+     - 5
+     - 788
+   * - South band
+     - 13
+     - 2,050
+   * - South east end
+     - 10
+     - 1,577
+   * - North band
+     - 12
+     - 1,892
+   * - North east end
+     - 9
+     - 1,419
+   * - South pin strip
+     - 15
+     - 2,365
+   * - South entry
+     - 3
+     - 473
+   * - North pin strip
+     - 14
+     - 2,207
+   * - Total
+     - 81
+     - 12,770
+
+The 12,770 um2 are 1.9% of the cell area at placement. The south east end,
+which holds engine 1 between its macros, reaches 77.8% at placement with its
+ten groups, 391 um2 below the 78% limit of the floorplan check.
+``scripts/spare_table.py`` writes the table of every spare cell (group,
+instance, cell, position, orientation, region) for the hand-off folder and
+fails where a group is incomplete, where a spare input leaves its own tie net
+or where a logic cell has no complete group within 100 um. On a copy of the
+placed DEF without the 21 cells of group ``g034`` it reported 441 cells of
+the bank 1 engine out of reach. On the final layout of release 1.3 the
+farthest of 68,966 logic cells lies 99.3 um from a complete group.
+
+The spares stand among the logic of the bands, which global routing
+overflows (see Routing and ECO). The route stage reports the highest usage of
+any layer in the gcells under each group (``route/reports/spare_room.rpt``).
+On release 1.3, 46 of the 81 groups stand in gcells that global routing fills
+to 100% or more, up to 125% on met3, all in the queue areas of both bands.
+A group must stay within 100 um of the logic it serves, so it cannot leave
+those areas. A region adjustment of 50% under every group, tried at the
+route stage of an earlier build with the same spares (run record r13), did
+not empty those gcells (69 groups then read 100% or more) and raised the
+overflow from 5,790 to 10,830 tracks, so it was not kept. The
+miss is listed in ``signoff/pending`` as ``spare_room``.
+
 Routing and ECO
 ---------------
 

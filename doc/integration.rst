@@ -300,6 +300,94 @@ descriptor inputs to +4.71 ns at the AHB-Lite inputs, and the target stopped
 with ``view check: FAIL``. A view file that does not exist stops it at the
 read.
 
+Metal-only fixes
+----------------
+
+The layout of release 1.3 is the base for fixes after tape-out that change
+metal only. 81 groups of spare cells stand among the logic, so that every
+standard cell has a complete group within 100 um (*Benguela-SGA floorplan*,
+Spare cells, gives the mix and the rule). ``benguela_sga.spares.csv`` in the
+hand-off folder lists every spare cell with its group, position, orientation
+and region, and ``benguela_sga.spares.txt`` gives the counts by region.
+
+A fix changes the signal wiring alone: ``mcon``, met1, ``via``, met2,
+``via2``, met3, ``via3`` and the signal shapes of met4. The cells, the fill,
+li1 and every layer below it, the power straps on met4 and met5 and ``via4``
+stay as they are. Spare pins lie on li1, like every cell pin, and are reached
+through ``mcon``. Every input of a group is tied to its tie cell's ``LO``
+(net ``spare_gNNN_tie_lo``) and every output is open, so a fix cuts the
+inputs it needs from that net and routes them. The tie's ``HI`` is free.
+
+A spare flop (``dfrtp_1``) has its ``CLK``, ``D`` and ``RESET_B`` on the tie.
+Its clock is taken from the output net of the nearest leaf cell of its own
+clock tree that stands behind no clock gate, and its reset from the reset net
+of the nearest register of its domain. ``make handoff`` writes
+``benguela_sga.spare_clocks.rpt`` (``scripts/spare_clocks.tcl``), which finds
+for every spare flop within 100 um of a tree's registers the nearest such
+leaf and reports that leaf's arrivals against the tree's and against the
+insertion limit. It fails where such a leaf lies outside them.
+
+.. list-table:: Clock and reset of a spare flop, func, release 1.3 (``benguela_sga.spare_clocks.rpt``)
+   :header-rows: 1
+
+   * - Tree
+     - Spare flops in reach
+     - Tree arrivals at ss (ns)
+     - Nearest leaves at ss (ns)
+     - Farthest wire to a register on the leaf
+     - Farthest reset pin of the domain
+   * - core
+     - 70
+     - 3.620 to 3.795
+     - 3.620 to 3.741
+     - 204 um
+     - 98 um
+   * - bank
+     - 50
+     - 3.517 to 3.872
+     - 3.522 to 3.869
+     - 165 um
+     - 97 um
+   * - statistics
+     - 38
+     - 3.577 to 3.936
+     - 3.577 to 3.936
+     - 387 um
+     - 94 um
+
+A flop on such a leaf arrives with that leaf's registers, so it adds no
+skew to its tree and stays within the 4.0 ns insertion limit. The wire to it
+adds load to the leaf. The longest, about 400 um in the statistics unit,
+whose registers near the west zone hang behind the histogram gates, adds
+about 80 fF, which at ss moves a ``clkinv_16`` leaf by about 0.05 ns (its
+Liberty table), so the latest leaf would reach about 3.99 ns. A fix in logic
+behind a clock gate can take a leaf of that gate instead, where the gate's
+enable holds the new register too. Each domain's reset comes from its
+synchronizer (``u_reset_core``, ``u_reset_bank``, ``u_reset_stat``) through
+the test-mode mux and a buffer tree, and the AHB-Lite slave's flops take
+``hresetn`` directly. A flop without reset takes the tie's ``HI`` on
+``RESET_B``.
+
+After a fix the layout is timed again in both modes at both corners with
+extracted parasitics, and the clock report, the spare clock report, DRC,
+LVS, antenna and equivalence with the changed RTL run again. The fix has a
+sign-off configuration of its own with the same limits and a ``[frozen]``
+table that names this base:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "base/benguela_sga.def"   # the final DEF of release 1.3
+   keep = ["base_layers", "pins", "pin_order", "outline"]
+   layers = ["met5", "via4"]
+   reason = "a metal-only fix on the release 1.3 base"
+
+``base_layers`` holds every cell, fill included, in its place, which is what
+makes the change metal-only. The base rebuilds exactly from its commit:
+``make final`` at four threads in a clean checkout gives the final DEF whose
+SHA-256 run record r14 gives, so the start database can be made again
+whenever the fix is judged.
+
 Not checked in the block
 ------------------------
 
@@ -372,6 +460,14 @@ the clock report and ``make view-check``, and fails when either fails.
      - clock report, insertion, skew and crossing skew, func at three corners
        and shift at ss and ff
      - ``make clock-report`` and the typical report
+   * - ``benguela_sga.spares.csv``, ``benguela_sga.spares.txt``
+     - every spare cell with its group, position and region, and the counts
+       by region with the check of the 100 um rule
+     - ``scripts/spare_table.py`` through ``make handoff``
+   * - ``benguela_sga.spare_clocks.rpt``
+     - nearest ungated clock leaf and reset pin of each spare flop, func at
+       ss and ff
+     - ``scripts/spare_clocks.tcl`` through ``make handoff``
 
 The design is one flat level with no hardened partition inside it, so flat
 timing across a hierarchy does not apply to the block itself. The chip's own

@@ -208,10 +208,12 @@ proc eco_round {pass} {
 # Rounds repeat while a worst slack is short of its margin or a slew is near its limit, up to
 # ECO_ROUNDS. A round can leave new misses where a rerouted wire detours, so the rounds go on after one
 # that made things worse, and the layout passed on is the best one seen: the fewest violating checks,
-# then the fewest checks short of their margins, then the highest worst setup slack. The setup margin keeps the closing paths clear of the few
-# picoseconds by which sign-off's extraction and the flow's can differ.
+# then the fewest checks short of their margins, then the highest worst setup slack. The setup margin
+# keeps sign-off's worst setup slack above release 1.1's +0.294 ns, which later releases keep: on the
+# release 1.3 layout a margin of 0.05 ns left a descriptor input at +0.253 ns here and +0.285 ns at
+# sign-off, behind a buf_4 with a 0.63 ns edge, and 0.35 ns resized six cells in one round.
 setting ECO_HOLD_MARGIN 0.0
-setting ECO_SETUP_MARGIN 0.05
+setting ECO_SETUP_MARGIN 0.35
 setting ECO_SLEW_MARGIN 10
 setting ECO_ROUNDS 4
 set flow_dir [file dirname [info script]]
