@@ -209,9 +209,10 @@ proc eco_round {pass} {
 # ECO_ROUNDS. A round can leave new misses where a rerouted wire detours, so the rounds go on after one
 # that made things worse, and the layout passed on is the best one seen: the fewest violating checks,
 # then the fewest checks short of their margins, then the highest worst setup slack. The setup margin
-# keeps sign-off's worst setup slack above release 1.1's +0.294 ns, which later releases keep: on the
-# release 1.3 layout a margin of 0.05 ns left a descriptor input at +0.253 ns here and +0.285 ns at
-# sign-off, behind a buf_4 with a 0.63 ns edge, and 0.35 ns resized six cells in one round.
+# keeps sign-off's worst setup slack above release 1.1's +0.294 ns, which later releases keep. On the
+# release 1.3 layout a round that mended slews near their limit at a margin of 0.05 ns took a
+# descriptor input from +0.501 to +0.254 ns here (+0.285 ns at sign-off), behind a buf_4 with a
+# 0.63 ns edge, and with 0.35 ns the same round kept it at +0.501 ns.
 setting ECO_HOLD_MARGIN 0.0
 setting ECO_SETUP_MARGIN 0.35
 setting ECO_SLEW_MARGIN 10
