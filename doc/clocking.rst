@@ -63,7 +63,7 @@ at 4.029 ns and the latest statistics tap at 3.729 ns, so the buffer stands in
 front of the statistics divider flop, where it takes about 0.26 ns at the slow
 corner. The bank divider flop is the register on the pin. In outline trial D,
 built by the same rule, the buffered statistics tree ended latest after
-routing (4.067 ns). On this layout it ends at 3.933 ns, with the bank tree at
+routing (4.067 ns). On the layout of release 1.2 it ends at 3.933 ns, with the bank tree at
 3.903 ns.
 
 Root delays
@@ -305,7 +305,7 @@ register nearest the mean arrival of their clock, which the SDC finds once
 Results
 -------
 
-Layout of release 1.2, parasitics extracted with the kit's maximum and
+Layout of release 1.3, parasitics extracted with the kit's maximum and
 minimum rules, figures of ``make clock-report``. Insertion counts from the
 ``clk_core`` pin, midway between early and late arrival, SRAM clock pins
 included. The skew within a tree is the same in both modes, since the modes
@@ -322,33 +322,33 @@ differ only at the root.
      - shift ff max
      - skew ff
    * - core
-     - 3.545 / 3.661 / 3.777
-     - 3.777
-     - 0.231
-     - 1.408
-     - 1.408
-     - 0.097
+     - 3.595 / 3.676 / 3.801
+     - 3.801
+     - 0.206
+     - 1.404
+     - 1.404
+     - 0.086
    * - bank
-     - 3.531 / 3.681 / 3.903
-     - 3.915
-     - 0.372
-     - 1.433
-     - 1.497
-     - 0.184
-   * - stat
-     - 3.645 / 3.849 / 3.933
+     - 3.474 / 3.680 / 3.872
      - 3.889
-     - 0.287
-     - 1.416
-     - 1.461
-     - 0.144
+     - 0.398
+     - 1.418
+     - 1.484
+     - 0.200
+   * - stat
+     - 3.577 / 3.864 / 3.935
+     - 3.916
+     - 0.358
+     - 1.422
+     - 1.475
+     - 0.151
    * - hclk
-     - 0.838 / 0.842 / 0.853
-     - 0.853
-     - 0.015
-     - 0.336
-     - 0.336
-     - 0.007
+     - 1.055 / 1.059 / 1.064
+     - 1.064
+     - 0.009
+     - 0.416
+     - 0.416
+     - 0.005
 
 Each crossing figure below is the capture register's insertion less the
 launch register's, the largest in magnitude over the worst setup and hold
@@ -367,45 +367,45 @@ paths of every endpoint.
    * - core
      - bank
      - 1,880
-     - 0.270
-     - 0.282
-     - -0.112
-     - 0.137
+     - -0.183
+     - 0.188
+     - -0.147
+     - 0.113
    * - core
      - stat
      - 32
-     - 0.242
-     - 0.199
-     - 0.043
-     - 0.088
+     - 0.185
+     - 0.166
+     - 0.028
+     - 0.081
    * - bank
      - core
      - 1,881
-     - -0.282
-     - -0.295
-     - 0.106
-     - -0.162
+     - 0.274
+     - 0.257
+     - 0.113
+     - -0.127
    * - bank
      - stat
      - 6,458
-     - 0.394
-     - 0.337
-     - 0.117
-     - 0.098
+     - 0.413
+     - 0.378
+     - 0.129
+     - -0.123
    * - stat
      - core
      - 2
-     - -0.090
-     - -0.046
-     - -0.003
-     - -0.047
+     - -0.139
+     - -0.120
+     - -0.017
+     - -0.071
    * - stat
      - bank
      - 48
-     - -0.354
-     - 0.302
-     - -0.126
-     - 0.139
+     - -0.408
+     - -0.373
+     - -0.127
+     - 0.132
 
 The paths into the clock gate enables are measured the same way, with the
 gate's clock pin as the capture point. The gates on the root stand ahead of
@@ -424,49 +424,54 @@ their registers by the gate stage and the local tree under it.
    * - core
      - queue gates (core)
      - 44
-     - -1.099
-     - -1.099
-     - -0.431
-     - -0.431
+     - -1.153
+     - -1.153
+     - -0.458
+     - -0.458
    * - core
      - SRAM read gates (bank)
      - 12
-     - -0.394
-     - -0.381
-     - -0.203
-     - -0.139
+     - -0.525
+     - -0.508
+     - -0.253
+     - -0.188
    * - bank
      - SRAM gates (bank)
      - 930
-     - -0.576
-     - -0.576
-     - -0.252
-     - -0.252
+     - -0.686
+     - -0.686
+     - -0.288
+     - -0.288
    * - bank
      - statistics SRAM read gates (stat)
      - 17
-     - -0.263
-     - -0.320
-     - -0.136
-     - -0.156
+     - -0.351
+     - -0.386
+     - -0.169
+     - -0.181
    * - stat
      - histogram gates (stat)
      - 57
-     - -1.277
-     - -1.277
-     - -0.479
-     - -0.479
+     - -1.303
+     - -1.303
+     - -0.493
+     - -0.493
 
 The limits are the specification's: 4.0 ns of insertion and 0.6 ns of skew,
 within each clock and on every path among the three. Every tree meets the
-4.0 ns limit in both modes at both corners, the latest at 3.933 ns (the
-statistics tree in func at ss), against 3.873 ns in release 1.1: each gate
-adds its own stage to the taps it drives. The largest skew within a tree is
-0.372 ns, on the bank tree at the slow corner, and the largest crossing skew
-is 0.394 ns, from bank to statistics in func at the slow corner. The paths
-into the enables of the queue and histogram gates exceed 0.6 ns at ss (see
-Clock gates), and are listed as open.
+4.0 ns limit in both modes at both corners, the latest at 3.935 ns (the
+statistics tree in func at ss), against 3.933 ns in release 1.2 and
+3.873 ns in release 1.1: each gate adds its own stage to the taps it drives.
+The largest skew within a tree is 0.398 ns, on the bank tree at the slow
+corner, and the largest crossing skew is 0.413 ns, from bank to statistics in
+func at the slow corner. The paths into the enables of the queue, histogram
+and SRAM port gates exceed 0.6 ns at ss (see Clock gates), and are listed as
+open. The SRAM port gates read -0.576 ns on release 1.2, and the trees of
+release 1.3 were balanced to another latest tap. At ff every gate enable lies
+within 0.6 ns.
 
 The SDC sets no clock-path slew limit, so the clock report does not check
 clock slew. Sign-off allows 150 ps on register clock pins at the typical
-corner, and reads 118.9 ps at worst on this layout.
+corner, and reads 126.8 ps at worst on this layout, within the 130 ps that
+the release keeps. A spare flop hung on a leaf (see *Benguela-SGA
+integration notes*, Metal-only fixes) adds its pin and wire to that leaf.

@@ -456,7 +456,7 @@ the zone's rows from the other units. The density target was chosen by the
 global route overflow at the tree stage among the targets that pass the
 region check (run record r10).
 
-.. list-table:: Regions at placement, layout of release 1.2 (``make check``)
+.. list-table:: Regions at placement, layout of release 1.3 with its spares (``make check``)
    :header-rows: 1
 
    * - Region
@@ -464,27 +464,27 @@ region check (run record r10).
      - Filled
    * - West zone
      - 95,284
-     - 60.3%
+     - 60.8%
    * - South band
      - 238,541
-     - 74.5%
+     - 74.9%
    * - South east end
      - 178,968
-     - 77.5%
+     - 77.8%
    * - North band
      - 222,639
-     - 75.3%
+     - 76.1%
    * - North east end
      - 166,795
-     - 76.2%
+     - 76.5%
    * - All rows, strips and south entry included
      - 944,410
-     - 71.8%
+     - 72.8%
 
 The check measures its regions between the macro edges.
 
 At placement, with ideal clocks at the slow corner, the worst setup slack is
-+1.389 ns (``clk_core``, a push copy to its queue) and no endpoint fails.
++1.301 ns and no endpoint fails.
 
 Logic in the bands
 ~~~~~~~~~~~~~~~~~~
@@ -689,28 +689,31 @@ the global routes, routes in detail, and then runs OpenROAD's antenna check on
 the routed layout, giving each listed pin two diodes and routing again, for at
 most two rounds.
 
-.. list-table:: Routing of the layout of this release
+.. list-table:: Routing of the layout of release 1.3
    :header-rows: 1
 
    * - Figure
      - Value
    * - Global route, tracks over the adjusted capacity
-     - 10,688 on 7,790 gcell edges, none short of free tracks
+     - 10,503 on 7,388 gcell edges, none short of free tracks
    * - Overflow by layer (met1, met2, met3, met4)
-     - 2,683, 507, 7,038, 460 tracks
+     - 2,746, 247, 7,372, 138 tracks
    * - Tightest gcell
-     - 137% near (910.8, 634.8) um, 11.7% of the die above 100%
+     - 145% near (1297.2, 524.4) um, 11.0% of the die above 100%
    * - After the route stage's repair
-     - 10,812 tracks on 8,098 gcell edges
+     - 10,477 tracks on 7,500 gcell edges
+   * - Spare groups in gcells at 100% or more
+     - 46 of 81, highest 125.0% on met3
    * - Detailed route
      - 0 violations, 0 antenna violations
    * - Routed wire
-     - 4,319,139 um
+     - 4,190,524 um
 
 The overflow lies on the horizontal layers in the bands, where the queues
-stand. The bands are about 160 um high, and the queues' own wiring and the
-descriptor distribution, the two largest classes of wire, run along them. The
-tightest gcells lie in queue 3's stretch of the south band. The overflow
+stand. The bands are about 160 um high, and each queue's per-entry nets run
+the queue's length, since the placer spreads every entry along the whole
+queue (run record r13). The tightest gcells lie in queue 0's stretch of the
+south band. The overflow
 counts only against the capacity that the 20% adjustment leaves, every edge
 still has free tracks, and detailed routing ends with no violation.
 
@@ -720,7 +723,7 @@ times both modes. With every worst slack at its margin and no slew or
 capacitance to mend it writes the layout on unchanged. Otherwise it runs
 rounds, at most four (``ECO_ROUNDS``), while a worst slack is short of its
 margin or a slew is within 10% of its limit. Each round repairs setup by
-sizing and pin swaps alone to a margin of 0.05 ns (``ECO_SETUP_MARGIN``), hold
+sizing and pin swaps alone to a margin of 0.35 ns (``ECO_SETUP_MARGIN``), hold
 to 0 with buffers (``ECO_HOLD_MARGIN``), slews within 10% of their limit
 (``ECO_SLEW_MARGIN``) and broken capacitance limits. It legalizes the new and
 resized cells with all others locked, routes only the nets on cells that
@@ -736,33 +739,38 @@ sign-off's extraction and the flow's can differ, and the slew margin covers a
 1.5 mm SRAM data input that sign-off's extraction read 5% slower than the
 flow's.
 
-.. list-table:: ECO stage on the layout of this release, extracted (ns)
+.. list-table:: ECO stage on the layout of release 1.3, extracted (ns)
    :header-rows: 1
 
    * - Figure
      - Before
      - Round 1, passed on
    * - Worst setup slack, func at the slow corner
-     - 0.219
-     - 0.209
+     - 0.501
+     - 0.501
    * - Violating checks (negative slacks, slews, loads)
      - 0
      - 0
    * - Checks short of their margins
-     - 1 (four slews within 10% of the limit)
+     - slews within 10% of the limit
      - 0
    * - Worst hold slack, func and shift at the fast corner
-     - 0.140, 0.120
-     - 0.155, 0.142
+     - 0.150, 0.150
+     - 0.150, 0.150
    * - Cells added or resized
      -
-     - 10, four of them slew buffers
+     - 6
    * - Nets routed again
      -
-     - 17
+     - 10
 
-The routed layout met every slack, and one round mended the four slews near
-their limit. On a layout of the same floorplan with another clock tree (run
+On the first build of release 1.3, with a setup margin of 0.05 ns, the
+round that mended the slews took a descriptor input from +0.501 to +0.254 ns,
+which sign-off read as +0.285 ns, under release 1.1's +0.294 ns that later
+releases keep (run record r14). The margin is therefore 0.35 ns. On release
+1.2's layout one round mended four slews near their limit and left setup at
+0.209 ns.
+On a layout of the same floorplan with another clock tree (run
 record r07, trial H6) the stage began at -0.194 ns, its second round lowered
 the worst setup slack after the first had left three slews over the limit,
 and the fourth round, at +0.051 ns, was passed on. Every round routed with no

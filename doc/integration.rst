@@ -8,7 +8,7 @@ merged into the chip's GDS. The ports and registers are in *Benguela-SGA
 interface*, the behaviour in *Benguela-SGA specification*.
 
 Figures in these notes come from the clean-checkout ``make signoff`` of
-commit ``f9cd95f`` (run record r11, release 1.2).
+commit ``7ee81f3`` (run record r14, release 1.3).
 The tables that a script writes are included from ``doc/handoff/``, and
 ``make handoff-doc`` writes them again from the current build.
 
@@ -119,8 +119,8 @@ joined at the west end, and the block's IR check feeds it there alone.
 
    * - Quantity
      - Value
-   * - Power (sign-off ``power``, run record r11)
-     - 93.1 mW
+   * - Power (sign-off ``power``, run record r14)
+     - 93.3 mW
    * - Current per rail at 1.80 V
      - 52 mA
    * - Feed points (strap ends on the core edge)
@@ -338,7 +338,7 @@ insertion limit. It fails where such a leaf lies outside them.
      - Farthest reset pin of the domain
    * - core
      - 70
-     - 3.620 to 3.795
+     - 3.620 to 3.796
      - 3.620 to 3.741
      - 204 um
      - 98 um
@@ -350,8 +350,8 @@ insertion limit. It fails where such a leaf lies outside them.
      - 97 um
    * - statistics
      - 38
-     - 3.577 to 3.936
-     - 3.577 to 3.936
+     - 3.577 to 3.935
+     - 3.577 to 3.935
      - 387 um
      - 94 um
 

@@ -1,6 +1,129 @@
 Benguela-SGA release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the layout of commit ``7ee81f3``, built by ``make signoff``
+from a clean checkout (run record r14). Its figures are those of that run.
+It is the tape-out base: release 1.2's design with spare cells placed for
+fixes in metal alone, on the same outline, with the same ports, clocks,
+modes, function and testbench. The sign-off command ended with SIGNOFF
+PASS, and the flow checks, the scan shift and four-state simulations, the
+clock and spare clock reports and the Liberty check passed. Two clean builds
+of the commit give the same final DEF and routed netlist.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- 81 groups of spare cells (inverters, buffers, NAND, NOR, AOI, OAI, XOR,
+  XNOR, MUX2, two ``dfrtp_1`` flops and a tie cell each) stand within
+  100 um of every logic cell, tied off, out of the chains and left alone by
+  repair (*Benguela-SGA floorplan*, Spare cells). The hand-off folder lists
+  them, and the integration notes say how a fix takes a spare flop's clock
+  and reset and how sign-off's ``[frozen]`` check judges it.
+- The tree builder takes only the strong clock cells, which kept the trees
+  within 4.0 ns with the spares in (*Benguela-SGA clocking*, Construction).
+- The ECO stage repairs setup to a margin of 0.35 ns, which keeps sign-off's
+  setup above release 1.1's +0.294 ns.
+- The route stage reports the global route usage under every spare group,
+  and the flow check fails on a full one that ``signoff/pending`` does not
+  list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Power, func workload at tt (estimate)
+     - 93.1 mW
+     - 93.3 mW
+   * - Internal, switching, leakage
+     - 21.8, 17.2, 0.15 mW
+     - 22.0, 17.1, 0.15 mW
+   * - Clock network, sequential, combinational
+     - 11.3, 13.6, 9.7 mW
+     - 11.4, 13.6, 9.8 mW
+   * - Cell area (sign-off)
+     - 694,207 um2
+     - 708,705 um2 (spares 12,770)
+   * - Routed wire
+     - 4.169 m
+     - 4.191 m
+   * - Global route overflow
+     - 5,969 tracks
+     - 10,503 tracks
+   * - Setup, hold (sign-off)
+     - +0.474 ns, +0.125 ns
+     - +0.522 ns, +0.144 ns
+   * - Insertion, worst tree at ss
+     - 3.933 ns (statistics)
+     - 3.935 ns (statistics)
+   * - Skew within a tree, across trees (ss)
+     - 0.372 ns, 0.394 ns
+     - 0.398 ns, 0.413 ns
+   * - Gate-enable skew at ss (histogram, queue, SRAM port gates)
+     - -1.277, -1.099, -0.576 ns
+     - -1.303, -1.153, -0.686 ns
+   * - Clock-pin slew at typical, worst
+     - 118.2 ps
+     - 126.8 ps
+   * - Static IR drop, VPWR and VGND
+     - 0.36%, 0.32%
+     - 0.36%, 0.32%
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff``, clean checkout of ``7ee81f3``
+     - SIGNOFF PASS: 28 passed (the lock folder out of reach, so ``lock``
+       N/A), then the flow checks, the scan shift and four-state simulations
+       passed
+   * - ``signoff run signoff/benguela_sga.toml --release``
+     - SIGNOFF PASS: 30 passed, the lock compared and the record within its
+       tolerances of ``runs/signoff.csv``
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Global route overflow (``global_route_overflow``)
+     - 10,503 tracks over the 20%-adjusted capacity, none short of free
+       tracks; detailed routing clean
+     - Each queue's per-entry nets run the queue's length in a band about
+       160 um high (run record r13).
+   * - Room beside the spares (``spare_room``)
+     - 46 of 81 groups in gcells at 100% or more (highest 125.0%)
+     - The groups stand within 100 um of the logic, in the overflowing queue
+       areas.
+   * - Skew into the clock gate enables (``clock_gate_enable_skew``)
+     - -1.303 ns (histogram gates), -1.153 ns (queue gates), -0.686 ns (SRAM
+       port gates) at ss
+     - A gate's clock pin stands ahead of its registers by the gate stage and
+       its local tree; gate copies at the leaves still lead by 0.46 ns (run
+       record r12, design review Q1 and Q2).
+   * - Surviving mutants 27, 91, 107 and 109
+     - 29 of 30 and 17 of 20 control mutants caught (limits 26 and 14)
+     - Each changes only an empty entry's words, a push copy's loading or a
+       limit no test reaches; the testbench is locked.
+   * - SRAM views
+     - typical only
+     - Paths through the SRAMs and their power are estimates, derated 10%.
+   * - Trial metal-only fix
+     - not run
+     - The ``[frozen]`` check will judge the first fix on this base.
+
 Release 1.2
 -----------
 

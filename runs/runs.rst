@@ -311,6 +311,57 @@ the 20% layer adjustment leaves. Area is the standard-cell area.
      - 0.694
      - r11_release_1_2
 
+   * - leaf gate copies L1 to L4
+     - ``runs/r12_leaf_gate_copies.patch`` on ``1377ffb``
+     - tree stage, placement estimate (insertion 3.915 to 4.008 ns, gate-enable skew -0.638 ns at best)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r12_gate_enable_skew
+   * - entry clusters 1a to 1c, placer repair, 15% adjustment, entry fences
+     - trials on ``1377ffb``
+     - placement and tree stage (fences stopped in global placement)
+     - 
+     - 
+     - 
+     - 5,456 to 195,020 tracks
+     - 
+     - 
+     - r13_routing_room
+   * - spare cells, the builder's full cell list
+     - ``80656ac``
+     - final (insertion 4.069 ns, over the limit)
+     - +0.321
+     - 0
+     - +0.127
+     - 5,790 tracks
+     - 0
+     - 
+     - r14_release_1_3
+   * - make signoff, strong clock cells
+     - ``a64672b``
+     - sign-off, every check but the record; setup under release 1.1's
+     - +0.285
+     - 0
+     - +0.144
+     - 10,503 tracks
+     - 0
+     - 0.709
+     - r14_release_1_3
+   * - make signoff, clean checkout, release 1.3
+     - ``7ee81f3``
+     - sign-off, all checks, SIGNOFF PASS
+     - +0.522
+     - 0
+     - +0.144
+     - 10,503 tracks
+     - 0
+     - 0.709
+     - r14_release_1_3
+
 CI run time
 -----------
 
@@ -344,3 +395,9 @@ landing's own CI reported.
      - 967 s (clean clone, 9 of 9 steps passed; the flow to the final
        database 535 s). The clean clone of ``0333059`` before it failed
        the equivalence step after 926 s (no answer), in 2,053 s in all
+   * - ``7ee81f3`` (run records r12 to r14)
+     - the spare cells, the room report of the route stage, the tree
+       builder's cell list, the ECO setup margin and the spare rule in the
+       floorplan check
+     - 857 s (clean clone, 9 of 9 steps passed; the flow to the final
+       database 450 s)
