@@ -687,6 +687,24 @@ timing repair raise the cell area to 694,207 um2 on the final layout of
 release 1.2 (sign-off's figure), and the placed logic fills about 72% of the
 rows.
 
+The spare cells for metal-only fixes are placed by the layout flow and are
+not part of the synthesized netlist, so the synthesis count and the starting
+utilization above leave them out. They are counted apart:
+
+.. list-table:: Cell area of the final layout by kind, release 1.3
+   :header-rows: 1
+
+   * - Kind
+     - Area
+   * - Logic, scan, pin buffers and repair
+     - 680,286 um2
+   * - Clock trees and clock gates
+     - 15,649 um2
+   * - Spare cells (81 groups of 21 cells)
+     - 12,770 um2
+   * - All (sign-off's figure)
+     - 708,705 um2
+
 Release 1.0 had a 4.90 mm2 die (2799.56 x 1748.96 um) at 36.8% starting
 utilization, because its macro rows kept openings for the pins.
 
