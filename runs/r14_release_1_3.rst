@@ -70,12 +70,19 @@ and the four-state simulation. The clock reports passed in both modes at ss,
 tt and ff, with the gate-enable skew reported as open, and the spare clock
 report passed at ss and ff. The Liberty check passed within 0.007 ns.
 
+The IR check's feed points, read again from the final DEF of the release
+build by ``scripts/power_sources.py``, are those of release 1.2: the grid
+did not change, so ``signoff/benguela_sga.toml`` kept its 49 ``VPWR`` and 50
+``VGND`` points.
+
 Two clean builds
 ----------------
 
 The final DEF and the routed netlist of the release build are the same, byte
 for byte, as those of a second clean clone of ``7ee81f3`` that ran the CI
-script (``.ci/run``, empty ``HOME``, 4 threads, 9 of 9 steps passed in 857 s):
+script (``.ci/run``, empty ``HOME``, 4 threads, 9 of 9 steps passed in 857 s).
+A third clean clone, of ``165d1ab`` with the release documents on top, ran
+the CI script again (9 of 9 in 878 s) and gave the same final DEF:
 
 .. code-block:: text
 

@@ -400,4 +400,5 @@ landing's own CI reported.
        builder's cell list, the ECO setup margin and the spare rule in the
        floorplan check
      - 857 s (clean clone, 9 of 9 steps passed; the flow to the final
-       database 450 s)
+       database 450 s); 878 s at ``165d1ab``, the release documents on top,
+       9 of 9 steps passed with the same final DEF
