@@ -6,7 +6,8 @@ This document gives what is seen at the ports and registers of
 specification*. The clock gates and the macro accesses of release 1.2
 (*Benguela-SGA specification*, Clock gating and Macro accesses) change
 nothing that is seen here: every port, register, response and timing below is
-that of release 1.1.
+that of release 1.1, apart from ``STATUS``, whose bits 1 and 15:12 were added
+by the metal revision of release 1.4.
 
 Ports
 -----
@@ -177,8 +178,9 @@ available are answered with a two-cycle ERROR response, and have no effect.
    * - ``0x3004``
      - ``STATUS``
      - read
-     - 
-     - bit 0 available (reads 1), bits 7:4 ``NUM_BANKS``
+     - 0x0000_1041
+     - bit 0 available (reads 1), bit 1 ``SATURATED``, bits 7:4
+       ``NUM_BANKS``, bits 15:12 ``REVISION`` (reads 1). Other bits read 0
    * - ``0x3008``
      - ``ERROR_DROPS``
      - read
@@ -190,9 +192,20 @@ available are answered with a two-cycle ERROR response, and have no effect.
      - 0
      - late sequence numbers of bank ``b``, saturating
 
-``CONFIG`` and the counters keep their values through ``hresetn`` and are reset
-by ``rst_n``. With two banks ``LATE_COUNT[2]`` and ``LATE_COUNT[3]`` are
-unmapped.
+``CONFIG``, ``SATURATED`` and the counters keep their values through
+``hresetn`` and are reset by ``rst_n``. With two banks ``LATE_COUNT[2]`` and
+``LATE_COUNT[3]`` are unmapped.
+
+``SATURATED`` is set when an event taken by either counter pipeline holds a
+flow's lost count at 1,048,575 or its burst count at 4,095 because the sum
+would pass it. An event that brings a count exactly to its limit does not set
+it. A read of ``STATUS`` returns the flag and clears it. The flag tells the
+host that some ``FLOW_COUNT`` word has saturated, so a loss model fitted from
+the counters is wrong, without reading all 1,024 words.
+
+``REVISION`` numbers the metal revisions of the layout: 1 for release 1.4,
+whose revision added ``SATURATED``. Release 1.3 reads 0 in these bits and in
+bit 1.
 
 Access timing
 -------------
@@ -239,3 +252,13 @@ Where requests meet
    * - ``hresetn`` during an access
      - the access is abandoned with no response; a read and clear that the
        statistics unit had taken still clears
+   * - A saturating event and a ``STATUS`` read in one statistics cycle
+     - the read returns the flag as it was before that cycle, and the flag is
+       set afterwards. A saturation falls in the statistics cycle that ends
+       with the write of its counter word (from edge ``s`` to ``s+1`` of its
+       slot), and a read in the cycle that ends with the load of the read data
+       holding register
+   * - Saturating events in both counter pipelines in one cycle
+     - the flag is set once
+   * - A ``STATUS`` read while the flag is clear and no event saturates
+     - the flag stays clear

@@ -406,6 +406,29 @@ equals the previous slot's flow takes that slot's result in place of the read
 data, a clear forwarding zero. A read and clear therefore returns every event
 written before it and loses none after it.
 
+Saturation flag
+~~~~~~~~~~~~~~~
+
+A register ``saturated`` in the statistics unit records that a counter word
+has saturated. A pipeline's event saturates its word when the lost sum passes
+1,048,575 (the carry out of the 20-bit sum) or the burst count already stands
+at 4,095, so that the word is written with the count held at its limit. The
+flag is set at the edge that writes that word (``s+1``), from either
+pipeline.
+A host read of ``STATUS`` returns the flag in bit 1 and clears it at the edge
+that loads the read data holding register, unless a saturation sets it at the
+same edge, in which case the read returns the old value and the flag stays
+set.
+``rst_n`` clears the flag and ``hresetn`` leaves it as it is. Bits 15:12 of
+``STATUS`` read the revision number, 1.
+
+The flag was added after release 1.3 by a change of metal alone, built from
+spare cells (*Benguela-SGA integration notes*, Revision 1). Its logic is
+therefore written as the spare cells build it: the set term takes the carry
+and the burst count's all-ones term of each pipeline, gated by that
+pipeline's event slot, and the clear term is the register-read load of the
+``STATUS`` address.
+
 Histograms
 ~~~~~~~~~~
 
