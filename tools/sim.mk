@@ -4,7 +4,10 @@
 SIM_DIR = build/sims
 SIM_CELL_MODELS = $(CELL_DIR)/verilog/primitives.v $(CELL_DIR)/verilog/sky130_fd_sc_hd.v
 SIM_MACRO_MODELS = $(sort $(wildcard tb/models/*.v))
-SIM_NETLIST = $(BUILD)/final/$(DESIGN).v
+SIM_NETLIST = $(LAYOUT)/$(DESIGN).v
+# the sources of the released layout, which the Makefile may take from a patched copy
+SIM_SOURCES ?= .
+SIM_RTL_FILES = $(addprefix $(SIM_SOURCES)/,$(RTL_FILES))
 FOUR_STATE_SIM = $(POPPY) sim --threads $(THREADS) --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
   $(addprefix -v ,$(SIM_CELL_MODELS)) $(SIM_MACRO_MODELS)
 NETLIST_SIM = $(FOUR_STATE_SIM) -nospecify
@@ -29,9 +32,9 @@ sim_fail = $(1) > $(2) 2>&1; status=$$?; \
 SCAN_SIM_DIR = $(SIM_DIR)/scan
 SCAN_STITCH_LOG = $(BUILD)/place/place.log
 SCAN_FAULTS = swap cross invert cut
-SCAN_SHIFT = $(NETLIST_SIM) tb/scan_shift_tb.sv --top scan_shift_tb -f $(SCAN_SIM_DIR)/chains.f
+SCAN_SHIFT = $(NETLIST_SIM) $(SIM_SOURCES)/tb/scan_shift_tb.sv --top scan_shift_tb -f $(SCAN_SIM_DIR)/chains.f
 
-scan-sim:
+scan-sim: $(SIM_NETLIST)
 	rm -rf $(SCAN_SIM_DIR)
 	mkdir -p $(SCAN_SIM_DIR)
 	cp $(SIM_NETLIST) $(SCAN_SIM_DIR)/netlist.v
@@ -58,16 +61,16 @@ scan-sim:
 # whose hreadyout has lost its reset must fail.
 FOUR_STATE_DIR = $(SIM_DIR)/four_state
 FOUR_STATE_ORDERS = together core_first fabric_first
-FOUR_STATE_BENCH = tb/four_state_tb.sv --top four_state_tb
-FOUR_STATE_FAULT_FILE = rtl/sga_ahb_slave.sv
+FOUR_STATE_BENCH = $(SIM_SOURCES)/tb/four_state_tb.sv --top four_state_tb
+FOUR_STATE_FAULT_FILE = $(SIM_SOURCES)/rtl/sga_ahb_slave.sv
 
-four-state:
+four-state: $(SIM_NETLIST)
 	rm -rf $(FOUR_STATE_DIR)
 	mkdir -p $(FOUR_STATE_DIR)/fault
 	cp $(SIM_NETLIST) $(FOUR_STATE_DIR)/netlist.v
 	sha256sum $(FOUR_STATE_DIR)/netlist.v
 	@for order in $(FOUR_STATE_ORDERS); do \
-	  $(call sim_pass,$(FOUR_STATE_SIM) $(RTL_FILES) $(FOUR_STATE_BENCH) +order=$$order,$(FOUR_STATE_DIR)/rtl.$$order.log,four-state: PASS); \
+	  $(call sim_pass,$(FOUR_STATE_SIM) $(SIM_RTL_FILES) $(FOUR_STATE_BENCH) +order=$$order,$(FOUR_STATE_DIR)/rtl.$$order.log,four-state: PASS); \
 	  $(call sim_pass,$(NETLIST_SIM) $(FOUR_STATE_DIR)/netlist.v $(FOUR_STATE_BENCH) +order=$$order,$(FOUR_STATE_DIR)/netlist.$$order.log,four-state: PASS); \
 	  for view in rtl netlist; do echo "$$view, $$order: $$(grep ' samples, ' $(FOUR_STATE_DIR)/$$view.$$order.log)"; done; \
 	done
@@ -75,7 +78,7 @@ four-state:
 	@if cmp -s $(FOUR_STATE_FAULT_FILE) $(FOUR_STATE_DIR)/fault/$(notdir $(FOUR_STATE_FAULT_FILE)); then \
 	  echo "four-state: the reset of hreadyout was not found in $(FOUR_STATE_FAULT_FILE)"; exit 1; \
 	fi
-	@$(call sim_fail,$(FOUR_STATE_SIM) $(filter-out $(FOUR_STATE_FAULT_FILE),$(RTL_FILES)) \
+	@$(call sim_fail,$(FOUR_STATE_SIM) $(filter-out $(FOUR_STATE_FAULT_FILE),$(SIM_RTL_FILES)) \
 	  $(FOUR_STATE_DIR)/fault/$(notdir $(FOUR_STATE_FAULT_FILE)) $(FOUR_STATE_BENCH),$(FOUR_STATE_DIR)/fault.log,hreadyout is x after reset); \
 	echo "fault caught: $$(grep -m1 'is x after reset' $(FOUR_STATE_DIR)/fault.log)"
 	@echo "four-state: PASS"

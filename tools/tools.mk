@@ -40,6 +40,7 @@ FLOW_CONSTRAINT_WARNINGS = 'Warning:\s\[SDC-[0-9]+\]' '\[(WARNING|ERROR)\sSTA-[0
 # relation between the registers in 1,800 s, and without them it proved the
 # netlist in 15 s.
 EQ_REMOVED_PORT = scan_out
+EQ_RTL_FILES ?= $(RTL_FILES)
 EQ_CLOCKS = clk_core hclk
 EQ_CONSTANTS = scan_en test_mode
 
@@ -56,7 +57,7 @@ define equivalence_check
 	cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 	$(GATESYN) ref --top $(DESIGN) --lib $(CELL_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
 	  --remove-port $(EQ_REMOVED_PORT) \
-	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(EQ_RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -n 20 $(EQ_DIR)/ref.log; exit 1; }
 	sed -E -z -e 's/\n( *)output (\[[0-9]+:[0-9]+\] )?$(EQ_REMOVED_PORT);/\n\1wire \2$(EQ_REMOVED_PORT);/' \
 	  -e 's/,\s*$(EQ_REMOVED_PORT)\s*\)/)/' -e 's/([(,]\s*)$(EQ_REMOVED_PORT)\s*,\s*/\1/' \
