@@ -113,6 +113,123 @@ endef
 
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
+# metal revision 1
+# The release 1.3 layout above is the base. Its RTL and scripts stay as they are, so that the stages
+# above rebuild it, and base-check holds it to release 1.3's own DEF and netlist. The revision's RTL
+# and bench changes are patches in eco/rev1, applied to a copy of the sources. Its stages synthesize
+# the new RTL, map the change onto the base's spare cells, rewire the base database, route the
+# changed nets alone, and extract the patched layout.
+REV = rev1
+REV_DIR = $(BUILD)/$(REV)
+REV_SRC = $(REV_DIR)/src
+REV_PATCHES = $(sort $(wildcard eco/$(REV)/*.patch))
+REV_BASE_FILES = $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.v tests/cases/* tests/*.py model/*.py)) design.json
+REV_RTL_FILES = $(addprefix $(REV_SRC)/,$(RTL_FILES))
+REV_SYNTH_DIR = $(REV_DIR)/synth
+REV_NETLIST = $(REV_SYNTH_DIR)/$(DESIGN).v
+BASE_SHA256 = eco/$(REV)/base.sha256
+
+.PHONY: rev-src base-check rev-map rev-edit rev-route rev-final masks
+
+$(REV_SRC)/inputs.sha256: $(REV_BASE_FILES) $(REV_PATCHES) scripts/rev_design.py FORCE
+	$(call write_stamp,$(REV_BASE_FILES) $(REV_PATCHES) scripts/rev_design.py,$(REV_SRC))
+
+$(REV_SRC)/design.json: $(REV_SRC)/inputs.sha256
+	rm -rf $(REV_SRC)/rtl $(REV_SRC)/tb $(REV_SRC)/tests $(REV_SRC)/model $(REV_SRC)/design.base.json
+	mkdir -p $(REV_SRC)/tests
+	cp -r rtl tb model $(REV_SRC)/
+	cp -r tests/cases $(wildcard tests/*.py) $(REV_SRC)/tests/
+	cp design.json $(REV_SRC)/design.base.json
+	for patch in $(REV_PATCHES); do patch -d $(REV_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON) scripts/rev_design.py $(REV_SRC)/design.base.json $(REV_SRC) > $@
+
+$(REV_RTL_FILES): $(REV_SRC)/design.json
+
+rev-src: $(REV_SRC)/design.json
+
+# the base must be release 1.3's layout, byte for byte
+base-check: $(BUILD)/final/$(DESIGN).def
+	cd $(BUILD)/final && sha256sum -c $(CURDIR)/$(BASE_SHA256)
+
+# synthesis of the new RTL, for the mapping and as sign-off's synthesized netlist
+$(REV_SYNTH_DIR)/inputs.sha256: $(REV_SRC)/design.json $(SDC_FILE) $(MACRO_LIBS) tools/synth.tcl FORCE
+	$(call write_stamp,$(REV_RTL_FILES) $(SDC_FILE) $(MACRO_LIBS) $(CELL_LIB) tools/synth.tcl,$(SYNTH) $(THREADS) $(SYNTH_CORE_MARGIN) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
+
+$(REV_NETLIST): $(REV_SYNTH_DIR)/inputs.sha256
+	rm -rf $(REV_SYNTH_DIR)/stages
+	SYNTH_DIR=$(REV_SYNTH_DIR) RTL_FILES="$(REV_RTL_FILES)" $(SYNTH) > $(REV_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(REV_SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(REV_SYNTH_DIR)/cells.txt $(REV_SYNTH_DIR)/slack.txt
+
+# the change, mapped onto spare cells
+REV_MAP_DIR = $(REV_DIR)/map
+REV_MAP_INPUTS = $(NETLIST) $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def $(REV_NETLIST) \
+  eco/$(REV)/patch.py scripts/eco_map.py scripts/netlist_sim.py
+
+$(REV_MAP_DIR)/inputs.sha256: $(REV_MAP_INPUTS) FORCE
+	$(call write_stamp,$(REV_MAP_INPUTS),$(CELL_LIB) $(MACRO_LIBS))
+
+$(REV_MAP_DIR)/plan.tcl: $(REV_MAP_DIR)/inputs.sha256
+	$(PYTHON) scripts/eco_map.py $(addprefix --lib ,$(CELL_LIB) $(MACRO_LIBS)) --base-synth $(NETLIST) \
+	  --base $(BUILD)/final/$(DESIGN).v --base-def $(BUILD)/final/$(DESIGN).def --new $(REV_NETLIST) \
+	  --patch eco/$(REV)/patch.py --plan $(REV_MAP_DIR)/plan.json --report $(REV_MAP_DIR)/map.rpt
+
+rev-map: $(REV_MAP_DIR)/plan.tcl
+
+# the base database rewired; every net whose pins change loses its wires
+REV_EDIT_DIR = $(REV_DIR)/edit
+$(REV_EDIT_DIR)/inputs.sha256: $(REV_MAP_DIR)/plan.tcl $(BUILD)/final/$(DESIGN).def flow/eco_edit.tcl FORCE
+	$(call write_stamp,$(REV_MAP_DIR)/plan.tcl $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).ss_100C_1v60.spef flow/eco_edit.tcl flow/settings.tcl flow/timing.tcl,$(PNR))
+
+$(REV_EDIT_DIR)/$(DESIGN).def: $(REV_EDIT_DIR)/inputs.sha256
+	STAGE_INPUT=$(BUILD)/final/$(DESIGN).odb RESULTS_DIR=$(REV_EDIT_DIR) ECO_PLAN=$(REV_MAP_DIR)/plan.tcl \
+	  ECO_BASE_SPEF=$(BUILD)/final/$(DESIGN).ss_100C_1v60.spef $(call pnr_run,flow/eco_edit.tcl,$(REV_EDIT_DIR)/edit.log) > /dev/null \
+	  || { tail -n 20 $(REV_EDIT_DIR)/edit.log; exit 1; }
+
+rev-edit: $(REV_EDIT_DIR)/$(DESIGN).def
+
+# the changed nets routed in a scratch session that holds every other net as special wiring, and
+# spliced into the rewired layout
+REV_ROUTE_DIR = $(REV_DIR)/route
+$(REV_ROUTE_DIR)/inputs.sha256: $(REV_EDIT_DIR)/$(DESIGN).def flow/eco_route.tcl scripts/eco_hold.py FORCE
+	$(call write_stamp,$(REV_EDIT_DIR)/$(DESIGN).def $(REV_EDIT_DIR)/touched_nets.txt flow/eco_route.tcl flow/settings.tcl scripts/eco_hold.py $(MACRO_LEF_COPIES),$(PNR))
+
+$(REV_ROUTE_DIR)/$(DESIGN).def: $(REV_ROUTE_DIR)/inputs.sha256
+	$(PYTHON) scripts/eco_hold.py hold $(REV_EDIT_DIR)/$(DESIGN).def $(REV_ROUTE_DIR)/scratch.def \
+	  --nets $(REV_EDIT_DIR)/touched_nets.txt --tech-lef $(TECH_LEF)
+	ECO_SCRATCH_DEF=$(REV_ROUTE_DIR)/scratch.def RESULTS_DIR=$(REV_ROUTE_DIR) \
+	  $(call pnr_run,flow/eco_route.tcl,$(REV_ROUTE_DIR)/route.log) > /dev/null \
+	  || { tail -n 20 $(REV_ROUTE_DIR)/route.log; exit 1; }
+	$(PYTHON) scripts/eco_hold.py splice $(REV_EDIT_DIR)/$(DESIGN).def $@ \
+	  --routed $(REV_ROUTE_DIR)/scratch_routed.def --nets $(REV_EDIT_DIR)/touched_nets.txt
+	rm -f $(REV_ROUTE_DIR)/scratch.def
+
+rev-route: $(REV_ROUTE_DIR)/$(DESIGN).def
+
+# the patched layout: checks, netlist and parasitics
+REV_FINAL_DIR = $(REV_DIR)/final
+$(REV_FINAL_DIR)/inputs.sha256: $(REV_ROUTE_DIR)/$(DESIGN).def flow/eco_import.tcl flow/eco_final.tcl FORCE
+	$(call write_stamp,$(REV_ROUTE_DIR)/$(DESIGN).def flow/eco_import.tcl flow/eco_final.tcl flow/settings.tcl flow/timing.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(MACRO_LEF_COPIES),$(PNR))
+
+$(REV_FINAL_DIR)/$(DESIGN).def: $(REV_FINAL_DIR)/inputs.sha256
+	ECO_PATCHED_DEF=$(REV_ROUTE_DIR)/$(DESIGN).def RESULTS_DIR=$(REV_FINAL_DIR) \
+	  $(call pnr_run,flow/eco_import.tcl,$(REV_FINAL_DIR)/import.log) > /dev/null \
+	  || { tail -n 20 $(REV_FINAL_DIR)/import.log; exit 1; }
+	RESULTS_DIR=$(REV_FINAL_DIR) $(call pnr_run,flow/eco_final.tcl,$(REV_FINAL_DIR)/final.log) > /dev/null \
+	  || { tail -n 20 $(REV_FINAL_DIR)/final.log; exit 1; }
+	rm -f $(REV_FINAL_DIR)/patched.odb
+	cat $(REV_FINAL_DIR)/reports/checks.txt
+
+$(REV_FINAL_DIR)/$(DESIGN).odb $(REV_FINAL_DIR)/$(DESIGN).v: $(REV_FINAL_DIR)/$(DESIGN).def
+
+rev-final: $(REV_FINAL_DIR)/$(DESIGN).def
+
+# the released layout and its sources, for the hand-off, the reports, the checks and the simulations below
+LAYOUT = $(REV_FINAL_DIR)
+SIM_SOURCES = $(REV_SRC)
+EQ_RTL_FILES = $(REV_RTL_FILES)
+export MACRO_LEF_COPIES
+
 # GDS
 # the cells and the SRAMs come from the kit, and the SRAM LEF copies of the
 # floorplan stage, with their antenna gate areas, are the ones the layout was made with
@@ -121,13 +238,31 @@ FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_TECH = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 MACRO_LEF_COPIES = $(foreach sram,$(SRAMS),$(BUILD)/floorplan/$(sram).lef)
 LAYOUT_GDS = $(CELL_DIR)/gds/sky130_fd_sc_hd.gds $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
-GDS = $(BUILD)/final/$(DESIGN).gds
+GDS = $(LAYOUT)/$(DESIGN).gds
 
-$(GDS): $(BUILD)/final/$(DESIGN).def flow/gds.py
+$(GDS): $(LAYOUT)/$(DESIGN).def flow/gds.py
+	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd def=$< -rd tech=$(LAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF_COPIES)" -rd gds="$(LAYOUT_GDS)" -rd out=$@ \
+	  > $(LAYOUT)/gds.log 2>&1 || { tail -n 20 $(LAYOUT)/gds.log; exit 1; }
+	tail -n 1 $(LAYOUT)/gds.log
+
+# the base's GDS, for the comparison of masks
+BASE_GDS = $(BUILD)/final/$(DESIGN).gds
+$(BASE_GDS): $(BUILD)/final/$(DESIGN).def flow/gds.py
 	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd def=$< -rd tech=$(LAYOUT_TECH) \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF_COPIES)" -rd gds="$(LAYOUT_GDS)" -rd out=$@ \
 	  > $(BUILD)/final/gds.log 2>&1 || { tail -n 20 $(BUILD)/final/gds.log; exit 1; }
-	tail -n 1 $(BUILD)/final/gds.log
+
+# masks that the revision changes, by layer; met5 and via4 must stay as they are
+MASK_REPORT = $(REV_DIR)/masks.rpt
+$(MASK_REPORT): $(BUILD)/final/$(DESIGN).def $(LAYOUT)/$(DESIGN).def $(BASE_GDS) $(GDS) scripts/mask_diff.py
+	$(PICTURE_PYTHON) scripts/mask_diff.py $(BUILD)/final/$(DESIGN).def $(LAYOUT)/$(DESIGN).def \
+	  --base-gds $(BASE_GDS) --patched-gds $(GDS) --tech-lef $(TECH_LEF) --frozen met5,via4 --report $@.new > /dev/null \
+	  || { cat $@.new; exit 1; }
+	mv $@.new $@
+	tail -n 4 $@
+
+masks: $(MASK_REPORT)
 
 # picture of the routed layout, metal 1 to 5, for the documents
 picture: $(GDS) scripts/layout_picture.py
@@ -161,9 +296,9 @@ $(VIEW_SDC): $(SDC_FILE)
 	sed '/^ *set_driving_cell /d' $< > $@
 
 define timing_view
-$(VIEW_DIR)/$(DESIGN)_$(1).lib: $(BUILD)/final/$(DESIGN).def $(VIEW_SDC) flow/views.tcl
-	STAGE_INPUT=$(BUILD)/final/$(DESIGN).odb RESULTS_DIR=$(VIEW_DIR) VIEW_CORNER=$(1) \
-	  VIEW_CELL_LIB=$(CELL_DIR)/lib/sky130_fd_sc_hd__$(1).lib VIEW_SPEF=$(BUILD)/final/$(DESIGN).$(1).spef \
+$(VIEW_DIR)/$(DESIGN)_$(1).lib: $(LAYOUT)/$(DESIGN).def $(VIEW_SDC) flow/views.tcl
+	STAGE_INPUT=$(LAYOUT)/$(DESIGN).odb RESULTS_DIR=$(VIEW_DIR) VIEW_CORNER=$(1) \
+	  VIEW_CELL_LIB=$(CELL_DIR)/lib/sky130_fd_sc_hd__$(1).lib VIEW_SPEF=$(LAYOUT)/$(DESIGN).$(1).spef \
 	  VIEW_SDC=$(VIEW_SDC) $(2) $$(call pnr_run,flow/views.tcl,$(VIEW_DIR)/$(1).log) > /dev/null \
 	  || { tail -n 20 $(VIEW_DIR)/$(1).log; exit 1; }
 endef
@@ -181,11 +316,11 @@ CLOCK_CORNERS = ss_100C_1v60 ff_n40C_1v95
 CLOCK_REPORTS = $(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(mode).$(corner).rpt))
 
 define clock_report
-$(CLOCK_DIR)/$(1).$(2).rpt: $(BUILD)/final/$(DESIGN).def scripts/clock_report.tcl constraints/$(1).sdc
+$(CLOCK_DIR)/$(1).$(2).rpt: $(LAYOUT)/$(DESIGN).def scripts/clock_report.tcl constraints/$(1).sdc
 	@mkdir -p $$(@D)
 	CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SDC=constraints/$(1).sdc \
 	  CLOCK_LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__$(2).lib $(MACRO_LIBS)" \
-	  CLOCK_ODB=$(BUILD)/final/$(DESIGN).odb CLOCK_SPEF=$(BUILD)/final/$(DESIGN).$(2).spef \
+	  CLOCK_ODB=$(LAYOUT)/$(DESIGN).odb CLOCK_SPEF=$(LAYOUT)/$(DESIGN).$(2).spef \
 	  CLOCK_REPORT=$$@.new $$(call pnr_run,scripts/clock_report.tcl,$(CLOCK_DIR)/$(1).$(2).log) > /dev/null \
 	  || { cat $$@.new 2>/dev/null || tail -n 20 $(CLOCK_DIR)/$(1).$(2).log; exit 1; }
 	mv $$@.new $$@
@@ -199,7 +334,7 @@ HANDOFF_CLOCK_REPORTS = $(CLOCK_DIR)/func.ss_100C_1v60.rpt $(CLOCK_DIR)/func.tt_
   $(CLOCK_DIR)/func.ff_n40C_1v95.rpt $(CLOCK_DIR)/shift.ss_100C_1v60.rpt $(CLOCK_DIR)/shift.ff_n40C_1v95.rpt
 
 # the final stage writes the parasitics of each corner
-$(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN).$(corner).spef): $(BUILD)/final/$(DESIGN).def ;
+$(foreach corner,$(VIEW_CORNERS),$(LAYOUT)/$(DESIGN).$(corner).spef): $(LAYOUT)/$(DESIGN).def ;
 
 # standalone constraints
 # Each mode's SDC is written again from a session timed at one corner, with the port budgets
@@ -210,10 +345,10 @@ HANDOFF_COMMIT ?= $(shell git describe --always --dirty)
 HANDOFF_SDCS = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN).$(mode).$(corner).sdc))
 
 define handoff_sdc
-$(HANDOFF_DIR)/$(DESIGN).$(1).$(2).sdc: $(BUILD)/final/$(DESIGN).def constraints/$(1).sdc flow/handoff_sdc.tcl
+$(HANDOFF_DIR)/$(DESIGN).$(1).$(2).sdc: $(LAYOUT)/$(DESIGN).def constraints/$(1).sdc flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_DIR)/logs
-	STAGE_INPUT=$(BUILD)/final/$(DESIGN).odb HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE_SDC=constraints/$(1).sdc \
-	  HANDOFF_CELL_LIB=$(CELL_DIR)/lib/sky130_fd_sc_hd__$(2).lib HANDOFF_SPEF=$(BUILD)/final/$(DESIGN).$(2).spef \
+	STAGE_INPUT=$(LAYOUT)/$(DESIGN).odb HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE_SDC=constraints/$(1).sdc \
+	  HANDOFF_CELL_LIB=$(CELL_DIR)/lib/sky130_fd_sc_hd__$(2).lib HANDOFF_SPEF=$(LAYOUT)/$(DESIGN).$(2).spef \
 	  HANDOFF_SDC=$$@.new $$(call pnr_run,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/logs/$(1).$(2).sdc.log) > /dev/null \
 	  || { tail -n 20 $(HANDOFF_DIR)/logs/$(1).$(2).sdc.log; exit 1; }
 	mv $$@.new $$@
@@ -225,9 +360,9 @@ $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff
 HANDOFF_NETLIST = $(HANDOFF_DIR)/$(DESIGN).v
 HANDOFF_SUPPLY_NETLIST = $(HANDOFF_DIR)/$(DESIGN).supply.v
 
-$(HANDOFF_NETLIST): $(BUILD)/final/$(DESIGN).def flow/handoff_netlist.tcl
+$(HANDOFF_NETLIST): $(LAYOUT)/$(DESIGN).def flow/handoff_netlist.tcl
 	@mkdir -p $(HANDOFF_DIR)/logs
-	STAGE_INPUT=$(BUILD)/final/$(DESIGN).odb HANDOFF_NETLIST=$@ HANDOFF_SUPPLY_NETLIST=$(HANDOFF_SUPPLY_NETLIST) \
+	STAGE_INPUT=$(LAYOUT)/$(DESIGN).odb HANDOFF_NETLIST=$@ HANDOFF_SUPPLY_NETLIST=$(HANDOFF_SUPPLY_NETLIST) \
 	  $(call pnr_run,flow/handoff_netlist.tcl,$(HANDOFF_DIR)/logs/netlist.log) > /dev/null \
 	  || { tail -n 20 $(HANDOFF_DIR)/logs/netlist.log; exit 1; }
 	test -s $(HANDOFF_SUPPLY_NETLIST)
@@ -257,8 +392,8 @@ view-check: $(VIEWS) $(HANDOFF_NETLIST) $(foreach corner,$(VIEW_CORNERS),$(HANDO
 	    sdc=$(HANDOFF_DIR)/$(DESIGN).func.$$corner.sdc; \
 	    if [ $$side = signed ]; then sdc=$(SDC_FILE); fi; \
 	    CHECK_SIDE=$$side CHECK_SDC=$$sdc CHECK_VIEW=$${pair#*:} CHECK_OUT=$(VIEW_CHECK_DIR)/$$corner/$$side.txt \
-	      CHECK_CELL_LIB=$(CELL_DIR)/lib/sky130_fd_sc_hd__$$corner.lib CHECK_SPEF=$(BUILD)/final/$(DESIGN).$$corner.spef \
-	      CHECK_ODB=$(BUILD)/final/$(DESIGN).odb CHECK_NETLIST=$(HANDOFF_NETLIST) \
+	      CHECK_CELL_LIB=$(CELL_DIR)/lib/sky130_fd_sc_hd__$$corner.lib CHECK_SPEF=$(LAYOUT)/$(DESIGN).$$corner.spef \
+	      CHECK_ODB=$(LAYOUT)/$(DESIGN).odb CHECK_NETLIST=$(HANDOFF_NETLIST) \
 	      $(call pnr_run,scripts/view_check.tcl,$(VIEW_CHECK_DIR)/$$corner/$$side.log) > /dev/null \
 	      || { tail -n 5 $(VIEW_CHECK_DIR)/$$corner/$$side.log; exit 1; }; \
 	  done; \
@@ -269,8 +404,8 @@ view-check: $(VIEWS) $(HANDOFF_NETLIST) $(foreach corner,$(VIEW_CORNERS),$(HANDO
 
 # hand-off folder
 # every file is copied from where its stage wrote it, so that the folder holds one consistent set
-HANDOFF_COPIES = $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).def $(GDS) $(VIEWS) \
-  $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/$(DESIGN).$(corner).spef)
+HANDOFF_COPIES = $(LAYOUT)/$(DESIGN).odb $(LAYOUT)/$(DESIGN).def $(GDS) $(VIEWS) \
+  $(foreach corner,$(VIEW_CORNERS),$(LAYOUT)/$(DESIGN).$(corner).spef)
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_COPIES))) $(HANDOFF_NETLIST) $(HANDOFF_SUPPLY_NETLIST) \
   $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(DESIGN).clocks.rpt $(HANDOFF_SPARES) $(HANDOFF_DIR)/$(DESIGN).spare_clocks.rpt
 
@@ -284,9 +419,9 @@ $(HANDOFF_DIR)/$(DESIGN).clocks.rpt: $(HANDOFF_CLOCK_REPORTS)
 # where a logic cell has no complete group within reach or a spare is missing, resized or tied anew
 HANDOFF_SPARES = $(HANDOFF_DIR)/$(DESIGN).spares.csv $(HANDOFF_DIR)/$(DESIGN).spares.txt
 
-$(HANDOFF_DIR)/$(DESIGN).spares.csv: $(BUILD)/final/$(DESIGN).def scripts/spare_table.py flow/settings.tcl
+$(HANDOFF_DIR)/$(DESIGN).spares.csv: $(LAYOUT)/$(DESIGN).def scripts/spare_table.py flow/settings.tcl $(REV_MAP_DIR)/plan.tcl
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/spare_table.py $< --table $@.new --summary $(HANDOFF_DIR)/$(DESIGN).spares.txt
+	$(PYTHON) scripts/spare_table.py $< --used $(REV_MAP_DIR)/plan.json --table $@.new --summary $(HANDOFF_DIR)/$(DESIGN).spares.txt
 	mv $@.new $@
 
 $(HANDOFF_DIR)/$(DESIGN).spares.txt: $(HANDOFF_DIR)/$(DESIGN).spares.csv
@@ -298,11 +433,11 @@ SPARE_CLOCK_CORNERS = ss_100C_1v60 ff_n40C_1v95
 SPARE_CLOCK_REPORTS = $(foreach corner,$(SPARE_CLOCK_CORNERS),$(CLOCK_DIR)/spares.func.$(corner).rpt)
 
 define spare_clock_report
-$(CLOCK_DIR)/spares.func.$(1).rpt: $(BUILD)/final/$(DESIGN).def scripts/spare_clocks.tcl $(SDC_FILE)
+$(CLOCK_DIR)/spares.func.$(1).rpt: $(LAYOUT)/$(DESIGN).def scripts/spare_clocks.tcl $(SDC_FILE)
 	@mkdir -p $$(@D)
 	SPARE_MODE=func SPARE_CORNER=$(1) SPARE_SDC=$(SDC_FILE) \
 	  SPARE_LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__$(1).lib $(MACRO_LIBS)" \
-	  SPARE_ODB=$(BUILD)/final/$(DESIGN).odb SPARE_SPEF=$(BUILD)/final/$(DESIGN).$(1).spef \
+	  SPARE_ODB=$(LAYOUT)/$(DESIGN).odb SPARE_SPEF=$(LAYOUT)/$(DESIGN).$(1).spef \
 	  SPARE_REPORT=$$@.new $$(call pnr_run,scripts/spare_clocks.tcl,$(CLOCK_DIR)/spares.func.$(1).log) > /dev/null \
 	  || { cat $$@.new 2>/dev/null || tail -n 20 $(CLOCK_DIR)/spares.func.$(1).log; exit 1; }
 	mv $$@.new $$@
@@ -343,20 +478,20 @@ handoff: $(HANDOFF_FILES) clock-report view-check
 SIGNOFF_DIR = $(patsubst %/,%,$(dir $(BUILD)))/signoff
 
 # equivalence of the routed netlist with the RTL
-FINAL_NETLIST = $(BUILD)/final/$(DESIGN).v
+FINAL_NETLIST = $(LAYOUT)/$(DESIGN).v
 EQ_DIR = $(BUILD)/equivalence
 EQ_NETLIST ?= $(FINAL_NETLIST)
-EQ_STAGES = $(SYNTH_DIR)/stages
+EQ_STAGES = $(REV_SYNTH_DIR)/stages
 
-$(FINAL_NETLIST): $(BUILD)/final/$(DESIGN).def
+$(FINAL_NETLIST): $(LAYOUT)/$(DESIGN).def
 
-eqcheck: $(EQ_NETLIST)
+eqcheck: $(EQ_NETLIST) $(REV_NETLIST)
 	$(equivalence_check)
 
 # the flow's own checks on the final database, its reports and the stage logs
 FLOW_LOGS = $(SYNTH_DIR)/synth.log $(foreach stage,$(STAGES),$(BUILD)/$(stage)/$(stage).log)
 
-flow-check: $(BUILD)/final/$(DESIGN).def
+flow-check: $(LAYOUT)/$(DESIGN).def
 	$(PYTHON) scripts/check_flow.py --build $(BUILD) --design $(DESIGN) --config $(SIGNOFF_CONFIG) \
 	  $(addprefix --log ,$(FLOW_LOGS)) $(addprefix --warning ,$(FLOW_CONSTRAINT_WARNINGS))
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import json
 import math
 import os
 import re
@@ -123,7 +124,15 @@ def main():
     parser.add_argument('--settings', default=os.path.join(ROOT, 'flow/settings.tcl'))
     parser.add_argument('--table', help='CSV of the spare cells')
     parser.add_argument('--summary', help='text copy of the counts by region and of the checks')
+    parser.add_argument('--used', help='plan of a metal revision, whose spares are wired into the logic')
     args = parser.parse_args()
+    used = {}
+    if args.used:
+        try:
+            plan = json.load(open(args.used))
+        except (OSError, ValueError) as error:
+            raise Miss('cannot read the plan %s: %s' % (args.used, error))
+        used = {gate['instance']: gate['role'] for gate in plan['gates']}
 
     prefix, reach, tie, mix = spare_settings(args.settings)
     masters = {}
@@ -189,7 +198,7 @@ def main():
             box = placed_box(component, masters[component['master']])
             boxes.append(box)
             x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-            rows.append((group, name, component['master'], box[0], box[1], component['place'][2], region(x, y)))
+            rows.append((group, name, component['master'], box[0], box[1], component['place'][2], region(x, y), used.get(name, '')))
         if not boxes:
             continue
         centre = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
@@ -210,7 +219,7 @@ def main():
             if match and component not in components:
                 misses.append('%s names %s, which is no component' % (net_name, component))
                 continue
-            if not match or components[component]['master'] == tie:
+            if not match or components[component]['master'] == tie or component in used:
                 continue
             driver = tie_of.get(net_name)
             if driver is None or pattern.match(driver).group(1) != match.group(1):
@@ -246,6 +255,12 @@ def main():
             worst = (nearest, name)
     if not logic:
         raise Miss('%s holds no logic cell' % args.def_file)
+    for name in sorted(set(used) - set(components)):
+        misses.append('%s, used by the revision, is no component' % name)
+    for name in sorted(set(used) & set(components)):
+        outputs = output_nets.get(name, [])
+        if not outputs:
+            misses.append('%s, used by the revision, drives nothing' % name)
 
     # table and counts
     lines = ['%-16s %7s %7s %11s' % ('region', 'groups', 'cells', 'area (um2)')]
@@ -258,6 +273,11 @@ def main():
                                                 for m, c in sorted(mix.items())))
     lines.append('%d logic cells, the farthest %.1f um from a complete group centre (%s), reach %.0f um' % (
         logic, worst[0], worst[1], reach))
+    if used:
+        kinds = Counter(components[name]['master'].replace('sky130_fd_sc_hd__', '') for name in used if name in components)
+        lines.append('used by the revision: %d cells in %d groups (%s)' % (
+            len(used), len({pattern.match(name).group(1) for name in used if pattern.match(name)}),
+            ', '.join('%d %s' % (count, kind) for kind, count in sorted(kinds.items()))))
     for miss in misses[:20]:
         lines.append('MISS %s' % miss)
     if len(misses) > 20:
@@ -267,9 +287,9 @@ def main():
     if args.table:
         with open(args.table, 'w', newline='') as file:
             writer = csv.writer(file)
-            writer.writerow(['group', 'instance', 'cell', 'x_um', 'y_um', 'orientation', 'region'])
-            for group, name, master, x, y, orient, where in rows:
-                writer.writerow([group, name, master, '%.3f' % x, '%.3f' % y, orient, where])
+            writer.writerow(['group', 'instance', 'cell', 'x_um', 'y_um', 'orientation', 'region', 'used_as'])
+            for group, name, master, x, y, orient, where, role in rows:
+                writer.writerow([group, name, master, '%.3f' % x, '%.3f' % y, orient, where, role])
     if args.summary:
         with open(args.summary, 'w') as file:
             file.write('\n'.join(lines) + '\n')

@@ -1,0 +1,57 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+set results $::env(RESULTS_DIR)
+file mkdir $results/reports
+
+set ::clock_tree_built 1
+load_design $results/patched.odb
+set block [ord::get_db_block]
+
+# final checks, on the spliced wiring as it will be drawn
+set violations [detailed_route -check_only -output_drc $results/reports/drc.rpt]
+set antennas [check_antennas -report_file $results/reports/antenna.rpt]
+set faults [check_wiring]
+report_design_area > $results/reports/area.rpt
+set file [open $results/reports/drc.rpt]
+set count [llength [lsearch -all [split [read $file] \n] "violation type:*"]]
+close $file
+set summary [open $results/reports/checks.txt w]
+puts $summary "router violations: $count"
+puts $summary "antenna violations: $antennas"
+puts $summary "wiring faults: $faults"
+close $summary
+
+foreach mode [dict keys $sdc_files] {
+  set_mode $mode
+  set report $results/reports/final.$mode.constraints.rpt
+  set file [open $report w]
+  puts $file "mode $mode"
+  close $file
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks >> $report
+}
+set_mode func
+
+write_db $results/$::env(DESIGN).odb
+write_def $results/$::env(DESIGN).def
+setting FILL_CELLS {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+write_verilog -remove_cells $FILL_CELLS $results/$::env(DESIGN).v
+dict for {mode sdc} $sdc_files {
+  write_sdc -mode $mode $results/$::env(DESIGN).$mode.sdc
+}
+
+# parasitics by corner, with the technology LEF's via resistances as the base's final stage takes them
+set text [read [set file [open $::env(TECH_LEF)]]][close $file]
+foreach {- layer ohms} [regexp -all -inline {LAYER (\w+)\s+TYPE CUT ;.*?RESISTANCE ([\d.]+) ;.*?END \1} $text] {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+set corners [dict create ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min]
+dict for {corner rc} $corners {
+  extract_parasitics -ext_model_file $::env(RC_RULES_DIR)/rules.openrcx.sky130A.$rc.calibre
+  write_spef $results/$::env(DESIGN).$corner.spef
+}
+
+foreach mode [dict keys $sdc_files] {
+  read_spef -corner ${mode}_slow $results/$::env(DESIGN).ss_100C_1v60.spef
+  read_spef -corner ${mode}_fast $results/$::env(DESIGN).ff_n40C_1v95.spef
+}
+write_reports $results/reports/final
