@@ -7,7 +7,6 @@ SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS)
 SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
 include tools/tools.mk
-include tools/sim.mk
 
 # kit
 PDK_ROOT ?= /opt/pdk
@@ -129,7 +128,7 @@ REV_SYNTH_DIR = $(REV_DIR)/synth
 REV_NETLIST = $(REV_SYNTH_DIR)/$(DESIGN).v
 BASE_SHA256 = eco/$(REV)/base.sha256
 
-.PHONY: rev-src base-check rev-map rev-edit rev-route rev-final masks
+.PHONY: rev-src base-check rev-map rev-edit rev-route rev-final masks trial rev-clock-estimate
 
 $(REV_SRC)/inputs.sha256: $(REV_BASE_FILES) $(REV_PATCHES) scripts/rev_design.py FORCE
 	$(call write_stamp,$(REV_BASE_FILES) $(REV_PATCHES) scripts/rev_design.py,$(REV_SRC))
@@ -163,7 +162,7 @@ $(REV_NETLIST): $(REV_SYNTH_DIR)/inputs.sha256
 
 # the change, mapped onto spare cells
 REV_MAP_DIR = $(REV_DIR)/map
-REV_MAP_INPUTS = $(NETLIST) $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def $(REV_NETLIST) \
+REV_MAP_INPUTS = $(NETLIST) $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def $(REV_NETLIST) $(BUILD)/route/reports/spare_room.rpt \
   eco/$(REV)/patch.py scripts/eco_map.py scripts/netlist_sim.py
 
 $(REV_MAP_DIR)/inputs.sha256: $(REV_MAP_INPUTS) FORCE
@@ -172,63 +171,88 @@ $(REV_MAP_DIR)/inputs.sha256: $(REV_MAP_INPUTS) FORCE
 $(REV_MAP_DIR)/plan.tcl: $(REV_MAP_DIR)/inputs.sha256
 	$(PYTHON) scripts/eco_map.py $(addprefix --lib ,$(CELL_LIB) $(MACRO_LIBS)) --base-synth $(NETLIST) \
 	  --base $(BUILD)/final/$(DESIGN).v --base-def $(BUILD)/final/$(DESIGN).def --new $(REV_NETLIST) \
-	  --patch eco/$(REV)/patch.py --plan $(REV_MAP_DIR)/plan.json --report $(REV_MAP_DIR)/map.rpt
+	  --patch eco/$(REV)/patch.py --spare-room $(BUILD)/route/reports/spare_room.rpt \
+	  --plan $(REV_MAP_DIR)/plan.json --report $(REV_MAP_DIR)/map.rpt
 
 rev-map: $(REV_MAP_DIR)/plan.tcl
 
-# the base database rewired; every net whose pins change loses its wires
+# $(call eco_layout,DIR,PLAN[,SETTINGS]) builds a metal-only change of the base in DIR from a plan of spare cells:
+# the base database rewired, where every net whose pins change loses its wires (edit); those nets routed
+# in a scratch session that holds every other net as special wiring, and spliced into the rewired layout
+# (route); and the patched layout checked, with its netlist and parasitics (final)
+define eco_layout
+$(1)/edit/inputs.sha256: $(2) $(BUILD)/final/$(DESIGN).def flow/eco_edit.tcl FORCE
+	$$(call write_stamp,$(2) $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).ss_100C_1v60.spef flow/eco_edit.tcl flow/settings.tcl flow/timing.tcl,$(PNR))
+
+$(1)/edit/$(DESIGN).def: $(1)/edit/inputs.sha256
+	STAGE_INPUT=$(BUILD)/final/$(DESIGN).odb RESULTS_DIR=$(1)/edit ECO_PLAN=$(2) \
+	  ECO_BASE_SPEF=$(BUILD)/final/$(DESIGN).ss_100C_1v60.spef $$(call pnr_run,flow/eco_edit.tcl,$(1)/edit/edit.log) > /dev/null \
+	  || { tail -n 20 $(1)/edit/edit.log; exit 1; }
+
+$(1)/route/inputs.sha256: $(1)/edit/$(DESIGN).def flow/eco_route.tcl scripts/eco_hold.py FORCE
+	$$(call write_stamp,$(1)/edit/$(DESIGN).def $(1)/edit/touched_nets.txt flow/eco_route.tcl flow/settings.tcl scripts/eco_hold.py $(MACRO_LEF_COPIES),$(PNR))
+
+$(1)/route/$(DESIGN).def: $(1)/route/inputs.sha256
+	$(PYTHON) scripts/eco_hold.py hold $(1)/edit/$(DESIGN).def $(1)/route/scratch.def \
+	  --nets $(1)/edit/touched_nets.txt --tech-lef $(TECH_LEF)
+	ECO_SCRATCH_DEF=$(1)/route/scratch.def RESULTS_DIR=$(1)/route $(3) \
+	  $$(call pnr_run,flow/eco_route.tcl,$(1)/route/route.log) > /dev/null \
+	  || { tail -n 20 $(1)/route/route.log; exit 1; }
+	$(PYTHON) scripts/eco_hold.py splice $(1)/edit/$(DESIGN).def $$@ \
+	  --routed $(1)/route/scratch_routed.def --nets $(1)/edit/touched_nets.txt $(if $(3),--keep-unrouted)
+	rm -f $(1)/route/scratch.def
+
+$(1)/final/inputs.sha256: $(1)/route/$(DESIGN).def flow/eco_import.tcl flow/eco_final.tcl FORCE
+	$$(call write_stamp,$(1)/route/$(DESIGN).def flow/eco_import.tcl flow/eco_final.tcl flow/settings.tcl flow/timing.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(MACRO_LEF_COPIES),$(PNR))
+
+$(1)/final/$(DESIGN).def: $(1)/final/inputs.sha256
+	ECO_PATCHED_DEF=$(1)/route/$(DESIGN).def RESULTS_DIR=$(1)/final \
+	  $$(call pnr_run,flow/eco_import.tcl,$(1)/final/import.log) > /dev/null \
+	  || { tail -n 20 $(1)/final/import.log; exit 1; }
+	RESULTS_DIR=$(1)/final $(3) $$(call pnr_run,flow/eco_final.tcl,$(1)/final/final.log) > /dev/null \
+	  || { tail -n 20 $(1)/final/final.log; exit 1; }
+	rm -f $(1)/final/patched.odb
+	cat $(1)/final/reports/checks.txt
+
+$(1)/final/$(DESIGN).odb $(1)/final/$(DESIGN).v: $(1)/final/$(DESIGN).def
+endef
+
+$(eval $(call eco_layout,$(REV_DIR),$(REV_MAP_DIR)/plan.tcl))
 REV_EDIT_DIR = $(REV_DIR)/edit
-$(REV_EDIT_DIR)/inputs.sha256: $(REV_MAP_DIR)/plan.tcl $(BUILD)/final/$(DESIGN).def flow/eco_edit.tcl FORCE
-	$(call write_stamp,$(REV_MAP_DIR)/plan.tcl $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).ss_100C_1v60.spef flow/eco_edit.tcl flow/settings.tcl flow/timing.tcl,$(PNR))
-
-$(REV_EDIT_DIR)/$(DESIGN).def: $(REV_EDIT_DIR)/inputs.sha256
-	STAGE_INPUT=$(BUILD)/final/$(DESIGN).odb RESULTS_DIR=$(REV_EDIT_DIR) ECO_PLAN=$(REV_MAP_DIR)/plan.tcl \
-	  ECO_BASE_SPEF=$(BUILD)/final/$(DESIGN).ss_100C_1v60.spef $(call pnr_run,flow/eco_edit.tcl,$(REV_EDIT_DIR)/edit.log) > /dev/null \
-	  || { tail -n 20 $(REV_EDIT_DIR)/edit.log; exit 1; }
-
-rev-edit: $(REV_EDIT_DIR)/$(DESIGN).def
-
-# the changed nets routed in a scratch session that holds every other net as special wiring, and
-# spliced into the rewired layout
-REV_ROUTE_DIR = $(REV_DIR)/route
-$(REV_ROUTE_DIR)/inputs.sha256: $(REV_EDIT_DIR)/$(DESIGN).def flow/eco_route.tcl scripts/eco_hold.py FORCE
-	$(call write_stamp,$(REV_EDIT_DIR)/$(DESIGN).def $(REV_EDIT_DIR)/touched_nets.txt flow/eco_route.tcl flow/settings.tcl scripts/eco_hold.py $(MACRO_LEF_COPIES),$(PNR))
-
-$(REV_ROUTE_DIR)/$(DESIGN).def: $(REV_ROUTE_DIR)/inputs.sha256
-	$(PYTHON) scripts/eco_hold.py hold $(REV_EDIT_DIR)/$(DESIGN).def $(REV_ROUTE_DIR)/scratch.def \
-	  --nets $(REV_EDIT_DIR)/touched_nets.txt --tech-lef $(TECH_LEF)
-	ECO_SCRATCH_DEF=$(REV_ROUTE_DIR)/scratch.def RESULTS_DIR=$(REV_ROUTE_DIR) \
-	  $(call pnr_run,flow/eco_route.tcl,$(REV_ROUTE_DIR)/route.log) > /dev/null \
-	  || { tail -n 20 $(REV_ROUTE_DIR)/route.log; exit 1; }
-	$(PYTHON) scripts/eco_hold.py splice $(REV_EDIT_DIR)/$(DESIGN).def $@ \
-	  --routed $(REV_ROUTE_DIR)/scratch_routed.def --nets $(REV_EDIT_DIR)/touched_nets.txt
-	rm -f $(REV_ROUTE_DIR)/scratch.def
-
-rev-route: $(REV_ROUTE_DIR)/$(DESIGN).def
-
-# the patched layout: checks, netlist and parasitics
 REV_FINAL_DIR = $(REV_DIR)/final
-$(REV_FINAL_DIR)/inputs.sha256: $(REV_ROUTE_DIR)/$(DESIGN).def flow/eco_import.tcl flow/eco_final.tcl FORCE
-	$(call write_stamp,$(REV_ROUTE_DIR)/$(DESIGN).def flow/eco_import.tcl flow/eco_final.tcl flow/settings.tcl flow/timing.tcl $(SDC_FILE) $(SHIFT_SDC_FILE) $(MACRO_LEF_COPIES),$(PNR))
-
-$(REV_FINAL_DIR)/$(DESIGN).def: $(REV_FINAL_DIR)/inputs.sha256
-	ECO_PATCHED_DEF=$(REV_ROUTE_DIR)/$(DESIGN).def RESULTS_DIR=$(REV_FINAL_DIR) \
-	  $(call pnr_run,flow/eco_import.tcl,$(REV_FINAL_DIR)/import.log) > /dev/null \
-	  || { tail -n 20 $(REV_FINAL_DIR)/import.log; exit 1; }
-	RESULTS_DIR=$(REV_FINAL_DIR) $(call pnr_run,flow/eco_final.tcl,$(REV_FINAL_DIR)/final.log) > /dev/null \
-	  || { tail -n 20 $(REV_FINAL_DIR)/final.log; exit 1; }
-	rm -f $(REV_FINAL_DIR)/patched.odb
-	cat $(REV_FINAL_DIR)/reports/checks.txt
-
-$(REV_FINAL_DIR)/$(DESIGN).odb $(REV_FINAL_DIR)/$(DESIGN).v: $(REV_FINAL_DIR)/$(DESIGN).def
-
+rev-edit: $(REV_EDIT_DIR)/$(DESIGN).def
+rev-route: $(REV_DIR)/route/$(DESIGN).def
 rev-final: $(REV_FINAL_DIR)/$(DESIGN).def
+
+# trial of a metal fix at the spare group in the fullest gcell of the base (measured, not released):
+# an inverter pair into the next-state net of the nearest queue register and a spare flop on the
+# nearest ungated leaf of the core tree
+TRIAL_GROUP ?= g028
+TRIAL_DIR = $(BUILD)/trial_$(TRIAL_GROUP)
+$(TRIAL_DIR)/plan.tcl: $(BUILD)/final/$(DESIGN).def scripts/eco_trial.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_trial.py $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).v --group $(TRIAL_GROUP) \
+	  $(addprefix --lib ,$(CELL_LIB) $(MACRO_LIBS)) --plan $(TRIAL_DIR)/plan.json
+
+$(eval $(call eco_layout,$(TRIAL_DIR),$(TRIAL_DIR)/plan.tcl,ECO_KEEP_VIOLATIONS=1))
+
+trial: $(TRIAL_DIR)/final/$(DESIGN).def
+	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd def=$< -rd tech=$(LAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF_COPIES)" -rd gds="$(LAYOUT_GDS)" -rd out=$(TRIAL_DIR)/final/$(DESIGN).gds \
+	  > $(TRIAL_DIR)/final/gds.log 2>&1 || { tail -n 20 $(TRIAL_DIR)/final/gds.log; exit 1; }
+	$(PICTURE_PYTHON) scripts/mask_diff.py $(BUILD)/final/$(DESIGN).def $< --base-gds $(BASE_GDS) \
+	  --patched-gds $(TRIAL_DIR)/final/$(DESIGN).gds --tech-lef $(TECH_LEF) --frozen met5,via4 \
+	  --nets $(TRIAL_DIR)/edit/touched_nets.txt --report $(TRIAL_DIR)/masks.rpt
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only frozen -D layout=trial_$(TRIAL_GROUP) --out $(SIGNOFF_DIR)/$(DESIGN).trial
 
 # the released layout and its sources, for the hand-off, the reports, the checks and the simulations below
 LAYOUT = $(REV_FINAL_DIR)
 SIM_SOURCES = $(REV_SRC)
 EQ_RTL_FILES = $(REV_RTL_FILES)
 export MACRO_LEF_COPIES
+
+# the simulations of the released layout
+include tools/sim.mk
 
 # GDS
 # the cells and the SRAMs come from the kit, and the SRAM LEF copies of the
@@ -257,12 +281,28 @@ $(BASE_GDS): $(BUILD)/final/$(DESIGN).def flow/gds.py
 MASK_REPORT = $(REV_DIR)/masks.rpt
 $(MASK_REPORT): $(BUILD)/final/$(DESIGN).def $(LAYOUT)/$(DESIGN).def $(BASE_GDS) $(GDS) scripts/mask_diff.py
 	$(PICTURE_PYTHON) scripts/mask_diff.py $(BUILD)/final/$(DESIGN).def $(LAYOUT)/$(DESIGN).def \
-	  --base-gds $(BASE_GDS) --patched-gds $(GDS) --tech-lef $(TECH_LEF) --frozen met5,via4 --report $@.new > /dev/null \
+	  --base-gds $(BASE_GDS) --patched-gds $(GDS) --tech-lef $(TECH_LEF) --frozen met5,via4 \
+	  --nets $(REV_EDIT_DIR)/touched_nets.txt --report $@.new > /dev/null \
 	  || { cat $@.new; exit 1; }
 	mv $@.new $@
 	tail -n 4 $@
 
 masks: $(MASK_REPORT)
+
+# the base's estimate of the clock of each spare flop that the revision uses, from its nearest leaf,
+# for comparison with the arrival that the spare clock report of the patched layout measures
+REV_CLOCK_ESTIMATE = $(REV_DIR)/spare_clock_estimate.rpt
+$(REV_CLOCK_ESTIMATE): $(BUILD)/final/$(DESIGN).def $(REV_MAP_DIR)/plan.tcl scripts/spare_clocks.tcl $(SDC_FILE)
+	SPARE_MODE=func SPARE_CORNER=ss_100C_1v60 SPARE_SDC=$(SDC_FILE) \
+	  SPARE_LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_LIBS)" \
+	  SPARE_ODB=$(BUILD)/final/$(DESIGN).odb SPARE_SPEF=$(BUILD)/final/$(DESIGN).ss_100C_1v60.spef \
+	  SPARE_DETAIL="$$($(PYTHON) -c "import json; print(' '.join(g['instance'] for g in json.load(open('$(REV_MAP_DIR)/plan.json'))['gates'] if g['register']))")" \
+	  SPARE_REPORT=$@.new $(call pnr_run,scripts/spare_clocks.tcl,$(REV_DIR)/spare_clock_estimate.log) > /dev/null \
+	  || { cat $@.new 2>/dev/null || tail -n 20 $(REV_DIR)/spare_clock_estimate.log; exit 1; }
+	mv $@.new $@
+	tail -n 1 $@
+
+rev-clock-estimate: $(REV_CLOCK_ESTIMATE)
 
 # picture of the routed layout, metal 1 to 5, for the documents
 picture: $(GDS) scripts/layout_picture.py
@@ -450,12 +490,14 @@ $(HANDOFF_DIR)/$(DESIGN).spare_clocks.rpt: $(SPARE_CLOCK_REPORTS)
 	cat $^ > $@
 
 # generated includes of the integration notes, from the hand-off files of this build
-handoff-doc: $(VIEW_DIR)/$(DESIGN).lef $(HANDOFF_CLOCK_REPORTS) $(HANDOFF_SDCS) view-check
+handoff-doc: $(VIEW_DIR)/$(DESIGN).lef $(HANDOFF_CLOCK_REPORTS) $(HANDOFF_SDCS) view-check $(MASK_REPORT)
 	$(PYTHON) scripts/lef_pins.py $(VIEW_DIR)/$(DESIGN).lef --design $(DESIGN) --out doc/handoff/pins.rst \
 	  --source "the abstract LEF of commit $(HANDOFF_COMMIT)"
 	$(PYTHON) scripts/clock_figures.py $(addprefix --report ,$(HANDOFF_CLOCK_REPORTS)) $(addprefix --sdc ,$(HANDOFF_SDCS)) \
 	  --out doc/handoff/clocks.rst --source "the clock reports and standalone SDC of commit $(HANDOFF_COMMIT)"
 	cp $(VIEW_CHECK_DIR)/view_check.rst doc/handoff/view_check.rst
+	$(PYTHON) scripts/revision_record.py --plan $(REV_MAP_DIR)/plan.json --edit $(REV_EDIT_DIR)/reports/edit.rpt \
+	  --masks $(MASK_REPORT) --source "the plan, edit and mask reports of commit $(HANDOFF_COMMIT)" --out doc/handoff/revision_1.rst
 
 # targets
 .PHONY: synth eqcheck early bench check flow-check model ci signoff clean gds views clock-report handoff picture stage-pictures
@@ -489,16 +531,17 @@ eqcheck: $(EQ_NETLIST) $(REV_NETLIST)
 	$(equivalence_check)
 
 # the flow's own checks on the final database, its reports and the stage logs
-FLOW_LOGS = $(SYNTH_DIR)/synth.log $(foreach stage,$(STAGES),$(BUILD)/$(stage)/$(stage).log)
+FLOW_LOGS = $(SYNTH_DIR)/synth.log $(foreach stage,$(STAGES),$(BUILD)/$(stage)/$(stage).log) \
+  $(REV_SYNTH_DIR)/synth.log $(REV_EDIT_DIR)/edit.log $(REV_FINAL_DIR)/final.log
 
 flow-check: $(LAYOUT)/$(DESIGN).def
-	$(PYTHON) scripts/check_flow.py --build $(BUILD) --design $(DESIGN) --config $(SIGNOFF_CONFIG) \
+	$(PYTHON) scripts/check_flow.py --build $(BUILD) --final $(LAYOUT) --design $(DESIGN) --config $(SIGNOFF_CONFIG) \
 	  $(addprefix --log ,$(FLOW_LOGS)) $(addprefix --warning ,$(FLOW_CONSTRAINT_WARNINGS))
 
 early: $(BUILD)/place/$(DESIGN).def
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_DIR)/$(DESIGN).early
 
-bench:
+bench: $(REV_SRC)/design.json
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/$(DESIGN).bench
 
 check: $(BUILD)/place/$(DESIGN).def
@@ -512,6 +555,8 @@ model:
 ci:
 	$(MAKE) bench
 	$(MAKE) final
+	$(MAKE) base-check
+	$(MAKE) rev-final
 	$(MAKE) flow-check
 	$(MAKE) eqcheck
 	$(MAKE) early

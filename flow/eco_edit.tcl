@@ -48,8 +48,10 @@ proc net_named {name} {
   return $net
 }
 
-# every net whose pins change loses its wires, to be routed again
+# every net whose pins change is routed again; one that lost a pin also loses its wires, while one that
+# only gained a pin keeps them, so that its old wiring, a clock leaf's above all, stays as it was
 set touched [dict create]
+set lost [dict create]
 # spares, their ties and tie nets are dont_touch in the base, so the flag is taken off what a fix uses
 proc reconnect {iterm net} {
   [$iterm getInst] setDoNotTouch 0
@@ -58,6 +60,7 @@ proc reconnect {iterm net} {
   if {$old ne "NULL"} {
     $old setDoNotTouch 0
     dict set ::touched [$old getName] 1
+    dict set ::lost [$old getName] 1
     $iterm disconnect
   }
   $iterm connect $net
@@ -114,15 +117,18 @@ foreach gate [dict get $plan gates] {
     }
     reconnect [$inst findITerm $pin] $net
   }
-  reconnect [$inst findITerm [dict get $gate output_pin]] [net_named [dict get $gate output_net]]
+  if {[dict get $gate output_net] ne ""} {
+    reconnect [$inst findITerm [dict get $gate output_pin]] [net_named [dict get $gate output_net]]
+  }
 
   if {[dict get $gate register] eq ""} {
     continue
   }
 
-  # clock: the nearest ungated leaf of the statistics tree, by its driver as the spare clock report takes it
+  # clock: the nearest ungated leaf of the register's tree, by its driver as the spare clock report takes it
+  set tree [dict get $gate tree]
   set here [location $inst]
-  set mux [get_cells -filter "ref_name == sky130_fd_sc_hd__mux2_4" u_clock_gen.u_stat_mux.*]
+  set mux [get_cells -filter "ref_name == sky130_fd_sc_hd__mux2_4" u_clock_gen.u_${tree}_mux.*]
   set root [[output_iterm [$block findInst [get_full_name $mux]]] getNet]
   set nearest {}
   foreach leaf [ungated_leaves $root] {
@@ -142,8 +148,9 @@ foreach gate [dict get $plan gates] {
     [$leaf getName] $span [llength $sinks] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   reconnect [$inst findITerm CLK] $leaf
 
-  # reset: the reset net of the nearest register that the statistics synchronizer resets
-  set stage [get_cells u_reset_stat.stage2*]
+  # reset: the reset net of the nearest register that the domain's synchronizer resets through its
+  # test mux, so never the raw rst_n of the synchronizer's own flops
+  set stage [get_cells u_reset_${tree}.stage2*]
   set best {}
   foreach load [get_fanout -from [get_pins -of_objects $stage -filter "direction == output"] -endpoints_only] {
     if {[get_name [get_property $load liberty_port]] ne "RESET_B"} {
@@ -184,13 +191,13 @@ foreach name [dict keys $touched] {
 set names [lsort [dict keys $touched]]
 foreach name $names {
   set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
+  if {$wire ne "NULL" && [dict exists $lost $name]} {
     odb::dbWire_destroy $wire
   }
 }
 puts $report "nets to route: [llength $names]"
 foreach name $names {
-  puts $report "  $name"
+  puts $report "  $name[expr {[dict exists $lost $name] ? "" : " (keeps its wires)"}]"
 }
 close $report
 set file [open $results/touched_nets.txt w]

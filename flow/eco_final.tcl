@@ -21,6 +21,27 @@ puts $summary "antenna violations: $antennas"
 puts $summary "wiring faults: $faults"
 close $summary
 
+# supply pins off the grid
+set supply [open $results/reports/supply.rpt w]
+set checked 0
+set missing 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    incr checked
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] ne $type} {
+      incr missing
+      puts $supply "[$inst getName] [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "none" : [$net getName]}]"
+    }
+  }
+}
+puts $supply "supply pins: $checked checked, $missing off the grid"
+close $supply
+
 foreach mode [dict keys $sdc_files] {
   set_mode $mode
   set report $results/reports/final.$mode.constraints.rpt
@@ -39,6 +60,12 @@ dict for {mode sdc} $sdc_files {
   write_sdc -mode $mode $results/$::env(DESIGN).$mode.sdc
 }
 
+# a trial kept with open nets has no parasitics to give
+if {[info exists ::env(ECO_KEEP_VIOLATIONS)] && ($count > 0 || $faults > 0)} {
+  puts "eco final: $count router violations and $faults wiring faults kept for measurement, no parasitics"
+  exit 0
+}
+
 # parasitics by corner, with the technology LEF's via resistances as the base's final stage takes them
 set text [read [set file [open $::env(TECH_LEF)]]][close $file]
 foreach {- layer ohms} [regexp -all -inline {LAYER (\w+)\s+TYPE CUT ;.*?RESISTANCE ([\d.]+) ;.*?END \1} $text] {
@@ -55,3 +82,29 @@ foreach mode [dict keys $sdc_files] {
   read_spef -corner ${mode}_fast $results/$::env(DESIGN).ff_n40C_1v95.spef
 }
 write_reports $results/reports/final
+
+# clock arrival of each spare register that a revision wired to a tree, against the other registers of its leaf
+set report [open $results/reports/spare_registers.rpt w]
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {![string match spare_* [$inst getName]] || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
+    continue
+  }
+  set net [$clock getNet]
+  if {[string match spare_*_tie_lo [$net getName]]} {
+    continue
+  }
+  set times {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK" || [$iterm getInst] eq $inst} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/CLK]
+    lappend times [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  }
+  set pin [get_pins [$inst getName]/CLK]
+  set own [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+  puts $report [format "%s on %s: %.3f ns at ss, the leaf's other %d registers %.3f to %.3f ns" [$inst getName] [$net getName] $own \
+    [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+close $report

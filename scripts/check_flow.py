@@ -273,11 +273,12 @@ def main():
     parser.add_argument('--config', default=os.path.join(ROOT, 'signoff/benguela_sga.toml'))
     parser.add_argument('--pending', default=os.path.join(ROOT, 'signoff/pending'))
     parser.add_argument('--def', dest='def_file', help='the final DEF, by default in the build folder')
+    parser.add_argument('--final', help='the folder of the released layout, by default final in the build folder')
     parser.add_argument('--log', action='append', default=[], help='a stage log to search for constraint warnings')
     parser.add_argument('--warning', action='append', default=[], help='a pattern of a constraint warning')
     args = parser.parse_args()
 
-    final = os.path.join(args.build, 'final')
+    final = args.final or os.path.join(args.build, 'final')
     reports = os.path.join(final, 'reports')
     check = Check()
 

@@ -3,7 +3,8 @@
 
 hold:   every net but the listed ones becomes a special net whose wiring is its
         exact shapes (rectangles and vias), so that the router sees it and
-        leaves it alone; the listed nets stay as they are, unrouted.
+        leaves it alone; the listed nets stay as they are, with the wires
+        that the edit left them.
 splice: the listed nets' routing from the scratch DEF replaces theirs in the
         DEF that the hold started from.
 """
@@ -232,8 +233,6 @@ def hold(args):
     shape_count = 0
     for name, text in net_entries:
         if name in changed:
-            if '+ ROUTED' in text:
-                raise SystemExit(f'eco hold: net {name} to be routed still has wires')
             kept.append(text)
             continue
         name, connections, attributes, paths = split_entry(text)
@@ -262,7 +261,9 @@ def splice(args):
     if missing:
         raise SystemExit(f'eco splice: the scratch DEF lacks nets {", ".join(missing)}')
     unrouted = sorted(name for name in changed if '+ ROUTED' not in routed[name])
-    if unrouted:
+    if unrouted and args.keep_unrouted:
+        print(f'eco splice: nets left unrouted, kept for measurement: {", ".join(unrouted)}')
+    elif unrouted:
         raise SystemExit(f'eco splice: nets left unrouted: {", ".join(unrouted)}')
     net_entries = entries(lines, *spans['NETS'])
     out = []
@@ -296,6 +297,7 @@ def main():
     second.add_argument('def_out')
     second.add_argument('--routed', required=True)
     second.add_argument('--nets', required=True)
+    second.add_argument('--keep-unrouted', action='store_true', help='for a trial: keep a result with unrouted nets')
     args = parser.parse_args()
     if args.command == 'hold':
         hold(args)

@@ -22,7 +22,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist_sim import Library, Netlist, random_words, tie_value  # noqa: E402
 
-PATTERNS = 1 << 14
+PATTERNS = 1 << 16
 
 
 def leaf_key(netlist, net):
@@ -60,6 +60,11 @@ def tcl_value(value):
 def tcl_plan(plan):
     """The plan as a Tcl dictionary, for the layout stage."""
     return '# written by scripts/eco_map.py\nset plan ' + tcl_value(plan) + '\n'
+
+
+def feeds(reference, output):
+    """Whether a next-state entry of the patch takes a gate's output."""
+    return reference == output or isinstance(reference, dict) and output in reference.values()
 
 
 def load_patch(path):
@@ -110,6 +115,7 @@ def main():
     parser.add_argument('--plan', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--spare-room', help='global-route usage of the gcell under each spare group')
     args = parser.parse_args()
 
     library = Library(args.lib)
@@ -124,14 +130,17 @@ def main():
         lines.append(text)
         print(text)
 
-    # shared leaf values
+    # shared leaf values; the bits of one bus share their biases
+    def bus_of(name):
+        return re.sub(r"\[\d+\](\$\w+)?(?=')", '', name)
+
     store = {}
     generator_seed = args.seed
 
     def leaf_values(netlist, leaves):
         keys = {leaf: leaf_key(netlist, leaf) for leaf in leaves}
         missing = sorted({key for key in keys.values() if key not in store}, key=repr)
-        fresh = random_words([repr(key) for key in missing], PATTERNS, generator_seed + len(store))
+        fresh = random_words([repr(key) for key in missing], PATTERNS, generator_seed + len(store), bus_of)
         for key in missing:
             store[key] = fresh[repr(key)]
         values = {}
@@ -276,16 +285,20 @@ def main():
             resolved[name] = ('gate', 'inv', {'A': complement[0]})
             say(f'signal {name}: inverter of net {complement[0]}')
             continue
-        under = [net for net, v in candidates.items() if v & value == 0]
-        found = None
-        for first in sorted(under, key=lambda n: (closeness(n), n)):
+        under = sorted((net for net, v in candidates.items() if v & value == 0), key=lambda n: (closeness(n), n))
+        pairs = []
+        for index, first in enumerate(under):
             need = candidates[first] ^ mask
-            for second in sorted(under, key=lambda n: (closeness(n), n)):
-                if second != first and (need & (candidates[second] ^ mask)) == value:
-                    found = (first, second)
-                    break
-            if found:
-                break
+            for second in under[index + 1:]:
+                if (need & (candidates[second] ^ mask)) == value:
+                    pairs.append((first, second))
+        # of the pairs that give the signal, the one whose nets come nearest each other, so that the gate
+        # can stand on both
+        found = None
+        if pairs:
+            found = min(pairs, key=lambda pair: (min((math.hypot(a[0] - b[0], a[1] - b[1])
+                                                      for a in net_points(pair[0]) for b in net_points(pair[1])), default=1e9),
+                                                 closeness(pair[0]) + closeness(pair[1]), pair))
         if found:
             resolved[name] = ('gate', 'nor2', {'A': found[0], 'B': found[1]})
             say(f'signal {name}: nor2 of nets {found[0]} and {found[1]}')
@@ -305,6 +318,19 @@ def main():
 
     outputs = {gate['output'] for gate in gates}
 
+    def next_state_driver(register):
+        net = base.instances[base_instance(register)][1]['D']
+        driver = base.driver.get(net)
+        if driver is None or not base.is_combinational(driver[0]):
+            raise SystemExit(f'eco map: the next state of {register} has no gate that drives it')
+        return driver[0]
+
+    def driver_input(register, pin):
+        pins = base.instances[next_state_driver(register)][1]
+        if pin not in pins:
+            raise SystemExit(f'eco map: the gate that drives the next state of {register} has no pin {pin}')
+        return pins[pin]
+
     # a register's output net takes the RTL register's name, as synthesis names it, so that the
     # equivalence checks pair the spare flop with the register
     register_nets = {gate['output']: gate['register'] for gate in gates if gate.get('register')}
@@ -314,11 +340,27 @@ def main():
             return net_of[reference]
         if reference.startswith('old:'):
             return base.instances[base_instance(reference[4:])][1]['D']
+        if reference.startswith('input:'):
+            return driver_input(*reference[6:].rsplit(':', 1))
         if reference in register_nets:
             return register_nets[reference]
         if reference in outputs:
             return patch.NET_PREFIX + reference
         return reference
+
+    # the base's global-route usage under each group; a crowded group costs distance
+    usage = {}
+    if args.spare_room:
+        for line in open(args.spare_room):
+            match = re.match(r'^(g\d+)\s+([\d.]+)%', line)
+            if match:
+                usage[match.group(1)] = float(match.group(2))
+        if not usage:
+            raise SystemExit(f'eco map: no group usage in {args.spare_room}')
+
+    def crowding(instance):
+        group = re.fullmatch(patch.SPARE_PATTERN, instance).group(1)
+        return patch.CROWD_UM_PER_PCT * max(0.0, usage.get(group, 0.0) - patch.CROWD_FREE_PCT)
 
     # spare cells by group
     spares = {}
@@ -359,7 +401,7 @@ def main():
         for register in gate.get('near', []):
             points.append(where(base_instance(register)))
         for register, reference in patch.NEXT_STATE.items():
-            if reference == gate['output'] and register not in patch.ADDED:
+            if feeds(reference, gate['output']) and register not in patch.ADDED:
                 points.append(where(base_instance(register)))
         drivers = [driver_point(source(reference)) for reference in existing if reference not in choices or len(choices[reference]) == 1]
         rough = points + [point for point in drivers if point] or [anchor]
@@ -376,7 +418,7 @@ def main():
             for instance, master, x, y in cells:
                 if instance in used or master.split('__')[-1] not in kinds_of(gate['kind']):
                     continue
-                distance = math.hypot(x - centre[0], y - centre[1])
+                distance = math.hypot(x - centre[0], y - centre[1]) + crowding(instance)
                 if choice is None or distance < choice[0]:
                     choice = (distance, instance, master, x, y)
         if choice is None:
@@ -394,7 +436,7 @@ def main():
             for instance, master, x, y in cells:
                 if instance in used or master.split('__')[-1] not in kinds_of(kind):
                     continue
-                distance = math.hypot(x - centre[0], y - centre[1])
+                distance = math.hypot(x - centre[0], y - centre[1]) + crowding(instance)
                 if choice is None or distance < choice[0]:
                     choice = (distance, instance, master, x, y)
         if choice is None:
@@ -402,8 +444,8 @@ def main():
         used.add(choice[1])
         return choice
 
-    def new_buffer(name, source_reference, centre):
-        distance, instance, master, x, y = take_spare('buf', centre)
+    def new_buffer(name, source_reference, centre, kind='buf'):
+        distance, instance, master, x, y = take_spare(kind, centre)
         placed[name] = (instance, master, x, y)
         outputs.add(name)
         return {'name': name, 'kind': 'buf', 'inputs': {'A': source_reference}, 'output': name, 'instance': instance,
@@ -415,7 +457,7 @@ def main():
     # beside it
     buffered = []
     for gate in list(gates):
-        if gate['kind'] == 'buf':
+        if gate['kind'] in ('buf', 'drive'):
             continue
         here = placed[gate['output']][2:]
         for pin, reference in list(gate['inputs'].items()):
@@ -424,7 +466,12 @@ def main():
                 continue
             pins = net_points(net)
             nearest = min(pins, key=lambda point: math.hypot(point[0] - here[0], point[1] - here[1]))
-            if math.hypot(nearest[0] - here[0], nearest[1] - here[1]) <= patch.TAP_LIMIT_UM:
+            driver_instance, driver_pin = base.driver[net]
+            driver_master = base.instances[driver_instance][0]
+            limit = library.cells[driver_master]['max_capacitance'].get(driver_pin)
+            reach_limit = patch.TAP_LIMIT_UM if limit is None or limit * patch.CAPACITANCE_UNIT_PF >= patch.WEAK_DRIVER_PF \
+                else patch.WEAK_TAP_LIMIT_UM
+            if math.hypot(nearest[0] - here[0], nearest[1] - here[1]) <= reach_limit:
                 continue
             reach = math.hypot(nearest[0] - here[0], nearest[1] - here[1])
             best = None
@@ -433,7 +480,7 @@ def main():
                     for instance, master, x, y in cells:
                         if instance in used or master.split('__')[-1] not in kinds_of('buf'):
                             continue
-                        stub = math.hypot(x - point[0], y - point[1])
+                        stub = math.hypot(x - point[0], y - point[1]) + crowding(instance)
                         if best is None or stub < best[0]:
                             best = (stub, (x, y))
             # a buffer that would stand no nearer the net than the gate itself helps nothing
@@ -445,7 +492,7 @@ def main():
             buffered.append(tap)
             say(f'buffer {tap["name"]}: {tap["instance"]}, taps {net} at about {round(best[0], 1)} um')
     for gate in list(gates):
-        if gate['kind'] in ('buf', 'dfrtp') or gate['output'] not in outputs:
+        if gate['kind'] in ('buf', 'drive', 'dfrtp') or gate['output'] not in outputs:
             continue
         here = placed[gate['output']][2:]
         points = []
@@ -453,17 +500,19 @@ def main():
             if gate['output'] in other['inputs'].values():
                 points.append(placed[other['output']][2:])
         for register, reference in patch.NEXT_STATE.items():
-            if reference == gate['output'] and register not in patch.ADDED:
+            if feeds(reference, gate['output']) and register not in patch.ADDED:
                 points.append(where(base_instance(register)))
         if not points or max(math.hypot(p[0] - here[0], p[1] - here[1]) for p in points) <= patch.DRIVE_LIMIT_UM:
             continue
-        drive = new_buffer(f'{gate["output"]}_drive', gate['output'], here)
+        drive = new_buffer(f'{gate["output"]}_drive', gate['output'], here, 'drive')
         for other in gates + buffered:
             for pin, reference in other['inputs'].items():
                 if reference == gate['output']:
                     other['inputs'][pin] = drive['name']
         for register, reference in list(patch.NEXT_STATE.items()):
-            if reference == gate['output']:
+            if isinstance(reference, dict):
+                patch.NEXT_STATE[register] = {pin: drive['name'] if name == gate['output'] else name for pin, name in reference.items()}
+            elif reference == gate['output']:
                 patch.NEXT_STATE[register] = drive['name']
         buffered.append(drive)
         say(f'buffer {drive["name"]}: {drive["instance"]}, drives the output of {gate["name"]}')
@@ -479,6 +528,8 @@ def main():
             return patched[reference]
         if reference.startswith('old:'):
             return values[base.instances[base_instance(reference[4:])][1]['D']]
+        if reference.startswith('input:'):
+            return values[driver_input(*reference[6:].rsplit(':', 1))]
         if reference.startswith('reg:'):
             return register_value(reference[4:])
         if reference == 'tie_hi':
@@ -504,9 +555,18 @@ def main():
             patched[gate['output']] = eval(expression, {}, inputs) & mask
             gate['output_pin'] = pin
             done.add(gate['output'])
+    # a next state is a new gate's output, or the base's own gate with some inputs taken from the patch
     for register, reference in patch.NEXT_STATE.items():
         want = new_values[new_registers[find_instance(new, register)]['D']]
-        have = patched[reference]
+        if isinstance(reference, dict):
+            driver = next_state_driver(register)
+            master, pins = base.instances[driver]
+            inputs = {pin: values[net] for pin, net in pins.items() if pin in library.cells[master]['inputs']}
+            inputs.update({pin: value_of(name) for pin, name in reference.items()})
+            (_, expression), = library.cells[master]['functions'].items()
+            have = eval(expression, {}, inputs) & mask
+        else:
+            have = patched[reference]
         if want != have:
             raise SystemExit(f'eco map: the patched next state of {register} differs from the new netlist in {bin(want ^ have).count("1")} patterns')
         say(f'next state of {register}: equal to the new netlist in all {PATTERNS} patterns')
@@ -518,7 +578,7 @@ def main():
             if gate['output'] in other['inputs'].values():
                 points.append(placed[other['output']][2:])
         for register, reference in patch.NEXT_STATE.items():
-            if reference == gate['output'] and register not in patch.ADDED:
+            if feeds(reference, gate['output']) and register not in patch.ADDED:
                 points.append(where(base_instance(register)))
         xs = [point[0] for point in points]
         ys = [point[1] for point in points]
@@ -535,13 +595,21 @@ def main():
             'output_pin': gate['output_pin'],
             'output_net': source(gate['output']),
             'register': gate.get('register', ''),
+            'tree': gate.get('tree', ''),
             'distance_um': gate['distance'],
             'wire_um': gate['wire_um'],
             'role': gate['name'],
         })
-        say(f'gate {gate["name"]}: {gate["instance"]} ({gate["master"]}), {gate["distance"]} um from its pins, output wire about {gate["wire_um"]} um')
-    plan['rewire'] = [{'instance': base_instance(register), 'pin': 'D', 'net': patch.NET_PREFIX + reference}
-                      for register, reference in patch.NEXT_STATE.items() if register not in patch.ADDED]
+        say(f'gate {gate["name"]}: {gate["instance"]} ({gate["master"]}), {gate["distance"]} um placement cost (distance and crowding), output wire about {gate["wire_um"]} um')
+    plan['rewire'] = []
+    for register, reference in patch.NEXT_STATE.items():
+        if register in patch.ADDED:
+            continue
+        if isinstance(reference, dict):
+            for pin, name in reference.items():
+                plan['rewire'].append({'instance': next_state_driver(register), 'pin': pin, 'net': source(name)})
+        else:
+            plan['rewire'].append({'instance': base_instance(register), 'pin': 'D', 'net': source(reference)})
     plan['net_prefix'] = patch.NET_PREFIX
     Path(args.plan).write_text(json.dumps(plan, indent=2) + '\n')
     Path(args.plan).with_suffix('.tcl').write_text(tcl_plan(plan))

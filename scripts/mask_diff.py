@@ -121,6 +121,7 @@ def layout_of(path, tech_lef):
     widths, via_layers, rules = technology(tech_lef, lines, spans)
     vias = via_shapes(tech_lef, lines, spans, units)
     boxes = {}
+    wiring = {}
 
     def add(layer, box):
         boxes.setdefault(layer, []).append(kdb.Box(*box))
@@ -135,6 +136,7 @@ def layout_of(path, tech_lef):
         name, connections, attributes, paths = split_entry(text)
         rule_name = next((value[0] for keyword, value in attributes if keyword == 'NONDEFAULTRULE'), None)
         rects, placed = shapes_of(name, paths, widths, via_layers, rules.get(rule_name, {}) if rule_name else {})
+        wiring[name] = sorted(rects) + sorted((layer, x, y, via) for layer, x, y, via in placed)
         for layer, box in rects:
             add(layer, box)
         for layer, x, y, via in placed:
@@ -147,7 +149,7 @@ def layout_of(path, tech_lef):
             add_via(via, point)
     components = [line.strip() for line in lines[spans['COMPONENTS'][0] + 1:spans['COMPONENTS'][1]] if line.strip()]
     pins = '\n'.join(lines[spans['PINS'][0]:spans['PINS'][1] + 1])
-    return units, boxes, components, pins
+    return units, boxes, components, pins, wiring
 
 
 GDS_LAYERS = {'li1': (67, 20), 'mcon': (67, 44), 'met1': (68, 20), 'via': (68, 44), 'met2': (69, 20),
@@ -185,11 +187,12 @@ def main():
     parser.add_argument('--patched-gds')
     parser.add_argument('--tech-lef', required=True)
     parser.add_argument('--frozen', default='', help='comma-separated layers that must not change')
+    parser.add_argument('--nets', help='the nets that were routed again; every other net must keep its wiring')
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
 
-    units, base, base_components, base_pins = layout_of(args.base, args.tech_lef)
-    _, patched, patched_components, patched_pins = layout_of(args.patched, args.tech_lef)
+    units, base, base_components, base_pins, base_wiring = layout_of(args.base, args.tech_lef)
+    _, patched, patched_components, patched_pins, patched_wiring = layout_of(args.patched, args.tech_lef)
     lines = [f'masks: {args.patched} against {args.base}', '']
     lines.append(f'{"layer":<7} {"base shapes":>12} {"patched shapes":>15} {"changed polygons":>17} {"changed um2":>12}')
     changed = []
@@ -223,6 +226,14 @@ def main():
         failures.append(f'{moved} component lines differ')
     if base_pins != patched_pins:
         failures.append('the pins differ')
+    if args.nets:
+        rerouted = set(open(args.nets).read().split())
+        moved = sorted(name for name in set(base_wiring) | set(patched_wiring)
+                       if name not in rerouted and base_wiring.get(name) != patched_wiring.get(name))
+        lines.append(f'nets: {len(rerouted)} routed again, {len(moved)} other nets with other wiring'
+                     + (f' ({", ".join(moved[:5])})' if moved else ''))
+        if moved:
+            failures.append(f'{len(moved)} nets that were not to be routed have other wiring')
     frozen = [layer for layer in args.frozen.split(',') if layer]
     for layer in frozen:
         if layer in changed:

@@ -44,7 +44,7 @@ class Library:
         for match in CELL_RE.finditer(text):
             end = block_end(text, match.end() - 1)
             body = text[match.end():end]
-            inputs, outputs, functions = [], [], {}
+            inputs, outputs, functions, limits = [], [], {}, {}
             for pin in PIN_RE.finditer(body):
                 pin_end = block_end(body, pin.end() - 1)
                 pin_body = body[pin.end():pin_end]
@@ -56,6 +56,9 @@ class Library:
                     inputs.append(name)
                 elif direction.group(1) in ('output', 'inout'):
                     outputs.append(name)
+                    limit = re.search(r'\bmax_capacitance\s*:\s*([\d.eE+-]+)', pin_body)
+                    if limit:
+                        limits[name] = float(limit.group(1))
                     function = re.search(r'\bfunction\s*:\s*"([^"]*)"', pin_body)
                     if function:
                         functions[name] = liberty_expression(function.group(1))
@@ -73,6 +76,7 @@ class Library:
                 'outputs': outputs,
                 'functions': {} if sequential else functions,
                 'sequential': sequential,
+                'max_capacitance': limits,
             }
 
     def is_output(self, master, pin):
@@ -240,15 +244,23 @@ def tie_value(netlist, net, mask):
     return None
 
 
-def random_words(names, patterns, seed):
-    """Random values for leaves, with chunks of 64 patterns biased towards 0 or 1."""
+def random_words(names, patterns, seed, group=None):
+    """Random values for leaves, with chunks of 64 patterns biased towards 0 or 1.
+
+    Leaves of one group (the bits of one register bus, say) share the bias of a chunk, and each group
+    draws its own, so that an all-ones term of one bus is seen against every state of another.
+    """
     generator = random.Random(seed)
     chunks = patterns // 64
-    biases = [generator.choice((0, 0, 1, 2, 3, 4)) for _ in range(chunks)]
+    group = group or (lambda name: name)
+    biases = {}
     values = {}
     for name in sorted(names):
+        key = group(name)
+        if key not in biases:
+            biases[key] = [generator.choice((0, 0, 1, 2, 3, 4)) for _ in range(chunks)]
         value = 0
-        for chunk, bias in enumerate(biases):
+        for chunk, bias in enumerate(biases[key]):
             word = generator.getrandbits(64)
             for _ in range(bias if bias in (1, 2) else 0):
                 word |= generator.getrandbits(64)

@@ -11,6 +11,8 @@ set pattern [expr {[info exists ::env(SPARE_PATTERN)] ? $::env(SPARE_PATTERN) : 
 
 set failures {}
 set lines {}
+set details {}
+set detail [expr {[info exists ::env(SPARE_DETAIL)] ? $::env(SPARE_DETAIL) : {}}]
 proc say {line} {
   lappend ::lines $line
 }
@@ -153,7 +155,7 @@ foreach tree {core bank stat} {
     set times [lmap pin $sinks {latency $pin}]
     lappend all {*}$times
     set driver [driver_of $net]
-    lappend leaf_data [list [location $driver] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $sinks]
+    lappend leaf_data [list [location $driver] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $sinks $net]
   }
   set tree_min [tcl::mathfunc::min {*}$all]
   set tree_max [tcl::mathfunc::max {*}$all]
@@ -182,7 +184,16 @@ foreach tree {core bank stat} {
         set nearest [list $span {*}$leaf]
       }
     }
-    lassign $nearest span - low high sinks
+    lassign $nearest span - low high sinks leaf_net
+    # a spare flop that a fix wired to a clock, or one named in SPARE_DETAIL, gets a line of its own:
+    # its nearest leaf as this report estimates it, and its own arrival where it has a clock
+    set clock_net [[$spare findITerm CLK] getNet]
+    set wired [expr {$clock_net ne "NULL" && ![string match *_tie_lo [$clock_net getName]]}]
+    if {$wired || [$spare getName] in $detail} {
+      set own [expr {$wired ? [format "%.3f ns on %s" [latency [$spare getName]/CLK] [$clock_net getName]] : "no clock"}]
+      lappend details [format "%s, tree %s: nearest leaf %s (driver %.0f um away) at %.3f to %.3f ns; own arrival %s" \
+        [$spare getName] $tree [$leaf_net getName] $span $low $high $own]
+    }
     set sink_span 1e9
     foreach pin $sinks {
       set sink_span [expr {min($sink_span, [distance $here [location [$block findInst [file dirname $pin]]]])}]
@@ -247,6 +258,12 @@ say ""
 say "spares: the spare registers within $reach um of the tree's registers or of the domain's reset pins"
 say "to driver, to sink: the farthest of those from the driver of its nearest leaf net, and from a register on it"
 say "to reset: the farthest of those from a reset pin of the domain"
+if {[llength $details]} {
+  say ""
+  foreach line $details {
+    say $line
+  }
+}
 
 if {[llength $failures]} {
   say "result: FAIL"

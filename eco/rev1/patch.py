@@ -6,11 +6,24 @@ ANCHORS = ['u_stats.host_rdata[1]', 'u_stats.slot_event[0]', 'u_stats.slot_event
 SPARE_PATTERN = r'spare_(g\d+)_\w+'
 
 # An existing net tapped from farther than this gets a spare buffer beside its nearest pin, and a spare
-# gate output that runs farther than the other gets one beside the gate. The first release of the plan
-# tapped a register output 160 um away (250 fF on an sdfrtp_1) and drove 240 um of congested wire from
-# an a21oi_1 (3.1 ns at ss).
-TAP_LIMIT_UM = 120
-DRIVE_LIMIT_UM = 200
+# gate output that runs farther than the other gets a buf_4 beside the gate. The first plans tapped a
+# register output 160 um away (250 fF on an sdfrtp_1), drove 240 um of congested wire from an a21oi_1
+# (3.1 ns at ss), and 130 um from a nand2_1 (1.13 ns, over the 1.0 ns limit): routed wires in these
+# bands run about twice the half perimeter.
+TAP_LIMIT_UM = 80
+DRIVE_LIMIT_UM = 100
+
+# A driver whose Liberty limit lies under this (the kit's capacitance unit is pF) may take only the
+# shorter tap: release 1.3's gate into host_rdata[12] allows 26.6 fF at ss, and 100 um took it to 49 fF.
+CAPACITANCE_UNIT_PF = 1.0
+
+# A spare in a gcell that the base's global route fills past this share costs this much distance for
+# each point above it: at 118% on met3 the first routing of the plan left a short between the two
+# inputs of a nor2 that the router could not clear.
+CROWD_FREE_PCT = 90.0
+CROWD_UM_PER_PCT = 4.0
+WEAK_DRIVER_PF = 0.06
+WEAK_TAP_LIMIT_UM = 40
 NET_PREFIX = 'rev1_'
 
 # some patterns address the control page, so that the register decode is exercised
@@ -27,6 +40,7 @@ KINDS = {
     'o21ai': 'o21ai_1',
     'mux2': 'mux2_1',
     'buf': ['buf_4', 'buf_2'],
+    'drive': ['buf_4'],
     'dfrtp': 'dfrtp_1',
 }
 
@@ -67,7 +81,8 @@ def signals(register, macro, mask):
     return found
 
 
-# gates, inputs first; 'old:R' is the base's next-state net of register R
+# gates, inputs first; 'old:R' is the base's next-state net of register R, and 'input:R:P' the net on
+# pin P of the base's gate that drives that next state
 GATES = [
     {'name': 'set0_n', 'kind': 'a21oi', 'inputs': {'A1': 'event0', 'A2': 'bursts_full0', 'B1': 'lost_carry0'}, 'output': 'set0_n'},
     {'name': 'set1_n', 'kind': 'a21oi', 'inputs': {'A1': 'event1', 'A2': 'bursts_full1', 'B1': 'lost_carry1'}, 'output': 'set1_n'},
@@ -76,14 +91,18 @@ GATES = [
     {'name': 'status_read', 'kind': 'inv', 'inputs': {'A': 'status_read_n'}, 'output': 'status_read',
      'near': ['u_stats.host_rdata[1]', 'u_stats.host_rdata[12]']},
     {'name': 'rdata1', 'kind': 'mux2', 'inputs': {'A0': 'old:u_stats.host_rdata[1]', 'A1': 'saturated', 'S': 'status_read'}, 'output': 'rdata1'},
-    {'name': 'rdata12', 'kind': 'mux2', 'inputs': {'A0': 'old:u_stats.host_rdata[12]', 'A1': 'tie_hi', 'S': 'status_read'}, 'output': 'rdata12'},
+    # Bit 12 is the revision field's one: 1 on a STATUS load. Its old next state comes from an o21ai_0,
+    # which cannot drive the 60 um to the nearest spare (1.3 ns of slew at ss), so the patch gates that
+    # gate's B1 input, held low on a STATUS load, which forces its output high.
+    {'name': 'rdata12_b1_n', 'kind': 'nand2', 'inputs': {'A': 'input:u_stats.host_rdata[12]:B1', 'B': 'status_read_n'}, 'output': 'rdata12_b1_n'},
+    {'name': 'rdata12_b1', 'kind': 'inv', 'inputs': {'A': 'rdata12_b1_n'}, 'output': 'rdata12_b1'},
     {'name': 'hold_n', 'kind': 'nand2', 'inputs': {'A': 'saturated', 'B': 'status_read_n'}, 'output': 'hold_n'},
     {'name': 'saturated_next', 'kind': 'nand3', 'inputs': {'A': 'set0_n', 'B': 'set1_n', 'C': 'hold_n'}, 'output': 'saturated_next'},
-    {'name': 'saturated', 'kind': 'dfrtp', 'inputs': {'D': 'saturated_next'}, 'output': 'saturated', 'register': 'u_stats.saturated'},
+    {'name': 'saturated', 'kind': 'dfrtp', 'inputs': {'D': 'saturated_next'}, 'output': 'saturated', 'register': 'u_stats.saturated', 'tree': 'stat'},
 ]
 
 NEXT_STATE = {
     'u_stats.saturated': 'saturated_next',
     'u_stats.host_rdata[1]': 'rdata1',
-    'u_stats.host_rdata[12]': 'rdata12',
+    'u_stats.host_rdata[12]': {'B1': 'rdata12_b1'},
 }
