@@ -182,11 +182,11 @@ rev-map: $(REV_MAP_DIR)/plan.tcl
 # (route); and the patched layout checked, with its netlist and parasitics (final)
 define eco_layout
 $(1)/edit/inputs.sha256: $(2) $(BUILD)/final/$(DESIGN).def flow/eco_edit.tcl FORCE
-	$$(call write_stamp,$(2) $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).ss_100C_1v60.spef flow/eco_edit.tcl flow/settings.tcl flow/timing.tcl,$(PNR))
+	$$(call write_stamp,$(2) $(BUILD)/final/$(DESIGN).odb flow/eco_edit.tcl flow/settings.tcl flow/timing.tcl,$(PNR))
 
 $(1)/edit/$(DESIGN).def: $(1)/edit/inputs.sha256
 	STAGE_INPUT=$(BUILD)/final/$(DESIGN).odb RESULTS_DIR=$(1)/edit ECO_PLAN=$(2) \
-	  ECO_BASE_SPEF=$(BUILD)/final/$(DESIGN).ss_100C_1v60.spef $$(call pnr_run,flow/eco_edit.tcl,$(1)/edit/edit.log) > /dev/null \
+	  $$(call pnr_run,flow/eco_edit.tcl,$(1)/edit/edit.log) > /dev/null \
 	  || { tail -n 20 $(1)/edit/edit.log; exit 1; }
 
 $(1)/route/inputs.sha256: $(1)/edit/$(DESIGN).def flow/eco_route.tcl scripts/eco_hold.py FORCE

@@ -7,7 +7,6 @@ set ::clock_tree_built 1
 load_design $::env(STAGE_INPUT)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-read_spef -corner func_slow $::env(ECO_BASE_SPEF)
 set_mode func
 source $::env(ECO_PLAN)
 set report [open $results/reports/edit.rpt w]
@@ -140,12 +139,8 @@ foreach gate [dict get $plan gates] {
     }
   }
   lassign $nearest span leaf sinks
-  set arrivals [lmap sink $sinks {
-    set pin [get_pins [$sink getName]/CLK]
-    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
-  }]
-  puts $report [format "clock: leaf %s, driver %.1f um away, %d registers, base arrivals at ss %.3f to %.3f ns" \
-    [$leaf getName] $span [llength $sinks] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+  # the leaf's arrivals are measured by the spare clock report, in a session of one corner
+  puts $report [format "clock: leaf %s, driver %.1f um away, %d registers" [$leaf getName] $span [llength $sinks]]
   reconnect [$inst findITerm CLK] $leaf
 
   # reset: the reset net of the nearest register that the domain's synchronizer resets through its

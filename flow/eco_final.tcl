@@ -82,29 +82,3 @@ foreach mode [dict keys $sdc_files] {
   read_spef -corner ${mode}_fast $results/$::env(DESIGN).ff_n40C_1v95.spef
 }
 write_reports $results/reports/final
-
-# clock arrival of each spare register that a revision wired to a tree, against the other registers of its leaf
-set report [open $results/reports/spare_registers.rpt w]
-foreach inst [$block getInsts] {
-  set clock [$inst findITerm CLK]
-  if {![string match spare_* [$inst getName]] || $clock eq "NULL" || [$clock getNet] eq "NULL"} {
-    continue
-  }
-  set net [$clock getNet]
-  if {[string match spare_*_tie_lo [$net getName]]} {
-    continue
-  }
-  set times {}
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] ne "CLK" || [$iterm getInst] eq $inst} {
-      continue
-    }
-    set pin [get_pins [[$iterm getInst] getName]/CLK]
-    lappend times [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
-  }
-  set pin [get_pins [$inst getName]/CLK]
-  set own [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
-  puts $report [format "%s on %s: %.3f ns at ss, the leaf's other %d registers %.3f to %.3f ns" [$inst getName] [$net getName] $own \
-    [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-}
-close $report
