@@ -22,6 +22,8 @@ def main():
     bench['inc'] = [moved(path, root) for path in bench['inc']]
     bench['data'] = [moved(path, root) for path in bench['data']]
     design['model'] = moved(design['model'], root)
+    # the bench reads its cases from tests/cases unless +cases names the patched copy
+    bench['plusargs'] = [f'{line} +cases={root}/tests/cases/' for line in bench['plusargs']]
     json.dump(design, sys.stdout, indent=2)
     sys.stdout.write('\n')
 
