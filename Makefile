@@ -146,6 +146,9 @@ $(REV_RTL_FILES): $(REV_SRC)/design.json
 
 rev-src: $(REV_SRC)/design.json
 
+# the base's final stage also writes its netlist and parasitics
+$(BUILD)/final/$(DESIGN).v $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(BUILD)/final/$(DESIGN).$(corner).spef): $(BUILD)/final/$(DESIGN).def ;
+
 # the base must be release 1.3's layout, byte for byte
 base-check: $(BUILD)/final/$(DESIGN).def
 	cd $(BUILD)/final && sha256sum -c $(CURDIR)/$(BASE_SHA256)
