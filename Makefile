@@ -146,7 +146,8 @@ $(REV_RTL_FILES): $(REV_SRC)/design.json
 
 rev-src: $(REV_SRC)/design.json
 
-# the base's final stage also writes its netlist and parasitics
+# the base's route stage writes its spare room report, and its final stage its netlist and parasitics
+$(BUILD)/route/reports/spare_room.rpt: $(BUILD)/route/$(DESIGN).def ;
 $(BUILD)/final/$(DESIGN).v $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(BUILD)/final/$(DESIGN).$(corner).spef): $(BUILD)/final/$(DESIGN).def ;
 
 # the base must be release 1.3's layout, byte for byte
