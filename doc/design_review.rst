@@ -510,3 +510,96 @@ The reviewer also asked what the divided trees start from in shift. The
 bypass inputs pass delay cells matched to the divider flop (*Benguela-SGA
 clocking*, Root delays), and the clock report measures the crossing skew in shift
 at ss and ff.
+
+Review of the revision 1 plan
+-----------------------------
+
+Release 1.4 changes the function of the release 1.3 layout in metal alone
+(*Benguela-SGA integration notes*, Revision 1). Its plan (the function, the
+signals taken from the base, the gates mapped onto spares, the flag
+register's clock and reset, and the routes through crowded gcells) was
+reviewed by one reviewer with the requirements, that plan and the
+specification and RTL of release 1.3, before the patch was built. The
+reviewer proved the gate mapping equal to the new RTL for every register
+value with both bank counts (Yosys SAT, with two planted faults caught) and
+worked the cases below through a simulation of the slave and the
+statistics unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - ``hresetn`` asserted 3 to 7 ``hclk`` cycles after the address phase
+       of a ``STATUS`` read with the flag set: the statistics unit still
+       takes the read up to two statistics edges later, clears the flag, and
+       the host never sees it. The plan said that ``hresetn`` leaves the
+       flag as it is.
+     - serious
+     - A metal change cannot tell an abandoned read from a finished one, so
+       the documents were fixed: bit 1 clears on read, and the row
+       ``hresetn`` during an access says that an access taken up to two
+       statistics cycles after ``hresetn`` asserts is carried out, a
+       ``STATUS`` read clearing the flag with its value lost to the host.
+     - *Benguela-SGA interface*, Where requests meet; the bench's sweep of
+       ``hresetn`` over a ``STATUS`` read (``+test=directed``)
+   * - R2
+     - The flag's clock leaf is chosen by distance, and the plan reroutes the
+       whole leaf in gcells at 100 to 118%; the latest statistics leaf has
+       65 ps under the insertion limit, and a later leaf costs hold on the
+       paths into the registers of that leaf.
+     - serious
+     - A net that only gains a pin now keeps its wiring and gets a branch;
+       the first layout, which routed the leaf again in full, took the
+       sign-off hold slack from +0.144 to +0.122 ns on the bank to
+       statistics paths into that leaf, and keeping the wiring brought it
+       back. The leaf stays the nearest ungated one, and its arrivals are
+       measured.
+     - ``make clock-report``; sign-off ``slack``; the spare clock report's
+       line for the flag register (run record r15)
+   * - R3
+     - The rule "reset net of the nearest statistics register" also matches
+       the two flops of the statistics reset synchronizer, whose reset is
+       the raw ``rst_n``.
+     - minor
+     - The edit stage takes the reset net only from registers in the fanout
+       of the domain synchronizer's output, behind its test mux, so the
+       synchronizer's own flops are never chosen.
+     - ``edit.rpt`` (reset line); sign-off ``crossings``
+   * - R4
+     - The taps are found by random patterns in which an all-ones term of
+       12 bits is rare, so a net such as the term before forwarding could
+       pass for the term after it.
+     - minor
+     - Seen in the work: a carry tap that passed 16,384 patterns with
+       biases shared by all leaves failed sign-off's ``equiv``. The patterns
+       now bias each register bus on its own, 65,536 of them are drawn, and
+       every tap is proved by sign-off ``equiv`` and ``rtl`` and by
+       ``make eqcheck``.
+     - sign-off ``equiv``, ``rtl``; ``make eqcheck``
+   * - R5
+     - Routing the touched nets again in full in crowded gcells may move
+       wiring that the plan does not list, and holding other nets is
+       untried.
+     - minor
+     - Nets that only gain a pin keep their wires. The mask report fails
+       when any net outside the routed list has other wiring than in the
+       base, and the frozen check holds met5 and ``via4``.
+     - ``make masks``; sign-off ``frozen``
+   * - R6
+     - No antenna repair is possible without new cells, and a single-load
+       net of 275 um on met3 or met4 reaches the limit.
+     - minor
+     - The scratch route and the final stage run the antenna check on the
+       new wires, and the layout has no antenna violation.
+     - ``rev-final`` (checks.txt); sign-off ``antenna``
+
+The reviewer also confirmed that no access reaches the statistics side with
+the ``STATUS`` address and a write or clear command, that the counter sweep
+cannot set the flag, and that the flag only reaches ``host_rdata[1]``'s
+functional input, which scan shift does not select.

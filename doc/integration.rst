@@ -8,7 +8,8 @@ merged into the chip's GDS. The ports and registers are in *Benguela-SGA
 interface*, the behaviour in *Benguela-SGA specification*.
 
 Figures in these notes come from the clean-checkout ``make signoff`` of
-commit ``7ee81f3`` (run record r14, release 1.3).
+commit ``7ee81f3`` (run record r14, release 1.3), apart from those of
+Revision 1, which come from release 1.4 (run record r15).
 The tables that a script writes are included from ``doc/handoff/``, and
 ``make handoff-doc`` writes them again from the current build.
 
@@ -370,23 +371,81 @@ the test-mode mux and a buffer tree, and the AHB-Lite slave's flops take
 
 After a fix the layout is timed again in both modes at both corners with
 extracted parasitics, and the clock report, the spare clock report, DRC,
-LVS, antenna and equivalence with the changed RTL run again. The fix has a
-sign-off configuration of its own with the same limits and a ``[frozen]``
-table that names this base:
+LVS, antenna and equivalence with the changed RTL run again. Release 1.4
+is such a fix (Revision 1 below). Its sign-off configuration is the
+release's own, ``signoff/benguela_sga.toml``, with the same limits and a
+``[frozen]`` table that names the rebuilt base:
 
 .. code-block:: toml
 
    [frozen]
-   start = "base/benguela_sga.def"   # the final DEF of release 1.3
-   keep = ["base_layers", "pins", "pin_order", "outline"]
+   start = "build/benguela_sga/final/benguela_sga.def"
+   keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
    layers = ["met5", "via4"]
-   reason = "a metal-only fix on the release 1.3 base"
 
 ``base_layers`` holds every cell, fill included, in its place, which is what
-makes the change metal-only. The base rebuilds exactly from its commit:
-``make final`` at four threads in a clean checkout gives the final DEF whose
-SHA-256 run record r14 gives, so the start database can be made again
-whenever the fix is judged.
+makes the change metal-only. The base rebuilds exactly from the frozen RTL
+and scripts: ``make base-check`` compares the SHA-256 of the rebuilt final
+DEF and routed netlist with release 1.3's (``eco/rev1/base.sha256``).
+
+Revision 1
+----------
+
+Release 1.4 is metal revision 1 of release 1.3. It adds the ``SATURATED``
+flag and the ``REVISION`` field to ``STATUS`` (*Benguela-SGA interface*,
+Registers) with spare cells and signal wiring alone. The frozen RTL and
+the scripts that build the base are unchanged. The revision's RTL and bench
+changes are patches in ``eco/rev1`` that ``make rev-src`` applies to a copy
+of the sources, and ``eco/rev1/patch.py`` holds the revision's signals and
+gates.
+
+.. list-table:: Stages of the revision (make targets)
+   :header-rows: 1
+
+   * - Target
+     - Work
+     - Result
+   * - ``base-check``
+     - the base's final DEF and routed netlist against release 1.3's SHA-256
+     - the start of the fix
+   * - ``rev-src``
+     - the frozen sources copied, the patches of ``eco/rev1`` applied
+     - ``build/benguela_sga/rev1/src``
+   * - ``rev-map``
+     - synthesis of the new RTL; ``scripts/eco_map.py`` lists the registers
+       that the change adds or changes against the base's synthesized
+       netlist, finds each signal of the patch in the routed base netlist
+       by its function over 65,536 random patterns, gives each gate the
+       nearest free spare, adds spare buffers where a wire runs far, and
+       checks the patched next states against the new netlist
+     - ``map/plan.json`` and ``map/map.rpt``
+   * - ``rev-edit``
+     - the base database rewired by the plan (``flow/eco_edit.tcl``); the
+       new register's clock and reset found by tracing the trees
+     - ``edit/edit.rpt``, the nets to route
+   * - ``rev-route``
+     - every other net held as special wiring in a scratch session, the
+       changed nets routed on met1 to met4, and their wiring spliced into
+       the rewired layout (``scripts/eco_hold.py``, ``flow/eco_route.tcl``)
+     - ``route/benguela_sga.def``
+   * - ``rev-final``
+     - router, antenna and wiring checks on the spliced wiring, the
+       netlist, the SDC and the parasitics of each corner
+     - ``final/``, the released layout
+   * - ``masks``
+     - the two layouts compared by layer, as wiring and as drawn GDS
+       (``scripts/mask_diff.py``)
+     - ``masks.rpt``
+
+A net that only gains a pin keeps its wiring and the router adds the branch.
+A net that loses a pin is routed again in full.
+
+.. include:: handoff/revision_1.rst
+
+To repeat the revision on another build: ``make base-check rev-final gds
+masks`` at four threads, then ``signoff run signoff/benguela_sga.toml``.
+Another fix starts a new folder ``eco/revN`` with its own patches and
+``patch.py``, and takes release 1.4's final layout as its base.
 
 Not checked in the block
 ------------------------

@@ -177,7 +177,7 @@ available are answered with a two-cycle ERROR response, and have no effect.
        Bits 31:5 read 0 and ignore writes
    * - ``0x3004``
      - ``STATUS``
-     - read
+     - read (bit 1 clears on read)
      - 0x0000_1041
      - bit 0 available (reads 1), bit 1 ``SATURATED``, bits 7:4
        ``NUM_BANKS``, bits 15:12 ``REVISION`` (reads 1). Other bits read 0
@@ -250,8 +250,11 @@ Where requests meet
    * - A host access while ``rst_n`` asserts
      - answered with ERROR
    * - ``hresetn`` during an access
-     - the access is abandoned with no response; a read and clear that the
-       statistics unit had taken still clears
+     - the access is abandoned with no response. The statistics unit can
+       still take it up to two statistics cycles after ``hresetn`` asserts,
+       while the request passes its synchronizer, and an access taken so is
+       carried out: a read and clear still clears its word, and a ``STATUS``
+       read still clears ``SATURATED``, with the value lost to the host
    * - A saturating event and a ``STATUS`` read in one statistics cycle
      - the read returns the flag as it was before that cycle, and the flag is
        set afterwards. A saturation falls in the statistics cycle that ends

@@ -1,6 +1,119 @@
 Benguela-SGA release notes
 ==========================
 
+Release 1.4
+-----------
+
+Release 1.4 is metal revision 1 of release 1.3: the layout of commit
+``ce76be1``, built by ``make signoff`` from a clean checkout (run record
+r15), whose figures are those of that run. It changes the function after
+tape-out in metal alone: ``STATUS`` bit 1 ``SATURATED`` and bits 15:12
+``REVISION`` (*Benguela-SGA interface*, Registers). Every cell and its
+place, the fill, the power grid, met5 and ``via4``, the ports and pins and
+the outline are release 1.3's, and sign-off's ``[frozen]`` check judged it
+against the base that ``make base-check`` rebuilds and holds to release
+1.3's SHA-256. The sign-off command ended with SIGNOFF PASS, and the flow
+checks, the scan shift and four-state simulations, the clock and spare clock
+reports, the mask report and the Liberty check passed. Two clean builds of
+the commit give the same patched DEF and routed netlist.
+
+Changes from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``SATURATED`` is set by a counter event of either pipeline that holds a
+  lost or burst count at its limit, cleared by a ``STATUS`` read and by
+  ``rst_n``; ``REVISION`` reads 1. The specification, the interface, the
+  reference model, the bench and the RTL changed in that order; the RTL and
+  bench changes are patches in ``eco/rev1`` on the frozen sources.
+- 15 spare cells of groups g047, g048, g049 and g052 carry the change
+  (*Benguela-SGA integration notes*, Revision 1); the hand-off spare table
+  marks them.
+- The flag register is a spare ``dfrtp_1`` on the nearest ungated leaf of
+  the statistics tree and the statistics reset, off the scan chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Setup, hold (sign-off)
+     - +0.522 ns, +0.144 ns
+     - +0.522 ns, +0.134 ns
+   * - Insertion, worst tree at ss
+     - 3.935 ns (statistics)
+     - 3.958 ns (statistics, the flag's leaf)
+   * - Skew within a tree, across trees (ss)
+     - 0.398 ns, 0.413 ns
+     - 0.401 ns, 0.411 ns
+   * - Power, func workload at tt (estimate)
+     - 93.3 mW
+     - 93.3 mW
+   * - Cell area (sign-off)
+     - 708,705 um2
+     - 708,705 um2 (no cell added)
+   * - Spares used
+     - none
+     - 15: 3 ``buf_4``, 2 each of ``nor2_1``, ``a21oi_1``, ``nand3_1``,
+       ``nand2_1``, ``inv_2``, one ``mux2_1`` and one ``dfrtp_1``
+   * - Masks changed
+     - (base)
+     - ``mcon``, met1, ``via``, met2, ``via2``, met3, ``via3``, met4
+   * - Routed wire
+     - 4.191 m
+     - 4.194 m
+   * - Mutants, all and control
+     - 29 of 30, 17 of 20
+     - 30 of 30, 17 of 20
+   * - Static IR drop, VPWR and VGND
+     - 0.36%, 0.32%
+     - 0.36%, 0.32%
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff``, clean checkout of ``ce76be1`` beside the lock
+       folder
+     - SIGNOFF PASS: 30 passed (lock and frozen included), then the flow
+       checks, the scan shift and four-state simulations passed
+   * - ``signoff run signoff/benguela_sga.toml --release``
+     - SIGNOFF PASS: 31 passed, the lock, the frozen check and the record
+       within its tolerances of ``runs/signoff.csv`` included
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Global route overflow of the base (``global_route_overflow``)
+     - 10,503 tracks over the 20%-adjusted capacity
+     - Each queue's per-entry nets run the queue's length (run record r13).
+   * - Room beside the spares (``spare_room``)
+     - 46 of 81 groups in gcells at 100% or more; a trial fix at g028 left 5
+       opens at its pins
+     - The groups stand in the overflowing queue areas, and held wiring
+       covers their pins (run record r15).
+   * - Skew into the clock gate enables (``clock_gate_enable_skew``)
+     - -1.299 ns (histogram gates), -1.151 ns (queue gates), -0.688 ns (SRAM
+       port gates) at ss
+     - A gate's clock pin stands ahead of its registers by the gate stage
+       and its local tree (run record r12).
+   * - Surviving control mutants 91, 107 and 109
+     - 17 of 20 control mutants caught (limit 14)
+     - Each changes only a push copy's loading or an empty entry's words.
+   * - SRAM views
+     - typical only
+     - Paths through the SRAMs and their power are estimates, derated 10%.
+
 Release 1.3
 -----------
 

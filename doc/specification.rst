@@ -625,8 +625,10 @@ the first access sees their true levels.
        pending request with ERROR, until the sweep ends
    * - ``hresetn`` alone
      - the slave returns to idle, its request falls
-     - counting goes on; an access that the statistics unit had already taken
-       completes, and the result of a read and clear taken so is lost
+     - counting goes on; an access that the statistics unit had already taken,
+       or takes in the next two statistics cycles, completes, and the result
+       of a read and clear or of a ``STATUS`` read taken so is lost (the word
+       or ``SATURATED`` is cleared)
 
 Minimum lengths. ``rst_n`` must stay low for at least 40 ns (one ``clk_stat``
 period). Every register clears at assertion, so this only covers the
@@ -727,6 +729,10 @@ utilization above leave them out. They are counted apart:
      - 12,770 um2
    * - All (sign-off's figure)
      - 708,705 um2
+
+Release 1.4 changes the function in metal alone (Statistics, Saturation
+flag): its flag register and gates are spare cells of release 1.3, so the
+cell area and every figure of this section stay as above.
 
 Release 1.0 had a 4.90 mm2 die (2799.56 x 1748.96 um) at 36.8% starting
 utilization, because its macro rows kept openings for the pins.

@@ -361,6 +361,66 @@ the 20% layer adjustment leaves. Area is the standard-cell area.
      - 0
      - 0.709
      - r14_release_1_3
+   * - revision 1, first plan (set terms on a21oi_1)
+     - (uncommitted)
+     - revision final (flow timing); setup missed into the flag
+     - -0.754 (``clk_stat``)
+     - -0.754
+     - +0.145 (flow)
+     - 10,503 tracks (base)
+     - 0
+     - 0.709
+     - r15_revision_1
+   * - revision 1, wrong carry tap (shared pattern biases)
+     - (uncommitted)
+     - sign-off partial; equiv and rtl failed, electrical failed
+     - +0.522
+     - 0
+     - +0.123
+     - 10,503 tracks (base)
+     - 0
+     - 0.709
+     - r15_revision_1
+   * - revision 1, touched nets routed in full
+     - (uncommitted)
+     - sign-off partial; electrical and slack passed, hold under +0.125
+     - +0.522
+     - 0
+     - +0.122
+     - 10,503 tracks (base)
+     - 0
+     - 0.709
+     - r15_revision_1
+   * - revision 1, nets that gain a pin keep their wiring
+     - ``ddde90f``
+     - sign-off partial: equiv, rtl, frozen, slack, electrical, clocks, routing, antenna pass
+     - +0.522
+     - 0
+     - +0.134
+     - 10,503 tracks (base)
+     - 0
+     - 0.709
+     - r15_revision_1
+   * - trial fix at group g028
+     - ``ce76be1``
+     - scratch route with 5 opens; frozen passed
+     - 
+     - 
+     - 
+     - 10,503 tracks (base)
+     - 0
+     - 0.709
+     - r15_revision_1
+   * - make signoff, clean checkout, release 1.4
+     - ``ce76be1``
+     - sign-off, all checks, SIGNOFF PASS
+     - +0.522
+     - 0
+     - +0.134
+     - 10,503 tracks (base)
+     - 0
+     - 0.709
+     - r15_revision_1
 
 CI run time
 -----------
@@ -402,3 +462,10 @@ landing's own CI reported.
      - 857 s (clean clone, 9 of 9 steps passed; the flow to the final
        database 450 s); 878 s at ``165d1ab``, the release documents on top,
        9 of 9 steps passed with the same final DEF
+   * - ``ce76be1`` (run record r15)
+     - the revision's stages (source patches, synthesis of the new RTL,
+       mapping, rewiring, scratch route, final layout), the base check and
+       the mask report
+     - 1,147 s (clean clone, 11 of 11 steps passed; the base flow, base
+       check and revision stages 549 s, the mask report 214 s); its patched
+       DEF and netlist equal the release build's

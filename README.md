@@ -6,28 +6,30 @@ sequence numbers of 1,024 flows in four banks, declares each unfilled gap a
 loss burst, and counts lost packets, bursts and burst and good-run lengths for
 a host that reads and clears them over AHB-Lite. It is one flat level in
 sky130hd with fourteen SRAM macros and about 57,000 cells at synthesis, and
-81 groups of spare cells for fixes in metal alone.
+81 groups of spare cells for fixes in metal alone. Release 1.4 is the first
+such fix: a saturation flag and a revision field in `STATUS`, built from 15
+spare cells and new wiring on met1 to met4 of the release 1.3 layout.
 
 ![layout](doc/layout.png)
 
-The picture is the routed layout of commit `7ee81f3` (release 1.3), metal 1
+The picture is the routed layout of commit `ce76be1` (release 1.4), metal 1
 to 5, drawn from its GDS by `scripts/layout_picture.py` (`make picture`).
 
 ## Targets and results
 
-The block is **signed off** on the specification's outline. `make signoff` in
-a clean checkout of commit `7ee81f3` (release 1.3, run record
-runs/r14_release_1_3.rst) rebuilt every stage and ended with `SIGNOFF PASS
-benguela_sga: 28 passed`, and the flow checks, the scan shift simulation and
-the four-state simulation passed after it. `signoff run
-signoff/benguela_sga.toml --release` on the same build, from a clone beside
-the lock folder, ended `SIGNOFF PASS benguela_sga: 30 passed; not applicable:
-frozen, rebuilt, levels, faults`, with the lock compared and the record
-within its tolerances of runs/signoff.csv.
+The block is **signed off** on the specification's outline. `make signoff
+SIGNOFF_FLAGS=--record` in a clean checkout of commit `ce76be1` (release
+1.4, run record runs/r15_revision_1.rst), beside the lock folder, rebuilt the
+release 1.3 base, held it to release 1.3's SHA-256, built the revision's
+stages and ended with `SIGNOFF PASS benguela_sga: 30 passed`, the lock and
+the `[frozen]` check against the base included; the flow checks, the scan
+shift simulation and the four-state simulation passed after it. `signoff run
+signoff/benguela_sga.toml --release` on the same build from commit
+`ccf92e0` (the record added) ended `SIGNOFF PASS benguela_sga: 31 passed; not applicable: rebuilt, levels, faults`, with the lock, the `[frozen]` check and the record within its tolerances of runs/signoff.csv, in 20.6 minutes.
 
-Figures are from that run (runs/r14_release_1_3.rst, runs/signoff.csv) unless
-the row names another source, which was run on the same layout. Timing is
-sign-off's, over both modes (func, shift) and the three corners
+Figures are from that run (runs/r15_revision_1.rst, runs/signoff.csv)
+unless the row names another source, which was run on the same layout.
+Timing is sign-off's, over both modes (func, shift) and the three corners
 (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), with the SRAMs' typical-only
 views derated 10% either way, so paths through them are estimates.
 
@@ -36,36 +38,38 @@ views derated 10% either way, so paths through them are estimates.
 | Sustained throughput, strict bank rotation | at least 199 M/s | 200.0 M/s | sign-off `bench`, run `test=workload` |
 | Testbench, 12 runs; gate-level, 24 runs | all pass | 12 of 12; 24 of 24 on the synthesized and routed netlists | `bench`, `gatesim` |
 | Coverage, lines and branches | 90% | 99.2% and 98.4% | `coverage` |
-| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | `mutants` |
-| Power, func workload at tt | at most 95.0 mW (release 1.2 plus 2%) | 93.3 mW (estimate: SRAM power from Liberty and the macro budget); release 1.2 93.1 mW | `power` |
-| Cell area of the final layout | release 1.2's 694,207 um2 plus what release 1.3 adds, stated | 708,705 um2: spares 12,770, clock tree +190, other +1,538 | `size`, runs/r14_release_1_3.rst |
-| Spare cells | a complete group within 100 um of every logic cell, about 2% of the cell area | 81 groups, 12,770 um2 (1.9%); farthest logic cell 99.3 um | `make check`, `make handoff` (spare table) |
-| Setup, worst | at least +0.294 ns (release 1.1) | +0.522 ns | `slack` |
-| Hold, worst | at least +0.125 ns (release 1.2) | +0.144 ns | `slack` |
-| Insertion delay from the `clk_core` pin, core, bank and statistics trees | at most 4.0 ns | 3.935 ns (statistics, func, ss) | `make clock-report` |
-| Skew within each clock and on every path among the three | at most 0.6 ns | 0.398 ns within (bank, ss); 0.413 ns between (bank to stat, func, ss) | `make clock-report` |
-| Skew on the paths into the clock gate enables | at most 0.6 ns | -1.303 ns (histogram gates), -1.153 ns (queue gates), -0.686 ns (SRAM port gates), ss; -0.493 ns at ff; missed | `make clock-report`, `signoff/pending` |
-| A spare register on its nearest ungated clock leaf | insertion at most 4.0 ns, skew 0.6 ns | leaves within their trees' arrivals, latest 3.935 ns (ss) | `make handoff` (spare clock report) |
+| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (one of each proved equivalent) | `mutants` |
+| Metal only: cells, fill, places, ports, pins, outline, met5 and `via4` as in release 1.3 | no change | no change; 0 cells added, removed, resized or moved, 34 nets routed again | `frozen`, `make masks` |
+| Base rebuilt from the frozen sources | release 1.3's final DEF and netlist | equal SHA-256 (DEF `7fe272e4`, netlist `af54d83b`), release and CI builds | `make base-check` |
+| Patched layout, two clean builds | the same | equal SHA-256 (DEF `c0ae3815`, netlist `7de436b9`) | runs/r15_revision_1.rst |
+| Power, func workload at tt | at most 95.0 mW | 93.3 mW (estimate: SRAM power from Liberty and the macro budget) | `power` |
+| Cell area of the final layout | release 1.3's 708,705 um2, no cell added | 708,705 um2 | `size`, `frozen` |
+| Setup, worst | at least +0.294 ns | +0.522 ns | `slack` |
+| Hold, worst | at least +0.125 ns | +0.134 ns (release 1.3: +0.144) | `slack` |
+| Insertion delay from the `clk_core` pin, core, bank and statistics trees | at most 4.0 ns | 3.958 ns (statistics, func, ss; the flag register's leaf) | `make clock-report` |
+| Skew within each clock and on every path among the three | at most 0.6 ns | 0.401 ns within (bank, ss); 0.411 ns between (bank to stat, func, ss) | `make clock-report` |
+| Skew on the paths into the clock gate enables | at most 0.6 ns | -1.299 ns (histogram gates), -1.151 ns (queue gates), -0.688 ns (SRAM port gates), ss; -0.492 ns at ff; missed | `make clock-report`, `signoff/pending` |
+| The flag register on its nearest ungated leaf | insertion at most 4.0 ns, skew 0.6 ns | 3.958 ns at ss (estimate from the base 3.918 ns) | spare clock report, `make clock-report` |
 | Port skew, clock slew and latency | the limits file; clock-pin slew at tt at most 130 ps | pass; clock-pin slew 126.8 ps at tt | `clocks` |
 | Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.36% (VPWR), 0.32% (VGND) | `ir` |
 | DRC, LVS, antenna, router | clean | 0 DRC faults, LVS clean (SRAMs as black boxes), no antenna fault, no router violation | `drc`, `lvs`, `antenna`, `routing` |
-| Equivalence, routed netlist with the RTL | proved | proved (scan held off; for `make eqcheck` the clock tree's gate copies are joined to their gates first) | `equiv`, `rtl`, `make eqcheck` |
+| Equivalence, routed netlist with the RTL | proved | proved against the revision's RTL and its synthesized netlist (scan held off) | `equiv`, `rtl`, `make eqcheck` |
 | Liberty views against the routed netlist | within 0.025 ns | within 0.007 ns | `make view-check` |
 | Signal layers | met1 to met4 | met1 to met4 | `routing`, `make check` |
 | Outline | 1.6:1, die at most 4,580,000 um2 | 2707.10 x 1691.84 um (1.600:1), 4,579,980 um2 | `goals`, `make check` |
 | Starting utilization | 56% | 56.1% of all rows | `make check` |
 | Utilization at placement, per region | at most 78% | 72.8% overall, none above 77.8% | `make check` |
-| Global route | no overflow | 10,503 tracks over the 20%-adjusted capacity (release 1.2: 5,969), none short of free tracks; missed | route log, `signoff/pending` |
-| Room beside the spares | global route usage below 100% in every gcell under a spare group | 46 of 81 groups at 100% or more, highest 125.0% (met3); missed | route stage report, `make flow-check`, `signoff/pending` |
-| Rebuild of the base | the same final DEF and netlist from two clean builds | equal SHA-256 (DEF `7fe272e4`, netlist `af54d83b`), release build and CI build | runs/r14_release_1_3.rst |
+| Global route of the base | no overflow | 10,503 tracks over the 20%-adjusted capacity, none short of free tracks; missed | route log, `signoff/pending` |
+| Room beside the spares | global route usage below 100% in every gcell under a spare group | 46 of 81 groups at 100% or more, highest 125.0% (met3); a trial fix at the fullest group left 5 opens; missed | route stage report, `make trial`, `signoff/pending` |
 
 ## Closed and open
 
 Closed: the specification, interface and review tables; the reference
 model, its generated test cases and the protocol models; the RTL with four
 banks (57,433 cells at synthesis), with the clock gates and access enables
-of release 1.2; the self-checking testbench with gate-level runs, locked for
-releases 1.2 and 1.3; constraints for both modes; synthesis and
+of release 1.2 (57,582 cells with revision 1's patch); the self-checking
+testbench with gate-level runs, locked for releases 1.2 and 1.3 and extended
+for release 1.4; constraints for both modes; synthesis and
 equivalence; the floorplan on the specification's outline with its pin
 strips and channels, the power grid, eight scan chains stitched by location
 with a buffered `scan_en`; placement with 81 groups of spare cells for
@@ -79,7 +83,12 @@ LEF, Liberty, netlists, SPEF, standalone SDC, the clock reports and the
 spare-cell table) with the Liberty check against the routed netlist (`make
 view-check`); the integration notes with their section on metal-only fixes;
 CI through detailed routing; `make signoff` from a clean checkout; a base
-that rebuilds byte for byte from its commit; releases 1.0 to 1.3.
+that rebuilds byte for byte from its commit; releases 1.0 to 1.3; metal
+revision 1 (release 1.4): the `STATUS` flag and revision field in the
+specification, model, bench and a patch of the frozen RTL, the change found
+and mapped onto spare cells by script, the changed nets alone routed, the
+masks it needs (`mcon`, met1 to met4 and their vias) and the `[frozen]` check
+against the rebuilt base.
 
 Open, with its figure in `signoff/pending`:
 
@@ -94,9 +103,13 @@ Open, with its figure in `signoff/pending`:
 - 46 of the 81 spare groups stand in gcells that global routing fills to
   100% or more (up to 125.0%), all in those queue areas. A group must stay
   within 100 um of the logic it serves, and capacity held back under the
-  groups raised the overflow without emptying their gcells.
+  groups raised the overflow without emptying their gcells. A trial fix at
+  the fullest group (g028), routed with every other net held, ended with 5
+  opens at the group's li1 pins (`make trial`, runs/r15_revision_1.rst),
+  while revision 1 routed at groups of 93 to 118% once the spare choice
+  weighed each group's usage.
 - The paths into the clock gate enables reach a launch-to-gate skew of
-  -1.303 ns (histogram gates), -1.153 ns (queue gates) and -0.686 ns (SRAM
+  -1.299 ns (histogram gates), -1.151 ns (queue gates) and -0.688 ns (SRAM
   port gates) at ss: the gate's clock pin stands ahead of its registers by
   the gate and its local tree. Gate copies at the leaves of their registers'
   taps still led by the gate stage of 0.46 ns and took the statistics tree
@@ -107,23 +120,23 @@ Open, with its figure in `signoff/pending`:
 
 Listed weaknesses:
 
-- No trial metal-only fix has been routed on the base, so the `[frozen]`
-  check has not judged one, and a spare register's clock rests on the
-  arrivals of its nearest leaf (up to about 400 um of wire in the statistics
-  unit, about 0.05 ns more on that leaf at ss). A spare flop is a plain
-  `dfrtp` and is not scanned once a fix uses it.
-- Three control mutants and one other survive (survivors 107, 109, 91 and
-  27 of sign-off's draw). Two change only the words of an empty queue entry
-  (a count bit, survivor 107, and entry 9's lane 1 load condition, survivor
-  109), one only loads the push copy of a bank that receives nothing (a power
-  change that no port shows, survivor 91), and one moves a queue entry's
-  growth limit from 255 to 223, which no test reaches (survivor 27). The
-  testbench is locked, so no test was added. `make mutant-proofs` compares
-  the original queue from reset with copies that carry survivor 107 and
-  release 1.1's survivor 109 (the entry count without its reset), with a
-  one-clock model of the clock gate; a visible mutation fails that
-  comparison at step 5. Those two proofs did not finish in release 1.1 and
-  were not run again.
+- The flag register of revision 1 is a spare `dfrtp`, off the scan chains:
+  about 70 stuck-at faults of it and of the gates that only it observes
+  cannot be tested in scan capture (a count of cell pins, not a fault
+  simulation). Its leaf is the statistics tree's latest, now 3.958 ns at ss,
+  42 ps within the limit.
+- The revision's mapping finds the base's nets by their function over
+  random patterns; only the formal checks (sign-off `equiv` and `rtl`,
+  `make eqcheck`) prove the result. A carry tap that passed 16,384 patterns
+  in an earlier plan was wrong, and those checks caught it.
+- Three control mutants survive (survivors 91, 107 and 109 of sign-off's
+  draw): one only loads the push copy of a bank that receives nothing (a
+  power change no port shows), two change only the words of an empty queue
+  entry. Survivor 27 (an entry's growth limit moved to 223) is now caught by
+  a test that grows an entry past it in every queue slot.`make mutant-proofs`
+  compares the original queue from reset with copies that carry survivors
+  107 and 109; those proofs did not finish in release 1.1 and were not run
+  again, so the three stay listed.
 - The SRAM macros have typical-only timing views, so every path through them,
   and their power, is an estimate. Of the 93.3 mW, 54.0 mW is sign-off's fixed
   estimate of 4.0 mW per 256x32 and 3.0 mW per 512x32 macro, which no design
@@ -139,20 +152,24 @@ Listed weaknesses:
 
 ## Releases
 
-Release 1.3 is the layout of commit `7ee81f3`, with the figures of its
-clean-checkout `make signoff` (runs/r14_release_1_3.rst) and the hand-off
-files that `make handoff` rebuilds from it (doc/release.rst lists them). It
-is release 1.2's design with 81 groups of spare cells placed for fixes in
-metal alone, the tree builder held to the strong clock cells and a higher
-setup margin in the ECO stage. Against release 1.2: power 93.3 mW (93.1),
-cell area 708,705 um2 (694,207; spares 12,770 of the difference), wire
-4.191 m (4.169), overflow 10,503 tracks (5,969), setup +0.522 ns (+0.474),
-hold +0.144 ns (+0.125), insertion 3.935 ns (3.933) and gate-enable skew
--1.303 ns (-1.277). Two clean builds of the commit give the same final DEF
-and netlist. What stays open: the overflow and the room beside the spares,
-the skew into the gate enables, the surviving mutants and the SRAMs'
+Release 1.4 is metal revision 1 of release 1.3: the layout of commit
+`ce76be1`, with the figures of its clean-checkout `make signoff`
+(runs/r15_revision_1.rst) and the hand-off files that `make handoff`
+rebuilds from it. It adds `STATUS` bit 1 `SATURATED` and bits 15:12
+`REVISION` (reads 1) with 15 spare cells of groups g047, g048, g049 and g052
+(3 `buf_4`, 2 each of `nor2_1`, `a21oi_1`, `nand3_1`, `nand2_1` and `inv_2`,
+a `mux2_1` and a `dfrtp_1`) and 34 nets routed again; every cell, the fill,
+met5, `via4`, the ports and the outline are release 1.3's. New masks:
+`mcon`, met1, `via`, met2, `via2`, met3, `via3` and met4. Against release
+1.3: setup +0.522 ns (+0.522), hold +0.134 ns (+0.144), insertion 3.958 ns
+(3.935), power 93.3 mW (93.3), cell area 708,705 um2 (708,705), wire 4.194 m
+(4.191). What stays open: the overflow and the room beside the spares, the
+skew into the gate enables, the surviving control mutants and the SRAMs'
 typical-only views.
 
+Release 1.3 is the layout of commit `7ee81f3` (runs/r14_release_1_3.rst),
+release 1.2's design with 81 groups of spare cells, and stays buildable from
+its commit; it is release 1.4's base, which `make base-check` rebuilds.
 Release 1.2 is the layout of commit `f9cd95f` (runs/r11_release_1_2.rst), at
 93.1 mW with clock gates on the queues and SRAM ports, and stays buildable
 from its commit. Release 1.1 is the layout of commit `316f5ae`
@@ -164,12 +181,13 @@ Release 1.0 is the layout of commit `30dcba0` on the 4.90 mm2 floorplan
 
 The RTL was frozen at commit `7e76762`. Release 1.2 changed it once, at
 commit `deede03`, for the power work that run records r09 and r10 give the
-reasons of: clock gates on the SRAM ports and the queue entries, per-bank
-push copies and skipped list writes. Release 1.3 did not change it. The
-testbench, locked for this release,
-reaches 99.2% of the RTL's lines and 98.4% of its branches against a limit
-of 90%, and CI holds it there (`make bench` runs the sign-off coverage check
-with the testbench and the mutants).
+reasons of. Release 1.3 did not change it. Release 1.4 leaves the frozen RTL
+in `rtl/` as it is, so that the base rebuilds; its change, the `STATUS` flag
+and revision field asked for after tape-out, is the patch
+`eco/rev1/rtl.patch`, which `make rev-src` applies to a copy together with
+the bench's patch. The testbench, with that patch, reaches 99.2% of the
+RTL's lines and 98.4% of its branches against a limit of 90%, and CI holds it
+there (`make bench`).
 
 The design is one flat level with no hardened partition, so flat timing across
 a hierarchy does not apply, and the sign-off check `levels` reads N/A.
@@ -180,25 +198,28 @@ The test command, which CI runs:
 
     bash .ci/run
 
-It runs the reference model's tests; `make bench` (sign-off's lock, design,
-bench, coverage and mutants checks); the flow at full size through detailed
-routing, the ECO stage and the final database (`make final`), in 7.5 minutes
-on 4 threads at commit `7ee81f3`, where the whole run took 14.3 minutes
-(runs/runs.rst, CI run time); the flow's own checks on the
-routed layout (`make flow-check`: unconstrained endpoints, constraints that
-match nothing, macros, supply pins, unrouted nets, router and antenna
-violations, negative slack and spare groups in full gcells that
-`signoff/pending` does not list); the
-equivalence of the routed netlist with the RTL (`make eqcheck`);
-`signoff run --early` on the placed layout (`make early`); the floorplan,
-scan and spare check (`make check`); the scan shift simulation of the routed netlist
-(`make scan-sim`) and the four-state reset simulation (`make four-state`).
+It patches the sources (`make rev-src`) and runs the reference model's
+tests; `make bench` (sign-off's lock, design, bench, coverage and mutants
+checks); the flow at full size through detailed routing, the ECO stage and
+the final database of the base, the base check, and the revision's stages
+(`make final base-check rev-final`); the mask report (`make masks`); the
+flow's own checks on the released layout (`make flow-check`: unconstrained
+endpoints, constraints that match nothing, macros, supply pins, unrouted
+nets, router and antenna violations, negative slack and spare groups in full
+gcells that `signoff/pending` does not list); the equivalence of the routed
+netlist with the revision's RTL (`make eqcheck`); `signoff run --early` on
+the placed base (`make early`); the floorplan, scan and spare check (`make
+check`); the scan shift simulation of the routed netlist (`make scan-sim`)
+and the four-state reset simulation (`make four-state`). At commit `ce76be1`
+it passed 11 of 11 steps in 1,147 s on 4 threads, the layout step 549 s
+(runs/runs.rst, CI run time).
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and the
 hand-off folder (`make handoff`, with the Liberty check), runs
 `signoff run signoff/benguela_sga.toml` with every check in both modes at all
-three corners, and then the flow checks and both simulations (31.5 minutes at
-release 1.3 with `signoff run -j 4`). `make model` runs the protocol models and `make mutant-proofs`
+three corners, and then the flow checks and both simulations (31.4 minutes at
+release 1.4 with `signoff run -j 4`). `make trial` routes the trial fix at
+group g028 and judges it with the mask report and the frozen check. `make model` runs the protocol models and `make mutant-proofs`
 the comparison of the two surviving mutants (both outside CI).
 
 The sign-off command `signoff` is a tool that the project needs and does not
