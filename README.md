@@ -133,7 +133,7 @@ Listed weaknesses:
   draw): one only loads the push copy of a bank that receives nothing (a
   power change no port shows), two change only the words of an empty queue
   entry. Survivor 27 (an entry's growth limit moved to 223) is now caught by
-  a test that grows an entry past it in every queue slot.`make mutant-proofs`
+  a test that grows an entry past it in every queue slot. `make mutant-proofs`
   compares the original queue from reset with copies that carry survivors
   107 and 109; those proofs did not finish in release 1.1 and were not run
   again, so the three stay listed.
