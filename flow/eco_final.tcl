@@ -8,6 +8,8 @@ load_design $results/patched.odb
 set block [ord::get_db_block]
 
 # final checks, on the spliced wiring as it will be drawn
+# They repeat those of the base's final stage, whose script stays frozen with the base, so the two
+# share no file.
 set violations [detailed_route -check_only -output_drc $results/reports/drc.rpt]
 set antennas [check_antennas -report_file $results/reports/antenna.rpt]
 set faults [check_wiring]
