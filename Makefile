@@ -583,34 +583,49 @@ signoff: handoff
 	@test ! -e $(SIGNOFF_DIR)/$(DESIGN).failed || { echo "signoff: the sign-off command failed"; exit 1; }
 
 # mutant proofs
-# Each surviving control mutant of the coalescing queue is compared with the
-# original queue from reset, and a visible mutation must fail the same
-# comparison. The queue's concurrent assertion is taken out of the copies
-# because the formal front end does not read it, and the comparison proves
-# the same push rule itself. An undecided proof or a time-out fails.
+# Survivors 107 and 109 change only the words of a free queue entry, and
+# survivor 91 loads the push words of bank 3 while no push goes there. Each
+# is proved equal to the original at the ports from reset, and two visible
+# mutations must fail the same comparisons. The age check proves for the
+# original queue that its oldest entry is valid, which the queue comparisons
+# assume. The concurrent assertions are taken out of the copies because the
+# formal front end does not read them. An undecided proof or a time-out
+# fails.
 SBY ?= sby
 MUTANT_DIR = $(BUILD)/mutant_proofs
-MUTANT_NAMES = 107 109 visible
-MUTANT_PATCHES = $(foreach name,$(MUTANT_NAMES),tests/cases/queue_mutant_$(name).patch)
-MUTANT_STRIP = /^  push_finds_free_entries: assert property (/,/^  );/d
+QUEUE_MUTANTS = 107 109 visible
+PUSH_MUTANTS = 91 push_visible
+MUTANT_PATCHES = $(foreach name,$(QUEUE_MUTANTS) $(PUSH_MUTANTS),tests/cases/queue_mutant_$(name).patch)
+MUTANT_SOURCES = formal/queue_mutants.sby formal/queue_age_check.sv formal/queue_mutant_miter.sv formal/push_copy_miter.sv formal/sga_clock_gate_formal.sv
+MUTANT_STRIP = /^  [a-z_]*: assert property (/,/^  );/d
+MUTANT_CAUGHT = visible push_visible
 
 .PHONY: mutant-proofs
-mutant-proofs: rtl/sga_coalesce_queue.sv formal/queue_mutant_miter.sv formal/queue_mutants.sby formal/sga_clock_gate_formal.sv $(MUTANT_PATCHES)
+mutant-proofs: rtl/sga_coalesce_queue.sv rtl/sga_ingress.sv $(MUTANT_SOURCES) $(MUTANT_PATCHES)
 	rm -rf $(MUTANT_DIR)
 	mkdir -p $(MUTANT_DIR)
-	cp formal/queue_mutant_miter.sv formal/queue_mutants.sby formal/sga_clock_gate_formal.sv $(MUTANT_DIR)
+	cp $(MUTANT_SOURCES) $(MUTANT_DIR)
 	sed '$(MUTANT_STRIP)' rtl/sga_coalesce_queue.sv > $(MUTANT_DIR)/sga_coalesce_queue_original.sv
-	for name in $(MUTANT_NAMES); do \
+	sed 's/^module sga_coalesce_queue #/module sga_coalesce_queue_mutant #/' $(MUTANT_DIR)/sga_coalesce_queue_original.sv > $(MUTANT_DIR)/sga_coalesce_queue_copy.sv
+	sed '$(MUTANT_STRIP)' rtl/sga_ingress.sv > $(MUTANT_DIR)/sga_ingress_original.sv
+	for name in $(QUEUE_MUTANTS); do \
 	  patch -s -o - rtl/sga_coalesce_queue.sv tests/cases/queue_mutant_$$name.patch > $(MUTANT_DIR)/patched_$$name.sv || exit 1; \
 	  sed '$(MUTANT_STRIP)' $(MUTANT_DIR)/patched_$$name.sv > $(MUTANT_DIR)/sga_coalesce_queue_$$name.sv; \
 	done
-	cd $(MUTANT_DIR) && for task in ring m107 m109; do \
-	  $(SBY) -f queue_mutants.sby $$task > $$task.log 2>&1 || { tail -n 8 $$task.log; exit 1; }; \
+	for name in $(PUSH_MUTANTS); do \
+	  patch -s -o - rtl/sga_ingress.sv tests/cases/queue_mutant_$$name.patch > $(MUTANT_DIR)/patched_$$name.sv || exit 1; \
+	  sed '$(MUTANT_STRIP)' $(MUTANT_DIR)/patched_$$name.sv > $(MUTANT_DIR)/sga_ingress_$$name.sv; \
+	done
+	cd $(MUTANT_DIR) && tasks="$$($(SBY) --dumptasks queue_mutants.sby)" && test -n "$$tasks" && for task in $$tasks; do \
+	  case " $(MUTANT_CAUGHT) " in *" $$task "*) continue ;; esac; \
+	  $(SBY) -f queue_mutants.sby $$task > $$task.log 2>&1 || { tail -n 8 $$task.log; echo "mutant-proofs: $$task did not pass"; exit 1; }; \
 	  grep -h 'summary: Elapsed clock time' queue_mutants_$$task/logfile.txt; \
 	done
-	cd $(MUTANT_DIR) && { $(SBY) -f queue_mutants.sby visible > visible.log 2>&1; test $$? -eq 2; } \
-	  || { tail -n 8 $(MUTANT_DIR)/visible.log; echo "mutant-proofs: the visible mutation was not caught"; exit 1; }
-	grep -h 'failed assertion' $(MUTANT_DIR)/queue_mutants_visible/logfile.txt
+	cd $(MUTANT_DIR) && for task in $(MUTANT_CAUGHT); do \
+	  $(SBY) -f queue_mutants.sby $$task > $$task.log 2>&1; \
+	  test $$? -eq 2 || { tail -n 8 $$task.log; echo "mutant-proofs: $$task was not caught"; exit 1; }; \
+	  grep -h 'failed assertion' queue_mutants_$$task/logfile.txt; \
+	done
 
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_DIR)/$(DESIGN).early $(SIGNOFF_DIR)/$(DESIGN).bench

@@ -109,7 +109,9 @@ Open items
        and its local tree (run record r12).
    * - Surviving control mutants 91, 107 and 109
      - 17 of 20 control mutants caught (limit 14)
-     - Each changes only a push copy's loading or an empty entry's words.
+     - Each changes only a push copy's loading or an empty entry's words;
+       ``make mutant-proofs`` proves each equal to the original at the
+       ports from reset.
    * - SRAM views
      - typical only
      - Paths through the SRAMs and their power are estimates, derated 10%.

@@ -1,6 +1,8 @@
 module queue_mutant_miter #(
-  parameter bit RING_PROOF = 1'b0,
-  parameter bit STATE_CHECKS = 1'b1
+  parameter bit SPLIT_PUSH = 1'b0,
+  parameter bit PORTS_ONLY = 1'b0,
+  parameter bit DECISIONS = 1'b0,
+  parameter bit TIED_DECISIONS = 1'b0
 ) (
   input  logic             clk_core_tree,
   input  logic             rst_core_n,
@@ -8,6 +10,9 @@ module queue_mutant_miter #(
   input  logic [1:0][7:0]  push_index,
   input  logic [1:0][15:0] push_seq,
   input  logic [1:0]       push_resync,
+  input  logic [1:0][7:0]  idle_index,
+  input  logic [1:0][15:0] idle_seq,
+  input  logic [1:0]       idle_resync,
   input  logic             bank_edge_next,
   input  logic             drain_take
 );
@@ -27,6 +32,23 @@ module queue_mutant_miter #(
   logic [15:0] mutant_drain_seq;
   logic [7:0]  mutant_drain_count;
   logic        mutant_drain_resync;
+
+  // push words of the second copy
+  // With SPLIT_PUSH the second copy takes its own words, which agree with
+  // the first copy's only while a push is valid, as the push copies of a
+  // bank do under survivor 91.
+  logic [1:0][7:0]  mutant_push_index;
+  logic [1:0][15:0] mutant_push_seq;
+  logic [1:0]       mutant_push_resync;
+
+  always_comb begin
+    mutant_push_index = SPLIT_PUSH ? idle_index : push_index;
+    mutant_push_seq = SPLIT_PUSH ? idle_seq : push_seq;
+    mutant_push_resync = SPLIT_PUSH ? idle_resync : push_resync;
+    if (push_valid != 2'b00) begin
+      assume ((mutant_push_index == push_index) && (mutant_push_seq == push_seq) && (mutant_push_resync == push_resync));
+    end
+  end
 
   sga_coalesce_queue #(
     .INDEX_BITS (8)
@@ -55,9 +77,9 @@ module queue_mutant_miter #(
     .scan_en        (1'b0),
     .rst_core_n     (rst_core_n),
     .push_valid     (push_valid),
-    .push_index     (push_index),
-    .push_seq       (push_seq),
-    .push_resync    (push_resync),
+    .push_index     (mutant_push_index),
+    .push_seq       (mutant_push_seq),
+    .push_resync    (mutant_push_resync),
     .free_count     (mutant_free_count),
     .bank_edge_next (bank_edge_next),
     .drain_valid    (mutant_drain_valid),
@@ -68,30 +90,22 @@ module queue_mutant_miter #(
     .drain_take     (drain_take)
   );
 
-  // reset sequence
-  // rst_core_n leaves the core reset synchronizer, so it is low at the first
-  // two edges and stays low for at least two edges after every assertion
-  logic       reset_released = 1'b0;
-  logic [1:0] reset_edges = 2'd0;
+  // reset at the first step
+  logic started = 1'b0;
 
   always_ff @(posedge clk_core_tree) begin
-    reset_released <= rst_core_n;
-    if (rst_core_n) begin
-      reset_edges <= 2'd0;
-    end else if (reset_edges != 2'd2) begin
-      reset_edges <= reset_edges + 2'd1;
-    end
+    started <= 1'b1;
   end
 
   always_comb begin
-    if (!reset_released && (reset_edges != 2'd2)) begin
+    if (!started) begin
       assume (!rst_core_n);
     end
   end
 
   // ingress rule
-  // The push registers are reset with the queue and load a push only while
-  // the queue showed four free entries at the edge before.
+  // Ingress pushes to a bank only after it saw four free entries there at
+  // the edge before, and its push registers are reset with the queue.
   logic push_allowed = 1'b0;
 
   always_ff @(posedge clk_core_tree) begin
@@ -116,71 +130,68 @@ module queue_mutant_miter #(
       && (mutant_drain_resync == original_drain_resync);
   end
 
-  // age ring of the original queue
-  // Every valid entry stands exactly once in the ring between head and tail,
-  // so the oldest entry of a queue that is not empty is always valid.
-  logic [4:0]              used;
-  logic [ENTRIES-1:0][3:0] ring;
-  logic                    ring_holds;
+  // The oldest entry of a queue that is not empty is valid, which the age
+  // check proves for the original queue under the same reset and push rules.
+  logic oldest_valid;
 
   always_comb begin
-    used = 5'd0;
-    for (int k = 0; k < ENTRIES; k++) begin
-      used = used + 5'(u_original.entry_valid[k]);
-    end
-    for (int i = 0; i < ENTRIES; i++) begin
-      ring[i] = u_original.age_order[4'(u_original.age_head + 4'(i))];
-    end
-
-    ring_holds = (original_free_count == 5'd16 - used) && (u_original.age_tail == 4'(u_original.age_head + used[3:0]));
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (5'(i) < used) begin
-        ring_holds = ring_holds && u_original.entry_valid[ring[i]];
-      end
-      for (int j = i + 1; j < ENTRIES; j++) begin
-        if (5'(j) < used) begin
-          ring_holds = ring_holds && (ring[i] != ring[j]);
-        end
-      end
-    end
+    oldest_valid = u_original.queue_empty || u_original.entry_valid[u_original.age_order[u_original.age_head]];
+    assume (oldest_valid);
   end
 
   // state of the two copies
-  // They agree on everything but the count of an invalid entry.
+  // Only the words of valid entries are compared. The lowest and highest
+  // free entries load the push words in every cycle, so the words of a free
+  // entry mean nothing until it is created, which loads all of them.
   logic copies_agree;
 
   always_comb begin
     copies_agree = (u_mutant.entry_valid == u_original.entry_valid)
-      && (u_mutant.entry_newest == u_original.entry_newest)
-      && (u_mutant.entry_resync == u_original.entry_resync)
-      && (u_mutant.entry_index == u_original.entry_index)
-      && (u_mutant.entry_start == u_original.entry_start)
-      && (u_mutant.entry_end == u_original.entry_end)
       && (u_mutant.age_order == u_original.age_order)
       && (u_mutant.age_head == u_original.age_head)
       && (u_mutant.age_tail == u_original.age_tail);
     for (int k = 0; k < ENTRIES; k++) begin
       if (u_original.entry_valid[k]) begin
-        copies_agree = copies_agree && (u_mutant.entry_count[k] == u_original.entry_count[k]);
+        copies_agree = copies_agree
+          && (u_mutant.entry_newest[k] == u_original.entry_newest[k])
+          && (u_mutant.entry_resync[k] == u_original.entry_resync[k])
+          && (u_mutant.entry_index[k] == u_original.entry_index[k])
+          && (u_mutant.entry_start[k] == u_original.entry_start[k])
+          && (u_mutant.entry_end[k] == u_original.entry_end[k])
+          && (u_mutant.entry_count[k] == u_original.entry_count[k]);
       end
     end
   end
 
-  // The ring is proved on the original alone, with its create decisions
-  // left free, and then assumed in the comparison of the two copies.
-  logic queue_holds;
+  // placement decisions
+  // The compares of both copies read only valid entries, so the copies
+  // decide alike in every cycle in which their valid entries agree, which
+  // DECISIONS proves. TIED_DECISIONS then gives the second copy the
+  // decisions of the first (the proof script cuts them loose), which keeps
+  // the compares out of the induction.
+  logic decisions_agree;
 
   always_comb begin
-    queue_holds = !push_allowed || (original_free_count >= 5'd2);
-    if (RING_PROOF) begin
-      assume (push_valid[0] || !u_original.create0);
-      assume (push_valid[1] || !u_original.create1);
-      assert (queue_holds && ring_holds);
-    end else if (STATE_CHECKS) begin
-      assume (queue_holds && ring_holds);
-      assert (ports_equal && copies_agree);
+    decisions_agree = (u_mutant.match == u_original.match)
+      && (u_mutant.append0 == u_original.append0)
+      && (u_mutant.prepend0 == u_original.prepend0)
+      && (u_mutant.append1 == u_original.append1)
+      && (u_mutant.prepend1 == u_original.prepend1);
+  end
+
+  // properties
+  always_comb begin
+    if (DECISIONS) begin
+      assume (copies_agree);
+      decisions_match: assert (decisions_agree);
     end else begin
-      assert (ports_equal);
+      if (TIED_DECISIONS) begin
+        assume (decisions_agree);
+      end
+      ports_match: assert (ports_equal);
+      if (!PORTS_ONLY) begin
+        state_match: assert (copies_agree);
+      end
     end
   end
 

@@ -5,9 +5,10 @@ module sga_clock_gate (
   output logic gated_clk
 );
 
-  // The comparison runs on one clock, so the gate passes every edge. A closed
-  // gate leaves its registers as they are, and every cycle it passes gives them
-  // the value they hold, so both copies step as they would behind the gate.
+  // The proofs run on one clock, so the gate passes every edge. The queue
+  // gate closes only while the queue is empty and nothing is pushed, and
+  // then an edge changes no more than the words of free entries, which no
+  // comparison reads (the age check proves the queue empty there).
   assign gated_clk = clk;
 
 endmodule

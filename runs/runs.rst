@@ -468,4 +468,5 @@ landing's own CI reported.
        the mask report
      - 1,147 s (clean clone, 11 of 11 steps passed; the base flow, base
        check and revision stages 549 s, the mask report 214 s); its patched
-       DEF and netlist equal the release build's
+       DEF and netlist equal the release build's; 1,094 s at ``21bdae4``,
+       the release documents on top, 11 of 11 steps passed

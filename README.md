@@ -129,14 +129,15 @@ Listed weaknesses:
   random patterns; only the formal checks (sign-off `equiv` and `rtl`,
   `make eqcheck`) prove the result. A carry tap that passed 16,384 patterns
   in an earlier plan was wrong, and those checks caught it.
-- Three control mutants survive (survivors 91, 107 and 109 of sign-off's
-  draw): one only loads the push copy of a bank that receives nothing (a
-  power change no port shows), two change only the words of an empty queue
-  entry. Survivor 27 (an entry's growth limit moved to 223) is now caught by
-  a test that grows an entry past it in every queue slot. `make mutant-proofs`
-  compares the original queue from reset with copies that carry survivors
-  107 and 109; those proofs did not finish in release 1.1 and were not run
-  again, so the three stay listed.
+- Three control mutants survive sign-off's draw (survivors 91, 107 and 109):
+  one only loads bank 3's push words while no push goes there, two change
+  only the words of a free queue entry. No port shows them: `make
+  mutant-proofs` (outside CI, 4.9 minutes) proves each equal to the
+  original from reset, at the queue's and the ingress's ports (survivor 91
+  in two halves joined over registered ports), by induction with an age
+  check of the original queue, and two visible mutations fail the same
+  comparisons at step 4. Survivor 27 (an entry's growth limit moved to 223)
+  is now caught by a test that grows an entry past it in every queue slot.
 - The SRAM macros have typical-only timing views, so every path through them,
   and their power, is an estimate. Of the 93.3 mW, 54.0 mW is sign-off's fixed
   estimate of 4.0 mW per 256x32 and 3.0 mW per 512x32 macro, which no design
@@ -164,8 +165,8 @@ met5, `via4`, the ports and the outline are release 1.3's. New masks:
 1.3: setup +0.522 ns (+0.522), hold +0.134 ns (+0.144), insertion 3.958 ns
 (3.935), power 93.3 mW (93.3), cell area 708,705 um2 (708,705), wire 4.194 m
 (4.191). What stays open: the overflow and the room beside the spares, the
-skew into the gate enables, the surviving control mutants and the SRAMs'
-typical-only views.
+skew into the gate enables and the SRAMs' typical-only views; the three
+surviving control mutants are proved invisible at the ports.
 
 Release 1.3 is the layout of commit `7ee81f3` (runs/r14_release_1_3.rst),
 release 1.2's design with 81 groups of spare cells, and stays buildable from
@@ -220,7 +221,7 @@ hand-off folder (`make handoff`, with the Liberty check), runs
 three corners, and then the flow checks and both simulations (31.4 minutes at
 release 1.4 with `signoff run -j 4`). `make trial` routes the trial fix at
 group g028 and judges it with the mask report and the frozen check. `make model` runs the protocol models and `make mutant-proofs`
-the comparison of the two surviving mutants (both outside CI).
+the proofs of the three surviving mutants (both outside CI).
 
 The sign-off command `signoff` is a tool that the project needs and does not
 contain; only its verdict SIGNOFF PASS signs the block off. The tools of each
