@@ -233,14 +233,14 @@ Where requests meet
    * - Two increments to one histogram bin in one cycle
      - the bin grows by two
    * - A histogram read or read and clear against an increment in the same
-     cycle
+       cycle
      - the read returns the value before the increment; a clear leaves the
        increment in the bin
    * - Two lanes with descriptors of one flow in one cycle
      - lane 0 is placed first, then lane 1 against the queue as lane 0 left
        it; both can fold into one entry
    * - A fold into the queue's oldest entry in the cycle it moves to the drain
-     register
+       register
      - the fold is included in the range that drains
    * - Events from the two banks of one counter pipeline in one cycle
      - one is taken; the two banks take turns

@@ -236,6 +236,15 @@ read returning the new value, a count reaching its limit setting the flag,
 pipeline 1's term missing, the burst term missing, no clear by ``rst_n``)
 were each caught.
 
+Sign-off's draw on the patched sources caught 30 of 30 mutants and 17 of
+20 control mutants (one of each proved equivalent). Survivors 91, 107 and
+109 remain; ``make mutant-proofs`` now proves each equal to the original at
+the ports from reset (the queue's for 107 and 109, the ingress's and the
+queue's for 91), by induction over cycles with an age check of the original
+queue, in 4.9 minutes, and two visible mutations fail those comparisons at
+step 4. The release 1.1 proofs had not finished because the solvers met the
+age ring's counting; a cut point of that script matched nothing.
+
 Trial at the fullest group
 --------------------------
 
