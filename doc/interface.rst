@@ -7,7 +7,7 @@ specification*. The clock gates and the macro accesses of release 1.2
 (*Benguela-SGA specification*, Clock gating and Macro accesses) change
 nothing that is seen here: every port, register, response and timing below is
 that of release 1.1, apart from ``STATUS``, whose bits 1 and 15:12 were added
-by the metal revision of release 1.4.
+by the metal revision of release 1.4 and are kept by release 2.0.
 
 Ports
 -----
@@ -178,9 +178,9 @@ available are answered with a two-cycle ERROR response, and have no effect.
    * - ``0x3004``
      - ``STATUS``
      - read (bit 1 clears on read)
-     - 0x0000_1041
+     - 0x0000_2041
      - bit 0 available (reads 1), bit 1 ``SATURATED``, bits 7:4
-       ``NUM_BANKS``, bits 15:12 ``REVISION`` (reads 1). Other bits read 0
+       ``NUM_BANKS``, bits 15:12 ``REVISION`` (reads 2). Other bits read 0
    * - ``0x3008``
      - ``ERROR_DROPS``
      - read
@@ -203,9 +203,10 @@ it. A read of ``STATUS`` returns the flag and clears it. The flag tells the
 host that some ``FLOW_COUNT`` word has saturated, so a loss model fitted from
 the counters is wrong, without reading all 1,024 words.
 
-``REVISION`` numbers the metal revisions of the layout: 1 for release 1.4,
-whose revision added ``SATURATED``. Release 1.3 reads 0 in these bits and in
-bit 1.
+``REVISION`` numbers the revisions of the layout. Release 1.3 reads 0 in
+these bits and in bit 1. Release 1.4, the metal revision that added
+``SATURATED``, reads 1. Release 2.0, a revision of every layer with the flag
+in the sources, reads 2. ``SATURATED`` behaves alike in releases 1.4 and 2.0.
 
 Access timing
 -------------

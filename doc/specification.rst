@@ -420,14 +420,15 @@ that loads the read data holding register, unless a saturation sets it at the
 same edge, in which case the read returns the old value and the flag stays
 set.
 ``rst_n`` clears the flag and ``hresetn`` leaves it as it is. Bits 15:12 of
-``STATUS`` read the revision number, 1.
+``STATUS`` read the revision number, 2.
 
 The flag was added after release 1.3 by a change of metal alone, built from
-spare cells (*Benguela-SGA integration notes*, Revision 1). Its logic is
-therefore written as the spare cells build it: the set term takes the carry
-and the burst count's all-ones term of each pipeline, gated by that
-pipeline's event slot, and the clear term is the register-read load of the
-``STATUS`` address.
+spare cells (*Benguela-SGA integration notes*, Revision 1), and release 2.0
+takes it into the sources as an ordinary register of the statistics unit on
+a scan chain. Its logic is still written as the spare cells built it: the set
+term takes the carry and the burst count's all-ones term of each pipeline,
+gated by that pipeline's event slot, and the clear term is the register-read
+load of the ``STATUS`` address.
 
 Histograms
 ~~~~~~~~~~
