@@ -5,6 +5,7 @@ import sys
 from pathlib import Path
 
 from sga_model import (
+    BURSTS_MAX,
     BURST_HIST_BASE,
     CONFIG_ADDR,
     ERROR_DROPS_ADDR,
@@ -13,6 +14,7 @@ from sga_model import (
     FLOW_COUNT_CLR_BASE,
     HISTOGRAM_BINS,
     LATE_COUNT_BASE,
+    LOST_MAX,
     MAX_RANGE_COUNT,
     RESYNC_FLAG,
     RUN_HIST_BASE,
@@ -349,6 +351,67 @@ def case_saturate_lost():
         seq += 65280
     case.desc(1, 301, 17)
     case.desc(1, 301, 18)
+    return case
+
+
+def case_saturation_flag():
+    case = CaseBuilder("directed_saturation_flag", "lost and burst counts brought exactly to their limits in both counter pipelines, then one event past each", gap=0)
+    case.config(0)
+    case.comment("flows 520 and 777 go to counter pipeline 0, flows 522 and 779 to pipeline 1")
+    lanes = {520: 0, 777: 0, 522: 1, 779: 1}
+    heads = {}
+    jumps = [65279] * (LOST_MAX // 65279) + [LOST_MAX % 65279]
+    for lost_flow, burst_flow in ((520, 777), (522, 779)):
+        lane = lanes[lost_flow]
+        head = 1000 * (lane + 1)
+        lost_seqs = [head]
+        head += 1
+        for jump in jumps:
+            lost_seqs.append(head + jump)
+            head += jump + 1
+        heads[lost_flow] = head
+
+        # every other number lost at age limit 0, one burst per descriptor
+        burst_seqs = [2 * step for step in range(BURSTS_MAX + 1)]
+        heads[burst_flow] = burst_seqs[-1] + 1
+        spacing = len(burst_seqs) // len(lost_seqs)
+        for index, seq in enumerate(burst_seqs):
+            case.desc(lane, burst_flow, seq)
+            if index % spacing == 0 and lost_seqs:
+                case.desc(lane, lost_flow, lost_seqs.pop(0))
+        for seq in lost_seqs:
+            case.desc(lane, lost_flow, seq)
+    case.drain()
+    case.comment("every count stands exactly at its limit, and the flag is clear")
+    case.expect(STATUS_ADDR)
+    for flow in sorted(heads):
+        case.expect(FLOW_COUNT_BASE + 4 * flow)
+
+    for flow in (520, 522, 777, 779):
+        case.comment(f"a burst of 1 on flow {flow} is held at the limit and sets the flag, which its read clears")
+        case.desc(lanes[flow], flow, heads[flow] + 1)
+        heads[flow] += 2
+        case.drain()
+        case.expect(STATUS_ADDR)
+        case.expect(STATUS_ADDR)
+        case.expect(FLOW_COUNT_BASE + 4 * flow)
+
+    case.comment("jumps of 300 on both pipelines at once")
+    for flow in (520, 779):
+        case.desc(lanes[flow], flow, heads[flow] + 300)
+        heads[flow] += 301
+    case.drain()
+    case.expect(STATUS_ADDR)
+    case.expect(STATUS_ADDR)
+
+    case.comment("after a read and clear the next event counts from zero, and a fresh flow stays below the limits")
+    case.expect(FLOW_COUNT_CLR_BASE + 4 * 520)
+    case.desc(0, 520, heads[520] + 300)
+    heads[520] += 301
+    case.desc(1, 526, 40000)
+    case.desc(1, 526, 40000 + 65279)
+    case.drain()
+    case.expect(STATUS_ADDR)
     return case
 
 
@@ -723,6 +786,7 @@ def all_cases():
         case_late_duplicate,
         case_saturate_bursts,
         case_saturate_lost,
+        case_saturation_flag,
         case_histogram,
         case_read_clear,
         case_error_drops,

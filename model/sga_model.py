@@ -16,6 +16,7 @@ COUNT_MAX = (1 << 32) - 1
 HISTOGRAM_BINS = 32
 
 CONFIG_RESET = 16
+REVISION = 2
 
 FLOW_COUNT_BASE = 0x0000
 FLOW_COUNT_CLR_BASE = 0x1000
@@ -86,6 +87,7 @@ class SgaModel:
         self.run_hist = [0] * HISTOGRAM_BINS
         self.late_count = [0] * self.num_banks
         self.error_drops = 0
+        self.saturated = False
         self.events = []
 
     def bank_of(self, flow):
@@ -194,6 +196,8 @@ class SgaModel:
 
     def _send_event(self, flow, burst, run):
         self.events.append(Event(flow, burst, run))
+        if self.lost[flow] + burst > LOST_MAX or self.bursts[flow] >= BURSTS_MAX:
+            self.saturated = True
         self.lost[flow] = min(self.lost[flow] + burst, LOST_MAX)
         self.bursts[flow] = min(self.bursts[flow] + 1, BURSTS_MAX)
         burst_bin = histogram_bin(burst)
@@ -235,7 +239,9 @@ class SgaModel:
         if address == CONFIG_ADDR:
             return self.age_limit
         if address == STATUS_ADDR:
-            return 1 | (self.num_banks << 4)
+            value = (REVISION << 12) | (self.num_banks << 4) | (self.saturated << 1) | 1
+            self.saturated = False
+            return value
         if address == ERROR_DROPS_ADDR:
             return self.error_drops
         bank = (address - LATE_COUNT_BASE) // 4
