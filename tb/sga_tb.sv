@@ -25,6 +25,7 @@ module sga_tb;
 
   // settings
   string test_name = "workload";
+  string case_dir = "tests/cases/";
   real   period_ns = 10.0;
   int    hclk_ps = 25000;
   int    hclk_phase_ps = 3300;
@@ -81,6 +82,7 @@ module sga_tb;
   longint      model_error_drops;
   longint      model_events;
   int          model_age_limit = 16;
+  bit          model_saturated;
 
   // descriptor lanes
   // descriptors of one group must be folded into one range by the queue
@@ -198,7 +200,7 @@ module sga_tb;
                                 "directed_jump_ranges", "directed_jump_run", "directed_jump_two_gaps",
                                 "directed_late_duplicate", "directed_long_outage", "directed_overflow",
                                 "directed_read_clear", "directed_resync_fold", "directed_resync_mid",
-                                "directed_saturate_bursts", "directed_saturate_lost"};
+                                "directed_saturate_bursts", "directed_saturate_lost", "directed_saturation_flag"};
   string random_cases [$] = '{"random_1", "random_2", "random_3"};
 
   // background traffic kept going by a thread while a test works the host side
@@ -280,6 +282,7 @@ module sga_tb;
         late_by_flow_bits[bank] = 0;
       model_error_drops = 0;
       model_events = 0;
+      model_saturated = 0;
       group_members = {};
       model_age_limit = 16;
     endfunction
@@ -303,6 +306,9 @@ module sga_tb;
     static function void model_event(input int flow, input int length, input int run);
       int burst_bin;
       int run_bin;
+      if (saturate_long(total_lost[flow] - cleared_lost[flow], 1048575) + length > 1048575
+          || saturate_long(total_bursts[flow] - cleared_bursts[flow], 4095) == 4095)
+        model_saturated = 1;
       total_lost[flow] += length;
       total_bursts[flow] += 1;
       burst_bin = histogram_bin(length);
@@ -501,7 +507,7 @@ module sga_tb;
       if (address == CONFIG_ADDRESS)
         return 32'(model_age_limit);
       if (address == STATUS_ADDRESS)
-        return 32'(num_banks << 4) | 32'd1;
+        return 32'h2000 | 32'(num_banks << 4) | (32'(model_saturated) << 1) | 32'd1;
       if (address == ERROR_DROPS_ADDRESS)
         return 32'(saturate_long(model_error_drops, 32'hffffffff));
       if (address >= LATE_COUNT_ADDRESS && address < LATE_COUNT_ADDRESS + 4 * num_banks)
@@ -514,17 +520,27 @@ module sga_tb;
       int index;
       index = (address >> 2) & 31;
       if (address >= FLOW_CLEAR_ADDRESS && address < 'h2000) begin
-        cleared_lost[(address >> 2) & 1023] += returned[19:0];
-        cleared_bursts[(address >> 2) & 1023] += returned[31:20];
+        // a saturated field has lost what went past its limit, so everything counted so far is gone
+        if (returned[19:0] == 20'hfffff)
+          cleared_lost[(address >> 2) & 1023] = total_lost[(address >> 2) & 1023];
+        else
+          cleared_lost[(address >> 2) & 1023] += returned[19:0];
+        if (returned[31:20] == 12'hfff)
+          cleared_bursts[(address >> 2) & 1023] = total_bursts[(address >> 2) & 1023];
+        else
+          cleared_bursts[(address >> 2) & 1023] += returned[31:20];
       end else if (address >= BURST_HIST_CLEAR_ADDRESS && address < RUN_HIST_CLEAR_ADDRESS) begin
         cleared_burst_hist[index] += returned;
       end else if (address >= RUN_HIST_CLEAR_ADDRESS && address < 'h2200) begin
         cleared_run_hist[index] += returned;
+      end else if (address == STATUS_ADDRESS) begin
+        model_saturated = 0;
       end
     endfunction
 
     static function bit is_clear_address(input int address);
-      return (address >= FLOW_CLEAR_ADDRESS && address < 'h2000) || (address >= BURST_HIST_CLEAR_ADDRESS && address < 'h2200);
+      return (address >= FLOW_CLEAR_ADDRESS && address < 'h2000) || (address >= BURST_HIST_CLEAR_ADDRESS && address < 'h2200)
+             || address == STATUS_ADDRESS;
     endfunction
 
     static function bit expect_error(input int address, input int size, input bit write);
@@ -902,9 +918,9 @@ module sga_tb;
     endtask
 
     // AHB-Lite releases its reset after an hclk edge
-    static task fabric_reset_release();
+    static task fabric_reset_release(input real delay_ns = INPUT_DELAY_NS);
       @(posedge hclk);
-      #(INPUT_DELAY_NS * 1ns);
+      #(delay_ns * 1ns);
       next_hresetn = 1'b1;
       -> inputs_changed;
       ahb_checks = 1;
@@ -1008,7 +1024,7 @@ module sga_tb;
       int fields;
       observed_t observed;
 
-      path = {"tests/cases/", name, ".case"};
+      path = {case_dir, name, ".case"};
       case_reads = {};
       fd = $fopen(path, "r");
       if (fd == 0) begin
@@ -1200,6 +1216,7 @@ module sga_tb;
       if (directed_cases.size() == 0)
         fail("no directed case is listed");
       directed_scenarios();
+      saturation_flag_tests();
     endtask
 
     static task check_hand(input int flow, input int lost, input int bursts, input string tag);
@@ -1316,6 +1333,355 @@ module sga_tb;
       check_flows("overflow and saturation");
       check_histograms("directed scenarios");
       check_globals("directed scenarios");
+    endtask
+
+    // saturation flag
+
+    static function void set_saturated(input bit value);
+      model_saturated = value;
+    endfunction
+
+    static function int pipeline_flow(input int pipeline, input int index);
+      return flow_in_bank(pipeline * num_banks / 2, index);
+    endfunction
+
+    // window jumps over an empty list, one burst of each length
+    static function void send_jumps(input int lane, input int flow, inout int head, input int lengths [$]);
+      foreach (lengths[index]) begin
+        send(lane, 0, flow, (head + lengths[index]) & 16'hffff);
+        head += lengths[index] + 1;
+      end
+    endfunction
+
+    // lost count brought exactly to 1,048,575 in 17 bursts
+    static function void send_lost_to_limit(input int lane, input int flow, inout int head);
+      int lengths [$];
+      send(lane, 0, flow, head, RESYNC);
+      head++;
+      repeat (16)
+        lengths.push_back(65279);
+      lengths.push_back(1048575 - 16 * 65279);
+      send_jumps(lane, flow, head, lengths);
+    endfunction
+
+    static task check_status(input bit saturated, input string tag);
+      bit [31:0] data;
+      bit error;
+      ahb_read(STATUS_ADDRESS, data, error);
+      if (error)
+        fail($sformatf("%s: STATUS read answered ERROR", tag));
+      else if (data !== (32'h2000 | 32'(num_banks << 4) | (32'(saturated) << 1) | 32'd1))
+        fail($sformatf("%s: STATUS reads 0x%08x, expected the flag %0d", tag, data, saturated));
+      else if (model_saturated != saturated)
+        fail($sformatf("%s: the reference gives the flag %0d, the rules give %0d", tag, model_saturated, saturated));
+      if (!error && data[15:12] != 4'd2)
+        fail($sformatf("%s: STATUS revision field reads %0d, expected 2", tag, data[15:12]));
+      set_saturated(0);
+    endtask
+
+    // core cycles after which the core, statistics and hclk edges repeat
+    static function int clock_repeat_cycles();
+      longint period_ps;
+      int found;
+      period_ps = longint'(period_ns * 1000.0);
+      found = 0;
+      for (int cycles = 400; cycles > 0; cycles -= 4)
+        if ((cycles * period_ps) % longint'(hclk_ps) == 0)
+          found = cycles;
+      return found;
+    endfunction
+
+    // A STATUS read against one saturating event, started one hclk cycle later in each trial. Each
+    // trial starts at the same phase of all clocks with the design idle, so the event writes its
+    // word at the same statistics edge every time, and the read loads its holding register at most
+    // one statistics cycle later than in the trial before. A read that loads before or at the write
+    // returns the flag clear and leaves it set, and a later one returns it set and clears it. The
+    // last trial of the first kind therefore loads at the write edge itself.
+    static task saturation_sweep(input int lane, input int flow, inout int head, input string tag);
+      transfer_t list [$];
+      response_t result [$];
+      bit [31:0] later;
+      bit error;
+      bit after [$];
+      bit [31:0] others;
+      int repeat_cycles;
+      int same_cycle;
+
+      repeat_cycles = clock_repeat_cycles();
+      if (repeat_cycles == 0) begin
+        fail($sformatf("%s: the clocks do not repeat within 400 core cycles, so reads cannot be aligned", tag));
+        return;
+      end
+      others = 32'h2000 | 32'(num_banks << 4) | 32'd1;
+      for (int trial = 0; trial < 28; trial++) begin
+        wait_lanes();
+        #(1us);
+        do begin
+          @(posedge clk_core);
+          #(0.5ns);
+        end while (core_cycles % repeat_cycles != 0);
+        list = {};
+        list.push_back(read_transfer(STATUS_ADDRESS));
+        fork
+          begin
+            repeat (36) @(posedge clk_core);
+            #(2ns);
+            send(lane, 0, flow, (head + 300) & 16'hffff);
+          end
+          begin
+            repeat (trial + 1) @(posedge hclk);
+            #(INPUT_DELAY_NS * 1ns);
+            ahb_run(list, result, 1);
+          end
+        join
+        head += 301;
+        drain(1.0);
+        ahb_read(STATUS_ADDRESS, later, error);
+        if (result[0].error || result[0].aborted || error) begin
+          fail($sformatf("%s, trial %0d: STATUS read answered ERROR", tag, trial));
+          continue;
+        end
+        if ((result[0].rdata & ~32'd2) !== others || (later & ~32'd2) !== others)
+          fail($sformatf("%s, trial %0d: STATUS reads 0x%08x then 0x%08x", tag, trial, result[0].rdata, later));
+        if (!model_saturated)
+          fail($sformatf("%s, trial %0d: the reference gives no saturation", tag, trial));
+        if (result[0].rdata[1] == later[1])
+          fail($sformatf("%s, trial %0d: STATUS returned the flag %0d and then %0d around one saturating event",
+                         tag, trial, result[0].rdata[1], later[1]));
+        after.push_back(result[0].rdata[1]);
+        set_saturated(0);
+      end
+
+      same_cycle = -1;
+      foreach (after[trial])
+        if (!after[trial] && (trial + 1 == after.size() || after[trial + 1]))
+          same_cycle = (same_cycle < 0) ? trial : -2;
+      if (same_cycle == -2 || (after.size() > 0 && after[0]))
+        fail($sformatf("%s: the reads do not go from before the saturation to after it as they start later", tag));
+      else if (same_cycle < 0 || same_cycle + 1 == after.size())
+        fail($sformatf("%s: no read came after the saturation, so the sweep missed its cycle", tag));
+      else
+        $display("%s: reads of trials 0 to %0d load with or before the saturating write, trial %0d in its cycle",
+                 tag, same_cycle, same_cycle);
+    endtask
+
+    // A STATUS read with hresetn asserted in the given hclk cycle, counted from its address phase,
+    // and the probe read that goes out with the release. hresetn falls and rises 6 ns after an edge,
+    // so it lasts exactly its minimum of ten cycles and the address is on the bus when it falls. A
+    // negative cycle leaves hresetn high.
+    static task status_read_reset(input int cycle, input int repeat_cycles, output response_t read, output response_t probe);
+      transfer_t list [$];
+      response_t result [$];
+      response_t probe_result [$];
+
+      list.push_back(read_transfer(STATUS_ADDRESS));
+      do begin
+        @(posedge clk_core);
+        #(0.5ns);
+      end while (core_cycles % repeat_cycles != 0);
+      @(posedge hclk);
+      fork
+        begin
+          #(INPUT_DELAY_NS * 1ns);
+          ahb_run(list, result, 1);
+        end
+        begin
+          if (cycle >= 0) begin
+            repeat (cycle) @(posedge hclk);
+            #(6ns);
+            fabric_reset_assert();
+            repeat (9) @(posedge hclk);
+            fabric_reset_release(6.0);
+          end
+        end
+      join
+      read = result[0];
+      ahb_run(list, probe_result, 1);
+      probe = probe_result[0];
+    endtask
+
+    // hresetn in each cycle of a STATUS read, from the address phase to the third cycle after the
+    // response. The slave raises the request at the end of the first data-phase cycle at the
+    // earliest, so a reset up to then must keep the flag. A read that completed must have returned
+    // it set and cleared it. In between, the flag is either kept or cleared unseen.
+    static task status_reset_sweep(input int flow, inout int head);
+      response_t read;
+      response_t probe;
+      bit [31:0] others;
+      int repeat_cycles;
+      int response_cycle;
+      int kept;
+      int completed;
+      string outcome;
+
+      repeat_cycles = clock_repeat_cycles();
+      if (repeat_cycles == 0) begin
+        fail("hresetn during STATUS reads: the clocks do not repeat within 400 core cycles, so trials cannot be aligned");
+        return;
+      end
+      others = 32'h2000 | 32'(num_banks << 4) | 32'd1;
+
+      // undisturbed read, which gives the cycle of the response
+      send_jumps(0, flow, head, '{300});
+      drain(1.0);
+      status_read_reset(-1, repeat_cycles, read, probe);
+      set_saturated(0);
+      if (read.error || read.aborted || probe.error || probe.aborted || read.rdata !== (others | 32'd2) || probe.rdata !== others) begin
+        fail($sformatf("hresetn during STATUS reads: undisturbed reads returned 0x%08x then 0x%08x", read.rdata, probe.rdata));
+        return;
+      end
+      response_cycle = read.stalls + 2;
+
+      kept = 0;
+      completed = 0;
+      for (int cycle = 0; cycle <= response_cycle + 2; cycle++) begin
+        send_jumps(0, flow, head, '{300});
+        drain(1.0);
+        if (!model_saturated)
+          fail($sformatf("hresetn in STATUS read cycle %0d: the reference gives no saturation", cycle));
+        status_read_reset(cycle, repeat_cycles, read, probe);
+        set_saturated(0);
+        if (probe.error || probe.aborted) begin
+          fail($sformatf("hresetn in STATUS read cycle %0d: STATUS read after it answered ERROR", cycle));
+          continue;
+        end
+        if ((probe.rdata & ~32'd2) !== others) begin
+          fail($sformatf("hresetn in STATUS read cycle %0d: STATUS read after it returned 0x%08x", cycle, probe.rdata));
+          continue;
+        end
+        if (read.aborted != (cycle < response_cycle))
+          fail($sformatf("hresetn in STATUS read cycle %0d: the read %s, but the undisturbed read answered in cycle %0d",
+                         cycle, read.aborted ? "was abandoned" : "completed", response_cycle));
+        if (!read.aborted) begin
+          completed++;
+          outcome = "read completed, flag then clear";
+          if (read.error || read.rdata !== (others | 32'd2))
+            fail($sformatf("hresetn in STATUS read cycle %0d: the read returned 0x%08x", cycle, read.rdata));
+          if (probe.rdata[1])
+            fail($sformatf("hresetn in STATUS read cycle %0d: the flag is still set after the read returned it", cycle));
+        end else if (probe.rdata[1]) begin
+          kept++;
+          outcome = "read abandoned, flag kept";
+        end else begin
+          outcome = "read abandoned, flag cleared unseen";
+          if (cycle < 2)
+            fail($sformatf("hresetn in STATUS read cycle %0d, before the request is raised: the flag was cleared", cycle));
+        end
+        $display("hresetn in STATUS read cycle %0d: %s", cycle, outcome);
+      end
+      if (kept == 0 || completed == 0)
+        fail($sformatf("hresetn during STATUS reads: %0d trials kept the flag and %0d completed the read", kept, completed));
+    endtask
+
+    static task saturation_flag_tests();
+      int lost_flow;
+      int burst_flow;
+      int lost_head;
+      int burst_head;
+      int head;
+      bit [31:0] later;
+      bit error;
+      transfer_t list [$];
+      response_t result [$];
+
+      reset_block();
+      generator_reset();
+      write_config(0);
+      check_status(0, "after reset");
+
+      // lost count at its limit on pipeline 0, burst count at its limit on pipeline 1
+      lost_flow = pipeline_flow(0, 130);
+      burst_flow = pipeline_flow(1, 131);
+      lost_head = random_below(65536);
+      send_lost_to_limit(0, lost_flow, lost_head);
+      burst_head = random_below(65536);
+      send(1, 0, burst_flow, burst_head, RESYNC);
+      for (int burst = 0; burst < 4095; burst++) begin
+        send(1, 0, burst_flow, (burst_head + 2) & 16'hffff);
+        burst_head += 2;
+      end
+      burst_head++;
+      drain(3.0);
+      check_hand(lost_flow, 1048575, 17, "lost count at its limit");
+      check_hand(burst_flow, 4095, 4095, "burst count at its limit");
+      check_flows("counts at their limits");
+      check_status(0, "counts at their limits");
+
+      // one event past each limit
+      send_jumps(0, lost_flow, lost_head, '{1000});
+      drain(2.0);
+      check_status(1, "lost count held, pipeline 0");
+      check_status(0, "after the read, pipeline 0");
+      send_jumps(1, burst_flow, burst_head, '{1000});
+      drain(2.0);
+      check_status(1, "burst count held, pipeline 1");
+      check_status(0, "after the read, pipeline 1");
+      check_flows("counts held at their limits");
+
+      // a STATUS read in the statistics cycle of a saturation, on each pipeline
+      saturation_sweep(0, lost_flow, lost_head, "STATUS read against a lost count saturation, pipeline 0");
+      saturation_sweep(1, burst_flow, burst_head, "STATUS read against a burst count saturation, pipeline 1");
+      check_flows("after the sweeps");
+      check_globals("after the sweeps");
+
+      // hresetn alone in traffic keeps the flag, and the slave answers in the first cycle after it
+      background_flows = {};
+      for (int index = 0; index < 16; index++)
+        background_flows.push_back(flow_in_bank(index % num_banks, 400 + index));
+      for (int step = 2; step < 12; step += 7) begin
+        send_jumps(0, lost_flow, lost_head, '{400});
+        drain(2.0);
+        start_background(0);
+        #(2us);
+        fabric_reset_during(4 * lost_flow, step, 4.3 + step, later, error, STATUS_ADDRESS);
+        if (error)
+          fail($sformatf("hresetn at read step %0d: STATUS read after it answered ERROR", step));
+        else if (later !== (32'h2002 | 32'(num_banks << 4) | 32'd1))
+          fail($sformatf("hresetn at read step %0d: STATUS read after it returned 0x%08x, expected the flag set", step, later));
+        set_saturated(0);
+        check_status(0, "after hresetn");
+        stop_background(0);
+        drain(2.0);
+        check_everything("after hresetn with the flag set");
+      end
+
+      // hresetn in each hclk cycle of a STATUS read with the flag set
+      status_reset_sweep(lost_flow, lost_head);
+      check_flows("after hresetn during STATUS reads");
+      check_globals("after hresetn during STATUS reads");
+
+      // rst_n alone in traffic clears the flag, and an access in the first hclk cycle after it is answered ERROR
+      send_jumps(1, burst_flow, burst_head, '{400});
+      drain(2.0);
+      random_traffic(background_flows, 400, 0, 10, 1);
+      repeat (60) @(posedge clk_core);
+      #(3.7ns);
+      core_reset_assert();
+      #(40ns);
+      core_reset_release();
+      @(posedge hclk);
+      #(INPUT_DELAY_NS * 1ns);
+      list = {};
+      list.push_back(read_transfer(STATUS_ADDRESS));
+      ahb_run(list, result, 1);
+      if (!(result[0].error || result[0].aborted))
+        fail($sformatf("STATUS read in the first hclk cycle after rst_n answered OKAY with 0x%08x", result[0].rdata));
+      wait_available(0);
+      wait_ready();
+      generator_reset();
+      drain(2.0);
+      check_everything("after rst_n with the flag set");
+
+      // the flag works again after rst_n
+      head = random_below(65536);
+      send_lost_to_limit(0, lost_flow, head);
+      drain(2.0);
+      check_status(0, "lost count at its limit after rst_n");
+      send_jumps(0, lost_flow, head, '{1000});
+      drain(2.0);
+      check_status(1, "lost count held after rst_n");
+      check_status(0, "after the read, after rst_n");
+      check_everything("saturation flag");
     endtask
 
     static task test_coalesce();
@@ -1571,6 +1937,78 @@ module sga_tb;
       stream = {};
       close_by_jump('{flow}, stream);
       send_stream(stream);
+    endtask
+
+    // An entry grows to 255 numbers. One that starts at the head covers a stored number at offset
+    // 223, which it brings to the head as a duplicate, whereas an entry closed before that number
+    // would leave it behind the head to be counted late. Jumps over four stored ranges, in this bank
+    // and in the one that shares its counter pipeline, hold the drain while the entry grows. The
+    // entry is opened by one lane alone, so that the pairs after it take it through every odd
+    // count, and it lands in each of the 16 entries in turn: lane 0 takes the lowest free entry and
+    // lane 1 the highest, behind held jumpers queued from the other end and zero to seven fillers.
+    static task queue_long_entry(input int bank);
+      logic [63:0] stream [$];
+      int sizes [$];
+      int jumpers [$];
+      int partners [$];
+      int flow;
+      int head;
+      int base;
+      int other_lane;
+      int addresses [$];
+
+      flow = flow_in_bank(bank, 44);
+      for (int index = 0; index < 9; index++) begin
+        jumpers.push_back(flow_in_bank(bank, 45 + index));
+        partners.push_back(flow_in_bank((num_banks == 2) ? bank : bank ^ 1, 45 + index));
+      end
+      for (int round = 0; round < 16; round++) begin
+        stream = {};
+        base = random_below(65536);
+        for (int index = 0; index < 9; index++) begin
+          stream.push_back(make_descriptor(jumpers[index], base + 10 * index - 1, RESYNC));
+          stream.push_back(make_descriptor(partners[index], base + 10 * index - 1, RESYNC));
+          for (int range = 0; range < 4; range++) begin
+            stream.push_back(plain(jumpers[index], base + 10 * index + 1 + 2 * range));
+            stream.push_back(plain(partners[index], base + 10 * index + 1 + 2 * range));
+          end
+        end
+        head = random_below(65536);
+        stream.push_back(make_descriptor(flow, head - 1, RESYNC));
+        stream.push_back(plain(flow, head + 223));
+        send_stream(stream);
+        drain(1.0);
+
+        // five jumps that the engine and the drain register take at once
+        stream = {};
+        for (int index = 0; index < 9; index++) begin
+          stream.push_back((index < 5) ? plain(jumpers[index], base + 10 * index + 2000 + random_below(9000))
+                                       : make_descriptor(random_below(1024), random_below(65536), ERROR_FLAG));
+          stream.push_back(plain(partners[index], base + 10 * index + 2000 + random_below(9000)));
+        end
+        send_stream(stream);
+        #(200ns);
+
+        // four queued jumps, the fillers and the entry
+        stream = {};
+        sizes = {};
+        other_lane = 1 - round / 8;
+        for (int index = 5; index < 9; index++)
+          queue_alone(stream, sizes, plain(jumpers[index], base + 10 * index + 2000 + random_below(9000)), 0, other_lane);
+        for (int index = 0; index < round % 8; index++)
+          queue_alone(stream, sizes, filler(bank), 0, 1 - other_lane);
+        queue_alone(stream, sizes, plain(flow, head), 255, 1 - other_lane);
+        for (int index = 1; index < 255; index++) begin
+          stream.push_back(plain(flow, head + index));
+          sizes.push_back(255);
+        end
+        send_stream(stream, sizes);
+
+        // the jumps leave about 90 events to count, at one per statistics cycle
+        drain(5.0);
+        addresses = '{4 * flow, LATE_COUNT_ADDRESS + 4 * bank};
+        check_reads(addresses, $sformatf("entry of 255 over a stored number, bank %0d, round %0d", bank, round));
+      end
     endtask
 
     // a large count at every place in the queue. Jumps over four stored ranges in this bank
@@ -1976,11 +2414,23 @@ module sga_tb;
         queue_pair(stream, sizes, filler(bank), 0, data, size);
     endfunction
 
+    // a descriptor on the given lane, with a dropped one on the other
+    static function void queue_alone(inout logic [63:0] stream [$], inout int sizes [$], input logic [63:0] data,
+                                     input int size, input int lane);
+      logic [63:0] dropped;
+      dropped = make_descriptor(random_below(1024), random_below(65536), ERROR_FLAG);
+      if (lane == 0)
+        queue_pair(stream, sizes, data, size, dropped, 0);
+      else
+        queue_pair(stream, sizes, dropped, 0, data, size);
+    endfunction
+
     static task queue_tests();
       for (int bank = 0; bank < num_banks; bank++) begin
         write_config(31);
         queue_throughput(bank);
         queue_count_limit(bank);
+        queue_long_entry(bank);
         queue_counts(bank);
         queue_resync(bank);
         queue_folds(bank, 8, 7);
@@ -2922,6 +3372,7 @@ module sga_tb;
   // main
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
     case (test_name)
@@ -2965,6 +3416,7 @@ module sga_tb;
       "workload": bench::test_workload();
       "random": bench::test_random();
       "directed": bench::test_directed();
+      "saturation": bench::saturation_flag_tests();
       "coalesce": bench::test_coalesce();
       "clear_race": bench::test_clear_race();
       "fifo_storm": bench::test_fifo_storm();

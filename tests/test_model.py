@@ -24,6 +24,7 @@ BACK_TO_BACK = {
     "directed_resync_fold",
     "directed_saturate_bursts",
     "directed_saturate_lost",
+    "directed_saturation_flag",
     "workload",
 }
 
@@ -270,6 +271,87 @@ def test_bursts_saturate():
     assert burst_bin(model, 1) == 4100
 
 
+def status(model):
+    return model.read(0x3004)
+
+
+def test_status_revision_and_flag_bits():
+    model = make_model()
+    assert status(model) == 0x2041
+    model.saturated = True
+    assert status(model) == 0x2043
+    assert status(model) == 0x2041
+    assert make_model(num_banks=2).read(0x3004) == 0x2021
+
+
+def test_lost_at_its_limit_leaves_flag_clear():
+    model = make_model()
+    send(model, 300, [0])
+    seq = 0
+    for jump in [65279] * 16 + [4111]:
+        seq += jump + 1
+        send(model, 300, [seq])
+    assert flow_count(model, 300) == word(17, (1 << 20) - 1)
+    assert status(model) == 0x2041
+
+    send(model, 300, [seq + 301])
+    assert model.events[-1] == Event(300, 300, 1)
+    assert flow_count(model, 300) == word(18, (1 << 20) - 1)
+    assert status(model) == 0x2043
+    assert status(model) == 0x2041
+
+
+def test_lost_carry_sets_flag_on_a_partial_step():
+    model = make_model()
+    send(model, 301, [0, 1000])
+    model.lost[301] = (1 << 20) - 100
+    send(model, 301, [1300])
+    assert model.events[-1].burst == 299
+    assert flow_count(model, 301) == word(2, (1 << 20) - 1)
+    assert status(model) == 0x2043
+
+
+def test_bursts_at_their_limit_leave_flag_clear():
+    model = make_model(0)
+    send(model, 77, [2 * step for step in range(4096)])
+    assert flow_count(model, 77) == word(4095, 4095)
+    assert status(model) == 0x2041
+
+    send(model, 77, [8192])
+    assert flow_count(model, 77) == word(4095, 4096)
+    assert status(model) == 0x2043
+    assert status(model) == 0x2041
+
+
+def test_flag_holds_until_read():
+    model = make_model(0)
+    send(model, 78, [2 * step for step in range(4097)])
+    send(model, 79, [2 * step for step in range(20)])
+    assert model.read(4 * 78) == word(4095, 4096)
+    assert model.read(0x3000) == 0
+    assert status(model) == 0x2043
+    send(model, 79, [40, 42])
+    assert status(model) == 0x2041
+
+
+def test_flag_after_read_and_clear():
+    model = make_model(0)
+    send(model, 80, [2 * step for step in range(4097)])
+    assert model.read(0x1000 + 4 * 80) == word(4095, 4096)
+    send(model, 80, [8194])
+    assert flow_count(model, 80) == word(1, 1)
+    assert status(model) == 0x2043
+    send(model, 80, [8198])
+    assert status(model) == 0x2041
+
+
+def test_reset_clears_flag():
+    model = make_model(0)
+    send(model, 81, [2 * step for step in range(4097)])
+    model.reset()
+    assert status(model) == 0x2041
+
+
 def test_run_and_age_saturate():
     model = make_model(31)
     send(model, 90, range(0, 1100))
@@ -341,7 +423,7 @@ def test_read_and_clear():
 def test_register_map():
     model = make_model()
     assert model.read(0x3000) == 16
-    assert model.read(0x3004) == 0x41
+    assert model.read(0x3004) == 0x2041
     assert model.write(0x3000, 0xFFFFFFE5)
     assert model.read(0x3000) == 5
 
@@ -364,7 +446,7 @@ def test_register_map():
 
 def test_two_banks():
     model = make_model(num_banks=2)
-    assert model.read(0x3004) == 0x21
+    assert model.read(0x3004) == 0x2021
     assert model.read(0x3018) is None
     send(model, 3, [10, 11, 10])
     send(model, 6, [10, 11, 10, 10])
