@@ -40,6 +40,7 @@ module sga_tb;
 
   localparam int CONFIG_ADDRESS = 'h3000;
   localparam int STATUS_ADDRESS = 'h3004;
+  localparam int REVISION = 2;
   localparam int ERROR_DROPS_ADDRESS = 'h3008;
   localparam int LATE_COUNT_ADDRESS = 'h3010;
   localparam int BURST_HIST_ADDRESS = 'h2000;
@@ -3116,6 +3117,187 @@ module sga_tb;
         drain(2.0);
         check_everything("after both resets");
       end
+
+      status_after_resets();
+    endtask
+
+    // STATUS after each reset
+
+    static function void check_status_fields(input bit [31:0] data, input int banks, input string tag);
+      bit [31:0] expected;
+      expected = model_value(STATUS_ADDRESS);
+      if (data[15:12] != 4'(REVISION))
+        fail($sformatf("%s: STATUS REVISION reads %0d, expected %0d", tag, data[15:12], REVISION));
+      if (!data[0])
+        fail($sformatf("%s: STATUS available reads 0", tag));
+      if (data[7:4] != 4'(banks))
+        fail($sformatf("%s: STATUS NUM_BANKS reads %0d, expected %0d", tag, data[7:4], banks));
+      if (data[1] != expected[1])
+        fail($sformatf("%s: STATUS SATURATED reads %0d, expected %0d", tag, data[1], expected[1]));
+      if ((data & ~32'h0000_f0f3) != 0)
+        fail($sformatf("%s: STATUS reads 0x%08x, with bits set outside its fields", tag, data));
+      note_clear(STATUS_ADDRESS, data);
+    endfunction
+
+    // lost count of one flow held at its limit, so that the flag is set and left unread
+    static task saturate_flag(input int flow, inout int head, input string tag);
+      send_lost_to_limit(lane_of(flow), flow, head);
+      send_jumps(lane_of(flow), flow, head, '{1000});
+      drain(2.0);
+      if (!model_saturated)
+        fail($sformatf("%s: the reference gives no saturation", tag));
+    endtask
+
+    // Reads STATUS back to back, the first read in the current hclk cycle, until one is answered
+    // OKAY. Every earlier read must be answered ERROR, and without wait states once rst_n has been
+    // low for four hclk cycles, because the slave then sees the available level low.
+    static task poll_status(input real core_assert_ns, input int banks, input string tag);
+      transfer_t list [$];
+      response_t result [$];
+      real start_ns;
+      int errors;
+
+      list.push_back(read_transfer(STATUS_ADDRESS));
+      errors = 0;
+      forever begin
+        start_ns = now_ns();
+        ahb_run(list, result, 1);
+        if (result[0].aborted) begin
+          fail($sformatf("%s: STATUS read abandoned", tag));
+          return;
+        end
+        if (!result[0].error)
+          break;
+        errors++;
+        if (start_ns - core_assert_ns > 4 * hclk_ps / 1000.0 && result[0].stalls != 1)
+          fail($sformatf("%s: STATUS read %0.1f ns after rst_n fell answered ERROR after %0d wait states", tag,
+                         start_ns - core_assert_ns, result[0].stalls));
+        if (now_ns() - core_release_ns > available_limit_ns) begin
+          fail($sformatf("%s: STATUS still answered ERROR %0.1f ns after rst_n rose", tag, now_ns() - core_release_ns));
+          return;
+        end
+      end
+      if (errors == 0)
+        fail($sformatf("%s: the first STATUS read after the reset answered OKAY", tag));
+      if (start_ns - core_release_ns < sweep_ns)
+        fail($sformatf("%s: STATUS answered OKAY %0.1f ns after rst_n rose, before the sweep can end", tag,
+                       start_ns - core_release_ns));
+      check_status_fields(result[0].rdata, banks, tag);
+      $display("%s: %0d reads answered ERROR, then STATUS 0x%08x from a read started %0.1f ns after rst_n rose",
+               tag, errors, result[0].rdata, start_ns - core_release_ns);
+    endtask
+
+    static task status_after_resets();
+      int banks;
+      int flow;
+      int head;
+      int phase;
+      real assert_ns;
+      transfer_t list [$];
+      response_t result [$];
+
+      banks = num_banks;
+      flow = pipeline_flow(0, 140);
+      head = random_below(65536);
+      background_flows = {};
+      for (int index = 0; index < 16; index++)
+        background_flows.push_back(flow_in_bank(index % num_banks, 420 + index));
+
+      // hresetn alone at its minimum length in traffic, flag clear and then set, with a read in
+      // the first hclk cycle after it
+      for (int kept = 0; kept < 2; kept++) begin
+        if (kept)
+          saturate_flag(flow, head, "hresetn alone");
+        start_background(model_age_limit);
+        #(1.3us + kept * 0.4us);
+        @(posedge hclk);
+        #(6ns);
+        fabric_reset_assert();
+        repeat (9) @(posedge hclk);
+        fabric_reset_release(6.0);
+        list = {};
+        list.push_back(read_transfer(STATUS_ADDRESS));
+        ahb_run(list, result, 1);
+        if (result[0].error || result[0].aborted)
+          fail($sformatf("hresetn alone, flag %0d: STATUS read in the first hclk cycle after it answered ERROR", kept));
+        else
+          check_status_fields(result[0].rdata, banks, $sformatf("hresetn alone, flag %0d", kept));
+        if (kept)
+          check_status(0, "hresetn alone, read after the flag");
+        stop_background(model_age_limit);
+        drain(2.0);
+        check_globals($sformatf("after hresetn alone, flag %0d", kept));
+      end
+
+      // rst_n alone at its minimum length in traffic, with the flag set
+      saturate_flag(flow, head, "rst_n alone");
+      random_traffic(background_flows, 200, model_age_limit, 10, 1);
+      repeat (40 + random_below(40)) @(posedge clk_core);
+      phase = random_below(4);
+      while ((core_cycles - core_release_cycle) % 4 != phase)
+        @(posedge clk_core);
+      #(3.1ns);
+      assert_ns = now_ns();
+      core_reset_assert();
+      #(40ns);
+      core_reset_release();
+      @(posedge hclk);
+      #(INPUT_DELAY_NS * 1ns);
+      poll_status(assert_ns, banks, $sformatf("rst_n alone, phase %0d", phase));
+      wait_ready();
+      generator_reset();
+      drain(2.0);
+      check_everything("after rst_n alone");
+
+      // both resets together at their minimum lengths, rst_n released first
+      head = random_below(65536);
+      saturate_flag(flow, head, "both resets");
+      random_traffic(background_flows, 200, model_age_limit, 10, 1);
+      repeat (40 + random_below(40)) @(posedge clk_core);
+      @(posedge hclk);
+      #(6ns);
+      assert_ns = now_ns();
+      fabric_reset_assert();
+      core_reset_assert();
+      #(40ns);
+      core_reset_release();
+      repeat (9) @(posedge hclk);
+      fabric_reset_release(6.0);
+      poll_status(assert_ns, banks, "both resets, rst_n released first");
+      wait_ready();
+      generator_reset();
+      drain(2.0);
+      check_globals("after both resets, rst_n released first");
+
+      // both resets together, hresetn released first, so that a read in the first hclk cycle after
+      // it meets the available level low
+      head = random_below(65536);
+      saturate_flag(flow, head, "both resets");
+      random_traffic(background_flows, 200, model_age_limit, 10, 1);
+      repeat (40 + random_below(40)) @(posedge clk_core);
+      @(posedge hclk);
+      #(6ns);
+      assert_ns = now_ns();
+      fabric_reset_assert();
+      core_reset_assert();
+      repeat (9) @(posedge hclk);
+      fabric_reset_release(6.0);
+      list = {};
+      list.push_back(read_transfer(STATUS_ADDRESS));
+      ahb_run(list, result, 1);
+      if (result[0].aborted || !result[0].error || result[0].stalls != 1)
+        fail($sformatf("both resets, hresetn released first: STATUS read while rst_n is low answered %s after %0d cycles",
+                       result[0].error ? "ERROR" : "OKAY", result[0].stalls));
+      repeat (2) @(posedge clk_core);
+      #(3.7ns);
+      core_reset_release();
+      @(posedge hclk);
+      #(INPUT_DELAY_NS * 1ns);
+      poll_status(assert_ns, banks, "both resets, hresetn released first");
+      wait_ready();
+      generator_reset();
+      drain(2.0);
+      check_everything("after both resets, hresetn released first");
     endtask
 
     static task test_random_start();
@@ -3422,6 +3604,11 @@ module sga_tb;
       "fifo_storm": bench::test_fifo_storm();
       "ahb": bench::test_ahb();
       "resets": bench::test_resets();
+      "status_resets": begin
+        bench::reset_block();
+        bench::generator_reset();
+        bench::status_after_resets();
+      end
       "random_start": bench::test_random_start();
       "throughput_2lane": bench::test_throughput_2lane();
       default: bench::fail($sformatf("unknown test %s", test_name));
