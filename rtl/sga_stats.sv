@@ -23,6 +23,7 @@ module sga_stats #(
   localparam logic [1:0] COMMAND_READ = 2'd0;
   localparam logic [1:0] COMMAND_CLEAR = 2'd1;
   localparam logic [1:0] COMMAND_WRITE = 2'd2;
+  localparam logic [3:0] REVISION = 4'd2;
 
   function automatic logic [8:0] counter_address(input logic [9:0] flow);
     if (NUM_BANKS == 4) begin
@@ -66,6 +67,9 @@ module sga_stats #(
   logic [1:0][31:0] base;
   logic [1:0][31:0] result;
   logic [1:0][31:0] last_result;
+  logic [1:0]       saturating;
+  logic             status_read;
+  logic             saturated;
 
   // host request
   sga_sync u_request_sync (
@@ -97,7 +101,7 @@ module sga_stats #(
     if (control_page) begin
       case (host_addr[4:2])
         3'd0: control_data = {27'd0, age_limit};
-        3'd1: control_data = {24'd0, 4'(NUM_BANKS), 3'd0, 1'b1};
+        3'd1: control_data = {16'd0, REVISION, 4'd0, 4'(NUM_BANKS), 2'd0, saturated, 1'b1};
         3'd2: control_data = error_drops;
         default: begin
           for (int bank = 0; bank < NUM_BANKS; bank++) begin
@@ -162,6 +166,22 @@ module sga_stats #(
       age_limit <= 5'd16;
     end else if (register_start && control_page && host_addr[4:2] == 3'd0 && host_command == COMMAND_WRITE) begin
       age_limit <= host_wdata[4:0];
+    end
+  end
+
+  // saturation flag
+  // The clear is the register load of the STATUS address alone, without the
+  // command, because the slave answers a write to STATUS with ERROR and never
+  // passes it on.
+  assign status_read = register_start && control_page && host_addr[4:2] == 3'd1;
+
+  always_ff @(posedge clk_stat or negedge rst_stat_n) begin
+    if (!rst_stat_n) begin
+      saturated <= 1'b0;
+    end else if (|saturating) begin
+      saturated <= 1'b1;
+    end else if (status_read) begin
+      saturated <= 1'b0;
     end
   end
 
@@ -245,6 +265,7 @@ module sga_stats #(
     assign lost_sum = {1'b0, base[pipe][19:0]} + {5'd0, slot_burst[pipe]};
     assign lost = lost_sum[20] ? 20'hfffff : lost_sum[19:0];
     assign bursts = &base[pipe][31:20] ? base[pipe][31:20] : base[pipe][31:20] + 12'd1;
+    assign saturating[pipe] = slot_event[pipe] && (lost_sum[20] || &base[pipe][31:20]);
 
     assign result[pipe] = slot_clear[pipe] ? 32'd0 : slot_event[pipe] ? {bursts, lost} : base[pipe];
 
