@@ -112,73 +112,18 @@ endef
 
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
-# metal revision 1
-# The release 1.3 layout above is the base. Its RTL and scripts stay as they are, so that the stages
-# above rebuild it, and base-check holds it to release 1.3's own DEF and netlist. The revision's RTL
-# and bench changes are patches in eco/rev1, applied to a copy of the sources. Its stages synthesize
-# the new RTL, map the change onto the base's spare cells, rewire the base database, route the
-# changed nets alone, and extract the patched layout.
-REV = rev1
-REV_DIR = $(BUILD)/$(REV)
-REV_SRC = $(REV_DIR)/src
-REV_PATCHES = $(sort $(wildcard eco/$(REV)/*.patch))
-REV_BASE_FILES = $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.v tests/cases/* tests/*.py model/*.py)) design.json
-REV_RTL_FILES = $(addprefix $(REV_SRC)/,$(RTL_FILES))
-REV_SYNTH_DIR = $(REV_DIR)/synth
-REV_NETLIST = $(REV_SYNTH_DIR)/$(DESIGN).v
-BASE_SHA256 = eco/$(REV)/base.sha256
-
-.PHONY: rev-src base-check rev-map rev-edit rev-route rev-final masks trial rev-clock-estimate
-
-$(REV_SRC)/inputs.sha256: $(REV_BASE_FILES) $(REV_PATCHES) scripts/rev_design.py FORCE
-	$(call write_stamp,$(REV_BASE_FILES) $(REV_PATCHES) scripts/rev_design.py,$(REV_SRC))
-
-$(REV_SRC)/design.json: $(REV_SRC)/inputs.sha256
-	rm -rf $(REV_SRC)/rtl $(REV_SRC)/tb $(REV_SRC)/tests $(REV_SRC)/model $(REV_SRC)/design.base.json
-	mkdir -p $(REV_SRC)/tests
-	cp -r rtl tb model $(REV_SRC)/
-	cp -r tests/cases $(wildcard tests/*.py) $(REV_SRC)/tests/
-	cp design.json $(REV_SRC)/design.base.json
-	for patch in $(REV_PATCHES); do patch -d $(REV_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
-	$(PYTHON) scripts/rev_design.py $(REV_SRC)/design.base.json $(REV_SRC) > $@
-
-$(REV_RTL_FILES): $(REV_SRC)/design.json
-
-rev-src: $(REV_SRC)/design.json
+# metal-only revisions
+# A metal revision of the layout above leaves the RTL and scripts as they are, so that the stages
+# above rebuild its base, and base-check holds the base to the released DEF and netlist. Its RTL and
+# bench changes are patches in eco/$(REV), applied to a copy of the sources, and eco/$(REV)/patch.py
+# holds its signals and gates. Its stages synthesize the new RTL, map the change onto the base's
+# spare cells, rewire the base database, route the changed nets alone, and extract the patched
+# layout. With REV unset the released layout is the base itself.
+REV ?=
 
 # the base's route stage writes its spare room report, and its final stage its netlist and parasitics
 $(BUILD)/route/reports/spare_room.rpt: $(BUILD)/route/$(DESIGN).def ;
 $(BUILD)/final/$(DESIGN).v $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(BUILD)/final/$(DESIGN).$(corner).spef): $(BUILD)/final/$(DESIGN).def ;
-
-# the base must be release 1.3's layout, byte for byte
-base-check: $(BUILD)/final/$(DESIGN).def
-	cd $(BUILD)/final && sha256sum -c $(CURDIR)/$(BASE_SHA256)
-
-# synthesis of the new RTL, for the mapping and as sign-off's synthesized netlist
-$(REV_SYNTH_DIR)/inputs.sha256: $(REV_SRC)/design.json $(SDC_FILE) $(MACRO_LIBS) tools/synth.tcl FORCE
-	$(call write_stamp,$(REV_RTL_FILES) $(SDC_FILE) $(MACRO_LIBS) $(CELL_LIB) tools/synth.tcl,$(SYNTH) $(THREADS) $(SYNTH_CORE_MARGIN) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
-
-$(REV_NETLIST): $(REV_SYNTH_DIR)/inputs.sha256
-	rm -rf $(REV_SYNTH_DIR)/stages
-	SYNTH_DIR=$(REV_SYNTH_DIR) RTL_FILES="$(REV_RTL_FILES)" $(SYNTH) > $(REV_SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -n 20 $(REV_SYNTH_DIR)/synth.log; exit 1; }
-	@cat $(REV_SYNTH_DIR)/cells.txt $(REV_SYNTH_DIR)/slack.txt
-
-# the change, mapped onto spare cells
-REV_MAP_DIR = $(REV_DIR)/map
-REV_MAP_INPUTS = $(NETLIST) $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def $(REV_NETLIST) $(BUILD)/route/reports/spare_room.rpt \
-  eco/$(REV)/patch.py scripts/eco_map.py scripts/netlist_sim.py
-
-$(REV_MAP_DIR)/inputs.sha256: $(REV_MAP_INPUTS) FORCE
-	$(call write_stamp,$(REV_MAP_INPUTS),$(CELL_LIB) $(MACRO_LIBS))
-
-$(REV_MAP_DIR)/plan.tcl: $(REV_MAP_DIR)/inputs.sha256
-	$(PYTHON) scripts/eco_map.py $(addprefix --lib ,$(CELL_LIB) $(MACRO_LIBS)) --base-synth $(NETLIST) \
-	  --base $(BUILD)/final/$(DESIGN).v --base-def $(BUILD)/final/$(DESIGN).def --new $(REV_NETLIST) \
-	  --patch eco/$(REV)/patch.py --spare-room $(BUILD)/route/reports/spare_room.rpt \
-	  --plan $(REV_MAP_DIR)/plan.json --report $(REV_MAP_DIR)/map.rpt
-
-rev-map: $(REV_MAP_DIR)/plan.tcl
 
 # $(call eco_layout,DIR,PLAN[,SETTINGS]) builds a metal-only change of the base in DIR from a plan of spare cells:
 # the base database rewired, where every net whose pins change loses its wires (edit); those nets routed
@@ -221,12 +166,89 @@ $(1)/final/$(DESIGN).def: $(1)/final/inputs.sha256
 $(1)/final/$(DESIGN).odb $(1)/final/$(DESIGN).v: $(1)/final/$(DESIGN).def
 endef
 
+ifneq ($(REV),)
+REV_DIR = $(BUILD)/$(REV)
+REV_SRC = $(REV_DIR)/src
+REV_PATCHES = $(sort $(wildcard eco/$(REV)/*.patch))
+REV_BASE_FILES = $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/models/*.v tests/cases/* tests/*.py model/*.py)) design.json
+REV_RTL_FILES = $(addprefix $(REV_SRC)/,$(RTL_FILES))
+REV_SYNTH_DIR = $(REV_DIR)/synth
+REV_NETLIST = $(REV_SYNTH_DIR)/$(DESIGN).v
+BASE_SHA256 = eco/$(REV)/base.sha256
+
+.PHONY: rev-src base-check rev-map rev-edit rev-route rev-final masks trial rev-clock-estimate
+
+$(REV_SRC)/inputs.sha256: $(REV_BASE_FILES) $(REV_PATCHES) scripts/rev_design.py FORCE
+	$(call write_stamp,$(REV_BASE_FILES) $(REV_PATCHES) scripts/rev_design.py,$(REV_SRC))
+
+$(REV_SRC)/design.json: $(REV_SRC)/inputs.sha256
+	rm -rf $(REV_SRC)/rtl $(REV_SRC)/tb $(REV_SRC)/tests $(REV_SRC)/model $(REV_SRC)/design.base.json
+	mkdir -p $(REV_SRC)/tests
+	cp -r rtl tb model $(REV_SRC)/
+	cp -r tests/cases $(wildcard tests/*.py) $(REV_SRC)/tests/
+	cp design.json $(REV_SRC)/design.base.json
+	for patch in $(REV_PATCHES); do patch -d $(REV_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON) scripts/rev_design.py $(REV_SRC)/design.base.json $(REV_SRC) > $@
+
+$(REV_RTL_FILES): $(REV_SRC)/design.json
+
+rev-src: $(REV_SRC)/design.json
+
+# the base must be the released layout, byte for byte
+base-check: $(BUILD)/final/$(DESIGN).def
+	cd $(BUILD)/final && sha256sum -c $(CURDIR)/$(BASE_SHA256)
+
+# synthesis of the new RTL, for the mapping and as sign-off's synthesized netlist
+$(REV_SYNTH_DIR)/inputs.sha256: $(REV_SRC)/design.json $(SDC_FILE) $(MACRO_LIBS) tools/synth.tcl FORCE
+	$(call write_stamp,$(REV_RTL_FILES) $(SDC_FILE) $(MACRO_LIBS) $(CELL_LIB) tools/synth.tcl,$(SYNTH) $(THREADS) $(SYNTH_CORE_MARGIN) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
+
+$(REV_NETLIST): $(REV_SYNTH_DIR)/inputs.sha256
+	rm -rf $(REV_SYNTH_DIR)/stages
+	SYNTH_DIR=$(REV_SYNTH_DIR) RTL_FILES="$(REV_RTL_FILES)" $(SYNTH) > $(REV_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 20 $(REV_SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(REV_SYNTH_DIR)/cells.txt $(REV_SYNTH_DIR)/slack.txt
+
+# the change, mapped onto spare cells
+REV_MAP_DIR = $(REV_DIR)/map
+REV_MAP_INPUTS = $(NETLIST) $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).def $(REV_NETLIST) $(BUILD)/route/reports/spare_room.rpt \
+  eco/$(REV)/patch.py scripts/eco_map.py scripts/netlist_sim.py
+
+$(REV_MAP_DIR)/inputs.sha256: $(REV_MAP_INPUTS) FORCE
+	$(call write_stamp,$(REV_MAP_INPUTS),$(CELL_LIB) $(MACRO_LIBS))
+
+$(REV_MAP_DIR)/plan.tcl: $(REV_MAP_DIR)/inputs.sha256
+	$(PYTHON) scripts/eco_map.py $(addprefix --lib ,$(CELL_LIB) $(MACRO_LIBS)) --base-synth $(NETLIST) \
+	  --base $(BUILD)/final/$(DESIGN).v --base-def $(BUILD)/final/$(DESIGN).def --new $(REV_NETLIST) \
+	  --patch eco/$(REV)/patch.py --spare-room $(BUILD)/route/reports/spare_room.rpt \
+	  --plan $(REV_MAP_DIR)/plan.json --report $(REV_MAP_DIR)/map.rpt
+
+rev-map: $(REV_MAP_DIR)/plan.tcl
+
+
 $(eval $(call eco_layout,$(REV_DIR),$(REV_MAP_DIR)/plan.tcl))
 REV_EDIT_DIR = $(REV_DIR)/edit
 REV_FINAL_DIR = $(REV_DIR)/final
 rev-edit: $(REV_EDIT_DIR)/$(DESIGN).def
 rev-route: $(REV_DIR)/route/$(DESIGN).def
 rev-final: $(REV_FINAL_DIR)/$(DESIGN).def
+
+# the revision's layout and sources, for the hand-off, the reports, the checks and the simulations below
+LAYOUT = $(REV_FINAL_DIR)
+SIM_SOURCES = $(REV_SRC)
+EQ_RTL_FILES = $(REV_RTL_FILES)
+EQ_STAGES = $(REV_SYNTH_DIR)/stages
+EQ_REFERENCE_NETLIST = $(REV_NETLIST)
+DESIGN_FILE = $(REV_SRC)/design.json
+REV_LOGS = $(REV_SYNTH_DIR)/synth.log $(REV_EDIT_DIR)/edit.log $(REV_FINAL_DIR)/final.log
+else
+LAYOUT = $(BUILD)/final
+SIM_SOURCES = .
+EQ_RTL_FILES = $(RTL_FILES)
+EQ_STAGES = $(SYNTH_DIR)/stages
+EQ_REFERENCE_NETLIST = $(NETLIST)
+DESIGN_FILE = design.json
+REV_LOGS =
+endif
 
 # trial of a metal fix at the spare group in the fullest gcell of the base (measured, not released):
 # an inverter pair into the next-state net of the nearest queue register and a spare flop on the
@@ -249,10 +271,6 @@ trial: $(TRIAL_DIR)/final/$(DESIGN).def
 	  --nets $(TRIAL_DIR)/edit/touched_nets.txt --report $(TRIAL_DIR)/masks.rpt
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only frozen -D layout=trial_$(TRIAL_GROUP) --out $(SIGNOFF_DIR)/$(DESIGN).trial
 
-# the released layout and its sources, for the hand-off, the reports, the checks and the simulations below
-LAYOUT = $(REV_FINAL_DIR)
-SIM_SOURCES = $(REV_SRC)
-EQ_RTL_FILES = $(REV_RTL_FILES)
 export MACRO_LEF_COPIES
 
 # the simulations of the released layout
@@ -276,11 +294,15 @@ $(GDS): $(LAYOUT)/$(DESIGN).def flow/gds.py
 
 # the base's GDS, for the comparison of masks
 BASE_GDS = $(BUILD)/final/$(DESIGN).gds
+ifneq ($(REV),)
 $(BASE_GDS): $(BUILD)/final/$(DESIGN).def flow/gds.py
 	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd def=$< -rd tech=$(LAYOUT_TECH) \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF_COPIES)" -rd gds="$(LAYOUT_GDS)" -rd out=$@ \
 	  > $(BUILD)/final/gds.log 2>&1 || { tail -n 20 $(BUILD)/final/gds.log; exit 1; }
 
+endif
+
+ifneq ($(REV),)
 # masks that the revision changes, by layer; met5 and via4 must stay as they are
 MASK_REPORT = $(REV_DIR)/masks.rpt
 $(MASK_REPORT): $(BUILD)/final/$(DESIGN).def $(LAYOUT)/$(DESIGN).def $(BASE_GDS) $(GDS) scripts/mask_diff.py
@@ -307,6 +329,7 @@ $(REV_CLOCK_ESTIMATE): $(BUILD)/final/$(DESIGN).def $(REV_MAP_DIR)/plan.tcl scri
 	tail -n 1 $@
 
 rev-clock-estimate: $(REV_CLOCK_ESTIMATE)
+endif
 
 # picture of the routed layout, metal 1 to 5, for the documents
 picture: $(GDS) scripts/layout_picture.py
@@ -378,7 +401,9 @@ HANDOFF_CLOCK_REPORTS = $(CLOCK_DIR)/func.ss_100C_1v60.rpt $(CLOCK_DIR)/func.tt_
   $(CLOCK_DIR)/func.ff_n40C_1v95.rpt $(CLOCK_DIR)/shift.ss_100C_1v60.rpt $(CLOCK_DIR)/shift.ff_n40C_1v95.rpt
 
 # the final stage writes the parasitics of each corner
+ifneq ($(REV),)
 $(foreach corner,$(VIEW_CORNERS),$(LAYOUT)/$(DESIGN).$(corner).spef): $(LAYOUT)/$(DESIGN).def ;
+endif
 
 # standalone constraints
 # Each mode's SDC is written again from a session timed at one corner, with the port budgets
@@ -463,9 +488,9 @@ $(HANDOFF_DIR)/$(DESIGN).clocks.rpt: $(HANDOFF_CLOCK_REPORTS)
 # where a logic cell has no complete group within reach or a spare is missing, resized or tied anew
 HANDOFF_SPARES = $(HANDOFF_DIR)/$(DESIGN).spares.csv $(HANDOFF_DIR)/$(DESIGN).spares.txt
 
-$(HANDOFF_DIR)/$(DESIGN).spares.csv: $(LAYOUT)/$(DESIGN).def scripts/spare_table.py flow/settings.tcl $(REV_MAP_DIR)/plan.tcl
+$(HANDOFF_DIR)/$(DESIGN).spares.csv: $(LAYOUT)/$(DESIGN).def scripts/spare_table.py flow/settings.tcl $(if $(REV),$(REV_MAP_DIR)/plan.tcl)
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/spare_table.py $< --used $(REV_MAP_DIR)/plan.json --table $@.new --summary $(HANDOFF_DIR)/$(DESIGN).spares.txt
+	$(PYTHON) scripts/spare_table.py $< $(if $(REV),--used $(REV_MAP_DIR)/plan.json) --table $@.new --summary $(HANDOFF_DIR)/$(DESIGN).spares.txt
 	mv $@.new $@
 
 $(HANDOFF_DIR)/$(DESIGN).spares.txt: $(HANDOFF_DIR)/$(DESIGN).spares.csv
@@ -494,14 +519,14 @@ $(HANDOFF_DIR)/$(DESIGN).spare_clocks.rpt: $(SPARE_CLOCK_REPORTS)
 	cat $^ > $@
 
 # generated includes of the integration notes, from the hand-off files of this build
-handoff-doc: $(VIEW_DIR)/$(DESIGN).lef $(HANDOFF_CLOCK_REPORTS) $(HANDOFF_SDCS) view-check $(MASK_REPORT)
+handoff-doc: $(VIEW_DIR)/$(DESIGN).lef $(HANDOFF_CLOCK_REPORTS) $(HANDOFF_SDCS) view-check $(if $(REV),$(MASK_REPORT))
 	$(PYTHON) scripts/lef_pins.py $(VIEW_DIR)/$(DESIGN).lef --design $(DESIGN) --out doc/handoff/pins.rst \
 	  --source "the abstract LEF of commit $(HANDOFF_COMMIT)"
 	$(PYTHON) scripts/clock_figures.py $(addprefix --report ,$(HANDOFF_CLOCK_REPORTS)) $(addprefix --sdc ,$(HANDOFF_SDCS)) \
 	  --out doc/handoff/clocks.rst --source "the clock reports and standalone SDC of commit $(HANDOFF_COMMIT)"
 	cp $(VIEW_CHECK_DIR)/view_check.rst doc/handoff/view_check.rst
-	$(PYTHON) scripts/revision_record.py --plan $(REV_MAP_DIR)/plan.json --edit $(REV_EDIT_DIR)/reports/edit.rpt \
-	  --masks $(MASK_REPORT) --source "the plan, edit and mask reports of commit $(HANDOFF_COMMIT)" --out doc/handoff/revision_1.rst
+	$(if $(REV),$(PYTHON) scripts/revision_record.py --plan $(REV_MAP_DIR)/plan.json --edit $(REV_EDIT_DIR)/reports/edit.rpt \
+	  --masks $(MASK_REPORT) --source "the plan, edit and mask reports of commit $(HANDOFF_COMMIT)" --out doc/handoff/$(REV).rst)
 
 # targets
 .PHONY: synth eqcheck early bench check flow-check model ci signoff clean gds views clock-report handoff picture stage-pictures
@@ -527,16 +552,14 @@ SIGNOFF_DIR = $(patsubst %/,%,$(dir $(BUILD)))/signoff
 FINAL_NETLIST = $(LAYOUT)/$(DESIGN).v
 EQ_DIR = $(BUILD)/equivalence
 EQ_NETLIST ?= $(FINAL_NETLIST)
-EQ_STAGES = $(REV_SYNTH_DIR)/stages
 
 $(FINAL_NETLIST): $(LAYOUT)/$(DESIGN).def
 
-eqcheck: $(EQ_NETLIST) $(REV_NETLIST)
+eqcheck: $(EQ_NETLIST) $(EQ_REFERENCE_NETLIST)
 	$(equivalence_check)
 
 # the flow's own checks on the final database, its reports and the stage logs
-FLOW_LOGS = $(SYNTH_DIR)/synth.log $(foreach stage,$(STAGES),$(BUILD)/$(stage)/$(stage).log) \
-  $(REV_SYNTH_DIR)/synth.log $(REV_EDIT_DIR)/edit.log $(REV_FINAL_DIR)/final.log
+FLOW_LOGS = $(SYNTH_DIR)/synth.log $(foreach stage,$(STAGES),$(BUILD)/$(stage)/$(stage).log) $(REV_LOGS)
 
 flow-check: $(LAYOUT)/$(DESIGN).def
 	$(PYTHON) scripts/check_flow.py --build $(BUILD) --final $(LAYOUT) --design $(DESIGN) --config $(SIGNOFF_CONFIG) \
@@ -545,7 +568,7 @@ flow-check: $(LAYOUT)/$(DESIGN).def
 early: $(BUILD)/place/$(DESIGN).def
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_DIR)/$(DESIGN).early
 
-bench: $(REV_SRC)/design.json
+bench: $(DESIGN_FILE)
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/$(DESIGN).bench
 
 check: $(BUILD)/place/$(DESIGN).def
@@ -559,8 +582,6 @@ model:
 ci:
 	$(MAKE) bench
 	$(MAKE) final
-	$(MAKE) base-check
-	$(MAKE) rev-final
 	$(MAKE) flow-check
 	$(MAKE) eqcheck
 	$(MAKE) early
