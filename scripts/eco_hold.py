@@ -1,13 +1,6 @@
 #!/usr/bin/env python3
-"""Hold the wiring of a routed DEF while a few nets are routed again.
-
-hold:   every net but the listed ones becomes a special net whose wiring is its
-        exact shapes (rectangles and vias), so that the router sees it and
-        leaves it alone; the listed nets stay as they are, with the wires
-        that the edit left them.
-splice: the listed nets' routing from the scratch DEF replaces theirs in the
-        DEF that the hold started from.
-"""
+# Held nets are written as special nets drawn as their exact shapes, because fixed regular wiring
+# stalls the router, while special wiring is read as an obstacle and left alone.
 
 import argparse
 import re

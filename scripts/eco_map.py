@@ -1,14 +1,6 @@
 #!/usr/bin/env python3
-"""Map a functional change onto the spare cells of a routed base.
-
-The new RTL's netlist is compared with the base's synthesized netlist to list
-the registers that were added or whose next state changed. The revision's
-patch file names the signals that its gates need, each defined from register
-values; each is found in the routed base netlist by its function over random
-patterns, the gates are given the nearest free spare cells, and the patched
-next-state functions are simulated against the new netlist's before the plan
-is written.
-"""
+# Each signal of the patch is found in the routed base by its function over random patterns, which
+# proves nothing, so sign-off's equivalence checks are what hold the mapped change to the new RTL.
 
 import argparse
 import importlib.util

@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Compare two routed DEFs of one design by mask layer.
-
-Every wire, patch and via of the regular and special nets is drawn as
-rectangles on its layers, each layer is merged, and the two layouts are
-compared by XOR. The components (cell, place and orientation) are compared
-as text. The script fails when a layer named with --frozen changes, when a
-component differs, or when a line cannot be read.
-"""
 
 import argparse
 import re

@@ -1,8 +1,4 @@
-"""Flat gate-level netlists: reading, cones and bit-parallel simulation.
-
-Each net value is a Python integer holding one bit per pattern, so one pass
-over a cone simulates every pattern at once.
-"""
+# each net value is an integer with one bit per pattern, so one pass over a cone simulates them all
 
 import random
 import re
