@@ -50,10 +50,15 @@ for {set round 0} {$round < 3} {incr round} {
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
+      # a clock gate of the tree is under dont_touch, which would refuse the buffer on its test enable,
+      # so the gate is freed for the insertion alone and keeps its cell and place
+      set touched [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       set name ${antenna_prefix}antenna_${round}_buffer$buffers
       insert_buffer -buffer_cell $ANTENNA_BUFFER -load_pins [get_pins [string map {[ \\[ ] \\]} $plain]] \
         -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
         -buffer_name $name -net_name ${name}_net
+      $inst setDoNotTouch $touched
       incr buffers
       continue
     }
