@@ -70,6 +70,24 @@ set core [$block getCoreArea]
 set west_cap [create_blockage -region [list [expr {double([$core xMin]) / $dbu}] [expr {double($south_top_row) / $dbu}] \
   [expr {double($zone_east) / $dbu}] [expr {double($north_bottom_row) / $dbu}]] -max_density [expr {100 * $WEST_ZONE_DENSITY}]]
 
+# east end fill
+# The ends east of the middle row's second and third macros reached 78.4% at placement with release
+# 2.0's netlist, over the floorplan check's 78%, and get a cap of the same kind. The cap scales the
+# placement density inside it, so 0.94 holds the ends near 75% once spares, pin cells and repair are in
+# (0.96 gave 76.4 and 77.1%, with no gain in the bands).
+setting EAST_END_DENSITY 0.94
+set middle_row {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box yMin] != $macro_low && [$box yMax] != $macro_high} {
+    lappend middle_row [list [$box xMin] [$box xMax]]
+  }
+}
+set middle_row [lsort -integer -index 0 $middle_row]
+set east [expr {([lindex $middle_row 1 1] + [lindex $middle_row 2 0]) / 2}]
+set east_cap [create_blockage -region [list [expr {double($east) / $dbu}] [expr {double($south_top_row) / $dbu}] \
+  [expr {double([$core xMax]) / $dbu}] [expr {double($north_bottom_row) / $dbu}]] -max_density [expr {100 * $EAST_END_DENSITY}]]
+
 # pins against a first placement
 global_placement -skip_io -density $PLACE_DENSITY
 source [file join [file dirname [info script]] pins.tcl]
@@ -84,6 +102,7 @@ if {$GPL_ROUTABILITY_DRIVEN} {
 }
 global_placement {*}$options {*}$GLOBAL_PLACEMENT_ARGS
 odb::dbBlockage_destroy $west_cap
+odb::dbBlockage_destroy $east_cap
 
 # scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
@@ -182,6 +201,11 @@ set_dont_touch $pin_buffers
 puts "pin cells: [llength $pin_buffers] buffers, $pin_ties tie cells moved"
 
 # electrical repair
+# The scan enable tree is built here by repair, which buffers for slew and load alone and once left
+# one of its nets with 85 loads. The limit that the floorplan check holds the tree to is set for the
+# design, where before the tree only the ideal clock nets, which repair leaves alone, exceed it.
+setting SCAN_ENABLE_FANOUT 64
+set_max_fanout $SCAN_ENABLE_FANOUT [current_design]
 estimate_parasitics -placement
 buffer_ports
 repair_design
