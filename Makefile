@@ -385,7 +385,7 @@ CLOCK_REPORTS = $(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(CL
 define clock_report
 $(CLOCK_DIR)/$(1).$(2).rpt: $(LAYOUT)/$(DESIGN).def scripts/clock_report.tcl constraints/$(1).sdc
 	@mkdir -p $$(@D)
-	CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SDC=constraints/$(1).sdc \
+	CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SDC=constraints/$(1).sdc $(3) \
 	  CLOCK_LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__$(2).lib $(MACRO_LIBS)" \
 	  CLOCK_ODB=$(LAYOUT)/$(DESIGN).odb CLOCK_SPEF=$(LAYOUT)/$(DESIGN).$(2).spef \
 	  CLOCK_REPORT=$$@.new $$(call pnr_run,scripts/clock_report.tcl,$(CLOCK_DIR)/$(1).$(2).log) > /dev/null \
@@ -395,8 +395,9 @@ endef
 
 $(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_report,$(mode),$(corner)))))
 
-# typical-corner clock report, for the integration notes
-$(eval $(call clock_report,func,tt_025C_1v80))
+# typical-corner clock report, which holds the clock pins to the project's slew limit
+CLOCK_PIN_SLEW_LIMIT = 0.130
+$(eval $(call clock_report,func,tt_025C_1v80,CLOCK_PIN_SLEW_LIMIT=$(CLOCK_PIN_SLEW_LIMIT)))
 HANDOFF_CLOCK_REPORTS = $(CLOCK_DIR)/func.ss_100C_1v60.rpt $(CLOCK_DIR)/func.tt_025C_1v80.rpt \
   $(CLOCK_DIR)/func.ff_n40C_1v95.rpt $(CLOCK_DIR)/shift.ss_100C_1v60.rpt $(CLOCK_DIR)/shift.ff_n40C_1v95.rpt
 
@@ -537,7 +538,7 @@ gds: $(GDS)
 
 views: $(VIEWS)
 
-clock-report: $(CLOCK_REPORTS)
+clock-report: $(CLOCK_REPORTS) $(CLOCK_DIR)/func.tt_025C_1v80.rpt
 	cat $^ > $(CLOCK_DIR)/skew.rpt
 
 handoff: $(HANDOFF_FILES) clock-report view-check

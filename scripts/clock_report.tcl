@@ -290,6 +290,27 @@ if {!$limited} {
     fail [format "clock slew %.3f ns over %.3f" [lindex $worst 0] $limited]
   }
 }
+
+# clock-pin slew
+# The project holds the rising edge at the register and macro clock pins to 130 ps at the typical
+# corner, within sign-off's 150 ps, and the report of that corner fails above it.
+set worst {0 ""}
+dict for {tree pins} $latencies {
+  foreach pin [dict keys $pins] {
+    set slew [get_property [get_pins $pin] slew_max_rise]
+    if {$slew > [lindex $worst 0]} {
+      set worst [list $slew $pin]
+    }
+  }
+}
+if {[info exists ::env(CLOCK_PIN_SLEW_LIMIT)]} {
+  say [format "clock-pin slew: worst %.1f ps at %s, limit %.1f ps" [expr {1000 * [lindex $worst 0]}] [lindex $worst 1] [expr {1000 * $::env(CLOCK_PIN_SLEW_LIMIT)}]]
+  if {[lindex $worst 0] > $::env(CLOCK_PIN_SLEW_LIMIT)} {
+    fail [format "clock-pin slew %.1f ps over %.1f" [expr {1000 * [lindex $worst 0]}] [expr {1000 * $::env(CLOCK_PIN_SLEW_LIMIT)}]]
+  }
+} else {
+  say [format "clock-pin slew: worst %.1f ps at %s" [expr {1000 * [lindex $worst 0]}] [lindex $worst 1]]
+}
 say ""
 say [expr {[llength $failures] ? "result: FAIL ([llength $failures])" : "result: PASS"}]
 
