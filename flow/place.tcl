@@ -73,9 +73,10 @@ set west_cap [create_blockage -region [list [expr {double([$core xMin]) / $dbu}]
 # east end fill
 # The ends east of the middle row's second and third macros reached 78.4% at placement with release
 # 2.0's netlist, over the floorplan check's 78%, and get a cap of the same kind. The cap scales the
-# placement density inside it, so 0.94 holds the ends near 75% once spares, pin cells and repair are in
-# (0.96 gave 76.4 and 77.1%, with no gain in the bands).
-setting EAST_END_DENSITY 0.94
+# placement density inside it. A cap of 0.94 took the ends to 75% and moved the rest into the bands,
+# whose queue areas already hold the overflow, and a cap over the south end alone moved its cells to the
+# north end, so both ends get a light one.
+setting EAST_END_DENSITY 0.97
 set middle_row {}
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
