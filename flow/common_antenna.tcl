@@ -2,15 +2,17 @@
 # which sign-off applies, find over. OpenROAD scans the routed layout, and each pin that it lists gets
 # diodes beside it, which raise the ratio that the rule allows. A pin still listed after its diodes
 # gets a buffer beside it instead, which leaves the pin a short wire of its own: two diodes left a
-# statistics macro's address pin at a ratio of 6,109 against the 4,521 allowed. Other cells stay
-# locked while the new cells are legalized, and the router then wires the changed nets.
+# statistics macro's address pin at a ratio of 6,109 against the 4,521 allowed. The long wire then
+# ends on the buffer's input, which a further round may give diodes (an AHB-Lite address port in
+# release 2.0). Other cells stay locked while the new cells are legalized, and the router then wires
+# the changed nets.
 setting ANTENNA_DIODES_PER_PIN 2
 setting ANTENNA_BUFFER sky130_fd_sc_hd__buf_4
 set diode_master [[ord::get_db] findMaster $ANTENNA_DIODE]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode_pins {}
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   write_def $results/scan.def
   set scan $results/reports/antenna_scan_$round.txt
   exec env SCAN_DEF=$results/scan.def SCAN_REPORT=$scan $::env(OPENROAD) -exit -no_splash -threads 4 \
@@ -27,7 +29,7 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 
-  if {$round == 2} {
+  if {$round == 3} {
     error "antenna scan: [llength $pins] pins still break the rule after diodes and buffers"
   }
   global_route -start_incremental
