@@ -15,6 +15,269 @@ set_mode func
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
 set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTING_LAYER_ADJUSTMENT
 set_placement_padding -masters $PADDED_MASTERS -left 1 -right 1
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# spare tie nets alone
+# A metal fix must reach the li1 pins of its spare cells through met1, so the base keeps met1 over the
+# spare cells free under a blockage that is lifted before the stage ends. The tie nets reach those
+# pins first: they are routed alone, low and short, while every other net is set aside as special.
+setting SPARE_TIE_TOP_LAYER met2
+set tie_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ${SPARE_PREFIX}* [$inst getName]] && [[$inst getMaster] getName] eq $SPARE_TIE} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set tie_nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+}
+if {![dict size $tie_nets]} {
+  puts stderr "spare ties: no tie net in the layout"
+  exit 1
+}
+set aside {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![dict exists $tie_nets [$net getName]]} {
+    $net setSpecial
+    lappend aside $net
+  }
+}
+set_routing_layers -signal $MIN_ROUTING_LAYER-$SPARE_TIE_TOP_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+global_route -verbose
+detailed_route -output_drc $results/reports/drc_ties.rpt -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $SPARE_TIE_TOP_LAYER -verbose 1
+foreach net $aside {
+  $net clearSpecial
+}
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# ties held as special wiring
+# Each tie net takes a special copy of its wiring, which the routers keep out of and never move, and
+# its own wiring is detached until it is spliced back. A rectangle whose sides are both odd grows by
+# one manufacturing grid step, since the database keeps a special rectangle as a centre line.
+set met1 [$tech findLayer met1]
+set held [dict create]
+
+proc hold_ties {} {
+  global tie_nets held tech met1
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set boxes {}
+  dict for {name net} $tie_nets {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      error "spare ties: $name is not routed"
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        odb::dbSBox_create $special $via $x $y NONE
+        lappend boxes [list $x0 $y0 $x1 $y1]
+      } else {
+        if {($x1 - $x0) % 2 && ($y1 - $y0) % 2} {
+          incr x1 [$tech getManufacturingGrid]
+        }
+        odb::dbSBox_create $special [$shape getTechLayer] $x0 $y0 $x1 $y1 NONE
+        if {[$shape getTechLayer] eq $met1} {
+          lappend boxes [list $x0 $y0 $x1 $y1]
+        }
+      }
+    }
+    $wire detach
+    dict set held $name $wire
+    $net setSpecial
+  }
+  return $boxes
+}
+
+proc splice_ties {} {
+  global held block
+  dict for {name wire} $held {
+    set net [$block findNet $name]
+    foreach special [$net getSWires] {
+      odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+    $wire attach $net
+  }
+  set held [dict create]
+}
+
+set tie_boxes [hold_ties]
+
+# met1 blockage over the spare cells
+# Each row of a group is blocked from its first spare cell to its last and between its supply rails,
+# less the tie wiring, the met1 pins of the spares (RESET_B of the flop) and any other cell with signal
+# pins, each with a margin of wide-metal spacing, so that the held ties raise no violation and other
+# pins keep their access. A blockage up to the row edge shut in the input of a hold buffer above it.
+setting SPARE_BLOCKAGE_MARGIN 0.3
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {round($SPARE_BLOCKAGE_MARGIN * $dbu)}]
+set group_rows [dict create]
+set rail 0
+set pin_boxes {}
+foreach inst [$block getInsts] {
+  if {[regexp "^${SPARE_PREFIX}(g\\d+)_" [$inst getName] - group]} {
+    set box [$inst getBBox]
+    set key [list $group [$box yMin] [$box yMax]]
+    if {[dict exists $group_rows $key]} {
+      lassign [dict get $group_rows $key] x0 x1
+      dict set group_rows $key [list [expr {min($x0, [$box xMin])}] [expr {max($x1, [$box xMax])}]]
+    } else {
+      dict set group_rows $key [list [$box xMin] [$box xMax]]
+    }
+    set master [$inst getMaster]
+    foreach mterm [$master getMTerms] {
+      foreach pin [$mterm getMPins] {
+        foreach shape [$pin getGeometry] {
+          if {[$shape getTechLayer] ne $met1} {
+            continue
+          }
+          if {[$mterm getSigType] in {POWER GROUND}} {
+            set rail [expr {max($rail, min([$shape yMax], [$master getHeight] - [$shape yMin]))}]
+          } else {
+            set pin_box [[$inst findITerm [$mterm getName]] getBBox]
+            lappend pin_boxes [list [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+          }
+        }
+      }
+    }
+  }
+}
+
+# cells of other kinds in the rows of the groups, by row: {x0 x1 has_signal_pins}
+proc row_neighbours {} {
+  global block group_rows SPARE_PREFIX
+  set rows_at [dict create]
+  dict for {key span} $group_rows {
+    dict lappend rows_at [lindex $key 1] $key
+  }
+  set neighbours [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![dict exists $rows_at [$box yMin]] || [string match ${SPARE_PREFIX}* [$inst getName]]} {
+      continue
+    }
+    foreach key [dict get $rows_at [$box yMin]] {
+      lassign [dict get $group_rows $key] x0 x1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1} {
+        set signal 0
+        foreach mterm [[$inst getMaster] getMTerms] {
+          if {[$mterm getSigType] ni {POWER GROUND}} {
+            set signal 1
+          }
+        }
+        dict lappend neighbours $key [list [$box xMin] [$box xMax] $signal]
+      }
+    }
+  }
+  return $neighbours
+}
+
+proc free_pieces {x0 y0 x1 y1 holes} {
+  set ys [lsort -integer -unique [concat $y0 $y1 {*}[lmap hole $holes {lrange $hole 1 1}] {*}[lmap hole $holes {lrange $hole 3 3}]]]
+  set pieces {}
+  set open [dict create]
+  foreach low [lrange $ys 0 end-1] high [lrange $ys 1 end] {
+    set cover {}
+    foreach hole $holes {
+      if {[lindex $hole 1] <= $low && [lindex $hole 3] >= $high} {
+        lappend cover [list [lindex $hole 0] [lindex $hole 2]]
+      }
+    }
+    set free {}
+    set cursor $x0
+    foreach span [lsort -integer -index 0 $cover] {
+      if {[lindex $span 0] > $cursor} {
+        lappend free [list $cursor [lindex $span 0]]
+      }
+      set cursor [expr {max($cursor, [lindex $span 1])}]
+    }
+    if {$cursor < $x1} {
+      lappend free [list $cursor $x1]
+    }
+    set next [dict create]
+    foreach span $free {
+      dict set next $span [expr {[dict exists $open $span] ? [dict get $open $span] : $low}]
+    }
+    dict for {span start} $open {
+      if {![dict exists $next $span]} {
+        lappend pieces [list [lindex $span 0] $start [lindex $span 1] $low]
+      }
+    }
+    set open $next
+  }
+  dict for {span start} $open {
+    lappend pieces [list [lindex $span 0] $start [lindex $span 1] $y1]
+  }
+  return $pieces
+}
+
+# the blockage about the tie wiring and the cells where they stand now
+proc lay_blockage {} {
+  global block met1 group_rows tie_boxes pin_boxes margin rail blocked_area
+  set neighbours [row_neighbours]
+  set blocked_area 0
+  set blockages {}
+  dict for {key span} $group_rows {
+    lassign $key - y0 y1
+    lassign $span x0 x1
+    set y0 [expr {$y0 + $rail}]
+    set y1 [expr {$y1 - $rail}]
+    set holes {}
+    foreach box [concat $tie_boxes $pin_boxes] {
+      lassign $box a b c d
+      if {$a - $margin < $x1 && $c + $margin > $x0 && $b - $margin < $y1 && $d + $margin > $y0} {
+        lappend holes [list [expr {max($x0, $a - $margin)}] [expr {max($y0, $b - $margin)}] \
+          [expr {min($x1, $c + $margin)}] [expr {min($y1, $d + $margin)}]]
+      }
+    }
+    if {[dict exists $neighbours $key]} {
+      foreach neighbour [dict get $neighbours $key] {
+        lassign $neighbour a c signal
+        if {$signal} {
+          lappend holes [list [expr {max($x0, $a - $margin)}] $y0 [expr {min($x1, $c + $margin)}] $y1]
+        }
+      }
+    }
+    foreach piece [free_pieces $x0 $y0 $x1 $y1 $holes] {
+      lassign $piece a b c d
+      lappend blockages [odb::dbObstruction_create $block $met1 $a $b $c $d]
+      set blocked_area [expr {$blocked_area + double($c - $a) * ($d - $b)}]
+    }
+  }
+  return $blockages
+}
+
+# The free sites between the spare cells of a row are closed to the cells that repair and the antenna
+# cure add while the blockage stands, as the keep-outs at the row ends are.
+set gaps {}
+set neighbours [row_neighbours]
+foreach inst [$block getInsts] {
+  if {[regexp "^${SPARE_PREFIX}(g\\d+)_" [$inst getName] - group]} {
+    set box [$inst getBBox]
+    dict lappend neighbours [list $group [$box yMin] [$box yMax]] [list [$box xMin] [$box xMax] 1]
+  }
+}
+dict for {key span} $group_rows {
+  lassign $key - y0 y1
+  set cursor [lindex $span 0]
+  foreach taken [lsort -integer -index 0 [dict get $neighbours $key]] {
+    if {[lindex $taken 0] > $cursor} {
+      lappend gaps [odb::dbBlockage_create $block $cursor [expr {$y0 + 1}] [lindex $taken 0] [expr {$y1 - 1}]]
+    }
+    set cursor [expr {max($cursor, [lindex $taken 1])}]
+  }
+}
+
+set blockages [lay_blockage]
+puts [format "spare blockage: %d tie nets held, %d met1 rectangles over %d rows of spare groups, %.0f um2, %d gaps closed" \
+  [dict size $held] [llength $blockages] [dict size $group_rows] [expr {$blocked_area / $dbu / $dbu}] [llength $gaps]]
 
 # global route
 # an overflow stops the stage here
@@ -24,8 +287,8 @@ write_reports $results/reports/global_route
 
 # room beside the spares
 # A metal fix needs free tracks where its spares stand. The highest usage of any layer in the gcells
-# under each spare group is reported, against the capacity that the layer adjustment leaves.
-set block [ord::get_db_block]
+# under each spare group is reported, against the capacity that the layer adjustment and the spare
+# blockage leave.
 set spare_boxes [dict create]
 foreach inst [$block getInsts] {
   if {[regexp "^${SPARE_PREFIX}(g\\d+)_" [$inst getName] - group]} {
@@ -43,7 +306,6 @@ if {![dict size $spare_boxes]} {
   puts stderr "spare room: no spare group in the layout"
   exit 1
 }
-set tech [ord::get_db_tech]
 set levels [list [[$tech findLayer $MIN_ROUTING_LAYER] getRoutingLevel] [[$tech findLayer $MAX_ROUTING_LAYER] getRoutingLevel]]
 
 proc gcell_span {edges low high} {
@@ -114,7 +376,16 @@ repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
 detailed_placement
 global_route -end_incremental
+
+# The placement check reads the held ties as special wiring that shuts the spare pins off, so it runs
+# with the ties spliced back and the blockage lifted for a moment.
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+splice_ties
 check_placement -verbose
+set tie_boxes [hold_ties]
+set blockages [lay_blockage]
 estimate_parasitics -global_routing
 write_reports $results/reports/repaired
 
@@ -126,6 +397,24 @@ puts "antenna violations: $antennas"
 # antennas by sign-off's rules
 set antenna_prefix ""
 source [file join [file dirname [info script]] common_antenna.tcl]
+
+# blockage lifted, ties spliced back
+# The ties take back their own wiring as ordinary routed nets, and the whole layout is checked again
+# without the blockage.
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
+}
+foreach gap $gaps {
+  odb::dbBlockage_destroy $gap
+}
+splice_ties
+detailed_route -check_only -output_drc $results/reports/drc.rpt
+set violations [llength [lsearch -all [split [read [set file [open $results/reports/drc.rpt]]][close $file] \n] "violation type:*"]]
+set faults [check_wiring]
+puts "spare blockage lifted: [dict size $tie_nets] tie nets spliced back, $violations router violations, $faults wiring faults"
+if {$violations || $faults} {
+  error "spare blockage lifted: $violations router violations and $faults wiring faults"
+}
 check_placement -verbose
 
 write_db $results/$::env(DESIGN).odb
