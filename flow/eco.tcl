@@ -201,6 +201,10 @@ proc eco_round {pass} {
 
   set ::antenna_prefix eco${pass}_
   uplevel #0 [list source [file join $::flow_dir common_antenna.tcl]]
+
+  # The incremental routes can close a ring of wire on a net that they move aside (a reset buffer net of
+  # the queues after the spare blockage came in), which the final check counts as a wiring fault.
+  finish_route
   extract $results
 }
 
