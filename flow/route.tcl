@@ -19,9 +19,9 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # spare tie nets alone
-# A metal fix must reach the li1 pins of its spare cells through met1, so the base keeps met1 over the
-# spare cells free under a blockage that is lifted before the stage ends. The tie nets reach those
-# pins first: they are routed alone, low and short, while every other net is set aside as special.
+# A metal fix must reach the li1 pins of its spare cells through met1, so the base keeps met1 and met2
+# over the spare cells free under a blockage that is lifted before the stage ends. The tie nets reach
+# those pins first: they are routed alone, low and short, while every other net is set aside as special.
 setting SPARE_TIE_TOP_LAYER met2
 set tie_nets [dict create]
 foreach inst [$block getInsts] {
@@ -60,7 +60,7 @@ set met1 [$tech findLayer met1]
 set held [dict create]
 
 proc hold_ties {} {
-  global tie_nets held tech met1
+  global tie_nets held tech
   set shape [odb::dbShape]
   set shapes [odb::dbWireShapeItr]
   set boxes {}
@@ -83,9 +83,7 @@ proc hold_ties {} {
           incr x1 [$tech getManufacturingGrid]
         }
         odb::dbSBox_create $special [$shape getTechLayer] $x0 $y0 $x1 $y1 NONE
-        if {[$shape getTechLayer] eq $met1} {
-          lappend boxes [list $x0 $y0 $x1 $y1]
-        }
+        lappend boxes [list $x0 $y0 $x1 $y1]
       }
     }
     $wire detach
@@ -110,11 +108,14 @@ proc splice_ties {} {
 
 set tie_boxes [hold_ties]
 
-# met1 blockage over the spare cells
+# met1 and met2 blockage over the spare cells
 # Each row of a group is blocked from its first spare cell to its last and between its supply rails,
 # less the tie wiring, the met1 pins of the spares (RESET_B of the flop) and any other cell with signal
 # pins, each with a margin of wide-metal spacing, so that the held ties raise no violation and other
 # pins keep their access. A blockage up to the row edge shut in the input of a hold buffer above it.
+# With met1 alone kept free, a trial fix of every cell kind at the fullest group (g028) was left with
+# 23 shorts and spacing faults against the base's met2 over the group, so met2 is kept free as well.
+setting SPARE_BLOCKAGE_LAYERS {met1 met2}
 setting SPARE_BLOCKAGE_MARGIN 0.3
 set dbu [$block getDbUnitsPerMicron]
 set margin [expr {round($SPARE_BLOCKAGE_MARGIN * $dbu)}]
@@ -220,7 +221,7 @@ proc free_pieces {x0 y0 x1 y1 holes} {
 
 # the blockage about the tie wiring and the cells where they stand now
 proc lay_blockage {} {
-  global block met1 group_rows tie_boxes pin_boxes margin rail blocked_area
+  global block tech group_rows tie_boxes pin_boxes margin rail blocked_area SPARE_BLOCKAGE_LAYERS
   set neighbours [row_neighbours]
   set blocked_area 0
   set blockages {}
@@ -247,7 +248,9 @@ proc lay_blockage {} {
     }
     foreach piece [free_pieces $x0 $y0 $x1 $y1 $holes] {
       lassign $piece a b c d
-      lappend blockages [odb::dbObstruction_create $block $met1 $a $b $c $d]
+      foreach layer $SPARE_BLOCKAGE_LAYERS {
+        lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] $a $b $c $d]
+      }
       set blocked_area [expr {$blocked_area + double($c - $a) * ($d - $b)}]
     }
   }
@@ -276,8 +279,8 @@ dict for {key span} $group_rows {
 }
 
 set blockages [lay_blockage]
-puts [format "spare blockage: %d tie nets held, %d met1 rectangles over %d rows of spare groups, %.0f um2, %d gaps closed" \
-  [dict size $held] [llength $blockages] [dict size $group_rows] [expr {$blocked_area / $dbu / $dbu}] [llength $gaps]]
+puts [format "spare blockage: %d tie nets held, %d rectangles on %s over %d rows of spare groups, %.0f um2 a layer, %d gaps closed" \
+  [dict size $held] [llength $blockages] [join $SPARE_BLOCKAGE_LAYERS " and "] [dict size $group_rows] [expr {$blocked_area / $dbu / $dbu}] [llength $gaps]]
 
 # global route
 # an overflow stops the stage here
@@ -287,8 +290,8 @@ write_reports $results/reports/global_route
 
 # room beside the spares
 # A metal fix needs free tracks where its spares stand. The highest usage of any layer in the gcells
-# under each spare group is reported, against the capacity that the layer adjustment and the spare
-# blockage leave.
+# under each spare group is reported, against the capacity that the layer adjustment leaves. The
+# blocked layers are left out, since the blockage takes their capacity there until it is lifted.
 set spare_boxes [dict create]
 foreach inst [$block getInsts] {
   if {[regexp "^${SPARE_PREFIX}(g\\d+)_" [$inst getName] - group]} {
@@ -340,6 +343,9 @@ dict for {group span} $spare_gcells {
   set worst {0 "" ""}
   for {set level [lindex $levels 0]} {$level <= [lindex $levels 1]} {incr level} {
     set layer [$tech findRoutingLayer $level]
+    if {[$layer getName] in $SPARE_BLOCKAGE_LAYERS} {
+      continue
+    }
     for {set column $column_first} {$column <= $column_last} {incr column} {
       for {set row $row_first} {$row <= $row_last} {incr row} {
         set capacity [$grid getCapacity $layer $column $row]
