@@ -128,7 +128,7 @@ REV_SYNTH_DIR = $(REV_DIR)/synth
 REV_NETLIST = $(REV_SYNTH_DIR)/$(DESIGN).v
 BASE_SHA256 = eco/$(REV)/base.sha256
 
-.PHONY: rev-src base-check rev-map rev-edit rev-route rev-final masks trial rev-clock-estimate
+.PHONY: rev-src base-check rev-map rev-edit rev-route rev-final masks trial trial-group spare-access rev-clock-estimate
 
 $(REV_SRC)/inputs.sha256: $(REV_BASE_FILES) $(REV_PATCHES) scripts/rev_design.py FORCE
 	$(call write_stamp,$(REV_BASE_FILES) $(REV_PATCHES) scripts/rev_design.py,$(REV_SRC))
@@ -228,9 +228,25 @@ rev-edit: $(REV_EDIT_DIR)/$(DESIGN).def
 rev-route: $(REV_DIR)/route/$(DESIGN).def
 rev-final: $(REV_FINAL_DIR)/$(DESIGN).def
 
-# trial of a metal fix at the spare group in the fullest gcell of the base (measured, not released):
-# an inverter pair into the next-state net of the nearest queue register and a spare flop on the
-# nearest ungated leaf of the core tree
+# trials of a metal fix at spare groups, measured and never released
+# make trial picks its groups from the base by the global route usage under each group and the metal
+# over its pins, far apart so that they lie in different queue areas (TRIAL_GROUPS names others). Each
+# trial wires one spare cell of every kind in its group to nearby base nets, chained into a spare flop,
+# routes the fix with every other net held, and must end with no router violation and pass the frozen
+# check against the base; the masks that it changes are listed.
+TRIAL_PICK = 3
+SPARE_ACCESS = $(BUILD)/final/spare_access.rpt
+TRIAL_PICKED = $(BUILD)/final/trial_groups.txt
+TRIAL_CONFIG = signoff/$(DESIGN)_trial.toml
+
+$(SPARE_ACCESS): $(BUILD)/final/$(DESIGN).def $(BUILD)/route/reports/spare_room.rpt scripts/spare_access.py scripts/eco_hold.py
+	$(PYTHON) scripts/spare_access.py $< --cell-lef $(CELL_LEF) --tech-lef $(TECH_LEF) --room $(BUILD)/route/reports/spare_room.rpt \
+	  --report $@ --pick $(TRIAL_PICK) --picked $(TRIAL_PICKED)
+
+$(TRIAL_PICKED): $(SPARE_ACCESS) ;
+
+spare-access: $(SPARE_ACCESS)
+
 TRIAL_GROUP ?= g028
 TRIAL_DIR = $(BUILD)/trial_$(TRIAL_GROUP)
 $(TRIAL_DIR)/plan.tcl: $(BUILD)/final/$(DESIGN).def scripts/eco_trial.py
@@ -240,14 +256,22 @@ $(TRIAL_DIR)/plan.tcl: $(BUILD)/final/$(DESIGN).def scripts/eco_trial.py
 
 $(eval $(call eco_layout,$(TRIAL_DIR),$(TRIAL_DIR)/plan.tcl,ECO_KEEP_VIOLATIONS=1))
 
-trial: $(TRIAL_DIR)/final/$(DESIGN).def
+trial-group: $(TRIAL_DIR)/final/$(DESIGN).def
 	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd def=$< -rd tech=$(LAYOUT_TECH) \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF_COPIES)" -rd gds="$(LAYOUT_GDS)" -rd out=$(TRIAL_DIR)/final/$(DESIGN).gds \
 	  > $(TRIAL_DIR)/final/gds.log 2>&1 || { tail -n 20 $(TRIAL_DIR)/final/gds.log; exit 1; }
 	$(PICTURE_PYTHON) scripts/mask_diff.py $(BUILD)/final/$(DESIGN).def $< --base-gds $(BASE_GDS) \
 	  --patched-gds $(TRIAL_DIR)/final/$(DESIGN).gds --tech-lef $(TECH_LEF) --frozen met5,via4 \
 	  --nets $(TRIAL_DIR)/edit/touched_nets.txt --report $(TRIAL_DIR)/masks.rpt
-	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only frozen -D layout=trial_$(TRIAL_GROUP) --out $(SIGNOFF_DIR)/$(DESIGN).trial
+	$(SIGNOFF_RUN) $(TRIAL_CONFIG) --only frozen -D layout=trial_$(TRIAL_GROUP) --out $(SIGNOFF_DIR)/$(DESIGN).trial_$(TRIAL_GROUP)
+	@cat $(TRIAL_DIR)/route/reports/route.txt $(TRIAL_DIR)/final/reports/checks.txt
+	@grep -qx 'router violations: 0' $(TRIAL_DIR)/final/reports/checks.txt && grep -qx 'wiring faults: 0' $(TRIAL_DIR)/final/reports/checks.txt \
+	  || { echo "trial $(TRIAL_GROUP): the fix is left with violations or open nets"; exit 1; }
+
+trial: $(TRIAL_PICKED)
+	@failed=""; for group in $(or $(TRIAL_GROUPS),$$(cat $(TRIAL_PICKED))); do \
+	  $(MAKE) --no-print-directory trial-group TRIAL_GROUP=$$group || failed="$$failed $$group"; \
+	done; test -z "$$failed" || { echo "trial: failed at$$failed"; exit 1; }
 
 # the released layout and its sources, for the hand-off, the reports, the checks and the simulations below
 LAYOUT = $(REV_FINAL_DIR)
@@ -292,6 +316,8 @@ $(MASK_REPORT): $(BUILD)/final/$(DESIGN).def $(LAYOUT)/$(DESIGN).def $(BASE_GDS)
 	tail -n 4 $@
 
 masks: $(MASK_REPORT)
+
+trial-group: $(BASE_GDS)
 
 # the base's estimate of the clock of each spare flop that the revision uses, from its nearest leaf,
 # for comparison with the arrival that the spare clock report of the patched layout measures
