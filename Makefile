@@ -247,7 +247,8 @@ $(TRIAL_PICKED): $(SPARE_ACCESS) ;
 
 spare-access: $(SPARE_ACCESS)
 
-TRIAL_GROUP ?= g028
+# one trial alone: make trial-group TRIAL_GROUP=gNNN, the first group picked by default
+TRIAL_GROUP ?= $(firstword $(file < $(TRIAL_PICKED)))
 TRIAL_DIR = $(BUILD)/trial_$(TRIAL_GROUP)
 $(TRIAL_DIR)/plan.tcl: $(BUILD)/final/$(DESIGN).def scripts/eco_trial.py
 	@mkdir -p $(@D)
@@ -257,6 +258,7 @@ $(TRIAL_DIR)/plan.tcl: $(BUILD)/final/$(DESIGN).def scripts/eco_trial.py
 $(eval $(call eco_layout,$(TRIAL_DIR),$(TRIAL_DIR)/plan.tcl,ECO_KEEP_VIOLATIONS=1))
 
 trial-group: $(TRIAL_DIR)/final/$(DESIGN).def
+	@test -n "$(TRIAL_GROUP)" || { echo "trial-group: no TRIAL_GROUP and no group picked yet (make spare-access)"; exit 1; }
 	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd def=$< -rd tech=$(LAYOUT_TECH) \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF_COPIES)" -rd gds="$(LAYOUT_GDS)" -rd out=$(TRIAL_DIR)/final/$(DESIGN).gds \
 	  > $(TRIAL_DIR)/final/gds.log 2>&1 || { tail -n 20 $(TRIAL_DIR)/final/gds.log; exit 1; }
