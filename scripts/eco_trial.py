@@ -1,13 +1,6 @@
 #!/usr/bin/env python3
-"""Plan of a trial metal fix at one spare group, for measuring how a fix reaches its pins.
-
-One cell of every kind in the group is wired into a chain: each cell's output
-drives one input of the next, and the chain ends at the D pin of a spare flop
-on the nearest ungated leaf of the core tree and the domain's reset. Every
-other input takes one of a few nearby nets of the base in turn. No base register
-changes its input, so the function stays as it was; the trial is routed and
-judged but never released.
-"""
+# The trial changes no base register's input, so the function stays as it was, and it is routed and
+# judged but never released.
 
 import argparse
 import itertools

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Metal over the pins of each spare group in a routed DEF.
-
-For every group the li1 signal pins of its cells are compared with the met1
-and met2 shapes of the regular nets: the share of the pin area under wiring
-of other nets, and the pins that such wiring touches, with the group's own
-tie net counted apart. With the global route usage of the route stage, the
-report ranks the groups for trial fixes.
-"""
+# A group's own tie net is counted apart from other nets, since a fix cuts its stubs anyway.
 
 import argparse
 import math
