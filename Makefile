@@ -281,7 +281,7 @@ $(TRIAL_DIR)/plan.tcl: $(BUILD)/final/$(DESIGN).def scripts/eco_trial.py
 
 $(eval $(call eco_layout,$(TRIAL_DIR),$(TRIAL_DIR)/plan.tcl,ECO_KEEP_VIOLATIONS=1))
 
-trial-group: $(TRIAL_DIR)/final/$(DESIGN).def $(BASE_GDS)
+trial-group: $(TRIAL_DIR)/final/$(DESIGN).def
 	@test -n "$(TRIAL_GROUP)" || { echo "trial-group: no TRIAL_GROUP and no group picked yet (make spare-access)"; exit 1; }
 	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd def=$< -rd tech=$(LAYOUT_TECH) \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF_COPIES)" -rd gds="$(LAYOUT_GDS)" -rd out=$(TRIAL_DIR)/final/$(DESIGN).gds \
@@ -322,6 +322,7 @@ $(GDS): $(LAYOUT)/$(DESIGN).def flow/gds.py
 
 # the base's GDS, for the comparison of masks
 BASE_GDS = $(BUILD)/final/$(DESIGN).gds
+trial-group: $(BASE_GDS)
 ifneq ($(REV),)
 $(BASE_GDS): $(BUILD)/final/$(DESIGN).def flow/gds.py
 	$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd def=$< -rd tech=$(LAYOUT_TECH) \
