@@ -603,3 +603,89 @@ The reviewer also confirmed that no access reaches the statistics side with
 the ``STATUS`` address and a write or clear command, that the counter sweep
 cannot set the flag, and that the flag only reaches ``host_rdata[1]``'s
 functional input, which scan shift does not select.
+
+Review of the release 2.0 plan
+------------------------------
+
+Release 2.0 changes every layer. Its plan (the saturation flag in the
+sources, clock gate copies at the leaves with early taps for the registers
+that launch their enables, the roots and trunk, the copies' area and power
+by region, and the met1 blockage over the spare cells with the tie wiring
+under it) was reviewed before layout by one reviewer with the requirements
+and that plan alone. The plan's own review points came first and are in the
+plan: a routing offset of its own for each gate class and each tree (the
+histogram class gained 0.15 ns from estimate to route on release 1.2, the
+queue and SRAM classes 0.04 ns), no clocking of launch registers at a root
+gate's point (about 1.1 ns ahead of the gate's registers, against the skew
+within each clock), tie wiring that reaches the spare inputs under the
+blockage, trials that wire every input of a cell of each kind, and a check
+that fails above 130 ps of clock-pin slew at tt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - V1
+     - A copy's registers arrive about 0.46 ns after its clock pin. With the
+       launch taps allowed 0.12 ns after those registers, a queue path reads
+       0.58 ns on the estimate and 0.62 ns routed (offset 0.04 ns), and a
+       histogram path 0.73 ns routed (offset 0.15 ns).
+     - serious
+     - Each class has its own estimate bound, the limit less its routing
+       offset and 0.02 ns (queue and SRAM 0.54 ns, histogram 0.43 ns), and
+       the launch taps are aimed by class. The statistics spread is read in
+       the same run.
+     - the tree stage log; ``make clock-report`` on the routed layout
+       (gate-enable skew by class, skew within each clock)
+   * - V2
+     - The south east end already stood at 78.1% at placement with release
+       2.0's netlist, before any copy, and about 12,500 um2 of copies would
+       take the bands and ends one to three points higher.
+     - serious
+     - A density cap over the east ends at placement (*Benguela-SGA
+       floorplan*, Placement) brought them to 75.1 and 75.3%. The copies
+       replace the leaf cells of their taps and the gates on the root, and
+       the run record gives the area of each region at the tree stage beside
+       release 1.3's.
+     - ``make check`` (floorplan utilization per region); run record r16
+   * - V3
+     - 130 ps at tt is read as the tree's limit, while the requirements ask
+       that a clock-path slew limit of the SDC be met at ss. A copy into 10
+       registers gives about 181 ps at ss.
+     - minor
+     - The SDC sets no clock-path limit. 130 ps at tt is the project's own
+       bar under sign-off's 150 ps, and copies drive at most 8 registers
+       within 50 um. Every clock report prints its corner's worst clock-pin
+       slew, and the typical one fails above 130 ps.
+     - ``make clock-report``; sign-off ``clocks``
+   * - V4
+     - The plan lets the skew target come before the 95.0 mW power limit,
+       which would relax a kept target.
+     - serious
+     - The copies' clock power is estimated before layout. A power figure
+       over 95.0 mW would stand in ``signoff/pending`` with its figure and
+       cause, as a miss, and no limit changes.
+     - sign-off ``power``; run record r16
+   * - V5
+     - An insertion accepted up to 3.98 ns leaves a later fix's flop no
+       room (release 1.4's flag added 0.04 ns), and a root change moves
+       every crossing between the trees.
+     - serious
+     - The roots are redesigned for all three trees together, the run record
+       states the room that the latest leaf leaves, and the crossing skew
+       per clock pair is part of the acceptance.
+     - ``make clock-report`` (insertion, crossings by pair); run record r16
+   * - V6
+     - ``hresetn`` asserted after the statistics unit has taken a ``STATUS``
+       read clears the flag with its value lost to the host.
+     - minor
+     - Kept as in release 1.4. The interface row for ``hresetn`` during an
+       access says so, and software written for release 1.4 then sees the
+       same flag in release 2.0.
+     - the bench's sweep of ``hresetn`` over a ``STATUS`` read
+       (``+test=directed``)
