@@ -185,9 +185,11 @@ dict for {tree mux} $roots {
 
 # trunks
 # The trunks repeat with inverters, because an inverter stage takes about half the time of a buffer at
-# the slow corner.
+# the slow corner. Segments of 1,400 um drop a stage from the far taps, which the wire costs less than:
+# on release 2.0's placement segments of 1,000 um left the bank tree at 4.047 ns routed, over the
+# insertion limit, and 1,400 um took the latest tap 0.12 ns earlier on the estimate.
 setting CTS_TRUNK_FANOUT 6
-setting CTS_TRUNK_SEGMENT 1000
+setting CTS_TRUNK_SEGMENT 1400
 setting CTS_ROOT_INVERTER sky130_fd_sc_hd__clkinv_16
 setting CTS_TRUNK_INVERTER sky130_fd_sc_hd__clkinv_16
 setting CTS_TAP_BUFFER sky130_fd_sc_hd__clkbuf_16
@@ -554,27 +556,38 @@ foreach pin [dict keys $arrivals] {
 }
 puts "clock taps fed from a delay cell: $fed"
 
-detailed_placement
-set arrivals [tap_arrivals]
-dict for {pin time} $arrivals {
-  set gap [expr {$target - $time}]
-  if {$gap < $CTS_BALANCE_TOLERANCE} {
-    continue
-  }
-  set pad [add_pad $pin [lindex $CTS_PAD_CELLS 0]]
-  estimate_parasitics -placement
-  set best [list $gap ""]
-  foreach master $CTS_PAD_CELLS {
-    replace_cell $pad $master
-    set miss [expr {abs($target - [arrival [dict get $tap_sinks $pin]])}]
-    if {$miss < [lindex $best 0]} {
-      set best [list $miss $master]
+# A tap that the whole pads leave short by less than their guessed delay gets single pads, one a
+# round. One round left taps of release 2.0's placement up to 0.47 ns early, and the bank tree spread
+# 0.653 ns routed.
+setting CTS_FINE_ROUNDS 3
+for {set round 0} {$round < $CTS_FINE_ROUNDS} {incr round} {
+  detailed_placement
+  set arrivals [tap_arrivals]
+  set padded 0
+  dict for {pin time} $arrivals {
+    set gap [expr {$target - $time}]
+    if {$gap < $CTS_BALANCE_TOLERANCE} {
+      continue
+    }
+    set pad [add_pad $pin [lindex $CTS_PAD_CELLS 0]]
+    estimate_parasitics -placement
+    set best [list $gap ""]
+    foreach master $CTS_PAD_CELLS {
+      replace_cell $pad $master
+      set miss [expr {abs($target - [arrival [dict get $tap_sinks $pin]])}]
+      if {$miss < [lindex $best 0]} {
+        set best [list $miss $master]
+      }
+    }
+    if {[lindex $best 1] eq ""} {
+      remove_pad $pad
+    } else {
+      replace_cell $pad [lindex $best 1]
+      incr padded
     }
   }
-  if {[lindex $best 1] eq ""} {
-    remove_pad $pad
-  } else {
-    replace_cell $pad [lindex $best 1]
+  if {!$padded} {
+    break
   }
 }
 detailed_placement
