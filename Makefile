@@ -556,7 +556,7 @@ handoff-doc: $(VIEW_DIR)/$(DESIGN).lef $(HANDOFF_CLOCK_REPORTS) $(HANDOFF_SDCS) 
 	  --out doc/handoff/clocks.rst --source "the clock reports and standalone SDC of commit $(HANDOFF_COMMIT)"
 	cp $(VIEW_CHECK_DIR)/view_check.rst doc/handoff/view_check.rst
 	$(if $(REV),$(PYTHON) scripts/revision_record.py --plan $(REV_MAP_DIR)/plan.json --edit $(REV_EDIT_DIR)/reports/edit.rpt \
-	  --masks $(MASK_REPORT) --source "the plan, edit and mask reports of commit $(HANDOFF_COMMIT)" --out doc/handoff/$(REV).rst)
+	  --masks $(MASK_REPORT) --source "the plan and the edit and mask reports of commit $(HANDOFF_COMMIT)" --out doc/handoff/$(REV).rst)
 
 # targets
 .PHONY: synth eqcheck early bench check flow-check model ci signoff clean gds views clock-report handoff picture stage-pictures
