@@ -27,18 +27,18 @@ Trees
      - ``clk_core``
      - 4,125 flops, 3,572 of them behind the four queue gates and their copies
    * - bank
-     - divider flop ``bank_q`` (``dfrtp_1``), ``u_bank_mux.u_mux2``;
-       ``u_bank_delay`` (``clkdlybuf4s50_1``) in shift
+     - root buffer ``croot_flops`` (``clkbuf_8``), divider flop ``bank_q``
+       (``dfrtp_1``), ``u_bank_mux.u_mux2``; ``u_bank_delay``
+       (``clkdlybuf4s50_1``) behind the same buffer in shift
      - ``clk_bank``, generated on the mux output
      - ``clk_core``
      - 2,895 flops, 24 clock pins of the bank SRAMs, each behind its port gate
    * - stat
-     - root buffer ``croot_flops`` (``clkbuf_8``), divider flop ``stat_q``
-       (``dfrtp_1``), ``u_stat_mux.u_mux2``; ``u_stat_delay``
-       (``clkdlybuf4s50_1``) behind the same buffer in shift
+     - divider flop ``stat_q`` (``dfrtp_1``), ``u_stat_mux.u_mux2``;
+       ``u_stat_delay`` (``clkdlybuf4s50_1``) in shift
      - ``clk_stat``, generated on the mux output
      - ``clk_core``
-     - 208 flops, 4 clock pins of the statistics SRAMs behind their port
+     - 209 flops, 4 clock pins of the statistics SRAMs behind their port
        gates, 2 histogram clock gates
        with 1,024 flops each
    * - hclk
@@ -61,10 +61,12 @@ so that the buffer adds nothing to the latest tap. ``CTS_BUFFERED_TREE`` can
 name the tree instead. On the layout of release 1.2 the latest bank tap ended
 at 4.029 ns and the latest statistics tap at 3.729 ns, so the buffer stands in
 front of the statistics divider flop, where it takes about 0.26 ns at the slow
-corner. The bank divider flop is the register on the pin. In outline trial D,
-built by the same rule, the buffered statistics tree ended latest after
-routing (4.067 ns). On the layout of release 1.2 it ends at 3.933 ns, with the bank tree at
-3.903 ns.
+corner. In outline trial D, built by the same rule, the buffered statistics
+tree ended latest after routing (4.067 ns). On the layout of release 2.0 the
+latest bank tap ended at 3.658 ns and the latest statistics tap at 3.729 ns,
+so the buffer stands in front of the bank divider flop, and the statistics
+divider flop is the register on the pin. The bank tree then ends latest, at
+3.981 ns routed.
 
 Root delays
 ~~~~~~~~~~~
@@ -73,10 +75,10 @@ The root cells set where each tree starts. The times below are from the pin
 to the mux output on the rising edge, midway between early and late arrival,
 with extracted parasitics. Each includes 0.095 ns at ss and 0.038 ns at ff
 between the pin and the root cells, mostly the driving cell that the SDC sets
-on the pin. The statistics tree also includes the root buffer, 0.258 ns at ss
-and 0.091 ns at ff.
+on the pin. The tree behind the root buffer also includes it, 0.258 ns at ss
+and 0.091 ns at ff on the layout of release 1.2.
 
-.. list-table:: Root delays on the layout of release 1.2 (ns)
+.. list-table:: Root delays on the layout of release 2.0 (ns)
    :header-rows: 1
 
    * - Tree
@@ -85,20 +87,24 @@ and 0.091 ns at ff.
      - func, ff
      - shift, ff
    * - core (delay cell and mux)
-     - 1.092
-     - 1.092
-     - 0.377
-     - 0.377
-   * - bank (divider flop or delay cell, and mux)
-     - 1.349
-     - 1.362
-     - 0.442
-     - 0.506
-   * - stat (root buffer, divider flop or delay cell, and mux)
-     - 1.655
-     - 1.612
-     - 0.551
-     - 0.596
+     - 1.080
+     - 1.080
+     - 0.373
+     - 0.373
+   * - bank (root buffer, divider flop or delay cell, and mux)
+     - 1.627
+     - 1.622
+     - 0.540
+     - 0.599
+   * - stat (divider flop or delay cell, and mux)
+     - 1.423
+     - 1.383
+     - 0.467
+     - 0.513
+
+Release 1.2 had the root buffer on the statistics tree, whose root then took
+1.655 ns at ss, with the bank root at 1.349 ns and the core root at
+1.092 ns.
 
 At the slow corner the divider flop's clock-to-output is 0.78 ns on the bank
 tree and 0.79 ns on the statistics tree. In shift the divided trees start at
@@ -117,13 +123,14 @@ The divider flops keep their synthesized size. Swapped in on this layout, a
 ``dfrtp_2`` has about the same clock-to-output (0.77 and 0.79 ns on a layout with the same root cells), and a
 ``dfrtp_4`` a longer one (0.86 and 0.87 ns). The ``dfrtp_2`` gives the mux a
 sharper edge, which moves the bank and statistics roots 0.02 and 0.05 ns
-earlier.
+earlier. On release 2.0's placement a ``dfrtp_4`` took the latest bank and
+statistics taps 0.05 and 0.04 ns later (run record r16).
 
 The core delay cell keeps ``clkdlybuf4s25_1``, so at the slow corner the core
-tree starts 0.26 ns before the bank tree and 0.56 ns before the statistics
-tree, and its taps take that difference as padding. The balance described
-below is struck in func at the slow corner, and shift starts every tree within
-0.05 ns of func there.
+tree starts 0.55 ns before the bank tree and 0.34 ns before the statistics
+tree on the layout of release 2.0, and its taps take that difference as
+padding. The balance described below is struck in func at the slow corner,
+and shift starts every tree within 0.05 ns of func there.
 
 Construction
 ------------
@@ -157,9 +164,12 @@ split in four, twice in two along the longer side, with a ``clkinv_16`` at
 the middle of each group, until a node reaches six taps or fewer. The large
 clock gates hang on the root inverter, so that their local trees start early.
 Every trunk
-wire is repeated by a ``clkinv_16`` each 1,000 um, nearer where a driver has
+wire is repeated by a ``clkinv_16`` each 1,400 um, nearer where a driver has
 several branches. An inverter stage takes about 0.25 ns at the slow corner
-against about 0.45 ns for a buffer over the same wire.
+against about 0.45 ns for a buffer over the same wire. Release 1.3 repeated
+each 1,000 um. On release 2.0's placement that left the bank tree at
+4.047 ns routed, and the longer segment, which drops a stage from the far
+taps, took the latest tap 0.12 ns earlier on the placement estimate.
 
 Each tap is driven by a ``clkinv_16`` or a ``clkbuf_16``, whichever gives its
 local tree a true clock. Where a tap would need the buffer, one repeater is
@@ -273,6 +283,17 @@ later than with the gates at the root, which leaves the 4.0 ns insertion
 limit no margin. The 559 copies also took about 11,000 um2 in the bands that
 global routing already overflows. The trees keep the gates at the root.
 
+Release 2.0 tried the copies again with local trees of their own for the
+gated taps, whose leaves of at most 8 registers within 40 um each gave way to
+one copy, with early taps and copies of their own for the registers that
+launch a gate's enable, ``free_count`` behind its own queue gate among them
+(run record r16, ``runs/r16_gate_copies.patch``). The best routed candidate
+held every gate class within 0.6 ns (the worst -0.457 ns at ss), with the
+spread of each tree, the crossings and the clock-pin slew within their
+limits. It took 1,080 copies, which ended the trees at 4.017, 4.077 and
+4.244 ns, over the 4.0 ns insertion limit, and raised the clock power by
+about 10 mW, over the 95.0 mW limit. The trees keep the gates at the root.
+
 Balance
 -------
 
@@ -286,7 +307,10 @@ Each tap is measured by the mean arrival at its registers and macros, and the
 early taps get delay in front of the tap cell: first ``clkdlybuf4s50_1``
 cells, then ``clkbuf_4`` cells, each tap's pad delay learnt from its previous
 round, and last a single ``clkbuf_4``, ``clkbuf_8`` or ``clkbuf_16``, whichever
-comes nearest. A tap that a delay cell would still feed directly gets a
+comes nearest, in up to three rounds until no tap is short of the target by
+more than 0.04 ns. With one such round, taps of release 2.0's placement stayed
+up to 0.47 ns early and the bank tree spread 0.653 ns routed. A tap that a
+delay cell would still feed directly gets a
 ``clkbuf_8`` between them before that last pad, because the delay cell's weak
 output gave one tap cell a 0.40 ns input edge at typical and its registers
 156 ps. No tap of release 1.2 needed it. Delay at the taps leaves the skew
@@ -296,7 +320,8 @@ trees makes the divided trees land on the root's edges. Padded taps aim
 placement estimate misses, added up to 0.3 ns after routing on a run without
 that allowance. On the layout of release 1.2 the tap arrivals end at 4.029 ns
 before balancing and span 3.615 to 3.985 ns after it, on the placement
-estimate.
+estimate, and on that of release 2.0 they end at 3.879 ns and span 3.577 to
+3.880 ns.
 
 The tree cells are kept out of timing repair. Port budgets count from the
 register nearest the mean arrival of their clock, which the SDC finds once
@@ -305,7 +330,7 @@ register nearest the mean arrival of their clock, which the SDC finds once
 Results
 -------
 
-Layout of release 1.3, parasitics extracted with the kit's maximum and
+Layout of release 2.0, parasitics extracted with the kit's maximum and
 minimum rules, figures of ``make clock-report``. Insertion counts from the
 ``clk_core`` pin, midway between early and late arrival, SRAM clock pins
 included. The skew within a tree is the same in both modes, since the modes
@@ -322,32 +347,32 @@ differ only at the root.
      - shift ff max
      - skew ff
    * - core
-     - 3.595 / 3.676 / 3.801
-     - 3.801
-     - 0.206
-     - 1.404
-     - 1.404
-     - 0.086
+     - 3.483 / 3.625 / 3.834
+     - 3.834
+     - 0.351
+     - 1.427
+     - 1.427
+     - 0.156
    * - bank
-     - 3.474 / 3.680 / 3.872
-     - 3.889
-     - 0.398
-     - 1.418
-     - 1.484
-     - 0.200
+     - 3.501 / 3.763 / 3.981
+     - 3.977
+     - 0.481
+     - 1.451
+     - 1.510
+     - 0.220
    * - stat
-     - 3.577 / 3.864 / 3.935
-     - 3.916
-     - 0.358
-     - 1.422
-     - 1.475
-     - 0.151
+     - 3.567 / 3.639 / 3.811
+     - 3.770
+     - 0.244
+     - 1.354
+     - 1.400
+     - 0.106
    * - hclk
-     - 1.055 / 1.059 / 1.064
-     - 1.064
-     - 0.009
-     - 0.416
-     - 0.416
+     - 0.896 / 0.906 / 0.913
+     - 0.913
+     - 0.017
+     - 0.349
+     - 0.349
      - 0.005
 
 Each crossing figure below is the capture register's insertion less the
@@ -366,46 +391,46 @@ paths of every endpoint.
      - shift ff
    * - core
      - bank
-     - 1,880
-     - -0.183
-     - 0.188
-     - -0.147
-     - 0.113
+     - 1,879
+     - -0.317
+     - -0.322
+     - -0.192
+     - -0.132
    * - core
      - stat
      - 32
-     - 0.185
-     - 0.166
-     - 0.028
-     - 0.081
+     - 0.037
+     - -0.017
+     - -0.037
+     - 0.015
    * - bank
      - core
-     - 1,881
-     - 0.274
-     - 0.257
-     - 0.113
-     - -0.127
+     - 1,983
+     - -0.363
+     - -0.358
+     - -0.119
+     - -0.179
    * - bank
      - stat
-     - 6,458
-     - 0.413
-     - 0.378
-     - 0.129
-     - -0.123
+     - 6,941
+     - -0.304
+     - -0.340
+     - -0.117
+     - -0.130
    * - stat
      - core
      - 2
-     - -0.139
-     - -0.120
-     - -0.017
-     - -0.071
+     - -0.095
+     - -0.054
+     - -0.012
+     - -0.059
    * - stat
      - bank
-     - 48
-     - -0.408
-     - -0.373
-     - -0.127
-     - 0.132
+     - 46
+     - 0.185
+     - 0.221
+     - 0.071
+     - 0.084
 
 The paths into the clock gate enables are measured the same way, with the
 gate's clock pin as the capture point. The gates on the root stand ahead of
@@ -424,54 +449,52 @@ their registers by the gate stage and the local tree under it.
    * - core
      - queue gates (core)
      - 44
-     - -1.153
-     - -1.153
-     - -0.458
-     - -0.458
+     - -1.411
+     - -1.406
+     - -0.548
+     - -0.544
    * - core
      - SRAM read gates (bank)
      - 12
-     - -0.525
-     - -0.508
-     - -0.253
-     - -0.188
+     - -0.603
+     - -0.608
+     - -0.276
+     - -0.217
    * - bank
      - SRAM gates (bank)
-     - 930
-     - -0.686
-     - -0.686
-     - -0.288
-     - -0.288
+     - 933
+     - -0.664
+     - -0.664
+     - -0.267
+     - -0.267
    * - bank
      - statistics SRAM read gates (stat)
      - 17
-     - -0.351
-     - -0.386
-     - -0.169
-     - -0.181
+     - -0.433
+     - -0.469
+     - -0.196
+     - -0.209
    * - stat
      - histogram gates (stat)
-     - 57
-     - -1.303
-     - -1.303
-     - -0.493
-     - -0.493
+     - 56
+     - -1.294
+     - -1.294
+     - -0.504
+     - -0.504
 
 The limits are the specification's: 4.0 ns of insertion and 0.6 ns of skew,
 within each clock and on every path among the three. Every tree meets the
-4.0 ns limit in both modes at both corners, the latest at 3.935 ns (the
-statistics tree in func at ss), against 3.933 ns in release 1.2 and
-3.873 ns in release 1.1: each gate adds its own stage to the taps it drives.
-The largest skew within a tree is 0.398 ns, on the bank tree at the slow
-corner, and the largest crossing skew is 0.413 ns, from bank to statistics in
-func at the slow corner. The paths into the enables of the queue, histogram
-and SRAM port gates exceed 0.6 ns at ss (see Clock gates), and are listed as
-open. The SRAM port gates read -0.576 ns on release 1.2, and the trees of
-release 1.3 were balanced to another latest tap. At ff every gate enable lies
-within 0.6 ns.
+4.0 ns limit in both modes at both corners, the latest at 3.981 ns (the bank
+tree in func at ss), against 3.958 ns in release 1.4 and 3.935 ns in release
+1.3. The largest skew within a tree is 0.481 ns, on the bank tree at the slow
+corner, and the largest crossing skew is 0.363 ns, from bank to core in func
+at the slow corner. The paths into the enables of the queue, histogram and
+SRAM port gates exceed 0.6 ns at ss (see Clock gates), and are listed as
+open. At ff every gate enable lies within 0.6 ns.
 
-The SDC sets no clock-path slew limit, so the clock report does not check
-clock slew. Sign-off allows 150 ps on register clock pins at the typical
-corner, and reads 126.8 ps at worst on this layout, within the 130 ps that
-the release keeps. A spare flop hung on a leaf (see *Benguela-SGA
+The SDC sets no clock-path slew limit. Every clock report prints its
+corner's worst clock-pin slew on the rising edge, and the typical corner's
+fails above the 130 ps that the release keeps. It reads 125.5 ps on this
+layout, and sign-off, which allows 150 ps at the typical corner, reads
+123.2 ps on its own parasitics. A spare flop hung on a leaf (see *Benguela-SGA
 integration notes*, Metal-only fixes) adds its pin and wire to that leaf.

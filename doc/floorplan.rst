@@ -456,7 +456,19 @@ the zone's rows from the other units. The density target was chosen by the
 global route overflow at the tree stage among the targets that pass the
 region check (run record r10).
 
-.. list-table:: Regions at placement, layout of release 1.3 with its spares (``make check``)
+Release 2.0's netlist took the south east end to 78.4% at placement. The two
+east ends, east of the gap between the middle row's second and third macros,
+get a light cap of the same kind (``EAST_END_DENSITY``, 0.97). A cap scales
+the placement density inside it. A cap of 0.94 took the ends to 75% and
+moved the rest into the bands, whose queue areas hold the overflow, and a cap
+over the south end alone moved its cells into the north end (79.0%).
+
+The scan enable tree is built by the electrical repair, which buffers for
+slew and load and once left a net with 85 loads. A maximum fan-out of 64 on
+the design holds the tree to the floorplan check's limit. Before the clock
+tree only the ideal clock nets exceed it, and repair leaves those alone.
+
+.. list-table:: Regions at placement, layout of release 2.0 with its spares (``make check``)
    :header-rows: 1
 
    * - Region
@@ -464,27 +476,27 @@ region check (run record r10).
      - Filled
    * - West zone
      - 95,284
-     - 60.8%
+     - 60.6%
    * - South band
      - 238,541
-     - 74.9%
+     - 75.6%
    * - South east end
      - 178,968
-     - 77.8%
+     - 77.4%
    * - North band
      - 222,639
-     - 76.1%
+     - 77.1%
    * - North east end
      - 166,795
-     - 76.5%
+     - 76.6%
    * - All rows, strips and south entry included
      - 944,410
-     - 72.8%
+     - 73.1%
 
 The check measures its regions between the macro edges.
 
 At placement, with ideal clocks at the slow corner, the worst setup slack is
-+1.301 ns and no endpoint fails.
++1.393 ns on the layout of release 2.0 and no endpoint fails.
 
 Logic in the bands
 ~~~~~~~~~~~~~~~~~~
@@ -658,8 +670,8 @@ a tie cell drives it. Instances are named ``spare_gNNN_CELL_N`` and
      - 12,770
 
 The 12,770 um2 are 1.9% of the cell area at placement. The south east end,
-which holds engine 1 between its macros, reaches 77.8% at placement with its
-ten groups, 391 um2 below the 78% limit of the floorplan check.
+which holds engine 1 between its macros, reaches 77.4% at placement with its
+ten groups on the layout of release 2.0.
 ``scripts/spare_table.py`` writes the table of every spare cell (group,
 instance, cell, position, orientation, region) for the hand-off folder and
 fails where a group is incomplete, where a spare input leaves its own tie net
@@ -668,46 +680,78 @@ placed DEF without the 21 cells of group ``g034`` it reported 441 cells of
 the bank 1 engine out of reach. On the final layout of release 1.3 the
 farthest of 68,966 logic cells lies 99.3 um from a complete group.
 
+The base's own wiring keeps clear of met1 and met2 over the spare cells, so
+that a fix can reach their li1 pins through ``mcon`` and met1. The route
+stage routes the tie nets alone on met1 and met2, every other net set aside,
+and holds their wiring as special wiring. A routing blockage on met1 and met2
+then covers each row of every group from its first spare cell to its last,
+between the rails, with openings of 0.3 um around the tie wiring, the spare
+cells' met1 pins and the pins of any other cell in the row
+(``SPARE_BLOCKAGE_LAYERS``, ``SPARE_BLOCKAGE_MARGIN``), and placement
+blockages close the free sites between spares while it stands. After
+detailed routing and the antenna rounds the blockage is lifted and the tie
+nets take their wiring back as ordinary routed nets. On release 2.0 the
+blockage covers 6,630 um2 a layer over 214 rows. The ECO stage runs after it
+is lifted and put met1 over spare pins in 16 of the 81 groups (at most 8.3%
+of a group's pin area, ``make spare-access``).
+
 The spares stand among the logic of the bands, which global routing
 overflows (see Routing and ECO). The route stage reports the highest usage of
 any layer in the gcells under each group (``route/reports/spare_room.rpt``).
 On release 1.3, 46 of the 81 groups stand in gcells that global routing fills
 to 100% or more, up to 125% on met3, all in the queue areas of both bands.
+On release 2.0 the report leaves out the blocked layers, and 48 groups stand
+in gcells at 100% or more on met3 or met4, up to 127.3%.
 A group must stay within 100 um of the logic it serves, so it cannot leave
 those areas. A region adjustment of 50% under every group, tried at the
 route stage of an earlier build with the same spares (run record r13), did
 not empty those gcells (69 groups then read 100% or more) and raised the
-overflow from 5,790 to 10,830 tracks, so it was not kept. The
-miss is listed in ``signoff/pending`` as ``spare_room``.
+overflow from 5,790 to 10,830 tracks, so it was not kept. Trial fixes at
+three groups of release 2.0 (``make trial``, *Benguela-SGA integration
+notes*, Metal-only fixes) reached every spare pin, and one routed clean,
+while at the two fullest the branches on the tapped base nets left 52 and
+48 router violations. The miss is listed in ``signoff/pending`` as
+``spare_room``.
 
 Routing and ECO
 ---------------
 
-``flow/route.tcl`` routes globally on met1 to met4 with a 20% layer
+``flow/route.tcl`` first routes the spare tie nets alone and holds them while
+a routing blockage on met1 and met2 covers the rows of every spare group
+(see Spare cells). It then routes globally on met1 to met4 with a 20% layer
 adjustment, repairs antennas, slew, load, setup and hold (0.15 ns margin) on
-the global routes, routes in detail, and then runs OpenROAD's antenna check on
-the routed layout, giving each listed pin two diodes and routing again, for at
-most two rounds.
+the global routes, routes in detail, and runs OpenROAD's antenna check on the
+routed layout, giving each listed pin two diodes, then a buffer, and routing
+again, for at most four rounds. Last it lifts the blockage, gives the tie
+nets back their wiring and checks the whole layout again.
 
-.. list-table:: Routing of the layout of release 1.3
+.. list-table:: Routing of the layouts of releases 1.3 and 2.0
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 1.3
+     - Release 2.0
    * - Global route, tracks over the adjusted capacity
      - 10,503 on 7,388 gcell edges, none short of free tracks
+     - 13,224 on 8,751 gcell edges, none short of free tracks
    * - Overflow by layer (met1, met2, met3, met4)
      - 2,746, 247, 7,372, 138 tracks
+     - 4,013, 295, 8,694, 222 tracks
    * - Tightest gcell
      - 145% near (1297.2, 524.4) um, 11.0% of the die above 100%
+     - 147% near (1393.8, 579.6) um, 11% of the die above 100%
    * - After the route stage's repair
      - 10,477 tracks on 7,500 gcell edges
+     - 13,766 tracks on 9,000 gcell edges
    * - Spare groups in gcells at 100% or more
-     - 46 of 81, highest 125.0% on met3
+     - 46 of 81, highest 125.0% on met3 (every layer)
+     - 48 of 81, highest 127.3% on met3 (met3 and met4)
    * - Detailed route
+     - 0 violations, 0 antenna violations
      - 0 violations, 0 antenna violations
    * - Routed wire
      - 4,190,524 um
+     - 4,272,231 um
 
 The overflow lies on the horizontal layers in the bands, where the queues
 stand. The bands are about 160 um high, and each queue's per-entry nets run

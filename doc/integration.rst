@@ -8,8 +8,8 @@ merged into the chip's GDS. The ports and registers are in *Benguela-SGA
 interface*, the behaviour in *Benguela-SGA specification*.
 
 Figures in these notes come from the clean-checkout ``make signoff`` of
-commit ``7ee81f3`` (run record r14, release 1.3), apart from those of
-Revision 1, which come from release 1.4 (run record r15).
+release 2.0 (run record r16), apart from those of Revision 1, which come
+from release 1.4 (run record r15).
 The tables that a script writes are included from ``doc/handoff/``, and
 ``make handoff-doc`` writes them again from the current build.
 
@@ -37,10 +37,10 @@ following:
 
 - Balance the launching registers of the descriptor front end, and the
   registers that capture ``desc*_ready``, to the block's mean ``clk_core``
-  arrival (3.63 ns at ss_100C_1v60, 1.35 ns at ff_n40C_1v95), as seen from the
+  arrival (3.62 ns at ss_100C_1v60, 1.33 ns at ff_n40C_1v95), as seen from the
   common point of the chip tree. Every ns of difference is taken from the
   6.5 ns descriptor budget or from the hold margin.
-- Balance the AHB-Lite fabric's registers to the mean ``hclk`` arrival (0.81 ns
+- Balance the AHB-Lite fabric's registers to the mean ``hclk`` arrival (0.91 ns
   at ss_100C_1v60) in the same way.
 - Drive ``clk_core`` and ``hclk`` with a 50% duty cycle and a transition no
   slower than a ``sky130_fd_sc_hd__buf_4`` gives at the pin (0.13 ns on
@@ -48,8 +48,8 @@ following:
   block was timed.
 
 The Liberty views carry the clock insertion as clock tree path arcs. The
-latest is the tree's latest sink (3.87 ns at ss_100C_1v60), but the earliest
-is near zero, because the bank divider flop is clocked at the pin. A chip
+latest is the tree's latest sink (3.98 ns at ss_100C_1v60), but the earliest
+is near zero, because the statistics divider flop is clocked at the pin. A chip
 tree builder that balances to those arcs would take the divider flop as the
 block's earliest sink, so the chip balances to the mean arrival above.
 
@@ -120,7 +120,7 @@ joined at the west end, and the block's IR check feeds it there alone.
 
    * - Quantity
      - Value
-   * - Power (sign-off ``power``, run record r14)
+   * - Power (sign-off ``power``, run record r16)
      - 93.3 mW
    * - Current per rail at 1.80 V
      - 52 mA
@@ -304,7 +304,7 @@ read.
 Metal-only fixes
 ----------------
 
-The layout of release 1.3 is the base for fixes after tape-out that change
+The layout of release 2.0 is the base for fixes after tape-out that change
 metal only. 81 groups of spare cells stand among the logic, so that every
 standard cell has a complete group within 100 um (*Benguela-SGA floorplan*,
 Spare cells, gives the mix and the rule). ``benguela_sga.spares.csv`` in the
@@ -319,6 +319,28 @@ through ``mcon``. Every input of a group is tied to its tie cell's ``LO``
 (net ``spare_gNNN_tie_lo``) and every output is open, so a fix cuts the
 inputs it needs from that net and routes them. The tie's ``HI`` is free.
 
+The base's own wiring keeps clear of met1 and met2 over the spare cells. The
+route stage routes the tie nets first, alone, on met1 and met2, holds them
+while a routing blockage on met1 and met2 covers each row of every group
+(with openings around the tie wiring and the pins of other cells in the row),
+routes the rest of the base, and then lifts the blockage and gives the ties
+back their wiring as ordinary routed nets. The tie stubs that a fix cuts are
+routed again with the fix. In release 1.3, 74 of the 81 groups had other
+nets' met1 over a spare pin, and a trial fix at the fullest group could not
+reach the group's pins. ``make spare-access`` reports, for every group, the
+share of its pin area under other nets' met1 and met2 and the global route
+usage beside it. The ECO stage of the base, which runs after the blockage is
+lifted, can still put a little wiring over a few spare pins.
+
+``make trial`` measures what a fix finds at three groups of the base, picked
+by global route usage and by the metal over their pins, in different queue
+areas. Each trial wires every input of one cell of each kind in its group to
+nearby nets of the base, chains the outputs into a spare flop on the nearest
+ungated core leaf, routes those nets with every other net held, and must end
+with no router violation and pass the ``[frozen]`` check of
+``signoff/benguela_sga_trial.toml`` against the base. A trial is never
+released.
+
 A spare flop (``dfrtp_1``) has its ``CLK``, ``D`` and ``RESET_B`` on the tie.
 Its clock is taken from the output net of the nearest leaf cell of its own
 clock tree that stands behind no clock gate, and its reset from the reset net
@@ -328,7 +350,7 @@ for every spare flop within 100 um of a tree's registers the nearest such
 leaf and reports that leaf's arrivals against the tree's and against the
 insertion limit. It fails where such a leaf lies outside them.
 
-.. list-table:: Clock and reset of a spare flop, func, release 1.3 (``benguela_sga.spare_clocks.rpt``)
+.. list-table:: Clock and reset of a spare flop, func, release 2.0 (``benguela_sga.spare_clocks.rpt``)
    :header-rows: 1
 
    * - Tree
@@ -338,30 +360,33 @@ insertion limit. It fails where such a leaf lies outside them.
      - Farthest wire to a register on the leaf
      - Farthest reset pin of the domain
    * - core
-     - 70
-     - 3.620 to 3.796
-     - 3.620 to 3.741
-     - 204 um
-     - 98 um
+     - 73
+     - 3.508 to 3.834
+     - 3.512 to 3.834
+     - 213 um
+     - 99 um
    * - bank
-     - 50
-     - 3.517 to 3.872
-     - 3.522 to 3.869
-     - 165 um
-     - 97 um
+     - 48
+     - 3.540 to 3.981
+     - 3.544 to 3.972
+     - 100 um
+     - 93 um
    * - statistics
-     - 38
-     - 3.577 to 3.935
-     - 3.577 to 3.935
-     - 387 um
-     - 94 um
+     - 40
+     - 3.668 to 3.752
+     - 3.668 to 3.752
+     - 371 um
+     - 93 um
 
 A flop on such a leaf arrives with that leaf's registers, so it adds no
 skew to its tree and stays within the 4.0 ns insertion limit. The wire to it
 adds load to the leaf. The longest, about 400 um in the statistics unit,
 whose registers near the west zone hang behind the histogram gates, adds
 about 80 fF, which at ss moves a ``clkinv_16`` leaf by about 0.05 ns (its
-Liberty table), so the latest leaf would reach about 3.99 ns. A fix in logic
+Liberty table), so that leaf would reach about 3.80 ns. The latest bank
+leaves end at 3.972 ns, 28 ps under the limit, and release 1.4's flag added
+40 ps to its leaf, so a bank register of a fix takes an earlier leaf of its
+tree and its arrival is measured. A fix in logic
 behind a clock gate can take a leaf of that gate instead, where the gate's
 enable holds the new register too. Each domain's reset comes from its
 synchronizer (``u_reset_core``, ``u_reset_bank``, ``u_reset_stat``) through
@@ -371,10 +396,11 @@ the test-mode mux and a buffer tree, and the AHB-Lite slave's flops take
 
 After a fix the layout is timed again in both modes at both corners with
 extracted parasitics, and the clock report, the spare clock report, DRC,
-LVS, antenna and equivalence with the changed RTL run again. Release 1.4
-is such a fix (Revision 1 below). Its sign-off configuration is the
-release's own, ``signoff/benguela_sga.toml``, with the same limits and a
-``[frozen]`` table that names the rebuilt base:
+LVS, antenna and equivalence with the changed RTL run again. A fix is a
+metal revision (``REV=revN``): its RTL and bench changes are patches in
+``eco/revN``, which ``make rev-src`` applies to a copy of the sources, and
+``eco/revN/patch.py`` holds its signals and gates. Its sign-off configuration
+has the same limits and a ``[frozen]`` table that names the rebuilt base:
 
 .. code-block:: toml
 
@@ -384,20 +410,21 @@ release's own, ``signoff/benguela_sga.toml``, with the same limits and a
    layers = ["met5", "via4"]
 
 ``base_layers`` holds every cell, fill included, in its place, which is what
-makes the change metal-only. The base rebuilds exactly from the frozen RTL
-and scripts: ``make base-check`` compares the SHA-256 of the rebuilt final
-DEF and routed netlist with release 1.3's (``eco/rev1/base.sha256``).
+makes the change metal-only. The base rebuilds exactly from its commit, and
+``make base-check`` compares the SHA-256 of the rebuilt final DEF and routed
+netlist with the release's (``eco/revN/base.sha256``).
 
 Revision 1
 ----------
 
-Release 1.4 is metal revision 1 of release 1.3. It adds the ``SATURATED``
+Release 1.4 was metal revision 1 of release 1.3. It added the ``SATURATED``
 flag and the ``REVISION`` field to ``STATUS`` (*Benguela-SGA interface*,
-Registers) with spare cells and signal wiring alone. The frozen RTL and
-the scripts that build the base are unchanged. The revision's RTL and bench
-changes are patches in ``eco/rev1`` that ``make rev-src`` applies to a copy
-of the sources, and ``eco/rev1/patch.py`` holds the revision's signals and
-gates.
+Registers) with spare cells and signal wiring alone, and release 2.0 has
+that change in its sources. Release 1.4 rebuilds from its commit
+(``ad55f8a``), where ``make signoff`` rebuilds release 1.3's base, checks it
+byte for byte and builds the revision. The stages below are those of any
+metal revision, run with ``REV=revN`` on the base that ``eco/revN``
+names.
 
 .. list-table:: Stages of the revision (make targets)
    :header-rows: 1
@@ -406,11 +433,11 @@ gates.
      - Work
      - Result
    * - ``base-check``
-     - the base's final DEF and routed netlist against release 1.3's SHA-256
+     - the base's final DEF and routed netlist against the released SHA-256
      - the start of the fix
    * - ``rev-src``
-     - the frozen sources copied, the patches of ``eco/rev1`` applied
-     - ``build/benguela_sga/rev1/src``
+     - the sources copied, the patches of ``eco/revN`` applied
+     - ``build/benguela_sga/revN/src``
    * - ``rev-map``
      - synthesis of the new RTL; ``scripts/eco_map.py`` lists the registers
        that the change adds or changes against the base's synthesized
@@ -442,10 +469,9 @@ A net that loses a pin is routed again in full.
 
 .. include:: handoff/revision_1.rst
 
-To repeat the revision on another build: ``make base-check rev-final gds
-masks`` at four threads, then ``signoff run signoff/benguela_sga.toml``.
-Another fix starts a new folder ``eco/revN`` with its own patches and
-``patch.py``, and takes release 1.4's final layout as its base.
+The record above was written from release 1.4's build. To repeat a
+revision: ``make REV=revN base-check rev-final gds masks`` at four threads,
+then ``signoff run`` with the revision's configuration.
 
 Not checked in the block
 ------------------------

@@ -717,23 +717,31 @@ The spare cells for metal-only fixes are placed by the layout flow and are
 not part of the synthesized netlist, so the synthesis count and the starting
 utilization above leave them out. They are counted apart:
 
-.. list-table:: Cell area of the final layout by kind, release 1.3
+.. list-table:: Cell area of the final layout by kind (um2)
    :header-rows: 1
 
    * - Kind
-     - Area
+     - Release 1.3 and 1.4
+     - Release 2.0
    * - Logic, scan, pin buffers and repair
-     - 680,286 um2
+     - 679,448
+     - 690,721
    * - Clock trees and clock gates
-     - 15,649 um2
+     - 16,487
+     - 15,809
    * - Spare cells (81 groups of 21 cells)
-     - 12,770 um2
+     - 12,770
+     - 12,770
    * - All (sign-off's figure)
-     - 708,705 um2
+     - 708,705
+     - 719,300
 
-Release 1.4 changes the function in metal alone (Statistics, Saturation
-flag): its flag register and gates are spare cells of release 1.3, so the
-cell area and every figure of this section stay as above.
+A cell counts as a clock cell where it drives a clock net or is a clock gate.
+Release 1.4 changed the function in metal alone (Statistics, Saturation
+flag), so its cells are release 1.3's. In release 2.0 the logic grew by
+11,273 um2. Timing repair's buffers account for 11,400 um2 of it, the
+saturation flag and its gates for under 100 um2. The clock trees shrank by
+678 um2, because the trunks of 1,400 um segments have fewer repeaters.
 
 Release 1.0 had a 4.90 mm2 die (2799.56 x 1748.96 um) at 36.8% starting
 utilization, because its macro rows kept openings for the pins.
