@@ -421,6 +421,56 @@ the 20% layer adjustment leaves. Area is the standard-cell area.
      - 0
      - 0.709
      - r15_revision_1
+   * - gate copies at the leaves, candidate R5 (release 1.3's placement)
+     - (uncommitted, ``runs/r16_gate_copies.patch``)
+     - sign-off partial: slack, electrical, clocks pass; insertion over 4.0 ns
+     - +0.378
+     - 0
+     - +0.137
+     - not read
+     - 0
+     - not read
+     - r16_release_2_0
+   * - release 1.4's tree on release 2.0's placement
+     - (uncommitted)
+     - final; bank tree at 4.047 ns
+     - not read
+     - 
+     - 
+     - 13,647 tracks
+     - 0
+     - 0.719
+     - r16_release_2_0
+   * - trunk segments of 1,400 um
+     - (uncommitted)
+     - final; bank tree spread 0.653 ns
+     - not read
+     - 
+     - 
+     - not read
+     - 0
+     - not read
+     - r16_release_2_0
+   * - make signoff, clean checkout, release 2.0
+     - ``9f51995``
+     - sign-off, all checks, SIGNOFF PASS
+     - +0.464
+     - 0
+     - +0.143
+     - 13,224 tracks
+     - 0
+     - 0.719
+     - r16_release_2_0
+   * - trial fixes at g056, g028 and g037
+     - ``9f51995``
+     - scratch routes with 52, 48 and 0 violations; frozen passed
+     - 
+     - 
+     - 
+     - 13,224 tracks (base)
+     - 0
+     - 0.719
+     - r16_release_2_0
 
 CI run time
 -----------
@@ -470,3 +520,10 @@ landing's own CI reported.
        check and revision stages 549 s, the mask report 214 s); its patched
        DEF and netlist equal the release build's; 1,094 s at ``21bdae4``,
        the release documents on top, 11 of 11 steps passed
+   * - ``9f51995`` (run record r16)
+     - the spare tie nets routed first and the blockage over the spares in
+       the route stage, the east end cap and scan enable fan-out at
+       placement, trunk segments of 1,400 um and single pad rounds, the
+       fourth antenna round, and the steps of release 1.4's revision gone
+     - 1,326 s (clean clone, 9 of 9 steps passed; the flow to the final
+       database 927 s)
