@@ -647,11 +647,12 @@ that fails above 130 ps of clock-pin slew at tt.
        2.0's netlist, before any copy, and about 12,500 um2 of copies would
        take the bands and ends one to three points higher.
      - serious
-     - A density cap over the east ends at placement (*Benguela-SGA
-       floorplan*, Placement) brought them to 75.1 and 75.3%. The copies
-       replace the leaf cells of their taps and the gates on the root, and
-       the run record gives the area of each region at the tree stage beside
-       release 1.3's.
+     - A light density cap over the east ends at placement (*Benguela-SGA
+       floorplan*, Placement) brought them to 77.4 and 76.6%, with no
+       region above 77.4%. The run record gives the area of each region at
+       the tree stage beside release 1.3's, and the copies' area there
+       (about 24,300 um2, two to three points in every region), one of the
+       reasons the release keeps the gates at the root.
      - ``make check`` (floorplan utilization per region); run record r16
    * - V3
      - 130 ps at tt is read as the tree's limit, while the requirements ask
@@ -667,18 +668,21 @@ that fails above 130 ps of clock-pin slew at tt.
      - The plan lets the skew target come before the 95.0 mW power limit,
        which would relax a kept target.
      - serious
-     - The copies' clock power is estimated before layout. A power figure
-       over 95.0 mW would stand in ``signoff/pending`` with its figure and
-       cause, as a miss, and no limit changes.
+     - The copies' clock power is estimated before a candidate is taken. A
+       power figure over 95.0 mW would stand in ``signoff/pending`` with its
+       figure and cause, as a miss, and no limit changes. The best copies
+       added about 10 mW at tt, so the release keeps the gates at the root
+       and the skew stays open instead.
      - sign-off ``power``; run record r16
    * - V5
      - An insertion accepted up to 3.98 ns leaves a later fix's flop no
        room (release 1.4's flag added 0.04 ns), and a root change moves
        every crossing between the trees.
      - serious
-     - The roots are redesigned for all three trees together, the run record
-       states the room that the latest leaf leaves, and the crossing skew
-       per clock pair is part of the acceptance.
+     - The roots and trunks are judged for all three trees together, the
+       run record states the room that the latest leaf leaves (19 ps on the
+       bank tree), and the crossing skew per clock pair is part of the
+       acceptance (0.363 ns at worst).
      - ``make clock-report`` (insertion, crossings by pair); run record r16
    * - V6
      - ``hresetn`` asserted after the statistics unit has taken a ``STATUS``
