@@ -339,7 +339,12 @@ nearby nets of the base, chains the outputs into a spare flop on the nearest
 ungated core leaf, routes those nets with every other net held, and must end
 with no router violation and pass the ``[frozen]`` check of
 ``signoff/benguela_sga_trial.toml`` against the base. A trial is never
-released.
+released. On release 2.0 the trial at g037 routed with no violation, and the
+trials at g056 and g028, in gcells at 127 and 118%, reached every spare pin
+but left 52 and 48 router violations between the branches added to the
+tapped base nets and the clock leaf (run record r16). A fix in such a gcell
+takes its signals from nets with room near the group, or from a group a
+little farther away.
 
 A spare flop (``dfrtp_1``) has its ``CLK``, ``D`` and ``RESET_B`` on the tie.
 Its clock is taken from the output net of the nearest leaf cell of its own
