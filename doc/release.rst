@@ -1,6 +1,130 @@
 Benguela-SGA release notes
 ==========================
 
+Release 2.0
+-----------
+
+Release 2.0 is the layout of commit ``9f51995``, built by ``make signoff``
+from a clean checkout (run record r16), whose figures are those of that run.
+It is a revision of every layer. The ``STATUS`` flag and revision field that
+release 1.4 added in metal are in the sources, and ``REVISION`` reads 2
+(*Benguela-SGA interface*, Registers). The sign-off command ended with
+SIGNOFF PASS, and the flow checks, the scan shift and four-state
+simulations, the clock and spare clock reports and the Liberty check passed.
+Two clean builds of the commit give the same final DEF and routed netlist.
+
+Changes from release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The saturation flag is an ordinary register of the statistics unit, on
+  scan chain 3. Its behaviour is release 1.4's in every row of the
+  interface. The bench reads ``STATUS`` after each reset, on the RTL and on
+  both netlists.
+- The route stage routes the spare tie nets first and keeps met1 and met2
+  over the spare cells free of the base's wiring, so that a metal fix
+  reaches the spare pins (*Benguela-SGA integration notes*, Metal-only
+  fixes). ``make trial`` fixes three groups as a measure.
+- Placement caps the density of the east ends and the fan-out of the scan
+  enable tree, the trunks repeat each 1,400 um, and the taps get up to three
+  rounds of single pads.
+- The metal-fix stages stay for a later revision of this base
+  (``REV=revN``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 2.0
+   * - Setup, hold (sign-off)
+     - +0.522 ns, +0.134 ns
+     - +0.464 ns, +0.143 ns
+   * - Insertion, worst tree at ss
+     - 3.958 ns (statistics)
+     - 3.981 ns (bank)
+   * - Skew within a tree, across trees (ss)
+     - 0.401 ns, 0.411 ns
+     - 0.481 ns, 0.363 ns
+   * - Skew into the gate enables, queue, histogram and SRAM port gates (ss)
+     - -1.151, -1.299, -0.688 ns
+     - -1.411, -1.294, -0.664 ns (gate copies: -0.422, -0.404, -0.457 ns on
+       a layout over the insertion and power limits, run record r16)
+   * - Clock-pin slew at tt (sign-off)
+     - 126.8 ps
+     - 123.2 ps
+   * - Power, func workload at tt (estimate)
+     - 93.3 mW
+     - 93.3 mW
+   * - Cell area, logic, clock trees and gates, spares (um2)
+     - 679,448, 16,487, 12,770 (708,705)
+     - 690,721, 15,809, 12,770 (719,300)
+   * - Routed wire
+     - 4.194 m
+     - 4.272 m
+   * - Global route overflow
+     - 10,503 tracks
+     - 13,224 tracks
+   * - Spare groups with other nets' met1 over a pin
+     - 74 of 81
+     - 16 of 81
+   * - Trial fixes
+     - g028: 5 opens at the pins
+     - g037 clean; g056 and g028 52 and 48 violations, none at a pin
+   * - Mutants, all and control
+     - 30 of 30, 17 of 20
+     - 30 of 30, 17 of 20
+   * - Static IR drop, VPWR and VGND
+     - 0.36%, 0.32%
+     - 0.36%, 0.32%
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - ``make signoff``, clean checkout of ``9f51995`` beside the lock
+       folder
+     - SIGNOFF PASS: 29 passed (lock included), then the flow checks, the
+       scan shift and four-state simulations passed
+   * - ``signoff run signoff/benguela_sga.toml --release``
+     - SIGNOFF PASS: 30 passed, the lock and the record within its
+       tolerances of ``runs/signoff.csv`` included (commit ``1bd251f``, the
+       record added)
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Skew into the clock gate enables (``clock_gate_enable_skew``)
+     - -1.411 ns (queue gates), -1.294 ns (histogram gates), -0.664 ns (SRAM
+       port gates) at ss
+     - A gate's clock pin stands ahead of its registers by the gate stage
+       and its local tree. Gate copies at the leaves met the skew but not
+       the insertion and power limits (run record r16).
+   * - Global route overflow (``global_route_overflow``)
+     - 13,224 tracks over the 20%-adjusted capacity
+     - Each queue's per-entry nets run the queue's length (run record r13).
+   * - Room for a fix at the fullest spare groups (``spare_room``)
+     - trials at g056 and g028 end with 52 and 48 router violations
+     - The branches added to tapped base nets find no room in gcells at 118
+       to 127%, while the spare pins are reached (run record r16).
+   * - Surviving control mutants 91, 107 and 109
+     - 17 of 20 control mutants caught (limit 14)
+     - Each changes only a push copy's loading or an empty entry's words;
+       ``make mutant-proofs`` proves each equal to the original at the
+       ports from reset (run at release 1.4, the modules unchanged since).
+   * - SRAM views
+     - typical only
+     - Paths through the SRAMs and their power are estimates, derated 10%.
+
 Release 1.4
 -----------
 
