@@ -450,6 +450,23 @@ On release 1.4's DEF the two gave a histogram gate's clock net 0.356 and
 2.0 bank tree at 4.073 ns (release 1.4's statistics tree at 4.036 ns), over
 the limit. This is listed as a weakness in the README.
 
+Global route overflow
+---------------------
+
+Global routing of the release layout ends with 13,224 tracks over the
+capacity that the 20% adjustment leaves (8,751 gcell edges, none short of
+free tracks; met1 4,013, met2 295, met3 8,694, met4 222), against 10,503 on
+release 1.3. The tightest gcell reads 147% near (1393.8, 579.6) um, in the
+south band's queue area, and detailed routing ends with no violation. The
+rise was not taken apart run by run. What changed under it: the bands are
+0.7 and 1.0 points fuller at placement after the east end cap (75.6 and
+77.1% against 74.9 and 76.1%), timing repair added 11,400 um2 of buffers,
+and the spare blockage takes met1 and met2 over 214 group rows. On release
+1.3's tree database the blockage alone gave 7,156 tracks against 10,503, and
+release 1.4's tree on release 2.0's placement gave 13,647, so the placement
+is the likelier cause. All these lie within the 5,456 to 13,353 tracks that
+small placement changes gave in run record r13.
+
 Antenna repair
 --------------
 
