@@ -464,8 +464,9 @@ rise was not taken apart run by run. What changed under it: the bands are
 and the spare blockage takes met1 and met2 over 214 group rows. On release
 1.3's tree database the blockage alone gave 7,156 tracks against 10,503, and
 release 1.4's tree on release 2.0's placement gave 13,647, so the placement
-is the likelier cause. All these lie within the 5,456 to 13,353 tracks that
-small placement changes gave in run record r13.
+is the likelier cause. The release's figure lies within the 5,456 to 13,353
+tracks that small placement changes gave in run record r13, and the 13,647 of
+release 1.4's tree lies just above it.
 
 Antenna repair
 --------------
