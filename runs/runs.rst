@@ -526,4 +526,5 @@ landing's own CI reported.
        placement, trunk segments of 1,400 um and single pad rounds, the
        fourth antenna round, and the steps of release 1.4's revision gone
      - 1,326 s (clean clone, 9 of 9 steps passed; the flow to the final
-       database 927 s)
+       database 927 s); 1,228 s at ``1b17d33``, the release documents on
+       top, 9 of 9 steps passed with the same final DEF

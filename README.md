@@ -212,7 +212,8 @@ the RTL (`make eqcheck`); `signoff run --early` on the placed layout (`make
 early`); the floorplan, scan and spare check (`make check`); the scan shift
 simulation of the routed netlist (`make scan-sim`) and the four-state reset
 simulation (`make four-state`). At commit `9f51995` it passed 9 of 9 steps in
-1,326 s on 4 threads, the layout step 927 s (runs/runs.rst, CI run time).
+1,326 s on 4 threads, the layout step 927 s, and at `1b17d33`, with the
+release documents, in 1,228 s (runs/runs.rst, CI run time).
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and the
 hand-off folder (`make handoff`, with the Liberty check), runs
