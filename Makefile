@@ -378,6 +378,32 @@ stage-pictures: $(BUILD)/cts/$(DESIGN).def scripts/stage_pictures.tcl scripts/st
 	  || { tail -n 20 $(IMAGE_DIR)/$(IMAGE_NAME).log; exit 1; }
 	STAGE_INPUT=$(BUILD)/cts/$(DESIGN).odb IMAGE_DIR=$(IMAGE_DIR) IMAGE_NAME=$(IMAGE_NAME) $(PICTURE_PYTHON) scripts/stage_pictures.py
 
+# sign-off's parasitics
+# Every report and view after the final stage reads the layout's parasitics as sign-off extracts them,
+# in OpenROAD with the platform LEFs and the kit's rules for each corner. The place-and-route tool's
+# own extraction of the final stage reads about 4% more capacitance, and is kept only for the clock
+# correlation table.
+PARASITICS_DIR = $(LAYOUT)/parasitics
+rc_spef = $(PARASITICS_DIR)/$(DESIGN).$(1).spef
+RC_RULE_ss_100C_1v60 = max
+RC_RULE_tt_025C_1v80 = nom
+RC_RULE_ff_n40C_1v95 = min
+
+define parasitics
+$(call rc_spef,$(1)): $(LAYOUT)/$(DESIGN).def scripts/extract.tcl
+	@mkdir -p $$(@D)
+	EXTRACT_LEFS="$(SCAN_LEFS)" EXTRACT_DEF=$(LAYOUT)/$(DESIGN).def EXTRACT_SPEF=$$@.new \
+	  EXTRACT_RULES=$(RC_RULES_DIR)/rules.openrcx.sky130A.$(RC_RULE_$(1)).calibre \
+	  $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit scripts/extract.tcl > $(PARASITICS_DIR)/$(1).log 2>&1 \
+	  || { tail -n 20 $(PARASITICS_DIR)/$(1).log; exit 1; }
+	mv $$@.new $$@
+endef
+
+$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(eval $(call parasitics,$(corner))))
+
+.PHONY: parasitics
+parasitics: $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(call rc_spef,$(corner)))
+
 # hand-off views
 # each corner's timing view is written in a session of its own, from the
 # functional SDC without its driving cells, which would count the slow
@@ -392,9 +418,9 @@ $(VIEW_SDC): $(SDC_FILE)
 	sed '/^ *set_driving_cell /d' $< > $@
 
 define timing_view
-$(VIEW_DIR)/$(DESIGN)_$(1).lib: $(LAYOUT)/$(DESIGN).def $(VIEW_SDC) flow/views.tcl
+$(VIEW_DIR)/$(DESIGN)_$(1).lib: $(LAYOUT)/$(DESIGN).def $(call rc_spef,$(1)) $(VIEW_SDC) flow/views.tcl
 	STAGE_INPUT=$(LAYOUT)/$(DESIGN).odb RESULTS_DIR=$(VIEW_DIR) VIEW_CORNER=$(1) \
-	  VIEW_CELL_LIB=$(CELL_DIR)/lib/sky130_fd_sc_hd__$(1).lib VIEW_SPEF=$(LAYOUT)/$(DESIGN).$(1).spef \
+	  VIEW_CELL_LIB=$(CELL_DIR)/lib/sky130_fd_sc_hd__$(1).lib VIEW_SPEF=$(call rc_spef,$(1)) \
 	  VIEW_SDC=$(VIEW_SDC) $(2) $$(call pnr_run,flow/views.tcl,$(VIEW_DIR)/$(1).log) > /dev/null \
 	  || { tail -n 20 $(VIEW_DIR)/$(1).log; exit 1; }
 endef
@@ -412,13 +438,23 @@ CLOCK_CORNERS = ss_100C_1v60 ff_n40C_1v95
 CLOCK_REPORTS = $(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(mode).$(corner).rpt))
 
 define clock_report
-$(CLOCK_DIR)/$(1).$(2).rpt: $(LAYOUT)/$(DESIGN).def scripts/clock_report.tcl constraints/$(1).sdc
+$(CLOCK_DIR)/$(1).$(2).rpt: $(LAYOUT)/$(DESIGN).def $(call rc_spef,$(2)) scripts/clock_report.tcl constraints/$(1).sdc signoff/pending
 	@mkdir -p $$(@D)
 	CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SDC=constraints/$(1).sdc $(3) \
 	  CLOCK_LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__$(2).lib $(MACRO_LIBS)" \
-	  CLOCK_ODB=$(LAYOUT)/$(DESIGN).odb CLOCK_SPEF=$(LAYOUT)/$(DESIGN).$(2).spef \
+	  CLOCK_ODB=$(LAYOUT)/$(DESIGN).odb CLOCK_SPEF=$(call rc_spef,$(2)) \
 	  CLOCK_REPORT=$$@.new $$(call pnr_run,scripts/clock_report.tcl,$(CLOCK_DIR)/$(1).$(2).log) > /dev/null \
 	  || { cat $$@.new 2>/dev/null || tail -n 20 $(CLOCK_DIR)/$(1).$(2).log; exit 1; }
+	mv $$@.new $$@
+
+# the same figures on the final stage's own parasitics, for the correlation table only
+$(CLOCK_DIR)/flow_rc/$(1).$(2).rpt: $(LAYOUT)/$(DESIGN).def scripts/clock_report.tcl constraints/$(1).sdc
+	@mkdir -p $$(@D)
+	CLOCK_MODE=$(1) CLOCK_CORNER=$(2) CLOCK_SDC=constraints/$(1).sdc $(3) CLOCK_LIMITS=off \
+	  CLOCK_LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__$(2).lib $(MACRO_LIBS)" \
+	  CLOCK_ODB=$(LAYOUT)/$(DESIGN).odb CLOCK_SPEF=$(LAYOUT)/$(DESIGN).$(2).spef \
+	  CLOCK_REPORT=$$@.new $$(call pnr_run,scripts/clock_report.tcl,$(CLOCK_DIR)/flow_rc/$(1).$(2).log) > /dev/null \
+	  || { cat $$@.new 2>/dev/null || tail -n 20 $(CLOCK_DIR)/flow_rc/$(1).$(2).log; exit 1; }
 	mv $$@.new $$@
 endef
 
@@ -427,8 +463,34 @@ $(foreach mode,func shift,$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_
 # typical-corner clock report, which holds the clock pins to the project's slew limit
 CLOCK_PIN_SLEW_LIMIT = 0.130
 $(eval $(call clock_report,func,tt_025C_1v80,CLOCK_PIN_SLEW_LIMIT=$(CLOCK_PIN_SLEW_LIMIT)))
+
 HANDOFF_CLOCK_REPORTS = $(CLOCK_DIR)/func.ss_100C_1v60.rpt $(CLOCK_DIR)/func.tt_025C_1v80.rpt \
   $(CLOCK_DIR)/func.ff_n40C_1v95.rpt $(CLOCK_DIR)/shift.ss_100C_1v60.rpt $(CLOCK_DIR)/shift.ff_n40C_1v95.rpt
+
+# the same figures at the tree stage on the placement estimate, to judge a tree before routing
+CLOCK_ESTIMATES = $(foreach mode,func shift,$(CLOCK_DIR)/estimate/$(mode).ss_100C_1v60.rpt)
+$(CLOCK_DIR)/estimate/%.ss_100C_1v60.rpt: $(BUILD)/cts/$(DESIGN).def scripts/clock_report.tcl constraints/%.sdc
+	@mkdir -p $(@D)
+	CLOCK_MODE=$* CLOCK_CORNER=ss_100C_1v60 CLOCK_SDC=constraints/$*.sdc CLOCK_LIMITS=off \
+	  CLOCK_LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_LIBS)" \
+	  CLOCK_ODB=$(BUILD)/cts/$(DESIGN).odb CLOCK_SPEF=estimate \
+	  CLOCK_REPORT=$@.new $(call pnr_run,scripts/clock_report.tcl,$(@D)/$*.log) > /dev/null \
+	  || { cat $@.new 2>/dev/null || tail -n 20 $(@D)/$*.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: clock-estimate
+clock-estimate: $(CLOCK_ESTIMATES)
+
+# correlation of the two extractions, tree by tree, for the integration notes
+CLOCK_CORRELATION_REPORTS = $(HANDOFF_CLOCK_REPORTS)
+CLOCK_CORRELATION = $(CLOCK_DIR)/correlation.rst
+$(CLOCK_CORRELATION): $(CLOCK_CORRELATION_REPORTS) $(foreach report,$(CLOCK_CORRELATION_REPORTS),$(CLOCK_DIR)/flow_rc/$(notdir $(report))) scripts/clock_correlation.py
+	$(PYTHON) scripts/clock_correlation.py $(foreach report,$(CLOCK_CORRELATION_REPORTS),--pair $(report):$(CLOCK_DIR)/flow_rc/$(notdir $(report))) \
+	  --source "the clock reports of commit $(HANDOFF_COMMIT)" --out $@.new
+	mv $@.new $@
+
+.PHONY: clock-correlation
+clock-correlation: $(CLOCK_CORRELATION)
 
 # the final stage writes the parasitics of each corner
 ifneq ($(REV),)
@@ -444,10 +506,10 @@ HANDOFF_COMMIT ?= $(shell git describe --always --dirty)
 HANDOFF_SDCS = $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN).$(mode).$(corner).sdc))
 
 define handoff_sdc
-$(HANDOFF_DIR)/$(DESIGN).$(1).$(2).sdc: $(LAYOUT)/$(DESIGN).def constraints/$(1).sdc flow/handoff_sdc.tcl
+$(HANDOFF_DIR)/$(DESIGN).$(1).$(2).sdc: $(LAYOUT)/$(DESIGN).def $(call rc_spef,$(2)) constraints/$(1).sdc flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF_DIR)/logs
 	STAGE_INPUT=$(LAYOUT)/$(DESIGN).odb HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_MODE_SDC=constraints/$(1).sdc \
-	  HANDOFF_CELL_LIB=$(CELL_DIR)/lib/sky130_fd_sc_hd__$(2).lib HANDOFF_SPEF=$(LAYOUT)/$(DESIGN).$(2).spef \
+	  HANDOFF_CELL_LIB=$(CELL_DIR)/lib/sky130_fd_sc_hd__$(2).lib HANDOFF_SPEF=$(call rc_spef,$(2)) \
 	  HANDOFF_SDC=$$@.new $$(call pnr_run,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/logs/$(1).$(2).sdc.log) > /dev/null \
 	  || { tail -n 20 $(HANDOFF_DIR)/logs/$(1).$(2).sdc.log; exit 1; }
 	mv $$@.new $$@
@@ -491,7 +553,7 @@ view-check: $(VIEWS) $(HANDOFF_NETLIST) $(foreach corner,$(VIEW_CORNERS),$(HANDO
 	    sdc=$(HANDOFF_DIR)/$(DESIGN).func.$$corner.sdc; \
 	    if [ $$side = signed ]; then sdc=$(SDC_FILE); fi; \
 	    CHECK_SIDE=$$side CHECK_SDC=$$sdc CHECK_VIEW=$${pair#*:} CHECK_OUT=$(VIEW_CHECK_DIR)/$$corner/$$side.txt \
-	      CHECK_CELL_LIB=$(CELL_DIR)/lib/sky130_fd_sc_hd__$$corner.lib CHECK_SPEF=$(LAYOUT)/$(DESIGN).$$corner.spef \
+	      CHECK_CELL_LIB=$(CELL_DIR)/lib/sky130_fd_sc_hd__$$corner.lib CHECK_SPEF=$(PARASITICS_DIR)/$(DESIGN).$$corner.spef \
 	      CHECK_ODB=$(LAYOUT)/$(DESIGN).odb CHECK_NETLIST=$(HANDOFF_NETLIST) \
 	      $(call pnr_run,scripts/view_check.tcl,$(VIEW_CHECK_DIR)/$$corner/$$side.log) > /dev/null \
 	      || { tail -n 5 $(VIEW_CHECK_DIR)/$$corner/$$side.log; exit 1; }; \
@@ -504,7 +566,7 @@ view-check: $(VIEWS) $(HANDOFF_NETLIST) $(foreach corner,$(VIEW_CORNERS),$(HANDO
 # hand-off folder
 # every file is copied from where its stage wrote it, so that the folder holds one consistent set
 HANDOFF_COPIES = $(LAYOUT)/$(DESIGN).odb $(LAYOUT)/$(DESIGN).def $(GDS) $(VIEWS) \
-  $(foreach corner,$(VIEW_CORNERS),$(LAYOUT)/$(DESIGN).$(corner).spef)
+  $(foreach corner,$(VIEW_CORNERS),$(call rc_spef,$(corner)))
 HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_COPIES))) $(HANDOFF_NETLIST) $(HANDOFF_SUPPLY_NETLIST) \
   $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(DESIGN).clocks.rpt $(HANDOFF_SPARES) $(HANDOFF_DIR)/$(DESIGN).spare_clocks.rpt
 
@@ -532,11 +594,11 @@ SPARE_CLOCK_CORNERS = ss_100C_1v60 ff_n40C_1v95
 SPARE_CLOCK_REPORTS = $(foreach corner,$(SPARE_CLOCK_CORNERS),$(CLOCK_DIR)/spares.func.$(corner).rpt)
 
 define spare_clock_report
-$(CLOCK_DIR)/spares.func.$(1).rpt: $(LAYOUT)/$(DESIGN).def scripts/spare_clocks.tcl $(SDC_FILE)
+$(CLOCK_DIR)/spares.func.$(1).rpt: $(LAYOUT)/$(DESIGN).def $(call rc_spef,$(1)) scripts/spare_clocks.tcl $(SDC_FILE)
 	@mkdir -p $$(@D)
 	SPARE_MODE=func SPARE_CORNER=$(1) SPARE_SDC=$(SDC_FILE) \
 	  SPARE_LIBS="$(CELL_DIR)/lib/sky130_fd_sc_hd__$(1).lib $(MACRO_LIBS)" \
-	  SPARE_ODB=$(LAYOUT)/$(DESIGN).odb SPARE_SPEF=$(LAYOUT)/$(DESIGN).$(1).spef \
+	  SPARE_ODB=$(LAYOUT)/$(DESIGN).odb SPARE_SPEF=$(call rc_spef,$(1)) \
 	  SPARE_REPORT=$$@.new $$(call pnr_run,scripts/spare_clocks.tcl,$(CLOCK_DIR)/spares.func.$(1).log) > /dev/null \
 	  || { cat $$@.new 2>/dev/null || tail -n 20 $(CLOCK_DIR)/spares.func.$(1).log; exit 1; }
 	mv $$@.new $$@
@@ -549,12 +611,13 @@ $(HANDOFF_DIR)/$(DESIGN).spare_clocks.rpt: $(SPARE_CLOCK_REPORTS)
 	cat $^ > $@
 
 # generated includes of the integration notes, from the hand-off files of this build
-handoff-doc: $(VIEW_DIR)/$(DESIGN).lef $(HANDOFF_CLOCK_REPORTS) $(HANDOFF_SDCS) view-check $(if $(REV),$(MASK_REPORT))
+handoff-doc: $(VIEW_DIR)/$(DESIGN).lef $(HANDOFF_CLOCK_REPORTS) $(CLOCK_CORRELATION) $(HANDOFF_SDCS) view-check $(if $(REV),$(MASK_REPORT))
 	$(PYTHON) scripts/lef_pins.py $(VIEW_DIR)/$(DESIGN).lef --design $(DESIGN) --out doc/handoff/pins.rst \
 	  --source "the abstract LEF of commit $(HANDOFF_COMMIT)"
 	$(PYTHON) scripts/clock_figures.py $(addprefix --report ,$(HANDOFF_CLOCK_REPORTS)) $(addprefix --sdc ,$(HANDOFF_SDCS)) \
 	  --out doc/handoff/clocks.rst --source "the clock reports and standalone SDC of commit $(HANDOFF_COMMIT)"
 	cp $(VIEW_CHECK_DIR)/view_check.rst doc/handoff/view_check.rst
+	cp $(CLOCK_CORRELATION) doc/handoff/clock_correlation.rst
 	$(if $(REV),$(PYTHON) scripts/revision_record.py --plan $(REV_MAP_DIR)/plan.json --edit $(REV_EDIT_DIR)/reports/edit.rpt \
 	  --masks $(MASK_REPORT) --source "the plan and the edit and mask reports of commit $(HANDOFF_COMMIT)" --out doc/handoff/$(REV).rst)
 

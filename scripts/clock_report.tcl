@@ -20,12 +20,26 @@ proc fail {message} {
   say "FAIL $message"
 }
 
+# CLOCK_LIMITS=off reports a figure over its limit without failing, for the correlation of another
+# extraction; a report that cannot be read or computed still fails
+set judged [expr {![info exists ::env(CLOCK_LIMITS)] || $::env(CLOCK_LIMITS) ne "off"}]
+proc over {message} {
+  if {$::judged} {
+    fail $message
+  } else {
+    say "OVER $message"
+  }
+}
+
 # layout, parasitics and constraints
 foreach lib $::env(CLOCK_LIBS) {
   read_liberty $lib
 }
 read_db $::env(CLOCK_ODB)
-if {[catch {read_spef $::env(CLOCK_SPEF)} message]} {
+# CLOCK_SPEF=estimate times a placed layout on the flow's placement estimate
+if {$::env(CLOCK_SPEF) eq "estimate"} {
+  estimate_parasitics -placement
+} elseif {[catch {read_spef $::env(CLOCK_SPEF)} message]} {
   puts stderr "clock report: the parasitics are unreadable: $message"
   exit 1
 }
@@ -81,6 +95,7 @@ proc spread {values} {
 # clk_core, clk_bank and clk_stat, in shift all three carry clk_core.
 set trees [dict create]
 set gate_trees [dict create]
+set root_pins [dict create]
 foreach {tree clock} {core clk_core bank clk_bank stat clk_stat} {
   set mux [get_cells -quiet -filter "ref_name == sky130_fd_sc_hd__mux2_4" u_clock_gen.u_${tree}_mux.*]
   if {[llength $mux] != 1} {
@@ -89,6 +104,7 @@ foreach {tree clock} {core clk_core bank clk_bank stat clk_stat} {
   }
   set inst [$block findInst [get_full_name $mux]]
   set gates {}
+  dict set root_pins $tree [$inst getName]/[[[output_iterm $inst] getMTerm] getName]
   dict set trees $tree [sinks_below [[output_iterm $inst] getNet]]
   dict set gate_trees $tree $gates
 }
@@ -117,13 +133,43 @@ dict for {tree sinks} $trees {
     lassign [spread [dict values [dict get $latencies $tree]]] low mean high
     say [format "%-6s %-10s %6d %8.3f %8.3f %8.3f %8.3f" $tree [join $clocks ,] [llength $sinks] $low $mean $high [expr {$high - $low}]]
     if {$tree ne "hclk" && $high > $insertion_limit} {
-      fail [format "tree %s: insertion %.3f ns over %.3f" $tree $high $insertion_limit]
+      over [format "tree %s: insertion %.3f ns over %.3f" $tree $high $insertion_limit]
     }
     if {$high - $low > $skew_limit} {
-      fail [format "tree %s: skew %.3f ns over %.3f" $tree [expr {$high - $low}] $skew_limit]
+      over [format "tree %s: skew %.3f ns over %.3f" $tree [expr {$high - $low}] $skew_limit]
     }
   } message]} {
     fail "tree $tree: latencies unreadable: $message"
+  }
+}
+
+# skew within a clock that several trees carry, as clk_core carries all three in shift
+set tree_clocks [dict create]
+foreach tree {core bank stat} {
+  if {[dict exists $latencies $tree]} {
+    foreach pin [dict keys [dict get $latencies $tree]] {
+      dict lappend tree_clocks [get_name [lindex [get_property [get_pins $pin] clocks] 0]] $tree
+    }
+  }
+}
+dict for {clock members} $tree_clocks {
+  set members [lsort -unique $members]
+  if {[llength $members] < 2} {
+    continue
+  }
+  set times {}
+  foreach tree $members {
+    dict for {pin time} [dict get $latencies $tree] {
+      if {[get_name [lindex [get_property [get_pins $pin] clocks] 0]] eq $clock} {
+        lappend times $time
+      }
+    }
+  }
+  lassign [spread $times] low mean high
+  say [format "%-6s %-10s %6d %8.3f %8.3f %8.3f %8.3f   over trees %s" all $clock [llength $times] $low $mean $high \
+    [expr {$high - $low}] [join $members ,]]
+  if {$high - $low > $skew_limit} {
+    over [format "clock %s over trees %s: skew %.3f ns over %.3f" $clock [join $members ,] [expr {$high - $low}] $skew_limit]
   }
 }
 set root_sinks {}
@@ -136,6 +182,18 @@ foreach iterm [[[$block findBTerm clk_core] getNet] getITerms] {
 if {[llength $root_sinks]} {
   lassign [spread [lmap pin $root_sinks {latency $pin}]] low mean high
   say [format "%-6s %-10s %6d %8.3f %8.3f %8.3f %8.3f" root clk_core [llength $root_sinks] $low $mean $high [expr {$high - $low}]]
+}
+say ""
+
+# root delays
+# the rising edge at each root mux output, from the clk_core pin
+say "root delay, ns (rising edge at the root mux output)"
+foreach {tree clock} {core clk_core bank clk_bank stat clk_stat} {
+  if {[dict exists $root_pins $tree]} {
+    if {[catch {say [format "%-6s %8.3f" $tree [latency [dict get $root_pins $tree]]]} message]} {
+      fail "tree $tree: root delay unreadable: $message"
+    }
+  }
 }
 say ""
 
@@ -180,7 +238,7 @@ foreach launch {core bank stat} {
           say [format "%-6s %-6s %-8s %6d %8.3f   %s -> %s" $launch $capture [expr {$check eq "max" ? "setup" : "hold"}] \
             $count($launch,$capture,$check) $skew $from $to]
           if {abs($skew) > $skew_limit} {
-            fail [format "%s to %s: skew %.3f ns over %.3f" $launch $capture $skew $skew_limit]
+            over [format "%s to %s: skew %.3f ns over %.3f" $launch $capture $skew $skew_limit]
           }
         }
       } message]} {
@@ -252,7 +310,7 @@ foreach launch {core bank stat} {
               say [format "OPEN %s to %s gate enables: skew %.3f ns over %.3f, listed in signoff/pending as clock_gate_enable_skew" \
                 $launch $capture $skew $skew_limit]
             } else {
-              fail [format "%s to %s gate enables: skew %.3f ns over %.3f" $launch $capture $skew $skew_limit]
+              over [format "%s to %s gate enables: skew %.3f ns over %.3f" $launch $capture $skew $skew_limit]
             }
           }
         }
@@ -287,7 +345,7 @@ if {!$limited} {
   }
   say [format "clock slew: worst %.3f ns at %s, limit %.3f ns" {*}$worst $limited]
   if {[lindex $worst 0] > $limited} {
-    fail [format "clock slew %.3f ns over %.3f" [lindex $worst 0] $limited]
+    over [format "clock slew %.3f ns over %.3f" [lindex $worst 0] $limited]
   }
 }
 
@@ -306,13 +364,19 @@ dict for {tree pins} $latencies {
 if {[info exists ::env(CLOCK_PIN_SLEW_LIMIT)]} {
   say [format "clock-pin slew: worst %.1f ps at %s, limit %.1f ps" [expr {1000 * [lindex $worst 0]}] [lindex $worst 1] [expr {1000 * $::env(CLOCK_PIN_SLEW_LIMIT)}]]
   if {[lindex $worst 0] > $::env(CLOCK_PIN_SLEW_LIMIT)} {
-    fail [format "clock-pin slew %.1f ps over %.1f" [expr {1000 * [lindex $worst 0]}] [expr {1000 * $::env(CLOCK_PIN_SLEW_LIMIT)}]]
+    over [format "clock-pin slew %.1f ps over %.1f" [expr {1000 * [lindex $worst 0]}] [expr {1000 * $::env(CLOCK_PIN_SLEW_LIMIT)}]]
   }
 } else {
   say [format "clock-pin slew: worst %.1f ps at %s" [expr {1000 * [lindex $worst 0]}] [lindex $worst 1]]
 }
 say ""
-say [expr {[llength $failures] ? "result: FAIL ([llength $failures])" : "result: PASS"}]
+if {[llength $failures]} {
+  say "result: FAIL ([llength $failures])"
+} elseif {!$judged} {
+  say "result: figures only, limits not judged"
+} else {
+  say "result: PASS"
+}
 
 set file [open $::env(CLOCK_REPORT) w]
 puts $file [join $lines \n]

@@ -49,7 +49,7 @@ views derated 10% either way, so paths through them are estimates.
 | Cell area of the final layout | reported | 719,300 um2 (release 1.4: 708,705): logic 690,721, clock trees and gates 15,809, spares 12,770 | `size`, doc/specification.rst |
 | Setup, worst | at least +0.294 ns | +0.464 ns | `slack` |
 | Hold, worst | at least +0.125 ns | +0.143 ns | `slack` |
-| Insertion delay from the `clk_core` pin, core, bank and statistics trees | at most 4.0 ns | 3.834, 3.981 and 3.811 ns (func, ss) | `make clock-report` |
+| Insertion delay from the `clk_core` pin, core, bank and statistics trees, on sign-off's parasitics | at most 4.0 ns | 3.916, 4.073 and 3.852 ns (func, ss); missed on the bank tree (3.834, 3.981 and 3.811 ns on the flow's own parasitics) | `make clock-report`, `signoff/pending` |
 | Skew within each clock and on every path among the three | at most 0.6 ns | 0.481 ns within (bank, ss); 0.363 ns between (bank to core, func, ss) | `make clock-report` |
 | Skew on the paths into the clock gate enables | at most 0.6 ns | -1.411 ns (queue gates), -1.294 ns (histogram gates), -0.664 ns (SRAM port gates), ss; -0.548 ns at ff; missed | `make clock-report`, `signoff/pending` |
 | Clock-pin slew at tt | at most 130 ps (sign-off's bar 150 ps) | 125.5 ps (clock report); 123.2 ps (sign-off) | `make clock-report`, `clocks` |
