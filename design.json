@@ -57,11 +57,11 @@
       "+test=workload",
       "+test=random",
       "+test=directed",
-      "+test=coalesce",
+      "+test=coalesce,queue_newest",
       "+test=clear_race",
       "+test=fifo_storm",
       "+test=ahb",
-      "+test=resets",
+      "+test=resets,reset_release",
       "+test=resets +seed=2 +hclk_ps=25170 +hclk_phase_ps=13900",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+11",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+3",

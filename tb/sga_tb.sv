@@ -25,6 +25,8 @@ module sga_tb;
 
   // settings
   string test_name = "workload";
+  string test_names [$];
+  int    name_start;
   string case_dir = "tests/cases/";
   real   period_ns = 10.0;
   int    hclk_ps = 25000;
@@ -52,6 +54,13 @@ module sga_tb;
   localparam int AVAILABLE_LIMIT_NS = 21500;
   localparam int BYPASS_SWEEP_NS = 5120;
   localparam int BYPASS_AVAILABLE_LIMIT_NS = 6000;
+
+  // The earliest core edge after rst_n rises at which ready can load high. The divider's
+  // synchronizer takes two core edges, the statistics clock rises first at the next one, its
+  // own synchronizer releases at its second edge, the sweep takes 512 statistics cycles, and
+  // ready is a core register. With the dividers bypassed the synchronizers pass rst_n.
+  localparam int READY_EARLIEST_EDGE = 2 + 1 + 4 + 4 * 512 + 1;
+  localparam int BYPASS_READY_EARLIEST_EDGE = 512 + 1;
   localparam int RESYNC = 1;
   localparam int ERROR_FLAG = 2;
 
@@ -105,6 +114,7 @@ module sga_tb;
   real         core_release_ns = -1.0e9;
   longint      core_release_cycle = 0;
   real         ready_rise_ns = 0.0;
+  longint      ready_rise_edge = 0;
   bit          ready_seen = 1;
   bit          measure = 0;
   longint      offered_cycles = 0;
@@ -157,6 +167,7 @@ module sga_tb;
   // sweep lengths, shorter with the dividers bypassed
   int sweep_ns = SWEEP_NS;
   int available_limit_ns = AVAILABLE_LIMIT_NS;
+  int ready_earliest_edge = READY_EARLIEST_EDGE;
 
   // one process runs every transfer list, which keeps the compiled callers small
   transfer_t server_list [$];
@@ -695,6 +706,7 @@ module sga_tb;
       -> inputs_changed;
       sweep_ns = value ? BYPASS_SWEEP_NS : SWEEP_NS;
       available_limit_ns = value ? BYPASS_AVAILABLE_LIMIT_NS : AVAILABLE_LIMIT_NS;
+      ready_earliest_edge = value ? BYPASS_READY_EARLIEST_EDGE : READY_EARLIEST_EDGE;
     endfunction
 
     static function void set_age_limit(input int value);
@@ -3300,6 +3312,112 @@ module sga_tb;
       check_everything("after both resets, hresetn released first");
     endtask
 
+    // An entry that a descriptor opens must be the newest of its flow, so that the next one folds
+    // into it. With head H and H+1 stored, H opens an entry and H+1 follows a cycle later on the same
+    // lane: folded, the range brings the stored number to the head as a duplicate that is counted
+    // nowhere, whereas alone H+1 lands behind the head and is counted late. Jumps over four stored
+    // ranges hold the drain while four more jumps and zero to ten fillers queue ahead of the entry
+    // on its lane. The oldest queued jump may drain meanwhile, so lane 0 opens the entry in every
+    // entry from 4 to 12 and lane 1 in every entry from 11 down to 3.
+    static task queue_newest(input int bank);
+      logic [63:0] stream [$];
+      int sizes [$];
+      int jumpers [$];
+      int partners [$];
+      int flow;
+      int head;
+      int base;
+      int addresses [$];
+
+      flow = flow_in_bank(bank, 60);
+      for (int index = 0; index < 9; index++) begin
+        jumpers.push_back(flow_in_bank(bank, 61 + index));
+        partners.push_back(flow_in_bank((num_banks == 2) ? bank : bank ^ 1, 61 + index));
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int fillers = 0; fillers <= 10; fillers++) begin
+          stream = {};
+          base = random_below(65536);
+          for (int index = 0; index < 9; index++) begin
+            stream.push_back(make_descriptor(jumpers[index], base + 10 * index - 1, RESYNC));
+            stream.push_back(make_descriptor(partners[index], base + 10 * index - 1, RESYNC));
+            for (int range = 0; range < 4; range++) begin
+              stream.push_back(plain(jumpers[index], base + 10 * index + 1 + 2 * range));
+              stream.push_back(plain(partners[index], base + 10 * index + 1 + 2 * range));
+            end
+          end
+          head = random_below(65536);
+          stream.push_back(make_descriptor(flow, head - 1, RESYNC));
+          stream.push_back(plain(flow, head + 1));
+          send_stream(stream);
+          drain(1.0);
+
+          // five jumps that the engine and the drain register take at once
+          stream = {};
+          for (int index = 0; index < 9; index++) begin
+            stream.push_back((index < 5) ? plain(jumpers[index], base + 10 * index + 2000 + random_below(9000))
+                                         : make_descriptor(random_below(1024), random_below(65536), ERROR_FLAG));
+            stream.push_back(plain(partners[index], base + 10 * index + 2000 + random_below(9000)));
+          end
+          send_stream(stream);
+          #(200ns);
+
+          // four queued jumps, the fillers, the entry and its fold, all on one lane
+          stream = {};
+          sizes = {};
+          for (int index = 5; index < 9; index++)
+            queue_alone(stream, sizes, plain(jumpers[index], base + 10 * index + 2000 + random_below(9000)), 0, lane);
+          for (int index = 0; index < fillers; index++)
+            queue_alone(stream, sizes, filler(bank), 0, lane);
+          queue_alone(stream, sizes, plain(flow, head), 2, lane);
+          queue_alone(stream, sizes, plain(flow, head + 1), 2, lane);
+          send_stream(stream, sizes);
+
+          drain(5.0);
+          addresses = '{4 * flow, LATE_COUNT_ADDRESS + 4 * bank};
+          check_reads(addresses, $sformatf("entry opened by lane %0d after %0d fillers, bank %0d", lane, fillers, bank));
+        end
+      end
+    endtask
+
+    static task test_queue_newest();
+      reset_block();
+      generator_reset();
+      write_config(31);
+      for (int bank = 0; bank < num_banks; bank++)
+        queue_newest(bank);
+      drain(2.0);
+      for (int bank = 0; bank < num_banks; bank++)
+        check_bank(bank, $sformatf("newest entries, bank %0d", bank));
+    endtask
+
+    // rst_n alone at its minimum length, released at ten points of the core cycle and once with
+    // the dividers bypassed. Ready and STATUS must wait for the sweeps as the clocks allow.
+    static task test_reset_release();
+      reset_block();
+      generator_reset();
+      for (int step = 0; step <= 10; step++) begin
+        @(posedge clk_core);
+        #((step % 10) * 1ns + 0.37ns);
+        core_reset_assert();
+        if (step == 10)
+          set_test_mode(1);
+        #(40ns);
+        core_reset_release();
+        wait_available();
+        wait_ready();
+        $display("release %0d: ready seen at core edge %0d after rst_n rose (%0.1f ns)", step, ready_rise_edge, ready_rise_ns);
+        check_globals($sformatf("release %0d", step));
+      end
+      core_reset_assert();
+      set_test_mode(0);
+      #(40ns);
+      core_reset_release();
+      wait_available();
+      wait_ready();
+      check_globals("after the releases");
+    endtask
+
     static task test_random_start();
       // both resets at their minimum lengths before the first clock edge, with random inputs while they are low
       #(0.5ns);
@@ -3450,6 +3568,11 @@ module sga_tb;
         bench::fail("ready high while rst_n is low");
       else if (lane_ready != 2'b00 && bench::now_ns() - core_release_ns < sweep_ns)
         bench::fail($sformatf("ready high %0.1f ns after rst_n rose, before the sweep can end", bench::now_ns() - core_release_ns));
+      else if (lane_ready != 2'b00 && core_cycles - core_release_cycle <= ready_earliest_edge)
+        bench::fail($sformatf("ready high at core edge %0d after rst_n rose, loaded before edge %0d", core_cycles - core_release_cycle,
+                              ready_earliest_edge));
+      if (rst_n && !ready_seen && lane_ready == 2'b11)
+        ready_rise_edge = core_cycles - core_release_cycle;
       if (rst_n && !ready_seen && lane_ready == 2'b11) begin
         ready_seen = 1;
         ready_rise_ns = bench::now_ns() - core_release_ns;
@@ -3557,7 +3680,15 @@ module sga_tb;
     void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("seed=%d", seed));
-    case (test_name)
+    // several tests may run in one simulation, separated by commas
+    test_names = {};
+    name_start = 0;
+    for (int index = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name.getc(index) == 8'h2c) begin
+        test_names.push_back(test_name.substr(name_start, index - 1));
+        name_start = index + 1;
+      end
+    case (test_names[0])
       "clear_race": hclk_ps = 25100;
       "resets": begin
         hclk_ps = 24930;
@@ -3594,7 +3725,8 @@ module sga_tb;
 
     $display("test %s, clk_core %0.3f ns, hclk %0.3f ns from %0.3f ns, seed %0d", test_name, period_ns,
              hclk_ps / 1000.0, hclk_phase_ps / 1000.0, seed);
-    case (test_name)
+    foreach (test_names[index])
+    case (test_names[index])
       "workload": bench::test_workload();
       "random": bench::test_random();
       "directed": bench::test_directed();
@@ -3611,7 +3743,9 @@ module sga_tb;
       end
       "random_start": bench::test_random_start();
       "throughput_2lane": bench::test_throughput_2lane();
-      default: bench::fail($sformatf("unknown test %s", test_name));
+      "queue_newest": bench::test_queue_newest();
+      "reset_release": bench::test_reset_release();
+      default: bench::fail($sformatf("unknown test %s", test_names[index]));
     endcase
     if (case_expects != 0)
       $display("%0d expects checked, %0d differ from the bench's own reference", case_expects, model_notes);
