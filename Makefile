@@ -741,5 +741,49 @@ mutant-proofs: rtl/sga_coalesce_queue.sv rtl/sga_ingress.sv $(MUTANT_SOURCES) $(
 	  grep -h 'failed assertion' queue_mutants_$$task/logfile.txt; \
 	done
 
+# Survivors 10, 22, 28 and 30 of the second draw change no port under the
+# specification's inputs: the head sweeps always end before the counter sweep
+# that gates ready (10), a free queue entry's count is loaded when the entry
+# is created (22), the slave sees its own hreadyout low as the bus ready in
+# the cycle after an address phase (28), and the statistics unit takes a
+# clear only from the address bits that the slave decodes (30). Each patch is
+# applied to a copy of its module and proved equal to the original at the
+# ports of its unit, and the order of the sweeps is proved on the whole
+# block. Four comparisons must fail: survivor 26, which raises the request a
+# cycle late, survivor 28 without the AHB-Lite ready rule, a slave that no
+# longer clears a flow word, and a counter sweep of 64 cycles.
+SEED2_DIR = $(BUILD)/seed2_proofs
+SEED2_SOURCES = formal/seed2_mutants.sby formal/queue_mutant_miter.sv formal/slave_mutant_miter.sv \
+  formal/sweep_order_check.sv formal/sga_clock_gate_formal.sv
+SEED2_PATCHED = sga_coalesce_queue:22 sga_ahb_slave:26 sga_ahb_slave:28 sga_ahb_slave:30 sga_ahb_slave:30_visible
+SEED2_CAUGHT = m30_visible m26 m28_free_bus m10_short_sweep
+
+.PHONY: seed2-proofs
+seed2-proofs: $(RTL_FILES) $(SEED2_SOURCES) $(foreach name,22 26 28 30 30_visible,tests/cases/seed2_mutant_$(name).patch)
+	rm -rf $(SEED2_DIR)
+	mkdir -p $(SEED2_DIR)
+	cp $(SEED2_SOURCES) $(SEED2_DIR)
+	for file in $(filter-out rtl/sga_clock_gate.sv,$(RTL_FILES)); do \
+	  sed '$(MUTANT_STRIP)' $$file > $(SEED2_DIR)/$$(basename $$file .sv)_original.sv; \
+	done
+	sed 's/stat_available <= &sweep_address;/stat_available <= \&sweep_address[5:0];/' $(SEED2_DIR)/sga_stats_original.sv > $(SEED2_DIR)/sga_stats_short.sv
+	! cmp -s $(SEED2_DIR)/sga_stats_original.sv $(SEED2_DIR)/sga_stats_short.sv
+	for pair in $(SEED2_PATCHED); do \
+	  module=$${pair%:*}; name=$${pair#*:}; \
+	  patch -s -o - rtl/$$module.sv tests/cases/seed2_mutant_$$name.patch > $(SEED2_DIR)/patched_$$name.sv || exit 1; \
+	  sed -e '$(MUTANT_STRIP)' -e "s/^module $$module #/module $${module}_mutant #/" $(SEED2_DIR)/patched_$$name.sv > $(SEED2_DIR)/$${module}_$$name.sv; \
+	done
+	cd $(SEED2_DIR) && tasks="$$($(SBY) --dumptasks seed2_mutants.sby)" && test -n "$$tasks" && for task in $$tasks; do \
+	  case " $(SEED2_CAUGHT) " in *" $$task "*) continue ;; esac; \
+	  $(SBY) -f seed2_mutants.sby $$task > $$task.log 2>&1 || { tail -n 8 $$task.log; echo "seed2-proofs: $$task did not pass"; exit 1; }; \
+	  grep -h 'summary: Elapsed clock time' seed2_mutants_$$task/logfile.txt; \
+	done
+	cd $(SEED2_DIR) && for task in $(SEED2_CAUGHT); do \
+	  $(SBY) -f seed2_mutants.sby $$task > $$task.log 2>&1; \
+	  test $$? -eq 2 || { tail -n 8 $$task.log; echo "seed2-proofs: $$task was not caught"; exit 1; }; \
+	  grep -h 'failed assertion' seed2_mutants_$$task/logfile.txt; \
+	done
+	@echo "seed2-proofs: PASS"
+
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_DIR)/$(DESIGN).early $(SIGNOFF_DIR)/$(DESIGN).bench
