@@ -137,9 +137,16 @@ Listed weaknesses:
   only the words of a free queue entry. `make mutant-proofs` (outside CI)
   proves each equal to the original at the queue's and the ingress's ports;
   it was run at release 1.4 and not again, since those two modules are
-  unchanged. A draw with another seed caught 23 of 30 mutants, under the
-  85% bar (survivors listed in run record r16), which the default draw does
-  not judge.
+  unchanged. A draw with `--seed 2` catches 25 of 30 mutants, under the 85%
+  bar, which the default draw does not judge. Of the seven that survived
+  release 2.0's bench, the bench now catches two (an early release of the
+  statistics reset, and a queue entry left not newest). `make seed2-proofs`
+  (outside CI, 3 minutes) proves four of the others invisible at the ports of
+  their units: a queue count without reset, two changes of the slave that
+  only a bus ready outside AHB-Lite or a clear outside the clear registers
+  could show, and dropping the head sweeps from ready, which always end
+  first. The fifth, survivor 26, raises the request one hclk cycle late, and
+  the access timing that it lengthens is not specified to the cycle.
 - The SRAM macros have typical-only timing views, so every path through them,
   and their power, is an estimate. Of the 93.3 mW, 58.5 mW is sign-off's
   estimate for the macros.
@@ -224,8 +231,9 @@ the final layout by global route usage and by the metal over their pins, routes 
 trial fix at each with every other net held, and judges it with the mask
 report and the frozen check of `signoff/benguela_sga_trial.toml` (19 minutes);
 `make spare-access` writes the measure of metal over the spare pins. `make
-model` runs the protocol models and `make mutant-proofs` the proofs of the
-three surviving mutants (all outside CI).
+model` runs the protocol models, `make mutant-proofs` the proofs of the
+three surviving mutants and `make seed2-proofs` those of the second draw (all
+outside CI).
 
 The sign-off command `signoff` is a tool that the project needs and does not
 contain; only its verdict SIGNOFF PASS signs the block off. The tools of each
