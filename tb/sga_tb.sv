@@ -3317,8 +3317,8 @@ module sga_tb;
     // lane: folded, the range brings the stored number to the head as a duplicate that is counted
     // nowhere, whereas alone H+1 lands behind the head and is counted late. Jumps over four stored
     // ranges hold the drain while four more jumps and zero to ten fillers queue ahead of the entry
-    // on its lane. The oldest queued jump may drain meanwhile, so lane 0 opens the entry in every
-    // entry from 4 to 12 and lane 1 in every entry from 11 down to 3.
+    // on its lane, so that lane 0 opens it in each entry from 4 to 13 and lane 1 in each from 11
+    // down to 2. The oldest queued jump can drain first, which moves the entry down by one.
     static task queue_newest(input int bank);
       logic [63:0] stream [$];
       int sizes [$];
