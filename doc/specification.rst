@@ -673,6 +673,18 @@ eight chains by location after the first global placement: seven on the trees
 rooted at ``clk_core`` and one on ``hclk``. A chain changes clock tree only
 through a lockup latch, and none ends on a synchronizer's first stage.
 
+``test_mode`` may change only while ``rst_n`` is low and ``scan_en`` is low.
+The bypass muxes switch with no glitch protection, so a change while the
+clocks run can give a divided tree a short pulse or a lost edge. While
+``rst_n`` is low every register with a reset is held and the reset
+synchronizers are cleared, and in func the divider flops hold the divided
+clocks low. With ``scan_en`` low the SRAM port gates stay closed in reset, so a
+pulse at the change reaches no macro, and it leaves nothing that the reset
+and the sweeps do not set again. After ``rst_n`` rises the block starts as
+after any other reset. In func the divided clocks start at the divider
+synchronizer's release, with the first statistics rising edge on a bank
+rising edge, and the sweeps run.
+
 Size
 ----
 
