@@ -3418,6 +3418,97 @@ module sga_tb;
       check_globals("after the releases");
     endtask
 
+    // test_mode changes while rst_n is low
+
+    // Raises test_mode raise_ns after a clk_core edge, keeps it high over hold_edges core edges and
+    // lowers it lower_ns after the last of them. rst_n must be low throughout.
+    static task mode_excursion(input real raise_ns, input int hold_edges, input real lower_ns, input string tag);
+      @(posedge clk_core);
+      #(raise_ns * 1ns);
+      if (rst_n !== 1'b0)
+        fail($sformatf("%s: test_mode raised with rst_n high", tag));
+      set_test_mode(1);
+      repeat (hold_edges) @(posedge clk_core);
+      #(lower_ns * 1ns);
+      if (rst_n !== 1'b0)
+        fail($sformatf("%s: test_mode lowered with rst_n high", tag));
+      set_test_mode(0);
+    endtask
+
+    // rst_n asserted in the given core cycle of a statistics period, test_mode raised and lowered
+    // unless hold_edges is 0, and rst_n released 3.1 ns after a clk_core edge once it has been low
+    // for at least length_ns
+    static task mode_reset(input int phase, input real assert_ns, input real raise_ns, input int hold_edges,
+                           input real lower_ns, input real length_ns, input string tag);
+      real start_ns;
+      while ((core_cycles - core_release_cycle) % 4 != phase)
+        @(posedge clk_core);
+      #(assert_ns * 1ns);
+      start_ns = now_ns();
+      core_reset_assert();
+      if (hold_edges > 0)
+        mode_excursion(raise_ns, hold_edges, lower_ns, tag);
+      @(posedge clk_core);
+      while (now_ns() + 3.1 - start_ns < length_ns)
+        @(posedge clk_core);
+      #(3.1ns);
+      core_reset_release();
+      if (now_ns() - start_ns < 40.0)
+        fail($sformatf("%s: rst_n low for %0.1f ns, below the minimum", tag, now_ns() - start_ns));
+    endtask
+
+    static task test_mode_change();
+      int flows [$];
+      real reference_ns;
+      string tag;
+      // statistics phase at assertion, then times after a clk_core edge: assertion, raise, core edges
+      // held, lowering, and the reset length
+      real plans [8][6] = '{'{0, 3.1, 0.0, 0, 0.0, 40.0},
+                            '{1, 3.1, 1.3, 2, 1.7, 40.0},
+                            '{2, 6.3, 6.3, 3, 7.7, 40.0},
+                            '{3, 2.3, 7.1, 1, 2.9, 50.0},
+                            '{0, 8.4, 2.9, 5, 6.6, 130.0},
+                            '{1, 4.6, 4.9, 2, 5.2, 70.0},
+                            '{2, 0.4, 0.2, 4, 9.8, 90.0},
+                            '{3, 7.9, 0.0, 0, 0.0, 60.0}};
+
+      reset_block();
+      generator_reset();
+      for (int index = 0; index < 12; index++)
+        flows.push_back(flow_in_bank(index % num_banks, 600 + index));
+
+      // The divided clocks are held low while rst_n is low and start at a fixed point after its
+      // release, so ready rises the same number of core cycles after every release that comes at
+      // the same point of a core cycle, whatever the mode did during the reset.
+      foreach (plans[index]) begin
+        tag = (plans[index][3] == 0) ? $sformatf("rst_n alone, plan %0d", index) : $sformatf("test_mode in rst_n, plan %0d", index);
+        random_traffic(flows, 100, 16, 10, 1);
+        repeat (30 + random_below(30)) @(posedge clk_core);
+        mode_reset(int'(plans[index][0]), plans[index][1], plans[index][2], int'(plans[index][3]), plans[index][4],
+                   plans[index][5], tag);
+        wait_available(index % 2);
+        wait_ready();
+        $display("%s: ready rose %0.1f ns after rst_n", tag, ready_rise_ns);
+        if (index == 0)
+          reference_ns = ready_rise_ns;
+        else if (ready_rise_ns < reference_ns - 0.5 || ready_rise_ns > reference_ns + 0.5)
+          fail($sformatf("%s: ready rose %0.1f ns after rst_n, against %0.1f ns after the first reset", tag, ready_rise_ns, reference_ns));
+        generator_reset();
+        drain(2.0);
+        check_flows(tag);
+      end
+
+      // a case from the reference model, after both resets with test_mode raised and lowered
+      fork
+        begin
+          @(negedge rst_n);
+          mode_excursion(6.3, 2, 1.2, "case reset");
+        end
+        run_case("coalesce_a");
+      join
+      check_everything("coalesce_a after test_mode in rst_n");
+    endtask
+
     static task test_random_start();
       // both resets at their minimum lengths before the first clock edge, with random inputs while they are low
       #(0.5ns);
@@ -3740,6 +3831,11 @@ module sga_tb;
         bench::reset_block();
         bench::generator_reset();
         bench::status_after_resets();
+      end
+      "mode_change": begin
+        if ($test$plusargs("after_resets"))
+          bench::test_resets();
+        bench::test_mode_change();
       end
       "random_start": bench::test_random_start();
       "throughput_2lane": bench::test_throughput_2lane();
