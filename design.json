@@ -62,7 +62,7 @@
       "+test=fifo_storm",
       "+test=ahb",
       "+test=resets,reset_release",
-      "+test=resets +seed=2 +hclk_ps=25170 +hclk_phase_ps=13900",
+      "+test=mode_change +after_resets +seed=2 +hclk_ps=25170 +hclk_phase_ps=13900",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+11",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+3",
       "+test=throughput_2lane"
