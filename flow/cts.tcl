@@ -27,9 +27,26 @@ foreach tree {bank stat} {
   replace_cell [get_cells u_clock_gen.u_${tree}_delay] $CTS_BYPASS_DELAY_CELL
 }
 
+# divider flops
+# The bank divider flop sits behind the root buffer, and its clock-to-output and the mux take 1.3 ns of
+# the 4.0 ns at the slow corner. A dfrtp_2 drives the mux's input with a sharper edge than the dfrtp_1
+# that synthesis gives, which starts the divided trees 0.02 to 0.05 ns earlier.
+setting CTS_DIVIDER_FLOP sky130_fd_sc_hd__dfrtp_2
+foreach flop [get_cells -filter "is_sequential" u_clock_gen.*_q*] {
+  replace_cell $flop $CTS_DIVIDER_FLOP
+}
+
+# core delay cell
+# The core tree reaches its leaves over the longest trunks and the deepest gated taps, and its root
+# need not wait for the divider as long as the taps of all three trees are balanced to one target. Its
+# delay cell (0.55 ns at the slow corner) is therefore replaced by a clkbuf_2.
+setting CTS_CORE_DELAY_CELL sky130_fd_sc_hd__clkbuf_2
+replace_cell [get_cells u_clock_gen.u_core_delay] $CTS_CORE_DELAY_CELL
+
 # clock roots
-# the delay cells, muxes and divider flops keep their cells, so that the three trees start alike
-set root_cells [get_cells -filter "ref_name =~ sky130_fd_sc_hd__clkdlybuf4s* || ref_name =~ sky130_fd_sc_hd__mux2_4" u_clock_gen.*]
+# the delay cells, muxes and divider flops keep the cells set above through repair
+set root_cells [get_cells -filter "ref_name =~ sky130_fd_sc_hd__mux2_4" u_clock_gen.*]
+set root_cells [concat $root_cells [get_cells {u_clock_gen.u_core_delay u_clock_gen.u_bank_delay u_clock_gen.u_stat_delay}]]
 set root_cells [concat $root_cells [get_cells -filter "is_sequential" u_clock_gen.*_q*]]
 set_dont_touch $root_cells
 set roots {}
@@ -224,56 +241,107 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc on_macro {x y} {
-  foreach box $::macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      return 1
+# legs of a path that run over a macro, where the router has to go round
+proc leg_crossings {points} {
+  set crossings 0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    lassign $a xa ya
+    lassign $b xb yb
+    foreach box $::macro_boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$xa == $xb && $xa > $bx0 && $xa < $bx1 && max($ya, $yb) > $by0 && min($ya, $yb) < $by1} {
+        incr crossings
+      } elseif {$ya == $yb && $ya > $by0 && $ya < $by1 && max($xa, $xb) > $bx0 && min($xa, $xb) < $bx1} {
+        incr crossings
+      }
     }
   }
-  return 0
+  return $crossings
 }
 
-# Repeaters go along whichever L-shaped way puts fewer of them over macros, where the legalizer would
-# push them aside. A wanted end parity drops one repeater where the others stay within 1.3 segments, so
-# that a tap takes an inverter. A repeater is never added for parity, since an inverter stage with its
-# wire takes longer than a buffer at the tap.
+proc path_length {points} {
+  set length 0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    incr length [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  return $length
+}
+
+proc point_at {points distance} {
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set leg [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    if {$distance <= $leg || $b eq [lindex $points end]} {
+      set part [expr {$leg ? min(1.0, double($distance) / $leg) : 0.0}]
+      return [list [expr {round([lindex $a 0] + $part * ([lindex $b 0] - [lindex $a 0]))}] \
+        [expr {round([lindex $a 1] + $part * ([lindex $b 1] - [lindex $a 1]))}]]
+    }
+    set distance [expr {$distance - $leg}]
+  }
+}
+
+# Repeaters go along an L-shaped way, or where both L shapes would run over a macro row, along a Z
+# through the nearest gap, so that the estimate sees the wire that the router will lay. On release 2.1's
+# first placement a node above the middle macro row fed a tap below it 700 um away, and the routed net
+# went round through a gap in 2,457 um, 0.8 ns later than its estimate. Where the gap lies outside the
+# span of the two ends, a repeater stands at the Z's first corner, so that no net of the branch crosses
+# the row by its own straight way. A wanted end parity drops one repeater where the others stay within
+# 1.3 segments, so that a tap takes an inverter. A repeater is never added for parity, since an inverter
+# stage with its wire takes longer than a buffer at the tap.
 proc run_wire {net parity from to first name {end_parity ""}} {
   global CTS_TRUNK_SEGMENT CTS_TRUNK_INVERTER dbu
   lassign $from x0 y0
   lassign $to x1 y1
-  set dx [expr {abs($x1 - $x0)}]
-  set dy [expr {abs($y1 - $y0)}]
-  set sx [expr {$x1 >= $x0 ? 1 : -1}]
-  set sy [expr {$y1 >= $y0 ? 1 : -1}]
-  set length [expr {double($dx + $dy) / $dbu}]
+  set paths [list [list $from [list $x1 $y0] $to] [list $from [list $x0 $y1] $to]]
+  set margin [expr {round(2 * $dbu)}]
+  foreach box $::macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {max($y0, $y1) > $by0 && min($y0, $y1) < $by1} {
+      foreach column [list [expr {$bx0 - $margin}] [expr {$bx1 + $margin}]] {
+        lappend paths [list $from [list $column $y0] [list $column $y1] $to]
+      }
+    }
+  }
+  set best {}
+  foreach path $paths {
+    set key [list [leg_crossings $path] [path_length $path]]
+    if {$best eq "" || [lindex $key 0] < [lindex $best 0 0] || ([lindex $key 0] == [lindex $best 0 0] && [lindex $key 1] < [lindex $best 0 1])} {
+      set best [list $key $path]
+    }
+  }
+  set path [lindex $best 1]
+  set length [expr {double([path_length $path]) / $dbu}]
   set count [expr {$length > $first ? int(ceil(($length - $first) / $CTS_TRUNK_SEGMENT)) : 0}]
   set spacing [expr {$count > 1 ? ($length - $first) / ($count - 1) : $length}]
   if {$end_parity ne "" && ($parity + $count) % 2 != $end_parity && $count > 0 && $spacing < 1.3 * $CTS_TRUNK_SEGMENT} {
     incr count -1
   }
-  set best {}
-  foreach x_first {1 0} {
-    set points {}
-    set blocked 0
-    for {set index 1} {$index <= $count} {incr index} {
-      set step [expr {($first + ($length - $first) * ($index - 1) / $count) * $dbu}]
-      if {$x_first} {
-        set x [expr {round($x0 + $sx * min($step, $dx))}]
-        set y [expr {round($y0 + $sy * max(0, $step - $dx))}]
-      } else {
-        set x [expr {round($x0 + $sx * max(0, $step - $dy))}]
-        set y [expr {round($y0 + $sy * min($step, $dy))}]
-      }
-      lappend points [list $x $y]
-      incr blocked [on_macro $x $y]
-    }
-    if {$best eq "" || $blocked < [lindex $best 0]} {
-      set best [list $blocked $points]
+  set corner ""
+  if {[llength $path] == 4} {
+    set column [lindex $path 1 0]
+    if {$column < min($x0, $x1) || $column > max($x0, $x1)} {
+      set corner [lindex $path 1]
+      set count [expr {max($count, 1)}]
     }
   }
+  set points {}
+  set distances {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set distance [expr {($first + ($length - $first) * ($index - 1) / $count) * $dbu}]
+    lappend distances $distance
+    lappend points [point_at $path $distance]
+  }
+  if {$corner ne ""} {
+    set corner_distance [expr {abs([lindex $corner 0] - $x0)}]
+    set nearest 0
+    foreach distance $distances index [lsearch -all $distances *] {
+      if {abs($distance - $corner_distance) < abs([lindex $distances $nearest] - $corner_distance)} {
+        set nearest $index
+      }
+    }
+    lset points $nearest $corner
+  }
   set index 0
-  foreach point [lindex $best 1] {
+  foreach point $points {
     set repeater [add_cell ${name}_r[incr index] $CTS_TRUNK_INVERTER $point $net]
     set net [[output_iterm $repeater] getNet]
     set parity [expr {!$parity}]
@@ -330,22 +398,39 @@ proc branches_of {point taps} {
   return $branches
 }
 
-proc build_trunk {net parity point taps direct name} {
+# A node below the root gives each of its branches an inverter of its own, side by side, where one
+# inverter drove them all. At the slow corner a clkinv_16 takes about 1 ns for each pF, and a node of
+# four branches carried 0.43 pF (0.50 ns) on release 2.0's bank tree, against 0.04 pF for each added
+# input on the stage before.
+setting CTS_SPLIT_NODES 1
+
+proc build_trunk {net parity point taps direct name {split 0}} {
   global CTS_TRUNK_SEGMENT CTS_TRUNK_INVERTER
   set branches [concat [lmap tap $direct {list tap $tap}] [branches_of $point $taps]]
   set first [expr {double($CTS_TRUNK_SEGMENT) / [llength $branches]}]
   set index 0
   foreach branch $branches {
     lassign $branch kind item
+    set branch_net $net
+    set branch_parity $parity
+    if {$split} {
+      set driver [add_cell ${name}_${index}_d $CTS_TRUNK_INVERTER $point $net]
+      set branch_net [[output_iterm $driver] getNet]
+      set branch_parity [expr {!$parity}]
+    }
     if {$kind eq "tap"} {
       set gate [is_clock_gate [[lindex $item 1 0] getInst]]
-      lassign [run_wire $net $parity $point [lindex $item 0] $first ${name}_$index [expr {$gate ? 0 : 1}]] end_net end_parity
+      lassign [run_wire $branch_net $branch_parity $point [lindex $item 0] $first ${name}_$index [expr {$gate ? 0 : 1}]] end_net end_parity
       add_tap $end_net $end_parity $item [string map {ctrunk ctap} $name]_$index
     } else {
       set to [middle $item]
-      lassign [run_wire $net $parity $point $to $first ${name}_$index] end_net end_parity
-      set node [add_cell ${name}_$index $CTS_TRUNK_INVERTER $to $end_net]
-      build_trunk [[output_iterm $node] getNet] [expr {!$end_parity}] $to $item {} ${name}_$index
+      lassign [run_wire $branch_net $branch_parity $point $to $first ${name}_$index] end_net end_parity
+      if {$::CTS_SPLIT_NODES} {
+        build_trunk $end_net $end_parity $to $item {} ${name}_$index 1
+      } else {
+        set node [add_cell ${name}_$index $CTS_TRUNK_INVERTER $to $end_net]
+        build_trunk [[output_iterm $node] getNet] [expr {!$end_parity}] $to $item {} ${name}_$index
+      }
     }
     incr index
   }
@@ -447,10 +532,15 @@ proc remove_pad {pad} {
   odb::dbNet_destroy $output
 }
 
+set tap_offsets [dict create]
+proc tap_offset {pin} {
+  expr {[dict exists $::tap_offsets $pin] ? [dict get $::tap_offsets $pin] : 0.0}
+}
+
 proc tap_arrivals {} {
   global tap_sinks
   estimate_parasitics -placement
-  return [dict map {pin sinks} $tap_sinks {arrival $sinks}]
+  return [dict map {pin sinks} $tap_sinks {expr {[arrival $sinks] + [tap_offset $pin]}}]
 }
 
 proc add_pad {pin master} {
@@ -483,7 +573,8 @@ dict for {tree item} $latest_tap {
 # divider's reset synchronizer and that tree's bypass delay cell, so that shift mode sees the same
 # delay. The buffered tree is the one whose latest tap ends earlier, where the balance adds delay
 # anyway; CTS_BUFFERED_TREE names it instead.
-setting CTS_ROOT_FLOP_BUFFER sky130_fd_sc_hd__clkbuf_8
+# A buf_8 takes 0.05 ns less than a clkbuf_8 at the slow corner with these four loads.
+setting CTS_ROOT_FLOP_BUFFER sky130_fd_sc_hd__buf_8
 setting CTS_BUFFERED_TREE ""
 set buffered $CTS_BUFFERED_TREE
 if {$buffered eq ""} {
@@ -504,6 +595,35 @@ insert_buffer -buffer_cell $CTS_ROOT_FLOP_BUFFER -load_pins [get_pins $root_flop
   -buffer_name croot_flops -net_name croot_flops_clk
 puts "root buffer: in front of the $buffered divider flop"
 set_dont_touch $root_cells
+
+# route offsets
+# The placement estimate takes each wire the shortest way, while a trunk that passes a macro row must
+# go through a gap, and the route stage routes the trunks first, alone (see flow/route.tcl). A global
+# route of the clock nets alone gives each tap the difference between its arrival on those routes and
+# on the placement estimate, and the balance adds that offset to the tap's estimate in every round.
+setting CTS_ROUTE_OFFSETS 1
+if {$CTS_ROUTE_OFFSETS} {
+  set placed [tap_arrivals]
+  set aside {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getSigType] ni {POWER GROUND}} {
+      $net setSpecial
+      lappend aside $net
+    }
+  }
+  set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+  global_route
+  estimate_parasitics -global_routing
+  set tap_offsets [dict map {pin sinks} $tap_sinks {expr {[arrival $sinks] - [dict get $placed $pin]}}]
+  foreach net $aside {
+    $net clearSpecial
+  }
+  foreach {pin offset} [lrange [lsort -real -decreasing -stride 2 -index 1 $tap_offsets] 0 7] {
+    puts [format "route offset: %+.3f ns at %s" $offset $pin]
+  }
+  puts [format "route offsets: %+.3f to %+.3f ns over %d taps" [tcl::mathfunc::min {*}[dict values $tap_offsets]] \
+    [tcl::mathfunc::max {*}[dict values $tap_offsets]] [dict size $tap_offsets]]
+}
 
 set arrivals [tap_arrivals]
 set target [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $CTS_PAD_ALLOWANCE}]
@@ -574,7 +694,7 @@ for {set round 0} {$round < $CTS_FINE_ROUNDS} {incr round} {
     set best [list $gap ""]
     foreach master $CTS_PAD_CELLS {
       replace_cell $pad $master
-      set miss [expr {abs($target - [arrival [dict get $tap_sinks $pin]])}]
+      set miss [expr {abs($target - [arrival [dict get $tap_sinks $pin]] - [tap_offset $pin])}]
       if {$miss < [lindex $best 0]} {
         set best [list $miss $master]
       }

@@ -148,6 +148,13 @@ foreach cell $generator {
   $inst setLocation [expr {$clock_x + $offset}] $strip_y
   set offset [expr {$offset > 0 ? -$offset : 6 * $dbu - $offset}]
 }
+# Each divider flop abuts its mux, since its wire to the mux slows the edge that starts the tree.
+foreach tree {bank stat} {
+  set mux [$block findInst [get_full_name [get_cells -filter "ref_name == sky130_fd_sc_hd__mux2_4" u_clock_gen.u_${tree}_mux.*]]]
+  set flop [$block findInst [get_full_name [get_cells -filter "is_sequential" u_clock_gen.${tree}_q*]]]
+  lassign [$mux getLocation] x y
+  $flop setLocation [expr {$x + [[$mux getMaster] getWidth]}] $y
+}
 puts "clock generator: [llength $generator] cells at the clk_core pin"
 
 set pin_buffers {}

@@ -59,15 +59,15 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLK
 set met1 [$tech findLayer met1]
 set held [dict create]
 
-proc hold_ties {} {
-  global tie_nets held tech
+proc hold_nets {nets} {
+  global held tech
   set shape [odb::dbShape]
   set shapes [odb::dbWireShapeItr]
   set boxes {}
-  dict for {name net} $tie_nets {
+  dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-      error "spare ties: $name is not routed"
+      error "held wiring: $name is not routed"
     }
     set special [odb::dbSWire_create $net ROUTED]
     $shapes begin $wire
@@ -93,20 +93,69 @@ proc hold_ties {} {
   return $boxes
 }
 
-proc splice_ties {} {
+proc splice_nets {names} {
   global held block
-  dict for {name wire} $held {
+  foreach name $names {
     set net [$block findNet $name]
     foreach special [$net getSWires] {
       odb::dbSWire_destroy $special
     }
     $net clearSpecial
-    $wire attach $net
+    [dict get $held $name] attach $net
+    dict unset held $name
   }
-  set held [dict create]
 }
 
-set tie_boxes [hold_ties]
+proc splice_ties {} {
+  splice_nets [dict keys $::held]
+}
+
+set tie_boxes [hold_nets $tie_nets]
+
+# clock trunks alone
+# The trunk nets, from the root muxes through the repeaters and nodes to the pads and taps, are routed
+# next, alone, and held like the ties. Routed among the other nets, trunks that pass the macro rows
+# through the gaps beside the clk_core pin went round them: on release 2.1's first placement a queue
+# gate's branch of 1,577 um was routed in 2,706 um and ended 0.6 ns late, and a tap fed over the
+# middle macro row took 2,457 um for 700. Their cells are fixed, so that the held wiring stays on
+# their pins.
+setting TRUNKS_FIRST 1
+set trunk_nets [dict create]
+if {$TRUNKS_FIRST} {
+  foreach inst [$block getInsts] {
+    if {![string match ctrunk_* [$inst getName]] && ![string match u_clock_gen.u_*_mux.* [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set trunk_nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+  set aside {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && ![dict exists $trunk_nets [$net getName]]} {
+      $net setSpecial
+      lappend aside $net
+    }
+  }
+  global_route -verbose
+  detailed_route -output_drc $results/reports/drc_trunks.rpt -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
+  foreach net $aside {
+    $net clearSpecial
+  }
+  set violations [llength [lsearch -all [split [read [set file [open $results/reports/drc_trunks.rpt]]][close $file] \n] "violation type:*"]]
+  if {$violations} {
+    error "clock trunks: $violations router violations after routing them alone"
+  }
+  foreach name [dict keys $trunk_nets] {
+    foreach iterm [[dict get $trunk_nets $name] getITerms] {
+      [$iterm getInst] setPlacementStatus FIRM
+    }
+  }
+  hold_nets $trunk_nets
+  puts "clock trunks: [dict size $trunk_nets] nets routed first and held"
+}
 
 # met1 and met2 blockage over the spare cells
 # Each row of a group is blocked from its first spare cell to its last and between its supply rails,
@@ -370,12 +419,26 @@ close $room
 puts [format "spare room: %d groups, %d of them in a gcell at 100%% or more, highest gcell usage %.1f%% on %s at gcell %s, group %s" [dict size $spare_boxes] $full {*}$highest]
 
 # antennas and timing on the global routes
+# Setup is repaired to a margin of 0.3 ns on the global routes, since the ECO stage only resizes. With
+# no margin a descriptor input path of release 2.1's first placement left this stage at -0.27 ns and
+# ended at -0.78 ns after the ECO rounds; with 0.3 ns the same tree ended at +0.29 ns.
 setting ANTENNA_RATIO_MARGIN 30
-setting SETUP_SLACK_MARGIN 0.0
+setting SETUP_SLACK_MARGIN 0.3
 setting HOLD_SLACK_MARGIN 0.15
 setting SLEW_MARGIN 15
 setting CAP_MARGIN 15
+# The held trunks were checked for antennas when they were routed alone. The repair on the global
+# routes must not hang cells on them, since their held wiring would not reach the new pins.
+set trunk_pins [dict map {name net} $trunk_nets {llength [$net getITerms]}]
+if {[dict size $trunk_nets]} {
+  set_dont_touch [get_nets [dict keys $trunk_nets]]
+}
 repair_antennas $ANTENNA_DIODE -ratio_margin $ANTENNA_RATIO_MARGIN
+dict for {name net} $trunk_nets {
+  if {[llength [$net getITerms]] != [dict get $trunk_pins $name]} {
+    error "clock trunks: the antenna repair changed the pins of $name"
+  }
+}
 global_route -start_incremental
 repair_design -slew_margin $SLEW_MARGIN -cap_margin $CAP_MARGIN
 repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
@@ -390,7 +453,8 @@ foreach blockage $blockages {
 }
 splice_ties
 check_placement -verbose
-set tie_boxes [hold_ties]
+set tie_boxes [hold_nets $tie_nets]
+hold_nets $trunk_nets
 set blockages [lay_blockage]
 estimate_parasitics -global_routing
 write_reports $results/reports/repaired
@@ -399,6 +463,14 @@ write_reports $results/reports/repaired
 detailed_route -output_drc $results/reports/drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
 set antennas [check_antennas -report_file $results/reports/antenna.rpt]
 puts "antenna violations: $antennas"
+
+# trunks spliced back
+# The trunks take back their own wiring before the antenna repair by sign-off's rules, which can
+# hang diodes or buffers on any net and routes them again.
+if {[dict size $trunk_nets]} {
+  splice_nets [dict keys $trunk_nets]
+  unset_dont_touch [get_nets [dict keys $trunk_nets]]
+}
 
 # antennas by sign-off's rules
 set antenna_prefix ""
