@@ -27,14 +27,14 @@ foreach tree {bank stat} {
   replace_cell [get_cells u_clock_gen.u_${tree}_delay] $CTS_BYPASS_DELAY_CELL
 }
 
-# divider flops
+# bank divider flop
 # The bank divider flop sits behind the root buffer, and its clock-to-output and the mux take 1.3 ns of
 # the 4.0 ns at the slow corner. A dfrtp_2 drives the mux's input with a sharper edge than the dfrtp_1
-# that synthesis gives, which starts the divided trees 0.02 to 0.05 ns earlier.
-setting CTS_DIVIDER_FLOP sky130_fd_sc_hd__dfrtp_2
-foreach flop [get_cells -filter "is_sequential" u_clock_gen.*_q*] {
-  replace_cell $flop $CTS_DIVIDER_FLOP
-}
+# that synthesis gives. The statistics flop keeps the dfrtp_1, because its bypass delay cell would
+# start the statistics tree 0.055 ns later in shift than the dfrtp_2 in func, over the 0.05 ns that
+# the two modes may differ.
+setting CTS_BANK_DIVIDER_FLOP sky130_fd_sc_hd__dfrtp_2
+replace_cell [get_cells -filter "is_sequential" u_clock_gen.bank_q*] $CTS_BANK_DIVIDER_FLOP
 
 # core delay cell
 # The core tree reaches its leaves over the longest trunks and the deepest gated taps, and its root
