@@ -216,8 +216,11 @@ proc eco_round {pass} {
 # keeps sign-off's worst setup slack above release 1.1's +0.294 ns, which later releases keep. On the
 # release 1.3 layout a round that mended slews near their limit at a margin of 0.05 ns took a
 # descriptor input from +0.501 to +0.254 ns here (+0.285 ns at sign-off), behind a buf_4 with a
-# 0.63 ns edge, and with 0.35 ns the same round kept it at +0.501 ns.
-setting ECO_HOLD_MARGIN 0.0
+# 0.63 ns edge, and with 0.35 ns the same round kept it at +0.501 ns. The hold margin keeps sign-off's
+# worst hold slack above the +0.125 ns that the releases keep: on release 2.1's trees sign-off read
+# +0.047 ns at ff where this stage read +0.127 ns with no margin, on a scan path from a queue register
+# to an ingress register, since sign-off's extraction gives the clock nets more resistance.
+setting ECO_HOLD_MARGIN 0.2
 setting ECO_SETUP_MARGIN 0.35
 setting ECO_SLEW_MARGIN 10
 setting ECO_ROUNDS 4
