@@ -28,12 +28,23 @@ $(BUILD)/lib/%.lib: $(SRAM_DIR)/lib/%.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $< > $@
 
+# The kit's technology LEF gives met3 and met4 no minimum hole area, so the router left a met3 ring
+# around a hole of 0.145 um2 that the kit's deck reads as a fault (rule m3.7, 0.2 um2). The layout
+# reads a copy with the rule on both layers (m3.7 and m4.7).
+LAYOUT_TECH_LEF = $(BUILD)/lib/$(notdir $(TECH_LEF))
+
+$(LAYOUT_TECH_LEF): $(TECH_LEF)
+	@mkdir -p $(@D)
+	awk '/^LAYER /{layer=$$2} {print} layer ~ /^met[34]$$/ && /^ *AREA /{print "  MINENCLOSEDAREA 0.2 ;"; added++} \
+	  END{if (added != 2) exit 1}' $< > $@.new
+	mv $@.new $@
+
 # design
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 SDC_FILE = constraints/func.sdc
 SHIFT_SDC_FILE = constraints/shift.sdc
 
-export DESIGN THREADS CELL_LIB FAST_CELL_LIB TECH_LEF CELL_LEF MACRO_LEFS MACRO_LIBS
+export DESIGN THREADS CELL_LIB FAST_CELL_LIB TECH_LEF LAYOUT_TECH_LEF CELL_LEF MACRO_LEFS MACRO_LIBS
 export RTL_FILES SDC_FILE SHIFT_SDC_FILE
 
 # content stamps
@@ -77,6 +88,7 @@ cts_INPUT = $(BUILD)/place/$(DESIGN).odb
 route_INPUT = $(BUILD)/cts/$(DESIGN).odb
 eco_INPUT = $(BUILD)/route/$(DESIGN).odb
 final_INPUT = $(BUILD)/eco/$(DESIGN).odb
+floorplan_FILES = $(LAYOUT_TECH_LEF)
 place_FILES = flow/spares.tcl flow/pins.tcl flow/scan_stitch.tcl
 cts_FILES = flow/timing.tcl
 route_FILES = flow/timing.tcl scripts/antenna_scan.tcl

@@ -1,5 +1,5 @@
 # the patched DEF becomes the revision's database
-read_lef $::env(TECH_LEF)
+read_lef $::env(LAYOUT_TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEF_COPIES) {
   read_lef $lef

@@ -3,7 +3,7 @@ set results $::env(RESULTS_DIR)
 file mkdir $results/reports
 
 # scratch session: every net but the changed ones is special wiring here, so only they are routed
-read_lef $::env(TECH_LEF)
+read_lef $::env(LAYOUT_TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $::env(MACRO_LEF_COPIES) {
   read_lef $lef

@@ -15,7 +15,7 @@ foreach lef $::env(MACRO_LEFS) {
 }
 
 # netlist
-read_lef $::env(TECH_LEF)
+read_lef $::env(LAYOUT_TECH_LEF)
 read_lef $::env(CELL_LEF)
 foreach lef $macro_lefs {
   read_lef $lef
