@@ -693,3 +693,170 @@ that fails above 130 ps of clock-pin slew at tt.
        same flag in release 2.0.
      - the bench's sweep of ``hresetn`` over a ``STATUS`` read
        (``+test=directed``)
+
+Release 2.1 review
+------------------
+
+Release 2.1 takes the clock report onto sign-off's parasitics and changes
+the clock roots and trunks so that every tree meets the insertion limit
+there. The plan's own review, working cases through it, found five faults,
+taken into the plan before any layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 30 32
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - The clock report cannot fail on the gate-enable skew while its row
+       is in ``signoff/pending``, so a copies run would be judged passing.
+     - Each copies run is judged with the ``clock_gate_enable_skew`` row
+       taken out of its own copy of ``signoff/pending``.
+     - run record r17, the copies run on the new roots
+   * - P2
+     - The region check runs on the placement DEF, before the copies
+       exist.
+     - The copies run is also read on its tree-stage and final DEFs.
+     - run record r17
+   * - P3
+     - The hand-off would carry two extractions, 0.08 to 0.09 ns apart at
+       the latest clock pin.
+     - ``make parasitics`` extracts as sign-off does, and the clock reports,
+       Liberty views, standalone SDC and hand-off SPEF all read it. The flow's
+       own extraction appears only in the correlation table.
+     - ``make view-check``, ``make clock-report``; *Benguela-SGA
+       integration notes*, Clocks
+   * - P4
+     - In shift the skew within ``clk_core`` is read tree by tree, while
+       the clock spans all three trees.
+     - The clock report holds the spread over the sinks of every tree that
+       carries one clock to the skew limit (release 2.0: 0.597 ns in
+       shift at ss on sign-off's parasitics).
+     - ``make clock-report`` (row ``all``)
+   * - P5
+     - Release 2.0's miss on sign-off's parasitics reads as met, and
+       landing would hang on the 3.90 ns aim rather than the
+       specification's 4.0 ns.
+     - The miss stood in ``signoff/pending`` until the new roots landed;
+       a tree between 3.90 and 4.0 ns meets the specification and lands,
+       with the aim recorded as reached or not.
+     - ``signoff/pending``; run record r17
+
+The root and trunk design (divider flops and their reset, bypass muxes, the
+change between func and shift, the root buffer, the core's delay cell, the
+split trunk nodes, the trunk wiring) and the gate copies as a trial were
+then reviewed before the release layout by one reviewer with the
+requirements, the plan and the specification alone, who found 8 serious and
+4 minor faults:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - W1
+     - A faster core root lowers insertion only while a core tap sets the
+       padding target; otherwise the core taps take more padding, whose
+       wiring the estimate misses.
+     - serious
+     - The tree-stage log names the latest tap of each tree and the
+       routed report the latest pin. With the core's delay cell replaced
+       the latest core tap moved from 3.706 to 3.352 ns on the estimate and
+       a statistics histogram tap set the target.
+     - the tree stage log; ``make clock-report``; run record r17
+   * - W2
+     - The root cells buy about 0.07 ns on the bank root, and the bank
+       tree's routing offset (0.49 ns) is the largest term.
+     - serious
+     - Measured stage by stage on release 2.0, estimate against sign-off's
+       parasitics. The root cells gave the bank root 0.07 ns and the core
+       root 0.30 ns; the statistics root keeps its flop. The larger gains
+       came from the split nodes, the route offsets of the balance and the
+       trunks routed first.
+     - run record r17 (root delay rows of the clock report)
+   * - W3
+     - Each split node loads the stage before with three to five more
+       inverter inputs.
+     - serious
+     - Taken: on the estimate the latest bank tap moved from 3.800 to
+       3.594 ns with the split, the stage before included.
+     - the tree stage log; run record r17
+   * - W4
+     - A trunk at twice the width and spacing takes three tracks in bands
+       that global routing already overflows, and in the macro gaps.
+     - serious
+     - Four routed candidates with the rule kept the core tree's skew over
+       0.6 ns, and the two whose global routes were read ended with 16,309
+       and 16,521 tracks of overflow.
+       The release routes the trunks first, alone, under the default rule
+       (run record r17).
+     - run record r17
+   * - W5
+     - A ``buf_8`` is no clock cell; if sign-off saw the tree by its clock
+       cells, the divider flops behind it would count as registers on the
+       pin.
+     - serious
+     - Sign-off's ``clocks`` check passes on the release layout with the
+       ``buf_8`` root buffer.
+     - sign-off ``clocks``
+   * - W6
+     - Shift already started the bank tree 0.059 ns after func at ff on
+       release 2.0, and the clocking document states the 0.05 ns rule at
+       ss only.
+     - minor
+     - The clocking document gives the shift-against-func start of each
+       tree at ss and ff, and the rule is stated at ss, where insertion is
+       judged. The spread of ``clk_core`` over all three trees in shift is
+       held to 0.6 ns at both corners.
+     - ``make clock-report`` (root delay rows, row ``all``)
+   * - W7
+     - The first statistics rising edge lands on a bank rising edge only if
+       both divider flops leave reset on the same core edge.
+     - minor
+     - Both flops are cleared by the divider's synchronizer, whose release
+       is timed by sign-off's recovery and removal checks at every corner.
+       The bench's assertion ``stat_rise_is_bank_rise`` holds on the RTL.
+     - sign-off ``slack`` (recovery, removal); the bench
+   * - W8
+     - A change of ``test_mode`` with ``scan_en`` high sends a short pulse
+       to the SRAM clock pins, since every gate's test enable is
+       ``scan_en``; and the divided clocks stop low in reset only in func.
+     - minor
+     - The specification allows the change only while ``rst_n`` and
+       ``scan_en`` are low, and says "in func".
+     - *Benguela-SGA specification*, Modes; ``+test=mode_change``
+   * - W9
+     - The gate copies added about 10 mW on release 2.0.
+     - serious
+     - The copies run on the new roots is routed once and read; it
+       misses insertion and skew before power decides (run record r17).
+     - run record r17
+   * - W10
+     - The SRAM port gates are not copied, so their classes depend on the
+       bank tree's spread.
+     - serious
+     - Read in the copies run: every class within 0.6 ns at ss (worst
+       -0.492 ns), but the trees over the insertion limit.
+     - run record r17
+   * - W11
+     - The copies need 0.25 ns more insertion room on the statistics tree,
+       and 21,000 to 24,000 um2.
+     - serious
+     - Confirmed by the copies run (trees 4.003 to 4.162 ns); the release
+       keeps the gates at the root.
+     - run record r17; ``signoff/pending``
+   * - W12
+     - The specification says the core clock passes the same delay cell as
+       the bypass inputs.
+     - minor
+     - The specification and the clocking document give the cells of
+       release 2.1 and the balance at the taps that makes the trees land
+       together.
+     - *Benguela-SGA specification*, Clocks; *Benguela-SGA clocking*
