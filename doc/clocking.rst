@@ -21,14 +21,14 @@ Trees
      - Clock in shift
      - Sinks
    * - core
-     - ``u_core_delay`` (``clkdlybuf4s25_1``), ``u_core_mux.u_mux2`` (``mux2_4``,
-       select tied)
+     - ``u_core_delay`` (``clkbuf_2`` from the tree stage), ``u_core_mux.u_mux2``
+       (``mux2_4``, select tied)
      - ``clk_core``
      - ``clk_core``
      - 4,125 flops, 3,572 of them behind the four queue gates and their copies
    * - bank
-     - root buffer ``croot_flops`` (``clkbuf_8``), divider flop ``bank_q``
-       (``dfrtp_1``), ``u_bank_mux.u_mux2``; ``u_bank_delay``
+     - root buffer ``croot_flops`` (``buf_8``), divider flop ``bank_q``
+       (``dfrtp_2``), ``u_bank_mux.u_mux2``; ``u_bank_delay``
        (``clkdlybuf4s50_1``) behind the same buffer in shift
      - ``clk_bank``, generated on the mux output
      - ``clk_core``
@@ -49,7 +49,7 @@ Trees
 
 Sign-off allows at most one register on the ``clk_core`` pin with no tree
 between, so one divider flop alone is clocked straight from the pin, ahead of
-the trees. One ``clkbuf_8`` (``croot_flops``) drives the other divider flop,
+the trees. One ``buf_8`` (``croot_flops``) drives the other divider flop,
 the two stages of the divider's reset synchronizer and the bypass delay cell
 of the same tree, so that shift sees the buffer's delay on that tree as func
 does. These flops exchange data only among themselves, so they are not counted
@@ -66,71 +66,117 @@ tree ended latest after routing (4.067 ns). On the layout of release 2.0 the
 latest bank tap ended at 3.658 ns and the latest statistics tap at 3.729 ns,
 so the buffer stands in front of the bank divider flop, and the statistics
 divider flop is the register on the pin. The bank tree then ends latest, at
-3.981 ns routed.
+3.981 ns routed (4.073 ns on sign-off's parasitics). On release 2.1's
+placement the latest bank tap ends at 3.506 ns and the latest statistics tap
+at 3.756 ns, so the buffer again stands in front of the bank divider flop.
 
 Root delays
 ~~~~~~~~~~~
 
 The root cells set where each tree starts. The times below are from the pin
 to the mux output on the rising edge, midway between early and late arrival,
-with extracted parasitics. Each includes 0.095 ns at ss and 0.038 ns at ff
-between the pin and the root cells, mostly the driving cell that the SDC sets
-on the pin. The tree behind the root buffer also includes it, 0.258 ns at ss
-and 0.091 ns at ff on the layout of release 1.2.
+on sign-off's parasitics (the root delay rows of ``make clock-report``). Each
+includes about 0.1 ns at ss and 0.04 ns at ff between the pin and the root
+cells, mostly the driving cell that the SDC sets on the pin.
 
-.. list-table:: Root delays on the layout of release 2.0 (ns)
+.. list-table:: Root delays (ns)
    :header-rows: 1
 
    * - Tree
+     - Release
      - func, ss
      - shift, ss
      - func, ff
      - shift, ff
    * - core (delay cell and mux)
-     - 1.080
-     - 1.080
-     - 0.373
-     - 0.373
+     - 2.0
+     - 1.065
+     - 1.065
+     - 0.369
+     - 0.369
+   * -
+     - 2.1
+     - 0.761
+     - 0.761
+     - 0.268
+     - 0.268
    * - bank (root buffer, divider flop or delay cell, and mux)
-     - 1.627
-     - 1.622
-     - 0.540
-     - 0.599
+     - 2.0
+     - 1.596
+     - 1.597
+     - 0.532
+     - 0.592
+   * -
+     - 2.1
+     - 1.522
+     - 1.541
+     - 0.500
+     - 0.573
    * - stat (divider flop or delay cell, and mux)
-     - 1.423
-     - 1.383
-     - 0.467
-     - 0.513
+     - 2.0
+     - 1.387
+     - 1.366
+     - 0.458
+     - 0.509
+   * -
+     - 2.1
+     - 1.410
+     - 1.414
+     - 0.466
+     - 0.527
 
-Release 1.2 had the root buffer on the statistics tree, whose root then took
-1.655 ns at ss, with the bank root at 1.349 ns and the core root at
-1.092 ns.
+At the slow corner the divider flop's clock-to-output takes 0.78 to 0.84 ns
+and the ``mux2_4`` 0.46 to 0.51 ns of a divided root. Each root cell was
+weighed by its measured delay at ss before layout, on the cells' Liberty
+with the loads of the layout:
 
-At the slow corner the divider flop's clock-to-output is 0.78 ns on the bank
-tree and 0.79 ns on the statistics tree. In shift the divided trees start at
-their bypass delay cells instead. The tree stage replaces these cells, which
-synthesis leaves as ``clkdlybuf4s25_1`` (0.50 and 0.52 ns in place), by
-``clkdlybuf4s50_1`` (0.83 and 0.84 ns), the delay cell nearest the divider.
-On the layout of release 1.2, at the slow corner, shift starts the bank tree
-0.013 ns after func and the statistics tree 0.043 ns before it. At the fast
-corner, where the delay cell is the slower, shift starts both about 0.05 to
-0.06 ns after func. Outline trial D,
-built with the clock scripts of release 1.0, started the divided trees
-0.35 ns earlier in shift than in func, and its crossing skew from core to bank
-reached 0.592 ns in shift at the slow corner.
+.. list-table:: Root cells weighed at ss
+   :header-rows: 1
 
-The divider flops keep their synthesized size. Swapped in on this layout, a
-``dfrtp_2`` has about the same clock-to-output (0.77 and 0.79 ns on a layout with the same root cells), and a
-``dfrtp_4`` a longer one (0.86 and 0.87 ns). The ``dfrtp_2`` gives the mux a
-sharper edge, which moves the bank and statistics roots 0.02 and 0.05 ns
-earlier. On release 2.0's placement a ``dfrtp_4`` took the latest bank and
-statistics taps 0.05 and 0.04 ns later (run record r16).
+   * - Lever
+     - Measured
+     - Taken
+   * - divider flop without an asynchronous reset (``dfxtp_1`` against
+       ``dfrtp_1``, equal load)
+     - clock-to-output 0.767 against 0.760 ns
+     - no
+   * - NAND-NAND bypass (``nand2_4``, ``nand2_8``) against ``mux2_4``, flop
+       included
+     - 1.157 against 1.180 ns, since the NAND input loads the flop more
+     - no
+   * - root buffer ``buf_8`` against ``clkbuf_8`` with its four loads
+     - 0.05 ns faster
+     - yes
+   * - bank divider flop ``dfrtp_2`` and each divider flop abutting its mux
+     - with the buffer, the bank root 0.07 ns earlier at ss on the layout
+     - yes (``dfrtp_2`` on the bank flop only)
+   * - core delay cell ``clkbuf_2`` in place of ``clkdlybuf4s25_1``
+     - core root 0.30 ns earlier; latest core tap 3.706 to 3.352 ns on the
+       estimate
+     - yes
 
-The core delay cell keeps ``clkdlybuf4s25_1``, so at the slow corner the core
-tree starts 0.55 ns before the bank tree and 0.34 ns before the statistics
-tree on the layout of release 2.0, and its taps take that difference as
-padding. The balance described below is struck in func at the slow corner,
-and shift starts every tree within 0.05 ns of func there.
+A gated divider, a clock gate on ``clk_core`` passing every second pulse,
+would take the flop out of the divided roots, but halves the divided
+clocks' high time, while the SRAM macros give read data after the falling
+edge. It was not taken.
+
+The roots gave the bank tree 0.07 ns. The larger gains came from the trunks
+(see Construction): split nodes, Z-shaped runs through the macro-row gaps,
+the route offsets of the balance and the trunks routed first. The core tree
+no longer waits for the divider, and the balance pads its taps to the common
+target instead.
+
+In shift the divided trees start at their bypass delay cells instead. The
+tree stage replaces these cells, which synthesis leaves as
+``clkdlybuf4s25_1`` (0.50 and 0.52 ns in place), by ``clkdlybuf4s50_1``, the
+delay cell nearest the divider. At the slow corner shift starts the bank tree
+0.019 ns and the statistics tree 0.004 ns after func on release 2.1. With a
+``dfrtp_2`` the statistics flop would have started func 0.055 ns earlier
+than shift, so it keeps the ``dfrtp_1`` that synthesis gives. At the fast
+corner, where the delay cell is the slower, shift starts the divided trees
+0.06 to 0.07 ns after func (release 2.0: 0.05 to 0.06 ns). The 0.05 ns rule
+is held at ss, where insertion is judged, and the spread of ``clk_core`` over
+all three trees in shift is held to the skew limit at both corners.
 
 Construction
 ------------
@@ -160,10 +206,16 @@ local trees are the deepest. The others, among them the SRAM port gates that
 each drive one clock pin, are taps of the trunk like any region.
 
 Trunks. Each trunk starts at a ``clkinv_16`` beside its root mux. The taps are
-split in four, twice in two along the longer side, with a ``clkinv_16`` at
-the middle of each group, until a node reaches six taps or fewer. The large
-clock gates hang on the root inverter, so that their local trees start early.
-Every trunk
+split in four, twice in two along the longer side, until a node reaches six
+taps or fewer. Below the root each node gives every branch a ``clkinv_16`` of
+its own, side by side at the middle of the group, driven from the node's
+input net. One inverter had driven all the branches: at the slow corner a
+``clkinv_16`` takes about 1 ns for each pF, and a node of four branches on
+release 2.0's bank tree carried 0.43 pF (0.50 ns). Split, each branch carries
+about a quarter of that, and the stage before gains three inputs of about
+0.04 pF. On the placement estimate the split took the latest bank tap from
+3.800 to 3.594 ns. The large clock gates hang on the root inverter, so that
+their local trees start early. Every trunk
 wire is repeated by a ``clkinv_16`` each 1,400 um, nearer where a driver has
 several branches. An inverter stage takes about 0.25 ns at the slow corner
 against about 0.45 ns for a buffer over the same wire. Release 1.3 repeated
@@ -184,12 +236,30 @@ buffer at the tap. Two parity inverters 52 um apart had added about 0.3 ns to
 the latest bank tap. The layout of release 1.2 has 67 taps, the clock gates
 and their copies among them.
 
-The trunks are routed with the default wiring rule. On the extracted layout
-of this release the wire's own delay on trunk segments of 700 to 1,600 um is
-0.01 to 0.04 ns, while the inverter that drives the segment takes 0.22 to
-0.38 ns at the slow corner, more on the longer segments. The stage delay is
-therefore that of the driver loaded by the wire's capacitance, and a wider
-rule would add capacitance.
+A branch runs along an L from its node to the next node or tap. Where both
+L shapes would cross a macro row, it runs along a Z through the nearest gap
+of the row, and where that gap lies outside the span of the two ends, a
+repeater stands at the Z's first corner, so that no net of the branch can
+take the row straight. The placement estimate then sees the wire that the
+router lays. Without this, a node above the middle macro row fed a tap below
+it 700 um away, and the routed net went round through a gap in 2,457 um.
+
+The route stage routes the trunk nets first and alone, from the root muxes
+through the repeaters and nodes to the pads and taps, fixes their cells and
+holds their wiring while the other nets are routed, as it holds the spare
+tie nets (see flow/route.tcl). Routed among the other nets, trunks that pass
+the macro rows through the gaps beside the ``clk_core`` pin went round the
+congestion there: a queue gate's branch of 1,577 um was routed in 2,706 um
+and its tap ended 0.6 ns late, and the core tree's skew reached 0.64 to
+0.72 ns on four routed candidates. The trunks are routed with the default
+wiring rule. On release 2.0's extracted layout the wire's own delay on trunk
+segments of 700 to 1,600 um is 0.01 to 0.04 ns, while the inverter that
+drives the segment takes 0.22 to 0.38 ns at the slow corner. A rule of twice
+the width and spacing on the trunk nets was tried on four candidates (run
+record r17). Global routing of the two that were read ended with 16,309 and
+16,521 tracks of overflow, against 13,958 with the trunks routed first under
+the default rule, and the core tree's skew stayed over 0.6 ns on all four
+(0.641 ns routed at best), which routing the trunks first brought under it.
 
 Local trees. The tree builder builds the tree under each tap net, with a skew
 bound of 0.1 ns, up to 40 sinks under each leaf buffer, and only the strong
@@ -294,6 +364,20 @@ limits. It took 1,080 copies, which ended the trees at 4.017, 4.077 and
 4.244 ns, over the 4.0 ns insertion limit, and raised the clock power by
 about 10 mW, over the 95.0 mW limit. The trees keep the gates at the root.
 
+Release 2.1 routed the same copies twice on its new roots, judged on
+sign-off's parasitics with the gate-enable row taken out of the pending
+list (run record r17). On the first roots and trunks (1,060 copies) every
+gate class came within 0.6 ns (worst -0.492 ns at ss), but the trees ended
+at 4.162, 4.003 and 4.055 ns and the core tree spread 0.803 ns. With the
+trunks routed first and the route offsets of the balance, the classes stayed
+within 0.6 ns (worst -0.502 ns), the core tree within 3.847 ns, but the bank
+and statistics trees ended at 4.057 and 4.093 ns, 4.170 ns in shift, where
+``clk_core`` spread 0.812 ns over the three trees. The copies' own trunk taps
+(the statistics tap of the histogram bins at 4.008 ns before balancing, on
+the estimate) set the balance target 0.25 ns above that of the release. Both
+missed before the clock power was read, and the trees keep the gates at the
+root.
+
 Balance
 -------
 
@@ -318,7 +402,12 @@ of each local tree as built, and one target for all three
 trees makes the divided trees land on the root's edges. Padded taps aim
 0.2 ns short of the latest tap, because the wiring between pads, which the
 placement estimate misses, added up to 0.3 ns after routing on a run without
-that allowance. On the layout of release 1.2 the tap arrivals end at 4.029 ns
+that allowance. Each tap's arrival in the balance is its placement estimate
+plus a route offset of its own: before the first pad, the clock nets alone
+are routed globally, and the offset is the difference between the tap's
+arrival on those routes and on the placement estimate (-0.22 to -0.07 ns on
+release 2.1's placement). A tap whose trunk must go round a macro row is then
+not padded for a delay that routing adds anyway. On the layout of release 1.2 the tap arrivals end at 4.029 ns
 before balancing and span 3.615 to 3.985 ns after it, on the placement
 estimate, and on that of release 2.0 they end at 3.879 ns and span 3.577 to
 3.880 ns.
@@ -330,11 +419,12 @@ register nearest the mean arrival of their clock, which the SDC finds once
 Results
 -------
 
-Layout of release 2.0, parasitics extracted with the kit's maximum and
-minimum rules, figures of ``make clock-report``. Insertion counts from the
-``clk_core`` pin, midway between early and late arrival, SRAM clock pins
-included. The skew within a tree is the same in both modes, since the modes
-differ only at the root.
+Layout of release 2.1, parasitics extracted as sign-off extracts them, with
+the kit's maximum and minimum rules, figures of ``make clock-report``.
+Insertion counts from the ``clk_core`` pin, midway between early and late
+arrival, SRAM clock pins included. The skew within a tree is the same in
+both modes, since the modes differ only at the root. In shift all three trees
+carry ``clk_core``, and its skew is the spread over all of them.
 
 .. list-table:: Insertion delay and skew (ns)
    :header-rows: 1
@@ -347,33 +437,40 @@ differ only at the root.
      - shift ff max
      - skew ff
    * - core
-     - 3.483 / 3.625 / 3.834
-     - 3.834
-     - 0.351
-     - 1.427
-     - 1.427
-     - 0.156
+     - 3.332 / 3.443 / 3.689
+     - 3.689
+     - 0.357
+     - 1.431
+     - 1.431
+     - 0.184
    * - bank
-     - 3.501 / 3.763 / 3.981
-     - 3.977
-     - 0.481
-     - 1.451
-     - 1.510
-     - 0.220
+     - 3.334 / 3.588 / 3.694
+     - 3.713
+     - 0.360
+     - 1.361
+     - 1.433
+     - 0.191
    * - stat
-     - 3.567 / 3.639 / 3.811
-     - 3.770
-     - 0.244
-     - 1.354
-     - 1.400
-     - 0.106
+     - 3.450 / 3.676 / 3.796
+     - 3.800
+     - 0.346
+     - 1.371
+     - 1.431
+     - 0.146
+   * - all three in shift
+     - 
+     - 3.800
+     - 0.468
+     - 
+     - 1.433
+     - 0.191
    * - hclk
-     - 0.896 / 0.906 / 0.913
-     - 0.913
-     - 0.017
-     - 0.349
-     - 0.349
-     - 0.005
+     - 0.956 / 0.965 / 0.977
+     - 0.977
+     - 0.021
+     - 0.380
+     - 0.380
+     - 0.006
 
 Each crossing figure below is the capture register's insertion less the
 launch register's, the largest in magnitude over the worst setup and hold
@@ -392,45 +489,45 @@ paths of every endpoint.
    * - core
      - bank
      - 1,879
-     - -0.317
-     - -0.322
-     - -0.192
-     - -0.132
+     - 0.299
+     - 0.318
+     - -0.162
+     - 0.155
    * - core
      - stat
      - 32
-     - 0.037
-     - -0.017
-     - -0.037
-     - 0.015
+     - -0.053
+     - -0.049
+     - -0.070
+     - -0.010
    * - bank
      - core
      - 1,983
-     - -0.363
-     - -0.358
-     - -0.119
-     - -0.179
+     - -0.298
+     - -0.317
+     - 0.119
+     - -0.166
    * - bank
      - stat
      - 6,941
-     - -0.304
-     - -0.340
-     - -0.117
-     - -0.130
+     - -0.209
+     - -0.225
+     - -0.107
+     - -0.119
    * - stat
      - core
      - 2
-     - -0.095
-     - -0.054
-     - -0.012
-     - -0.059
+     - 0.045
+     - 0.041
+     - 0.041
+     - -0.020
    * - stat
      - bank
      - 46
-     - 0.185
-     - 0.221
-     - 0.071
-     - 0.084
+     - 0.157
+     - 0.172
+     - 0.079
+     - 0.091
 
 The paths into the clock gate enables are measured the same way, with the
 gate's clock pin as the capture point. The gates on the root stand ahead of
@@ -449,52 +546,60 @@ their registers by the gate stage and the local tree under it.
    * - core
      - queue gates (core)
      - 44
-     - -1.411
-     - -1.406
-     - -0.548
-     - -0.544
+     - -1.226
+     - -1.226
+     - -0.489
+     - -0.489
    * - core
      - SRAM read gates (bank)
      - 12
-     - -0.603
-     - -0.608
-     - -0.276
-     - -0.217
+     - -0.475
+     - -0.455
+     - -0.252
+     - -0.180
    * - bank
      - SRAM gates (bank)
      - 933
-     - -0.664
-     - -0.664
-     - -0.267
-     - -0.267
+     - -0.591
+     - -0.591
+     - -0.238
+     - -0.238
    * - bank
      - statistics SRAM read gates (stat)
      - 17
-     - -0.433
-     - -0.469
-     - -0.196
-     - -0.209
+     - -0.474
+     - -0.490
+     - -0.198
+     - -0.210
    * - stat
      - histogram gates (stat)
      - 56
-     - -1.294
-     - -1.294
-     - -0.504
-     - -0.504
+     - -1.045
+     - -1.045
+     - -0.436
+     - -0.436
 
 The limits are the specification's: 4.0 ns of insertion and 0.6 ns of skew,
 within each clock and on every path among the three. Every tree meets the
-4.0 ns limit in both modes at both corners, the latest at 3.981 ns (the bank
-tree in func at ss), against 3.958 ns in release 1.4 and 3.935 ns in release
-1.3. The largest skew within a tree is 0.481 ns, on the bank tree at the slow
-corner, and the largest crossing skew is 0.363 ns, from bank to core in func
-at the slow corner. The paths into the enables of the queue, histogram and
-SRAM port gates exceed 0.6 ns at ss (see Clock gates), and are listed as
-open. At ff every gate enable lies within 0.6 ns.
+4.0 ns limit in both modes at both corners on sign-off's parasitics, the
+latest at 3.800 ns (the statistics tree in shift at ss), which leaves 0.200
+ns for a later fix's flop and the 3.90 ns aim reached with 0.100 ns to
+spare. Release 2.0 read 4.073 ns there, over the limit, on the bank tree. The
+largest skew within a tree is 0.360 ns, over all three trees in shift 0.468
+ns, and the largest crossing skew 0.318 ns, from core to bank in shift at the
+slow corner. The paths into the enables of the queue and histogram gates
+exceed 0.6 ns at ss (see Clock gates), and are listed as open. The SRAM port
+gate classes are within 0.6 ns, the worst at -0.591 ns. At ff every gate
+enable lies within 0.6 ns.
 
 The SDC sets no clock-path slew limit. Every clock report prints its
 corner's worst clock-pin slew on the rising edge, and the typical corner's
-fails above the 130 ps that the release keeps. It reads 125.5 ps on this
-layout, and sign-off, which allows 150 ps at the typical corner, reads
-123.2 ps on its own parasitics. A spare flop hung on a leaf (see *Benguela-SGA
-integration notes*, Metal-only fixes) adds its pin and wire to that leaf.
+fails above the 130 ps that the release keeps. It reads 121.6 ps on this
+layout. A spare flop hung on a leaf (see *Benguela-SGA integration notes*,
+Metal-only fixes) adds its pin and wire to that leaf.
+
+The place-and-route tool's own extraction gives the same layout earlier
+arrivals, and *Benguela-SGA integration notes* sets the two side by side,
+tree by tree. On release 2.0 the difference at the latest pin was 0.04 to
+0.10 ns at ss: the clock nets carry about 6% more resistance in sign-off's
+extraction at the same capacitance.

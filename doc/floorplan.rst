@@ -718,12 +718,21 @@ Routing and ECO
 
 ``flow/route.tcl`` first routes the spare tie nets alone and holds them while
 a routing blockage on met1 and met2 covers the rows of every spare group
-(see Spare cells). It then routes globally on met1 to met4 with a 20% layer
-adjustment, repairs antennas, slew, load, setup and hold (0.15 ns margin) on
-the global routes, routes in detail, and runs OpenROAD's antenna check on the
-routed layout, giving each listed pin two diodes, then a buffer, and routing
-again, for at most four rounds. Last it lifts the blockage, gives the tie
-nets back their wiring and checks the whole layout again.
+(see Spare cells). From release 2.1 it then routes the clock trunks alone and
+holds them too (*Benguela-SGA clocking*, Construction). It then routes
+globally on met1 to met4 with a 20% layer adjustment, repairs antennas, slew,
+load, setup (0.3 ns margin from release 2.1) and hold (0.15 ns margin) on
+the global routes, routes in detail, gives the trunks back their wiring, and
+runs OpenROAD's antenna check on the routed layout, giving each listed pin
+two diodes, then a buffer, and routing again, for at most four rounds. Last
+it lifts the blockage, gives the tie nets back their wiring and checks the
+whole layout again. The ECO stage repairs hold to 0.2 ns from release 2.1.
+
+The kit's technology LEF gives met3 and met4 no minimum hole area, while the
+kit's rules (m3.7, m4.7) ask for 0.2 um2, and the router once closed a met3
+ring round a hole of 0.145 um2 that sign-off's DRC check failed. The layout
+therefore reads a copy of the LEF, made by the Makefile, with the rule on
+both layers.
 
 .. list-table:: Routing of the layouts of releases 1.3 and 2.0
    :header-rows: 1

@@ -530,10 +530,14 @@ core edge. The statistics flop toggles at the edges where the bank flop rises,
 so every statistics rising edge is also a bank rising edge and a core edge.
 The divider flops have their own reset synchronizer and drive nothing but the
 two bypass muxes. In each bypass mux the other input is ``clk_core`` through a
-delay cell (``sky130_fd_sc_hd__clkdlybuf4s25_1``) close to the divider flop's
-clock-to-output, and the core clock passes the same delay cell and a mux of
-the same cell with its select tied, so the three trees start alike in both
-modes.
+delay cell close to the divider flop's clock-to-output, so that each divided
+tree starts alike in both modes, and the core clock passes a delay cell of
+its own and a mux of the same cell with its select tied. The RTL instantiates
+``sky130_fd_sc_hd__clkdlybuf4s25_1`` for all three delay cells, and the layout
+sizes them (``clkdlybuf4s50_1`` on the bypass inputs, ``clkbuf_2`` on the core
+clock). The taps of the three trees are balanced to one target, so the trees
+land on the same edge although their roots differ (see the clocking
+document).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -735,25 +739,35 @@ utilization above leave them out. They are counted apart:
    * - Kind
      - Release 1.3 and 1.4
      - Release 2.0
+     - Release 2.1
    * - Logic, scan, pin buffers and repair
      - 679,448
      - 690,721
+     - 689,105
    * - Clock trees and clock gates
      - 16,487
      - 15,809
+     - 17,384
    * - Spare cells (81 groups of 21 cells)
+     - 12,770
      - 12,770
      - 12,770
    * - All (sign-off's figure)
      - 708,705
      - 719,300
+     - 719,259
 
 A cell counts as a clock cell where it drives a clock net or is a clock gate.
 Release 1.4 changed the function in metal alone (Statistics, Saturation
 flag), so its cells are release 1.3's. In release 2.0 the logic grew by
 11,273 um2. Timing repair's buffers account for 11,400 um2 of it, the
 saturation flag and its gates for under 100 um2. The clock trees shrank by
-678 um2, because the trunks of 1,400 um segments have fewer repeaters.
+678 um2, because the trunks of 1,400 um segments have fewer repeaters. In
+release 2.1 the clock trees grew by 1,575 um2, mostly the inverters
+of the split trunk nodes and the repeaters at the corners of the runs through
+the macro-row gaps, and the logic shrank by 1,616 um2: timing repair on the
+new placement took fewer buffers, the hold buffers of the ECO stage's 0.2 ns
+margin included.
 
 Release 1.0 had a 4.90 mm2 die (2799.56 x 1748.96 um) at 36.8% starting
 utilization, because its macro rows kept openings for the pins.
