@@ -50,6 +50,23 @@ def main():
                 break
         return net, inversions % 2
 
+    # Timing repair can clone the gate that drives a copy's enable. Two nets match where they come from
+    # one net, or from cells of one master whose inputs match in turn, a few levels deep.
+    def same(net_a, net_b, depth=4):
+        (net_a, flip_a), (net_b, flip_b) = source(net_a), source(net_b)
+        if flip_a != flip_b:
+            return False
+        if net_a == net_b:
+            return True
+        if depth == 0 or net_a not in driver or net_b not in driver:
+            return False
+        master_a, pins_a, _ = cells[driver[net_a]]
+        master_b, pins_b, _ = cells[driver[net_b]]
+        inputs = [pin for pin in pins_a if pin not in OUTPUTS]
+        if master_a != master_b or sorted(inputs) != sorted(pin for pin in pins_b if pin not in OUTPUTS):
+            return False
+        return all(same(pins_a[pin], pins_b[pin], depth - 1) for pin in inputs)
+
     gates = {name: cell for name, cell in cells.items() if GATE.match(cell[0])}
     merged = []
     for name, (master, pins, span) in gates.items():
@@ -58,7 +75,7 @@ def main():
             continue
         original = gates[copy_of.group(1)][1]
         for pin in ("CLK", "GATE", "SCE"):
-            if source(pins[pin]) != source(original[pin]):
+            if not same(pins[pin], original[pin]):
                 fail(f"{name} is not a copy of {copy_of.group(1)}: {pin} comes from {source(pins[pin])}, "
                      f"the original's from {source(original[pin])}")
         merged.append((name, span, pins["GCLK"], original["GCLK"]))
