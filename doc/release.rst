@@ -1,6 +1,92 @@
 Benguela-SGA release notes
 ==========================
 
+Release 2.1
+-----------
+
+Release 2.1 is the layout of commit ``1939e85``, built by ``make signoff``
+from a clean checkout (run record r17), whose figures are those of that run.
+Its RTL is release 2.0's. It judges the clock trees on the parasitics that
+sign-off times with, on which release 2.0's bank tree reads 4.073 ns, over
+the 4.0 ns insertion limit, and changes the clock roots and trunks so that
+every tree meets the limit there. The sign-off command ended with SIGNOFF
+PASS, and the flow checks, the scan shift and four-state simulations, the
+clock and spare clock reports and the Liberty check passed. Two clean
+builds of the layout commit give the same final DEF and routed netlist.
+
+Changes from release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make parasitics`` extracts the final layout as sign-off does. The clock
+  reports, the standalone SDC, the Liberty views and their check, the spare
+  clock reports and the hand-off SPEF read those parasitics. In shift the
+  clock report holds the spread of ``clk_core`` over all three trees. The
+  flow's own extraction appears only in the correlation table of the
+  integration notes.
+- The bank divider flop is a ``dfrtp_2`` beside its mux, the root buffer a
+  ``buf_8``, and the core tree's delay cell a ``clkbuf_2``.
+- Trunk nodes give each branch an inverter of its own, branches that cross a
+  macro row run through its nearest gap, the balance adds each tap's offset
+  from a global route of the clock nets, and the route stage routes the
+  trunks first and holds them.
+- The route stage repairs setup to 0.3 ns on the global routes, and the ECO
+  stage repairs hold to 0.2 ns.
+- The layout reads a copy of the kit's technology LEF with a minimum hole
+  area of 0.2 um2 on met3 and met4, which the kit's LEF leaves out.
+- The bench tests the change of ``test_mode`` while ``rst_n`` is low, the
+  release of the statistics reset to the core edge, and the newest entry of
+  each queue; ``make seed2-proofs`` proves four survivors of the second
+  mutant draw invisible at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 2.1
+   * - Setup, hold (sign-off)
+     - +0.464 ns, +0.143 ns
+     - +0.466 ns, +0.209 ns
+   * - Insertion, latest pin at ss, sign-off's parasitics (flow's)
+     - 4.073 ns (3.981 ns), bank tree
+     - 3.800 ns (3.747 ns), statistics tree in shift
+   * - Skew within a tree, over all three in shift, across trees (ss,
+       sign-off's parasitics)
+     - 0.558, 0.597, 0.363 ns (the last on the flow's)
+     - 0.360, 0.468, 0.318 ns
+   * - Skew into the gate enables, queue, histogram and SRAM port gates (ss)
+     - -1.411, -1.294, -0.664 ns (flow's parasitics)
+     - -1.226, -1.045, -0.591 ns
+   * - Clock-pin slew at tt, clock report (sign-off)
+     - 125.5 ps (123.2 ps)
+     - 121.6 ps (124.9 ps)
+   * - Power, func workload at tt (estimate)
+     - 93.3 mW
+     - 94.1 mW
+   * - Cell area, logic, clock trees and gates, spares (um2)
+     - 690,721, 15,809, 12,770 (719,300)
+     - 689,105, 17,384, 12,770 (719,259)
+   * - Routed wire
+     - 4.272 m
+     - 4.265 m
+   * - Global route overflow
+     - 13,224 tracks
+     - 13,958 tracks
+   * - Trial fixes
+     - g037 clean; g056 and g028 52 and 48 violations, none at a pin
+     - met1 and met2 over the spares kept free of the base's wiring until the ECO stage, which leaves other nets' met1 over a pin in 25 of 81 groups; of three trials (every input of one cell of each kind), g037 routes clean, g029 ends with 29 violations, and at g056 the router finds no access point to a spare's output pin
+   * - Mutants, all and control: default draw, ``--seed 2``, ``--seed 3``
+     - 30 of 30 and 17 of 20; 23 of 30; not drawn
+     - 30 of 30 and 17 of 20; 25 of 30 and 20 of 20; 27 of 30 and 16 of 20
+   * - Static IR drop, VPWR and VGND
+     - 0.36%, 0.32%
+     - 0.36%, 0.32%
+
+Open: the skew into the queue and histogram gate enables (gate copies routed
+twice on the new roots met it and missed the insertion limit), the global
+route overflow, the room for a fix at the fullest spare groups, the regions
+after the tree stage and the SRAMs' typical-only views.
+
 Release 2.0
 -----------
 

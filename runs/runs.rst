@@ -471,6 +471,126 @@ the 20% layer adjustment leaves. Area is the standard-cell area.
      - 0
      - 0.719
      - r16_release_2_0
+   * - clock report on sign-off's parasitics, release 2.0's layout
+     - ``a23e42e``
+     - clock report; bank tree 4.073 ns, FAIL
+     - not read
+     - 
+     - 
+     - 13,224 tracks
+     - 0
+     - 0.719
+     - r17_release_2_1
+   * - candidate C: root cells, split nodes, trunks at twice the width and spacing
+     - (uncommitted)
+     - final; core tree 3.981 ns, spread 0.694 ns
+     - +0.104 (flow)
+     - 0
+     - +0.158 (flow)
+     - 16,309 tracks
+     - 0
+     - not read
+     - r17_release_2_1
+   * - candidate D: C and the clkbuf_2 core delay cell
+     - (uncommitted)
+     - final; core tree spread 0.716 ns
+     - +0.132 (flow)
+     - 0
+     - +0.115 (flow)
+     - not read
+     - 0
+     - not read
+     - r17_release_2_1
+   * - candidate F: D and Z-shaped trunk runs
+     - (uncommitted)
+     - final; core tree spread 0.641 ns
+     - -0.784 (flow)
+     - -0.921
+     - +0.135 (flow)
+     - 16,521 tracks
+     - 0
+     - not read
+     - r17_release_2_1
+   * - candidate H2: F and setup repaired to 0.3 ns on the global routes
+     - (uncommitted)
+     - final; core tree spread 0.672 ns
+     - +0.288 (flow)
+     - 0
+     - +0.131 (flow)
+     - 16,521 tracks
+     - 0
+     - not read
+     - r17_release_2_1
+   * - candidate K: trunks routed first, route offsets, default wiring rule
+     - (uncommitted)
+     - final; every clock report passes; sign-off slack, clocks, electrical pass
+     - +0.304
+     - 0
+     - +0.047
+     - 14,197 tracks
+     - 0
+     - not read
+     - r17_release_2_1
+   * - candidate K2: K with the statistics flop's dfrtp_1 and hold repaired to 0.2 ns
+     - ``0a9e88c``
+     - final; sign-off slack passes
+     - +0.419
+     - 0
+     - +0.209
+     - 13,958 tracks
+     - 0
+     - not read
+     - r17_release_2_1
+   * - gate copies G on candidate F's tree
+     - (uncommitted, ``runs/r16_gate_copies.patch``)
+     - final; trees 4.003 to 4.162 ns
+     - -1.666 (flow)
+     - -1.666
+     - +0.114 (flow)
+     - 18,830 tracks
+     - 0
+     - not read
+     - r17_release_2_1
+   * - gate copies G2 on candidate K's tree
+     - (uncommitted, ``runs/r16_gate_copies.patch``)
+     - final; trees 3.847 to 4.093 ns, 4.170 ns in shift
+     - +0.351 (flow)
+     - 0
+     - +0.124 (flow)
+     - 15,780 tracks
+     - 0
+     - not read
+     - r17_release_2_1
+   * - make signoff, clean checkout, first build of release 2.1
+     - ``0a9e88c``
+     - sign-off, DRC failed: one met3 hole (m3.7); the other checks passed
+     - not read
+     - 
+     - 
+     - 13,958 tracks
+     - 1 (deck)
+     - not read
+     - r17_release_2_1
+   * - make signoff, clean checkout, release 2.1
+     - ``1939e85``
+     - sign-off, all checks, SIGNOFF PASS
+     - +0.466
+     - 0
+     - +0.209
+     - 13,958 tracks
+     - 0
+     - 0.719
+     - r17_release_2_1
+   * - trial fixes at the groups that make trial picks
+     - ``1939e85``
+     - scratch routes: g037 clean, g029 29 violations, g056 no access point to a spare pin; frozen passed at g037 and g029
+     - 
+     - 
+     - 
+     - 13,958 tracks (base)
+     - 0
+     - 0.719
+     - r17_release_2_1
 
 CI run time
 -----------
@@ -528,3 +648,12 @@ landing's own CI reported.
      - 1,326 s (clean clone, 9 of 9 steps passed; the flow to the final
        database 927 s); 1,228 s at ``1b17d33``, the release documents on
        top, 9 of 9 steps passed with the same final DEF
+   * - ``37aaab2`` (run record r17)
+     - sign-off's parasitics for the reports and views, the clock roots,
+       split nodes, runs through the gaps, route offsets and trunks routed
+       first, setup margin 0.3 ns on the global routes, hold margin 0.2 ns in
+       the ECO stage, the technology LEF copy with a minimum hole area
+     - 1,268 s (clean clone, 8 of 9 steps passed; the flow to the final
+       database 866 s, the same final DEF as the release build); the
+       equivalence step stopped in its netlist preparation on a cloned
+       enable gate, mended at ``32deac0``

@@ -6,64 +6,68 @@ sequence numbers of 1,024 flows in four banks, declares each unfilled gap a
 loss burst, and counts lost packets, bursts and burst and good-run lengths for
 a host that reads and clears them over AHB-Lite. It is one flat level in
 sky130hd with fourteen SRAM macros and about 57,000 cells at synthesis, and
-81 groups of spare cells for fixes in metal alone. Release 2.0 is a revision
-of every layer: it takes release 1.4's metal fix (a saturation flag and a
-revision field in `STATUS`) into the sources, and keeps the base's met1 and
-met2 over the spare cells free for later fixes.
+81 groups of spare cells for fixes in metal alone. Release 2.1 judges the
+clock trees on the parasitics that sign-off times with, and its new clock
+roots and trunks meet the 4.0 ns insertion limit there with 0.2 ns to spare.
 
 ![layout](doc/layout.png)
 
-The picture is the routed layout of commit `9f51995` (release 2.0), metal 1
+The picture is the routed layout of commit `1939e85` (release 2.1), metal 1
 to 5, drawn from its GDS by `scripts/layout_picture.py` (`make picture`).
 
 ## Targets and results
 
 The block is **signed off** on the specification's outline. `make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout of commit `9f51995` (release
-2.0, run record runs/r16_release_2_0.rst), beside the lock folder, ended with
-`SIGNOFF PASS benguela_sga: 29 passed` in 38.2 minutes, the lock included,
-and the flow checks, the scan shift simulation and the four-state simulation
-passed after it. `signoff run signoff/benguela_sga.toml --release` on the
-same build from commit `1bd251f` (the record added) ended `SIGNOFF PASS
-benguela_sga: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
-with the lock and the record within its tolerances of runs/signoff.csv, in
-21.9 minutes. The skew into the clock gate enables, the global route
-overflow and the room for a fix at the fullest spare groups stay open in
-`signoff/pending` (below); they are the project's own targets, which the
-command does not judge.
+SIGNOFF_FLAGS=--record` in a clean checkout of commit `1939e85` (release
+2.1, run record runs/r17_release_2_1.rst), beside the lock folder, ended with
+`SIGNOFF PASS benguela_sga: 29 passed` in 40.9 minutes, the lock included, and the flow checks,
+the scan shift simulation and the four-state simulation passed after it.
+`signoff run signoff/benguela_sga.toml --release` on the same build from
+commit `37aaab2` (the record added) ended `SIGNOFF PASS benguela_sga: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the lock
+and the record within its tolerances of runs/signoff.csv, in 23.3
+minutes. The skew into the queue and histogram gate enables, the global
+route overflow, the room for a fix at the fullest spare groups and the
+regions after the tree stage stay open in `signoff/pending` (below); they
+are the project's own targets, which the command does not judge.
 
-Figures are from that run (runs/r16_release_2_0.rst, runs/signoff.csv)
+Figures are from that run (runs/r17_release_2_1.rst, runs/signoff.csv)
 unless the row names another source, which was run on the same layout.
 Timing is sign-off's, over both modes (func, shift) and the three corners
 (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), with the SRAMs' typical-only
-views derated 10% either way, so paths through them are estimates.
+views derated 10% either way, so paths through them are estimates. Clock
+figures are on sign-off's parasitics, which `make parasitics` extracts as
+sign-off does; the place-and-route tool's own extraction reads about 6% less
+resistance on the clock nets and appears only in the correlation table of
+doc/integration.rst.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sustained throughput, strict bank rotation | at least 199 M/s | 200.0 M/s | sign-off `bench`, run `test=workload` |
 | Testbench, 12 runs; gate-level, 24 runs | all pass | 12 of 12; 24 of 24 on the synthesized and routed netlists | `bench`, `gatesim` |
 | Coverage, lines and branches | 90% | 99.2% and 98.4% | `coverage` |
-| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (one of each proved equivalent) | `mutants` |
-| Final DEF and routed netlist, two clean builds | the same | equal SHA-256 (DEF `d9dd206e`, netlist `2029cb5a`) | runs/r16_release_2_0.rst |
-| Power, func workload at tt | at most 95.0 mW | 93.3 mW (estimate: SRAM power from Liberty and the macro budget) | `power` |
-| Cell area of the final layout | reported | 719,300 um2 (release 1.4: 708,705): logic 690,721, clock trees and gates 15,809, spares 12,770 | `size`, doc/specification.rst |
-| Setup, worst | at least +0.294 ns | +0.464 ns | `slack` |
-| Hold, worst | at least +0.125 ns | +0.143 ns | `slack` |
-| Insertion delay from the `clk_core` pin, core, bank and statistics trees, on sign-off's parasitics | at most 4.0 ns | 3.916, 4.073 and 3.852 ns (func, ss); missed on the bank tree (3.834, 3.981 and 3.811 ns on the flow's own parasitics) | `make clock-report`, `signoff/pending` |
-| Skew within each clock and on every path among the three | at most 0.6 ns | 0.481 ns within (bank, ss); 0.363 ns between (bank to core, func, ss) | `make clock-report` |
-| Skew on the paths into the clock gate enables | at most 0.6 ns | -1.411 ns (queue gates), -1.294 ns (histogram gates), -0.664 ns (SRAM port gates), ss; -0.548 ns at ff; missed | `make clock-report`, `signoff/pending` |
-| Clock-pin slew at tt | at most 130 ps (sign-off's bar 150 ps) | 125.5 ps (clock report); 123.2 ps (sign-off) | `make clock-report`, `clocks` |
+| Mutants, all and control (default draw) | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (one of each proved equivalent) | `mutants` |
+| Mutants, other draws | 26 of 30, 14 of 20 | `--seed 2`: 25 of 30 (missed; four survivors proved invisible by `make seed2-proofs`), 20 of 20; `--seed 3`: 27 of 30, 16 of 20 | `mutants --seed N`, runs/r17_release_2_1.rst |
+| Final DEF and routed netlist, two clean builds | the same | equal SHA-256 (DEF `1cc35e51`, netlist `f8582be4`) | runs/r17_release_2_1.rst |
+| Power, func workload at tt | at most 95.0 mW | 94.1 mW (estimate: SRAM power from Liberty and the macro budget) | `power` |
+| Cell area of the final layout | reported | 719,259 um2 (release 2.0: 719,300): logic 689,105, clock trees and gates 17,384, spares 12,770 | `size`, doc/specification.rst |
+| Setup, worst | at least +0.294 ns | +0.466 ns | `slack` |
+| Hold, worst | at least +0.125 ns | +0.209 ns | `slack` |
+| Insertion delay from the `clk_core` pin, core, bank and statistics trees, on sign-off's parasitics | at most 4.0 ns (aim 3.90 ns) | 3.689, 3.694 and 3.796 ns (func, ss); 3.800 ns at worst (statistics, shift); release 2.0: 3.916, 4.073 and 3.852 ns | `make clock-report` |
+| Skew within each clock and on every path among the three | at most 0.6 ns | 0.360 ns within a tree (bank, ss), 0.468 ns over all three trees in shift; 0.318 ns between (core to bank, shift, ss) | `make clock-report` |
+| Skew on the paths into the clock gate enables | at most 0.6 ns | -1.226 ns (queue gates), -1.045 ns (histogram gates), ss, missed; SRAM port gates within (-0.591 ns); -0.489 ns at worst at ff | `make clock-report`, `signoff/pending` |
+| Clock-pin slew at tt | at most 130 ps (sign-off's bar 150 ps) | 121.6 ps (clock report); 124.9 ps (sign-off) | `make clock-report`, `clocks` |
 | Port skew and latency | the limits file | pass | `clocks` |
 | Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.36% (VPWR), 0.32% (VGND) | `ir` |
 | DRC, LVS, antenna, router | clean | 0 DRC faults, LVS clean (SRAMs as black boxes), no antenna fault, no router violation | `drc`, `lvs`, `antenna`, `routing` |
 | Equivalence, routed netlist with the RTL | proved | proved against the RTL and the synthesized netlist (scan held off) | `equiv`, `rtl`, `make eqcheck` |
-| Liberty views against the routed netlist | within 0.025 ns | within 0.007 ns | `make view-check` |
+| Liberty views against the routed netlist | within 0.025 ns | within 0.009 ns | `make view-check` |
 | Signal layers | met1 to met4 | met1 to met4 | `routing`, `make check` |
 | Outline | 1.6:1, die at most 4,580,000 um2 | 2707.10 x 1691.84 um (1.600:1), 4,579,980 um2 | `goals`, `make check` |
 | Starting utilization | 56% | 56.0% of all rows | `make check` |
-| Utilization at placement, per region | at most 78% | 73.1% overall, none above 77.4% | `make check` |
-| Global route | no overflow | 13,224 tracks over the 20%-adjusted capacity (release 1.3: 10,503), none short of free tracks; missed | route log, `signoff/pending` |
-| Spare pins that a metal fix can reach | trial fixes at three groups route with no violation | met1 and met2 over the spares kept free of the base's wiring; of three trials (every input of one cell of each kind), g037 routes clean, g056 and g028 end with 52 and 48 violations, none on a spare pin; missed | `make trial`, `signoff/pending` |
+| Utilization at placement, per region | at most 78% | 73.2% overall, none above 77.5% | `make check` |
+| Utilization after the tree stage and its repair, per region | at most 78% | 74.9% overall; south east end 78.6%, north band 79.0%, north east end 78.2%; missed (release 2.0: 78.5% and 79.1%) | `scripts/check_floorplan.py` on the tree stage's DEF, `signoff/pending` |
+| Global route | no overflow | 13,958 tracks over the 20%-adjusted capacity (release 2.0: 13,224), none short of free tracks; missed | route log, `signoff/pending` |
+| Spare pins that a metal fix can reach | trial fixes at three groups route with no violation | met1 and met2 over the spares kept free of the base's wiring until the ECO stage, which leaves other nets' met1 over a pin in 25 of 81 groups; of three trials (every input of one cell of each kind), g037 routes clean, g029 ends with 29 violations, and at g056 the router finds no access point to a spare's output pin; missed | `make trial`, `signoff/pending` |
 
 ## Closed and open
 
@@ -71,74 +75,76 @@ Closed: the specification, interface and review tables; the reference
 model, its generated test cases and the protocol models; the RTL with four
 banks (57,382 cells at synthesis), with the clock gates and access enables
 of release 1.2 and the saturation flag and revision field of release 1.4,
-now an ordinary register on scan chain 3; the self-checking testbench with
-gate-level runs, extended for the flag and for reading `STATUS` after each
-reset; constraints for both modes; synthesis and equivalence; the floorplan
-on the specification's outline with its pin strips and channels, the power
-grid, eight scan chains stitched by location with a buffered `scan_en`;
-placement with 81 groups of spare cells for metal-only fixes; the project's
-clock trees with their clock gates; routing on met1 to met4 with the spare
-tie nets routed first and met1 and met2 over the spares kept free of the
-base's wiring, and antenna repair by sign-off's rules; the post-route ECO
-stage with its port buffers; the final database, GDS, LEF and Liberty views
-per corner; the clock and skew report, with the clock-pin slew check at tt,
-and the spare clock report; the scan shift simulation of the routed netlist,
-the four-state reset simulation and the flow's own checks; the hand-off
-folder (`make handoff`: database, GDS, LEF, Liberty, netlists, SPEF,
-standalone SDC, the clock reports and the spare-cell table) with the Liberty
-check against the routed netlist (`make view-check`); the integration notes
-with their section on metal-only fixes; the metal-fix stages for a later
-revision of this base and the trial fixes (`make trial`); CI through
-detailed routing; `make signoff` from a clean checkout; releases 1.0 to
-2.0.
+an ordinary register on scan chain 3; the self-checking testbench with
+gate-level runs, reading `STATUS` after each reset, changing `test_mode`
+while `rst_n` is low, and catching two more mutants of the second draw;
+constraints for both modes; synthesis and equivalence; the floorplan on the
+specification's outline with its pin strips and channels, the power grid,
+eight scan chains stitched by location with a buffered `scan_en`; placement
+with 81 groups of spare cells for metal-only fixes; the project's clock
+trees with their clock gates, split trunk nodes, trunks routed first and
+taps balanced with their route offsets; routing on met1 to met4 with the
+spare tie nets routed first and met1 and met2 over the spares kept free of
+the base's wiring, and antenna repair by sign-off's rules; the post-route
+ECO stage with its port buffers and hold margin; the final database, GDS,
+LEF and Liberty views per corner; sign-off's parasitics of the final layout
+(`make parasitics`), the clock and skew report on them with the clock-pin
+slew check at tt, the spread over all three trees in shift, the correlation
+with the flow's extraction and the tree-stage estimate, and the spare clock
+report; the scan shift simulation of the routed netlist, the four-state
+reset simulation and the flow's own checks; the hand-off folder (`make
+handoff`: database, GDS, LEF, Liberty, netlists, SPEF, standalone SDC, the
+clock reports and the spare-cell table) with the Liberty check against the
+routed netlist (`make view-check`); the integration notes with their section
+on metal-only fixes; the metal-fix stages for a later revision of this base
+and the trial fixes (`make trial`); CI through detailed routing; `make
+signoff` from a clean checkout; releases 1.0 to 2.1.
 
 Open, with its figure in `signoff/pending`:
 
-- The paths into the clock gate enables reach a launch-to-gate skew of
-  -1.411 ns (queue gates), -1.294 ns (histogram gates) and -0.664 ns (SRAM
-  port gates) at ss: the gate's clock pin stands ahead of its registers by
-  the gate and its local tree. Copies of the gates at the leaves of their
-  registers, with early taps for the registers that launch the enables,
-  held every class within 0.6 ns on a routed layout (worst -0.457 ns), but
-  ended the trees at 4.017 to 4.244 ns, over the 4.0 ns insertion limit, and
-  raised the clock power by about 10 mW, over 95.0 mW (runs/r16_release_2_0.rst,
-  runs/r16_gate_copies.patch). They are clock gating checks with setup slack
-  in every mode and corner, and the early gate clock is on the safe side for
-  hold.
-- Global routing ends with 13,224 tracks over the capacity that the 20%
-  layer adjustment leaves (release 1.3: 10,503), all gcell edges with free
+- The paths into the queue and histogram gate enables reach a launch-to-gate
+  skew of -1.226 and -1.045 ns at ss: the gate's clock pin stands ahead of
+  its registers by the gate and its local tree. Copies of the gates at the
+  leaves of their registers held every class within 0.6 ns on four routed
+  layouts (release 2.0's best -0.457 ns; on release 2.1's roots -0.492 and
+  -0.502 ns), but ended the trees over the 4.0 ns insertion limit (on
+  release 2.1's roots 4.003 to 4.162 ns, and 4.057 and 4.093 ns with the
+  trunks routed first), and on release 2.0 raised the clock power by about
+  10 mW, over 95.0 mW (runs/r16_release_2_0.rst, runs/r17_release_2_1.rst).
+  They are clock gating checks with setup slack in every mode and corner,
+  and the early gate clock is on the safe side for hold. The SRAM port gate
+  classes are within 0.6 ns on release 2.1.
+- Global routing ends with 13,958 tracks over the capacity that the 20%
+  layer adjustment leaves (release 2.0: 13,224), all gcell edges with free
   tracks, and detailed routing is clean. The overflow lies on met3 in the
   queue areas of both bands, where each queue's per-entry nets take about
   370 of the 470 horizontal tracks across a band. The figure moves between
   5,456 and 13,353 tracks with small placement changes (runs/r13_routing_room.rst).
 - Trial fixes at three spare groups (`make trial`), each wiring every input
-  of one cell of each kind to three nearby base nets and a spare flop, route
-  with no violation at g037 and end with 52 and 48 router violations at g056
-  and g028, in gcells that global routing fills to 127% and 118%. Every
-  violation lies between the branches added to the tapped base nets and the
-  clock leaf; none is on a spare pin, a new net or a tie stub, so the pins
-  are reached but the fullest gcells leave the branches no room. 48 of the
-  81 groups stand in gcells at 100% or more on met3 or met4.
+  of one cell of each kind to three nearby base nets and a spare flop, route with no violation at g037, end with 29 router violations at g029, and at g056, in gcells that global routing fills to 127%, the router finds no access point to a spare's output pin, over which other nets' met1 covers 20.5% of the group's pin area. 48 of the 81 groups stand in gcells at 100% or more on met3 or met4.
+- After the tree stage and its timing repair three regions stand above the
+  78% that placement is held to (78.6, 79.0 and 78.2%), as on release 2.0
+  (78.5 and 79.1%). No attempt was made on this in release 2.1; the layout
+  routes clean at that density.
 
 Listed weaknesses:
 
-- The insertion limit is met by 19 ps on the bank tree (3.981 ns at ss), so
-  a fix's flop on the latest bank leaf has little room (release 1.4's flag
-  added 40 ps to its leaf). On sign-off's own parasitics, which OpenROAD
-  extracts with about 4% less capacitance and more resistance than the
-  place-and-route tool, the same layout reads 4.073 ns on the bank tree
-  (tools/README.rst); the clock report uses the flow's parasitics, like the
-  hand-off SPEF.
+- The insertion limit is met with 0.200 ns to spare on sign-off's parasitics
+  (3.800 ns, the statistics tree in shift at ss), against 0.04 ns that
+  release 1.4's flag added to its leaf. The place-and-route tool's extraction
+  reads the same layout up to 0.13 ns earlier (doc/integration.rst).
+- At ff, shift starts the divided trees 0.06 to 0.07 ns after func, since
+  the bypass delay cell is chosen at ss (0.019 and 0.004 ns there). The
+  spread of `clk_core` over all three trees in shift is 0.191 ns at ff.
 - The ECO stage runs after the spare blockage is lifted, so its incremental
-  routes put met1 over spare pins in 16 of the 81 groups (at most 8.3% of a
-  group's pin area, at g028).
-- Three control mutants survive sign-off's draw (survivors 91, 107 and 109):
-  one only loads bank 3's push words while no push goes there, two change
-  only the words of a free queue entry. `make mutant-proofs` (outside CI)
-  proves each equal to the original at the queue's and the ingress's ports;
-  it was run at release 1.4 and not again, since those two modules are
-  unchanged. A draw with `--seed 2` catches 25 of 30 mutants, under the 85%
-  bar, which the default draw does not judge. Of the seven that survived
+  routes can put met1 over spare pins (25 of the 81 groups, at most 20.5% of a group's pin area at g056, against 16 in release 2.0, since the ECO stage reroutes about 2,500 nets for its hold buffers).
+- Three control mutants survive sign-off's default draw (survivors 91, 107
+  and 109): one only loads bank 3's push words while no push goes there, two
+  change only the words of a free queue entry. `make mutant-proofs` (outside
+  CI) proves each equal to the original at the queue's and the ingress's
+  ports; it was run at release 1.4 and not again, since those two modules
+  are unchanged. A draw with `--seed 2` catches 25 of 30 mutants, under the
+  85% bar, which the default draw does not judge. Of the seven that survived
   release 2.0's bench, the bench now catches two (an early release of the
   statistics reset, and a queue entry left not newest). `make seed2-proofs`
   (outside CI, 3 minutes) proves four of the others invisible at the ports of
@@ -146,16 +152,41 @@ Listed weaknesses:
   only a bus ready outside AHB-Lite or a clear outside the clear registers
   could show, and dropping the head sweeps from ready, which always end
   first. The fifth, survivor 26, raises the request one hclk cycle late, and
-  the access timing that it lengthens is not specified to the cycle.
+  the access timing that it lengthens is not specified to the cycle. A draw
+  with `--seed 3` catches 27 of 30 and 16 of 20; its survivors (4, 22, 25;
+  control 95, 97, 105, 106) were not answered in this release.
+- The bench sees neither divided clock. That the first statistics rising
+  edge lands on a bank rising edge is held by the RTL assertion
+  `stat_rise_is_bank_rise` alone, and the mode-change test sees the divided
+  clocks only through the time that ready takes after each reset.
 - The SRAM macros have typical-only timing views, so every path through them,
-  and their power, is an estimate. Of the 93.3 mW, 58.5 mW is sign-off's
-  estimate for the macros.
+  and their power, is an estimate.
 - The router's own antenna check disagrees with sign-off's, so the route
   stage runs OpenROAD's check as a stand-in (tools/README.rst).
 - The engines' pipeline registers, the burst FIFO words and the statistics
   slot registers are not gated (doc/clocking.rst, Clock gates).
 
 ## Releases
+
+Release 2.1 is the layout of commit `1939e85`, with the figures of its
+clean-checkout `make signoff` (runs/r17_release_2_1.rst) and the hand-off
+files that `make handoff` rebuilds from it. Its RTL is release 2.0's. It
+judges the clock trees on sign-off's parasitics, where release 2.0's bank
+tree reads 4.073 ns, over the limit, and changes the roots and trunks.
+Against release 2.0 on sign-off's parasitics: latest clock pin 3.800 ns
+(4.073), skew within a tree 0.360 ns (0.558), over all three in shift 0.468
+ns (0.597), crossings 0.318 ns (0.363 on the flow's parasitics), skew into
+the gate enables -1.226, -1.045 and -0.591 ns for the queue, histogram and
+SRAM port gates (-1.411, -1.294 and -0.664 on the flow's), clock-pin slew at
+tt 121.6 ps (125.5 on the flow's); setup +0.466 ns (+0.464), hold +0.209 ns
+(+0.143), power 94.1 mW (93.3), cell area 719,259 um2 (719,300), global
+route overflow 13,958 tracks (13,224), met1 over a spare pin in 25 of 81 groups (16) and one of three trial fixes routed clean (one of three), mutant draws
+30, 25 and 27 of 30 (release 2.0: 30 and 23). What stays open: the skew
+into the queue and histogram gate enables, the overflow, the room for a fix
+at the fullest spare groups, the regions after the tree stage and the SRAMs'
+typical-only views. Release 2.0 stays buildable from commit `9f51995`:
+`make signoff` there rebuilds it, its clock report reading the flow's own
+parasitics.
 
 Release 2.0 is the layout of commit `9f51995`, with the figures of its
 clean-checkout `make signoff` (runs/r16_release_2_0.rst) and the hand-off
@@ -192,8 +223,11 @@ commit `deede03`, for the power work that run records r09 and r10 give the
 reasons of. Release 1.4 left it as it was and carried its change as a patch.
 Release 2.0 freezes it again at commit `40a832f`: the saturation flag and the
 revision field of release 1.4 (the `STATUS` register of the interface),
-taken from that patch into `rtl/sga_stats.sv`, with `REVISION` at 2. No other
-RTL change was needed: the clock gate work of release 2.0 met the path from
+taken from that patch into `rtl/sga_stats.sv`, with `REVISION` at 2. Release
+2.1 keeps that RTL: its root cells are resized and placed by the layout flow,
+since a divider flop without an asynchronous reset and a NAND-NAND bypass
+measured no faster than the cells of the RTL (doc/clocking.rst, Root
+delays). No other RTL change was needed in release 2.0: the clock gate work of release 2.0 met the path from
 a queue's free count into its own gate with an early copy instead of an
 ungated enable register (run record r16). The testbench reaches 99.2% of the
 RTL's lines and 98.4% of its branches against a limit of 90%, and CI holds it
@@ -218,15 +252,22 @@ and antenna violations, negative slack and spare groups in full gcells that
 the RTL (`make eqcheck`); `signoff run --early` on the placed layout (`make
 early`); the floorplan, scan and spare check (`make check`); the scan shift
 simulation of the routed netlist (`make scan-sim`) and the four-state reset
-simulation (`make four-state`). At commit `9f51995` it passed 9 of 9 steps in
-1,326 s on 4 threads, the layout step 927 s, and at `1b17d33`, with the
-release documents, in 1,228 s (runs/runs.rst, CI run time).
+simulation (`make four-state`). At commit `37aaab2`, release 2.1's layout
+with its record, it passed 8 of 9 steps in 1,268 s on 4 threads, the layout
+step 866 s with the same final DEF as the release build. The equivalence
+step stopped in its netlist preparation on a clock gate copy whose enable
+timing repair had cloned; that was mended at `32deac0`, where `make eqcheck`
+on the same netlist proves it equal to the RTL (runs/runs.rst, CI run time).
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and the
 hand-off folder (`make handoff`, with the Liberty check), runs
 `signoff run signoff/benguela_sga.toml` with every check in both modes at all
-three corners, and then the flow checks and both simulations (38.2 minutes at
-release 2.0 with `signoff run -j 4`). `make trial` picks three spare groups of
+three corners, and then the flow checks and both simulations (40.9 minutes
+at release 2.1 with `signoff run -j 4`). `make parasitics` extracts the
+final layout as sign-off does, and `make clock-report` judges the trees on
+those parasitics; `make clock-estimate` reads them on the tree stage's
+placement estimate and `make clock-correlation` sets the flow's own
+extraction beside sign-off's. `make trial` picks three spare groups of
 the final layout by global route usage and by the metal over their pins, routes a
 trial fix at each with every other net held, and judges it with the mask
 report and the frozen check of `signoff/benguela_sga_trial.toml` (19 minutes);
