@@ -452,7 +452,9 @@ and the preparation, which joins each gate copy to its original, compared
 the enables' driving nets alone. It now matches cloned cells input by input
 (commit ``32deac0``). On the same netlist ``make eqcheck`` then proved the
 routed netlist equal to the RTL, and the preparation still fails on a copy
-of the netlist whose clone takes a different input.
+of the netlist whose clone takes a different input. ``.ci/run`` in a clean
+clone of ``aaa205b`` (the release documents) with an empty ``HOME`` passed 9
+of 9 steps in 1,294 s, the layout step in 887 s with the same final DEF.
 
 Not run: ``make mutant-proofs`` (the queue and ingress RTL are release
 1.4's, whose proofs hold) and the gate copies' clock power (both copies runs

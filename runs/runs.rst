@@ -656,4 +656,5 @@ landing's own CI reported.
      - 1,268 s (clean clone, 8 of 9 steps passed; the flow to the final
        database 866 s, the same final DEF as the release build); the
        equivalence step stopped in its netlist preparation on a cloned
-       enable gate, mended at ``32deac0``
+       enable gate, mended at ``32deac0``; 1,294 s at ``aaa205b``, the
+       release documents on top, 9 of 9 steps passed with the same final DEF

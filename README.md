@@ -256,8 +256,9 @@ simulation (`make four-state`). At commit `37aaab2`, release 2.1's layout
 with its record, it passed 8 of 9 steps in 1,268 s on 4 threads, the layout
 step 866 s with the same final DEF as the release build. The equivalence
 step stopped in its netlist preparation on a clock gate copy whose enable
-timing repair had cloned; that was mended at `32deac0`, where `make eqcheck`
-on the same netlist proves it equal to the RTL (runs/runs.rst, CI run time).
+timing repair had cloned; that was mended at `32deac0`. At `aaa205b`, with
+the release documents, it passed 9 of 9 steps in 1,294 s, the layout step
+887 s with the same final DEF (runs/runs.rst, CI run time).
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and the
 hand-off folder (`make handoff`, with the Liberty check), runs
