@@ -39,6 +39,7 @@ module sga_tb;
   // of every port. In a netlist the core registers clock 0.1 ns after the clk_core pin, so an
   // input written at the edge would be taken one cycle early.
   localparam real INPUT_DELAY_NS = 1.0;
+  localparam real AHB_INPUT_DELAY_NS = 11.0;
 
   localparam int CONFIG_ADDRESS = 'h3000;
   localparam int STATUS_ADDRESS = 'h3004;
@@ -50,10 +51,22 @@ module sga_tb;
   localparam int BURST_HIST_CLEAR_ADDRESS = 'h2100;
   localparam int RUN_HIST_CLEAR_ADDRESS = 'h2180;
   localparam int FLOW_CLEAR_ADDRESS = 'h1000;
-  localparam int SWEEP_NS = 20480;
-  localparam int AVAILABLE_LIMIT_NS = 21500;
-  localparam int BYPASS_SWEEP_NS = 5120;
-  localparam int BYPASS_AVAILABLE_LIMIT_NS = 6000;
+
+  // reset lengths and sweeps, in cycles of the clock that sets them
+  localparam int RST_N_MIN_CYCLES = 4;
+  localparam int HRESETN_MIN_CYCLES = 10;
+  localparam int STAT_CORE_CYCLES = 4;
+  localparam int COUNTER_SWEEP_CYCLES = 512;
+
+  // The slave answers OKAY from the address phase taken at the third hclk edge after the counter
+  // sweep ends, because the available level passes two synchronizer flops first. An ERROR takes
+  // two cycles, so the last read answered ERROR ends two edges after the second.
+  localparam int AVAILABLE_EDGE = 3;
+  localparam int ERROR_CYCLES = 2;
+
+  // status polls stop this many hclk cycles before the sweep can end, the reads and clears sooner
+  localparam int POLL_STOP_CYCLES = 12;
+  localparam int CLEAR_STOP_CYCLES = 40;
 
   // The earliest core edge after rst_n rises at which ready can load high. The divider's
   // synchronizer takes two core edges, the statistics clock rises first at the next one, its
@@ -143,6 +156,7 @@ module sga_tb;
     bit        cancelled;
     bit        aborted;
     int        stalls;
+    real       address_ns;
   } response_t;
 
   bit   other_phase = 0;
@@ -164,10 +178,16 @@ module sga_tb;
   logic [1:0]  next_lane_valid = 2'b00;
   logic [63:0] next_lane_data [2] = '{64'd0, 64'd0};
 
-  // sweep lengths, shorter with the dividers bypassed
-  int sweep_ns = SWEEP_NS;
-  int available_limit_ns = AVAILABLE_LIMIT_NS;
-  int ready_earliest_edge = READY_EARLIEST_EDGE;
+  // sweep bounds, shorter with the dividers bypassed, set from the periods in use
+  real sweep_ns;
+  real available_limit_ns;
+  int  ready_earliest_edge = READY_EARLIEST_EDGE;
+
+  // earliest end of the counter sweep after the last release of rst_n, and the hclk edges after it
+  bit  sweep_pending = 0;
+  real sweep_end_ns = 1.0e18;
+  int  sweep_hclk_edges = AVAILABLE_EDGE;
+  real available_edge_ns = 1.0e18;
 
   // one process runs every transfer list, which keeps the compiled callers small
   transfer_t server_list [$];
@@ -223,6 +243,29 @@ module sga_tb;
 
     static function real now_ns();
       return $realtime / 1ns;
+    endfunction
+
+    static function real hclk_ns();
+      return hclk_ps / 1000.0;
+    endfunction
+
+    static function real core_ns(input real cycles);
+      return cycles * period_ns;
+    endfunction
+
+    // The available level may be seen from the third hclk edge after the sweep's end. The limit
+    // adds the last read answered ERROR before it to the latest such edge.
+    static function void set_bounds(input bit bypass);
+      ready_earliest_edge = bypass ? BYPASS_READY_EARLIEST_EDGE : READY_EARLIEST_EDGE;
+      sweep_ns = core_ns((bypass ? 1 : STAT_CORE_CYCLES) * COUNTER_SWEEP_CYCLES);
+      available_limit_ns = core_ns(ready_earliest_edge) + (AVAILABLE_EDGE - 1 + ERROR_CYCLES) * hclk_ns() + INPUT_DELAY_NS;
+    endfunction
+
+    // hclk cycles left before the counter sweep can end, none once it can have ended
+    static function real sweep_cycles_left();
+      if (!sweep_pending)
+        return 0.0;
+      return core_ns(ready_earliest_edge - 1 - (core_cycles - core_release_cycle)) / hclk_ns();
     endfunction
 
     // prints the first three failures of each kind, a kind being the message without its numbers
@@ -704,9 +747,7 @@ module sga_tb;
     static function void set_test_mode(input bit value);
       next_test_mode = value;
       -> inputs_changed;
-      sweep_ns = value ? BYPASS_SWEEP_NS : SWEEP_NS;
-      available_limit_ns = value ? BYPASS_AVAILABLE_LIMIT_NS : AVAILABLE_LIMIT_NS;
-      ready_earliest_edge = value ? BYPASS_READY_EARLIEST_EDGE : READY_EARLIEST_EDGE;
+      set_bounds(value);
     endfunction
 
     static function void set_age_limit(input int value);
@@ -725,6 +766,7 @@ module sga_tb;
       bit sampled_resp;
       bit [31:0] sampled_data;
       bit sampled_reset;
+      real edge_ns;
 
       empty = '{default: 0};
       result = {};
@@ -745,6 +787,7 @@ module sga_tb;
       stall = 0;
       forever begin
         @(posedge hclk);
+        edge_ns = now_ns();
         sampled_ready = hready;
         sampled_resp = hresp;
         sampled_data = hrdata;
@@ -764,8 +807,10 @@ module sga_tb;
             result[data_index].stalls = stall;
           end
           data_index = presented ? address_index : -1;
-          if (presented)
+          if (presented) begin
+            result[address_index].address_ns = edge_ns;
             address_index++;
+          end
           presented = 0;
           if (data_index >= 0) begin
             set_other(!list[data_index].select, list[data_index].other_wait == 0);
@@ -914,6 +959,8 @@ module sga_tb;
       model_reset();
       ready_checks = 1;
       ready_seen = 0;
+      sweep_pending = 0;
+      available_edge_ns = 1.0e18;
     endtask
 
     static task core_reset_release();
@@ -921,6 +968,10 @@ module sga_tb;
       -> inputs_changed;
       core_release_ns = now_ns();
       core_release_cycle = core_cycles;
+      sweep_end_ns = 1.0e18;
+      sweep_hclk_edges = 0;
+      available_edge_ns = 1.0e18;
+      sweep_pending = 1;
     endtask
 
     static task fabric_reset_assert();
@@ -939,8 +990,37 @@ module sga_tb;
       ahb_checks = 1;
     endtask
 
+    // Releases hresetn once it has been low for its minimum length, at most the AHB-Lite input delay
+    // after an hclk edge. It lasts exactly the minimum when it was asserted within that delay after
+    // an edge, and less than one cycle more otherwise.
+    static task fabric_reset_hold(input real assert_ns);
+      real short_ns;
+      @(posedge hclk);
+      while (now_ns() + hclk_ns() + AHB_INPUT_DELAY_NS - assert_ns < HRESETN_MIN_CYCLES * hclk_ns())
+        @(posedge hclk);
+      short_ns = HRESETN_MIN_CYCLES * hclk_ns() - (now_ns() + hclk_ns() - assert_ns);
+      fabric_reset_release((short_ns > INPUT_DELAY_NS) ? short_ns : INPUT_DELAY_NS);
+    endtask
+
+    // A STATUS read whose address phase is taken at the second hclk edge after the earliest end of
+    // the counter sweep, the last edge at which the slave must still answer ERROR. A level raised
+    // a statistics cycle early is seen there, at any phase of hclk.
+    static task probe_sweep_end();
+      transfer_t list [$];
+      response_t result [$];
+      wait (sweep_hclk_edges > 0);
+      #(INPUT_DELAY_NS * 1ns);
+      list.push_back(read_transfer(STATUS_ADDRESS));
+      ahb_run(list, result, 1);
+      if (!result[0].error && !result[0].aborted)
+        fail($sformatf("STATUS answered OKAY to a transfer taken at the second hclk edge after the sweep can end, %0.1f ns after rst_n rose",
+                       result[0].address_ns - core_release_ns));
+    endtask
+
     // polls until the statistics are available; every earlier access must be answered ERROR
     static task wait_available(input bit try_write = 1);
+      transfer_t list [$];
+      response_t result [$];
       bit [31:0] data;
       bit error;
       int attempts;
@@ -951,9 +1031,14 @@ module sga_tb;
         if (!error)
           fail("CONFIG write during the sweep answered OKAY");
       end
+      list.push_back(read_transfer(STATUS_ADDRESS));
       attempts = 0;
       forever begin
-        ahb_read(STATUS_ADDRESS, data, error);
+        if (sweep_hclk_edges == 0 && sweep_cycles_left() < POLL_STOP_CYCLES)
+          probe_sweep_end();
+        ahb_run(list, result);
+        data = result[0].rdata;
+        error = result[0].error || result[0].aborted;
         if (!error && data[0] === 1'b1)
           break;
         if (!error && !wrong_status) begin
@@ -963,12 +1048,15 @@ module sga_tb;
         attempts++;
         if (now_ns() - core_release_ns > available_limit_ns)
           fatal($sformatf("statistics not available %0.1f ns after rst_n rose", now_ns() - core_release_ns));
-        if (attempts % 3 == 0 && now_ns() - core_release_ns < sweep_ns - 1000.0)
+        if (attempts % 3 == 0 && sweep_cycles_left() > CLEAR_STOP_CYCLES)
           check_error_read(random_below(1024) * 4 + FLOW_CLEAR_ADDRESS, "sweep");
         repeat (2) @(posedge hclk);
       end
       if (now_ns() - core_release_ns < sweep_ns)
         fail($sformatf("STATUS answered OKAY %0.1f ns after rst_n rose, before the sweep can end", now_ns() - core_release_ns));
+      if (result[0].address_ns < available_edge_ns)
+        fail($sformatf("STATUS answered OKAY to a transfer taken %0.1f ns after rst_n rose, before the third hclk edge after the sweep can end",
+                       result[0].address_ns - core_release_ns));
       if (data[0] !== 1'b1 || (data[7:4] != 4 && data[7:4] != 2))
         fatal($sformatf("STATUS reads 0x%08x", data));
       num_banks = data[7:4];
@@ -1001,7 +1089,7 @@ module sga_tb;
     endtask
 
     // both resets, then the sweep
-    static task reset_block(input real core_ns = 60.0, input int fabric_cycles = 12);
+    static task reset_block(input int core_length = 6, input int fabric_cycles = 12);
       if (now_ns() < 0.5) begin
         #(0.5ns);
       end else begin
@@ -1010,7 +1098,7 @@ module sga_tb;
       end
       fabric_reset_assert();
       core_reset_assert();
-      #(core_ns * 1ns);
+      #(core_ns(core_length) * 1ns);
       core_reset_release();
       repeat (fabric_cycles) @(posedge hclk);
       fabric_reset_release();
@@ -1208,7 +1296,7 @@ module sga_tb;
       rate = real'(offered_accepted) / real'(offered_cycles) * 1000.0 / period_ns;
       $display("FIGURE %s %0.2f", figure, rate);
       $display("%s over %0d cycles with both lanes valid, %0d descriptors accepted", figure, offered_cycles, offered_accepted);
-      mark = (num_banks == 4) ? 199.0 : 99.5;
+      mark = ((num_banks == 4) ? 1.99 : 0.995) * 1000.0 / period_ns;
       if (goal && rate < mark)
         fail($sformatf("%s %0.2f below %0.1f", figure, rate, mark));
     endtask
@@ -1668,9 +1756,9 @@ module sga_tb;
       drain(2.0);
       random_traffic(background_flows, 400, 0, 10, 1);
       repeat (60) @(posedge clk_core);
-      #(3.7ns);
+      #(core_ns(0.37) * 1ns);
       core_reset_assert();
-      #(40ns);
+      #(core_ns(RST_N_MIN_CYCLES) * 1ns);
       core_reset_release();
       @(posedge hclk);
       #(INPUT_DELAY_NS * 1ns);
@@ -2000,7 +2088,7 @@ module sga_tb;
           stream.push_back(plain(partners[index], base + 10 * index + 2000 + random_below(9000)));
         end
         send_stream(stream);
-        #(200ns);
+        #(core_ns(20) * 1ns);
 
         // four queued jumps, the fillers and the entry
         stream = {};
@@ -2898,7 +2986,7 @@ module sga_tb;
       #(2.1ns);
       core_reset_assert();
       set_test_mode(1);
-      #(60ns);
+      #(core_ns(6) * 1ns);
       core_reset_release();
       wait_available();
       wait_ready();
@@ -2911,7 +2999,7 @@ module sga_tb;
       check_globals("bypassed dividers");
       core_reset_assert();
       set_test_mode(0);
-      #(60ns);
+      #(core_ns(6) * 1ns);
       core_reset_release();
       wait_available();
       wait_ready();
@@ -2941,10 +3029,11 @@ module sga_tb;
       wait_lanes();
     endtask
 
-    // starts a host access, asserts hresetn for ten cycles at the given data-phase cycle, and reads again at once
+    // starts a host access, asserts hresetn at its minimum length at the given data-phase cycle, and reads again at once
     static task fabric_reset_during(input int address, input int step, input real within_ns, output bit [31:0] later, output bit after_error, input int probe);
       transfer_t list [$];
       response_t result [$];
+      real assert_ns;
       @(posedge hclk);
       #(INPUT_DELAY_NS * 1ns);
       drive_address(read_transfer(address));
@@ -2955,9 +3044,9 @@ module sga_tb;
       drive_idle();
       repeat (step) @(posedge hclk);
       #(within_ns * 1ns);
+      assert_ns = now_ns();
       fabric_reset_assert();
-      repeat (10) @(posedge hclk);
-      fabric_reset_release();
+      fabric_reset_hold(assert_ns);
       list.push_back(read_transfer(probe));
       ahb_run(list, result, 1);
       later = result[0].rdata;
@@ -2965,7 +3054,7 @@ module sga_tb;
     endtask
 
     // starts a host read, asserts rst_n alone at the given data-phase cycle, and returns what the read ended with
-    static task core_reset_during(input int address, input int step, input int phase, input real length_ns, output bit [31:0] data, output bit error);
+    static task core_reset_during(input int address, input int step, input int phase, input int length, output bit [31:0] data, output bit error);
       transfer_t list [$];
       response_t result [$];
       list.push_back(read_transfer(address));
@@ -2978,12 +3067,12 @@ module sga_tb;
           if (phase >= 0) begin
             while ((core_cycles - core_release_cycle) % 4 != phase)
               @(posedge clk_core);
-            #(3.1ns);
+            #(core_ns(0.31) * 1ns);
           end else begin
             #(7.3ns);
           end
           core_reset_assert();
-          #(length_ns * 1ns);
+          #(core_ns(length) * 1ns);
           core_reset_release();
         end
       join
@@ -2999,6 +3088,7 @@ module sga_tb;
       bit [31:0] data;
       bit error;
       int phase;
+      real assert_ns;
 
       reset_block();
       generator_reset();
@@ -3049,7 +3139,7 @@ module sga_tb;
       // rst_n alone in mid-traffic with a host access pending
       random_traffic(background_flows, 600, 3, 10, 0);
       repeat (100) @(posedge clk_core);
-      core_reset_during(4 * flow, 1, -1, 200.0, data, error);
+      core_reset_during(4 * flow, 1, -1, 20, data, error);
       if (!error)
         fail($sformatf("read pending at rst_n ended OKAY with 0x%08x", data));
       wait_available();
@@ -3063,7 +3153,7 @@ module sga_tb;
         random_traffic(background_flows, 200, 16, 10, 1);
         drain(1.0);
         earlier = model_value(4 * background_flows[phase]);
-        core_reset_during(4 * background_flows[phase], 1 + 3 * phase, phase, 40.0, data, error);
+        core_reset_during(4 * background_flows[phase], 1 + 3 * phase, phase, RST_N_MIN_CYCLES, data, error);
         if (!error && data !== earlier)
           fail($sformatf("minimum rst_n, phase %0d: read completed with 0x%08x, expected 0x%08x", phase, data, earlier));
         $display("minimum rst_n, phase %0d, read step %0d: %s", phase, 1 + 3 * phase, error ? "ERROR" : "OKAY");
@@ -3080,11 +3170,11 @@ module sga_tb;
         repeat (40 + random_below(40)) @(posedge clk_core);
         while ((core_cycles - core_release_cycle) % 4 != phase)
           @(posedge clk_core);
-        #(2.3ns + phase * 1.9ns);
+        #(core_ns(0.23 + phase * 0.19) * 1ns);
         fork
           begin
             core_reset_assert();
-            #(40ns);
+            #(core_ns(RST_N_MIN_CYCLES) * 1ns);
             core_reset_release();
           end
           begin
@@ -3116,13 +3206,13 @@ module sga_tb;
         random_traffic(background_flows, 200, 16, 10, 1);
         while ((core_cycles - core_release_cycle) % 4 != 2 * phase + 1)
           @(posedge clk_core);
-        #(3.3ns);
+        #(core_ns(0.33) * 1ns);
+        assert_ns = now_ns();
         fabric_reset_assert();
         core_reset_assert();
-        #(40ns);
+        #(core_ns(RST_N_MIN_CYCLES) * 1ns);
         core_reset_release();
-        repeat (9) @(posedge hclk);
-        fabric_reset_release();
+        fabric_reset_hold(assert_ns);
         wait_available(phase == 0);
         wait_ready();
         generator_reset();
@@ -3194,6 +3284,9 @@ module sga_tb;
       if (start_ns - core_release_ns < sweep_ns)
         fail($sformatf("%s: STATUS answered OKAY %0.1f ns after rst_n rose, before the sweep can end", tag,
                        start_ns - core_release_ns));
+      if (result[0].address_ns < available_edge_ns)
+        fail($sformatf("%s: STATUS answered OKAY to a transfer taken %0.1f ns after rst_n rose, before the third hclk edge after the sweep can end",
+                       tag, result[0].address_ns - core_release_ns));
       check_status_fields(result[0].rdata, banks, tag);
       $display("%s: %0d reads answered ERROR, then STATUS 0x%08x from a read started %0.1f ns after rst_n rose",
                tag, errors, result[0].rdata, start_ns - core_release_ns);
@@ -3248,10 +3341,10 @@ module sga_tb;
       phase = random_below(4);
       while ((core_cycles - core_release_cycle) % 4 != phase)
         @(posedge clk_core);
-      #(3.1ns);
+      #(core_ns(0.31) * 1ns);
       assert_ns = now_ns();
       core_reset_assert();
-      #(40ns);
+      #(core_ns(RST_N_MIN_CYCLES) * 1ns);
       core_reset_release();
       @(posedge hclk);
       #(INPUT_DELAY_NS * 1ns);
@@ -3271,10 +3364,9 @@ module sga_tb;
       assert_ns = now_ns();
       fabric_reset_assert();
       core_reset_assert();
-      #(40ns);
+      #(core_ns(RST_N_MIN_CYCLES) * 1ns);
       core_reset_release();
-      repeat (9) @(posedge hclk);
-      fabric_reset_release(6.0);
+      fabric_reset_hold(assert_ns);
       poll_status(assert_ns, banks, "both resets, rst_n released first");
       wait_ready();
       generator_reset();
@@ -3301,7 +3393,7 @@ module sga_tb;
         fail($sformatf("both resets, hresetn released first: STATUS read while rst_n is low answered %s after %0d cycles",
                        result[0].error ? "ERROR" : "OKAY", result[0].stalls));
       repeat (2) @(posedge clk_core);
-      #(3.7ns);
+      #(core_ns(0.37) * 1ns);
       core_reset_release();
       @(posedge hclk);
       #(INPUT_DELAY_NS * 1ns);
@@ -3360,7 +3452,7 @@ module sga_tb;
             stream.push_back(plain(partners[index], base + 10 * index + 2000 + random_below(9000)));
           end
           send_stream(stream);
-          #(200ns);
+          #(core_ns(20) * 1ns);
 
           // four queued jumps, the fillers, the entry and its fold, all on one lane
           stream = {};
@@ -3398,11 +3490,11 @@ module sga_tb;
       generator_reset();
       for (int step = 0; step <= 10; step++) begin
         @(posedge clk_core);
-        #((step % 10) * 1ns + 0.37ns);
+        #(core_ns((step % 10) * 0.1 + 0.037) * 1ns);
         core_reset_assert();
         if (step == 10)
           set_test_mode(1);
-        #(40ns);
+        #(core_ns(RST_N_MIN_CYCLES) * 1ns);
         core_reset_release();
         wait_available();
         wait_ready();
@@ -3411,7 +3503,7 @@ module sga_tb;
       end
       core_reset_assert();
       set_test_mode(0);
-      #(40ns);
+      #(core_ns(RST_N_MIN_CYCLES) * 1ns);
       core_reset_release();
       wait_available();
       wait_ready();
@@ -3420,40 +3512,41 @@ module sga_tb;
 
     // test_mode changes while rst_n is low
 
-    // Raises test_mode raise_ns after a clk_core edge, keeps it high over hold_edges core edges and
-    // lowers it lower_ns after the last of them. rst_n must be low throughout.
-    static task mode_excursion(input real raise_ns, input int hold_edges, input real lower_ns, input string tag);
+    // Raises test_mode at the given fraction of a core cycle after a clk_core edge, keeps it high over
+    // hold_edges core edges and lowers it at the given fraction of a cycle after the last of them.
+    // rst_n must be low throughout.
+    static task mode_excursion(input real raise, input int hold_edges, input real lower, input string tag);
       @(posedge clk_core);
-      #(raise_ns * 1ns);
+      #(core_ns(raise) * 1ns);
       if (rst_n !== 1'b0)
         fail($sformatf("%s: test_mode raised with rst_n high", tag));
       set_test_mode(1);
       repeat (hold_edges) @(posedge clk_core);
-      #(lower_ns * 1ns);
+      #(core_ns(lower) * 1ns);
       if (rst_n !== 1'b0)
         fail($sformatf("%s: test_mode lowered with rst_n high", tag));
       set_test_mode(0);
     endtask
 
     // rst_n asserted in the given core cycle of a statistics period, test_mode raised and lowered
-    // unless hold_edges is 0, and rst_n released 3.1 ns after a clk_core edge once it has been low
-    // for at least length_ns
-    static task mode_reset(input int phase, input real assert_ns, input real raise_ns, input int hold_edges,
-                           input real lower_ns, input real length_ns, input string tag);
+    // unless hold_edges is 0, and rst_n released 0.31 of a core cycle after a clk_core edge once it
+    // has been low for at least the given number of core cycles
+    static task mode_reset(input int phase, input real assert_at, input real raise, input int hold_edges,
+                           input real lower, input real length, input string tag);
       real start_ns;
       while ((core_cycles - core_release_cycle) % 4 != phase)
         @(posedge clk_core);
-      #(assert_ns * 1ns);
+      #(core_ns(assert_at) * 1ns);
       start_ns = now_ns();
       core_reset_assert();
       if (hold_edges > 0)
-        mode_excursion(raise_ns, hold_edges, lower_ns, tag);
+        mode_excursion(raise, hold_edges, lower, tag);
       @(posedge clk_core);
-      while (now_ns() + 3.1 - start_ns < length_ns)
+      while (now_ns() + core_ns(0.31) - start_ns < core_ns(length) - 0.001)
         @(posedge clk_core);
-      #(3.1ns);
+      #(core_ns(0.31) * 1ns);
       core_reset_release();
-      if (now_ns() - start_ns < 40.0)
+      if (now_ns() - start_ns < core_ns(RST_N_MIN_CYCLES) - 0.001)
         fail($sformatf("%s: rst_n low for %0.1f ns, below the minimum", tag, now_ns() - start_ns));
     endtask
 
@@ -3461,16 +3554,16 @@ module sga_tb;
       int flows [$];
       real reference_ns;
       string tag;
-      // statistics phase at assertion, then times after a clk_core edge: assertion, raise, core edges
-      // held, lowering, and the reset length
-      real plans [8][6] = '{'{0, 3.1, 0.0, 0, 0.0, 40.0},
-                            '{1, 3.1, 1.3, 2, 1.7, 40.0},
-                            '{2, 6.3, 6.3, 3, 7.7, 40.0},
-                            '{3, 2.3, 7.1, 1, 2.9, 50.0},
-                            '{0, 8.4, 2.9, 5, 6.6, 130.0},
-                            '{1, 4.6, 4.9, 2, 5.2, 70.0},
-                            '{2, 0.4, 0.2, 4, 9.8, 90.0},
-                            '{3, 7.9, 0.0, 0, 0.0, 60.0}};
+      // statistics phase at assertion, then points of a core cycle after a clk_core edge: assertion,
+      // raise, core edges held, lowering, and the reset length in core cycles
+      real plans [8][6] = '{'{0, 0.31, 0.0, 0, 0.0, 4},
+                            '{1, 0.31, 0.13, 2, 0.17, 4},
+                            '{2, 0.63, 0.63, 3, 0.77, 4},
+                            '{3, 0.23, 0.71, 1, 0.29, 5},
+                            '{0, 0.84, 0.29, 5, 0.66, 13},
+                            '{1, 0.46, 0.49, 2, 0.52, 7},
+                            '{2, 0.04, 0.02, 4, 0.98, 9},
+                            '{3, 0.79, 0.0, 0, 0.0, 6}};
 
       reset_block();
       generator_reset();
@@ -3502,7 +3595,7 @@ module sga_tb;
       fork
         begin
           @(negedge rst_n);
-          mode_excursion(6.3, 2, 1.2, "case reset");
+          mode_excursion(0.63, 2, 0.12, "case reset");
         end
         run_case("coalesce_a");
       join
@@ -3510,15 +3603,17 @@ module sga_tb;
     endtask
 
     static task test_random_start();
+      real assert_ns;
       // both resets at their minimum lengths before the first clock edge, with random inputs while they are low
       #(0.5ns);
       $display("outputs before any reset: ready %b, hreadyout %b, hresp %b, hrdata 0x%08x, scan_out 0x%02x",
                lane_ready, hreadyout, hresp, hrdata, scan_out);
       #(0.5ns);
+      assert_ns = now_ns();
       fabric_reset_assert();
       core_reset_assert();
       set_lanes_random(1);
-      #(40ns);
+      #(core_ns(RST_N_MIN_CYCLES) * 1ns);
       core_reset_release();
       set_lanes_random(0);
       repeat (8) begin
@@ -3527,7 +3622,7 @@ module sga_tb;
         drive_random_bus();
       end
       drive_idle();
-      fabric_reset_release();
+      fabric_reset_hold(assert_ns);
       wait_available();
 
       wait_ready();
@@ -3551,9 +3646,9 @@ module sga_tb;
       // rst_n alone at its minimum, then hresetn alone
       random_traffic(background_flows, 300, 16, 10, 1);
       repeat (50 + random_below(4)) @(posedge clk_core);
-      #(4.1ns);
+      #(core_ns(0.41) * 1ns);
       core_reset_assert();
-      #(40ns);
+      #(core_ns(RST_N_MIN_CYCLES) * 1ns);
       core_reset_release();
       wait_available();
       wait_ready();
@@ -3566,8 +3661,8 @@ module sga_tb;
       @(posedge hclk);
       #(9.4ns);
       fabric_reset_assert();
-      repeat (10) @(posedge hclk);
-      fabric_reset_release();
+      repeat (HRESETN_MIN_CYCLES - 1) @(posedge hclk);
+      fabric_reset_release(9.4);
       close_flows(background_flows, 6);
       drain(2.0);
       check_everything("after minimum hresetn");
@@ -3653,6 +3748,12 @@ module sga_tb;
     bit [1:0] accepted;
     core_cycles++;
 
+    // earliest end of the counter sweep
+    if (sweep_pending && core_cycles - core_release_cycle == ready_earliest_edge - 1) begin
+      sweep_pending = 0;
+      sweep_end_ns = bench::now_ns();
+    end
+
     // ready must stay low in reset and through the sweeps
     if (ready_checks) begin
       if (!rst_n && lane_ready != 2'b00)
@@ -3735,6 +3836,32 @@ module sga_tb;
     server_busy = 0;
   end
 
+  // every reset lasts at least its minimum length
+  real rst_n_fell_ns = 0.0;
+  real hresetn_fell_ns = 0.0;
+
+  always @(negedge rst_n)
+    rst_n_fell_ns = bench::now_ns();
+
+  always @(posedge rst_n)
+    if (bench::now_ns() - rst_n_fell_ns < bench::core_ns(RST_N_MIN_CYCLES) - 0.001)
+      bench::fail($sformatf("rst_n low for %0.1f ns, below its minimum of %0d core cycles", bench::now_ns() - rst_n_fell_ns, RST_N_MIN_CYCLES));
+
+  always @(negedge hresetn)
+    hresetn_fell_ns = bench::now_ns();
+
+  always @(posedge hresetn)
+    if (bench::now_ns() - hresetn_fell_ns < HRESETN_MIN_CYCLES * bench::hclk_ns() - 0.001)
+      bench::fail($sformatf("hresetn low for %0.1f ns, below its minimum of %0d hclk cycles", bench::now_ns() - hresetn_fell_ns, HRESETN_MIN_CYCLES));
+
+  // hclk edges after the earliest end of the counter sweep
+  always @(posedge hclk)
+    if (sweep_hclk_edges < AVAILABLE_EDGE && bench::now_ns() > sweep_end_ns) begin
+      sweep_hclk_edges++;
+      if (sweep_hclk_edges == AVAILABLE_EDGE)
+        available_edge_ns = bench::now_ns();
+    end
+
   always @(posedge hclk) begin
     if (!hresetn) begin
       monitor_phase = 0;
@@ -3791,6 +3918,7 @@ module sga_tb;
     endcase
     void'($value$plusargs("hclk_ps=%d", hclk_ps));
     void'($value$plusargs("hclk_phase_ps=%d", hclk_phase_ps));
+    bench::set_bounds(0);
     random_state = random_state ^ (32'(seed) * 32'h9e3779b9);
     if (random_state == 0)
       random_state = 1;
