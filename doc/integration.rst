@@ -158,7 +158,7 @@ Resets
    * - ``rst_n``
      - asynchronous
      - any time, synchronized inside the block
-     - 40 ns
+     - 4 ``clk_core`` cycles (40 ns at 100 MHz, 36 ns at 111.1 MHz)
    * - ``hresetn``
      - asynchronous
      - synchronous to ``hclk``, as AHB-Lite requires, timed against an
@@ -166,8 +166,9 @@ Resets
      - 10 ``hclk`` cycles (250 ns)
 
 Either reset may be applied alone, at any time. After ``rst_n`` rises the
-block clears its memories for about 20.6 us, with ``desc*_ready`` low and
-every AHB-Lite access answered with ERROR until the sweep ends. After
+block clears its memories for about 20.6 us at 100 MHz and 18.5 us at
+111.1 MHz, with ``desc*_ready`` low and every AHB-Lite access answered with
+ERROR until the sweep ends (*Benguela-SGA specification*, Reset timing). After
 ``hresetn`` rises the slave takes a transfer in the first ``hclk`` cycle. A
 ``hresetn`` shorter than its minimum can complete the next access with stale
 data, so the chip's reset logic must hold it for the full 10 cycles.

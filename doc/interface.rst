@@ -26,7 +26,7 @@ Ports
      - 1
      - 
      - south, middle
-     - core clock, 100 MHz
+     - core clock, 100 MHz (111.1 MHz at the faster grade)
    * - ``rst_n``
      - in
      - 1
@@ -116,7 +116,9 @@ Descriptor handshake
 A lane transfers a descriptor at each rising edge of ``clk_core`` where valid
 and ready are both high. Valid may be raised at any time and need not wait for
 ready. The data is sampled only at a transfer. Ready is low from ``rst_n``
-until both reset sweeps have ended (about 20.6 us after ``rst_n`` rises).
+until both reset sweeps have ended, about 20.6 us after ``rst_n`` rises at the
+10.0 ns core period and 18.5 us at 9.0 ns (*Benguela-SGA specification*,
+Reset timing).
 Ingress keeps the two lanes' descriptors in a shared two-entry skid buffer of
 lane pairs, and forwards a pair only to queues with at least four free
 entries. Ready falls on both lanes when the pair at the head of the buffer is

@@ -507,23 +507,32 @@ Clocks
    * - Clock
      - Source
      - Period
+     - Period, faster grade
      - Sinks
    * - ``clk_core``
      - port, south edge middle
      - 10 ns
+     - 9 ns
      - ingress, queues, clock and reset logic
    * - ``clk_bank``
      - divide by 2, on its bypass mux output
      - 20 ns
+     - 18 ns
      - engines, bank macros, burst FIFO write side
    * - ``clk_stat``
      - divide by 4, on its bypass mux output
      - 40 ns
+     - 36 ns
      - statistics, histograms, statistics macros, burst FIFO read side
    * - ``hclk``
      - port, north edge
      - 25 ns, asynchronous
+     - 25 ns, asynchronous
      - AHB-Lite slave
+
+The faster grade (111.1 MHz) runs the same layout with a 9.0 ns core period.
+Figures that follow from the periods are given in cycles, with their values
+at both grades where they are needed.
 
 The divider is two toggle flops on ``clk_core``. The bank flop toggles at every
 core edge. The statistics flop toggles at the edges where the bank flop rises,
@@ -605,10 +614,9 @@ release two of their own edges later, and the order follows from the clocks.
 Every bank and statistics register therefore sees two edges of its clock while
 its reset is held. While ``rst_n`` is
 low the divided clocks stop low. After release the engines clear their head
-words (256 bank cycles, 5.12 us) and the statistics unit clears its counter
-words (512 statistics cycles, 20.48 us). Ready stays low, and the statistics
-available level stays low, until both sweeps end, about 20.6 us after
-``rst_n`` rises.
+words and the statistics unit clears its counter words. Ready stays low, and
+the statistics available level stays low, until both sweeps end (Reset
+timing, below).
 
 ``hresetn`` resets the slave's AHB-facing registers directly, without a
 synchronizer, because AHB-Lite releases it synchronously to ``hclk``. Its
@@ -635,20 +643,150 @@ the first access sees their true levels.
        of a read and clear or of a ``STATUS`` read taken so is lost (the word
        or ``SATURATED`` is cleared)
 
-Minimum lengths. ``rst_n`` must stay low for at least 40 ns (one ``clk_stat``
-period). Every register clears at assertion, so this only covers the
-synchronizers' first stages and the divider, which then hold their reset
+Reset timing
+~~~~~~~~~~~~
+
+Each figure is set by one clock and is counted in its cycles. Core edges are
+numbered from the first ``clk_core`` rising edge after ``rst_n`` rises, which
+is edge 1, so core edge ``n`` lies ``n - 1`` to ``n`` core periods after the
+rise. The table gives each figure at both grades, with ``hclk`` at 25 ns.
+
+The divider's synchronizer releases at core edge 2, and the first bank and
+statistics rising edge follows at edge 3. The bank synchronizer releases at
+its second edge (core edge 5) and the statistics synchronizer at its second
+edge (core edge 7). The engines then write one head word per bank cycle and
+the statistics unit one counter word per statistics cycle, so the head
+sweeps end first. The counter sweep ends at core edge 7 + 4 x 512 = 2055,
+where the statistics available level is set, and ready, a core register,
+loads high at core edge 2056 at the earliest. With the dividers bypassed
+(``test_mode`` high) the synchronizers pass ``rst_n`` and both sweeps run on
+``clk_core``: the counter sweep ends at core edge 512 and ready loads at
+edge 513.
+
+The available level reaches the slave through a two-flop synchronizer on
+``hclk``, and the slave reads it when it takes an address phase. A transfer
+whose address phase is taken at the first or second ``hclk`` edge after the
+core edge that ends the counter sweep is answered ERROR. Every transfer taken
+at the third edge or later is carried out. This third edge is the
+availability limit: it comes two to three ``hclk`` cycles after the sweep
+ends.
+
+``rst_n`` must stay low for at least four ``clk_core`` cycles (one
+``clk_stat`` period). Every register clears at assertion, so this only covers
+the synchronizers' first stages and the divider, which then hold their reset
 levels for a full statistics cycle. ``hresetn`` must stay low for at least
-10 ``hclk`` cycles (250 ns). A request that had been raised falls at
-assertion. Within 120 ns the statistics unit sees the fall through its
-synchronizer (up to 40 ns to its next edge and two 40 ns stages), drops the
-acknowledge at the following edge (160 ns), and the slave's synchronizer then
-shows the acknowledge low after at most three ``hclk`` edges (235 ns). The
-first request after ``hresetn`` therefore never meets a stale acknowledge.
-The counter sweep likewise lasts far longer than the synchronizers take to
-settle, so a request that the slave abandoned when ``rst_n`` asserted has
-fallen at the statistics side before the sweep ends, and is never carried
-out.
+10 ``hclk`` cycles. A request that had been raised falls at assertion. The
+statistics unit sees the fall through its synchronizer within three
+statistics cycles (up to one cycle to its next edge and two stages) and drops
+the acknowledge at the following edge, four statistics cycles after the
+assertion at most. The slave's synchronizer then shows the acknowledge low
+after at most three ``hclk`` edges. The first request after ``hresetn``
+therefore never meets a stale acknowledge.
+
+.. list-table:: Reset timing
+   :header-rows: 1
+
+   * - Figure
+     - Cycles
+     - 10.0 ns core
+     - 9.0 ns core
+   * - Head sweep
+     - 256 ``clk_bank`` cycles
+     - 5.12 us
+     - 4.608 us
+   * - Counter sweep
+     - 512 ``clk_stat`` cycles
+     - 20.48 us
+     - 18.432 us
+   * - End of the counter sweep, available level set
+     - ``clk_core`` edge 2055
+     - 20.54 to 20.55 us
+     - 18.486 to 18.495 us
+   * - Ready's earliest edge
+     - ``clk_core`` edge 2056
+     - 20.55 to 20.56 us
+     - 18.495 to 18.504 us
+   * - Availability limit, the first address phase answered OKAY
+     - third ``hclk`` edge after ``clk_core`` edge 2055
+     - 20.59 to 20.625 us
+     - 18.536 to 18.570 us
+   * - Ready's earliest edge, dividers bypassed
+     - ``clk_core`` edge 513
+     - 5.12 to 5.13 us
+     - 4.608 to 4.617 us
+   * - Minimum length of ``rst_n``
+     - 4 ``clk_core`` cycles
+     - 40 ns
+     - 36 ns
+   * - Minimum length of ``hresetn``
+     - 10 ``hclk`` cycles
+     - 250 ns
+     - 250 ns
+   * - Acknowledge low at the slave after ``hresetn`` asserts, at most
+     - 4 ``clk_stat`` cycles and 3 ``hclk`` cycles
+     - 235 ns
+     - 219 ns
+
+Two figures depend on both ``clk_core`` and ``hclk``, which are
+asynchronous. With ``r`` the ratio of the ``hclk`` period to the core period,
+the acknowledge is low at the slave within 16 core cycles and three ``hclk``
+cycles, that is ``16 / r + 3`` ``hclk`` cycles, which must not exceed the 10
+cycles of ``hresetn``. This holds for every ratio of at least 16 / 7 = 2.29.
+The address phase of the first transfer answered OKAY is taken ``2 r`` to
+``3 r`` core cycles after the counter sweep ends, so ``2 r - 1`` to
+``3 r - 1`` core cycles after ready's earliest edge. A statistics cycle is longer than an ``hclk`` cycle at every
+ratio below 4, so an available level set one statistics cycle early would be
+seen at an earlier ``hclk`` edge at any phase.
+
+.. list-table:: Two-clock figures by ratio
+   :header-rows: 1
+
+   * - Core period
+     - ``hclk`` period
+     - Ratio ``r``
+     - Acknowledge low after ``hresetn``
+     - First OKAY after the counter sweep ends
+   * - 10.0 ns
+     - 24.93 ns
+     - 2.493
+     - 9.42 ``hclk`` cycles (234.8 ns)
+     - 4.99 to 7.48 core cycles
+   * - 10.0 ns
+     - 25.0 ns
+     - 2.500
+     - 9.40 ``hclk`` cycles (235.0 ns)
+     - 5.00 to 7.50 core cycles
+   * - 10.0 ns
+     - 25.17 ns
+     - 2.517
+     - 9.36 ``hclk`` cycles (235.5 ns)
+     - 5.03 to 7.55 core cycles
+   * - 9.0 ns
+     - 24.93 ns
+     - 2.770
+     - 8.78 ``hclk`` cycles (218.8 ns)
+     - 5.54 to 8.31 core cycles
+   * - 9.0 ns
+     - 25.0 ns
+     - 2.778
+     - 8.76 ``hclk`` cycles (219.0 ns)
+     - 5.56 to 8.33 core cycles
+   * - 9.0 ns
+     - 25.17 ns
+     - 2.797
+     - 8.72 ``hclk`` cycles (219.5 ns)
+     - 5.59 to 8.39 core cycles
+
+The ``hclk`` periods of 24.93 and 25.17 ns bound those of the testbench's runs
+(24.93, 25.0, 25.06, 25.1 and 25.17 ns). The worst ratio for the acknowledge
+is the smallest, the 10.0 ns grade with the fastest ``hclk`` (9.42 of 10
+cycles). The worst for the availability limit is the largest, the 9.0 ns grade
+with the slowest ``hclk`` (8.39 core cycles after the sweep), which is also the
+one that leaves the least margin between a statistics cycle and an ``hclk``
+cycle (36.0 against 25.17 ns). The counter sweep lasts far longer than the
+synchronizers take to settle at any ratio, so a request that the slave
+abandoned when ``rst_n`` asserted has fallen at the statistics side before
+the sweep ends, and is never carried out.
 
 Modes
 -----
