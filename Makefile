@@ -676,6 +676,61 @@ early: $(BUILD)/place/$(DESIGN).def
 bench: $(DESIGN_FILE)
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/$(DESIGN).bench
 
+# faster grade
+# design_111.json differs from design.json only in the core period (9.0 ns).
+# Its configuration is generated from the block's own, so that both grades are
+# judged with one bench, one set of limits and one layout.
+GRADE = 111
+GRADE_DESIGN = design_$(GRADE).json
+GRADE_DIR = $(patsubst %/,%,$(dir $(BUILD)))/grade
+GRADE_CONFIG = $(GRADE_DIR)/$(DESIGN)_$(GRADE).toml
+grade_config = sed 's|^design = "design.json"$$|design = "$(GRADE_DESIGN)"|' $(1) > $(2) && grep -qx 'design = "$(GRADE_DESIGN)"' $(2)
+
+$(GRADE_CONFIG): $(SIGNOFF_CONFIG) $(GRADE_DESIGN)
+	@mkdir -p $(@D)
+	$(call grade_config,$<,$@)
+
+.PHONY: grade-bench grade-gatesim grade-copies
+grade-bench: $(GRADE_CONFIG)
+	$(SIGNOFF_RUN) $(GRADE_CONFIG) --only design,bench,coverage,mutants --out $(SIGNOFF_DIR)/grade_bench
+
+grade-gatesim: $(GRADE_CONFIG)
+	$(SIGNOFF_RUN) $(GRADE_CONFIG) --only gatesim --out $(SIGNOFF_DIR)/grade_gatesim
+
+# Each copy of the checkout takes one patch, a faulty RTL or a bench with a
+# bound left at its value for a 10 ns core clock, and the bench must fail it at
+# the grade's period with the line given. A copy that passes, or that fails
+# without that line (a build error or a crash), fails the target.
+GRADE_COPIES = grade_copy_available_early grade_copy_available_late grade_copy_throughput_1p9 \
+  grade_copy_sweep_10ns grade_copy_reset_10ns grade_copy_hresetn_short \
+  seed2_mutant_09 seed2_mutant_20 mode_change_divider_reset
+grade_copy_available_early_LINE = STATUS answered OKAY to a transfer taken at the second hclk edge
+grade_copy_available_late_LINE = statistics not available [0-9.]+ ns after rst_n rose
+grade_copy_throughput_1p9_LINE = throughput_mps [0-9.]+ below
+grade_copy_sweep_10ns_LINE = ready high [0-9.]+ ns after rst_n rose, before the sweep can end
+grade_copy_reset_10ns_LINE = rst_n low for [0-9.]+ ns, below
+grade_copy_hresetn_short_LINE = hresetn low for [0-9.]+ ns, below
+seed2_mutant_09_LINE = ready high at core edge [0-9]+ after rst_n rose, loaded before edge
+seed2_mutant_20_LINE = entry opened by lane [01] after [0-9]+ fillers
+mode_change_divider_reset_LINE = ready rose [0-9.]+ ns after rst_n, against
+GRADE_COPY_DIR = $(GRADE_DIR)/copies
+
+$(addprefix grade-copy-,$(GRADE_COPIES)): grade-copy-%: tests/cases/%.patch $(GRADE_DESIGN)
+	rm -rf $(GRADE_COPY_DIR)/$* $(SIGNOFF_DIR)/copies/$*
+	mkdir -p $(GRADE_COPY_DIR)/$*/build $(SIGNOFF_DIR)/copies
+	git ls-files -z | xargs -0 tar cf - | tar xf - -C $(GRADE_COPY_DIR)/$*
+	patch -s -p1 -d $(GRADE_COPY_DIR)/$* < $<
+	$(call grade_config,$(SIGNOFF_CONFIG),$(GRADE_COPY_DIR)/$*/build/grade.toml)
+	cd $(GRADE_COPY_DIR)/$* && $(SIGNOFF_RUN) build/grade.toml --only design,bench \
+	  --out $(abspath $(SIGNOFF_DIR))/copies/$* > $(abspath $(GRADE_COPY_DIR))/$*.log 2>&1; \
+	  status=$$?; tail -n 3 $(GRADE_COPY_DIR)/$*.log; \
+	  if [ $$status -ne 1 ] || ! grep -Ehm1 '^BENCH FAIL .*$($*_LINE)' $(SIGNOFF_DIR)/copies/$*/bench/run.*.log; then \
+	    echo "$*: the bench did not fail this copy as expected (exit $$status)"; exit 1; \
+	  fi
+
+grade-copies: $(addprefix grade-copy-,$(GRADE_COPIES))
+	@echo "grade-copies: $(words $(GRADE_COPIES)) copies failed as expected"
+
 check: $(BUILD)/place/$(DESIGN).def
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/pdn/$(DESIGN).def
 	$(PYTHON) scripts/check_floorplan.py $<
