@@ -1,12 +1,20 @@
 module four_state_tb;
 
-  localparam real CORE_PERIOD_NS = 10.0;
-  localparam real HCLK_PERIOD_NS = 25.0;
-  localparam real HCLK_PHASE_NS = 3.3;
-  localparam real RST_N_LOW_NS = 40.0;
-  localparam int HRESETN_LOW_CYCLES = 10;
-  localparam real READY_LIMIT_NS = 21500.0;
   localparam real WATCHDOG_NS = 200000.0;
+
+  // Ready loads high at core edge 2056 after rst_n rises at the earliest: two edges for the
+  // divider's synchronizer, one to the first statistics edge, one statistics cycle for its own
+  // synchronizer, the 512-cycle counter sweep and the ready register. It is sampled between
+  // edges, and one more edge is allowed for the release between two edges.
+  localparam int READY_EARLIEST_EDGE = 2 + 1 + 4 + 4 * 512 + 1;
+  localparam int READY_LIMIT_CYCLES = READY_EARLIEST_EDGE + 2;
+
+  // periods and reset lengths, given by the make target
+  real core_period_ns = 10.0;
+  real hclk_period_ns = 25.0;
+  real hclk_phase_ns = 3.3;
+  int  rst_n_cycles = 4;
+  int  hresetn_cycles = 10;
 
   localparam logic [13:0] CONFIG_ADDRESS = 14'h3000;
   localparam logic [13:0] STATUS_ADDRESS = 14'h3004;
@@ -68,16 +76,24 @@ module four_state_tb;
   );
 
   // clocks
-  always #(CORE_PERIOD_NS / 2) clk_core = ~clk_core;
-
   initial begin
-    #(HCLK_PHASE_NS);
-    forever begin
-      hclk = 1'b1;
-      #(HCLK_PERIOD_NS / 2);
-      hclk = 1'b0;
-      #(HCLK_PERIOD_NS / 2);
-    end
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("hclk_ns=%f", hclk_period_ns));
+    void'($value$plusargs("hclk_phase_ns=%f", hclk_phase_ns));
+    void'($value$plusargs("rst_n_cycles=%d", rst_n_cycles));
+    void'($value$plusargs("hresetn_cycles=%d", hresetn_cycles));
+    fork
+      forever #(core_period_ns / 2) clk_core = ~clk_core;
+      begin
+        #(hclk_phase_ns);
+        forever begin
+          hclk = 1'b1;
+          #(hclk_period_ns / 2);
+          hclk = 1'b0;
+          #(hclk_period_ns / 2);
+        end
+      end
+    join_none
   end
 
   // control outputs
@@ -127,16 +143,18 @@ module four_state_tb;
   task automatic core_reset();
     rst_n = 1'b0;
     core_checked = 1;
-    #(RST_N_LOW_NS);
+    #(rst_n_cycles * core_period_ns);
     rst_n = 1'b1;
     core_release_ns = $realtime;
   endtask
 
-  // hresetn is released synchronously to hclk
+  // hresetn is asserted and released 1 ns after an hclk edge, so that it lasts exactly its minimum
   task automatic fabric_reset();
+    @(posedge hclk);
+    #1;
     hresetn = 1'b0;
     fabric_checked = 1;
-    repeat (HRESETN_LOW_CYCLES) @(posedge hclk);
+    repeat (hresetn_cycles) @(posedge hclk);
     #1;
     hresetn = 1'b1;
   endtask
@@ -212,7 +230,7 @@ module four_state_tb;
   task automatic wait_ready(input real since_ns);
     while (!(desc0_ready === 1'b1 && desc1_ready === 1'b1)) begin
       @(negedge clk_core);
-      if ($realtime - since_ns > READY_LIMIT_NS) begin
+      if ($realtime - since_ns > READY_LIMIT_CYCLES * core_period_ns) begin
         $fatal(1, "ready still low %0.0f ns after rst_n", $realtime - since_ns);
       end
     end
@@ -225,7 +243,8 @@ module four_state_tb;
 
   initial begin
     void'($value$plusargs("order=%s", order));
-    $display("four-state reset run, order %s", order);
+    $display("four-state reset run, order %s, clk_core %0.3f ns, hclk %0.3f ns, rst_n %0d core cycles, hresetn %0d hclk cycles",
+             order, core_period_ns, hclk_period_ns, rst_n_cycles, hresetn_cycles);
     #1;
     case (order)
       "together": begin
@@ -236,12 +255,12 @@ module four_state_tb;
       end
       "core_first": begin
         core_reset();
-        #(2000);
+        #(200 * core_period_ns);
         fabric_reset();
       end
       "fabric_first": begin
         fabric_reset();
-        #(2000);
+        #(200 * core_period_ns);
         core_reset();
       end
       default: $fatal(1, "unknown order %s", order);
