@@ -57,11 +57,18 @@ scan-sim: $(SIM_NETLIST)
 	@echo "scan-sim: PASS"
 
 # four-state reset
-# The RTL and the routed netlist run each reset order. A copy of the slave
-# whose hreadyout has lost its reset must fail.
+# The RTL and the routed netlist run each reset order at the core period
+# given, with both resets at their minimum lengths. A copy of the slave whose
+# hreadyout has lost its reset must fail.
 FOUR_STATE_DIR = $(SIM_DIR)/four_state
 FOUR_STATE_ORDERS = together core_first fabric_first
-FOUR_STATE_BENCH = $(SIM_SOURCES)/tb/four_state_tb.sv --top four_state_tb
+FOUR_STATE_PERIOD_NS ?= 10.0
+FOUR_STATE_HCLK_NS = 25.0
+RST_N_MIN_CYCLES = 4
+HRESETN_MIN_CYCLES = 10
+FOUR_STATE_ARGS = +period_ns=$(FOUR_STATE_PERIOD_NS) +hclk_ns=$(FOUR_STATE_HCLK_NS) \
+  +rst_n_cycles=$(RST_N_MIN_CYCLES) +hresetn_cycles=$(HRESETN_MIN_CYCLES)
+FOUR_STATE_BENCH = $(SIM_SOURCES)/tb/four_state_tb.sv --top four_state_tb $(FOUR_STATE_ARGS)
 FOUR_STATE_FAULT_FILE = $(SIM_SOURCES)/rtl/sga_ahb_slave.sv
 
 four-state: $(SIM_NETLIST)
