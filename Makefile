@@ -721,12 +721,14 @@ $(addprefix grade-copy-,$(GRADE_COPIES)): grade-copy-%: tests/cases/%.patch $(GR
 	git ls-files -z | xargs -0 tar cf - | tar xf - -C $(GRADE_COPY_DIR)/$*
 	patch -s -p1 -d $(GRADE_COPY_DIR)/$* < $<
 	$(call grade_config,$(SIGNOFF_CONFIG),$(GRADE_COPY_DIR)/$*/build/grade.toml)
-	cd $(GRADE_COPY_DIR)/$* && $(SIGNOFF_RUN) build/grade.toml --only design,bench \
-	  --out $(abspath $(SIGNOFF_DIR))/copies/$* > $(abspath $(GRADE_COPY_DIR))/$*.log 2>&1; \
-	  status=$$?; tail -n 3 $(GRADE_COPY_DIR)/$*.log; \
-	  if [ $$status -ne 1 ] || ! grep -Ehm1 '^BENCH FAIL .*$($*_LINE)' $(SIGNOFF_DIR)/copies/$*/bench/run.*.log; then \
+	(cd $(GRADE_COPY_DIR)/$* && $(SIGNOFF_RUN) build/grade.toml --only design,bench \
+	  --out $(abspath $(SIGNOFF_DIR))/copies/$*) > $(GRADE_COPY_DIR)/$*.log 2>&1; \
+	  status=$$?; tail -n 1 $(GRADE_COPY_DIR)/$*.log; \
+	  grep -Eh '^BENCH FAIL .*$($*_LINE)' $(SIGNOFF_DIR)/copies/$*/bench/run.*.log > $(GRADE_COPY_DIR)/$*.caught; \
+	  if [ $$status -ne 1 ] || [ ! -s $(GRADE_COPY_DIR)/$*.caught ]; then \
 	    echo "$*: the bench did not fail this copy as expected (exit $$status)"; exit 1; \
-	  fi
+	  fi; \
+	  echo "$*: $$(head -n 1 $(GRADE_COPY_DIR)/$*.caught)"
 
 grade-copies: $(addprefix grade-copy-,$(GRADE_COPIES))
 	@echo "grade-copies: $(words $(GRADE_COPIES)) copies failed as expected"
