@@ -59,13 +59,13 @@
       "+test=directed",
       "+test=coalesce,queue_newest",
       "+test=clear_race",
-      "+test=fifo_storm",
+      "+test=fifo_storm,pipeline_turns",
       "+test=ahb",
       "+test=resets,reset_release",
       "+test=mode_change +after_resets +seed=2 +hclk_ps=25170 +hclk_phase_ps=13900",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+11",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=throughput_2lane"
+      "+test=throughput_2lane,queue_neighbours"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3604,6 +3604,167 @@ module sga_tb;
       $display("descriptors accepted: lane 0 %0d, lane 1 %0d", lane_accepted[0], lane_accepted[1]);
     endtask
 
+    // Another flow's number next to a queued entry takes an entry of its own, and the entry's own
+    // flow folds into it from either lane. The drain is held as in queue_newest, and zero to twelve
+    // fillers queue ahead of the entry on its lane, so that lane 0 opens it in each entry from 0 to
+    // 12 and lane 1 in each from 15 down to 3. With head H and H+1 stored, H opens the entry. Lane 0
+    // then offers H-1 of a flow whose head is H-1 while lane 1 appends H+1, and lane 0 appends H+2
+    // while lane 1 offers H+3 of a flow whose head is H+3. A wrong fold shows as a late number or
+    // as a burst one longer when the neighbours are closed.
+    static task queue_neighbours(input int bank);
+      logic [63:0] stream [$];
+      int sizes [$];
+      int jumpers [$];
+      int partners [$];
+      int flow;
+      int below;
+      int above;
+      int head;
+      int base;
+      int addresses [$];
+
+      flow = flow_in_bank(bank, 70);
+      below = flow_in_bank(bank, 71);
+      above = flow_in_bank(bank, 72);
+      for (int index = 0; index < 9; index++) begin
+        jumpers.push_back(flow_in_bank(bank, 73 + index));
+        partners.push_back(flow_in_bank((num_banks == 2) ? bank : bank ^ 1, 73 + index));
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int fillers = 0; fillers <= 12; fillers++) begin
+          stream = {};
+          base = random_below(65536);
+          for (int index = 0; index < 9; index++) begin
+            stream.push_back(make_descriptor(jumpers[index], base + 10 * index - 1, RESYNC));
+            stream.push_back(make_descriptor(partners[index], base + 10 * index - 1, RESYNC));
+            for (int range = 0; range < 4; range++) begin
+              stream.push_back(plain(jumpers[index], base + 10 * index + 1 + 2 * range));
+              stream.push_back(plain(partners[index], base + 10 * index + 1 + 2 * range));
+            end
+          end
+          head = random_below(65536);
+          stream.push_back(make_descriptor(flow, head - 1, RESYNC));
+          stream.push_back(plain(flow, head + 1));
+          stream.push_back(make_descriptor(below, head - 2, RESYNC));
+          stream.push_back(make_descriptor(above, head + 2, RESYNC));
+          send_stream(stream);
+          drain(1.0);
+
+          // five jumps that the engine and the drain register take at once
+          stream = {};
+          for (int index = 0; index < 9; index++) begin
+            stream.push_back((index < 5) ? plain(jumpers[index], base + 10 * index + 2000 + random_below(9000))
+                                         : make_descriptor(random_below(1024), random_below(65536), ERROR_FLAG));
+            stream.push_back(plain(partners[index], base + 10 * index + 2000 + random_below(9000)));
+          end
+          send_stream(stream);
+          #(200ns);
+
+          // fillers and the entry on one lane, then its neighbours and folds
+          stream = {};
+          sizes = {};
+          for (int index = 0; index < fillers; index++)
+            queue_alone(stream, sizes, filler(bank), 0, lane);
+          queue_alone(stream, sizes, plain(flow, head), 3, lane);
+          queue_pair(stream, sizes, plain(below, head - 1), 0, plain(flow, head + 1), 3);
+          queue_pair(stream, sizes, plain(flow, head + 2), 3, plain(above, head + 3), 0);
+          send_stream(stream, sizes);
+          stream = {};
+          close_by_jump('{below, above}, stream);
+          send_stream(stream);
+
+          drain(5.0);
+          addresses = '{4 * flow, 4 * below, 4 * above, LATE_COUNT_ADDRESS + 4 * bank};
+          check_reads(addresses, $sformatf("neighbours of an entry opened by lane %0d after %0d fillers, bank %0d", lane, fillers, bank));
+        end
+      end
+    endtask
+
+    static task test_queue_neighbours();
+      reset_block();
+      generator_reset();
+      write_config(31);
+      for (int bank = 0; bank < num_banks; bank++)
+        queue_neighbours(bank);
+      drain(2.0);
+      for (int bank = 0; bank < num_banks; bank++)
+        check_bank(bank, $sformatf("neighbours, bank %0d", bank));
+    endtask
+
+    // Two flows of one counter pipeline, one in each of its banks, lose every other number at age
+    // limit 0, so that each descriptor gives one burst, and both lanes offer them in the same
+    // cycles. Host reads of the two flows take slots of that pipeline meanwhile, each batch with its
+    // own idle time between reads, so that the banks get odd and even numbers of slots between them.
+    // Both banks have events waiting throughout and take turns, so the two burst counts are never
+    // more than one apart, and every read of one flow lies within one of the reads of the other
+    // flow before and after it.
+    static task pipeline_turns(input int pipeline, input int count);
+      logic [63:0] stream [$];
+      int flows [$];
+      int heads [$];
+      int bursts [$];
+      int lead;
+      real start_ns;
+
+      for (int side = 0; side < 2; side++) begin
+        flows.push_back(flow_in_bank(2 * pipeline + side, 90));
+        heads.push_back(random_below(65536));
+        stream.push_back(make_descriptor(flows[side], heads[side], RESYNC));
+      end
+      send_stream(stream);
+      drain(0.5);
+
+      stream = {};
+      for (int index = 1; index <= count; index++)
+        for (int side = 0; side < 2; side++)
+          stream.push_back(plain(flows[side], heads[side] + 2 * index));
+      start_ns = now_ns();
+      fork
+        send_stream(stream);
+        begin
+          transfer_t list [$];
+          response_t result [$];
+          for (int index = 0; index < 12; index++)
+            list.push_back(read_transfer(4 * flows[index % 2]));
+          while (bursts.size() < 2 || bursts[bursts.size() - 2] < count || bursts[bursts.size() - 1] < count) begin
+            if (now_ns() - start_ns > 200000.0)
+              fatal($sformatf("pipeline %0d turns: bursts still counting after 200 us", pipeline));
+            ahb_run(list, result, 0, random_below(12));
+            foreach (result[index]) begin
+              if (result[index].error || result[index].aborted)
+                fail($sformatf("pipeline %0d turns: read of flow %0d answered ERROR", pipeline, flows[index % 2]));
+              bursts.push_back(int'(result[index].rdata[31:20]));
+            end
+          end
+        end
+      join
+
+      lead = 0;
+      for (int index = 1; index + 1 < bursts.size(); index++) begin
+        if (bursts[index] < bursts[index - 1] - 1 || bursts[index] > bursts[index + 1] + 1)
+          fail($sformatf("pipeline %0d turns: read %0d of flow %0d gave %0d bursts, the other flow %0d before and %0d after",
+                         pipeline, index, flows[index % 2], bursts[index], bursts[index - 1], bursts[index + 1]));
+        if (bursts[index - 1] - bursts[index] > lead)
+          lead = bursts[index - 1] - bursts[index];
+        if (bursts[index] - bursts[index + 1] > lead)
+          lead = bursts[index] - bursts[index + 1];
+      end
+      $display("pipeline %0d turns: %0d reads, largest lead %0d", pipeline, bursts.size(), lead);
+      check_flows($sformatf("pipeline %0d turns", pipeline));
+    endtask
+
+    static task test_pipeline_turns();
+      reset_block();
+      generator_reset();
+      write_config(0);
+      if (num_banks == 2) begin
+        $display("pipeline turns: one bank per counter pipeline, nothing to take turns");
+        return;
+      end
+      for (int pipeline = 0; pipeline < 2; pipeline++)
+        pipeline_turns(pipeline, 400);
+    endtask
+
   endclass
 
   benguela_sga dut (
@@ -3841,6 +4002,8 @@ module sga_tb;
       "throughput_2lane": bench::test_throughput_2lane();
       "queue_newest": bench::test_queue_newest();
       "reset_release": bench::test_reset_release();
+      "queue_neighbours": bench::test_queue_neighbours();
+      "pipeline_turns": bench::test_pipeline_turns();
       default: bench::fail($sformatf("unknown test %s", test_names[index]));
     endcase
     if (case_expects != 0)
