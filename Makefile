@@ -797,5 +797,51 @@ seed2-proofs: $(RTL_FILES) $(SEED2_SOURCES) $(foreach name,22 26 28 30 30_visibl
 	done
 	@echo "seed2-proofs: PASS"
 
+# Survivors 22 and 95 of the third draw change no port. Survivor 22 sets a
+# bit in the start word of a queue entry that is neither valid nor the lowest
+# or highest free one, and a free entry's words are loaded when it is
+# created. Survivor 95 widens the statistics unit's control page, whose
+# decode is read only in a register access, and the slave passes no address
+# of the wider page. The second copy of the statistics unit must differ from
+# the first once its control page also takes the histogram page (the visible
+# variant). Survivor 4 loses bit 30 of one histogram bin, which no bench run
+# reaches (2^30 events): the unit check starts every bin at any value and
+# compares the read data with the bin rules, and it must pass on the
+# original histogram and fail on the copy whose run histogram takes the
+# mutation.
+SEED3_DIR = $(BUILD)/seed3_proofs
+SEED3_SOURCES = formal/seed3_mutants.sby formal/queue_mutant_miter.sv formal/stats_decode_check.sv \
+  formal/histogram_bin_check.sv formal/sga_clock_gate_formal.sv
+SEED3_PATCHED = sga_coalesce_queue:22 sga_stats:95 sga_stats:95_visible sga_histogram:04
+SEED3_CAUGHT = m95_visible m04_unit
+
+.PHONY: seed3-proofs
+seed3-proofs: $(RTL_FILES) $(SEED3_SOURCES) $(foreach name,04 22 95 95_visible,tests/cases/seed3_mutant_$(name).patch)
+	rm -rf $(SEED3_DIR)
+	mkdir -p $(SEED3_DIR)
+	cp $(SEED3_SOURCES) $(SEED3_DIR)
+	for file in $(filter-out rtl/sga_clock_gate.sv,$(RTL_FILES)); do \
+	  sed '$(MUTANT_STRIP)' $$file > $(SEED3_DIR)/$$(basename $$file .sv)_original.sv; \
+	done
+	for pair in $(SEED3_PATCHED); do \
+	  module=$${pair%:*}; name=$${pair#*:}; \
+	  mkdir -p $(SEED3_DIR)/patched_$$name && cp -r rtl $(SEED3_DIR)/patched_$$name/; \
+	  patch -s -p1 -d $(SEED3_DIR)/patched_$$name < tests/cases/seed3_mutant_$$name.patch || exit 1; \
+	  sed -e '$(MUTANT_STRIP)' -e "s/^module $$module #/module $${module}_mutant #/" $(SEED3_DIR)/patched_$$name/rtl/$$module.sv > $(SEED3_DIR)/$${module}_$$name.sv; \
+	done
+	sed -i -e 's/^module sga_histogram_mutant #/module sga_histogram #/' -e "s/BIN22_STUCK = 1'b0/BIN22_STUCK = 1'b1/" $(SEED3_DIR)/sga_histogram_04.sv
+	grep -q "BIN22_STUCK = 1'b1" $(SEED3_DIR)/sga_histogram_04.sv
+	cd $(SEED3_DIR) && tasks="$$($(SBY) --dumptasks seed3_mutants.sby)" && test -n "$$tasks" && for task in $$tasks; do \
+	  case " $(SEED3_CAUGHT) " in *" $$task "*) continue ;; esac; \
+	  $(SBY) -f seed3_mutants.sby $$task > $$task.log 2>&1 || { tail -n 8 $$task.log; echo "seed3-proofs: $$task did not pass"; exit 1; }; \
+	  grep -h 'summary: Elapsed clock time' seed3_mutants_$$task/logfile.txt; \
+	done
+	cd $(SEED3_DIR) && for task in $(SEED3_CAUGHT); do \
+	  $(SBY) -f seed3_mutants.sby $$task > $$task.log 2>&1; \
+	  test $$? -eq 2 || { tail -n 8 $$task.log; echo "seed3-proofs: $$task was not caught"; exit 1; }; \
+	  grep -h 'failed assertion' seed3_mutants_$$task/logfile.txt; \
+	done
+	@echo "seed3-proofs: PASS"
+
 clean:
 	rm -rf $(BUILD) $(SIGNOFF_DIR)/$(DESIGN).early $(SIGNOFF_DIR)/$(DESIGN).bench
