@@ -808,15 +808,22 @@ seed2-proofs: $(RTL_FILES) $(SEED2_SOURCES) $(foreach name,22 26 28 30 30_visibl
 # reaches (2^30 events): the unit check starts every bin at any value and
 # compares the read data with the bin rules, and it must pass on the
 # original histogram and fail on the copy whose run histogram takes the
-# mutation.
+# mutation. Survivor 106 holds the bank domain in reset for two more bank
+# edges after rst_n rises with the dividers bypassed. The release check
+# proves, on the mutant and on the original, that the head sweeps still end
+# before the counter sweep that gates ready and the available level, and
+# that until then no descriptor, event or register access reaches the banks,
+# so every bank register with a reset stands at the same value when the
+# level rises. Two copies must fail it: one whose bank domain stays in reset,
+# and the mutant with a counter sweep of 16 cycles.
 SEED3_DIR = $(BUILD)/seed3_proofs
 SEED3_SOURCES = formal/seed3_mutants.sby formal/queue_mutant_miter.sv formal/stats_decode_check.sv \
-  formal/histogram_bin_check.sv formal/sga_clock_gate_formal.sv
+  formal/histogram_bin_check.sv formal/bank_release_check.sv formal/sga_clock_gate_formal.sv
 SEED3_PATCHED = sga_coalesce_queue:22 sga_stats:95 sga_stats:95_visible sga_histogram:04
-SEED3_CAUGHT = m95_visible m04_unit
+SEED3_CAUGHT = m95_visible m04_unit m106_stuck m106_short_sweep
 
 .PHONY: seed3-proofs
-seed3-proofs: $(RTL_FILES) $(SEED3_SOURCES) $(foreach name,04 22 95 95_visible,tests/cases/seed3_mutant_$(name).patch)
+seed3-proofs: $(RTL_FILES) $(SEED3_SOURCES) $(foreach name,04 22 95 95_visible 106 106_stuck,tests/cases/seed3_mutant_$(name).patch)
 	rm -rf $(SEED3_DIR)
 	mkdir -p $(SEED3_DIR)
 	cp $(SEED3_SOURCES) $(SEED3_DIR)
@@ -831,6 +838,15 @@ seed3-proofs: $(RTL_FILES) $(SEED3_SOURCES) $(foreach name,04 22 95 95_visible,t
 	done
 	sed -i -e 's/^module sga_histogram_mutant #/module sga_histogram #/' -e "s/BIN22_STUCK = 1'b0/BIN22_STUCK = 1'b1/" $(SEED3_DIR)/sga_histogram_04.sv
 	grep -q "BIN22_STUCK = 1'b1" $(SEED3_DIR)/sga_histogram_04.sv
+	sed 's/stat_available <= &sweep_address;/stat_available <= \&sweep_address[3:0];/' $(SEED3_DIR)/sga_stats_original.sv > $(SEED3_DIR)/sga_stats_short.sv
+	! cmp -s $(SEED3_DIR)/sga_stats_original.sv $(SEED3_DIR)/sga_stats_short.sv
+	for name in 106 106_stuck; do \
+	  mkdir -p $(SEED3_DIR)/patched_$$name && cp -r rtl $(SEED3_DIR)/patched_$$name/; \
+	  patch -s -p1 -d $(SEED3_DIR)/patched_$$name < tests/cases/seed3_mutant_$$name.patch || exit 1; \
+	  for module in benguela_sga sga_reset_sync; do \
+	    sed '$(MUTANT_STRIP)' $(SEED3_DIR)/patched_$$name/rtl/$$module.sv > $(SEED3_DIR)/$${module}_$$name.sv; \
+	  done; \
+	done
 	cd $(SEED3_DIR) && tasks="$$($(SBY) --dumptasks seed3_mutants.sby)" && test -n "$$tasks" && for task in $$tasks; do \
 	  case " $(SEED3_CAUGHT) " in *" $$task "*) continue ;; esac; \
 	  $(SBY) -f seed3_mutants.sby $$task > $$task.log 2>&1 || { tail -n 8 $$task.log; echo "seed3-proofs: $$task did not pass"; exit 1; }; \
