@@ -46,7 +46,7 @@ doc/integration.rst.
 | Testbench, 12 runs; gate-level, 24 runs | all pass | 12 of 12; 24 of 24 on the synthesized and routed netlists | `bench`, `gatesim` |
 | Coverage, lines and branches | 90% | 99.2% and 98.4% | `coverage` |
 | Mutants, all and control (default draw) | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (one of each proved equivalent) | `mutants` |
-| Mutants, other draws | 26 of 30, 14 of 20 | `--seed 2`: 25 of 30 (missed; four survivors proved invisible by `make seed2-proofs`), 20 of 20; `--seed 3`: 27 of 30, 16 of 20 | `mutants --seed N`, runs/r17_release_2_1.rst |
+| Mutants, other draws | 26 of 30, 14 of 20 | `--seed 2`: 25 of 30 (missed; four survivors proved invisible by `make seed2-proofs`), 20 of 20; `--seed 3`: 28 of 30, 18 of 20 (three survivors proved invisible by `make seed3-proofs`, one reached only by a unit check) | `mutants --seed N`, runs/r17_release_2_1.rst |
 | Final DEF and routed netlist, two clean builds | the same | equal SHA-256 (DEF `1cc35e51`, netlist `f8582be4`) | runs/r17_release_2_1.rst |
 | Power, func workload at tt | at most 95.0 mW | 94.1 mW (estimate: SRAM power from Liberty and the macro budget) | `power` |
 | Cell area of the final layout | reported | 719,259 um2 (release 2.0: 719,300): logic 689,105, clock trees and gates 17,384, spares 12,770 | `size`, doc/specification.rst |
@@ -153,8 +153,15 @@ Listed weaknesses:
   could show, and dropping the head sweeps from ready, which always end
   first. The fifth, survivor 26, raises the request one hclk cycle late, and
   the access timing that it lengthens is not specified to the cycle. A draw
-  with `--seed 3` catches 27 of 30 and 16 of 20; its survivors (4, 22, 25;
-  control 95, 97, 105, 106) were not answered in this release.
+  with `--seed 3` catches 28 of 30 and 18 of 20, since the runs
+  `queue_neighbours` and `pipeline_turns` catch three of its seven former
+  survivors. `make seed3-proofs` (outside CI, 5 minutes) proves three of the
+  others invisible at the ports: a start bit of a queue entry that is
+  neither valid nor next to be taken, a wider control page that the slave
+  never addresses, and a bank reset released two edges late with the
+  dividers bypassed, which the counter sweep hides. Survivor 4 drops bit 30
+  of one histogram bin, which takes 2^30 events to reach. No bench run gets
+  there, and only a check of the histogram unit from a preloaded bin shows it.
 - The bench sees neither divided clock. That the first statistics rising
   edge lands on a bank rising edge is held by the RTL assertion
   `stat_rise_is_bank_rise` alone, and the mode-change test sees the divided
@@ -274,8 +281,8 @@ trial fix at each with every other net held, and judges it with the mask
 report and the frozen check of `signoff/benguela_sga_trial.toml` (19 minutes);
 `make spare-access` writes the measure of metal over the spare pins. `make
 model` runs the protocol models, `make mutant-proofs` the proofs of the
-three surviving mutants and `make seed2-proofs` those of the second draw (all
-outside CI).
+three surviving mutants, and `make seed2-proofs` and `make seed3-proofs` those
+of the second and third draws (all outside CI).
 
 The sign-off command `signoff` is a tool that the project needs and does not
 contain; only its verdict SIGNOFF PASS signs the block off. The tools of each
