@@ -686,7 +686,13 @@ GRADE_DIR = $(patsubst %/,%,$(dir $(BUILD)))/grade
 GRADE_CONFIG = $(GRADE_DIR)/$(DESIGN)_$(GRADE).toml
 grade_config = sed 's|^design = "design.json"$$|design = "$(GRADE_DESIGN)"|' $(1) > $(2) && grep -qx 'design = "$(GRADE_DESIGN)"' $(2)
 
-$(GRADE_CONFIG): $(SIGNOFF_CONFIG) $(GRADE_DESIGN)
+# the grade's design file must equal the block's in all but the core clock
+grade_design_check = import json, sys; block, grade = (json.load(open(name)) for name in sys.argv[1:]); \
+  block["clocks"][0].update(period_ns=9.0, target_ns=9.0); \
+  sys.exit(0 if block == grade else sys.argv[2] + " differs from " + sys.argv[1] + " beyond the core period")
+
+$(GRADE_CONFIG): $(SIGNOFF_CONFIG) $(GRADE_DESIGN) $(DESIGN_FILE)
+	$(PYTHON) -c '$(grade_design_check)' $(DESIGN_FILE) $(GRADE_DESIGN)
 	@mkdir -p $(@D)
 	$(call grade_config,$<,$@)
 
