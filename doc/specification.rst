@@ -815,6 +815,13 @@ eight chains by location after the first global placement: seven on the trees
 rooted at ``clk_core`` and one on ``hclk``. A chain changes clock tree only
 through a lockup latch, and none ends on a synchronizer's first stage.
 
+Descriptor traffic is defined in func only. With ``test_mode`` high the queues
+never hand a range to the engines, because the bank phase that times the drain
+is not seen with the dividers bypassed, so ready falls for good once a queue
+fills. With ``test_mode`` high and ``scan_en`` low only the reset sweeps and
+register accesses are defined, and the testbench uses that state for nothing
+else.
+
 ``test_mode`` may change only while ``rst_n`` is low and ``scan_en`` is low.
 The bypass muxes switch with no glitch protection, so a change while the
 clocks run can give a divided tree a short pulse or a lost edge. While
