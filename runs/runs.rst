@@ -591,6 +591,36 @@ the 20% layer adjustment leaves. Area is the standard-cell area.
      - 0
      - 0.719
      - r17_release_2_1
+   * - grade 111.1 MHz (``clk_core`` 9.0 ns), release 2.1 with ``runs/r18_grade_111.patch``
+     - ``8aecd55``
+     - final database, sign-off's parasitics and clock report; the ECO stage stopped in round 2 (1,970 router violations, antenna scan) and passed on the route stage's layout with no rounds; clock report failed (bank insertion 4.159 ns, clock-pin slew 136.2 ps at tt)
+     - -1.195
+     - -115.0
+     - +0.065
+     - 14,456 tracks (18,639 after the route stage's repair)
+     - 0
+     - 0.732
+     - r18_grade_111
+   * - grade 111.1 MHz, ECO round 1 of the run above
+     - ``8aecd55``
+     - ECO stage, round 1 routed clean; flow's extraction
+     - -3.192
+     - -952.2
+     - 
+     - 
+     - 0
+     - 
+     - r18_grade_111
+   * - release 2.1 layout timed at the 111.1 MHz grade
+     - ``1939e85``
+     - timing only, on the release build's sign-off parasitics
+     - -0.506
+     - -89.9
+     - +0.209
+     - 13,958 tracks
+     - 0
+     - 0.719
+     - r18_grade_111
 
 CI run time
 -----------
