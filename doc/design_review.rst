@@ -860,3 +860,63 @@ requirements, the plan and the specification alone, who found 8 serious and
        release 2.1 and the balance at the taps that makes the trees land
        together.
      - *Benguela-SGA specification*, Clocks; *Benguela-SGA clocking*
+
+Review of the plan before the faster grade
+------------------------------------------
+
+Before the 111.1 MHz grade (a 9.0 ns core period on the same layout) is
+designed, the testbench must run at any core period and the grade must be
+measured on a trial build of release 2.1. That plan was reviewed with the
+requirements, the bench, the specification, the constraints and the run
+records that it rests on, working cases through it. Four faults were found
+and the plan was changed before the work:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 30 32
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - The throughput bar is 199.0 M/s at any period, so at 9.0 ns a design
+       that accepts 1.80 descriptors a cycle reads 200.0 M/s and passes,
+       against 221 M/s for the grade.
+     - The bar is per core cycle: 1.99 descriptors a cycle with four banks
+       and 0.995 with two, 199.0 M/s at 10.0 ns and 221.1 M/s at 9.0 ns.
+     - ``make grade-copies`` (copy ``grade_copy_throughput_1p9``, 1.9
+       descriptors a cycle, fails with 211.19 M/s against 221.1)
+   * - F2
+     - The four-state bench fixes a 10 ns core clock, a 40 ns ``rst_n`` and
+       a 21,500 ns ready limit, so it cannot judge the grade.
+     - The bench takes its periods and the minimum reset lengths from
+       ``make four-state``, and its ready limit is core edge 2058.
+     - ``make four-state FOUR_STATE_PERIOD_NS=9.0`` on release 2.1's routed
+       netlist
+   * - F3
+     - An available level raised a statistics cycle early passes every
+       time check at both periods, since the ``STATUS`` lower bound sat
+       eight core cycles under ready's earliest edge, and the ``hclk``
+       synchronizer adds more.
+     - The lower bound follows from ready's earliest edge and the
+       synchronizer: a transfer taken at the second ``hclk`` edge after the
+       counter sweep ends must be answered ERROR, and one at the third edge
+       or later OKAY (*Benguela-SGA specification*, Reset timing).
+     - ``make grade-copies`` (copy ``grade_copy_available_early`` fails in
+       all 12 runs)
+   * - F4
+     - A trial stopped at the tree stage has no routed layout, so the
+       parasitics, the clock report and power cannot run on it, and routing
+       moved release 2.1's trees by 0.2 to 0.49 ns and a descriptor path by
+       0.5 ns.
+     - The trial runs through the final stage in a copy of the checkout of
+       its own, with the trial's constraints in ``constraints/`` there.
+     - run record r18
+
+Minor points taken in: the availability limit counts core cycles for the
+sweep and ``hclk`` cycles for the synchronizer and the polling, so it holds at
+every ``hclk`` period and phase that the runs use; the resets test now holds
+``hresetn`` for at least its 10 cycles from any phase (it released it after
+225 to 251 ns); the interface notes take ready's time after ``rst_n`` from the
+specification.
