@@ -59,7 +59,7 @@
       "+test=directed",
       "+test=coalesce,queue_newest",
       "+test=clear_race",
-      "+test=fifo_storm,pipeline_turns",
+      "+test=fifo_storm,pipeline_turns,bank_rate",
       "+test=ahb",
       "+test=resets,reset_release",
       "+test=mode_change +after_resets +seed=2 +hclk_ps=25170 +hclk_phase_ps=13900",

@@ -3860,6 +3860,54 @@ module sga_tb;
         pipeline_turns(pipeline, 400);
     endtask
 
+    // A bank alone takes one range per bank cycle while its events are few. Sixty-four flows of
+    // the bank follow each other on both lanes, so that no two numbers of a flow meet in the
+    // queue, and every fourth update skips one number at age limit 0, which declares one burst.
+    // The bank has its counter pipeline to itself, which takes each event within two bank cycles,
+    // and the free count shows the pop one bank cycle later. The burst FIFO then never holds two
+    // events, so every issue finds the three free entries that a full pipeline needs.
+    static task bank_rate(input int bank, input int rounds);
+      logic [63:0] stream [$];
+      int flows [$];
+      int next [$];
+      longint start_cycle;
+      longint cycles;
+
+      for (int index = 0; index < 64; index++) begin
+        flows.push_back(flow_in_bank(bank, 130 + index));
+        next.push_back(random_below(65536));
+        stream.push_back(make_descriptor(flows[index], next[index] - 1, RESYNC));
+      end
+      send_stream(stream);
+      drain(core_ns(100) / 1000.0);
+
+      stream = {};
+      for (int round = 0; round < rounds; round++)
+        foreach (flows[index]) begin
+          if ((round + index) % 4 == 0)
+            next[index]++;
+          stream.push_back(plain(flows[index], next[index]));
+          next[index]++;
+        end
+      start_cycle = core_cycles;
+      send_stream(stream);
+      cycles = core_cycles - start_cycle;
+      $display("bank %0d: %0d ranges with a burst in every fourth in %0d core cycles", bank, stream.size(), cycles);
+      if (cycles > 2 * stream.size())
+        fail($sformatf("bank %0d took %0d ranges with a burst in every fourth in %0d core cycles, more than one range per bank cycle",
+                       bank, stream.size(), cycles));
+      drain(core_ns(200) / 1000.0);
+      check_bank(bank, $sformatf("bank %0d rate", bank));
+    endtask
+
+    static task test_bank_rate();
+      reset_block();
+      generator_reset();
+      write_config(0);
+      for (int bank = 0; bank < num_banks; bank++)
+        bank_rate(bank, 6);
+    endtask
+
   endclass
 
   benguela_sga dut (
@@ -4132,6 +4180,7 @@ module sga_tb;
       "reset_release": bench::test_reset_release();
       "queue_neighbours": bench::test_queue_neighbours();
       "pipeline_turns": bench::test_pipeline_turns();
+      "bank_rate": bench::test_bank_rate();
       default: bench::fail($sformatf("unknown test %s", test_names[index]));
     endcase
     if (case_expects != 0)
