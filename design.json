@@ -65,7 +65,7 @@
       "+test=mode_change +after_resets +seed=2 +hclk_ps=25170 +hclk_phase_ps=13900",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+11",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=throughput_2lane,queue_neighbours"
+      "+test=throughput_2lane,queue_neighbours,queue_pairs"
     ]
   },
   "spec": "doc/specification.rst",

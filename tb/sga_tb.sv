@@ -3908,6 +3908,176 @@ module sga_tb;
         bank_rate(bank, 6);
     endtask
 
+    // Jumps over four stored ranges in this bank and in the one that shares its counter pipeline
+    // hold the drain. The engine and the drain register take five at once, and the given flows
+    // start at their heads first.
+    static task pair_hold(input int bank, input int jumpers [$], input int partners [$], input int base,
+                          input int flows [$], input int heads [$]);
+      logic [63:0] stream [$];
+      foreach (jumpers[index]) begin
+        stream.push_back(make_descriptor(jumpers[index], base + 10 * index - 1, RESYNC));
+        stream.push_back(make_descriptor(partners[index], base + 10 * index - 1, RESYNC));
+        for (int range = 0; range < 4; range++) begin
+          stream.push_back(plain(jumpers[index], base + 10 * index + 1 + 2 * range));
+          stream.push_back(plain(partners[index], base + 10 * index + 1 + 2 * range));
+        end
+      end
+      foreach (flows[index])
+        stream.push_back(make_descriptor(flows[index], heads[index] - 1, RESYNC));
+      send_stream(stream);
+      drain(core_ns(100) / 1000.0);
+
+      stream = {};
+      for (int index = 0; index < jumpers.size(); index++) begin
+        stream.push_back((index < 5) ? plain(jumpers[index], base + 10 * index + 2000 + random_below(9000))
+                                     : make_descriptor(random_below(1024), random_below(65536), ERROR_FLAG));
+        stream.push_back(plain(partners[index], base + 10 * index + 2000 + random_below(9000)));
+      end
+      send_stream(stream);
+      #(core_ns(8) * 1ns);
+    endtask
+
+    static task pair_check(input int bank, input int flows [$], input string tag);
+      logic [63:0] stream [$];
+      int addresses [$];
+      close_by_jump(flows, stream);
+      send_stream(stream);
+      drain(core_ns(500) / 1000.0);
+      foreach (flows[index])
+        addresses.push_back(4 * flows[index]);
+      addresses.push_back(LATE_COUNT_ADDRESS + 4 * bank);
+      check_reads(addresses, tag);
+    endtask
+
+    // Lane 0 opens an entry for a pair of one flow in three ways. With head H, the pairs H, H+1 and
+    // H+1, H each make one range of two, and a number left out is lost when the flow is closed.
+    // Lane 0 opens H while lane 1 opens a resync entry at H+10, which is then the only newest entry
+    // of the flow, so that H+1 in the next cycle takes an entry of its own and is counted late
+    // behind the resync. The three go in turn after zero to twelve fillers on lane 0, and
+    // rotated after none or one, so that lane 0 opens each of them in every entry from 0 to 12.
+    static task pair_opens(input int bank, input int flows [$], input int jumpers [$], input int partners [$], input int fillers,
+                           input int rotation);
+      logic [63:0] stream [$];
+      int sizes [$];
+      int heads [$];
+      int which;
+
+      foreach (flows[index])
+        heads.push_back(random_below(65536));
+      pair_hold(bank, jumpers, partners, random_below(65536), flows, heads);
+
+      for (int index = 0; index < fillers; index++)
+        queue_alone(stream, sizes, filler(bank), 0, 0);
+      for (int step = 0; step < 3; step++) begin
+        which = (step + rotation) % 3;
+        if (which == 0) begin
+          queue_pair(stream, sizes, plain(flows[0], heads[0]), 0, make_descriptor(flows[0], heads[0] + 10, RESYNC), 0);
+          queue_alone(stream, sizes, plain(flows[0], heads[0] + 1), 0, 0);
+        end else if (which == 1) begin
+          queue_pair(stream, sizes, plain(flows[1], heads[1]), 0, plain(flows[1], heads[1] + 1), 0);
+        end else begin
+          queue_pair(stream, sizes, plain(flows[2], heads[2] + 1), 0, plain(flows[2], heads[2]), 0);
+        end
+      end
+      send_stream(stream, sizes);
+      pair_check(bank, flows, $sformatf("pairs opened by lane 0 after %0d fillers in rotation %0d, bank %0d", fillers, rotation, bank));
+    endtask
+
+    // A pair folds into a queued entry through lane 0, and lane 1 offers the number below the
+    // entry's start. Lane 1 must take an entry of its own when its number is a resync (H+5 queued,
+    // then H+4 with H+3 as a resync, which restarts the flow at H+4), and when the entry is a
+    // resync (a resync at H, then H+1 with H-1, which is late). The two entries are opened on one
+    // lane after zero to twelve fillers, and once more in the other order, so that each lands in
+    // every entry.
+    static task pair_folds(input int bank, input int flows [$], input int jumpers [$], input int partners [$], input int lane,
+                           input int fillers, input bit resync_first);
+      logic [63:0] stream [$];
+      int sizes [$];
+      int heads [$];
+      string order;
+
+      foreach (flows[index])
+        heads.push_back(random_below(65536));
+      pair_hold(bank, jumpers, partners, random_below(65536), flows, heads);
+
+      for (int index = 0; index < fillers; index++)
+        queue_alone(stream, sizes, filler(bank), 0, lane);
+      if (resync_first)
+        queue_alone(stream, sizes, make_descriptor(flows[1], heads[1], RESYNC), 0, lane);
+      queue_alone(stream, sizes, plain(flows[0], heads[0] + 5), 0, lane);
+      if (!resync_first)
+        queue_alone(stream, sizes, make_descriptor(flows[1], heads[1], RESYNC), 0, lane);
+      queue_pair(stream, sizes, plain(flows[0], heads[0] + 4), 0, make_descriptor(flows[0], heads[0] + 3, RESYNC), 0);
+      queue_pair(stream, sizes, plain(flows[1], heads[1] + 1), 0, plain(flows[1], heads[1] - 1), 0);
+      send_stream(stream, sizes);
+      if (resync_first)
+        order = "resync first";
+      else
+        order = "resync second";
+      pair_check(bank, flows, $sformatf("pairs folding into entries opened by lane %0d after %0d fillers, %s, bank %0d", lane, fillers,
+                                        order, bank));
+    endtask
+
+    // An entry of 254 numbers from the head takes one more through lane 0, and lane 1 offers the
+    // number below its start, which must take an entry of its own and is counted late. Four
+    // queued jumps on one lane and zero to seven fillers on the other place the entry in each of
+    // the 16 entries in turn.
+    static task pair_full(input int bank, input int flow, input int jumpers [$], input int partners [$], input int round);
+      logic [63:0] stream [$];
+      int sizes [$];
+      int head;
+      int base;
+      int lane;
+
+      head = random_below(65536);
+      base = random_below(65536);
+      pair_hold(bank, jumpers, partners, base, '{flow}, '{head});
+
+      lane = round / 8;
+      for (int index = 5; index < 9; index++)
+        queue_alone(stream, sizes, plain(jumpers[index], base + 10 * index + 2000 + random_below(9000)), 0, 1 - lane);
+      for (int index = 0; index < round % 8; index++)
+        queue_alone(stream, sizes, filler(bank), 0, lane);
+      queue_alone(stream, sizes, plain(flow, head), 0, lane);
+      queue_alone(stream, sizes, plain(flow, head + 1), 0, lane);
+      for (int index = 2; index < 254; index += 2)
+        queue_pair(stream, sizes, plain(flow, head + index), 0, plain(flow, head + index + 1), 0);
+      queue_pair(stream, sizes, plain(flow, head + 254), 0, plain(flow, head - 1), 0);
+      send_stream(stream, sizes);
+      pair_check(bank, '{flow}, $sformatf("full entry opened by lane %0d after %0d fillers, bank %0d", lane, round % 8, bank));
+    endtask
+
+    static task test_queue_pairs();
+      int jumpers [$];
+      int partners [$];
+
+      reset_block();
+      generator_reset();
+      write_config(31);
+      for (int bank = 0; bank < num_banks; bank++) begin
+        jumpers = {};
+        partners = {};
+        for (int index = 0; index < 9; index++) begin
+          jumpers.push_back(flow_in_bank(bank, 120 + index));
+          partners.push_back(flow_in_bank((num_banks == 2) ? bank : bank ^ 1, 120 + index));
+        end
+        for (int rotation = 0; rotation < 3; rotation++)
+          for (int fillers = 0; fillers <= ((rotation == 0) ? 12 : 1); fillers++)
+            pair_opens(bank, '{flow_in_bank(bank, 110), flow_in_bank(bank, 111), flow_in_bank(bank, 112)}, jumpers, partners, fillers,
+                       rotation);
+        for (int lane = 0; lane < 2; lane++) begin
+          for (int fillers = 0; fillers <= 12; fillers++)
+            pair_folds(bank, '{flow_in_bank(bank, 113), flow_in_bank(bank, 114)}, jumpers, partners, lane, fillers, 0);
+          pair_folds(bank, '{flow_in_bank(bank, 113), flow_in_bank(bank, 114)}, jumpers, partners, lane, 0, 1);
+        end
+        for (int round = 0; round < 16; round++)
+          pair_full(bank, flow_in_bank(bank, 115), jumpers, partners, round);
+      end
+      drain(core_ns(200) / 1000.0);
+      for (int bank = 0; bank < num_banks; bank++)
+        check_bank(bank, $sformatf("pairs, bank %0d", bank));
+    endtask
+
   endclass
 
   benguela_sga dut (
@@ -4181,6 +4351,7 @@ module sga_tb;
       "queue_neighbours": bench::test_queue_neighbours();
       "pipeline_turns": bench::test_pipeline_turns();
       "bank_rate": bench::test_bank_rate();
+      "queue_pairs": bench::test_queue_pairs();
       default: bench::fail($sformatf("unknown test %s", test_names[index]));
     endcase
     if (case_expects != 0)
