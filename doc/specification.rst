@@ -305,6 +305,9 @@ issued goes first. A range is issued only when more burst FIFO entries are
 free than there are updates in the read and merge stages, so every update in
 flight can push its event (three free entries with the pipeline full). The
 free count already holds every push up to the edge before.
+A bank whose updates push an event at most once in four, with its counter
+pipeline to itself, therefore takes one range in every bank cycle for as long
+as ranges arrive.
 
 A replay is decided in the merge cycle. At ``e+2`` the first pass is written
 and its event pushed, the issue pointer returns to the replayed range, which
