@@ -1,15 +1,15 @@
 name,figure,value
-benguela_sga,bench_bypass_ready_ns,5137
-benguela_sga,bench_cycles,8557
-benguela_sga,bench_error_responses,495
+benguela_sga,bench_bypass_ready_ns,5132
+benguela_sga,bench_cycles,8562
+benguela_sga,bench_error_responses,499
 benguela_sga,bench_ready_after_reset_ns,20564
-benguela_sga,bench_ready_low_cycles,615
-benguela_sga,bench_same_flow_pairs,358
+benguela_sga,bench_ready_low_cycles,607
+benguela_sga,bench_same_flow_pairs,363
 benguela_sga,bench_storm_events,2868
 benguela_sga,bench_throughput_mps,200
 benguela_sga,bench_throughput_random_mps,200
-benguela_sga,bench_workload_end_ns,41725
-benguela_sga,bench_workload_start_ns,21255
+benguela_sga,bench_workload_end_ns,41775
+benguela_sga,bench_workload_start_ns,21305
 benguela_sga,cell_area_um2,719259
 benguela_sga,core_area_um2,4.34841e+06
 benguela_sga,die_area_um2,4.57998e+06
