@@ -9,6 +9,9 @@ sky130hd with fourteen SRAM macros and about 57,000 cells at synthesis, and
 81 groups of spare cells for fixes in metal alone. Release 2.1 judges the
 clock trees on the parasitics that sign-off times with, and its new clock
 roots and trunks meet the 4.0 ns insertion limit there with 0.2 ns to spare.
+Since release 2.1 the testbench runs at any core period, for a 111.1 MHz
+grade of the same block (`clk_core` at 9.0 ns), which has been measured on a
+trial build of release 2.1 but not designed (runs/r18_grade_111.rst).
 
 ![layout](doc/layout.png)
 
@@ -31,7 +34,13 @@ regions after the tree stage stay open in `signoff/pending` (below); they
 are the project's own targets, which the command does not judge.
 
 Figures are from that run (runs/r17_release_2_1.rst, runs/signoff.csv)
-unless the row names another source, which was run on the same layout.
+unless the row names another source, which was run on the same layout. The
+testbench changed after the release, and sign-off's function checks were run
+again on release 2.1's build with it at commit `90ce81a`: `signoff run
+signoff/benguela_sga.toml --only lock,design,bench,coverage,mutants,gatesim
+--record` passed all six, and the rows for the testbench, coverage and mutants
+come from that run (runs/r19_bench_any_period.rst). The other checks were not
+run again, since the RTL, constraints and layout are release 2.1's.
 Timing is sign-off's, over both modes (func, shift) and the three corners
 (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), with the SRAMs' typical-only
 views derated 10% either way, so paths through them are estimates. Clock
@@ -42,11 +51,11 @@ doc/integration.rst.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sustained throughput, strict bank rotation | at least 199 M/s | 200.0 M/s | sign-off `bench`, run `test=workload` |
-| Testbench, 12 runs; gate-level, 24 runs | all pass | 12 of 12; 24 of 24 on the synthesized and routed netlists | `bench`, `gatesim` |
+| Sustained throughput, strict bank rotation | at least 199 M/s (1.99 descriptors a core cycle) | 200.0 M/s; 222.2 M/s with the core clock at 9.0 ns (`make grade-bench`) | sign-off `bench`, run `test=workload` |
+| Testbench, 12 runs; gate-level, 24 runs | all pass | 12 of 12; 24 of 24 on the synthesized and routed netlists, at 10.0 and at 9.0 ns (`make grade-gatesim`) | `bench`, `gatesim` |
 | Coverage, lines and branches | 90% | 99.2% and 98.4% | `coverage` |
 | Mutants, all and control (default draw) | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (one of each proved equivalent) | `mutants` |
-| Mutants, other draws | 26 of 30, 14 of 20 | `--seed 2`: 25 of 30 (missed; four survivors proved invisible by `make seed2-proofs`), 20 of 20; `--seed 3`: 28 of 30, 18 of 20 (three survivors proved invisible by `make seed3-proofs`, one reached only by a unit check) | `mutants --seed N`, runs/r17_release_2_1.rst |
+| Mutants, other draws | 26 of 30, 14 of 20 | `--seed 2`: 25 of 30 (missed; four survivors proved invisible by `make seed2-proofs`), 20 of 20; `--seed 3`: 28 of 30, 18 of 20 (three survivors proved invisible by `make seed3-proofs`, one reached only by a unit check); `--seed 4`: 30 of 30, 20 of 20 (four survivors of its first run caught by new runs) | `mutants --seed N`, runs/r19_bench_any_period.rst |
 | Final DEF and routed netlist, two clean builds | the same | equal SHA-256 (DEF `1cc35e51`, netlist `f8582be4`) | runs/r17_release_2_1.rst |
 | Power, func workload at tt | at most 95.0 mW | 94.1 mW (estimate: SRAM power from Liberty and the macro budget) | `power` |
 | Cell area of the final layout | reported | 719,259 um2 (release 2.0: 719,300): logic 689,105, clock trees and gates 17,384, spares 12,770 | `size`, doc/specification.rst |
@@ -77,7 +86,11 @@ banks (57,382 cells at synthesis), with the clock gates and access enables
 of release 1.2 and the saturation flag and revision field of release 1.4,
 an ordinary register on scan chain 3; the self-checking testbench with
 gate-level runs, reading `STATUS` after each reset, changing `test_mode`
-while `rst_n` is low, and catching two more mutants of the second draw;
+while `rst_n` is low, and catching two more mutants of the second draw,
+three of the third and four of the fourth; the testbench and the four-state
+bench at any core period, with every bound in cycles of the clock that sets
+it (the specification's Reset timing) and copies that break each bound
+(`make grade-copies`);
 constraints for both modes; synthesis and equivalence; the floorplan on the
 specification's outline with its pin strips and channels, the power grid,
 eight scan chains stitched by location with a buffered `scan_en`; placement
@@ -99,6 +112,18 @@ routed netlist (`make view-check`); the integration notes with their section
 on metal-only fixes; the metal-fix stages for a later revision of this base
 and the trial fixes (`make trial`); CI through detailed routing; `make
 signoff` from a clean checkout; releases 1.0 to 2.1.
+
+Measured, and not yet a target of this block: the 111.1 MHz grade, built
+from release 2.1's RTL and scripts with the grade's constraints
+(`runs/r18_grade_111.patch`). The trial misses setup by 1.195 ns on
+sign-off's parasitics (280 endpoints: 272 in queue 2's match and merge,
+launched from ingress's push copies over detoured nets, and 8 descriptor
+inputs), and the bank tree's insertion by 0.159 ns, after placement's repair
+put an inverter between the bank divider and its mux. Its ECO stage could
+not route its second round and was passed over. Release 2.1's own layout
+read at 9.0 ns fails 523 endpoints, all in the queues. Power at 9.0 ns is
+99.07 mW on the trial and 98.07 mW on release 2.1's layout. Run record r18
+gives each failing class with the change that would close it.
 
 Open, with its figure in `signoff/pending`:
 
@@ -143,25 +168,40 @@ Listed weaknesses:
   change only the words of a free queue entry. `make mutant-proofs` (outside
   CI) proves each equal to the original at the queue's and the ingress's
   ports; it was run at release 1.4 and not again, since those two modules
-  are unchanged. A draw with `--seed 2` catches 25 of 30 mutants, under the
-  85% bar, which the default draw does not judge. Of the seven that survived
-  release 2.0's bench, the bench now catches two (an early release of the
-  statistics reset, and a queue entry left not newest). `make seed2-proofs`
-  (outside CI, 3 minutes) proves four of the others invisible at the ports of
-  their units: a queue count without reset, two changes of the slave that
-  only a bus ready outside AHB-Lite or a clear outside the clear registers
-  could show, and dropping the head sweeps from ready, which always end
-  first. The fifth, survivor 26, raises the request one hclk cycle late, and
-  the access timing that it lengthens is not specified to the cycle. A draw
-  with `--seed 3` catches 28 of 30 and 18 of 20, since the runs
+  are unchanged.
+- A draw with `--seed 2` catches 25 of 30 mutants, under the 85% bar, which
+  the default draw does not judge. Of the seven that survived release 2.0's
+  bench, the bench catches two (an early release of the statistics reset,
+  and a queue entry left not newest). `make seed2-proofs` (outside CI, 3
+  minutes) proves four of the others invisible at the ports of their units:
+  a queue count without reset, two changes of the slave that only a bus
+  ready outside AHB-Lite or a clear outside the clear registers could show,
+  and dropping the head sweeps from ready, which always end first. The
+  fifth, survivor 26, raises the request one hclk cycle late, and the access
+  timing that it lengthens is not specified to the cycle.
+- A draw with `--seed 3` catches 28 of 30 and 18 of 20, since the runs
   `queue_neighbours` and `pipeline_turns` catch three of its seven former
-  survivors. `make seed3-proofs` (outside CI, 5 minutes) proves three of the
+  survivors. `make seed3-proofs` (outside CI, 6 minutes) proves three of the
   others invisible at the ports: a start bit of a queue entry that is
   neither valid nor next to be taken, a wider control page that the slave
   never addresses, and a bank reset released two edges late with the
-  dividers bypassed, which the counter sweep hides. Survivor 4 drops bit 30
-  of one histogram bin, which takes 2^30 events to reach. No bench run gets
-  there, and only a check of the histogram unit from a preloaded bin shows it.
+  dividers bypassed, which the counter sweep hides. The proof for the last
+  covers the bank registers with a reset and the idle inputs, argues the
+  rest of the bank state from the sweeps, and does not cover scan shift.
+  Survivor 4 drops bit 30 of one histogram bin, which takes 2^30 events to
+  reach. No bench run gets there, and only a check of the histogram unit
+  from a preloaded bin shows it, so it stays a miss.
+- A draw with `--seed 4` catches 30 of 30 and 20 of 20, since the runs
+  `bank_rate` and `queue_pairs` catch its four former survivors. For two of
+  their kinds of fault `queue_pairs` reaches queue entries 0 to 12 only,
+  since ingress pushes a pair only while four entries are free.
+- Descriptor traffic is defined in func only: with `test_mode` high the
+  queues hand no range to the engines (*Benguela-SGA specification*, Modes).
+- A few waits of the testbench that bound no figure of the specification
+  (settling after traffic, time-outs and the watchdog) are still in
+  microseconds; they are longer in cycles at 9.0 ns, never shorter. The
+  access stall of 8 to 11 `hclk` cycles in the interface notes was not
+  measured again at 9.0 ns.
 - The bench sees neither divided clock. That the first statistics rising
   edge lands on a bank rising edge is held by the RTL assertion
   `stat_rise_is_bank_rise` alone, and the mode-change test sees the divided
@@ -174,6 +214,15 @@ Listed weaknesses:
   slot registers are not gated (doc/clocking.rst, Clock gates).
 
 ## Releases
+
+After release 2.1's documents (commit `8aecd55`) the testbench, the
+four-state bench and the specification's reset timing were changed for any
+core period, and the survivors of the third and fourth mutant draws were
+answered (run record r19); the bench of commit `90ce81a` is the one that
+sign-off's function checks ran on. The RTL,
+constraints and layout scripts are release 2.1's, and so are the layout and
+its figures. The 111.1 MHz grade was measured on a trial build (run record
+r18) and is not a release.
 
 Release 2.1 is the layout of commit `1939e85`, with the figures of its
 clean-checkout `make signoff` (runs/r17_release_2_1.rst) and the hand-off
@@ -283,6 +332,15 @@ report and the frozen check of `signoff/benguela_sga_trial.toml` (19 minutes);
 model` runs the protocol models, `make mutant-proofs` the proofs of the
 three surviving mutants, and `make seed2-proofs` and `make seed3-proofs` those
 of the second and third draws (all outside CI).
+
+`design_111.json` is the design file of the 111.1 MHz grade, equal to
+`design.json` but for the core period (9.0 ns). `make grade-bench` runs
+sign-off's design, bench, coverage and mutants checks with it, `make
+grade-gatesim` the gate-level runs, and `make grade-copies` the bench at
+9.0 ns on nine copies that must fail. `make four-state FOUR_STATE_PERIOD_NS=9.0`
+runs the four-state simulation at the grade. `scripts/grade_report.sh`
+times a build's stages at a set of constraints and classes the failing
+endpoints (run record r18).
 
 The sign-off command `signoff` is a tool that the project needs and does not
 contain; only its verdict SIGNOFF PASS signs the block off. The tools of each
