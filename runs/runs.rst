@@ -688,3 +688,9 @@ landing's own CI reported.
        equivalence step stopped in its netlist preparation on a cloned
        enable gate, mended at ``32deac0``; 1,294 s at ``aaa205b``, the
        release documents on top, 9 of 9 steps passed with the same final DEF
+   * - ``31c68b8`` (run records r18, r19)
+     - the bench at any core period with its new runs, the grade's design
+       file and make targets, no change to the flow
+     - 1,415 s (clean clone, 9 of 9 steps passed; the bench step 376 s, the
+       flow to the final database 945 s, the same final DEF as release 2.1);
+       1,499 s at ``94434a6`` before the fourth draw's runs, 9 of 9 steps

@@ -195,6 +195,9 @@ Listed weaknesses:
   `bank_rate` and `queue_pairs` catch its four former survivors. For two of
   their kinds of fault `queue_pairs` reaches queue entries 0 to 12 only,
   since ingress pushes a pair only while four entries are free.
+- When the ECO stage runs no round, it passes its input on with the input's
+  file dates, so make runs the stage again at the next target (seen on the
+  111.1 MHz trial, run record r18; release 2.1's build always ran rounds).
 - Descriptor traffic is defined in func only: with `test_mode` high the
   queues hand no range to the engines (*Benguela-SGA specification*, Modes).
 - A few waits of the testbench that bound no figure of the specification
@@ -314,7 +317,10 @@ step 866 s with the same final DEF as the release build. The equivalence
 step stopped in its netlist preparation on a clock gate copy whose enable
 timing repair had cloned; that was mended at `32deac0`. At `aaa205b`, with
 the release documents, it passed 9 of 9 steps in 1,294 s, the layout step
-887 s with the same final DEF (runs/runs.rst, CI run time).
+887 s with the same final DEF. At `31c68b8`, with the bench at any core
+period, it passed 9 of 9 steps in 1,415 s (the bench step 376 s, the layout
+step 945 s), again with release 2.1's final DEF (runs/runs.rst, CI run
+time).
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and the
 hand-off folder (`make handoff`, with the Liberty check), runs
