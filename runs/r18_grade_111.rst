@@ -290,7 +290,8 @@ fails there (descriptor inputs +0.156 ns, ready +0.275 ns). Its failing paths ca
 the band (x from 955 to 1,498 um in queue 0), with nets at 1.04 to 1.21
 times their trees. Read at 10.0 ns the same session finds 634 endpoints
 within 1.0 ns of setup, 586 of them in the queues and 45 ``lane_data``
-inputs, against the 625, 577 and 45 of the reference. The capture clock of
+inputs, against 625, 577 and 45 in an earlier count on the same layout
+whose script is not kept. The capture clock of
 the queue registers arrives 0.3 to 0.7 ns before that of the launching push
 copies on both layouts.
 
@@ -563,4 +564,5 @@ rounds 3 and 4 were not reached, and hold was not repaired to its 0.2 ns
 margin. The proposed changes are estimates from the measured paths and were
 not built. The detours are measured against a rectilinear spanning tree,
 which is at least the Steiner length, so they are if anything understated.
-The 9-endpoint difference against the 10.0 ns reference was not traced.
+The 9-endpoint difference against that earlier count at 10.0 ns was not
+traced.
