@@ -24,9 +24,9 @@ for every ratio of the two that the grades and the bench's ``hclk`` periods
 allow (24.93 to 25.17 ns): the acknowledge after ``hresetn`` is worst at the
 smallest ratio (10.0 ns core, 24.93 ns ``hclk``: 9.42 of the 10 cycles of
 ``hresetn``), and the availability limit at the largest (9.0 ns core,
-25.17 ns ``hclk``). The bench derives every time that it checks or waits on
-from the periods and phase of its run. At 10.0 ns each bound is release
-2.1's or tighter.
+25.17 ns ``hclk``). The bench derives every bound that it checks, and every
+wait that a figure of the specification sets, from the periods and phase of
+its run. At 10.0 ns each bound is release 2.1's or tighter.
 
 .. list-table:: Bounds of the bench (T core period, H ``hclk`` period)
    :header-rows: 1
