@@ -233,9 +233,13 @@ steps in order. ``L`` is the age limit from ``CONFIG``.
    those of a replayed range that the head has passed.
 3. **Window jump.** When the range's end offset ``e`` is above 255:
 
-   * with a stored range, the oldest gap is declared (below) and the range is
-     *replayed*: the engine applies the same range again as its next update,
-     before any other range of that bank;
+   * with a stored range and ``d`` below range 0's offset, a burst of length
+     ``d`` is declared with the good run ``R``, the head advances to ``s``,
+     ``d`` is taken off every stored offset, ``R = 0`` and ``A = 0``, and the
+     range is *replayed*: the engine applies the same range again as its next
+     update, before any other range of that bank;
+   * with a stored range and ``d`` at or above range 0's offset, the oldest
+     gap is declared (below) and the range is replayed;
    * with an empty list, a burst of length ``d`` is declared with the good run
      ``R``, and the flow restarts at the range: ``H = s + n``, ``R = n``,
      ``A = 0``. The update ends.
@@ -262,7 +266,9 @@ age, so an overflow and an age-out never fall due in one update. With an age
 limit of 31 the saturated age never passes it, and gaps are declared only by
 overflow and window jumps. A window jump
 closes one gap per update, the oldest first, and replays its range until it
-fits, so gaps are never merged and no received run is lost. In the worked case
+fits, so gaps are never merged and no received run is lost. A range that
+starts inside the oldest gap closes only the part of the gap below ``s``, so
+no received number is counted lost. In the worked case
 of an age limit of 30, head 100, 100 to 329 lost and 330 to 354 stored, the
 range 355 declares a burst of 230 with the run before it, makes 330 to 354 the
 new run, and is then replayed and appended to it, giving a run of 26.
@@ -275,15 +281,17 @@ Coalescing and declaration
 
 The queue delivers several descriptors of a flow as one range, in ascending
 order, so the engine sees fewer updates than descriptors. The head, the list
-and the counts are the same as for one update per descriptor as long as no gap
-is declared while one of the coalesced descriptors is still outside the list,
+and the counts are the same as for one update per descriptor as long as one
+update per descriptor would declare no gap before the range's last descriptor,
 and no coalesced descriptor duplicates a stored number that the same range
 brings to the head. (With head 24 and 25 stored, the descriptors 24 and a
 duplicate 25 fold into one range that advances the head, and the duplicate is
 counted nowhere, where one update per descriptor counts it late.)
-Where a range ages a gap out, the age after it restarts at zero without the
-rest of the range, so the declaration of a later gap can come later than with
-one update per descriptor. Each burst length and good run is still the same
+Where a range ages a gap out, the age after it restarts at zero without the rest of the
+range, so the declaration of a later gap can come later than with one update
+per descriptor. A range replayed after a window jump adds its whole count to
+the restarted age, so a later gap can also be declared earlier than with one
+update per descriptor. Each burst length and good run is still the same
 when every reordered descriptor arrives before its gap is declared. The
 reference model applies one update per descriptor, and the testbench keeps to
 traffic for which both give the same counts.

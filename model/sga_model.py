@@ -139,6 +139,9 @@ class SgaModel:
 
         # window jump
         if end > MAX_END_OFFSET:
+            if state.ranges and offset < state.ranges[0][0]:
+                self._declare_gap_below(flow, state, offset)
+                return True
             if state.ranges:
                 self._declare_oldest_gap(flow, state)
                 return True
@@ -186,6 +189,13 @@ class SgaModel:
         state.head = (state.head + first_end) % SEQ_MODULUS
         state.run = min(first_length, RUN_MAX)
         state.ranges = [(o - first_end, n) for o, n in state.ranges[1:]]
+        state.age = 0
+
+    def _declare_gap_below(self, flow, state, offset):
+        self._send_event(flow, offset, state.run)
+        state.head = (state.head + offset) % SEQ_MODULUS
+        state.run = 0
+        state.ranges = [(o - offset, n) for o, n in state.ranges]
         state.age = 0
 
     def _count_late(self, flow, count):

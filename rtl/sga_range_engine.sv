@@ -136,6 +136,7 @@ module sga_range_engine #(
   logic        jump;
   logic        listed;
   logic        jump_stored;
+  logic        jump_inside;
   logic        jump_empty;
   logic        merging;
   logic [7:0]  range_start;
@@ -332,6 +333,10 @@ module sga_range_engine #(
   assign listed = stored[0].length != 8'd0;
   assign jump_stored = jump && listed;
   assign jump_empty = jump && !listed;
+
+  // a coalesced range can start inside the oldest gap and still jump, and
+  // then only the part of that gap below it is declared
+  assign jump_inside = jump_stored && distance[15:8] == 8'd0 && distance[7:0] < stored[0].offset;
   assign merging = !late_whole && !jump;
 
   // trimmed late range
@@ -389,7 +394,9 @@ module sga_range_engine #(
         merged_here[k] = below[k-1] && !below[k];
       end
       for (int j = 0; j < SLOTS; j++) begin
-        if (jump_stored) begin
+        if (jump_inside) begin
+          select[k][j] = j + 1 == k;
+        end else if (jump_stored) begin
           select[k][j] = j == k;
         end else if (j + 1 >= k) begin
           select[k][j] = (below[j] && j == k) || (beyond[j] && touch_is[j+1-k]);
@@ -413,9 +420,24 @@ module sga_range_engine #(
 
   // first range, declared or passed by the head
   assign first_stored = jump_stored || below[0];
-  assign first_end = first_stored ? stored_end[0] : merged_end;
-  assign first_offset = first_stored ? stored[0].offset : merged_start;
-  assign first_length = first_stored ? stored[0].length : merged.length;
+  // a jump inside the oldest gap keeps every stored range, one slot up in
+  // placed, so the shift below lowers their offsets by the declared length
+  // and leaves their slots
+  always_comb begin
+    if (jump_inside) begin
+      first_end = distance[7:0];
+      first_offset = distance[7:0];
+      first_length = 8'd0;
+    end else if (first_stored) begin
+      first_end = stored_end[0];
+      first_offset = stored[0].offset;
+      first_length = stored[0].length;
+    end else begin
+      first_end = merged_end;
+      first_offset = merged_start;
+      first_length = merged.length;
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin

@@ -243,6 +243,35 @@ def test_jump_replay_fits_after_one_declaration():
     assert (model.flows[68].head, model.flows[68].ranges) == (5101, [(199, 1)])
 
 
+@pytest.mark.parametrize("head", [100, 65500])
+def test_jump_inside_the_oldest_gap_declares_only_below_the_range(head):
+    coalesced = make_model(31)
+    send(coalesced, 9, [head - 1, head + 254])
+    coalesced.update(9, (head + 253) % 65536, 3)
+    single = make_model(31)
+    send(single, 9, [head - 1, head + 254, head + 253, head + 254, head + 255])
+    for model in (coalesced, single):
+        assert model.events == [Event(9, 253, 1)]
+        assert flow_count(model, 9) == word(1, 253)
+        assert (model.flows[9].head, model.flows[9].run) == ((head + 256) % 65536, 3)
+        assert late(model, 1) == 0
+
+
+def test_jump_inside_the_oldest_gap_merges_the_stored_ranges():
+    coalesced = make_model(31)
+    send(coalesced, 10, [299])
+    send(coalesced, 10, list(range(500, 521)) + [540])
+    single = make_model(31)
+    send(single, 10, [299])
+    send(single, 10, list(range(500, 521)) + [540])
+    coalesced.update(10, 450, 106)
+    send(single, 10, range(450, 556))
+    for model in (coalesced, single):
+        assert model.events == [Event(10, 150, 1)]
+        assert (model.flows[10].head, model.flows[10].run, model.flows[10].ranges) == (556, 106, [])
+        assert late(model, 2) == 0
+
+
 def test_two_gaps_stay_two_bursts_in_a_jump():
     model = make_model(31)
     send(model, 65, range(1999, 2005))
