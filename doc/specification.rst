@@ -110,8 +110,8 @@ A descriptor is accepted at a rising edge of ``clk_core`` where its lane's
 valid and ready are both high. Ready is a register output. It is low while the
 block is in reset and until the reset sweeps end, and it falls when the
 ingress skid buffer could not take another pair of descriptors because a queue
-has fewer than four free entries. Descriptors of one lane are processed in their order
-of acceptance. When both lanes are accepted in one cycle, lane 0 goes first.
+has fewer than four free entries. Descriptors are processed in their order of
+acceptance on either lane, and lane 0 goes first within a cycle.
 
 Ingress keeps one copy of the push words (index, sequence number and resync
 flag of both lanes) for each bank, next to that bank's queue. A copy loads
@@ -332,6 +332,25 @@ The late count is added one bank cycle after its merge. The age limit is
 registered in the engine, so a ``CONFIG`` write reaches the merges one bank
 cycle after its statistics edge.
 
+When the lanes go idle a bank holds at most 21 ranges (16 queue entries, the
+drain register and the pending buffer), and ingress holds at most six more
+descriptors (the lane registers and two pairs in the skid buffer). A range
+takes at most five passes (a jump over four stored ranges), each pass pushes
+at most one event, and each of its four replays costs two idle bank cycles.
+The work of one engine is therefore at most 27 x 13 = 351 bank cycles, or 176
+statistics cycles, and the two banks of a counter pipeline give it at most
+5 x (2 x 21 + 6) + 8 = 248 events, the eight already in their FIFOs included.
+The pipeline takes an event in every statistics cycle in which one is waiting,
+unless a host access takes the slot. That happens at most once in eight
+statistics cycles, because the handshake crosses four synchronizers between
+two slots. A cycle with no event waiting leaves both engines clear of the FIFO
+credit, so it advances their work, and there are at most 176 such cycles.
+With eight cycles for the pipeline latency this adds up to at most
+(248 + 176) x 8 / 7 + 8 = 493 statistics cycles. Once the lanes are idle,
+every range is therefore applied and every event counted (in ``FLOW_COUNT``,
+the histograms and ``LATE_COUNT``), with ready high again, within 2,000 core
+cycles, host accesses included.
+
 After ``rst_n`` the engine writes a cleared head word (valid bit clear) to
 each of its flows, 256 bank cycles (with two banks, both head macros at once),
 before it takes any range.
@@ -509,6 +528,30 @@ sweep ends, and synchronized into ``hclk``. While it is low the slave answers
 every transfer with ERROR without raising a request, and it abandons a pending
 request with ERROR when the level falls.
 
+The wait states of an access (*Benguela-SGA interface*, Access timing) follow
+from the crossings, with ``Ts`` the statistics period and ``Th`` the ``hclk``
+period. The slave raises the request at the first ``hclk`` edge after the
+address phase. The statistics unit sees it at the second statistics edge after
+that and starts the access at the third, where it raises the acknowledge. An
+access to a counter word takes its counter slot there and raises the
+acknowledge one edge later. The acknowledge therefore rises more than ``2 Ts``
+and at most ``4 Ts`` after the request. The slave sees it at the second
+``hclk`` edge after it and raises ``hreadyout`` at the third, which gives
+``4 + floor(2 Ts / Th)`` to ``4 + floor(4 Ts / Th)`` wait states. A first
+stage that takes a change one edge late acts as a change just after that edge,
+so the range holds.
+
+An access whose address phase follows another's data phase at once must wait
+for the old acknowledge to fall. The slave drops the request at the third
+``hclk`` edge after that acknowledge rose, the statistics unit drops the
+acknowledge at the third statistics edge after that, and the slave raises the
+new request at the third ``hclk`` edge after the drop. Each step counts edges
+of one clock after an edge of the other, so the wait states depend only on the
+phase of ``hclk`` against the statistics edge at which the old acknowledge
+rose. Over every such phase, with ``hclk`` at 25 ns at both grades, the steps
+add four wait states at both ends of the range, and one fewer for each
+``hclk`` cycle between the two transfers.
+
 Clocks
 ------
 
@@ -537,13 +580,15 @@ Clocks
      - statistics, histograms, statistics macros, burst FIFO read side
    * - ``hclk``
      - port, north edge
-     - 25 ns, asynchronous
-     - 25 ns, asynchronous
+     - 25 ns to 6.8 us (40 MHz to 147 kHz), asynchronous
+     - 25 ns to 6.1 us (40 MHz to 164 kHz), asynchronous
      - AHB-Lite slave
 
 The faster grade (111.1 MHz) runs the same layout with a 9.0 ns core period.
 Figures that follow from the periods are given in cycles, with their values
-at both grades where they are needed.
+at both grades where they are needed. The shortest ``hclk`` period is the one
+that the constraints time, and the longest follows from a request abandoned
+at ``rst_n`` (Reset timing).
 
 The divider is two toggle flops on ``clk_core``. The bank flop toggles at every
 core edge. The statistics flop toggles at the edges where the bank flop rises,
@@ -669,10 +714,9 @@ edge (core edge 7). The engines then write one head word per bank cycle and
 the statistics unit one counter word per statistics cycle, so the head
 sweeps end first. The counter sweep ends at core edge 7 + 4 x 512 = 2055,
 where the statistics available level is set, and ready, a core register,
-loads high at core edge 2056 at the earliest. With the dividers bypassed
-(``test_mode`` high) the synchronizers pass ``rst_n`` and both sweeps run on
-``clk_core``: the counter sweep ends at core edge 512 and ready loads at
-edge 513.
+loads high at core edge 2056. With the dividers bypassed (``test_mode`` high)
+the synchronizers pass ``rst_n`` and both sweeps run on ``clk_core``: the
+counter sweep ends at core edge 512 and ready loads high at edge 513.
 
 The available level reaches the slave through a two-flop synchronizer on
 ``hclk``, and the slave reads it when it takes an address phase. A transfer
@@ -713,7 +757,7 @@ therefore never meets a stale acknowledge.
      - ``clk_core`` edge 2055
      - 20.54 to 20.55 us
      - 18.486 to 18.495 us
-   * - Ready's earliest edge
+   * - Ready's first high edge
      - ``clk_core`` edge 2056
      - 20.55 to 20.56 us
      - 18.495 to 18.504 us
@@ -721,7 +765,7 @@ therefore never meets a stale acknowledge.
      - third ``hclk`` edge after ``clk_core`` edge 2055
      - 20.59 to 20.625 us
      - 18.536 to 18.570 us
-   * - Ready's earliest edge, dividers bypassed
+   * - Ready's first high edge, dividers bypassed
      - ``clk_core`` edge 513
      - 5.12 to 5.13 us
      - 4.608 to 4.617 us
@@ -745,9 +789,10 @@ cycles, that is ``16 / r + 3`` ``hclk`` cycles, which must not exceed the 10
 cycles of ``hresetn``. This holds for every ratio of at least 16 / 7 = 2.29.
 The address phase of the first transfer answered OKAY is taken ``2 r`` to
 ``3 r`` core cycles after the counter sweep ends, so ``2 r - 1`` to
-``3 r - 1`` core cycles after ready's earliest edge. A statistics cycle is longer than an ``hclk`` cycle at every
-ratio below 4, so an available level set one statistics cycle early would be
-seen at an earlier ``hclk`` edge at any phase.
+``3 r - 1`` core cycles after ready's first high edge. A statistics cycle is
+longer than an ``hclk`` cycle at every ratio below 4, so an available level
+set one statistics cycle early would be seen at an earlier ``hclk`` edge at
+any phase.
 
 .. list-table:: Two-clock figures by ratio
    :header-rows: 1
@@ -794,10 +839,18 @@ is the smallest, the 10.0 ns grade with the fastest ``hclk`` (9.42 of 10
 cycles). The worst for the availability limit is the largest, the 9.0 ns grade
 with the slowest ``hclk`` (8.39 core cycles after the sweep), which is also the
 one that leaves the least margin between a statistics cycle and an ``hclk``
-cycle (36.0 against 25.17 ns). The counter sweep lasts far longer than the
-synchronizers take to settle at any ratio, so a request that the slave
-abandoned when ``rst_n`` asserted has fallen at the statistics side before
-the sweep ends, and is never carried out.
+cycle (36.0 against 25.17 ns).
+
+A request that the slave abandons when ``rst_n`` asserts falls at the third
+``hclk`` edge after the assertion, once the slave sees the available level
+low. It is never carried out if the first stage of the request synchronizer
+takes the low level by core edge 2051, the statistics edge before the one
+that ends the counter sweep, because the statistics unit then sees the
+request low when the available level is set. With ``rst_n`` at its minimum
+length, edge 2051 comes at least 2,054 core cycles after the assertion, and
+the crossing's bound of 25 ns adds to the three ``hclk`` cycles. This holds
+while ``3 Th + 25 ns <= 2054 Tc``, with ``Th`` the ``hclk`` period and ``Tc``
+the core period, and sets the longest ``hclk`` period in Clocks.
 
 Modes
 -----
