@@ -62,7 +62,8 @@ Ports
      - 1
      - 
      - north
-     - AHB-Lite clock, 40 MHz, asynchronous to ``clk_core``
+     - AHB-Lite clock, asynchronous to ``clk_core``, with a period within the
+       range of *Benguela-SGA specification*, Clocks
    * - ``hresetn``
      - in
      - 1
@@ -214,10 +215,30 @@ Access timing
 -------------
 
 Every access that is answered OKAY stalls the data phase with ``hreadyout``
-low while the request crosses to ``clk_stat`` and back, typically 8 to 11
-``hclk`` cycles. A write takes ``hwdata`` in its data phase. An ERROR response
-takes two cycles: ``hresp`` high with ``hreadyout`` low, then both high. The
-slave accepts a transfer in the first ``hclk`` cycle after ``hresetn`` rises.
+low while the request crosses to ``clk_stat`` and back. With ``hclk`` at
+25 ns the data phase has these wait states (*Benguela-SGA specification*,
+Host interface):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address phase
+     - 10.0 ns core
+     - 9.0 ns core
+   * - four or more ``hclk`` cycles after the edge that ends the data phase of
+       the last access answered OKAY
+     - 7 to 10
+     - 6 to 9
+   * - at that edge
+     - 11 to 14
+     - 10 to 13
+
+Each ``hclk`` cycle between that edge and the address phase, up to four, takes
+one wait state off both ends of the second row. A write takes ``hwdata`` in
+its data phase. An ERROR response takes two cycles: ``hresp`` high with
+``hreadyout`` low, then both high. The slave accepts a transfer in the first
+``hclk`` cycle after ``hresetn`` rises. ``hclk`` may stop between transfers and
+while ``hresetn`` is low.
 
 Where requests meet
 -------------------
@@ -245,13 +266,17 @@ Where requests meet
    * - A fold into the queue's oldest entry in the cycle it moves to the drain
        register
      - the fold is included in the range that drains
+   * - Descriptors of one flow in different cycles
+     - whether they fold into one range is free within the rules of the
+       coalescing queue
    * - Events from the two banks of one counter pipeline in one cycle
      - one is taken; the two banks take turns
    * - A ``CONFIG`` write while ranges are being processed
      - the new limit applies from some update within two bank cycles; the
        order against a given update is free
-   * - A host access while ``rst_n`` asserts
-     - answered with ERROR
+   * - A host access and the assertion of ``rst_n``
+     - an access taken after ``rst_n`` asserts is answered with ERROR. One
+       taken before may still complete with OKAY
    * - ``hresetn`` during an access
      - the access is abandoned with no response. The statistics unit can
        still take it up to two statistics cycles after ``hresetn`` asserts,
