@@ -167,9 +167,9 @@ Exceptions
      - Reason
    * - ``set_max_delay 10 -ignore_clock_latency -from rst_n``, no hold
      - func
-     - ``rst_n`` is asynchronous and reaches only the core and divider reset
-       synchronizers. The bound is a quarter of its shortest pulse at
-       100 MHz, four core cycles (40 ns).
+     - ``rst_n`` is asynchronous and reaches only the four reset synchronizers
+       (core, divider, bank and statistics). The bound is a quarter of its
+       shortest pulse at 100 MHz, four core cycles (40 ns).
    * - ``set_max_delay 40 -ignore_clock_latency -from rst_n``, no hold
      - shift
      - ``test_mode`` passes ``rst_n`` around the reset synchronizers to every
