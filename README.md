@@ -203,8 +203,8 @@ Listed weaknesses:
 - A few waits of the testbench that bound no figure of the specification
   (settling after traffic, time-outs and the watchdog) are still in
   microseconds; they are longer in cycles at 9.0 ns, never shorter. The
-  access stall of 8 to 11 `hclk` cycles in the interface notes was not
-  measured again at 9.0 ns.
+  testbench does not check the wait states of an access (*Benguela-SGA
+  interface*, Access timing).
 - The bench sees neither divided clock. That the first statistics rising
   edge lands on a bank rising edge is held by the RTL assertion
   `stat_rise_is_bank_rise` alone, and the mode-change test sees the divided
