@@ -4,7 +4,9 @@
 # gets a buffer beside it instead, which leaves the pin a short wire of its own: two diodes left a
 # statistics macro's address pin at a ratio of 6,109 against the 4,521 allowed. The long wire then
 # ends on the buffer's input, which a further round may give diodes (an AHB-Lite address port in
-# release 2.0). Other cells stay locked while the new cells are legalized, and the router then wires
+# release 2.0) and, where they are not enough, a buffer of its own: with the router's own antenna repair
+# skipped, 900 pins came to this scan and two buffer inputs kept a long met3 wire past their diodes.
+# Other cells stay locked while the new cells are legalized, and the router then wires
 # the changed nets.
 setting ANTENNA_DIODES_PER_PIN 2
 setting ANTENNA_BUFFER sky130_fd_sc_hd__buf_4
@@ -12,7 +14,7 @@ set diode_master [[ord::get_db] findMaster $ANTENNA_DIODE]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode_pins {}
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 5} {incr round} {
   write_def $results/scan.def
   set scan $results/reports/antenna_scan_$round.txt
   exec env SCAN_DEF=$results/scan.def SCAN_REPORT=$scan $::env(OPENROAD) -exit -no_splash -threads 4 \
@@ -29,7 +31,7 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
 
-  if {$round == 3} {
+  if {$round == 4} {
     error "antenna scan: [llength $pins] pins still break the rule after diodes and buffers"
   }
   global_route -start_incremental
