@@ -709,7 +709,7 @@ grade-gatesim: $(GRADE_CONFIG)
 # without that line (a build error or a crash), fails the target.
 GRADE_COPIES = grade_copy_available_early grade_copy_available_late grade_copy_throughput_1p9 \
   grade_copy_sweep_10ns grade_copy_reset_10ns grade_copy_hresetn_short \
-  seed2_mutant_09 seed2_mutant_20 mode_change_divider_reset
+  seed2_mutant_09 seed2_mutant_20 mode_change_divider_reset jump_inside_gap_old_engine
 grade_copy_available_early_LINE = STATUS answered OKAY to a transfer taken at the second hclk edge
 grade_copy_available_late_LINE = statistics not available [0-9.]+ ns after rst_n rose
 grade_copy_throughput_1p9_LINE = throughput_mps [0-9.]+ below
@@ -719,6 +719,7 @@ grade_copy_hresetn_short_LINE = hresetn low for [0-9.]+ ns, below
 seed2_mutant_09_LINE = ready high at core edge [0-9]+ after rst_n rose, loaded before edge
 seed2_mutant_20_LINE = entry opened by lane [01] after [0-9]+ fillers
 mode_change_divider_reset_LINE = ready rose [0-9.]+ ns after rst_n, against
+jump_inside_gap_old_engine_LINE = FLOW_COUNT\[[0-9]+\] reads 0x001000fe, the rules give 0x001000fd
 GRADE_COPY_DIR = $(GRADE_DIR)/copies
 
 $(addprefix grade-copy-,$(GRADE_COPIES)): grade-copy-%: tests/cases/%.patch $(GRADE_DESIGN)

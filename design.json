@@ -57,7 +57,7 @@
       "+test=workload",
       "+test=random",
       "+test=directed",
-      "+test=coalesce,queue_newest",
+      "+test=coalesce,queue_newest,jump_inside_gap",
       "+test=clear_race",
       "+test=fifo_storm,pipeline_turns,bank_rate",
       "+test=ahb",

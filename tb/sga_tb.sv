@@ -387,6 +387,15 @@ module sga_tb;
       flow_age[flow] = 0;
     endfunction
 
+    static function void declare_below(input int flow, input int length);
+      model_event(flow, length, flow_run[flow]);
+      flow_head[flow] += 16'(length);
+      flow_run[flow] = 0;
+      for (int slot = 0; slot < flow_ranges[flow]; slot++)
+        range_offset[flow][slot] -= length;
+      flow_age[flow] = 0;
+    endfunction
+
     static function void model_update(input int flow, input int start, input int count, input bit resync);
       bit [15:0] start_seq;
       int offset;
@@ -427,6 +436,10 @@ module sga_tb;
 
         // window jump, replayed until the range fits
         if (offset + count > 255) begin
+          if (flow_ranges[flow] > 0 && offset < range_offset[flow][0]) begin
+            declare_below(flow, offset);
+            continue;
+          end
           if (flow_ranges[flow] > 0) begin
             declare_oldest(flow);
             continue;
@@ -3483,6 +3496,150 @@ module sga_tb;
         check_bank(bank, $sformatf("newest entries, bank %0d", bank));
     endtask
 
+    // reads a register against a value from the specification's rules, which the reference must give too
+    static task check_rule(input int address, input bit [31:0] value, input string name, input string tag);
+      bit [31:0] data;
+      bit error;
+      if (model_value(address) !== value)
+        fail($sformatf("%s: reference gives %s 0x%08x, the rules 0x%08x", tag, name, model_value(address), value));
+      ahb_read(address, data, error);
+      if (error)
+        fail($sformatf("%s: read of %s answered ERROR", tag, name));
+      else if (data !== value)
+        fail($sformatf("%s: %s reads 0x%08x, the rules give 0x%08x", tag, name, data, value));
+      if (!error && is_clear_address(address))
+        note_clear(address, data);
+    endtask
+
+    // Head H with H+254 stored. H+253 and a duplicate H+254 on both lanes in one cycle, then H+255
+    // on lane 0 in the next, fold into the range (H+253, 3) while the pair's entry is queued.
+    // Successive heads start the pair at alternate phases of the bank clock, so that the two cycles
+    // meet the bank edges in both alignments. The range jumps the window from inside the gap below
+    // H+254 and declares only the 253 numbers below it with the run of 1, as one update per
+    // descriptor does.
+    static task jump_from_gap(input int flow, input int head, input int phase);
+      string tag;
+      bit [31:0] late;
+      bit error;
+      int bank;
+      longint pairs;
+      longint low;
+
+      bank = flow % num_banks;
+      tag = $sformatf("jump from inside a gap, flow %0d, head %0d, phase %0d", flow, head, phase);
+      send(0, 0, flow, head - 1);
+      wait_lanes();
+      repeat (300) @(posedge clk_core);
+      send(0, 0, flow, head + 254);
+      wait_lanes();
+      repeat (300) @(posedge clk_core);
+      ahb_read(LATE_COUNT_ADDRESS + 4 * bank, late, error);
+      if (error)
+        fail($sformatf("%s: read of LATE_COUNT[%0d] answered ERROR", tag, bank));
+
+      // the pair and the number after it, aligned to the bank phase
+      pairs = same_flow_pairs;
+      low = ready_low_cycles;
+      while ((core_cycles - core_release_cycle) % 2 != phase)
+        @(posedge clk_core);
+      #(core_ns(0.25) * 1ns);
+      send(0, 0, flow, head + 253);
+      send(1, 0, flow, head + 254);
+      send(0, 0, flow, head + 255);
+      wait_lanes();
+      if (same_flow_pairs != pairs + 1 || ready_low_cycles != low)
+        fail($sformatf("%s: %0d pairs of the flow in one cycle, ready low in %0d cycles", tag, same_flow_pairs - pairs,
+                       ready_low_cycles - low));
+      repeat (300) @(posedge clk_core);
+
+      check_rule(4 * flow, (1 << 20) | 253, $sformatf("FLOW_COUNT[%0d]", flow), tag);
+      check_rule(LATE_COUNT_ADDRESS + 4 * bank, late, $sformatf("LATE_COUNT[%0d]", bank), tag);
+      check_rule(BURST_HIST_CLEAR_ADDRESS + 4 * 31, 1, "burst bin 31", tag);
+      check_rule(RUN_HIST_CLEAR_ADDRESS + 4 * 1, 1, "run bin 1", tag);
+    endtask
+
+    // Head H with H+200 to H+254 stored. H+150 to H+255 follow on both lanes in every cycle and
+    // fold into one range of 106, while jumps over four stored ranges hold the drain as in
+    // queue_long_entry. The range starts inside the gap below H+200, so a burst of 150 is declared
+    // and nothing is counted late. The jumpers' bursts fall in bins 1 and 31.
+    static task jump_from_gap_long(input int bank, input int head);
+      logic [63:0] stream [$];
+      int sizes [$];
+      int jumpers [$];
+      int partners [$];
+      int flow;
+      int base;
+      string tag;
+      bit [31:0] late;
+      bit error;
+
+      flow = flow_in_bank(bank, 30);
+      tag = $sformatf("jump from inside a gap, flow %0d, head %0d, range of 106", flow, head);
+      for (int index = 0; index < 9; index++) begin
+        jumpers.push_back(flow_in_bank(bank, 31 + index));
+        partners.push_back(flow_in_bank((num_banks == 2) ? bank : bank ^ 1, 31 + index));
+      end
+      base = random_below(65536);
+      for (int index = 0; index < 9; index++) begin
+        stream.push_back(make_descriptor(jumpers[index], base + 10 * index - 1, RESYNC));
+        stream.push_back(make_descriptor(partners[index], base + 10 * index - 1, RESYNC));
+        for (int range = 0; range < 4; range++) begin
+          stream.push_back(plain(jumpers[index], base + 10 * index + 1 + 2 * range));
+          stream.push_back(plain(partners[index], base + 10 * index + 1 + 2 * range));
+        end
+      end
+      stream.push_back(plain(flow, head - 1));
+      for (int offset = 200; offset < 255; offset++)
+        stream.push_back(plain(flow, head + offset));
+      send_stream(stream);
+      drain(1.0);
+      ahb_read(LATE_COUNT_ADDRESS + 4 * bank, late, error);
+      if (error)
+        fail($sformatf("%s: read of LATE_COUNT[%0d] answered ERROR", tag, bank));
+
+      // five jumps that the engine and the drain register take at once
+      stream = {};
+      for (int index = 0; index < 9; index++) begin
+        stream.push_back((index < 5) ? plain(jumpers[index], base + 10 * index + 2000 + random_below(9000))
+                                     : make_descriptor(random_below(1024), random_below(65536), ERROR_FLAG));
+        stream.push_back(plain(partners[index], base + 10 * index + 2000 + random_below(9000)));
+      end
+      send_stream(stream);
+      repeat (20) @(posedge clk_core);
+
+      // four queued jumps, then the range two a cycle
+      stream = {};
+      sizes = {};
+      for (int index = 5; index < 9; index++)
+        queue_alone(stream, sizes, plain(jumpers[index], base + 10 * index + 2000 + random_below(9000)), 0, 0);
+      for (int offset = 150; offset < 256; offset += 2)
+        queue_pair(stream, sizes, plain(flow, head + offset), 106, plain(flow, head + offset + 1), 106);
+      send_stream(stream, sizes);
+      drain(5.0);
+
+      check_rule(4 * flow, (1 << 20) | 150, $sformatf("FLOW_COUNT[%0d]", flow), tag);
+      check_rule(LATE_COUNT_ADDRESS + 4 * bank, late, $sformatf("LATE_COUNT[%0d]", bank), tag);
+      check_rule(BURST_HIST_CLEAR_ADDRESS + 4 * 28, 1, "burst bin 28", tag);
+      check_rule(BURST_HIST_ADDRESS + 4 * 30, 0, "burst bin 30", tag);
+    endtask
+
+    // heads around the wrap: H-1, H+254 or H+255 crosses it
+    static task test_jump_inside_gap();
+      int heads [8] = '{65400, 0, 31000, 65281, 65535, 65282, 1000, 0};
+      int long_heads [4] = '{65450, 7, 65390, 40000};
+
+      reset_block();
+      generator_reset();
+      write_config(31);
+      heads[7] = random_below(65536);
+      for (int round = 0; round < 8; round++)
+        jump_from_gap(flow_in_bank((round / 2) % num_banks, 10 + round), heads[round], round % 2);
+      for (int bank = 0; bank < num_banks; bank++)
+        jump_from_gap_long(bank, long_heads[bank]);
+      drain(2.0);
+      check_everything("jumps from inside a gap");
+    endtask
+
     // rst_n alone at its minimum length, released at ten points of the core cycle and once with
     // the dividers bypassed. Ready and STATUS must wait for the sweeps as the clocks allow.
     static task test_reset_release();
@@ -4347,6 +4504,7 @@ module sga_tb;
       "random_start": bench::test_random_start();
       "throughput_2lane": bench::test_throughput_2lane();
       "queue_newest": bench::test_queue_newest();
+      "jump_inside_gap": bench::test_jump_inside_gap();
       "reset_release": bench::test_reset_release();
       "queue_neighbours": bench::test_queue_neighbours();
       "pipeline_turns": bench::test_pipeline_turns();

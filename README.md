@@ -343,7 +343,7 @@ of the second and third draws (all outside CI).
 `design.json` but for the core period (9.0 ns). `make grade-bench` runs
 sign-off's design, bench, coverage and mutants checks with it, `make
 grade-gatesim` the gate-level runs, and `make grade-copies` the bench at
-9.0 ns on nine copies that must fail. `make four-state FOUR_STATE_PERIOD_NS=9.0`
+9.0 ns on ten copies that must fail. `make four-state FOUR_STATE_PERIOD_NS=9.0`
 runs the four-state simulation at the grade. `scripts/grade_report.sh`
 times a build's stages at a set of constraints and classes the failing
 endpoints (run record r18).
