@@ -4,17 +4,19 @@
 # gets a buffer beside it instead, which leaves the pin a short wire of its own: two diodes left a
 # statistics macro's address pin at a ratio of 6,109 against the 4,521 allowed. The long wire then
 # ends on the buffer's input, which a further round may give diodes (an AHB-Lite address port in
-# release 2.0) and, where they are not enough, a buffer of its own: with the router's own antenna repair
-# skipped, 900 pins came to this scan and two buffer inputs kept a long met3 wire past their diodes.
-# Other cells stay locked while the new cells are legalized, and the router then wires
-# the changed nets.
+# release 2.0). A buffer beside a buffer input leaves the same wire on the same input area, so such an
+# input gets two more diodes first and a buffer only after them: with the router's own antenna repair
+# skipped, 900 pins came to this scan, and two buffer inputs stayed 1% and 14% over their side-area
+# ratio after their diodes, one of them also after a buffer. Other cells stay locked while the new
+# cells are legalized, and the router then wires the changed nets.
 setting ANTENNA_DIODES_PER_PIN 2
 setting ANTENNA_BUFFER sky130_fd_sc_hd__buf_4
 set diode_master [[ord::get_db] findMaster $ANTENNA_DIODE]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode_pins {}
-for {set round 0} {$round < 5} {incr round} {
+set doubled_pins {}
+for {set round 0} {$round < 6} {incr round} {
   write_def $results/scan.def
   set scan $results/reports/antenna_scan_$round.txt
   exec env SCAN_DEF=$results/scan.def SCAN_REPORT=$scan $::env(OPENROAD) -exit -no_splash -threads 4 \
@@ -31,7 +33,7 @@ for {set round 0} {$round < 5} {incr round} {
     break
   }
 
-  if {$round == 4} {
+  if {$round == 5} {
     error "antenna scan: [llength $pins] pins still break the rule after diodes and buffers"
   }
   global_route -start_incremental
@@ -49,7 +51,9 @@ for {set round 0} {$round < 5} {incr round} {
     }
     set iterm [$inst findITerm [string range $plain [expr {$slash + 1}] end]]
     set box [$iterm getBBox]
-    if {$plain in $diode_pins} {
+    set again [expr {$plain in $diode_pins && $plain ni $doubled_pins \
+      && [string match ${antenna_prefix}antenna_*_buffer* [$inst getName]]}]
+    if {$plain in $diode_pins && !$again} {
       set wire [[$iterm getNet] getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -66,7 +70,11 @@ for {set round 0} {$round < 5} {incr round} {
       incr buffers
       continue
     }
-    lappend diode_pins $plain
+    if {$again} {
+      lappend doubled_pins $plain
+    } else {
+      lappend diode_pins $plain
+    }
     for {set index 0} {$index < $ANTENNA_DIODES_PER_PIN} {incr index} {
       set diode [odb::dbInst_create $block $diode_master ${antenna_prefix}antenna_${round}_[llength $diodes]]
       $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
