@@ -4,18 +4,20 @@
 # gets a buffer beside it instead, which leaves the pin a short wire of its own: two diodes left a
 # statistics macro's address pin at a ratio of 6,109 against the 4,521 allowed. The long wire then
 # ends on the buffer's input, which a further round may give diodes (an AHB-Lite address port in
-# release 2.0). A buffer beside a buffer input leaves the same wire on the same input area, so such an
-# input gets two more diodes first and a buffer only after them: with the router's own antenna repair
-# skipped, 900 pins came to this scan, and two buffer inputs stayed 1% and 14% over their side-area
-# ratio after their diodes, one of them also after a buffer. Other cells stay locked while the new
-# cells are legalized, and the router then wires the changed nets.
+# release 2.0). A buffer beside such a buffer's input would leave the same wire on the same input
+# area, so a buffer of this loop that is listed after its diodes is swapped for a larger one, with
+# three times the gate area: with the router's own antenna repair skipped, 900 pins came to this scan,
+# and two buffer inputs stayed 1% and 9% over their side-area ratio with two and with four diodes, one
+# of them also after a second buffer. Other cells stay locked while the new and swapped cells are
+# legalized, and the router then wires the changed nets.
 setting ANTENNA_DIODES_PER_PIN 2
 setting ANTENNA_BUFFER sky130_fd_sc_hd__buf_4
+setting ANTENNA_BUFFER_LARGE sky130_fd_sc_hd__buf_8
 set diode_master [[ord::get_db] findMaster $ANTENNA_DIODE]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set large_master [[ord::get_db] findMaster $ANTENNA_BUFFER_LARGE]
 set diode_pins {}
-set doubled_pins {}
 for {set round 0} {$round < 6} {incr round} {
   write_def $results/scan.def
   set scan $results/reports/antenna_scan_$round.txt
@@ -39,6 +41,7 @@ for {set round 0} {$round < 6} {incr round} {
   global_route -start_incremental
   set diodes {}
   set buffers 0
+  set swapped {}
   foreach pin $pins {
     set plain [string map {\\ ""} $pin]
     set slash [string last / $plain]
@@ -51,9 +54,19 @@ for {set round 0} {$round < 6} {incr round} {
     }
     set iterm [$inst findITerm [string range $plain [expr {$slash + 1}] end]]
     set box [$iterm getBBox]
-    set again [expr {$plain in $diode_pins && $plain ni $doubled_pins \
-      && [string match ${antenna_prefix}antenna_*_buffer* [$inst getName]]}]
-    if {$plain in $diode_pins && !$again} {
+    if {$plain in $diode_pins && [string match ${antenna_prefix}antenna_*_buffer* [$inst getName]] \
+      && [[$inst getMaster] getName] eq $ANTENNA_BUFFER} {
+      foreach pin_term [$inst getITerms] {
+        set net [$pin_term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [set wire [$net getWire]] ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      $inst swapMaster $large_master
+      lappend swapped $inst
+      continue
+    }
+    if {$plain in $diode_pins} {
       set wire [[$iterm getNet] getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -70,11 +83,7 @@ for {set round 0} {$round < 6} {incr round} {
       incr buffers
       continue
     }
-    if {$again} {
-      lappend doubled_pins $plain
-    } else {
-      lappend diode_pins $plain
-    }
+    lappend diode_pins $plain
     for {set index 0} {$index < $ANTENNA_DIODES_PER_PIN} {incr index} {
       set diode [odb::dbInst_create $block $diode_master ${antenna_prefix}antenna_${round}_[llength $diodes]]
       $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -86,7 +95,8 @@ for {set round 0} {$round < 6} {incr round} {
   global_connect
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [string match ${antenna_prefix}antenna_${round}_* [$inst getName]] == 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [string match ${antenna_prefix}antenna_${round}_* [$inst getName]] == 0
+        && $inst ni $swapped} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -97,5 +107,5 @@ for {set round 0} {$round < 6} {incr round} {
   }
   global_route -end_incremental
   detailed_route -output_drc $results/reports/drc.rpt -bottom_routing_layer $MIN_ROUTING_LAYER -top_routing_layer $MAX_ROUTING_LAYER -verbose 1
-  puts "antenna diodes, round $round: [llength $diodes] on [llength $pins] pins, $buffers buffers"
+  puts "antenna diodes, round $round: [llength $diodes] on [llength $pins] pins, $buffers buffers, [llength $swapped] swapped"
 }
