@@ -920,3 +920,69 @@ every ``hclk`` period and phase that the runs use; the resets test now holds
 ``hresetn`` for at least its 10 cycles from any phase (it released it after
 225 to 251 ns); the interface notes take ready's time after ``rst_n`` from the
 specification.
+
+Review of the window jump from inside the oldest gap
+----------------------------------------------------
+
+A coalesced range that starts inside the oldest gap and jumps the window now
+declares only the gap below it (*Benguela-SGA specification*, Range engine,
+Update, step 3). One reviewer, with the requirements, the specification's
+range engine and coalescing queue sections, the engine's RTL, the reference
+model and its tests, worked cases through the change in the model and in a
+simulation of the engine alone, and compared it with one update per
+descriptor on random traffic. Timing was read from the constraints and an
+engine-only synthesis at ss: the new compare runs beside the existing ones,
+and the worst arrival at the bank macros' data pins stayed at 7.6 ns of the
+bank cycle. Four findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - J1
+     - No bench run reached the new branch, and the bench's own reference
+       kept the old rule, so a copy with the branch tied off passed all 12
+       runs.
+     - serious
+     - The bench's reference follows step 3, and the run ``jump_inside_gap``
+       drives the range (h+253, 3) at eight heads in both bank phases and a
+       range of 106 from inside a gap of 200.
+     - ``bench`` (run ``coalesce,queue_newest,jump_inside_gap``), ``make
+       grade-copies`` (``jump_inside_gap_old_engine`` fails 61 checks)
+   * - J2
+     - A range that starts at or inside range 0 still declares range 0's gap
+       and replays, and the replay counts range 0's duplicates late: head
+       100 with 354 stored and the range (354, 2) add 1 to ``LATE_COUNT``,
+       and range 0 (1, 254) with the range (101, 255) add 254, where one
+       update per descriptor adds none.
+     - minor
+     - No change. No received number is counted lost, and the late count
+       follows step 2 for a replayed range. The specification's Coalescing
+       and declaration gives the case. Restarting the flow at the range
+       whenever it starts no higher than range 0's end, with a burst of the
+       smaller of ``d`` and range 0's offset, would count these duplicates
+       nowhere; it is a further change to the engine and stays open.
+     - model (the example in Coalescing and declaration)
+   * - J3
+     - The replay after a jump from inside the oldest gap always merges every
+       stored range and ends as a restart at the range (180,000 random ranges
+       in the model), so it costs two idle bank cycles and a wait for burst
+       FIFO credit.
+     - minor
+     - No change. The events and the flow state are those of a restart, and
+       the case needs a coalesced range that starts inside the oldest gap. The
+       change of J2 would remove the replay.
+     - model tests of the jump from inside the oldest gap
+   * - J4
+     - The engine pipeline's protocol model has no pass that replays after a
+       declaration and then ends without an event.
+     - minor
+     - No change to the model. No hazard was found in that case by reasoning
+       or in the engine simulation with forwarded input and held FIFO credit,
+       but it is not model-checked.
+     - engine simulation of this review only

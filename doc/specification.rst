@@ -283,18 +283,22 @@ The queue delivers several descriptors of a flow as one range, in ascending
 order, so the engine sees fewer updates than descriptors. The head, the list
 and the counts are the same as for one update per descriptor as long as one
 update per descriptor would declare no gap before the range's last descriptor,
-and no coalesced descriptor duplicates a stored number that the same range
-brings to the head. (With head 24 and 25 stored, the descriptors 24 and a
-duplicate 25 fold into one range that advances the head, and the duplicate is
-counted nowhere, where one update per descriptor counts it late.)
-Where a range ages a gap out, the age after it restarts at zero without the rest of the
-range, so the declaration of a later gap can come later than with one update
-per descriptor. A range replayed after a window jump adds its whole count to
-the restarted age, so a later gap can also be declared earlier than with one
-update per descriptor. Each burst length and good run is still the same
-when every reordered descriptor arrives before its gap is declared. The
-reference model applies one update per descriptor, and the testbench keeps to
-traffic for which both give the same counts.
+and no coalesced descriptor duplicates a stored number. A duplicate that the
+range's own head advance or window jump puts behind the head is counted late
+or nowhere where one update per descriptor does the opposite. (With head 24
+and 25 stored, the descriptors 24 and a duplicate 25 fold into one range that
+advances the head, and the duplicate is counted nowhere, where one update per
+descriptor counts it late. With head 100 and 354 stored, the range 354 to 355
+declares 100 to 353 and counts the duplicate 354 late on its replay, where one
+update per descriptor counts it nowhere.) Where a range ages a gap out, the
+age after it restarts at zero without the rest of the range, so the
+declaration of a later gap can come later than with one update per
+descriptor. A range replayed after a window jump adds its whole count to the
+restarted age, so a later gap can also be declared earlier than with one
+update per descriptor. Each burst length and good run is still the same when
+every reordered descriptor arrives before its gap is declared. The reference
+model applies one update per descriptor, and the testbench keeps to traffic
+for which both give the same counts.
 
 Pipeline
 ~~~~~~~~
