@@ -17,8 +17,12 @@ pnr_run = $(PNR) -log $(2) $(1)
 # trees under the taps of flow/cts.tcl keep within 0.1 ns. The buffer list
 # leaves out the weaker cells: with the spare cells placed, the builder gave a
 # 500-register bank tap an inv_6 root stage of fanout one and a 17-way level
-# below it, 0.14 ns later than before, and the routed trees reached 4.069 ns
-CTS_ARGS ?= -max_skew 0.1 -sink_clustering_size 40 -buf_list {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__buf_16}
+# below it, 0.14 ns later than before, and the routed trees reached 4.069 ns.
+# It holds inverters alone, since a buffer stage takes about twice an inverter's
+# time at the slow corner: the builder gave the burst histogram's bins 39
+# clkbuf_16 leaves, and their tree ended 0.18 ns after the run histogram's,
+# built from inverters over the same 1,024 bins.
+CTS_ARGS ?= -max_skew 0.1 -sink_clustering_size 40 -buf_list {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__inv_12}
 export CTS_ARGS
 
 # simulation
