@@ -135,78 +135,6 @@ proc slew_short {} {
   return [expr {[sta::max_slew_check_slack] < $::ECO_SLEW_MARGIN / 100.0 * [sta::max_slew_check_limit]}]
 }
 
-# late gate trees
-# A clock gate whose latest register has a late arrival over ECO_CLOCK_LATE on this stage's extraction
-# (the timing derate included) gets the inverters that drive its leaf buffers one size up, and they are
-# legalized and routed in the first round. On the layout of the range engine change the burst
-# histogram's 1,024 bins stood in a strip of 264 by 691 um, the tree stage ended their tree in 39
-# clkbuf_16 leaves behind four clkinv_8 and one inv_12, and the latest bin read 4.004 ns on sign-off's
-# extraction, midway between early and late, where every other register of the three trees read
-# 3.911 ns or less. Here its late arrival was 4.119 ns, and no other register's was above 3.93 ns. The
-# larger drivers take 0.017 ns off on sign-off's parasitics, while a larger first inverter under the
-# gate loads the gate and adds 0.16 ns.
-setting ECO_CLOCK_LATE 4.0
-setting ECO_CLOCK_SIZES {sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16}
-proc clock_pin_name {iterm} {
-  return [string map {[ \\[ ] \\]} [string map {\\ ""} [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]
-}
-proc late_gate_drivers {} {
-  global block ECO_CLOCK_LATE ECO_CLOCK_SIZES
-  set drivers {}
-  foreach gate [$block getInsts] {
-    if {[$gate findITerm GCLK] eq "NULL" || [[$gate findITerm GCLK] getNet] eq "NULL"} {
-      continue
-    }
-    set latest 0.0
-    set above {}
-    set level [list [[$gate findITerm GCLK] getNet]]
-    while {[llength $level]} {
-      set next {}
-      foreach net $level {
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            continue
-          }
-          set inst [$iterm getInst]
-          set pin [get_pins [clock_pin_name $iterm]]
-          if {[get_property $pin is_register_clock]} {
-            set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-            lappend above [[$net getFirstOutput] getInst]
-          } elseif {[$inst findITerm GCLK] eq "NULL"} {
-            foreach output [$inst getITerms] {
-              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                lappend next [$output getNet]
-              }
-            }
-          }
-        }
-      }
-      set level $next
-    }
-    if {$latest <= $ECO_CLOCK_LATE} {
-      continue
-    }
-    # the drivers of the leaf buffers, one level above the registers' own drivers
-    set found 0
-    foreach leaf [lsort -unique $above] {
-      if {[$leaf findITerm GCLK] ne "NULL"} {
-        continue
-      }
-      set input [lindex [lmap iterm [$leaf getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-      if {$input eq "" || [$input getNet] eq "NULL" || [set driver [[$input getNet] getFirstOutput]] eq "NULL"} {
-        continue
-      }
-      set inst [$driver getInst]
-      if {[dict exists $ECO_CLOCK_SIZES [[$inst getMaster] getName]] && $inst ni $drivers && $inst ne $gate} {
-        lappend drivers $inst
-        incr found
-      }
-    }
-    puts [format "late gate tree: %s, latest register %.3f ns, %d drivers of its leaves" [$gate getName] $latest $found]
-  }
-  return [lsort -unique $drivers]
-}
-
 # one round of repair on the extracted layout
 # Cells that exist now stay locked while the new and resized ones are legalized, so that only those
 # move, and the nets on their pins are routed again.
@@ -220,13 +148,6 @@ proc eco_round {pass} {
   # Setup is mended by sizing and pin swaps alone, and slew and load only where a limit is broken,
   # because a new buffer on a full routed layout lands wherever a site is free, often far from its net.
   global_route -start_incremental
-  if {$pass == 1} {
-    foreach inst $::late_drivers {
-      $inst setDoNotTouch 0
-      $inst swapMaster [[ord::get_db] findMaster [dict get $::ECO_CLOCK_SIZES [[$inst getMaster] getName]]]
-      $inst setDoNotTouch 1
-    }
-  }
   if {[slew_short] || [sta::max_capacitance_violation_count] > 0} {
     repair_design -slew_margin $ECO_SLEW_MARGIN
   }
@@ -315,14 +236,13 @@ proc worst_setup {} {
 
 set best [list [violations] [shortfalls] [worst_setup] $::env(STAGE_INPUT)]
 set before [lindex $best 0]
-set late_drivers [late_gate_drivers]
-if {![below_margin] && ![llength $late_drivers]} {
+if {![below_margin]} {
   puts "eco: no setup, hold, slew or capacitance violation, nothing to change"
   write_db $results/$::env(DESIGN).odb
   write_def $results/$::env(DESIGN).def
   exit
 }
-for {set pass 1} {$pass <= $ECO_ROUNDS && ([below_margin] || ($pass == 1 && [llength $late_drivers]))} {incr pass} {
+for {set pass 1} {$pass <= $ECO_ROUNDS && [below_margin]} {incr pass} {
   eco_round $pass
   write_reports $results/reports/round_$pass
   set odb $results/round_$pass.odb
