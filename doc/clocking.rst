@@ -263,9 +263,16 @@ the default rule, and the core tree's skew stayed over 0.6 ns on all four
 
 Local trees. The tree builder builds the tree under each tap net, with a skew
 bound of 0.1 ns, up to 40 sinks under each leaf buffer, and only the strong
-clock cells (``clkinv`` and ``clkbuf`` of sizes 16 and 8, ``inv_16``,
-``inv_12`` and ``buf_16``), as the tree builder's options in the make include
-give. The local trees are zero to four levels deep. With the builder's full
+inverters (``clkinv_16``, ``clkinv_8``, ``inv_16`` and ``inv_12``), as the
+tree builder's options in the make include give. The local trees are zero to
+four levels deep. Release 2.2 takes the buffers out of that list. On its
+first layout the builder gave the burst histogram's 1,024 bins, which stood
+in a strip of 264 by 691 um, 39 ``clkbuf_16`` leaves of 26 bins: 1.298 ns
+from the gate to the latest bin against 1.117 ns for the run histogram's
+inverter tree over as many bins, and the statistics tree ended at 4.004 ns
+on sign-off's parasitics. With inverters alone the latest tap before
+balancing fell from 3.696 to 3.593 ns and the routed tree ended at 3.852 ns
+(run record r20). With the builder's full
 cell list and the spare cells of release 1.3 placed, a bank tap of 500
 registers got an ``inv_6`` of fanout one below its root and a level of
 seventeen leaves, ended 0.14 ns later than in release 1.2, and took the

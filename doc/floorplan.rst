@@ -724,7 +724,10 @@ globally on met1 to met4 with a 20% layer adjustment, repairs antennas, slew,
 load, setup (0.3 ns margin from release 2.1) and hold (0.15 ns margin) on
 the global routes, routes in detail, gives the trunks back their wiring, and
 runs OpenROAD's antenna check on the routed layout, giving each listed pin
-two diodes, then a buffer, and routing again, for at most four rounds. Last
+two diodes, then a buffer, and routing again, for at most five rounds. An
+antenna buffer listed again after its diodes is swapped for a ``buf_8``,
+which has three times its gate area, since a second buffer beside it would
+leave the same wire on the same gate. Last
 it lifts the blockage, gives the tie nets back their wiring and checks the
 whole layout again. The ECO stage repairs hold to 0.2 ns from release 2.1.
 

@@ -8,7 +8,7 @@ merged into the chip's GDS. The ports and registers are in *Benguela-SGA
 interface*, the behaviour in *Benguela-SGA specification*.
 
 Figures in these notes come from the clean-checkout ``make signoff`` of
-release 2.1 (run record r17), apart from those of Revision 1, which come
+release 2.2 (run record r20), apart from those of Revision 1, which come
 from release 1.4 (run record r15). Every timing figure, view and parasitics
 file of the hand-off comes from the final layout extracted as sign-off
 extracts it (``make parasitics``: OpenROAD with the platform LEFs and the
@@ -59,7 +59,7 @@ following:
   block was timed.
 
 The Liberty views carry the clock insertion as clock tree path arcs. The
-latest is the tree's latest sink (3.80 ns at ss_100C_1v60), but the earliest
+latest is the tree's latest sink (3.85 ns at ss_100C_1v60), but the earliest
 is near zero, because the statistics divider flop is clocked at the pin. A chip
 tree builder that balances to those arcs would take the divider flop as the
 block's earliest sink, so the chip balances to the mean arrival above.
@@ -316,7 +316,7 @@ read.
 Metal-only fixes
 ----------------
 
-The layout of release 2.1 is the base for fixes after tape-out that change
+The layout of release 2.2 is the base for fixes after tape-out that change
 metal only. 81 groups of spare cells stand among the logic, so that every
 standard cell has a complete group within 100 um (*Benguela-SGA floorplan*,
 Spare cells, gives the mix and the rule). ``benguela_sga.spares.csv`` in the
@@ -342,10 +342,10 @@ nets' met1 over a spare pin, and a trial fix at the fullest group could not
 reach the group's pins. ``make spare-access`` reports, for every group, the
 share of its pin area under other nets' met1 and met2 and the global route
 usage beside it. The ECO stage of the base, which runs after the blockage is
-lifted, can still put wiring over some spare pins: on release 2.1 its hold
-buffers took about 2,500 nets through a second route, which left other nets'
-met1 over a spare pin in 25 of the 81 groups (at most 20.5% of a group's pin
-area, at g056), against 16 on release 2.0.
+lifted, can still put wiring over some spare pins: on release 2.2 it routed
+about 3,000 nets again in its rounds, which left other nets' met1 over a
+spare pin in 22 of the 81 groups (at most 7.2% of a group's pin area, at
+g025), against 25 on release 2.1 and 16 on release 2.0.
 
 ``make trial`` measures what a fix finds at three groups of the base, picked
 by global route usage and by the metal over their pins, in different queue
@@ -354,10 +354,13 @@ nearby nets of the base, chains the outputs into a spare flop on the nearest
 ungated core leaf, routes those nets with every other net held, and must end
 with no router violation and pass the ``[frozen]`` check of
 ``signoff/benguela_sga_trial.toml`` against the base. A trial is never
-released. On release 2.1 the trial at g037 routed with no violation, the
-trial at g029 left 29 router violations, and at g056, in gcells at 127%, the
-router found no access point to a spare's output pin, which other nets' met1
-partly covers (run record r17). On release 2.0 the trials at g056 and g028
+released. On release 2.2 the trial at g025, the group with the most metal
+over its pins, routed with no violation on its nets, the trial at g029 left 5
+router violations and the one at g055, in gcells at 125%, 63, and all three
+passed the frozen check (run record r20). On release 2.1 the trial at g037
+routed with no violation, the trial at g029 left 29 router violations, and
+at g056, in gcells at 127%, the router found no access point to a spare's
+output pin, which other nets' met1 partly covers (run record r17). On release 2.0 the trials at g056 and g028
 had reached every spare pin but left 52 and 48 router violations between the
 branches added to the tapped base nets and the clock leaf (run record r16). A fix in such a gcell
 takes its signals from nets with room near the group, or from a group a
@@ -372,7 +375,7 @@ for every spare flop within 100 um of a tree's registers the nearest such
 leaf and reports that leaf's arrivals against the tree's and against the
 insertion limit. It fails where such a leaf lies outside them.
 
-.. list-table:: Clock and reset of a spare flop, func, release 2.1 (``benguela_sga.spare_clocks.rpt``)
+.. list-table:: Clock and reset of a spare flop, func, release 2.2 (``benguela_sga.spare_clocks.rpt``)
    :header-rows: 1
 
    * - Tree
@@ -382,32 +385,32 @@ insertion limit. It fails where such a leaf lies outside them.
      - Farthest wire to a register on the leaf
      - Farthest reset pin of the domain
    * - core
-     - 73
-     - 3.332 to 3.689
-     - 3.332 to 3.689
-     - 214 um
-     - 99 um
+     - 76
+     - 3.373 to 3.599
+     - 3.380 to 3.599
+     - 300 um
+     - 89 um
    * - bank
-     - 47
-     - 3.408 to 3.694
-     - 3.416 to 3.689
-     - 177 um
-     - 93 um
-   * - statistics
-     - 40
-     - 3.450 to 3.538
-     - 3.453 to 3.538
-     - 371 um
+     - 43
+     - 3.375 to 3.692
+     - 3.378 to 3.682
+     - 98 um
      - 99 um
+   * - statistics
+     - 42
+     - 3.504 to 3.725
+     - 3.504 to 3.725
+     - 430 um
+     - 88 um
 
 A flop on such a leaf arrives with that leaf's registers, so it adds no
 skew to its tree and stays within the 4.0 ns insertion limit. The wire to it
-adds load to the leaf. The longest, about 400 um in the statistics unit,
+adds load to the leaf. The longest, about 430 um in the statistics unit,
 whose registers near the west zone hang behind the histogram gates, adds
-about 80 fF, which at ss moves a ``clkinv_16`` leaf by about 0.05 ns (its
-Liberty table), so that leaf would reach about 3.59 ns. The latest leaves
-within reach of a spare end at 3.689 ns, and the latest clock pin of the
-block at 3.800 ns, 0.2 ns under the limit, against the 40 ps that release
+about 85 fF, which at ss moves a ``clkinv_16`` leaf by about 0.05 ns (its
+Liberty table), so that leaf would reach about 3.78 ns. The latest leaves
+within reach of a spare end at 3.725 ns, and the latest clock pin of the
+block at 3.852 ns, 0.148 ns under the limit, against the 40 ps that release
 1.4's flag added to its leaf. Each fix's arrival is measured again. A fix in logic
 behind a clock gate can take a leaf of that gate instead, where the gate's
 enable holds the new register too. Each domain's reset comes from its

@@ -1,6 +1,95 @@
 Benguela-SGA release notes
 ==========================
 
+Release 2.2
+-----------
+
+Release 2.2 is the layout of commit ``a18df76``, built by ``make signoff``
+from a clean checkout (run record r20), whose figures are those of that run.
+Its RTL mends the window jump by a coalesced range that starts inside a
+flow's oldest gap, which counted received numbers lost and late. The sign-off
+command ended with SIGNOFF PASS, and the flow checks, the scan shift and
+four-state simulations, the clock and spare clock reports and the Liberty
+check passed. The clean build and a build of commit ``0ce4ba5``, whose ECO
+stage held a step that did not act, give the same final DEF and routed
+netlist.
+
+Changes from release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A window jump by a range whose offset ``d`` is below range 0's offset
+  declares a burst of ``d``, advances the head to the range's start, lowers
+  every stored offset by ``d``, clears the run and the age and replays the
+  range (*Benguela-SGA specification*, Range engine, Update, step 3). The
+  reference model and the bench's own reference follow, and the bench run
+  ``jump_inside_gap`` drives the case.
+- The specification and the interface state the order across lanes, the
+  wait states of an access, ready's edge after reset, the folds across
+  cycles, the age after a window jump, when ``hclk`` may stop, an access
+  around ``rst_n``, the range of ``hclk`` and the time to complete the
+  counts. The constraints document names the four reset synchronizers in the
+  reason of the ``rst_n`` exception.
+- The antenna rounds swap an antenna buffer that is listed again after its
+  diodes for a ``buf_8``, and allow six scans.
+- The tree builder takes inverters alone (``clkinv_16``, ``clkinv_8``,
+  ``inv_16``, ``inv_12``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2
+   * - Setup, hold (sign-off)
+     - +0.466 ns, +0.209 ns
+     - +0.368 ns, +0.210 ns
+   * - Insertion, latest pin at ss, sign-off's parasitics (flow's)
+     - 3.800 ns (3.747 ns), statistics tree in shift
+     - 3.852 ns (3.766 ns), statistics tree in func
+   * - Skew within a tree, over all three in shift, across trees (ss,
+       sign-off's parasitics)
+     - 0.360, 0.468, 0.318 ns
+     - 0.375, 0.494, 0.264 ns
+   * - Skew into the gate enables, queue, histogram and SRAM port gates (ss)
+     - -1.226, -1.045, -0.591 ns
+     - -1.227, -1.230, -0.546 ns
+   * - Clock-pin slew at tt, clock report (sign-off)
+     - 121.6 ps (124.9 ps)
+     - 112.9 ps (124.3 ps)
+   * - Power, func workload at tt (estimate)
+     - 94.1 mW
+     - 93.8 mW
+   * - Cell area, logic, clock trees and gates, spares (um2)
+     - 689,105, 17,384, 12,770 (719,259)
+     - 700,708, 17,751, 12,770 (731,229)
+   * - Antenna diodes in the final layout
+     - 183 um2
+     - 4,715 um2
+   * - Routed wire
+     - 4.265 m
+     - 4.310 m
+   * - Global route overflow
+     - 13,958 tracks
+     - 11,600 tracks
+   * - Trial fixes
+     - g037 clean, g029 29 violations, g056 no access point to a spare pin
+     - g025 clean, g029 5 violations, g055 63 violations
+   * - Mutants, all and control: default draw, ``--seed 2``, ``--seed 3``,
+       ``--seed 4``
+     - 30 of 30 and 17 of 20; 25 of 30 and 20 of 20; 28 of 30 and 18 of 20;
+       30 of 30 and 20 of 20 (bench of ``90ce81a``)
+     - 30 of 30 and 17 of 20; 25 of 30 and 20 of 20; not drawn (its run with
+       no mutant fails); 30 of 30 and 20 of 20
+   * - Static IR drop, VPWR and VGND
+     - 0.36%, 0.32%
+     - 0.34%, 0.30%
+
+Open: the skew into the queue and histogram gate enables, the global route
+overflow, the room for a fix at the fullest spare groups, the regions after
+the tree stage, the ``--seed 3`` draw, the late count of duplicates in a
+range that starts at or inside range 0 (*Benguela-SGA design review*, J2) and
+the SRAMs' typical-only views.
+
 Release 2.1
 -----------
 

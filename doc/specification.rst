@@ -953,15 +953,19 @@ utilization above leave them out. They are counted apart:
      - Release 1.3 and 1.4
      - Release 2.0
      - Release 2.1
+     - Release 2.2
    * - Logic, scan, pin buffers and repair
      - 679,448
      - 690,721
      - 689,105
+     - 700,708
    * - Clock trees and clock gates
      - 16,487
      - 15,809
      - 17,384
+     - 17,751
    * - Spare cells (81 groups of 21 cells)
+     - 12,770
      - 12,770
      - 12,770
      - 12,770
@@ -969,6 +973,7 @@ utilization above leave them out. They are counted apart:
      - 708,705
      - 719,300
      - 719,259
+     - 731,229
 
 A cell counts as a clock cell where it drives a clock net or is a clock gate.
 Release 1.4 changed the function in metal alone (Statistics, Saturation
@@ -980,7 +985,10 @@ release 2.1 the clock trees grew by 1,575 um2, mostly the inverters
 of the split trunk nodes and the repeaters at the corners of the runs through
 the macro-row gaps, and the logic shrank by 1,616 um2: timing repair on the
 new placement took fewer buffers, the hold buffers of the ECO stage's 0.2 ns
-margin included.
+margin included. In release 2.2 the logic grew by 11,603 um2: the antenna
+diodes by 4,532 um2 and the antenna buffers by 807 um2, because the router
+left its own antenna repair to the project's rounds, and the rest with the
+range engine's new compare and timing repair on a new placement.
 
 Release 1.0 had a 4.90 mm2 die (2799.56 x 1748.96 um) at 36.8% starting
 utilization, because its macro rows kept openings for the pins.

@@ -621,6 +621,66 @@ the 20% layer adjustment leaves. Area is the standard-cell area.
      - 0
      - 0.719
      - r18_grade_111
+   * - range engine change, first layouts
+     - ``896df09``, ``334c46b``, ``a5fb015``
+     - route stage: the antenna rounds left 2, 1 and 1 pins over sign-off's rule
+     - 
+     - 
+     - 
+     - 11,681 tracks
+     - 0
+     - 
+     - r20_jump_inside_gap
+   * - range engine change, antenna buffers swapped
+     - ``2a927dd``
+     - final database; clock report failed (statistics tree 4.004 ns at ss); ``signoff run`` on it passed 29 checks and failed only the record of release 2.1
+     - +0.364
+     - 0
+     - +0.210
+     - 11,681 tracks
+     - 0
+     - 0.729
+     - r20_jump_inside_gap
+   * - leaf drivers under late gates resized in the ECO stage
+     - ``c1a5950``
+     - final database; clock report failed (statistics tree 4.013 ns at ss)
+     - +0.350 (flow)
+     - 0
+     - 
+     - 11,681 tracks
+     - 0
+     - 
+     - r20_jump_inside_gap
+   * - tree builder with inverters alone, make signoff on a build that held the earlier stages
+     - ``0ce4ba5``
+     - sign-off, all checks, SIGNOFF PASS
+     - +0.368
+     - 0
+     - +0.210
+     - 11,600 tracks
+     - 0
+     - 0.731
+     - r20_jump_inside_gap
+   * - make signoff, clean checkout, release 2.2
+     - ``a18df76``
+     - sign-off, all checks, SIGNOFF PASS; the same final DEF as the build of ``0ce4ba5``
+     - +0.368
+     - 0
+     - +0.210
+     - 11,600 tracks
+     - 0
+     - 0.731
+     - r20_jump_inside_gap
+   * - trial fixes at the groups that make trial picks
+     - ``0ce4ba5`` (the layout of ``a18df76``)
+     - scratch routes: g025 clean, g029 5 violations, g055 63 violations; frozen passed at all three
+     - 
+     - 
+     - 
+     - 11,600 tracks (base)
+     - 0
+     - 0.731
+     - r20_jump_inside_gap
 
 CI run time
 -----------

@@ -6,41 +6,35 @@ sequence numbers of 1,024 flows in four banks, declares each unfilled gap a
 loss burst, and counts lost packets, bursts and burst and good-run lengths for
 a host that reads and clears them over AHB-Lite. It is one flat level in
 sky130hd with fourteen SRAM macros and about 57,000 cells at synthesis, and
-81 groups of spare cells for fixes in metal alone. Release 2.1 judges the
-clock trees on the parasitics that sign-off times with, and its new clock
-roots and trunks meet the 4.0 ns insertion limit there with 0.2 ns to spare.
-Since release 2.1 the testbench runs at any core period, for a 111.1 MHz
-grade of the same block (`clk_core` at 9.0 ns), which has been measured on a
-trial build of release 2.1 but not designed (runs/r18_grade_111.rst).
+81 groups of spare cells for fixes in metal alone. Release 2.2 mends the
+range engine's window jump by a coalesced range that starts inside a flow's
+oldest gap, which counted received numbers lost, and is laid out anew from
+its RTL (run record r20). The testbench runs at any core period, for a
+111.1 MHz grade of the same block (`clk_core` at 9.0 ns), which has been
+measured on a trial build of release 2.1 but not designed
+(runs/r18_grade_111.rst).
 
 ![layout](doc/layout.png)
 
-The picture is the routed layout of commit `1939e85` (release 2.1), metal 1
+The picture is the routed layout of commit `a18df76` (release 2.2), metal 1
 to 5, drawn from its GDS by `scripts/layout_picture.py` (`make picture`).
 
 ## Targets and results
 
 The block is **signed off** on the specification's outline. `make signoff
-SIGNOFF_FLAGS=--record` in a clean checkout of commit `1939e85` (release
-2.1, run record runs/r17_release_2_1.rst), beside the lock folder, ended with
-`SIGNOFF PASS benguela_sga: 29 passed` in 40.9 minutes, the lock included, and the flow checks,
-the scan shift simulation and the four-state simulation passed after it.
-`signoff run signoff/benguela_sga.toml --release` on the same build from
-commit `37aaab2` (the record added) ended `SIGNOFF PASS benguela_sga: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the lock
-and the record within its tolerances of runs/signoff.csv, in 23.3
-minutes. The skew into the queue and histogram gate enables, the global
-route overflow, the room for a fix at the fullest spare groups and the
-regions after the tree stage stay open in `signoff/pending` (below); they
-are the project's own targets, which the command does not judge.
+SIGNOFF_FLAGS=--record` in a clean checkout of commit `a18df76` (release
+2.2, run record runs/r20_jump_inside_gap.rst), beside the lock folder, ended
+with `SIGNOFF PASS benguela_sga: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record` in 38.1 minutes, the lock
+included, and the flow checks, the scan shift simulation and the four-state
+simulation passed after it. The skew into the queue and histogram gate
+enables, the global route overflow, the room for a fix at the fullest spare
+groups and the regions after the tree stage stay open in `signoff/pending`
+(below); they are the project's own targets, which the command does not
+judge.
 
-Figures are from that run (runs/r17_release_2_1.rst, runs/signoff.csv)
-unless the row names another source, which was run on the same layout. The
-testbench changed after the release, and sign-off's function checks were run
-again on release 2.1's build with it at commit `90ce81a`: `signoff run
-signoff/benguela_sga.toml --only lock,design,bench,coverage,mutants,gatesim
---record` passed all six, and the rows for the testbench, coverage and mutants
-come from that run (runs/r19_bench_any_period.rst). The other checks were not
-run again, since the RTL, constraints and layout are release 2.1's.
+Figures are from that run (runs/r20_jump_inside_gap.rst, runs/signoff.csv)
+unless the row names another source, which was run on the same layout.
 Timing is sign-off's, over both modes (func, shift) and the three corners
 (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), with the SRAMs' typical-only
 views derated 10% either way, so paths through them are estimates. Clock
@@ -55,39 +49,41 @@ doc/integration.rst.
 | Testbench, 12 runs; gate-level, 24 runs | all pass | 12 of 12; 24 of 24 on the synthesized and routed netlists, at 10.0 and at 9.0 ns (`make grade-gatesim`) | `bench`, `gatesim` |
 | Coverage, lines and branches | 90% | 99.2% and 98.4% | `coverage` |
 | Mutants, all and control (default draw) | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 (one of each proved equivalent) | `mutants` |
-| Mutants, other draws | 26 of 30, 14 of 20 | `--seed 2`: 25 of 30 (missed; four survivors proved invisible by `make seed2-proofs`), 20 of 20; `--seed 3`: 28 of 30, 18 of 20 (three survivors proved invisible by `make seed3-proofs`, one reached only by a unit check); `--seed 4`: 30 of 30, 20 of 20 (four survivors of its first run caught by new runs) | `mutants --seed N`, runs/r19_bench_any_period.rst |
-| Final DEF and routed netlist, two clean builds | the same | equal SHA-256 (DEF `1cc35e51`, netlist `f8582be4`) | runs/r17_release_2_1.rst |
-| Power, func workload at tt | at most 95.0 mW | 94.1 mW (estimate: SRAM power from Liberty and the macro budget) | `power` |
-| Cell area of the final layout | reported | 719,259 um2 (release 2.0: 719,300): logic 689,105, clock trees and gates 17,384, spares 12,770 | `size`, doc/specification.rst |
-| Setup, worst | at least +0.294 ns | +0.466 ns | `slack` |
-| Hold, worst | at least +0.125 ns | +0.209 ns | `slack` |
-| Insertion delay from the `clk_core` pin, core, bank and statistics trees, on sign-off's parasitics | at most 4.0 ns (aim 3.90 ns) | 3.689, 3.694 and 3.796 ns (func, ss); 3.800 ns at worst (statistics, shift); release 2.0: 3.916, 4.073 and 3.852 ns | `make clock-report` |
-| Skew within each clock and on every path among the three | at most 0.6 ns | 0.360 ns within a tree (bank, ss), 0.468 ns over all three trees in shift; 0.318 ns between (core to bank, shift, ss) | `make clock-report` |
-| Skew on the paths into the clock gate enables | at most 0.6 ns | -1.226 ns (queue gates), -1.045 ns (histogram gates), ss, missed; SRAM port gates within (-0.591 ns); -0.489 ns at worst at ff | `make clock-report`, `signoff/pending` |
-| Clock-pin slew at tt | at most 130 ps (sign-off's bar 150 ps) | 121.6 ps (clock report); 124.9 ps (sign-off) | `make clock-report`, `clocks` |
+| Mutants, other draws | 26 of 30, 14 of 20 | `--seed 2`: 25 of 30 (missed; four survivors proved invisible by `make seed2-proofs`), 20 of 20; `--seed 3`: not drawn, its run with no mutant fails (listed below; 28 of 30 and 18 of 20 on release 2.1's RTL); `--seed 4`: 30 of 30, 20 of 20 | `mutants --seed N`, runs/r20_jump_inside_gap.rst |
+| Final DEF and routed netlist, two builds | the same | equal SHA-256 (DEF `e846c207`, netlist `f623b414`) in the clean build of `a18df76` and a build of `0ce4ba5` that differs from it in an ECO step that did not act | runs/r20_jump_inside_gap.rst |
+| Power, func workload at tt | at most 95.0 mW | 93.8 mW (estimate: SRAM power from Liberty and the macro budget) | `power` |
+| Cell area of the final layout | reported | 731,229 um2 (release 2.1: 719,259): logic 700,708 (4,715 of it antenna diodes), clock trees and gates 17,751, spares 12,770 | `size`, doc/specification.rst |
+| Setup, worst | at least +0.294 ns | +0.368 ns | `slack` |
+| Hold, worst | at least +0.125 ns | +0.210 ns | `slack` |
+| Insertion delay from the `clk_core` pin, core, bank and statistics trees, on sign-off's parasitics | at most 4.0 ns (aim 3.90 ns) | 3.638, 3.692 and 3.852 ns (func, ss); 3.852 ns at worst; release 2.1: 3.689, 3.694 and 3.796 ns | `make clock-report` |
+| Skew within each clock and on every path among the three | at most 0.6 ns | 0.375 ns within a tree (bank and statistics, ss), 0.494 ns over all three trees in shift; 0.264 ns between (bank to statistics, func, ss) | `make clock-report` |
+| Skew on the paths into the clock gate enables | at most 0.6 ns | -1.227 ns (queue gates), -1.230 ns (histogram gates), ss, missed; SRAM port gates within (-0.546 ns); -0.506 ns at worst at ff | `make clock-report`, `signoff/pending` |
+| Clock-pin slew at tt | at most 130 ps (sign-off's bar 150 ps) | 112.9 ps (clock report); 124.3 ps (sign-off) | `make clock-report`, `clocks` |
 | Port skew and latency | the limits file | pass | `clocks` |
-| Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.36% (VPWR), 0.32% (VGND) | `ir` |
+| Static IR drop per rail, fed at the met5 strap ends | at most 3% | 0.34% (VPWR), 0.30% (VGND) | `ir` |
 | DRC, LVS, antenna, router | clean | 0 DRC faults, LVS clean (SRAMs as black boxes), no antenna fault, no router violation | `drc`, `lvs`, `antenna`, `routing` |
 | Equivalence, routed netlist with the RTL | proved | proved against the RTL and the synthesized netlist (scan held off) | `equiv`, `rtl`, `make eqcheck` |
-| Liberty views against the routed netlist | within 0.025 ns | within 0.009 ns | `make view-check` |
+| Liberty views against the routed netlist | within 0.025 ns | within 0.005 ns | `make view-check` |
 | Signal layers | met1 to met4 | met1 to met4 | `routing`, `make check` |
 | Outline | 1.6:1, die at most 4,580,000 um2 | 2707.10 x 1691.84 um (1.600:1), 4,579,980 um2 | `goals`, `make check` |
 | Starting utilization | 56% | 56.0% of all rows | `make check` |
-| Utilization at placement, per region | at most 78% | 73.2% overall, none above 77.5% | `make check` |
-| Utilization after the tree stage and its repair, per region | at most 78% | 74.9% overall; south east end 78.6%, north band 79.0%, north east end 78.2%; missed (release 2.0: 78.5% and 79.1%) | `scripts/check_floorplan.py` on the tree stage's DEF, `signoff/pending` |
-| Global route | no overflow | 13,958 tracks over the 20%-adjusted capacity (release 2.0: 13,224), none short of free tracks; missed | route log, `signoff/pending` |
-| Spare pins that a metal fix can reach | trial fixes at three groups route with no violation | met1 and met2 over the spares kept free of the base's wiring until the ECO stage, which leaves other nets' met1 over a pin in 25 of 81 groups; of three trials (every input of one cell of each kind), g037 routes clean, g029 ends with 29 violations, and at g056 the router finds no access point to a spare's output pin; missed | `make trial`, `signoff/pending` |
+| Utilization at placement, per region | at most 78% | 72.9% overall, none above 77.1% | `make check` |
+| Utilization after the tree stage and its repair, per region | at most 78% | 74.6% overall; south band 78.7%; missed (release 2.1: 78.6%, 79.0% and 78.2% in three other regions) | `scripts/check_floorplan.py` on the tree stage's DEF, `signoff/pending` |
+| Global route | no overflow | 11,600 tracks over the 20%-adjusted capacity (release 2.1: 13,958), none short of free tracks; missed | route log, `signoff/pending` |
+| Spare pins that a metal fix can reach | trial fixes at three groups route with no violation | met1 and met2 over the spares kept free of the base's wiring until the ECO stage, which leaves other nets' met1 over a pin in 22 of 81 groups (at most 7.2% of a group's pin area); of three trials (every input of one cell of each kind), g025 routes clean, g029 ends with 5 violations and g055, in gcells at 125%, with 63; missed | `make trial`, `signoff/pending` |
 
 ## Closed and open
 
 Closed: the specification, interface and review tables; the reference
 model, its generated test cases and the protocol models; the RTL with four
-banks (57,382 cells at synthesis), with the clock gates and access enables
+banks (57,749 cells at synthesis), the window jump from inside the oldest gap
+of release 2.2, with the clock gates and access enables
 of release 1.2 and the saturation flag and revision field of release 1.4,
 an ordinary register on scan chain 3; the self-checking testbench with
 gate-level runs, reading `STATUS` after each reset, changing `test_mode`
 while `rst_n` is low, and catching two more mutants of the second draw,
-three of the third and four of the fourth; the testbench and the four-state
+three of the third and four of the fourth, and a coalesced range that
+jumps the window from inside the oldest gap; the testbench and the four-state
 bench at any core period, with every bound in cycles of the clock that sets
 it (the specification's Reset timing) and copies that break each bound
 (`make grade-copies`);
@@ -115,7 +111,9 @@ signoff` from a clean checkout; releases 1.0 to 2.1.
 
 Measured, and not yet a target of this block: the 111.1 MHz grade, built
 from release 2.1's RTL and scripts with the grade's constraints
-(`runs/r18_grade_111.patch`). The trial misses setup by 1.195 ns on
+(`runs/r18_grade_111.patch`, which applies at commit `8aecd55`; the other
+trial patches in runs/ apply at the commits of their run records' rows in
+runs/runs.rst). It was not built again on release 2.2's RTL. The trial misses setup by 1.195 ns on
 sign-off's parasitics (280 endpoints: 272 in queue 2's match and merge,
 launched from ingress's push copies over detoured nets, and 8 descriptor
 inputs), and the bank tree's insertion by 0.159 ns, after placement's repair
@@ -128,7 +126,7 @@ gives each failing class with the change that would close it.
 Open, with its figure in `signoff/pending`:
 
 - The paths into the queue and histogram gate enables reach a launch-to-gate
-  skew of -1.226 and -1.045 ns at ss: the gate's clock pin stands ahead of
+  skew of -1.227 and -1.230 ns at ss: the gate's clock pin stands ahead of
   its registers by the gate and its local tree. Copies of the gates at the
   leaves of their registers held every class within 0.6 ns on four routed
   layouts (release 2.0's best -0.457 ns; on release 2.1's roots -0.492 and
@@ -138,26 +136,41 @@ Open, with its figure in `signoff/pending`:
   10 mW, over 95.0 mW (runs/r16_release_2_0.rst, runs/r17_release_2_1.rst).
   They are clock gating checks with setup slack in every mode and corner,
   and the early gate clock is on the safe side for hold. The SRAM port gate
-  classes are within 0.6 ns on release 2.1.
-- Global routing ends with 13,958 tracks over the capacity that the 20%
-  layer adjustment leaves (release 2.0: 13,224), all gcell edges with free
-  tracks, and detailed routing is clean. The overflow lies on met3 in the
-  queue areas of both bands, where each queue's per-entry nets take about
-  370 of the 470 horizontal tracks across a band. The figure moves between
-  5,456 and 13,353 tracks with small placement changes (runs/r13_routing_room.rst).
+  classes are within 0.6 ns (-0.546 ns at worst).
+- Global routing ends with 11,600 tracks over the capacity that the 20%
+  layer adjustment leaves (release 2.1: 13,958), all gcell edges with free
+  tracks. The overflow lies on met3 in the queue areas of both bands, where
+  each queue's per-entry nets take about 370 of the 470 horizontal tracks
+  across a band. The figure moved between 5,456 and 13,353 tracks with small
+  placement changes (runs/r13_routing_room.rst). The main detailed route
+  ends with one met4 short at the north edge of statistics macro 0, which
+  the first antenna round clears, and the stage ends with no violation.
 - Trial fixes at three spare groups (`make trial`), each wiring every input
-  of one cell of each kind to three nearby base nets and a spare flop, route with no violation at g037, end with 29 router violations at g029, and at g056, in gcells that global routing fills to 127%, the router finds no access point to a spare's output pin, over which other nets' met1 covers 20.5% of the group's pin area. 48 of the 81 groups stand in gcells at 100% or more on met3 or met4.
-- After the tree stage and its timing repair three regions stand above the
-  78% that placement is held to (78.6, 79.0 and 78.2%), as on release 2.0
-  (78.5 and 79.1%). No attempt was made on this in release 2.1; the layout
-  routes clean at that density.
+  of one cell of each kind to three nearby base nets and a spare flop, route
+  with no violation at g025 (the most metal over its pins, 7.2% on met1),
+  end with 5 router violations at g029 and with 63 at g055, in gcells that
+  global routing fills to 125%. Every trial passes the frozen check. 46 of
+  the 81 groups stand in gcells at 100% or more on met3 or met4.
+- After the tree stage and its timing repair the south band stands at 78.7%,
+  above the 78% that placement is held to, as three regions did on release
+  2.1 (78.6, 79.0 and 78.2%). No attempt was made on this in releases 2.1
+  and 2.2; the layout routes clean at that density.
 
 Listed weaknesses:
 
-- The insertion limit is met with 0.200 ns to spare on sign-off's parasitics
-  (3.800 ns, the statistics tree in shift at ss), against 0.04 ns that
+- The insertion limit is met with 0.148 ns to spare on sign-off's parasitics
+  (3.852 ns, the statistics tree in func at ss), against 0.04 ns that
   release 1.4's flag added to its leaf. The place-and-route tool's extraction
-  reads the same layout up to 0.13 ns earlier (doc/integration.rst).
+  reads the same layout up to 0.086 ns earlier (doc/handoff). The latest
+  registers are the burst histogram's bins, which placement put in a strip
+  of 264 by 691 um; on release 2.2's first layout, with buffers in the tree
+  builder's list, their tree ended at 4.004 ns (run record r20).
+- The route stage's main detailed route ends with one violation among the
+  wiring held until the spare blockage is lifted, so the router leaves out
+  its own antenna repair, and the project's antenna rounds, which apply
+  sign-off's rules, give about 920 pins two diodes each and about 100 of
+  them a buffer (4,715 um2 of diodes in the final layout, against 183 um2 on
+  release 2.1).
 - At ff, shift starts the divided trees 0.06 to 0.07 ns after func, since
   the bypass delay cell is chosen at ss (0.019 and 0.004 ns there). The
   spread of `clk_core` over all three trees in shift is 0.191 ns at ff.
@@ -179,18 +192,34 @@ Listed weaknesses:
   and dropping the head sweeps from ready, which always end first. The
   fifth, survivor 26, raises the request one hclk cycle late, and the access
   timing that it lengthens is not specified to the cycle.
-- A draw with `--seed 3` catches 28 of 30 and 18 of 20, since the runs
-  `queue_neighbours` and `pipeline_turns` catch three of its seven former
-  survivors. `make seed3-proofs` (outside CI, 6 minutes) proves three of the
-  others invisible at the ports: a start bit of a queue entry that is
+- A draw with `--seed 3` stops before it draws on release 2.2's RTL: its
+  first step, the bench run `random_start` with no mutant on the RTL as the
+  check's Yosys reads it, fails with ready high at the first clock edge while
+  `rst_n` is low (run record r20). The run passes on the RTL and on both
+  netlists. From the RTL and the log the likely cause is a random start with
+  the core reset synchronizer's output already low, so that the ready
+  registers' asynchronous clear sees no falling edge before the first clock
+  edge; it was not traced. On release 2.1's RTL the draw caught 28 of 30 and
+  18 of 20: `make seed3-proofs` (outside CI, 6 minutes) proves three of its
+  survivors invisible at the ports (a start bit of a queue entry that is
   neither valid nor next to be taken, a wider control page that the slave
   never addresses, and a bank reset released two edges late with the
-  dividers bypassed, which the counter sweep hides. The proof for the last
-  covers the bank registers with a reset and the idle inputs, argues the
-  rest of the bank state from the sweeps, and does not cover scan shift.
-  Survivor 4 drops bit 30 of one histogram bin, which takes 2^30 events to
-  reach. No bench run gets there, and only a check of the histogram unit
-  from a preloaded bin shows it, so it stays a miss.
+  dividers bypassed, which the counter sweep hides; the last proof covers the
+  bank registers with a reset and the idle inputs, argues the rest of the
+  bank state from the sweeps, and does not cover scan shift), and survivor 4,
+  which drops bit 30 of one histogram bin and takes 2^30 events to reach,
+  stays a miss that only a check of the histogram unit from a preloaded bin
+  shows.
+- A coalesced range that starts at or inside range 0 and jumps the window
+  declares range 0's gap and is replayed, and the replay counts range 0's
+  duplicates late, where one update per descriptor counts them nowhere
+  (head 100, 354 stored, the range 354 to 355: one late). The specification
+  gives the case (Range engine, Coalescing and declaration). Restarting the
+  flow at such a range would count them nowhere and drop the replay after a
+  jump from inside the oldest gap, which always ends as a restart (*Benguela-SGA
+  design review*, J2 and J3); it is a further change to the engine and is not
+  made. The engine pipeline's protocol model has no replay that ends without
+  an event (J4).
 - A draw with `--seed 4` catches 30 of 30 and 20 of 20, since the runs
   `bank_rate` and `queue_pairs` catch its four former survivors. For two of
   their kinds of fault `queue_pairs` reaches queue entries 0 to 12 only,
@@ -218,14 +247,39 @@ Listed weaknesses:
 
 ## Releases
 
+Release 2.2 is the layout of commit `a18df76`, with the figures of its
+clean-checkout `make signoff` (runs/r20_jump_inside_gap.rst) and the
+hand-off files that `make handoff` rebuilds from it. Its RTL mends the range
+engine's window jump by a coalesced range that starts inside the oldest gap
+(*Benguela-SGA specification*, Range engine, Update, step 3), with the
+reference model, the bench's own reference and the bench run
+`jump_inside_gap`. The specification and interface also state the order
+across lanes, the wait states of an access, ready's edge after reset, the
+folds across cycles, the age after a window jump, when `hclk` may stop, an
+access around `rst_n`, the range of `hclk` and the time to complete the
+counts, and the constraints document gives the `rst_n` exception's reason
+in full. The layout flow changed in two places: the antenna rounds swap a
+listed antenna buffer for a `buf_8`, and the tree builder takes inverters
+alone. Against release 2.1 on sign-off's parasitics: latest clock pin 3.852
+ns (3.800), skew within a tree 0.375 ns (0.360), over all three in shift
+0.494 ns (0.468), crossings 0.264 ns (0.318), skew into the gate enables
+-1.227, -1.230 and -0.546 ns for the queue, histogram and SRAM port gates
+(-1.226, -1.045, -0.591), clock-pin slew at tt 112.9 ps (121.6); setup
++0.368 ns (+0.466), hold +0.210 ns (+0.209), power 93.8 mW (94.1), cell area
+731,229 um2 (719,259), global route overflow 11,600 tracks (13,958), met1
+over a spare pin in 22 of 81 groups (25) and one of three trial fixes routed
+clean (one of three), mutant draws 30, 25 and 30 of 30 with the third draw
+stopped before it draws (30, 25, 28 and 30). What stays open: the skew into
+the queue and histogram gate enables, the overflow, the room for a fix at
+the fullest spare groups, the regions after the tree stage and the SRAMs'
+typical-only views. Release 2.1 stays buildable from commit `1939e85`.
+
 After release 2.1's documents (commit `8aecd55`) the testbench, the
 four-state bench and the specification's reset timing were changed for any
 core period, and the survivors of the third and fourth mutant draws were
-answered (run record r19); the bench of commit `90ce81a` is the one that
-sign-off's function checks ran on. The RTL,
-constraints and layout scripts are release 2.1's, and so are the layout and
-its figures. The 111.1 MHz grade was measured on a trial build (run record
-r18) and is not a release.
+answered (run record r19); sign-off's function checks ran on release 2.1's
+build with the bench of commit `90ce81a`. The 111.1 MHz grade was measured
+on a trial build (run record r18) and is not a release.
 
 Release 2.1 is the layout of commit `1939e85`, with the figures of its
 clean-checkout `make signoff` (runs/r17_release_2_1.rst) and the hand-off
@@ -288,7 +342,9 @@ since a divider flop without an asynchronous reset and a NAND-NAND bypass
 measured no faster than the cells of the RTL (doc/clocking.rst, Root
 delays). No other RTL change was needed in release 2.0: the clock gate work of release 2.0 met the path from
 a queue's free count into its own gate with an early copy instead of an
-ungated enable register (run record r16). The testbench reaches 99.2% of the
+ungated enable register (run record r16). Release 2.2 changes the range
+engine at commit `896df09`, for the window jump from inside the oldest gap
+(run record r20). The testbench reaches 99.2% of the
 RTL's lines and 98.4% of its branches against a limit of 90%, and CI holds it
 there (`make bench`).
 
@@ -319,14 +375,14 @@ timing repair had cloned; that was mended at `32deac0`. At `aaa205b`, with
 the release documents, it passed 9 of 9 steps in 1,294 s, the layout step
 887 s with the same final DEF. At `31c68b8`, with the bench at any core
 period, it passed 9 of 9 steps in 1,415 s (the bench step 376 s, the layout
-step 945 s), again with release 2.1's final DEF (runs/runs.rst, CI run
-time).
+step 945 s), again with release 2.1's final DEF (runs/runs.rst, CI run time).
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and the
 hand-off folder (`make handoff`, with the Liberty check), runs
 `signoff run signoff/benguela_sga.toml` with every check in both modes at all
-three corners, and then the flow checks and both simulations (40.9 minutes
-at release 2.1 with `signoff run -j 4`). `make parasitics` extracts the
+three corners, and then the flow checks and both simulations (38.1 minutes
+for the command at release 2.2 with `signoff run -j 4`, 65.5 minutes in all
+with the flow from synthesis). `make parasitics` extracts the
 final layout as sign-off does, and `make clock-report` judges the trees on
 those parasitics; `make clock-estimate` reads them on the tree stage's
 placement estimate and `make clock-correlation` sets the flow's own
