@@ -241,11 +241,15 @@ from the RTL and the log and not traced in a waveform. The draw changed
 because the change to the engine changed the netlist that the check builds,
 and with it the random start values. It is listed as a miss.
 
-Not run
--------
+Other checks
+------------
 
-The ``--seed 3`` draw could not run (above). ``make seed2-proofs``, ``make
-seed3-proofs`` and ``make mutant-proofs`` were not run again; the modules
-that they read are unchanged. The 111.1 MHz grade was not built again on
-this RTL, and ``make grade-gatesim`` was not run on the new netlists.
-Release 2.1's route stage was not run with the new antenna loop.
+The ``--seed 3`` draw could not run (above). ``make seed2-proofs`` and
+``make seed3-proofs`` pass on this RTL (run in the build of ``0ce4ba5``,
+whose RTL is release 2.2's), each with its visible variants failing as they
+must. ``make grade-gatesim`` passes 24 of 24 runs at 9.0 ns on release 2.2's
+synthesized and routed netlists, and ``make grade-bench`` and ``make
+grade-copies`` pass with the bench of ``681b66f``. ``make mutant-proofs`` was
+not run again; it reads the queue and ingress, which are unchanged. The
+111.1 MHz grade was not built again on this RTL, and release 2.1's route
+stage was not run with the new antenna loop.

@@ -754,3 +754,11 @@ landing's own CI reported.
      - 1,415 s (clean clone, 9 of 9 steps passed; the bench step 376 s, the
        flow to the final database 945 s, the same final DEF as release 2.1);
        1,499 s at ``94434a6`` before the fourth draw's runs, 9 of 9 steps
+       passed
+   * - ``a8348ad`` (run record r20)
+     - the range engine change, the antenna rounds' ``buf_8`` swap, the tree
+       builder with inverters alone, release 2.2's record
+     - 2,021 s (clean clone, empty ``HOME``, 9 of 9 steps passed; the bench
+       step 511 s, the flow to the final database 1,317 s, the same final DEF
+       as the release build), while a sign-off run with ``-j 4`` and a
+       gate-level run shared the 15 cores

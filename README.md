@@ -25,9 +25,13 @@ The block is **signed off** on the specification's outline. `make signoff
 SIGNOFF_FLAGS=--record` in a clean checkout of commit `a18df76` (release
 2.2, run record runs/r20_jump_inside_gap.rst), beside the lock folder, ended
 with `SIGNOFF PASS benguela_sga: 29 passed; not applicable: frozen, rebuilt,
-levels, faults, record` in 38.1 minutes, the lock
-included, and the flow checks, the scan shift simulation and the four-state
-simulation passed after it. The skew into the queue and histogram gate
+levels, faults, record` in 38.1 minutes, the lock included, and the flow
+checks, the scan shift simulation and the four-state simulation passed
+after it. `signoff run signoff/benguela_sga.toml --release` on the same
+build from commit `a8348ad` (the record added) ended `SIGNOFF PASS
+benguela_sga: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
+with the lock and the record within its tolerances of runs/signoff.csv, in
+41 minutes. The skew into the queue and histogram gate
 enables, the global route overflow, the room for a fix at the fullest spare
 groups and the regions after the tree stage stay open in `signoff/pending`
 (below); they are the project's own targets, which the command does not
@@ -175,7 +179,9 @@ Listed weaknesses:
   the bypass delay cell is chosen at ss (0.019 and 0.004 ns there). The
   spread of `clk_core` over all three trees in shift is 0.191 ns at ff.
 - The ECO stage runs after the spare blockage is lifted, so its incremental
-  routes can put met1 over spare pins (25 of the 81 groups, at most 20.5% of a group's pin area at g056, against 16 in release 2.0, since the ECO stage reroutes about 2,500 nets for its hold buffers).
+  routes can put met1 over spare pins (22 of the 81 groups, at most 7.2% of
+  a group's pin area at g025, against 25 on release 2.1; the ECO stage
+  routes about 3,000 nets again in its rounds).
 - Three control mutants survive sign-off's default draw (survivors 91, 107
   and 109): one only loads bank 3's push words while no push goes there, two
   change only the words of a free queue entry. `make mutant-proofs` (outside
@@ -186,7 +192,8 @@ Listed weaknesses:
   the default draw does not judge. Of the seven that survived release 2.0's
   bench, the bench catches two (an early release of the statistics reset,
   and a queue entry left not newest). `make seed2-proofs` (outside CI, 3
-  minutes) proves four of the others invisible at the ports of their units:
+  minutes, run again on release 2.2's RTL) proves four of the others
+  invisible at the ports of their units:
   a queue count without reset, two changes of the slave that only a bus
   ready outside AHB-Lite or a clear outside the clear registers could show,
   and dropping the head sweeps from ready, which always end first. The
@@ -200,8 +207,8 @@ Listed weaknesses:
   the core reset synchronizer's output already low, so that the ready
   registers' asynchronous clear sees no falling edge before the first clock
   edge; it was not traced. On release 2.1's RTL the draw caught 28 of 30 and
-  18 of 20: `make seed3-proofs` (outside CI, 6 minutes) proves three of its
-  survivors invisible at the ports (a start bit of a queue entry that is
+  18 of 20: `make seed3-proofs` (outside CI, 6 minutes; it passes on release
+  2.2's RTL too) proves three of its survivors invisible at the ports (a start bit of a queue entry that is
   neither valid nor next to be taken, a wider control page that the slave
   never addresses, and a bank reset released two edges late with the
   dividers bypassed, which the counter sweep hides; the last proof covers the
@@ -226,7 +233,8 @@ Listed weaknesses:
   since ingress pushes a pair only while four entries are free.
 - When the ECO stage runs no round, it passes its input on with the input's
   file dates, so make runs the stage again at the next target (seen on the
-  111.1 MHz trial, run record r18; release 2.1's build always ran rounds).
+  111.1 MHz trial, run record r18; the builds of releases 2.1 and 2.2 ran
+  rounds).
 - Descriptor traffic is defined in func only: with `test_mode` high the
   queues hand no range to the engines (*Benguela-SGA specification*, Modes).
 - A few waits of the testbench that bound no figure of the specification
@@ -375,7 +383,11 @@ timing repair had cloned; that was mended at `32deac0`. At `aaa205b`, with
 the release documents, it passed 9 of 9 steps in 1,294 s, the layout step
 887 s with the same final DEF. At `31c68b8`, with the bench at any core
 period, it passed 9 of 9 steps in 1,415 s (the bench step 376 s, the layout
-step 945 s), again with release 2.1's final DEF (runs/runs.rst, CI run time).
+step 945 s), again with release 2.1's final DEF. At `a8348ad`, release 2.2
+with its record, it passed 9 of 9 steps in 2,021 s, over the 30-minute aim,
+while a sign-off run and a gate-level run shared the machine (the bench step
+511 s, the layout step 1,317 s), with release 2.2's final DEF `e846c207`
+(runs/runs.rst, CI run time).
 
 `make signoff` rebuilds every stage from a clean checkout to the GDS and the
 hand-off folder (`make handoff`, with the Liberty check), runs
